@@ -1,0 +1,216 @@
+Microarchitecture
+=================
+
+The block is one flat level with ``LANES`` = 3 candidate lanes. All core
+units run on ``clk`` and reset synchronously from the synchronized
+``rst_n`` (port ``rst_n`` of each unit, low active). ``cmd_regs`` runs on
+``clk_reg``. Signals between the two domains are timed as synchronous paths,
+because ``clk_reg`` is ``clk`` divided by two with aligned rising edges.
+
+Units
+-----
+
+==================  ===================================================================
+Module              Function
+==================  ===================================================================
+``blackbuck_cmd``   top, reset synchronizers and unit instances
+``cmd_west``        west ports, pairs luma and chroma into bank words, descriptor queue
+``cmd_luma_fetch``  the eight luma banks, the broadcast of 2 x 2 windows, downsampling
+``cmd_neighbor``    edge stores, above-row buffers, reference rings, edge update
+``cmd_model``       template points and the 18 linear models
+``cmd_lane``        prediction of one candidate, residual, Hadamard cost, feed output
+``cmd_rank``        ``J1`` and the best two
+``cmd_xform``       transform, quantization, reconstruction, ``J2`` and the winner
+``cmd_east``        CTU chroma and coefficient buffers, the three east streams
+``cmd_ctrl``        unit sequencer, bank sets, configuration copy
+``cmd_regs``        AXI4-Lite slave and registers
+``cmd_sram_*``      wrappers of the kit's SRAM macros
+``cmd_clock_gate``  wrapper of the kit's clock gate, open during reset
+``cmd_sync``        two-flop synchronizer
+==================  ===================================================================
+
+Types shared by the units are in ``cmd_pkg``: ``desc_t`` (the descriptor),
+``lm_t`` and ``model_t`` (linear models) and ``config_t`` (configuration).
+
+Schedule
+--------
+
+Units are processed one at a time in descriptor order. ``cmd_ctrl`` runs
+each unit through these steps:
+
+1. Wait for a descriptor, for its quadrant's bank set to be full and for the
+   previous unit's edge update (``edge_done``). Take a pending commit.
+2. Gather: ``gather_start`` with the descriptor. ``cmd_neighbor`` loads the
+   rings and raises ``gather_done``.
+3. Model and round 1: ``model_start``; at the same time the first costing
+   pass starts with three candidates that need no model. ``capture_enable``
+   is high during this pass so that ``cmd_neighbor`` keeps the downsampled
+   luma of the unit's bottom row and right column.
+4. Further costing passes of up to ``LANES`` candidates each, in candidate
+   order, until every candidate has been costed. A pass that contains a
+   cross-component candidate starts only after ``model_done``.
+5. Rank: after the last ``satd_valid`` the best two stand on
+   ``rank_first`` and ``rank_second``.
+6. Transform: ``unit_start`` hands the unit to ``cmd_xform`` once
+   ``xform_ready`` is high. Two feed passes follow, lane 0 predicting the
+   first candidate (``feed_second`` low) and then the second (high).
+7. ``cmd_xform`` reconstructs both candidates, picks the winner and raises
+   ``win_valid``. ``cmd_neighbor`` writes the winner's edges into its stores
+   and raises ``edge_done``. The unit's decision, levels and reconstruction
+   go east from the buffers while the next unit runs.
+
+A pass of ``N`` samples per plane takes ``N / 4`` cycles, one window a
+cycle. The chain for an 8 x 8 unit is listed in the specification's latency
+table.
+
+Broadcast
+---------
+
+``cmd_luma_fetch`` reads one window of 2 x 2 chroma positions a cycle from
+the four banks of the current set and drives it to every lane, to
+``cmd_neighbor`` and, through lane 0, to ``cmd_xform``. The window order is
+4 x 4 blocks in raster order over the unit, and inside a block the windows
+at offsets (0, 0), (2, 0), (0, 2) and (2, 2). A pass starts with
+``pass_start`` (one cycle, with ``pass_set`` and ``pass_desc``); ``bc_valid``
+is then high for exactly ``N / 4`` consecutive cycles, with ``bc_first`` on
+the first and ``bc_last`` on the last window. ``pass_busy`` is high from
+``pass_start`` until the last window has left. Passes may follow each other
+without a gap cycle.
+
+=============  =====  ==============================================================
+Signal         Bits   Content
+=============  =====  ==============================================================
+``bc_x``       5      window's left column in the unit (even)
+``bc_y``       5      window's top row in the unit (even)
+``bc_cb``      40     Cb at (x, y), (x + 1, y), (x, y + 1), (x + 1, y + 1), in 10-bit fields
+``bc_cr``      40     Cr, same order
+``bc_luma``    200    luma rows 2y to 2y + 3 and columns 2x - 1 to 2x + 3; field
+                      ``row * 5 + col`` holds column ``2x - 1 + col``, with the
+                      unit's left edge rule of the downsampling filter applied
+``bc_ld``      40     downsampled luma ``D(Y)`` at the four positions, same order as ``bc_cb``
+=============  =====  ==============================================================
+
+Luma banks
+----------
+
+The eight ``cmd_sram_256x64`` macros form two sets of four banks. A word
+holds the luma quad and the original chroma of one chroma position:
+
+=======  ===================================
+Bits     Content
+=======  ===================================
+9:0      luma (2x, 2y)
+19:10    luma (2x + 1, 2y)
+29:20    luma (2x, 2y + 1)
+39:30    luma (2x + 1, 2y + 1)
+49:40    Cb (x, y)
+59:50    Cr (x, y)
+63:60    0
+=======  ===================================
+
+Chroma position (x, y) of the quadrant is in bank ``(x & 1) | ((y & 1) << 1)``
+at address ``(y >> 1) * 16 + (x >> 1)``, so any window at even (x, y) reads
+one word from each bank at one address. ``cmd_west`` fills the sets
+alternately, starting with set 0 after reset; ``set_full[s]`` is high from
+the last word of a quadrant until ``set_release`` with
+``set_release_index = s``. ``cmd_west`` writes two banks a cycle through
+``bank_write_*`` (``bank_write_data`` holds four 60-bit words, bank ``b`` in
+field ``b``) and never writes a full set.
+
+References
+----------
+
+``cmd_neighbor`` keeps a top store of 64 columns and a left store of 64 rows
+for the current CTU, each entry holding Cb, Cr and downsampled luma. The
+left store carries over into the next CTU as its left column. The above-row
+buffers (four ``cmd_sram_256x64``) hold the bottom row of every CTU of the
+row above: picture column ``c`` is in bank ``(c >> 1) & 3`` at address
+``c >> 3``, with column ``c`` (even) in bits 29:0 and ``c + 1`` in bits
+59:30, each as Cb, Cr and luma template from the lowest bits. A unit with
+``first_in_ctu`` makes ``cmd_neighbor`` write the previous CTU's bottom row
+back to the buffers and load the new CTU's above row before
+``gather_done``.
+
+The rings ``ring_cb``, ``ring_cr`` and ``ring_t`` hold entry ``k``
+(-64 to 64) in the 10-bit field ``k + 64``. They are built by the
+specification's rules and stay unchanged from ``gather_done`` until the next
+``gather_start``.
+
+The edge update takes the reconstructed samples on the ``rc_*`` stream of
+``cmd_xform``: four samples of one row, ``(rc_x .. rc_x + 3, rc_y)``, of
+plane ``rc_plane`` (0 Cb, 1 Cr) of candidate ``rc_second``. On
+``win_valid`` the winner's bottom row and right column, with the
+downsampled luma captured during the first pass, are written into the
+stores, and ``edge_done`` is raised for one cycle.
+
+Models
+------
+
+``cmd_model`` starts on ``model_start`` with the descriptor, reads the rings
+and raises ``model_done`` for one cycle. ``models`` then holds six
+``model_t`` values, candidates 5 to 10 from the lowest field, until the next
+``model_start``. One-model candidates have ``cb1 = cb0``, ``cr1 = cr0`` and
+``thr = 1023``.
+
+Lanes
+-----
+
+``cmd_ctrl`` sets ``lane_enable``, ``lane_cand``, ``lane_model`` and
+``lane_desc`` before ``pass_start`` and holds them through the pass. An
+enabled lane predicts its candidate for every window and, a fixed number of
+cycles later, drives the window on ``fd_*`` with prediction and original of
+both planes. After the last window it raises ``satd_valid`` for one cycle
+with the candidate's ``SATD``. A disabled lane raises no ``satd_valid``.
+
+Transform
+---------
+
+``unit_start`` (one cycle, while ``xform_ready`` is high) gives
+``cmd_xform`` the descriptor, the first and second candidate numbers,
+``unit_duplicate`` (DM duplicated a fixed candidate) and the configuration.
+The two feed passes then arrive on lane 0's ``fd_*`` with ``feed_second``
+held low for the first candidate and high for the second. ``xform_ready``
+is high when ``cmd_xform`` can take a new unit's two feed passes without a
+stall.
+
+``cmd_xform`` writes levels through ``cw_*`` (buffer 0 for the first
+candidate, 1 for the second; eight levels of 16 bits a word, raster order,
+Cb then Cr) into a region that starts where the previous unit's ended and
+wraps at 256. ``coef_read_pointer`` (with a wrap bit) marks the oldest word
+that ``cmd_east`` has not sent, and a unit's region is written only when it
+fits before it. The reconstruction goes through ``tw_*`` into the CTU chroma
+buffer: word ``tw_word`` of plane ``tw_plane`` is the 4 x 2 patch at column
+``4 (tw_word % 16)`` and row ``2 (tw_word / 16)`` of the CTU, row 0 in bits
+39:0. Only the winner's samples are left in the CTU buffer. The first unit
+of a CTU waits for ``rec_idle`` (every earlier unit's reconstruction sent)
+before it writes.
+
+On the decision ``cmd_xform`` raises ``win_valid`` and ``win_second`` for one
+cycle and pushes the unit's record to ``cmd_east`` with ``dq_push`` (never
+while ``dq_full``):
+
+=======  ==================================
+Bits     ``dq_data``
+=======  ==================================
+31:0     decision word, as on ``dec_data``
+39:32    coefficient region's first word
+40       coefficient buffer of the winner
+42:41    ``log2w``
+44:43    ``log2h``
+48:45    unit's column in the CTU / 4
+52:49    unit's row in the CTU / 4
+63:53    0
+=======  ==================================
+
+Writes of ``cmd_xform`` win every cycle against the reads of ``cmd_east``.
+
+Configuration
+-------------
+
+``cmd_regs`` drives ``register_config`` and ``commit_pending``. At a unit
+boundary ``cmd_ctrl`` copies ``register_config`` into ``core_config`` when
+``commit_pending`` is high and ``commit_ack`` is low, and raises
+``commit_ack``; it lowers ``commit_ack`` once ``commit_pending`` is low.
+``cmd_regs`` clears ``commit_pending`` when it sees ``commit_ack`` high.
+``core_idle`` is high while no unit is in flight and the descriptor queue is
+empty. ``units_sent`` counts ``dec`` beats since the core's reset.
