@@ -10,53 +10,53 @@ registered inside the block.
 Ports
 -----
 
-======================  =====  =====  =========  ==========================================
-Port                    Dir    Bits   Clock      Function
-======================  =====  =====  =========  ==========================================
-``clk``                 in     1                 core clock, 1,050 MHz
-``clk_reg``             in     1                 register clock, ``clk`` / 2, rising edges aligned
-``rst_n``               in     1      async      core reset, low active
-``reg_rst_n``           in     1      async      register reset, low active
-``luma_valid``          in     1      ``clk``    reconstructed luma stream
+======================  =====  =====  ===========  ==========================================
+Port                    Dir    Bits   Clock        Function
+======================  =====  =====  ===========  ==========================================
+``clk``                 in     1                   core clock, 1,050 MHz
+``clk_reg``             in     1                   register clock, ``clk`` / 2, rising edges aligned
+``rst_n``               in     1      async        core reset, low active
+``reg_rst_n``           in     1      async        register reset, low active
+``luma_valid``          in     1      ``clk``      reconstructed luma stream
 ``luma_ready``          out    1      ``clk``
-``luma_data``           in     80     ``clk``    eight luma samples
-``orig_valid``          in     1      ``clk``    original chroma stream
+``luma_data``           in     80     ``clk``      eight luma samples
+``orig_valid``          in     1      ``clk``      original chroma stream
 ``orig_ready``          out    1      ``clk``
-``orig_data``           in     80     ``clk``    four Cb and four Cr samples
-``desc_valid``          in     1      ``clk``    unit descriptor stream
+``orig_data``           in     80     ``clk``      four Cb and four Cr samples
+``desc_valid``          in     1      ``clk``      unit descriptor stream
 ``desc_ready``          out    1      ``clk``
-``desc_data``           in     32     ``clk``    one descriptor
-``coef_valid``          out    1      ``clk``    winner's levels
+``desc_data``           in     32     ``clk``      one descriptor
+``coef_valid``          out    1      ``clk``      winner's levels
 ``coef_ready``          in     1      ``clk``
-``coef_data``           out    64     ``clk``    four levels
-``coef_info``           out    16     ``clk``    position, plane and last flags
-``rec_valid``           out    1      ``clk``    winner's reconstruction
+``coef_data``           out    64     ``clk``      four levels
+``coef_info``           out    16     ``clk``      position, plane and last flags
+``rec_valid``           out    1      ``clk``      winner's reconstruction
 ``rec_ready``           in     1      ``clk``
-``rec_data``            out    80     ``clk``    eight chroma samples
-``dec_valid``           out    1      ``clk``    decision
+``rec_data``            out    80     ``clk``      eight chroma samples
+``dec_valid``           out    1      ``clk``      decision
 ``dec_ready``           in     1      ``clk``
 ``dec_data``            out    32     ``clk``
-``s_axi_awvalid``       in     1      ``clk_reg`` AXI4-Lite write address
+``s_axi_awvalid``       in     1      ``clk_reg``  AXI4-Lite write address
 ``s_axi_awready``       out    1      ``clk_reg``
 ``s_axi_awaddr``        in     12     ``clk_reg``
-``s_axi_wvalid``        in     1      ``clk_reg`` AXI4-Lite write data
+``s_axi_wvalid``        in     1      ``clk_reg``  AXI4-Lite write data
 ``s_axi_wready``        out    1      ``clk_reg``
 ``s_axi_wdata``         in     32     ``clk_reg``
 ``s_axi_wstrb``         in     4      ``clk_reg``
-``s_axi_bvalid``        out    1      ``clk_reg`` AXI4-Lite write response
+``s_axi_bvalid``        out    1      ``clk_reg``  AXI4-Lite write response
 ``s_axi_bready``        in     1      ``clk_reg``
 ``s_axi_bresp``         out    2      ``clk_reg``
-``s_axi_arvalid``       in     1      ``clk_reg`` AXI4-Lite read address
+``s_axi_arvalid``       in     1      ``clk_reg``  AXI4-Lite read address
 ``s_axi_arready``       out    1      ``clk_reg``
 ``s_axi_araddr``        in     12     ``clk_reg``
-``s_axi_rvalid``        out    1      ``clk_reg`` AXI4-Lite read data
+``s_axi_rvalid``        out    1      ``clk_reg``  AXI4-Lite read data
 ``s_axi_rready``        in     1      ``clk_reg``
 ``s_axi_rdata``         out    32     ``clk_reg``
 ``s_axi_rresp``         out    2      ``clk_reg``
-``scan_en``             in     1                 scan shift enable
-``scan_in``             in     16                scan chain inputs
-``scan_out``            out    16                scan chain outputs
-======================  =====  =====  =========  ==========================================
+``scan_en``             in     1                   scan shift enable
+``scan_in``             in     16                  scan chain inputs
+``scan_out``            out    16                  scan chain outputs
+======================  =====  =====  ===========  ==========================================
 
 ``scan_in`` and ``scan_out`` are connected by the scan stitching step of
 the flow; the RTL ties ``scan_out`` low. ``scan_en`` must be low in
@@ -188,19 +188,19 @@ with any ``s_axi_wstrb`` bit low write only the enabled bytes. Reads of
 undefined addresses return 0 with ``OKAY``; writes to them and to read-only
 registers are ignored with ``OKAY``.
 
-=======  ==============  ====  ===========  ===============================================
-Offset   Name            Type  Reset        Fields
-=======  ==============  ====  ===========  ===============================================
-0x000    ``ID``          RO    0x424B4344   block identifier
-0x004    ``QP``          RW    32           5:0 quantization parameter
-0x008    ``LAMBDA_SATD`` RW    64           15:0 weight of mode bits in ``J1``
-0x00C    ``LAMBDA_SSE``  RW    1024         15:0 weight of rate in ``J2``
-0x010    ``COMMIT``      WO    0            0: writing 1 requests a commit
-0x014    ``STATUS``      RO    0            0: commit pending; 1: core idle
-0x018    ``UNITS``       RO    0            31:0 decisions sent since the core's reset
-0x020    ``MODE_BITS0``  RW    0x55354431   candidate ``i`` (0 to 7) in bits 4i+3:4i
-0x024    ``MODE_BITS1``  RW    0x00000665   candidate ``8 + i`` (0 to 2) in bits 4i+3:4i
-=======  ==============  ====  ===========  ===============================================
+=======  ===============  ====  ===========  ===============================================
+Offset   Name             Type  Reset        Fields
+=======  ===============  ====  ===========  ===============================================
+0x000    ``ID``           RO    0x424B4344   block identifier
+0x004    ``QP``           RW    32           5:0 quantization parameter
+0x008    ``LAMBDA_SATD``  RW    64           15:0 weight of mode bits in ``J1``
+0x00C    ``LAMBDA_SSE``   RW    1024         15:0 weight of rate in ``J2``
+0x010    ``COMMIT``       WO    0            0: writing 1 requests a commit
+0x014    ``STATUS``       RO    0            bit 0 commit pending, bit 1 core idle
+0x018    ``UNITS``        RO    0            31:0 decisions sent since the core's reset
+0x020    ``MODE_BITS0``   RW    0x55354431   candidate ``i`` (0 to 7) in bits 4i+3:4i
+0x024    ``MODE_BITS1``   RW    0x00000665   candidate ``8 + i`` (0 to 2) in bits 4i+3:4i
+=======  ===============  ====  ===========  ===============================================
 
 The core keeps its own copy of ``QP``, ``LAMBDA_SATD``, ``LAMBDA_SSE`` and
 the mode bits, reset to the values above. A commit write sets the pending
@@ -234,6 +234,11 @@ Reset                   Effect
 both                    Both of the above.
 ======================  ==========================================================
 
+After ``rst_n`` the west side starts again at the first quadrant of a CTU,
+with descriptors that mark the row above and the column to the left of that
+CTU unavailable, because the edge stores and above-row buffers hold nothing
+valid.
+
 While a domain is in reset, its ready and valid outputs are low, so no
 transfer takes place at its ports. In the two cycles between the fall of a
 reset input and the synchronized reset, beats may still be transferred; they
@@ -243,20 +248,20 @@ synchronized reset rises may already transfer a beat.
 Ordering and shared resources
 -----------------------------
 
-================================  ===================================================
-Where requests meet               Outcome
-================================  ===================================================
-Luma bank set, west write and     Never the same set: the west writes only a free set,
-core read                         the core reads only the set of its current quadrant.
-CTU chroma buffer, reconstruction The reconstruction write wins the cycle; the east
-write and east read               reader waits. A unit's region is overwritten only
-                                  after the east stream has sent it.
-Coefficient buffer, level write   The level write wins the cycle; the east reader
-and east read                     waits. A region is reused only after it has been sent.
-AXI write and read in one cycle   Both are served; the read returns the value before
-                                  the write.
-AXI write and commit copy in one  The copy takes the value before the write.
+====================================  ======================================================
+Where requests meet                   Outcome
+====================================  ======================================================
+Luma bank set, west write and core    Never on the same set. The west writes only a free set
+read                                  and the core reads only the set of its current quadrant.
+CTU chroma buffer, reconstruction     The reconstruction write wins the cycle and the east
+write and east read                   reader waits. A region is overwritten only after the
+                                      east stream has sent it.
+Coefficient buffer, level write and   The level write wins the cycle and the east reader
+east read                             waits. A region is reused only after it has been sent.
+AXI write and read in one cycle       Both are served, and the read returns the value before
+                                      the write.
+AXI write and commit copy in one      The copy takes the value before the write.
 cycle
-Two AXI writes in flight          Served in order; a write address or data beat
-                                  waits until the previous response is accepted.
-================================  ===================================================
+Two AXI writes in flight              Served in order. A write address or data beat waits
+                                      until the previous response is accepted.
+====================================  ======================================================
