@@ -99,7 +99,11 @@ bits 79:40 the four Cr samples, the lowest bits holding the west-most.
 
 The two streams of a quadrant may interleave freely. The block accepts the
 data of at most one quadrant ahead of the one being processed, so the
-streams stall while both luma bank sets are in use.
+streams stall while both luma bank sets are in use. Luma beat ``b`` is
+stored together with chroma beat ``b / 2`` of the same quadrant, and the
+stream that runs ahead stalls within a few beats until the other catches
+up. A source must therefore offer both streams at the same time and must
+not hold one back until the other has finished.
 
 Descriptor
 ----------
