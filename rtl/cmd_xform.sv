@@ -1,0 +1,1151 @@
+module cmd_xform
+  import cmd_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         unit_start,
+  input  logic [31:0]  unit_desc,
+  input  logic [3:0]   unit_first,
+  input  logic [3:0]   unit_second,
+  input  logic         unit_duplicate,
+  input  config_t      unit_config,
+  output logic         xform_ready,
+  input  logic         feed_second,
+
+  input  logic         fd_valid,
+  input  logic         fd_first,
+  input  logic         fd_last,
+  input  logic [4:0]   fd_x,
+  input  logic [4:0]   fd_y,
+  input  logic [39:0]  fd_pred_cb,
+  input  logic [39:0]  fd_pred_cr,
+  input  logic [39:0]  fd_orig_cb,
+  input  logic [39:0]  fd_orig_cr,
+
+  output logic         cw_enable,
+  output logic         cw_buffer,
+  output logic [7:0]   cw_address,
+  output logic [127:0] cw_data,
+  input  logic [8:0]   coef_read_pointer,
+
+  output logic         tw_enable,
+  output logic         tw_plane,
+  output logic [8:0]   tw_word,
+  output logic [79:0]  tw_data,
+  input  logic         rec_idle,
+
+  output logic         rc_valid,
+  output logic         rc_second,
+  output logic         rc_plane,
+  output logic [4:0]   rc_x,
+  output logic [4:0]   rc_y,
+  output logic [39:0]  rc_data,
+
+  output logic         win_valid,
+  output logic         win_second,
+
+  output logic         dq_push,
+  output logic [63:0]  dq_data,
+  input  logic         dq_full
+);
+
+  localparam logic [14:0] QUANT_SCALE [6] = '{15'd26214, 15'd23302, 15'd20560, 15'd18396, 15'd16384, 15'd14564};
+  localparam logic [6:0]  DEQUANT_SCALE [6] = '{7'd40, 7'd45, 7'd51, 7'd57, 7'd64, 7'd72};
+
+  // memory regions, each holding one plane of the unit
+  localparam logic [2:0] REGION_ORIG_CB  = 3'd0;
+  localparam logic [2:0] REGION_ORIG_CR  = 3'd1;
+  localparam logic [2:0] REGION_PRED0_CB = 3'd2;
+  localparam logic [2:0] REGION_PRED0_CR = 3'd3;
+  localparam logic [2:0] REGION_PRED1_CB = 3'd4;
+  localparam logic [2:0] REGION_PRED1_CR = 3'd5;
+  localparam logic [2:0] REGION_ROWS     = 3'd6;
+  localparam logic [2:0] REGION_LEVELS   = 3'd7;
+
+  typedef enum logic [3:0] {
+    STATE_IDLE,
+    STATE_FEED,
+    STATE_FORWARD_ROWS,
+    STATE_FORWARD_COLUMNS,
+    STATE_READOUT,
+    STATE_INVERSE_COLUMNS,
+    STATE_INVERSE_ROWS,
+    STATE_RECONSTRUCT,
+    STATE_COST,
+    STATE_DECIDE,
+    STATE_COPY,
+    STATE_PUSH
+  } state_t;
+
+  typedef enum logic [2:0] {
+    BEAT_ROWS,
+    BEAT_COLUMNS,
+    BEAT_LEVELS,
+    BEAT_GATHER,
+    BEAT_READOUT,
+    BEAT_RECONSTRUCT,
+    BEAT_COPY
+  } beat_t;
+
+  // unit parameters
+  state_t      state;
+  logic [2:0]  log2w;
+  logic [2:0]  log2h;
+  logic [3:0]  log2n;
+  logic [3:0]  column4;
+  logic [3:0]  row4;
+  logic        first_in_ctu;
+  logic [3:0]  candidate [2];
+  logic        duplicate;
+  logic [15:0] lambda_sse;
+  logic [3:0]  mode_bits [2];
+  logic [5:0]  qp;
+  logic [3:0]  qp_period;
+  logic [2:0]  qp_phase;
+  logic [2:0]  half_log2;
+
+  always_ff @(posedge clk) begin
+    if (unit_start && xform_ready) begin
+      log2w <= 3'(unit_desc[1:0]) + 3'd2;
+      log2h <= 3'(unit_desc[3:2]) + 3'd2;
+      log2n <= 4'(unit_desc[1:0]) + 4'(unit_desc[3:2]) + 4'd4;
+      column4 <= {unit_desc[10], unit_desc[6:4]};
+      row4 <= {unit_desc[11], unit_desc[9:7]};
+      first_in_ctu <= unit_desc[28];
+      candidate[0] <= unit_first;
+      candidate[1] <= unit_second;
+      duplicate <= unit_duplicate;
+      lambda_sse <= unit_config.lambda_sse;
+      mode_bits[0] <= unit_config.mode_bits[4*unit_first +: 4];
+      mode_bits[1] <= unit_config.mode_bits[4*unit_second +: 4];
+      qp <= (unit_config.qp > 6'd51) ? 6'd51 : unit_config.qp;
+      half_log2 <= 3'((5'(unit_desc[1:0]) + 5'(unit_desc[3:2]) + 5'd4) >> 1);
+    end
+  end
+
+  // quantizer settings
+  logic [14:0] quant_scale;
+  logic [29:0] quant_rounding;
+  logic [4:0]  quant_shift;
+  logic [6:0]  dequant_scale;
+  logic [2:0]  dequant_shift;
+
+  always_comb begin
+    qp_period = 4'(qp / 6'd6);
+    qp_phase = 3'(qp % 6'd6);
+  end
+
+  always_ff @(posedge clk) begin
+    quant_scale <= QUANT_SCALE[qp_phase];
+    quant_shift <= 5'd19 + 5'(qp_period) - 5'(half_log2);
+    quant_rounding <= 30'h2AAAAAAA >> (5'd31 - quant_shift);
+    dequant_scale <= DEQUANT_SCALE[qp_phase];
+    dequant_shift <= half_log2 + 3'd1;
+  end
+
+  // block in progress: candidate in bit 1, plane in bit 0
+  logic [1:0] block;
+  logic       block_candidate;
+  logic       block_plane;
+
+  assign block_candidate = block[1];
+  assign block_plane = block[0];
+
+  // region and bank offset of each array of the block
+  logic [2:0] orig_region;
+  logic [1:0] orig_offset;
+  logic [2:0] pred_region;
+  logic [1:0] pred_offset;
+  logic [2:0] residue_region;
+  logic [1:0] residue_offset;
+
+  always_comb begin
+    orig_region = block_plane ? REGION_ORIG_CR : REGION_ORIG_CB;
+    orig_offset = block_plane ? 2'd2 : 2'd0;
+    if (block_candidate) begin
+      pred_region = block_plane ? REGION_PRED1_CR : REGION_PRED1_CB;
+      pred_offset = block_plane ? 2'd1 : 2'd3;
+      residue_region = block_plane ? REGION_PRED0_CR : REGION_PRED0_CB;
+      residue_offset = block_plane ? 2'd3 : 2'd1;
+    end else begin
+      pred_region = block_plane ? REGION_PRED0_CR : REGION_PRED0_CB;
+      pred_offset = block_plane ? 2'd3 : 2'd1;
+      residue_region = REGION_LEVELS;
+      residue_offset = block_plane ? 2'd0 : 2'd2;
+    end
+  end
+
+  // word placement: consecutive words of a row and of a column fall in different banks
+  function automatic logic [1:0] word_bank(input logic [4:0] row, input logic [2:0] segment,
+                                           input logic [1:0] segments_log2, input logic [1:0] offset);
+    logic [1:0] step;
+    step = (segments_log2 == 2'd1) ? 2'd2 : 2'd1;
+    word_bank = 2'(row) + 2'(segment) * step + offset;
+  endfunction
+
+  function automatic logic [7:0] word_address(input logic [2:0] region, input logic [4:0] row,
+                                              input logic [2:0] segment, input logic [1:0] segments_log2,
+                                              input logic [3:0] size_log2);
+    logic [7:0] linear;
+    linear = (8'(row) << segments_log2) + 8'(segment);
+    word_address = (8'(region) << (size_log2 - 4'd4)) + (linear >> 2);
+  endfunction
+
+  logic [1:0] row_segments_log2;
+  logic [1:0] column_segments_log2;
+
+  assign row_segments_log2 = 2'(log2w - 3'd2);
+  assign column_segments_log2 = 2'(log2h - 3'd2);
+
+  // memory requests: feed writes, then result writes, then reads
+  logic        feed_write [4];
+  logic [7:0]  feed_address [4];
+  logic [63:0] feed_data [4];
+
+  logic        result_write;
+  logic [1:0]  result_bank;
+  logic [7:0]  result_address;
+  logic [63:0] result_data;
+
+  logic        read_request [4];
+  logic [1:0]  read_bank [4];
+  logic [7:0]  read_address [4];
+  logic        read_blocked;
+  logic        read_issue;
+
+  logic        bank_enable [4];
+  logic        bank_write [4];
+  logic [7:0]  bank_address [4];
+  logic [63:0] bank_write_data [4];
+  logic [63:0] bank_read_data [4];
+
+  always_comb begin
+    read_blocked = 1'b0;
+    for (int q = 0; q < 4; q++) begin
+      if (read_request[q] && result_write && read_bank[q] == result_bank) begin
+        read_blocked = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_enable[b] = 1'b0;
+      bank_write[b] = 1'b0;
+      bank_address[b] = '0;
+      bank_write_data[b] = '0;
+      if (feed_write[b]) begin
+        bank_enable[b] = 1'b1;
+        bank_write[b] = 1'b1;
+        bank_address[b] = feed_address[b];
+        bank_write_data[b] = feed_data[b];
+      end else if (result_write && result_bank == 2'(b)) begin
+        bank_enable[b] = 1'b1;
+        bank_write[b] = 1'b1;
+        bank_address[b] = result_address;
+        bank_write_data[b] = result_data;
+      end else begin
+        for (int q = 0; q < 4; q++) begin
+          if (read_issue && read_request[q] && read_bank[q] == 2'(b)) begin
+            bank_enable[b] = 1'b1;
+            bank_address[b] = read_address[q];
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    cmd_sram_256x64 u_transpose (
+      .clk        (clk),
+      .enable     (bank_enable[b]),
+      .write      (bank_write[b]),
+      .address    (bank_address[b]),
+      .write_data (bank_write_data[b]),
+      .read_data  (bank_read_data[b])
+    );
+  end
+
+  // feed intake: pairs of windows make two rows of four samples
+  logic        feed_pass;
+  logic        feed_pass_now;
+  logic [1:0]  feed_done_count;
+  logic [39:0] held_window [4];
+  logic        staged_valid;
+  logic        staged_pass;
+  logic [63:0] staged_word [4];
+  logic [4:0]  staged_row;
+  logic [2:0]  staged_segment;
+  logic [63:0] row_word [2][4];
+  logic [39:0] window [4];
+
+  assign feed_pass_now = fd_first ? feed_second : feed_pass;
+
+  always_comb begin
+    window[0] = fd_orig_cb;
+    window[1] = fd_pred_cb;
+    window[2] = fd_orig_cr;
+    window[3] = fd_pred_cr;
+    for (int a = 0; a < 4; a++) begin
+      for (int r = 0; r < 2; r++) begin
+        row_word[r][a] = {6'd0, window[a][20*r+10 +: 10], 6'd0, window[a][20*r +: 10],
+                          6'd0, held_window[a][20*r+10 +: 10], 6'd0, held_window[a][20*r +: 10]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fd_valid && state == STATE_FEED) begin
+      if (fd_first) begin
+        feed_pass <= feed_second;
+      end
+      if (!fd_x[1]) begin
+        for (int a = 0; a < 4; a++) begin
+          held_window[a] <= window[a];
+        end
+      end
+    end
+    staged_pass <= feed_pass_now;
+    staged_row <= fd_y + 5'd1;
+    staged_segment <= fd_x[4:2];
+    for (int a = 0; a < 4; a++) begin
+      staged_word[a] <= row_word[1][a];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+      feed_done_count <= '0;
+    end else begin
+      staged_valid <= fd_valid && fd_x[1] && state == STATE_FEED;
+      if (state == STATE_IDLE) begin
+        feed_done_count <= '0;
+      end else if (fd_valid && fd_last && state == STATE_FEED) begin
+        feed_done_count <= feed_done_count + 2'd1;
+      end
+    end
+  end
+
+  // arrays in feed order: orig cb, pred cb, orig cr, pred cr
+  logic [2:0] feed_region [2][4];
+  logic [1:0] feed_offset [2][4];
+
+  always_comb begin
+    feed_region[0][0] = REGION_ORIG_CB;
+    feed_region[0][1] = REGION_PRED0_CB;
+    feed_region[0][2] = REGION_ORIG_CR;
+    feed_region[0][3] = REGION_PRED0_CR;
+    feed_region[1][0] = REGION_ORIG_CB;
+    feed_region[1][1] = REGION_PRED1_CB;
+    feed_region[1][2] = REGION_ORIG_CR;
+    feed_region[1][3] = REGION_PRED1_CR;
+    feed_offset[0][0] = 2'd0;
+    feed_offset[0][1] = 2'd1;
+    feed_offset[0][2] = 2'd2;
+    feed_offset[0][3] = 2'd3;
+    feed_offset[1][0] = 2'd0;
+    feed_offset[1][1] = 2'd3;
+    feed_offset[1][2] = 2'd2;
+    feed_offset[1][3] = 2'd1;
+  end
+
+  always_comb begin
+    logic       pass_index;
+    logic [4:0] row;
+    logic [2:0] segment;
+    logic       active;
+    logic [1:0] bank;
+    for (int b = 0; b < 4; b++) begin
+      feed_write[b] = 1'b0;
+      feed_address[b] = '0;
+      feed_data[b] = '0;
+    end
+    active = staged_valid || (fd_valid && fd_x[1] && state == STATE_FEED);
+    pass_index = staged_valid ? staged_pass : feed_pass_now;
+    row = staged_valid ? staged_row : fd_y;
+    segment = staged_valid ? staged_segment : fd_x[4:2];
+    for (int a = 0; a < 4; a++) begin
+      // the second pass carries the same originals, which are already stored
+      if (active && (!pass_index || a[0])) begin
+        bank = word_bank(row, segment, row_segments_log2, feed_offset[pass_index][a]);
+        feed_write[bank] = 1'b1;
+        feed_address[bank] = word_address(feed_region[pass_index][a], row, segment, row_segments_log2, log2n);
+        feed_data[bank] = staged_valid ? staged_word[a] : row_word[0][a];
+      end
+    end
+  end
+
+  // pass sequencing
+  logic [5:0] vector_count;
+  logic [3:0] beat_count;
+  logic [2:0] engine_log2n;
+  logic [1:0] engine_pass;
+  logic [8:0] pass_words;
+  logic [8:0] written_words;
+  logic       pass_finished;
+
+  always_comb begin
+    vector_count = '0;
+    beat_count = '0;
+    engine_log2n = log2w;
+    engine_pass = 2'd0;
+    pass_words = 9'(10'd1 << (log2n - 4'd2));
+    case (state)
+      STATE_FORWARD_ROWS: begin
+        vector_count = 6'(7'd1 << log2h);
+        beat_count = 4'(5'd1 << (log2w - 3'd2));
+        engine_log2n = log2w;
+        engine_pass = 2'd0;
+      end
+      STATE_FORWARD_COLUMNS: begin
+        vector_count = 6'(7'd1 << log2w);
+        beat_count = 4'(5'd1 << (log2h - 3'd2));
+        engine_log2n = log2h;
+        engine_pass = 2'd1;
+      end
+      STATE_INVERSE_COLUMNS: begin
+        vector_count = 6'(7'd1 << log2w);
+        beat_count = 4'(5'd1 << (log2h - 3'd2));
+        engine_log2n = log2h;
+        engine_pass = 2'd2;
+      end
+      STATE_INVERSE_ROWS: begin
+        vector_count = 6'(7'd1 << log2h);
+        beat_count = 4'(5'd1 << (log2w - 3'd2));
+        engine_log2n = log2w;
+        engine_pass = 2'd3;
+      end
+      STATE_READOUT: begin
+        pass_words = 9'(10'd1 << (log2n - 4'd3));
+      end
+      STATE_COPY: begin
+        pass_words = 9'(10'd1 << (log2n - 4'd1));
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // read beats: vector loads for the engine, level readout, reconstruction and copy
+  logic       reader_active;
+  logic [5:0] reader_vector;
+  logic [3:0] reader_beat;
+  logic [8:0] reader_step;
+  logic       reader_waiting;
+  logic [3:0] landed_beats;
+  logic       vector_loaded;
+  logic       engine_ready;
+  logic       engine_start;
+  logic [8:0] step_count;
+  logic       coef_fits;
+  logic       rec_allowed;
+
+  assign engine_start = vector_loaded && engine_ready;
+
+  always_comb begin
+    case (state)
+      STATE_READOUT:     step_count = (log2w == 3'd2) ? 9'(10'd1 << (log2n - 4'd3)) : 9'(10'd1 << (log2n - 4'd2));
+      STATE_RECONSTRUCT: step_count = 9'(10'd1 << (log2n - 4'd2));
+      default:           step_count = 9'(10'd1 << (log2n - 4'd1));
+    endcase
+  end
+
+  logic       engine_state;
+  logic       stream_state;
+  logic       beat_last;
+  logic       vector_last;
+  logic       step_last;
+  logic [4:0] step_row;
+  logic [2:0] step_segment;
+  logic       step_plane;
+  beat_t      beat_kind;
+
+  assign engine_state = state == STATE_FORWARD_ROWS || state == STATE_FORWARD_COLUMNS
+                     || state == STATE_INVERSE_COLUMNS || state == STATE_INVERSE_ROWS;
+  assign stream_state = state == STATE_READOUT || state == STATE_RECONSTRUCT || state == STATE_COPY;
+  assign beat_last = reader_beat == beat_count - 4'd1;
+  assign vector_last = reader_vector == vector_count - 6'd1;
+  assign step_last = reader_step == step_count - 9'd1;
+
+  // reconstruction and copy visit the two rows of each patch in turn
+  always_comb begin
+    logic [8:0] index;
+    index = reader_step;
+    step_plane = 1'b0;
+    if (state == STATE_COPY) begin
+      step_plane = reader_step[log2n - 4'd2];
+      index = reader_step & ((9'd1 << (log2n - 4'd2)) - 9'd1);
+    end
+    step_row = 5'(((index >> 1) >> (log2w - 3'd2)) << 1) | 5'(index[0]);
+    step_segment = 3'((index >> 1) & ((9'd1 << (log2w - 3'd2)) - 9'd1));
+  end
+
+  always_comb begin
+    case (state)
+      STATE_FORWARD_ROWS:    beat_kind = BEAT_ROWS;
+      STATE_FORWARD_COLUMNS: beat_kind = BEAT_COLUMNS;
+      STATE_INVERSE_COLUMNS: beat_kind = BEAT_LEVELS;
+      STATE_INVERSE_ROWS:    beat_kind = BEAT_GATHER;
+      STATE_READOUT:         beat_kind = BEAT_READOUT;
+      STATE_COPY:            beat_kind = BEAT_COPY;
+      default:               beat_kind = BEAT_RECONSTRUCT;
+    endcase
+  end
+
+  // addresses of the current beat
+  logic [4:0] readout_row;
+  logic [4:0] readout_column;
+
+  always_comb begin
+    logic [9:0] raster;
+    raster = (log2w == 3'd2) ? 10'(reader_step) << 3 : 10'(reader_step) << 2;
+    readout_row = 5'(raster >> log2w);
+    readout_column = 5'(raster & ((10'd1 << log2w) - 10'd1));
+  end
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      read_request[q] = 1'b0;
+      read_bank[q] = '0;
+      read_address[q] = '0;
+    end
+    case (beat_kind)
+      BEAT_ROWS: begin
+        read_request[0] = 1'b1;
+        read_bank[0] = word_bank(5'(reader_vector), 3'(reader_beat), row_segments_log2, orig_offset);
+        read_address[0] = word_address(orig_region, 5'(reader_vector), 3'(reader_beat), row_segments_log2, log2n);
+        read_request[1] = 1'b1;
+        read_bank[1] = word_bank(5'(reader_vector), 3'(reader_beat), row_segments_log2, pred_offset);
+        read_address[1] = word_address(pred_region, 5'(reader_vector), 3'(reader_beat), row_segments_log2, log2n);
+      end
+      BEAT_COLUMNS: begin
+        for (int q = 0; q < 4; q++) begin
+          read_request[q] = 1'b1;
+          read_bank[q] = word_bank(5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2), row_segments_log2, 2'd0);
+          read_address[q] = word_address(REGION_ROWS, 5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2), row_segments_log2, log2n);
+        end
+      end
+      BEAT_LEVELS: begin
+        read_request[0] = 1'b1;
+        read_bank[0] = word_bank(5'(reader_vector), 3'(reader_beat), column_segments_log2, 2'd0);
+        read_address[0] = word_address(REGION_LEVELS, 5'(reader_vector), 3'(reader_beat), column_segments_log2, log2n);
+      end
+      BEAT_GATHER: begin
+        for (int q = 0; q < 4; q++) begin
+          read_request[q] = 1'b1;
+          read_bank[q] = word_bank(5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2), column_segments_log2, 2'd0);
+          read_address[q] = word_address(REGION_ROWS, 5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2), column_segments_log2, log2n);
+        end
+      end
+      BEAT_READOUT: begin
+        for (int q = 0; q < 4; q++) begin
+          read_request[q] = 1'b1;
+          read_bank[q] = word_bank(readout_column + 5'(q), 3'(readout_row >> 2), column_segments_log2, 2'd0);
+          read_address[q] = word_address(REGION_LEVELS, readout_column + 5'(q), 3'(readout_row >> 2), column_segments_log2, log2n);
+        end
+      end
+      BEAT_RECONSTRUCT: begin
+        read_request[0] = 1'b1;
+        read_bank[0] = word_bank(step_row, step_segment, row_segments_log2, orig_offset);
+        read_address[0] = word_address(orig_region, step_row, step_segment, row_segments_log2, log2n);
+        read_request[1] = 1'b1;
+        read_bank[1] = word_bank(step_row, step_segment, row_segments_log2, pred_offset);
+        read_address[1] = word_address(pred_region, step_row, step_segment, row_segments_log2, log2n);
+        read_request[2] = 1'b1;
+        read_bank[2] = word_bank(step_row, step_segment, row_segments_log2, residue_offset);
+        read_address[2] = word_address(residue_region, step_row, step_segment, row_segments_log2, log2n);
+      end
+      default: begin
+        read_request[1] = 1'b1;
+        read_bank[1] = word_bank(step_row, step_segment, row_segments_log2, step_plane ? 2'd1 : 2'd3);
+        read_address[1] = word_address(step_plane ? REGION_PRED1_CR : REGION_PRED1_CB, step_row, step_segment, row_segments_log2, log2n);
+        read_request[2] = 1'b1;
+        read_bank[2] = word_bank(step_row, step_segment, row_segments_log2, step_plane ? 2'd3 : 2'd1);
+        read_address[2] = word_address(step_plane ? REGION_PRED0_CR : REGION_PRED0_CB, step_row, step_segment, row_segments_log2, log2n);
+      end
+    endcase
+  end
+
+  assign read_issue = reader_active && !read_blocked
+                   && (engine_state || (state == STATE_READOUT && coef_fits) || (state == STATE_RECONSTRUCT && rec_allowed)
+                       || state == STATE_COPY);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reader_active <= 1'b0;
+      reader_vector <= '0;
+      reader_beat <= '0;
+      reader_step <= '0;
+      reader_waiting <= 1'b0;
+    end else if (!(engine_state || stream_state)) begin
+      reader_active <= 1'b0;
+      reader_vector <= '0;
+      reader_beat <= '0;
+      reader_step <= '0;
+      reader_waiting <= 1'b0;
+    end else if (pass_finished) begin
+      reader_active <= 1'b0;
+      reader_vector <= '0;
+      reader_beat <= '0;
+      reader_step <= '0;
+      reader_waiting <= 1'b0;
+    end else if (!reader_active && !reader_waiting) begin
+      reader_active <= 1'b1;
+    end else if (engine_state) begin
+      if (read_issue) begin
+        if (beat_last) begin
+          reader_active <= 1'b0;
+          reader_waiting <= 1'b1;
+          reader_beat <= '0;
+        end else begin
+          reader_beat <= reader_beat + 4'd1;
+        end
+      end
+      if (engine_start) begin
+        reader_waiting <= vector_last;
+        reader_vector <= reader_vector + 6'd1;
+        reader_active <= !vector_last;
+      end
+    end else if (read_issue) begin
+      if (step_last) begin
+        reader_active <= 1'b0;
+        reader_waiting <= 1'b1;
+      end else begin
+        reader_step <= reader_step + 9'd1;
+      end
+    end
+  end
+
+  // returned words are registered before use
+  logic        r1_valid;
+  beat_t       r1_kind;
+  logic [1:0]  r1_bank [4];
+  logic [3:0]  r1_beat;
+  logic [5:0]  r1_vector;
+  logic [8:0]  r1_step;
+  logic [4:0]  r1_row;
+  logic [2:0]  r1_segment;
+  logic        r1_plane;
+  logic [4:0]  r1_readout_row;
+  logic [63:0] r1_data [4];
+  logic        issued_valid;
+  beat_t       issued_kind;
+  logic [1:0]  issued_bank [4];
+  logic [3:0]  issued_beat;
+  logic [5:0]  issued_vector;
+  logic [8:0]  issued_step;
+  logic [4:0]  issued_row;
+  logic [2:0]  issued_segment;
+  logic        issued_plane;
+  logic [4:0]  issued_readout_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued_valid <= 1'b0;
+      r1_valid <= 1'b0;
+    end else begin
+      issued_valid <= read_issue;
+      r1_valid <= issued_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_kind <= beat_kind;
+    issued_beat <= reader_beat;
+    issued_vector <= reader_vector;
+    issued_step <= reader_step;
+    issued_row <= step_row;
+    issued_segment <= step_segment;
+    issued_plane <= step_plane;
+    issued_readout_row <= readout_row;
+    for (int q = 0; q < 4; q++) begin
+      issued_bank[q] <= read_bank[q];
+    end
+    r1_kind <= issued_kind;
+    r1_beat <= issued_beat;
+    r1_vector <= issued_vector;
+    r1_step <= issued_step;
+    r1_row <= issued_row;
+    r1_segment <= issued_segment;
+    r1_plane <= issued_plane;
+    r1_readout_row <= issued_readout_row;
+    for (int q = 0; q < 4; q++) begin
+      r1_bank[q] <= issued_bank[q];
+      r1_data[q] <= bank_read_data[q];
+    end
+  end
+
+  // stage 2: select lanes, form residuals, dequantize, reconstruct
+  logic               r2_valid;
+  beat_t              r2_kind;
+  logic [3:0]         r2_beat;
+  logic [8:0]         r2_step;
+  logic [4:0]         r2_row;
+  logic [2:0]         r2_segment;
+  logic               r2_plane;
+  logic [63:0]        r2_elements;
+  logic signed [22:0] r2_product [4];
+  logic [63:0]        r2_levels;
+  logic [63:0]        r2_levels_next;
+  logic [39:0]        r2_rec;
+  logic signed [10:0] r2_error [4];
+  logic [63:0]        word [4];
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      word[q] = r1_data[r1_bank[q]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r2_valid <= 1'b0;
+    end else begin
+      r2_valid <= r1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r2_kind <= r1_kind;
+    r2_beat <= r1_beat;
+    r2_step <= r1_step;
+    r2_row <= r1_row;
+    r2_segment <= r1_segment;
+    r2_plane <= r1_plane;
+    for (int i = 0; i < 4; i++) begin
+      logic signed [15:0] level;
+      logic [9:0]         pred;
+      logic signed [12:0] sum;
+      logic [9:0]         rec;
+      if (r1_kind == BEAT_ROWS) begin
+        r2_elements[16*i +: 16] <= 16'(word[0][16*i +: 10]) - 16'(word[1][16*i +: 10]);
+      end else begin
+        r2_elements[16*i +: 16] <= word[i][16*r1_vector[1:0] +: 16];
+      end
+      level = word[0][16*i +: 16];
+      r2_product[i] <= level * $signed({1'b0, dequant_scale});
+      r2_levels[16*i +: 16] <= word[i][16*r1_readout_row[1:0] +: 16];
+      r2_levels_next[16*i +: 16] <= word[i][16*{r1_readout_row[1], 1'b1} +: 16];
+      pred = word[1][16*i +: 10];
+      sum = 13'(pred) + 13'($signed(word[2][16*i +: 12]));
+      rec = (sum < 13'sd0) ? 10'd0 : (sum > 13'sd1023) ? 10'd1023 : 10'(sum);
+      r2_rec[10*i +: 10] <= rec;
+      r2_error[i] <= 11'(word[0][16*i +: 10]) - 11'(rec);
+    end
+  end
+
+
+  // stage 3: engine load, dequantized values, squared errors
+  logic        load_enable;
+  logic [2:0]  load_beat;
+  logic [63:0] load_data;
+  logic        r3_valid;
+  beat_t       r3_kind;
+  logic [20:0] r3_square [4];
+
+  always_comb begin
+    logic [5:0] left;
+    left = 6'(qp_period);
+    load_enable = r2_valid && (r2_kind == BEAT_ROWS || r2_kind == BEAT_COLUMNS || r2_kind == BEAT_LEVELS || r2_kind == BEAT_GATHER);
+    load_beat = 3'(r2_beat);
+    load_data = r2_elements;
+    if (r2_kind == BEAT_LEVELS) begin
+      for (int i = 0; i < 4; i++) begin
+        logic signed [31:0] scaled;
+        logic signed [31:0] value;
+        scaled = 32'(r2_product[i]) <<< left;
+        value = (scaled + (32'sd1 <<< (dequant_shift - 3'd1))) >>> dequant_shift;
+        load_data[16*i +: 16] = (value > 32'sd32767) ? 16'sd32767 : (value < -32'sd32768) ? -16'sd32768 : 16'(value);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r3_valid <= 1'b0;
+    end else begin
+      r3_valid <= r2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r3_kind <= r2_kind;
+    for (int i = 0; i < 4; i++) begin
+      logic signed [21:0] error;
+      error = 22'(r2_error[i]);
+      r3_square[i] <= 21'(error * error);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landed_beats <= '0;
+      vector_loaded <= 1'b0;
+    end else if (!engine_state) begin
+      landed_beats <= '0;
+      vector_loaded <= 1'b0;
+    end else begin
+      if (load_enable) begin
+        if (landed_beats == beat_count - 4'd1) begin
+          landed_beats <= '0;
+          vector_loaded <= 1'b1;
+        end else begin
+          landed_beats <= landed_beats + 4'd1;
+        end
+      end
+      if (engine_start) begin
+        vector_loaded <= 1'b0;
+      end
+    end
+  end
+
+  // one dimensional transforms
+  logic        engine_out_valid;
+  logic [1:0]  engine_out_pass;
+  logic [4:0]  engine_out_tag;
+  logic [2:0]  engine_out_segment;
+  logic [63:0] engine_out_data;
+
+  cmd_xform_engine u_engine (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .load_enable (load_enable),
+    .load_beat   (load_beat),
+    .load_data   (load_data),
+    .start       (engine_start),
+    .start_pass  (engine_pass),
+    .start_log2n (engine_log2n),
+    .start_tag   (5'(reader_vector)),
+    .ready       (engine_ready),
+    .out_valid   (engine_out_valid),
+    .out_pass    (engine_out_pass),
+    .out_tag     (engine_out_tag),
+    .out_segment (engine_out_segment),
+    .out_data    (engine_out_data)
+  );
+
+  // quantizer on the forward column results
+  logic        quant_valid;
+  logic [4:0]  quant_tag;
+  logic [2:0]  quant_segment;
+  logic [63:0] quant_data;
+  logic [6:0]  quant_rate;
+  logic        quant_nonzero;
+
+  cmd_xform_quant u_quant (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scale       (quant_scale),
+    .rounding    (quant_rounding),
+    .shift       (quant_shift),
+    .in_valid    (engine_out_valid && engine_out_pass == 2'd1),
+    .in_tag      (engine_out_tag),
+    .in_segment  (engine_out_segment),
+    .in_data     (engine_out_data),
+    .out_valid   (quant_valid),
+    .out_tag     (quant_tag),
+    .out_segment (quant_segment),
+    .out_data    (quant_data),
+    .out_rate    (quant_rate),
+    .out_nonzero (quant_nonzero)
+  );
+
+  // result writes
+  always_comb begin
+    result_write = 1'b0;
+    result_bank = '0;
+    result_address = '0;
+    result_data = engine_out_data;
+    if (quant_valid) begin
+      result_write = 1'b1;
+      result_bank = word_bank(quant_tag, quant_segment, column_segments_log2, 2'd0);
+      result_address = word_address(REGION_LEVELS, quant_tag, quant_segment, column_segments_log2, log2n);
+      result_data = quant_data;
+    end else if (engine_out_valid && engine_out_pass == 2'd0) begin
+      result_write = 1'b1;
+      result_bank = word_bank(engine_out_tag, engine_out_segment, row_segments_log2, 2'd0);
+      result_address = word_address(REGION_ROWS, engine_out_tag, engine_out_segment, row_segments_log2, log2n);
+    end else if (engine_out_valid && engine_out_pass == 2'd2) begin
+      result_write = 1'b1;
+      result_bank = word_bank(engine_out_tag, engine_out_segment, column_segments_log2, 2'd0);
+      result_address = word_address(REGION_ROWS, engine_out_tag, engine_out_segment, column_segments_log2, log2n);
+    end else if (engine_out_valid && engine_out_pass == 2'd3) begin
+      result_write = 1'b1;
+      result_bank = word_bank(engine_out_tag, engine_out_segment, row_segments_log2, residue_offset);
+      result_address = word_address(residue_region, engine_out_tag, engine_out_segment, row_segments_log2, log2n);
+    end
+  end
+
+  // levels out, in raster order
+  logic        readout_half;
+  logic [63:0] readout_low;
+  logic [7:0]  coef_base;
+  logic [8:0]  coef_write_pointer;
+  logic [9:0]  coef_used;
+
+  assign coef_used = 10'(coef_write_pointer - coef_read_pointer) + 10'(10'd1 << (log2n - 4'd2));
+  assign coef_fits = coef_used <= 10'd256;
+  assign coef_base = coef_write_pointer[7:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cw_enable <= 1'b0;
+      readout_half <= 1'b0;
+    end else begin
+      cw_enable <= 1'b0;
+      if (state != STATE_READOUT) begin
+        readout_half <= 1'b0;
+      end else if (r2_valid && r2_kind == BEAT_READOUT) begin
+        if (log2w == 3'd2) begin
+          cw_enable <= 1'b1;
+        end else begin
+          readout_half <= !readout_half;
+          cw_enable <= readout_half;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r2_valid && r2_kind == BEAT_READOUT) begin
+      readout_low <= r2_levels;
+      cw_buffer <= block_candidate;
+      if (log2w == 3'd2) begin
+        cw_address <= coef_base + 8'(9'(r2_step) + (block_plane ? 9'(10'd1 << (log2n - 4'd3)) : 9'd0));
+        cw_data <= {r2_levels_next, r2_levels};
+      end else begin
+        cw_address <= coef_base + 8'(9'(r2_step >> 1) + (block_plane ? 9'(10'd1 << (log2n - 4'd3)) : 9'd0));
+        cw_data <= {r2_levels, readout_low};
+      end
+    end
+  end
+
+  // reconstruction out: rows to the edge update, patches to the ctu buffer
+  logic [39:0] patch_low;
+  logic        r3_rec_valid;
+  logic        r3_second;
+  logic        r3_plane;
+  logic [4:0]  r3_row;
+  logic [2:0]  r3_segment;
+  logic [39:0] r3_rec;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rc_valid <= 1'b0;
+      tw_enable <= 1'b0;
+      r3_rec_valid <= 1'b0;
+    end else begin
+      rc_valid <= r2_valid && r2_kind == BEAT_RECONSTRUCT;
+      r3_rec_valid <= r2_valid && (r2_kind == BEAT_RECONSTRUCT || r2_kind == BEAT_COPY);
+      tw_enable <= r3_rec_valid && r3_row[0] && !r3_second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rc_second <= block_candidate;
+    rc_plane <= block_plane;
+    rc_x <= {r2_segment, 2'd0};
+    rc_y <= r2_row;
+    rc_data <= r2_rec;
+    r3_second <= r2_kind == BEAT_RECONSTRUCT && block_candidate;
+    r3_plane <= (r2_kind == BEAT_COPY) ? r2_plane : block_plane;
+    r3_row <= r2_row;
+    r3_segment <= r2_segment;
+    r3_rec <= r2_rec;
+    if (r3_rec_valid && !r3_row[0]) begin
+      patch_low <= r3_rec;
+    end
+    tw_plane <= r3_plane;
+    tw_word <= {row4, 1'b0} * 9'd16 + 9'(r3_row >> 1) * 9'd16 + 9'(column4) + 9'(r3_segment);
+    tw_data <= {r3_rec, patch_low};
+  end
+
+  // distortion, rate and flags of each candidate
+  logic [31:0] distortion [2];
+  logic [15:0] rate [2];
+  logic [1:0]  nonzero [2];
+  logic        r4_valid;
+  logic [22:0] r4_square_sum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r4_valid <= 1'b0;
+    end else begin
+      r4_valid <= r3_valid && r3_kind == BEAT_RECONSTRUCT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r4_square_sum <= (23'(r3_square[0]) + 23'(r3_square[1])) + (23'(r3_square[2]) + 23'(r3_square[3]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_FEED) begin
+      for (int c = 0; c < 2; c++) begin
+        distortion[c] <= '0;
+        // the rate stays below 65536: at most 2048 levels of 31 bits plus 15 mode bits
+        rate[c] <= 16'(mode_bits[c]);
+        nonzero[c] <= '0;
+      end
+    end else begin
+      if (r4_valid) begin
+        distortion[block_candidate] <= distortion[block_candidate] + 32'(r4_square_sum);
+      end
+      if (quant_valid) begin
+        rate[block_candidate] <= rate[block_candidate] + 16'(quant_rate);
+        if (quant_nonzero) begin
+          nonzero[block_candidate][block_plane] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // completion of each pass
+  logic [2:0] drain;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_words <= '0;
+    end else if (pass_finished || !(engine_state || stream_state)) begin
+      written_words <= '0;
+    end else if ((engine_state && result_write) || (state == STATE_READOUT && cw_enable)
+                 || (state == STATE_RECONSTRUCT && r4_valid) || (state == STATE_COPY && r3_rec_valid)) begin
+      written_words <= written_words + 9'd1;
+    end
+  end
+
+  assign pass_finished = (engine_state || stream_state) && written_words == pass_words;
+
+  // costs and the winner
+  logic [32:0] cost [2];
+  logic [31:0] weighted_low [2];
+  logic [31:0] weighted_high [2];
+  logic        second_wins;
+  logic [15:0] winner_rate;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      weighted_low[c] <= lambda_sse * rate[c][7:0];
+      weighted_high[c] <= lambda_sse * rate[c][15:8];
+      cost[c] <= 33'(distortion[c]) + 33'((({weighted_high[c], 8'd0}) + 40'(weighted_low[c])) >> 4);
+    end
+  end
+
+  assign second_wins = cost[1] < cost[0] || (cost[1] == cost[0] && candidate[1] < candidate[0]);
+  assign winner_rate = second_wins ? rate[1] : rate[0];
+
+  // unit sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      block <= '0;
+      drain <= '0;
+      win_valid <= 1'b0;
+      win_second <= 1'b0;
+      dq_push <= 1'b0;
+      coef_write_pointer <= '0;
+    end else begin
+      win_valid <= 1'b0;
+      dq_push <= 1'b0;
+      case (state)
+        STATE_IDLE: begin
+          if (unit_start) begin
+            state <= STATE_FEED;
+            block <= '0;
+          end
+        end
+        STATE_FEED: begin
+          if (feed_done_count == 2'd2 && !staged_valid) begin
+            state <= STATE_FORWARD_ROWS;
+          end
+        end
+        STATE_FORWARD_ROWS: begin
+          if (pass_finished) begin
+            state <= STATE_FORWARD_COLUMNS;
+          end
+        end
+        STATE_FORWARD_COLUMNS: begin
+          if (pass_finished) begin
+            state <= STATE_READOUT;
+          end
+        end
+        STATE_READOUT: begin
+          if (pass_finished) begin
+            state <= STATE_INVERSE_COLUMNS;
+          end
+        end
+        STATE_INVERSE_COLUMNS: begin
+          if (pass_finished) begin
+            state <= STATE_INVERSE_ROWS;
+          end
+        end
+        STATE_INVERSE_ROWS: begin
+          if (pass_finished) begin
+            state <= STATE_RECONSTRUCT;
+          end
+        end
+        STATE_RECONSTRUCT: begin
+          if (pass_finished) begin
+            if (block == 2'd3) begin
+              state <= STATE_COST;
+              drain <= '0;
+            end else begin
+              block <= block + 2'd1;
+              state <= STATE_FORWARD_ROWS;
+            end
+          end
+        end
+        STATE_COST: begin
+          drain <= drain + 3'd1;
+          if (drain == 3'd3) begin
+            state <= STATE_DECIDE;
+          end
+        end
+        STATE_DECIDE: begin
+          win_valid <= 1'b1;
+          win_second <= second_wins;
+          state <= second_wins ? STATE_COPY : STATE_PUSH;
+        end
+        STATE_COPY: begin
+          if (pass_finished) begin
+            state <= STATE_PUSH;
+          end
+        end
+        default: begin
+          if (!dq_full) begin
+            dq_push <= 1'b1;
+            coef_write_pointer <= coef_write_pointer + 9'(10'd1 << (log2n - 4'd2));
+            state <= STATE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign xform_ready = state == STATE_IDLE;
+  assign rec_allowed = !first_in_ctu || rec_idle || block != 2'd0;
+
+  // decision record
+  always_ff @(posedge clk) begin
+    if (state == STATE_DECIDE) begin
+      dq_data <= '0;
+      dq_data[3:0] <= second_wins ? candidate[1] : candidate[0];
+      dq_data[7:4] <= second_wins ? candidate[0] : candidate[1];
+      dq_data[8] <= second_wins;
+      dq_data[9] <= duplicate;
+      dq_data[10] <= second_wins ? nonzero[1][0] : nonzero[0][0];
+      dq_data[11] <= second_wins ? nonzero[1][1] : nonzero[0][1];
+      dq_data[31:16] <= winner_rate;
+      dq_data[39:32] <= coef_base;
+      dq_data[40] <= second_wins;
+      dq_data[42:41] <= 2'(log2w - 3'd2);
+      dq_data[44:43] <= 2'(log2h - 3'd2);
+      dq_data[48:45] <= column4;
+      dq_data[52:49] <= row4;
+    end
+  end
+
+endmodule

@@ -1,0 +1,390 @@
+module cmd_xform_engine (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               load_enable,
+  input  logic [2:0]         load_beat,
+  input  logic [63:0]        load_data,
+
+  input  logic               start,
+  input  logic [1:0]         start_pass,
+  input  logic [2:0]         start_log2n,
+  input  logic [4:0]         start_tag,
+  output logic               ready,
+
+  output logic               out_valid,
+  output logic [1:0]         out_pass,
+  output logic [4:0]         out_tag,
+  output logic [2:0]         out_segment,
+  output logic [63:0]        out_data
+);
+
+  // pass 0 forward rows, 1 forward columns, 2 inverse columns, 3 inverse rows
+  localparam logic [1:0] PASS_FROW = 2'd0;
+  localparam logic [1:0] PASS_FCOL = 2'd1;
+  localparam logic [1:0] PASS_ICOL = 2'd2;
+
+  localparam logic [6:0] C_TABLE [33] = '{
+    7'd0,  7'd90, 7'd90, 7'd90, 7'd89, 7'd88, 7'd87, 7'd85, 7'd83, 7'd82, 7'd80,
+    7'd78, 7'd75, 7'd73, 7'd70, 7'd67, 7'd64, 7'd61, 7'd57, 7'd54, 7'd50, 7'd46,
+    7'd43, 7'd38, 7'd36, 7'd31, 7'd25, 7'd22, 7'd18, 7'd13, 7'd9,  7'd4,  7'd0
+  };
+
+  function automatic logic signed [7:0] coefficient(input logic [4:0] row, input logic [4:0] column,
+                                                    input logic [2:0] log2n);
+    logic [4:0] row32;
+    logic [6:0] j;
+    logic [6:0] folded;
+    row32 = row << (3'd5 - log2n);
+    j = 7'(({1'b0, column, 1'b1}) * {2'b0, row32});
+    folded = (j > 7'd64) ? 7'd0 - j : j;
+    if (row32 == 5'd0) begin
+      coefficient = 8'sd64;
+    end else if (folded <= 7'd32) begin
+      coefficient = $signed({1'b0, C_TABLE[folded[5:0]]});
+    end else begin
+      coefficient = -$signed({1'b0, C_TABLE[6'(7'd64 - folded)]});
+    end
+  endfunction
+
+  // input vector
+  logic signed [15:0] vector [32];
+
+  always_ff @(posedge clk) begin
+    if (load_enable) begin
+      for (int i = 0; i < 4; i++) begin
+        vector[{load_beat, 2'(i)}] <= load_data[16*i +: 16];
+      end
+    end
+  end
+
+  // issue counters
+  logic       busy;
+  logic [1:0] pass;
+  logic [2:0] log2n;
+  logic [4:0] tag;
+  logic [2:0] group;
+  logic [1:0] chunk;
+  logic [2:0] last_group;
+  logic [1:0] last_chunk;
+  logic       issue_last;
+
+  assign issue_last = busy && group == last_group && chunk == last_chunk;
+  assign ready = !busy || issue_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      group <= '0;
+      chunk <= '0;
+    end else if (start && ready) begin
+      busy <= 1'b1;
+      group <= '0;
+      chunk <= '0;
+    end else if (issue_last) begin
+      busy <= 1'b0;
+    end else if (busy) begin
+      if (chunk == last_chunk) begin
+        chunk <= '0;
+        group <= group + 3'd1;
+      end else begin
+        chunk <= chunk + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && ready) begin
+      pass <= start_pass;
+      log2n <= start_log2n;
+      tag <= start_tag;
+      last_group <= 3'((6'd1 << start_log2n) / 6'd4 - 6'd1);
+      last_chunk <= (start_log2n > 3'd3) ? 2'((6'd1 << start_log2n) / 6'd8 - 6'd1) : 2'd0;
+    end
+  end
+
+  // operands: folded sums and differences forward, even and odd entries inverse
+  logic signed [16:0] even_term [16];
+  logic signed [16:0] odd_term [16];
+  logic               inverse;
+
+  always_ff @(posedge clk) begin
+    if (start && ready) begin
+      inverse <= start_pass[1];
+      for (int n = 0; n < 16; n++) begin
+        logic signed [15:0] low;
+        logic signed [15:0] high;
+        low = (n < (1 << (start_log2n - 3'd1))) ? vector[n] : 16'sd0;
+        case (start_log2n)
+          3'd2:    high = vector[3 - (n & 3)];
+          3'd3:    high = vector[7 - (n & 7)];
+          3'd4:    high = vector[15 - (n & 15)];
+          default: high = vector[31 - n];
+        endcase
+        if (n >= (1 << (start_log2n - 3'd1))) begin
+          even_term[n] <= '0;
+          odd_term[n] <= '0;
+        end else if (start_pass[1]) begin
+          even_term[n] <= 17'(vector[2*n]);
+          odd_term[n] <= 17'(vector[2*n+1]);
+        end else begin
+          even_term[n] <= 17'(low) + 17'(high);
+          odd_term[n] <= 17'(low) - 17'(high);
+        end
+      end
+    end
+  end
+
+  // stage 1: operand and coefficient select
+  logic               s1_valid;
+  logic               s1_first;
+  logic               s1_last;
+  logic [2:0]         s1_group;
+  logic [4:0]         s1_tag;
+  logic signed [16:0] s1_operand [4][2];
+  logic signed [7:0]  s1_coefficient [4][4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_first <= chunk == 2'd0;
+    s1_last <= chunk == last_chunk;
+    s1_group <= group;
+    s1_tag <= tag;
+    for (int m = 0; m < 4; m++) begin
+      s1_operand[m][0] <= even_term[{chunk, 2'(m)}];
+      s1_operand[m][1] <= odd_term[{chunk, 2'(m)}];
+      for (int l = 0; l < 4; l++) begin
+        logic [4:0] term;
+        term = {1'b0, chunk, 2'(m)};
+        if (inverse) begin
+          s1_coefficient[l][m] <= coefficient(5'({term, 1'b0} | 5'(l & 1)), 5'({group, 1'b0} | 5'(l >> 1)), log2n);
+        end else begin
+          s1_coefficient[l][m] <= coefficient({group, 2'(l)}, term, log2n);
+        end
+      end
+    end
+  end
+
+  // stage 2: products
+  logic               s2_valid;
+  logic               s2_first;
+  logic               s2_last;
+  logic [2:0]         s2_group;
+  logic [4:0]         s2_tag;
+  logic signed [24:0] s2_product [4][4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_first <= s1_first;
+    s2_last <= s1_last;
+    s2_group <= s1_group;
+    s2_tag <= s1_tag;
+    for (int l = 0; l < 4; l++) begin
+      for (int m = 0; m < 4; m++) begin
+        s2_product[l][m] <= s1_operand[m][l & 1] * s1_coefficient[l][m];
+      end
+    end
+  end
+
+  // stage 3: lane sums
+  logic               s3_valid;
+  logic               s3_first;
+  logic               s3_last;
+  logic [2:0]         s3_group;
+  logic [4:0]         s3_tag;
+  logic signed [26:0] s3_sum [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_first <= s2_first;
+    s3_last <= s2_last;
+    s3_group <= s2_group;
+    s3_tag <= s2_tag;
+    for (int l = 0; l < 4; l++) begin
+      s3_sum[l] <= (27'(s2_product[l][0]) + 27'(s2_product[l][1])) + (27'(s2_product[l][2]) + 27'(s2_product[l][3]));
+    end
+  end
+
+  // stage 4: accumulate over chunks
+  logic               s4_valid;
+  logic [2:0]         s4_group;
+  logic [4:0]         s4_tag;
+  logic signed [28:0] s4_total [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid && s3_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid) begin
+      s4_group <= s3_group;
+      s4_tag <= s3_tag;
+      for (int l = 0; l < 4; l++) begin
+        s4_total[l] <= (s3_first ? 29'sd0 : s4_total[l]) + 29'(s3_sum[l]);
+      end
+    end
+  end
+
+  // stage 5: inverse butterfly
+  logic               s5_valid;
+  logic [2:0]         s5_group;
+  logic [4:0]         s5_tag;
+  logic signed [29:0] s5_value [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s4_valid) begin
+      s5_group <= s4_group;
+      s5_tag <= s4_tag;
+      if (inverse) begin
+        s5_value[0] <= 30'(s4_total[0]) + 30'(s4_total[1]);
+        s5_value[1] <= 30'(s4_total[2]) + 30'(s4_total[3]);
+        s5_value[2] <= 30'(s4_total[2]) - 30'(s4_total[3]);
+        s5_value[3] <= 30'(s4_total[0]) - 30'(s4_total[1]);
+      end else begin
+        for (int l = 0; l < 4; l++) begin
+          s5_value[l] <= 30'(s4_total[l]);
+        end
+      end
+    end
+  end
+
+  // stage 6: rounding, scaling and clipping
+  logic               s6_valid;
+  logic [2:0]         s6_group;
+  logic [4:0]         s6_tag;
+  logic signed [15:0] s6_value [4];
+  logic [3:0]         scale;
+
+  always_comb begin
+    case (pass)
+      PASS_FROW: scale = 4'(log2n) + 4'd1;
+      PASS_FCOL: scale = 4'(log2n) + 4'd6;
+      PASS_ICOL: scale = 4'd7;
+      default:   scale = 4'd10;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s6_valid <= 1'b0;
+    end else begin
+      s6_valid <= s5_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s5_valid) begin
+      s6_group <= s5_group;
+      s6_tag <= s5_tag;
+      for (int l = 0; l < 4; l++) begin
+        logic signed [29:0] shifted;
+        shifted = (s5_value[l] + (30'sd1 <<< (scale - 4'd1))) >>> scale;
+        // the inverse row keeps 12 bits, enough for the reconstruction clip
+        if (pass == 2'd3) begin
+          s6_value[l] <= (shifted > 30'sd2047) ? 16'sd2047 : (shifted < -30'sd2048) ? -16'sd2048 : 16'(shifted);
+        end else if (pass == PASS_FROW) begin
+          s6_value[l] <= 16'(shifted);
+        end else begin
+          s6_value[l] <= (shifted > 30'sd32767) ? 16'sd32767 : (shifted < -30'sd32768) ? -16'sd32768 : 16'(shifted);
+        end
+      end
+    end
+  end
+
+  // output words, with the inverse halves paired into whole words
+  logic signed [15:0] held [4];
+  logic               held_pending;
+  logic [2:0]         held_segment;
+  logic [2:0]         segment_count;
+
+  assign segment_count = 3'((6'd1 << log2n) / 6'd4);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      held_pending <= 1'b0;
+    end else begin
+      out_valid <= 1'b0;
+      held_pending <= 1'b0;
+      if (s6_valid && (!inverse || log2n == 3'd2 || s6_group[0])) begin
+        out_valid <= 1'b1;
+      end
+      if (s6_valid && inverse && log2n != 3'd2 && s6_group[0]) begin
+        held_pending <= 1'b1;
+      end
+      if (held_pending) begin
+        out_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_pass <= pass;
+    if (held_pending) begin
+      out_segment <= held_segment;
+      for (int l = 0; l < 4; l++) begin
+        out_data[16*l +: 16] <= held[l];
+      end
+    end else if (s6_valid) begin
+      out_tag <= s6_tag;
+      if (!inverse) begin
+        out_segment <= s6_group;
+        for (int l = 0; l < 4; l++) begin
+          out_data[16*l +: 16] <= s6_value[l];
+        end
+      end else if (log2n == 3'd2) begin
+        out_segment <= 3'd0;
+        out_data <= {s6_value[3], s6_value[2], s6_value[1], s6_value[0]};
+      end else if (s6_group[0]) begin
+        out_segment <= s6_group >> 1;
+        out_data <= {s6_value[1], s6_value[0], held[1], held[0]};
+      end
+    end
+    if (s6_valid && inverse) begin
+      if (!s6_group[0]) begin
+        held[0] <= s6_value[0];
+        held[1] <= s6_value[1];
+        held[2] <= s6_value[2];
+        held[3] <= s6_value[3];
+      end else begin
+        held_segment <= segment_count - 3'd1 - (s6_group >> 1);
+        held[0] <= s6_value[2];
+        held[1] <= s6_value[3];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,132 @@
+module cmd_xform_quant (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [14:0] scale,
+  input  logic [29:0] rounding,
+  input  logic [4:0]  shift,
+
+  input  logic        in_valid,
+  input  logic [4:0]  in_tag,
+  input  logic [2:0]  in_segment,
+  input  logic [63:0] in_data,
+
+  output logic        out_valid,
+  output logic [4:0]  out_tag,
+  output logic [2:0]  out_segment,
+  output logic [63:0] out_data,
+  output logic [6:0]  out_rate,
+  output logic        out_nonzero
+);
+
+  // magnitude products, split to fit the cycle
+  logic        s1_valid;
+  logic [4:0]  s1_tag;
+  logic [2:0]  s1_segment;
+  logic [3:0]  s1_negative;
+  logic [22:0] s1_high [4];
+  logic [23:0] s1_low [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_tag <= in_tag;
+    s1_segment <= in_segment;
+    for (int i = 0; i < 4; i++) begin
+      logic signed [15:0] value;
+      logic [15:0]        magnitude;
+      value = in_data[16*i +: 16];
+      magnitude = value[15] ? 16'(-value) : 16'(value);
+      s1_negative[i] <= value[15];
+      s1_high[i] <= magnitude * scale[14:8];
+      s1_low[i] <= magnitude * scale[7:0];
+    end
+  end
+
+  // sum with rounding
+  logic        s2_valid;
+  logic [4:0]  s2_tag;
+  logic [2:0]  s2_segment;
+  logic [3:0]  s2_negative;
+  logic [30:0] s2_product [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_tag <= s1_tag;
+    s2_segment <= s1_segment;
+    s2_negative <= s1_negative;
+    for (int i = 0; i < 4; i++) begin
+      s2_product[i] <= {s1_high[i], 8'd0} + 31'(s1_low[i]) + 31'(rounding);
+    end
+  end
+
+  // shift, limit, sign and rate
+  logic        s3_valid;
+  logic [4:0]  s3_tag;
+  logic [2:0]  s3_segment;
+  logic [63:0] s3_data;
+  logic [4:0]  s3_rate [4];
+  logic        s3_nonzero;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [3:0] nonzero;
+    s3_tag <= s2_tag;
+    s3_segment <= s2_segment;
+    for (int i = 0; i < 4; i++) begin
+      logic [30:0] shifted;
+      logic [14:0] level;
+      logic [3:0]  length;
+      shifted = s2_product[i] >> shift;
+      level = (shifted > 31'd32767) ? 15'd32767 : 15'(shifted);
+      length = 4'd0;
+      for (int b = 0; b < 15; b++) begin
+        if (level[b]) begin
+          length = 4'(b + 1);
+        end
+      end
+      nonzero[i] = level != 15'd0;
+      s3_rate[i] <= nonzero[i] ? {length, 1'b1} : 5'd0;
+      s3_data[16*i +: 16] <= s2_negative[i] ? -{1'b0, level} : {1'b0, level};
+    end
+    s3_nonzero <= |nonzero;
+  end
+
+  // outputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_tag <= s3_tag;
+    out_segment <= s3_segment;
+    out_data <= s3_data;
+    out_rate <= (7'(s3_rate[0]) + 7'(s3_rate[1])) + (7'(s3_rate[2]) + 7'(s3_rate[3]));
+    out_nonzero <= s3_nonzero;
+  end
+
+endmodule
