@@ -1,8 +1,12 @@
+import os
 import random
+import shutil
+from collections import Counter
 
 import pytest
 
 import cmd_model as m
+import gen_cases
 
 
 def flat(value, width, height):
@@ -128,3 +132,34 @@ def test_beat_packing_round_trip():
     assert m.unpack_orig(m.pack_orig(cb, cr)) == (cb, cr)
     assert m.pack_luma(luma)[17] & 1023 == luma[2][4]
     assert m.pack_orig(cb, cr)[9] >> 40 & 1023 == cr[1][4]
+
+
+def test_coverage_check_refuses_a_candidate_that_never_wins():
+    stats = {"work8": dict(winner=Counter(range(11)), second_won=2, dm_angular=1)}
+    gen_cases.check_coverage(stats)
+    stats["work8"]["winner"][m.TS2_T] = 0
+    with pytest.raises(SystemExit):
+        gen_cases.check_coverage(stats)
+
+
+def test_ring_check_refuses_stores_that_differ_from_the_picture():
+    desc = m.Descriptor(1, 1, 2, 2, 0, 0, 5, 1, 1, 0, 0, 0, 0)
+    store = [(500, 510, 520)] * 64
+    rings = m.rings(store, store, 8, 8, 3, 3, 1, 1, 0, 0)
+    gen_cases.check_rings("test", desc, rings, rings)
+    changed = list(store)
+    changed[9] = (501, 510, 520)
+    with pytest.raises(SystemExit):
+        gen_cases.check_rings("test", desc, rings, m.rings(changed, store, 8, 8, 3, 3, 1, 1, 0, 0))
+
+
+def test_committed_short_case_matches_the_generator(tmp_path):
+    case, config, quadrants, words, records, dec, coef, rec = gen_cases.build("short")
+    fresh = str(tmp_path / "fresh")
+    gen_cases.write_case(fresh, "short", case, config, quadrants, words, dec, coef, rec)
+    assert gen_cases.compare(fresh, os.path.join(gen_cases.CASE_DIRECTORY, "short")) == []
+    edited = str(tmp_path / "edited")
+    shutil.copytree(fresh, edited)
+    with open(os.path.join(edited, "dec.hex"), "a") as f:
+        f.write("00000000\n")
+    assert gen_cases.compare(fresh, edited) == [os.path.join(edited, "dec.hex")]
