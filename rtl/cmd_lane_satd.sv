@@ -1,0 +1,234 @@
+module cmd_lane_satd (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        window_valid,
+  input  logic        window_first,
+  input  logic        window_last,
+  input  logic [1:0]  window_index,
+  input  logic [39:0] pred_cb,
+  input  logic [39:0] pred_cr,
+  input  logic [39:0] orig_cb,
+  input  logic [39:0] orig_cr,
+  output logic        satd_valid,
+  output logic [23:0] satd
+);
+
+  // residual and 2x2 hadamard of the window
+  logic signed [10:0] residual [2][4];
+  logic signed [11:0] row_sum [2][2];
+  logic signed [11:0] row_difference [2][2];
+  logic signed [12:0] window_coef [2][4];
+
+  for (genvar n = 0; n < 4; n++) begin : g_residual
+    assign residual[0][n] = $signed({1'b0, orig_cb[n*10 +: 10]}) - $signed({1'b0, pred_cb[n*10 +: 10]});
+    assign residual[1][n] = $signed({1'b0, orig_cr[n*10 +: 10]}) - $signed({1'b0, pred_cr[n*10 +: 10]});
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_window
+    for (genvar r = 0; r < 2; r++) begin : g_row
+      assign row_sum[p][r] = residual[p][2*r] + residual[p][2*r + 1];
+      assign row_difference[p][r] = residual[p][2*r] - residual[p][2*r + 1];
+    end
+    assign window_coef[p][0] = row_sum[p][0] + row_sum[p][1];
+    assign window_coef[p][1] = row_difference[p][0] + row_difference[p][1];
+    assign window_coef[p][2] = row_sum[p][0] - row_sum[p][1];
+    assign window_coef[p][3] = row_difference[p][0] - row_difference[p][1];
+  end
+
+  logic              coef_valid;
+  logic              coef_first;
+  logic              coef_last;
+  logic [1:0]        coef_index;
+  logic signed [12:0] coef [2][4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coef_valid <= 1'b0;
+    end else begin
+      coef_valid <= window_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_valid) begin
+      coef_first <= window_first;
+      coef_last <= window_last;
+      coef_index <= window_index;
+      coef <= window_coef;
+    end
+  end
+
+  // block store
+  // coefficient c of the four windows is combined 3 + c cycles after the
+  // block's first window, so window 0's coefficients 2 and 3 and window 1's
+  // coefficient 3 are copied once before the next block overwrites them
+  logic signed [12:0] hold [2][4][4];
+  logic signed [12:0] late [2][3];
+  logic [2:0]         group_pending;
+  logic               group_issue;
+  logic               block_first;
+  logic               group_first;
+  logic               group_last;
+
+  assign group_issue = coef_valid && coef_index == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_pending <= '0;
+    end else begin
+      group_pending <= {group_pending[1:0], group_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (coef_valid) begin
+      hold[0][coef_index] <= coef[0];
+      hold[1][coef_index] <= coef[1];
+    end
+    if (coef_valid && coef_index == 2'd0) begin
+      block_first <= coef_first;
+    end
+    if (group_issue) begin
+      group_first <= block_first;
+      group_last <= coef_last;
+    end
+    if (group_pending[0]) begin
+      late[0][0] <= hold[0][0][2];
+      late[0][1] <= hold[0][0][3];
+      late[1][0] <= hold[1][0][2];
+      late[1][1] <= hold[1][0][3];
+    end
+    if (group_pending[1]) begin
+      late[0][2] <= hold[0][1][3];
+      late[1][2] <= hold[1][1][3];
+    end
+  end
+
+  // outer 2x2 hadamard across the windows, one coefficient a cycle
+  logic               group_valid;
+  logic [1:0]         group_index;
+  logic signed [12:0] operand [2][4];
+  logic signed [13:0] pair_sum [2][2];
+  logic signed [13:0] pair_difference [2][2];
+  logic signed [14:0] group_coef [2][4];
+  logic [13:0]        group_magnitude [2][4];
+
+  assign group_valid = group_issue || (|group_pending);
+
+  always_comb begin
+    if (group_pending[0]) begin
+      group_index = 2'd1;
+    end else if (group_pending[1]) begin
+      group_index = 2'd2;
+    end else if (group_pending[2]) begin
+      group_index = 2'd3;
+    end else begin
+      group_index = 2'd0;
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_group
+    always_comb begin
+      case (group_index)
+        2'd0: operand[p] = '{hold[p][0][0], hold[p][1][0], hold[p][2][0], coef[p][0]};
+        2'd1: operand[p] = '{hold[p][0][1], hold[p][1][1], hold[p][2][1], hold[p][3][1]};
+        2'd2: operand[p] = '{late[p][0], hold[p][1][2], hold[p][2][2], hold[p][3][2]};
+        default: operand[p] = '{late[p][1], late[p][2], hold[p][2][3], hold[p][3][3]};
+      endcase
+    end
+
+    for (genvar r = 0; r < 2; r++) begin : g_pair
+      assign pair_sum[p][r] = operand[p][2*r] + operand[p][2*r + 1];
+      assign pair_difference[p][r] = operand[p][2*r] - operand[p][2*r + 1];
+    end
+    assign group_coef[p][0] = pair_sum[p][0] + pair_sum[p][1];
+    assign group_coef[p][1] = pair_difference[p][0] + pair_difference[p][1];
+    assign group_coef[p][2] = pair_sum[p][0] - pair_sum[p][1];
+    assign group_coef[p][3] = pair_difference[p][0] - pair_difference[p][1];
+
+    for (genvar n = 0; n < 4; n++) begin : g_magnitude
+      assign group_magnitude[p][n] = group_coef[p][n][14] ? 14'(-group_coef[p][n]) : group_coef[p][n][13:0];
+    end
+  end
+
+  logic        magnitude_valid;
+  logic [1:0]  magnitude_index;
+  logic        magnitude_first;
+  logic        magnitude_last;
+  logic [13:0] magnitude [2][4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      magnitude_valid <= 1'b0;
+    end else begin
+      magnitude_valid <= group_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_valid) begin
+      magnitude_index <= group_index;
+      magnitude_first <= group_issue ? block_first : group_first;
+      magnitude_last <= group_issue ? coef_last : group_last;
+      magnitude <= group_magnitude;
+    end
+  end
+
+  // block sums
+  logic [15:0] magnitude_sum [2];
+  logic [17:0] block_sum [2];
+  logic        block_valid;
+  logic        block_first_sum;
+  logic        block_last_sum;
+
+  for (genvar p = 0; p < 2; p++) begin : g_sum
+    assign magnitude_sum[p] = 16'(magnitude[p][0]) + 16'(magnitude[p][1])
+                            + 16'(magnitude[p][2]) + 16'(magnitude[p][3]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_valid <= 1'b0;
+    end else begin
+      block_valid <= magnitude_valid && magnitude_index == 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (magnitude_valid) begin
+      block_first_sum <= magnitude_first;
+      block_last_sum <= magnitude_last;
+      for (int p = 0; p < 2; p++) begin
+        if (magnitude_index == 2'd0) begin
+          block_sum[p] <= 18'(magnitude_sum[p]);
+        end else begin
+          block_sum[p] <= block_sum[p] + 18'(magnitude_sum[p]);
+        end
+      end
+    end
+  end
+
+  // unit total
+  logic [16:0] block_cost [2];
+  logic [17:0] block_total;
+  logic [23:0] total;
+
+  assign block_cost[0] = 17'((block_sum[0] + 18'd1) >> 1);
+  assign block_cost[1] = 17'((block_sum[1] + 18'd1) >> 1);
+  assign block_total = 18'(block_cost[0]) + 18'(block_cost[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      total <= '0;
+      satd_valid <= 1'b0;
+    end else begin
+      satd_valid <= block_valid && block_last_sum;
+      if (block_valid) begin
+        total <= (block_first_sum ? 24'd0 : total) + 24'(block_total);
+      end
+    end
+  end
+
+  assign satd = total;
+
+endmodule
