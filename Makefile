@@ -1,0 +1,126 @@
+include flow/config.mk
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+FLOW := build/flow
+LOGS := $(FLOW)/logs
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+STAMP = $(PYTHON) scripts/stamp.py $@
+CONFIG := flow/config.mk
+RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+CHECK_CASES := $(wildcard tests/cases/floorplan_bad/*.def)
+
+export TMPDIR := /tmp
+export PYTHONDONTWRITEBYTECODE := 1
+
+.PHONY: all platform synth floorplan macros pins pdn place check-floorplan check-floorplan-bad \
+	ir-estimate signoff-validate signoff-bench signoff-early ci clean FORCE
+
+all: place
+
+# platform
+$(FLOW)/platform.sum: FORCE
+	$(STAMP) scripts/make_stack.py value:$(FLOW_HOME)
+
+build/platform/manifest.txt: $(FLOW)/platform.sum
+	$(PYTHON) scripts/make_stack.py --out build/platform
+
+platform: build/platform/manifest.txt
+
+# synthesis
+$(FLOW)/synth.sum: build/platform/manifest.txt FORCE
+	$(STAMP) flow/synth.tcl $(DESIGN_JSON) $(RTL) build/platform/manifest.txt section:$(CONFIG):platform section:$(CONFIG):synthesis
+
+$(FLOW)/1_synth.v: $(FLOW)/synth.sum
+	mkdir -p $(LOGS) $(FLOW)/reports
+	rm -f $@
+	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+	tail -n 40 $(FLOW)/reports/synth_stat.txt
+
+synth: $(FLOW)/1_synth.v
+
+# floorplan, scan flops and keep-out
+$(FLOW)/floorplan.sum: $(FLOW)/1_synth.v FORCE
+	$(STAMP) flow/floorplan.tcl flow/common.tcl $(FLOW)/1_synth.v section:$(CONFIG):floorplan constraints/func.sdc
+
+$(FLOW)/2_floorplan.odb: $(FLOW)/floorplan.sum
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+floorplan: $(FLOW)/2_floorplan.odb
+
+# macros, rows and taps
+$(FLOW)/macros.sum: $(FLOW)/2_floorplan.odb FORCE
+	$(STAMP) flow/macros.tcl flow/common.tcl $(FLOW)/2_floorplan.odb section:$(CONFIG):macros
+
+$(FLOW)/3_macros.odb: $(FLOW)/macros.sum
+	$(OPENROAD) flow/macros.tcl 2>&1 | tee $(LOGS)/3_macros.log
+
+macros: $(FLOW)/3_macros.odb
+
+# pins
+$(FLOW)/pins.sum: $(FLOW)/3_macros.odb FORCE
+	$(STAMP) flow/pins.tcl flow/common.tcl $(FLOW)/3_macros.odb section:$(CONFIG):pins
+
+$(FLOW)/4_pins.odb: $(FLOW)/pins.sum
+	$(OPENROAD) flow/pins.tcl 2>&1 | tee $(LOGS)/4_pins.log
+
+pins: $(FLOW)/4_pins.odb
+
+# power grid
+$(FLOW)/pdn.sum: $(FLOW)/4_pins.odb FORCE
+	$(STAMP) flow/pdn.tcl flow/common.tcl scripts/ir_estimate.py $(FLOW)/4_pins.odb section:$(CONFIG):power\ grid
+
+$(FLOW)/5_pdn.odb: $(FLOW)/pdn.sum
+	$(PYTHON) scripts/ir_estimate.py | tee $(LOGS)/5_ir_estimate.log
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/5_pdn.log
+
+pdn: $(FLOW)/5_pdn.odb
+
+# placement
+$(FLOW)/place.sum: $(FLOW)/5_pdn.odb FORCE
+	$(STAMP) flow/place.tcl flow/common.tcl flow/picture.py $(FLOW)/5_pdn.odb constraints/func.sdc section:$(CONFIG):placement
+
+$(FLOW)/6_place.odb: $(FLOW)/place.sum
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/6_place.log
+	$(PYTHON_EXE) flow/picture.py $(FLOW)/6_place.def $(FLOW)/reports/6_place.png
+
+place: $(FLOW)/6_place.odb
+
+# own checks
+check-floorplan: $(FLOW)/6_place.odb
+	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/6_place.odb
+
+check-floorplan-bad: $(FLOW)/6_place.odb
+	test -n "$(CHECK_CASES)"
+	for case in $(CHECK_CASES); do \
+	  if $(OPENROAD) -python scripts/check_floorplan.py $$case > $(LOGS)/$$(basename $$case .def).log 2>&1; then \
+	    echo "the check passed the bad input $$case"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(LOGS)/$$(basename $$case .def).log; \
+	done
+
+ir-estimate:
+	$(PYTHON) scripts/ir_estimate.py
+
+# sign-off
+signoff-validate:
+	signoff validate signoff/blackbuck_cmd.toml
+
+signoff-bench:
+	signoff run signoff/blackbuck_cmd.toml --only lock,design,bench
+
+signoff-early: $(FLOW)/6_place.odb
+	signoff run signoff/blackbuck_cmd.toml --early $(FLOW)/6_place.odb
+
+ci:
+	$(MAKE) signoff-validate
+	$(MAKE) -j2 signoff-bench place
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+	$(MAKE) signoff-early
+
+clean:
+	rm -rf $(FLOW) build/platform

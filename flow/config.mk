@@ -1,0 +1,77 @@
+# platform
+export DESIGN_NAME = blackbuck_cmd
+export DESIGN_JSON ?= design.json
+export PLATFORM_DIR = build/platform
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_7m.lef
+export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export MACRO_NAMES = fakeram_256x64 fakeram_256x128
+export SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122 OA_$(vt)_SS_nldm_211120 SIMPLE_$(vt)_SS_nldm_211120 SEQ_$(vt)_SS_nldm_220123,$(PLATFORM_DIR)/lib/asap7sc7p5t_$(group).lib))
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/fakeram_256x64.lib $(PLATFORM_DIR)/lib/fakeram_256x128.lib
+export SET_RC_TCL = $(PLATFORM_DIR)/openroad/set_rc.tcl
+export MAKE_TRACKS_TCL = $(PLATFORM_DIR)/openroad/make_tracks.tcl
+export KLAYOUT_TECH = $(PLATFORM_DIR)/klayout/asap7.lyt
+export THREADS = 4
+
+# synthesis
+export SYNTH_PERIOD_PS = 952
+export SYNTH_VT = LVT
+export FLOP_VT = LVT
+export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL* *DFFASRHQN*
+export CLOCK_GATE = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 4
+export TIE_HIGH = TIEHIx1_ASAP7_75t_L H
+export TIE_LOW = TIELOx1_ASAP7_75t_L L
+export PORT_BUFFER = BUFx2_ASAP7_75t_L A Y
+
+# floorplan
+export ASPECT = 1.4
+export UTILIZATION = 0.52
+export KEEPOUT_SHARE = 0.14
+export KEEPOUT_LAYERS = M1 M2 M3 M4 M5
+export CORE_MARGIN = 1.08
+export SITE = asap7sc7p5t
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+export ROW_MIN_WIDTH = 14
+export SCAN_CHAINS = 16
+
+# macros
+export MACRO_CHANNEL = 10
+export MACRO_HALO = 2
+export MACRO_CTU = u_east.*ctu*
+export MACRO_COEF = u_east.*coef*
+
+# pins
+export PIN_LAYER_SIDE = M4
+export PIN_LAYER_SOUTH = M5
+
+# power grid
+export SUPPLY_VOLTS = 0.63
+export RAIL_CURRENT_MA = 104
+export IR_LIMIT_PCT = 2.5
+export RAIL_WIDTH = 0.018
+export RAIL_PITCH = 0.54
+export M7_WIDTH = 0.544
+export M7_PITCH = 6.48
+export M7_OFFSET = 1.62
+export M6_WIDTH = 0.288
+export M6_PITCH = 5.4
+export M6_OFFSET = 0.513
+export M5_WIDTH = 0.12
+export M5_PITCH = 1.08
+export M5_OFFSET = 0.3
+export M7_SHARE_MAX = 0.25
+export M6_SHARE_MAX = 0.15
+export M67_CUT_PITCH = 0.078
+
+# placement
+export PLACE_DENSITY = 0.62
+export PLACE_PADDING = 1
+export REPAIR_VT = LVT SLVT
+export SLVT_SHARE_MAX = 0.32
+export SETUP_MARGIN_PS = 0
+export CLOCK_WIRE_LAYER = M5
+export SIGNAL_LAYERS = M2-M7
+export CLOCK_LAYERS = M4-M7
+export LAYER_ADJUSTMENT = 0.25

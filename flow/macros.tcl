@@ -1,0 +1,135 @@
+source flow/common.tcl
+read_stage 2_floorplan
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+set keepout_left [microns [$keepout xMin]]
+set keepout_bottom [microns [$keepout yMin]]
+set channel $::env(MACRO_CHANNEL)
+set halo $::env(MACRO_HALO)
+
+proc group_of {master pattern} {
+  set found {}
+  foreach inst [instances_of $master] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found
+}
+
+proc expect {insts count what} {
+  if {[llength $insts] != $count} {
+    error "macros: expected $count $what, found [llength $insts]"
+  }
+}
+
+# place at the lower-left corner, pins on the west edge for R0 and on the east edge for MY
+proc put {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+set luma [group_of fakeram_256x64 u_luma_fetch.*]
+set above [group_of fakeram_256x64 u_neighbor.*]
+set transpose [group_of fakeram_256x64 u_xform.*]
+set ctu [group_of fakeram_256x128 $::env(MACRO_CTU)]
+set coef [group_of fakeram_256x128 $::env(MACRO_COEF)]
+expect $luma 8 "luma banks in u_luma_fetch"
+expect $above 4 "above-row buffers in u_neighbor"
+expect $transpose 4 "transpose buffers in u_xform"
+expect $ctu 4 "CTU chroma buffers in u_east"
+expect $coef 2 "coefficient buffers in u_east"
+
+set narrow [microns [[[lindex $luma 0] getMaster] getWidth]]
+set short [microns [[[lindex $luma 0] getMaster] getHeight]]
+set tall [microns [[[lindex $ctu 0] getMaster] getHeight]]
+
+# luma banks, one set in each west corner, pins east towards cmd_west and the fetch
+set columns [list $core_left [expr {$core_left + $narrow + $channel}]]
+set north [expr {$core_top - $short}]
+set south $core_bottom
+foreach inst $luma index {0 1 2 3 4 5 6 7} {
+  set x [lindex $columns [expr {$index % 2}]]
+  set row [expr {($index / 2) % 2}]
+  if {$index < 4} {
+    set y [expr {$north - $row * ($short + $halo)}]
+  } else {
+    set y [expr {$south + $row * ($short + $halo)}]
+  }
+  put $inst $x $y MY
+}
+
+# CTU chroma and above-row buffers, three columns at mid-width with pins west towards the lanes
+set pitch [expr {$narrow + $channel}]
+set first [expr {($core_left + $core_right) / 2 - 1.5 * $pitch + $channel}]
+set last_right [expr {$first + 2 * $pitch + $narrow}]
+if {$last_right + $halo > $keepout_left} {
+  set first [expr {$first - ($last_right + $halo - $keepout_left)}]
+}
+set middle [expr {($core_bottom + $core_top) / 2}]
+foreach column [list [lrange $ctu 0 1] [lrange $ctu 2 3] $above] index {0 1 2} {
+  set height [expr {-$halo}]
+  foreach inst $column {
+    set height [expr {$height + [microns [[$inst getMaster] getHeight]] + $halo}]
+  }
+  set x [expr {$first + $index * $pitch}]
+  set y [expr {$middle - $height / 2}]
+  foreach inst $column {
+    put $inst $x $y R0
+    set y [expr {$y + [microns [[$inst getMaster] getHeight]] + $halo}]
+  }
+}
+set columns_right [expr {$first + 2 * $pitch + $narrow}]
+
+# coefficient buffers in the south-east corner, pins west towards cmd_xform and cmd_east
+foreach inst $coef index {0 1} {
+  put $inst [expr {$core_right - $narrow - $index * $pitch}] $core_bottom R0
+}
+
+# transpose buffers east of the columns, pins east towards cmd_xform
+foreach inst $transpose index {0 1 2 3} {
+  set x [expr {$columns_right + $halo + ($index % 2) * $pitch}]
+  set y [expr {$core_bottom + ($index / 2) * ($short + $halo)}]
+  put $inst $x $y MY
+}
+
+# legality: inside the core, apart by their halos and channels, clear of the keep-out
+set macros [concat $luma $above $transpose $ctu $coef]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macros: [$inst getName] leaves the core"
+  }
+  if {[$box xMax] > [dbu [expr {$keepout_left - $halo}]] && [$box yMax] > [dbu [expr {$keepout_bottom - $halo}]]} {
+    error "macros: [$inst getName] reaches into the keep-out"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set near [$other getBBox]
+    set gap [dbu [expr {$halo - 0.001}]]
+    if {[$box xMin] < [$near xMax] + $gap && [$near xMin] < [$box xMax] + $gap &&
+        [$box yMin] < [$near yMax] + $gap && [$near yMin] < [$box yMax] + $gap} {
+      error "macros: [$inst getName] and [$other getName] are closer than the halo"
+    }
+  }
+}
+puts "macros: [llength $macros] placed"
+
+# rows and taps
+# rows left narrower than the tap rule allows, such as the pin channels, are removed
+tapcell \
+  -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL) \
+  -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $halo \
+  -halo_width_y $halo \
+  -row_min_width $::env(ROW_MIN_WIDTH)
+
+write_stage 3_macros

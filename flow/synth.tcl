@@ -1,0 +1,87 @@
+package require json
+
+set out build/flow
+set design [json::json2dict [read [open $::env(DESIGN_JSON)]]]
+set top [dict get $design top]
+
+proc lib_files {pattern} {
+  lsort [glob $::env(PLATFORM_DIR)/lib/$pattern]
+}
+
+# cell views
+set flop_lib [lindex [lib_files "asap7sc7p5t_SEQ_$::env(FLOP_VT)_SS_*.lib"] 0]
+set map_libs {}
+foreach vt $::env(SYNTH_VT) {
+  lappend map_libs {*}[lib_files "asap7sc7p5t_*_${vt}_SS_*.lib"]
+}
+foreach lib [concat $map_libs [lib_files "asap7sc7p5t_SEQ_RVT_SS_*.lib"]] {
+  yosys read_liberty -lib $lib
+}
+foreach lib $::env(MACRO_LIBS) {
+  yosys read_liberty -lib $lib
+}
+
+# design
+set files {}
+foreach file [dict get $design files] {
+  lappend files $file
+}
+set includes {}
+foreach folder [dict get $design inc] {
+  lappend includes -I $folder
+}
+yosys read_slang --top $top {*}$includes {*}$files
+yosys hierarchy -check -top $top
+
+# generic synthesis
+yosys synth -flatten -top $top -noabc
+yosys opt_clean -purge
+
+# clock gates ahead of flop mapping
+# the synchronous reset is first moved under the enable, so that each gate opens during reset
+yosys dfflegalize -cell {$_SDFFCE_PP0P_} x -cell {$_SDFFCE_PP1P_} x -cell {$_DFFE_PP_} x -cell {$_DFF_P_} x
+yosys dfflegalize -cell {$_DFFE_PP_} x -cell {$_DFF_P_} x
+yosys opt_merge
+yosys opt_clean
+yosys clockgate -pos $::env(CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# register names survive into the netlist for equivalence
+yosys splitnets
+yosys rename -wire t:*DFF*
+
+# flops, scan twins exist only for QN flops
+set dont_use {}
+foreach pattern $::env(DONT_USE) {
+  lappend dont_use -dont_use $pattern
+}
+yosys dfflibmap -liberty $flop_lib {*}$dont_use
+yosys opt -purge
+
+# logic
+set constraints $out/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell [lindex $::env(PORT_BUFFER) 0]"
+puts $handle "set_load 3.898"
+close $handle
+set liberty {}
+foreach lib [concat $map_libs $flop_lib] {
+  lappend liberty -liberty $lib
+}
+yosys abc -D $::env(SYNTH_PERIOD_PS) -constr $constraints {*}$liberty {*}$dont_use
+yosys opt_clean -purge
+
+# ties, port buffers and clean-up
+yosys hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+yosys setundef -zero
+yosys splitnets -ports
+yosys insbuf -buf {*}$::env(PORT_BUFFER)
+yosys opt_clean -purge
+yosys check -assert
+
+# reports
+set stat_libs {}
+foreach lib [concat $map_libs $flop_lib [lib_files "asap7sc7p5t_SEQ_RVT_SS_*.lib"] $::env(MACRO_LIBS)] {
+  lappend stat_libs -liberty $lib
+}
+yosys tee -q -o $out/reports/synth_stat.txt stat {*}$stat_libs
+yosys write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
