@@ -1,0 +1,384 @@
+module cmd_ctrl #(
+  parameter int LANES = 3
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 queue_valid,
+  output logic                 queue_ready,
+  input  logic [31:0]          queue_data,
+  input  logic [1:0]           set_full,
+  output logic                 set_release,
+  output logic                 set_release_index,
+
+  input  cmd_pkg::config_t     register_config,
+  input  logic                 commit_pending,
+  output logic                 commit_ack,
+  output cmd_pkg::config_t     core_config,
+  output logic                 core_idle,
+
+  output logic                 pass_start,
+  output logic                 pass_set,
+  output logic [31:0]          pass_desc,
+  input  logic                 pass_busy,
+  output logic                 gather_start,
+  output logic [31:0]          gather_desc,
+  input  logic                 gather_done,
+  output logic                 capture_enable,
+  input  logic                 edge_done,
+  output logic                 model_start,
+  output logic [31:0]          model_desc,
+  input  logic                 model_done,
+  input  logic [6*110-1:0]     models,
+
+  output logic [LANES-1:0]     lane_enable,
+  output logic [LANES*4-1:0]   lane_cand,
+  output logic [LANES*110-1:0] lane_model,
+  output logic [31:0]          lane_desc,
+  input  logic [LANES-1:0]     satd_valid,
+  output logic                 rank_clear,
+  input  logic [3:0]           rank_first,
+  input  logic [3:0]           rank_second,
+
+  output logic                 unit_start,
+  output logic [31:0]          unit_desc,
+  output logic [3:0]           unit_first,
+  output logic [3:0]           unit_second,
+  output logic                 unit_duplicate,
+  input  logic                 xform_ready,
+  output logic                 feed_second,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic                 win_valid
+  // verilator lint_on UNUSEDSIGNAL
+);
+
+  import cmd_pkg::*;
+
+  localparam int RANK_LATENCY = LANES + 2;
+  localparam logic [3:0] NO_CAND = 4'hf;
+
+  typedef enum logic [2:0] {
+    WAIT,
+    GATHER,
+    COST,
+    FEED_FIRST,
+    FEED_SECOND
+  } state_t;
+
+  state_t      state;
+  desc_t       desc;
+  desc_t       next_desc;
+  logic        have_next;
+  logic        current_set;
+  logic        edge_pending;
+
+  assign pass_desc = desc;
+  assign gather_desc = desc;
+  assign model_desc = desc;
+  assign lane_desc = desc;
+  assign unit_desc = desc;
+  assign pass_set = current_set;
+
+  // descriptor prefetch
+  assign queue_ready = !have_next;
+
+  // configuration copy
+  logic take_commit;
+  logic unit_go;
+
+  logic edge_clear;
+
+  assign edge_clear = !edge_pending || edge_done;
+  assign take_commit = state == WAIT && edge_clear && commit_pending && !commit_ack;
+  assign unit_go = state == WAIT && edge_clear && have_next && set_full[current_set] && !take_commit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_config <= CONFIG_RESET;
+      commit_ack <= 1'b0;
+    end else if (commit_ack) begin
+      commit_ack <= commit_pending;
+    end else if (take_commit) begin
+      core_config <= register_config;
+      commit_ack <= 1'b1;
+    end
+  end
+
+  // candidate list, less the one that DM duplicates
+  logic [5:0]  luma_mode;
+  logic        duplicate;
+  logic [3:0]  twin;
+  logic [10:0] candidates;
+
+  always_comb begin
+    luma_mode = next_desc.luma_mode > 6'd34 ? 6'd0 : next_desc.luma_mode;
+    duplicate = 1'b1;
+    case (luma_mode)
+      6'd0:    twin = CAND_DC;
+      6'd1:    twin = CAND_BI;
+      6'd10:   twin = CAND_HOR;
+      6'd26:   twin = CAND_VER;
+      default: begin
+        twin = CAND_DM;
+        duplicate = 1'b0;
+      end
+    endcase
+    candidates = '1;
+    if (duplicate && core_config.mode_bits[twin*4 +: 4] < core_config.mode_bits[3:0]) begin
+      candidates[CAND_DM] = 1'b0;
+    end else if (duplicate) begin
+      candidates[twin] = 1'b0;
+    end
+  end
+
+  // next round, planned a cycle ahead
+  logic [10:0]         remaining;
+  logic                first_round;
+  logic [10:0]         pool;
+  logic [10:0]         pick_mask;
+  logic [LANES*4-1:0]  pick_cand;
+  logic [LANES-1:0]    pick_enable;
+  logic                pick_model;
+  logic [10:0]         plan_mask;
+  logic [LANES*4-1:0]  plan_cand;
+  logic [LANES-1:0]    plan_enable;
+  logic                plan_model;
+
+  always_comb begin
+    pool = first_round ? remaining & 11'h01f : remaining;
+    pick_mask = '0;
+    pick_cand = {LANES{NO_CAND}};
+    pick_enable = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int cand = 10; cand >= 0; cand--) begin
+        if (pool[cand]) begin
+          pick_cand[lane*4 +: 4] = 4'(cand);
+          pick_enable[lane] = 1'b1;
+        end
+      end
+      if (pick_enable[lane]) begin
+        pick_mask[pick_cand[lane*4 +: 4]] = 1'b1;
+        pool[pick_cand[lane*4 +: 4]] = 1'b0;
+      end
+    end
+    pick_model = |pick_mask[10:5];
+  end
+
+  always_ff @(posedge clk) begin
+    plan_mask <= pick_mask;
+    plan_cand <= pick_cand;
+    plan_enable <= pick_enable;
+    plan_model <= pick_model;
+  end
+
+  // model of each lane's candidate, selected from lane_cand
+  logic [109:0] model_table [6];
+  logic [2:0]   model_index [LANES];
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      model_table[i] = models[i*110 +: 110];
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      model_index[lane] = 3'(lane_cand[lane*4 +: 4] - 4'd5);
+      if (model_index[lane][2]) begin
+        lane_model[lane*110 +: 110] = model_index[lane][0] ? model_table[5] : model_table[4];
+      end else begin
+        lane_model[lane*110 +: 110] = model_table[{1'b0, model_index[lane][1:0]}];
+      end
+    end
+  end
+
+  // issue conditions
+  logic             pass_idle;
+  logic             model_ready;
+  logic [1:0]       outstanding [LANES];
+  logic             outstanding_low;
+  logic             costing;
+  logic [3:0]       expected;
+  logic [3:0]       received;
+  logic [3:0]       arriving;
+  logic             last_result;
+  logic [2:0]       rank_wait;
+  logic             rank_ready;
+  logic             gathered;
+  logic             issue_first;
+  logic             issue_round;
+  logic             issue_feed;
+
+  always_comb begin
+    outstanding_low = 1'b1;
+    arriving = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (outstanding[lane] > 2'd1) begin
+        outstanding_low = 1'b0;
+      end
+      arriving = arriving + 4'(satd_valid[lane]);
+    end
+  end
+
+  assign pass_idle = !pass_busy && !pass_start;
+  assign last_result = costing && received + arriving == expected;
+  assign rank_ready = state == COST && remaining == '0 && !costing && rank_wait == '0;
+  assign issue_first = state == GATHER && (gather_done || gathered) && !gather_start;
+  assign issue_round = state == COST && remaining != '0 && pass_idle && outstanding_low && (!plan_model || model_ready);
+  assign issue_feed = rank_ready && xform_ready && pass_idle;
+
+  // sequencer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= WAIT;
+      have_next <= 1'b0;
+      current_set <= 1'b0;
+      edge_pending <= 1'b0;
+      remaining <= '0;
+      first_round <= 1'b0;
+      model_ready <= 1'b0;
+      costing <= 1'b0;
+      received <= '0;
+      rank_wait <= '0;
+      expected <= '0;
+      gathered <= 1'b0;
+      gather_start <= 1'b0;
+      model_start <= 1'b0;
+      rank_clear <= 1'b0;
+      pass_start <= 1'b0;
+      capture_enable <= 1'b0;
+      unit_start <= 1'b0;
+      feed_second <= 1'b0;
+      set_release <= 1'b0;
+      set_release_index <= 1'b0;
+      lane_enable <= '0;
+      lane_cand <= {LANES{NO_CAND}};
+      core_idle <= 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        outstanding[lane] <= '0;
+      end
+    end else begin
+      gather_start <= 1'b0;
+      model_start <= 1'b0;
+      rank_clear <= 1'b0;
+      pass_start <= 1'b0;
+      unit_start <= 1'b0;
+      set_release <= 1'b0;
+      core_idle <= state == WAIT && !edge_pending && !have_next && !queue_valid;
+
+      if (queue_valid && queue_ready) begin
+        have_next <= 1'b1;
+      end
+      if (edge_done) begin
+        edge_pending <= 1'b0;
+      end
+      if (model_done) begin
+        model_ready <= 1'b1;
+      end
+      if (capture_enable && pass_idle) begin
+        capture_enable <= 1'b0;
+      end
+
+      // results of the costing passes
+      if (costing) begin
+        received <= received + arriving;
+        for (int lane = 0; lane < LANES; lane++) begin
+          outstanding[lane] <= outstanding[lane] - 2'(satd_valid[lane]);
+        end
+      end
+      if (last_result) begin
+        costing <= 1'b0;
+        rank_wait <= 3'(RANK_LATENCY - 1);
+      end else if (rank_wait != '0) begin
+        rank_wait <= rank_wait - 3'd1;
+      end
+
+      case (state)
+        WAIT: begin
+          if (unit_go) begin
+            have_next <= 1'b0;
+            remaining <= candidates;
+            first_round <= 1'b1;
+            expected <= duplicate ? 4'd10 : 4'd11;
+            unit_duplicate <= duplicate;
+            gather_start <= 1'b1;
+            state <= GATHER;
+          end
+        end
+
+        GATHER: begin
+          if (gather_done) begin
+            gathered <= 1'b1;
+          end
+          if (issue_first) begin
+            gathered <= 1'b0;
+            model_start <= 1'b1;
+            model_ready <= 1'b0;
+            rank_clear <= 1'b1;
+            capture_enable <= 1'b1;
+            costing <= 1'b1;
+            received <= '0;
+            state <= COST;
+          end
+        end
+
+        COST: begin
+          if (issue_feed) begin
+            unit_start <= 1'b1;
+            unit_first <= rank_first;
+            unit_second <= rank_second;
+            feed_second <= 1'b0;
+            lane_enable <= LANES'(1);
+            lane_cand <= {{(LANES - 1){NO_CAND}}, rank_first};
+            pass_start <= 1'b1;
+            edge_pending <= 1'b1;
+            state <= FEED_FIRST;
+          end
+        end
+
+        FEED_FIRST: begin
+          if (pass_idle) begin
+            feed_second <= 1'b1;
+            lane_cand[3:0] <= unit_second;
+            pass_start <= 1'b1;
+            state <= FEED_SECOND;
+          end
+        end
+
+        FEED_SECOND: begin
+          if (pass_idle) begin
+            if (desc.last_in_quadrant) begin
+              set_release <= 1'b1;
+              set_release_index <= current_set;
+              current_set <= !current_set;
+            end
+            state <= WAIT;
+          end
+        end
+
+        default: begin
+          state <= WAIT;
+        end
+      endcase
+
+      // costing rounds
+      if (issue_first || issue_round) begin
+        remaining <= remaining & ~plan_mask;
+        first_round <= 1'b0;
+        lane_enable <= plan_enable;
+        lane_cand <= plan_cand;
+        pass_start <= 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          outstanding[lane] <= outstanding[lane] + 2'(plan_enable[lane]) - 2'(satd_valid[lane] && costing);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (unit_go) begin
+      desc <= next_desc;
+    end
+    if (queue_valid && queue_ready) begin
+      next_desc <= queue_data;
+    end
+  end
+
+endmodule
