@@ -436,14 +436,17 @@ module cmd_xform
   logic [8:0] reader_step;
   logic       reader_waiting;
   logic [3:0] landed_beats;
-  logic       vector_loaded;
+  logic [1:0] vector_loaded;
+  logic [5:0] start_vector;
   logic       engine_ready;
+  logic       engine_ready_soon;
+  logic       buffer_free;
   logic       engine_start;
   logic [8:0] step_count;
   logic       coef_fits;
   logic       rec_allowed;
 
-  assign engine_start = vector_loaded && engine_ready;
+  assign engine_start = engine_state && vector_loaded[start_vector[0]] && engine_ready;
 
   always_comb begin
     case (state)
@@ -569,8 +572,12 @@ module cmd_xform
     endcase
   end
 
+  // a buffer may be refilled once its vector is sure to start before the first beat lands
+  assign buffer_free = reader_vector <= start_vector + 6'd1
+                    || (reader_vector == start_vector + 6'd2 && vector_loaded[start_vector[0]] && engine_ready_soon);
+
   assign read_issue = reader_active && !read_blocked
-                   && (engine_state || (state == STATE_READOUT && coef_fits) || (state == STATE_RECONSTRUCT && rec_allowed)
+                   && ((engine_state && buffer_free) || (state == STATE_READOUT && coef_fits) || (state == STATE_RECONSTRUCT && rec_allowed)
                        || state == STATE_COPY);
 
   always_ff @(posedge clk) begin
@@ -595,19 +602,16 @@ module cmd_xform
     end else if (!reader_active && !reader_waiting) begin
       reader_active <= 1'b1;
     end else if (engine_state) begin
-      if (read_issue) begin
-        if (beat_last) begin
+      // run at most one vector ahead of the engine, the depth of the input buffers
+      if (read_issue && beat_last) begin
+        reader_beat <= '0;
+        reader_vector <= reader_vector + 6'd1;
+        if (vector_last) begin
           reader_active <= 1'b0;
           reader_waiting <= 1'b1;
-          reader_beat <= '0;
-        end else begin
-          reader_beat <= reader_beat + 4'd1;
         end
-      end
-      if (engine_start) begin
-        reader_waiting <= vector_last;
-        reader_vector <= reader_vector + 6'd1;
-        reader_active <= !vector_last;
+      end else if (read_issue) begin
+        reader_beat <= reader_beat + 4'd1;
       end
     end else if (read_issue) begin
       if (step_last) begin
@@ -681,6 +685,7 @@ module cmd_xform
   // stage 2: select lanes, form residuals, dequantize, reconstruct
   logic               r2_valid;
   beat_t              r2_kind;
+  logic [5:0]         r2_vector;
   logic [3:0]         r2_beat;
   logic [8:0]         r2_step;
   logic [4:0]         r2_row;
@@ -710,6 +715,7 @@ module cmd_xform
 
   always_ff @(posedge clk) begin
     r2_kind <= r1_kind;
+    r2_vector <= r1_vector;
     r2_beat <= r1_beat;
     r2_step <= r1_step;
     r2_row <= r1_row;
@@ -783,21 +789,24 @@ module cmd_xform
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       landed_beats <= '0;
-      vector_loaded <= 1'b0;
-    end else if (!engine_state) begin
+      vector_loaded <= '0;
+      start_vector <= '0;
+    end else if (!engine_state || pass_finished) begin
       landed_beats <= '0;
-      vector_loaded <= 1'b0;
+      vector_loaded <= '0;
+      start_vector <= '0;
     end else begin
       if (load_enable) begin
         if (landed_beats == beat_count - 4'd1) begin
           landed_beats <= '0;
-          vector_loaded <= 1'b1;
+          vector_loaded[r2_vector[0]] <= 1'b1;
         end else begin
           landed_beats <= landed_beats + 4'd1;
         end
       end
       if (engine_start) begin
-        vector_loaded <= 1'b0;
+        vector_loaded[start_vector[0]] <= 1'b0;
+        start_vector <= start_vector + 6'd1;
       end
     end
   end
@@ -813,13 +822,16 @@ module cmd_xform
     .clk         (clk),
     .rst_n       (rst_n),
     .load_enable (load_enable),
+    .load_buffer (r2_vector[0]),
     .load_beat   (load_beat),
     .load_data   (load_data),
     .start       (engine_start),
+    .start_buffer (start_vector[0]),
     .start_pass  (engine_pass),
     .start_log2n (engine_log2n),
-    .start_tag   (5'(reader_vector)),
+    .start_tag   (5'(start_vector)),
     .ready       (engine_ready),
+    .ready_soon  (engine_ready_soon),
     .out_valid   (engine_out_valid),
     .out_pass    (engine_out_pass),
     .out_tag     (engine_out_tag),

@@ -3,14 +3,17 @@ module cmd_xform_engine (
   input  logic               rst_n,
 
   input  logic               load_enable,
+  input  logic               load_buffer,
   input  logic [2:0]         load_beat,
   input  logic [63:0]        load_data,
 
   input  logic               start,
+  input  logic               start_buffer,
   input  logic [1:0]         start_pass,
   input  logic [2:0]         start_log2n,
   input  logic [4:0]         start_tag,
   output logic               ready,
+  output logic               ready_soon,
 
   output logic               out_valid,
   output logic [1:0]         out_pass,
@@ -47,14 +50,21 @@ module cmd_xform_engine (
     end
   endfunction
 
-  // input vector
+  // two input vectors, so that one loads while the other waits for the engine
+  logic signed [15:0] buffer [2][32];
   logic signed [15:0] vector [32];
 
   always_ff @(posedge clk) begin
     if (load_enable) begin
       for (int i = 0; i < 4; i++) begin
-        vector[{load_beat, 2'(i)}] <= load_data[16*i +: 16];
+        buffer[load_buffer][{load_beat, 2'(i)}] <= load_data[16*i +: 16];
       end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      vector[i] = buffer[start_buffer][i];
     end
   end
 
@@ -71,6 +81,12 @@ module cmd_xform_engine (
 
   assign issue_last = busy && group == last_group && chunk == last_chunk;
   assign ready = !busy || issue_last;
+
+  // ready within the next three cycles
+  logic [5:0] remaining;
+
+  assign remaining = 6'(last_group - group) * (6'(last_chunk) + 6'd1) + 6'(last_chunk - chunk);
+  assign ready_soon = !busy || remaining <= 6'd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
