@@ -54,7 +54,7 @@ module cmd_ctrl #(
 
   import cmd_pkg::*;
 
-  localparam int RANK_LATENCY = LANES + 2;
+  localparam int RANK_LATENCY = LANES + 4;
   localparam logic [3:0] NO_CAND = 4'hf;
 
   typedef enum logic [2:0] {
@@ -83,10 +83,9 @@ module cmd_ctrl #(
   assign queue_ready = !have_next;
 
   // configuration copy
+  logic edge_clear;
   logic take_commit;
   logic unit_go;
-
-  logic edge_clear;
 
   assign edge_clear = !edge_pending || edge_done;
   assign take_commit = state == WAIT && edge_clear && commit_pending && !commit_ack;
@@ -172,19 +171,14 @@ module cmd_ctrl #(
   end
 
   // model of each lane's candidate, selected from lane_cand
-  logic [109:0] model_table [6];
-  logic [2:0]   model_index [LANES];
+  logic [5:0] model_select [LANES];
 
   always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      model_table[i] = models[i*110 +: 110];
-    end
     for (int lane = 0; lane < LANES; lane++) begin
-      model_index[lane] = 3'(lane_cand[lane*4 +: 4] - 4'd5);
-      if (model_index[lane][2]) begin
-        lane_model[lane*110 +: 110] = model_index[lane][0] ? model_table[5] : model_table[4];
-      end else begin
-        lane_model[lane*110 +: 110] = model_table[{1'b0, model_index[lane][1:0]}];
+      lane_model[lane*110 +: 110] = '0;
+      for (int i = 0; i < 6; i++) begin
+        model_select[lane][i] = lane_cand[lane*4 +: 4] == 4'(i + 5);
+        lane_model[lane*110 +: 110] = lane_model[lane*110 +: 110] | ({110{model_select[lane][i]}} & models[i*110 +: 110]);
       end
     end
   end
@@ -199,7 +193,7 @@ module cmd_ctrl #(
   logic [3:0]       received;
   logic [3:0]       arriving;
   logic             last_result;
-  logic [2:0]       rank_wait;
+  logic [3:0]       rank_wait;
   logic             rank_ready;
   logic             gathered;
   logic             issue_first;
@@ -220,6 +214,8 @@ module cmd_ctrl #(
   assign pass_idle = !pass_busy && !pass_start;
   assign last_result = costing && received + arriving == expected;
   assign rank_ready = state == COST && remaining == '0 && !costing && rank_wait == '0;
+  // the plan of round 1 is registered one cycle after gather_start, so a
+  // gather_done in that cycle is held until the next
   assign issue_first = state == GATHER && (gather_done || gathered) && !gather_start;
   assign issue_round = state == COST && remaining != '0 && pass_idle && outstanding_low && (!plan_model || model_ready);
   assign issue_feed = rank_ready && xform_ready && pass_idle;
@@ -285,9 +281,9 @@ module cmd_ctrl #(
       end
       if (last_result) begin
         costing <= 1'b0;
-        rank_wait <= 3'(RANK_LATENCY - 1);
+        rank_wait <= 4'(RANK_LATENCY - 1);
       end else if (rank_wait != '0) begin
-        rank_wait <= rank_wait - 3'd1;
+        rank_wait <= rank_wait - 4'd1;
       end
 
       case (state)

@@ -14,7 +14,7 @@ module cmd_rank #(
 );
 
   // verilator lint_off UNUSEDPARAM
-  localparam int RANK_LATENCY = LANES + 2;
+  localparam int RANK_LATENCY = LANES + 4;
   // verilator lint_on UNUSEDPARAM
   localparam int DEPTH = 4;
 
@@ -72,7 +72,20 @@ module cmd_rank #(
   logic [LANES-1:0] pending;
   logic [23:0]      held_satd [LANES];
   logic [3:0]       held_cand [LANES];
+  logic [3:0]       held_bits [LANES];
+  logic [3:0]       head_bits [LANES];
   int               turn;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_bits[lane] = '0;
+      for (int cand = 0; cand < 11; cand++) begin
+        if (head[lane] == 4'(cand)) begin
+          head_bits[lane] = mode_bits[cand*4 +: 4];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -86,17 +99,12 @@ module cmd_rank #(
       if (satd_valid[lane]) begin
         held_satd[lane] <= satd[lane*24 +: 24];
         held_cand[lane] <= head[lane];
+        held_bits[lane] <= head_bits[lane];
       end
     end
   end
 
   // one result a cycle, lowest lane first
-  logic        turn_valid;
-  logic [23:0] turn_satd;
-  logic [3:0]  turn_cand;
-  logic [3:0]  turn_bits;
-  logic [19:0] turn_product;
-
   always_comb begin
     turn = LANES;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
@@ -104,22 +112,46 @@ module cmd_rank #(
         turn = lane;
       end
     end
-    turn_valid = turn < LANES;
-    turn_satd = held_satd[0];
-    turn_cand = held_cand[0];
+  end
+
+  logic        chosen_valid;
+  logic [23:0] chosen_satd;
+  logic [3:0]  chosen_cand;
+  logic [3:0]  chosen_bits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || rank_clear) begin
+      chosen_valid <= 1'b0;
+    end else begin
+      chosen_valid <= turn < LANES;
+    end
+    chosen_satd <= held_satd[0];
+    chosen_cand <= held_cand[0];
+    chosen_bits <= held_bits[0];
     for (int lane = 1; lane < LANES; lane++) begin
       if (lane == turn) begin
-        turn_satd = held_satd[lane];
-        turn_cand = held_cand[lane];
+        chosen_satd <= held_satd[lane];
+        chosen_cand <= held_cand[lane];
+        chosen_bits <= held_bits[lane];
       end
     end
-    turn_bits = '0;
-    for (int cand = 0; cand < 11; cand++) begin
-      if (turn_cand == 4'(cand)) begin
-        turn_bits = mode_bits[cand*4 +: 4];
-      end
+  end
+
+  // rate
+  logic        rate_valid;
+  logic [23:0] rate_satd;
+  logic [3:0]  rate_cand;
+  logic [19:0] rate_product;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || rank_clear) begin
+      rate_valid <= 1'b0;
+    end else begin
+      rate_valid <= chosen_valid;
     end
-    turn_product = lambda_satd * turn_bits;
+    rate_satd <= chosen_satd;
+    rate_cand <= chosen_cand;
+    rate_product <= lambda_satd * chosen_bits;
   end
 
   // J1
@@ -131,10 +163,10 @@ module cmd_rank #(
     if (!rst_n || rank_clear) begin
       cost_valid <= 1'b0;
     end else begin
-      cost_valid <= turn_valid;
+      cost_valid <= rate_valid;
     end
-    cost <= {1'b0, turn_satd} + 25'(turn_product >> 4);
-    cost_cand <= turn_cand;
+    cost <= {1'b0, rate_satd} + 25'(rate_product >> 4);
+    cost_cand <= rate_cand;
   end
 
   // insert into the best two

@@ -411,6 +411,9 @@ module tb_cmd_ctrl;
 
   initial begin
     int limit;
+    if (dut.RANK_LATENCY != u_rank.RANK_LATENCY) begin
+      $fatal(1, "cmd_ctrl waits %0d cycles for cmd_rank, which takes %0d", dut.RANK_LATENCY, u_rank.RANK_LATENCY);
+    end
     limit = 0;
     while ((decided < UNITS || !core_idle) && limit < 400000) begin
       @(negedge clk);

@@ -4,7 +4,7 @@ import random
 import sys
 
 LANES = 3
-RANK_LATENCY = LANES + 2
+RANK_LATENCY = LANES + 4
 NO_CAND = 15
 WRONG_TIES = "--wrong-ties" in sys.argv
 
