@@ -1,0 +1,91 @@
+  localparam int RESET_CYCLES = 16;
+
+  bit commit_in_reset;
+  bit core_commit_done;
+
+  initial begin
+    commit_in_reset = 1'b0;
+    core_commit_done = 1'b0;
+  end
+
+  // offer every register channel while the domain is held, so that a leak shows
+  task automatic offer_axi_in_reset(input logic [31:0] qp_value);
+    s_axi_awaddr = QP_ADDRESS;
+    s_axi_wdata = qp_value;
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    s_axi_araddr = ID_ADDRESS;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+  endtask
+
+  // the read and write offered in reset complete in the first cycles after it
+  task automatic axi_after_reset(input logic [31:0] qp_value);
+    logic [31:0] data;
+    bit          read_done;
+    bit          write_done;
+    fork
+      axi_read(ID_ADDRESS, data, read_done);
+      axi_write(QP_ADDRESS, qp_value, 4'hf, 0, write_done);
+    join
+    if (!read_done || data !== ID_VALUE)
+      fail($sformatf("first read after register reset: ID reads %h", data));
+    if (!write_done)
+      fail("first write after register reset not done");
+  endtask
+
+  task automatic initial_reset();
+    reset_shadow();
+    offer_axi_in_reset(32);
+    repeat (RESET_CYCLES + 4)
+      reg_step();
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    axi_after_reset(32);
+  endtask
+
+  // rst_n alone for length clk cycles; the case restarts from its first beat
+  task automatic core_reset(input int length, input bit restart);
+    rst_n = 1'b0;
+    repeat (2)
+      step();
+    if (restart) begin
+      west_restart = 1'b1;
+      east_restart = 1'b1;
+      desc_run = 1'b0;
+    end
+    step();
+    west_restart = 1'b0;
+    east_restart = 1'b0;
+    core_commit_done = 0;
+    if (restart && commit_in_reset)
+      fork
+        begin
+          write_register(COMMIT_ADDRESS, 1);
+          core_commit_done = 1;
+          desc_run = 1'b1;
+        end
+      join_none
+    repeat (length - 3)
+      step();
+    rst_n = 1'b1;
+  endtask
+
+  // reg_rst_n alone for length clk_reg cycles; register traffic in flight is dropped
+  task automatic register_reset(input int length);
+    reg_rst_n = 1'b0;
+    axi_abort = 1;
+    repeat (2)
+      reg_step();
+    while (axi_write_busy || axi_read_busy)
+      reg_step();
+    offer_axi_in_reset(32'h0000_0015);
+    reset_shadow();
+    repeat (length - 2)
+      reg_step();
+    reg_rst_n = 1'b1;
+    axi_abort = 0;
+    axi_after_reset(32'h0000_0015);
+  endtask

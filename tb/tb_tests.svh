@@ -1,0 +1,421 @@
+  localparam int ON_LUMA = 0;
+  localparam int ON_ORIG = 1;
+  localparam int ON_DESC = 2;
+  localparam int ON_COEF = 3;
+  localparam int ON_REC = 4;
+  localparam int ON_DEC = 5;
+  localparam int ON_AW = 6;
+  localparam int ON_W = 7;
+  localparam int ON_B = 8;
+  localparam int ON_AR = 9;
+  localparam int ON_R = 10;
+  localparam int ON_CYCLE = 11;
+  localparam int DRAIN_CYCLES = 400;
+
+  // case sequencing
+  task automatic start_case(input string name);
+    west_run = 1'b0;
+    desc_run = 1'b0;
+    step();
+    load_case(name);
+    west_restart = 1'b1;
+    east_restart = 1'b1;
+    west_run = 1'b1;
+    step();
+    west_restart = 1'b0;
+    east_restart = 1'b0;
+    configure_case();
+    desc_run = 1'b1;
+  endtask
+
+  task automatic wait_case_done();
+    logic [31:0] status;
+    logic [31:0] units;
+    bit          done;
+    int          polls;
+    watchdog_on = 1;
+    while (!(east_done() && west_done()))
+      step();
+    repeat (DRAIN_CYCLES)
+      step();
+    watchdog_on = 0;
+    if (luma_valid || orig_valid || desc_valid)
+      fail("west beats left after the case");
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[1] != 1'b1 && polls < 100);
+    if (status[1:0] != 2'b10)
+      fail($sformatf("STATUS reads %h after the case, expected idle and no commit pending", status));
+    axi_read(UNITS_ADDRESS, units, done);
+    if (!done || units != dec_count || units_sent != dec_count)
+      fail($sformatf("UNITS reads %0d after the case, %0d decisions sent, %0d expected", units, units_sent, dec_count));
+    note($sformatf("case %s done at cycle %0d", case_name, cycle));
+  endtask
+
+  task automatic run_case(input string name);
+    start_case(name);
+    wait_case_done();
+  endtask
+
+  function automatic string class_name(input int size);
+    case (size)
+      1:       return "pair8";
+      2:       return "pair16";
+      3:       return "pair32";
+      default: return "mixed";
+    endcase
+  endfunction
+
+  task automatic report_intervals(input string name);
+    real mean;
+    mean = interval_count == 0 ? 0.0 : real'(interval_sum) / real'(interval_count);
+    note($sformatf("FIGURE %s_cycles %0d", name, interval_max));
+    note($sformatf("FIGURE %s_mean_cycles %0.1f", name, mean));
+    if (interval_count == 0)
+      fail({"no interval between decisions for ", name});
+  endtask
+
+  // waits for the skip-th transfer after the current one; returns at its edge
+  function automatic bit transfer_on(input int kind);
+    case (kind)
+      ON_LUMA: return stream_fired[0];
+      ON_ORIG: return stream_fired[1];
+      ON_DESC: return stream_fired[2];
+      ON_COEF: return stream_fired[3];
+      ON_REC:  return stream_fired[4];
+      ON_DEC:  return stream_fired[5];
+      ON_AW:   return axi_fired[0];
+      ON_W:    return axi_fired[1];
+      ON_B:    return axi_fired[2];
+      ON_AR:   return axi_fired[3];
+      ON_R:    return axi_fired[4];
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic string event_name(input int kind);
+    case (kind)
+      ON_LUMA: return "luma";
+      ON_ORIG: return "orig";
+      ON_DESC: return "desc";
+      ON_COEF: return "coef";
+      ON_REC:  return "rec";
+      ON_DEC:  return "dec";
+      ON_AW:   return "aw";
+      ON_W:    return "w";
+      ON_B:    return "b";
+      ON_AR:   return "ar";
+      ON_R:    return "r";
+      default: return "cycle";
+    endcase
+  endfunction
+
+  function automatic int random_skip(input int kind);
+    case (kind)
+      ON_LUMA: return $urandom_range(luma_count / 2);
+      ON_ORIG: return $urandom_range(orig_count / 2);
+      ON_DESC: return $urandom_range(desc_count / 2);
+      ON_COEF: return $urandom_range(coef_count / 2);
+      ON_REC:  return $urandom_range(rec_count / 2);
+      ON_DEC:  return $urandom_range(dec_count / 2);
+      ON_CYCLE: return $urandom_range(200, 3000);
+      default: return $urandom_range(3);
+    endcase
+  endfunction
+
+  task automatic wait_event(input int kind, input int skip);
+    int     seen;
+    longint start;
+    seen = 0;
+    start = cycle;
+    forever begin
+      if (kind >= ON_AW && kind <= ON_R)
+        reg_step();
+      else
+        step();
+      if (transfer_on(kind)) begin
+        if (seen >= skip)
+          break;
+        seen++;
+      end
+      if (cycle - start > 200000) begin
+        fail({"no transfer on ", event_name(kind), " to reset at"});
+        break;
+      end
+    end
+    if (kind == ON_CYCLE)
+      note($sformatf("reset at cycle %0d", cycle));
+    else
+      note($sformatf("reset at %s transfer %0d, cycle %0d", event_name(kind), seen, cycle));
+  endtask
+
+  // tests
+  task automatic test_workload();
+    string names [3];
+    names[0] = "work8";
+    names[1] = "work16";
+    names[2] = "work32";
+    for (int i = 0; i < 3; i++) begin
+      if (i > 0)
+        core_reset(RESET_CYCLES, 0);
+      run_case(names[i]);
+      if (size_class != i + 1)
+        fail($sformatf("case %s has size class %0d", names[i], size_class));
+      report_intervals(class_name(i + 1));
+    end
+  endtask
+
+  task automatic test_random();
+    start_case(pick_case($sformatf("random%0d", seed), ""));
+    axi_traffic_mode = 2;
+    wait_case_done();
+    pause_axi_traffic();
+  endtask
+
+  task automatic test_backpressure();
+    west_gap_percent = 30;
+    east_ready_percent = 40;
+    b_ready_percent = 50;
+    r_ready_percent = 50;
+    start_case(pick_case("short", "random1"));
+    axi_traffic_mode = 1;
+    wait_case_done();
+    pause_axi_traffic();
+  endtask
+
+  task automatic test_named(input string name);
+    run_case(pick_case(name, ""));
+    if (name == "mixed")
+      report_intervals("mixed");
+  endtask
+
+  task automatic test_reset_core();
+    int kinds [9];
+    kinds = '{ON_LUMA, ON_ORIG, ON_DESC, ON_COEF, ON_REC, ON_DEC, ON_AW, ON_CYCLE, ON_CYCLE};
+    start_case(pick_case("short", "random1"));
+    axi_traffic_mode = 1;
+    commit_in_reset = 1;
+    watchdog_on = 1;
+    for (int i = 0; i < 9; i++) begin
+      wait_event(kinds[i], random_skip(kinds[i]));
+      core_reset(i < 7 ? RESET_CYCLES : $urandom_range(RESET_CYCLES, 80), 1);
+    end
+    wait_case_done();
+    pause_axi_traffic();
+  endtask
+
+  task automatic test_reset_reg();
+    int kinds [8];
+    int kind;
+    int skip;
+    kinds = '{ON_LUMA, ON_DEC, ON_AW, ON_W, ON_B, ON_AR, ON_R, ON_CYCLE};
+    start_case(pick_case("short", "random1"));
+    axi_traffic_mode = 2;
+    watchdog_on = 1;
+    for (int i = 0; i < 8; i++) begin
+      kind = kinds[i];
+      if (kind == ON_LUMA && luma_index > luma_count / 2 || kind == ON_DEC && dec_index > dec_count / 2)
+        kind = ON_CYCLE;
+      case (kind)
+        ON_LUMA:  skip = $urandom_range((luma_count - luma_index) / 2);
+        ON_DEC:   skip = $urandom_range((dec_count - dec_index) / 2);
+        ON_CYCLE: skip = $urandom_range(20, 400);
+        default:  skip = $urandom_range(3);
+      endcase
+      wait_event(kind, skip);
+      register_reset(i < 7 ? RESET_CYCLES : $urandom_range(RESET_CYCLES, 40));
+    end
+    wait_case_done();
+    pause_axi_traffic();
+  endtask
+
+  task automatic test_reset_both();
+    int kinds [7];
+    int core_length;
+    int reg_length;
+    kinds = '{ON_LUMA, ON_DESC, ON_DEC, ON_COEF, ON_AW, ON_W, ON_CYCLE};
+    start_case(pick_case("short", "random1"));
+    axi_traffic_mode = 1;
+    commit_in_reset = 0;
+    watchdog_on = 1;
+    for (int i = 0; i < 7; i++) begin
+      wait_event(kinds[i], random_skip(kinds[i]));
+      core_length = i < 4 ? RESET_CYCLES : $urandom_range(RESET_CYCLES, 80);
+      reg_length = i < 4 ? RESET_CYCLES : $urandom_range(RESET_CYCLES, 40);
+      fork
+        core_reset(core_length, 1);
+        register_reset(reg_length);
+      join
+      pause_axi_traffic();
+      configure_case();
+      axi_traffic_pause = 0;
+      desc_run = 1'b1;
+    end
+    wait_case_done();
+    pause_axi_traffic();
+  endtask
+
+  // register block alone, then a commit while idle ahead of a case
+  task automatic test_axi();
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] status;
+    logic [11:0] others [8];
+    bit          done;
+    bit          read_done;
+
+    // reset values
+    check_all_registers();
+    read_status(status);
+    if (status != 32'h2)
+      fail($sformatf("STATUS reads %h after reset, expected idle", status));
+
+    // read-only and undefined addresses
+    others = '{ID_ADDRESS, STATUS_ADDRESS, UNITS_ADDRESS, 12'h01c, 12'h028, 12'h100, 12'h7fc, 12'hffc};
+    for (int i = 0; i < 8; i++) begin
+      axi_write(others[i], $urandom(), 4'hf, $urandom_range(2), done);
+      if (!done)
+        fail($sformatf("write to %h not done", others[i]));
+      check_register(others[i]);
+    end
+    check_all_registers();
+
+    // read and write with strobes and both orders of address and data
+    for (int i = 0; i < 40; i++) begin
+      address = random_writable();
+      axi_write(address, $urandom(), i < 10 ? 4'hf : 4'($urandom()), i % 3, done);
+      check_register(address);
+    end
+    check_all_registers();
+
+    // back-pressure on the responses
+    b_ready_percent = 25;
+    r_ready_percent = 25;
+    for (int i = 0; i < 20; i++) begin
+      address = random_writable();
+      axi_write(address, $urandom(), 4'($urandom()), $urandom_range(2), done);
+      check_register(random_address());
+      check_register(address);
+    end
+    b_ready_percent = 100;
+    r_ready_percent = 100;
+
+    // write and read of one register together; a read taken with the write sees the old value
+    for (int i = 0; i < 12; i++) begin
+      address = random_writable();
+      old_value = shadow[address >> 2];
+      fork
+        axi_write(address, $urandom(), 4'hf, i % 3, done);
+        begin
+          repeat (i / 3)
+            reg_step();
+          axi_read(address, data, read_done);
+        end
+      join
+      if (ar_stamp <= (aw_stamp > w_stamp ? aw_stamp : w_stamp)) begin
+        if (data !== old_value)
+          fail($sformatf("read of %h with its write: %h, expected the old %h", address, data, old_value));
+      end
+      else if (ar_stamp > b_stamp) begin
+        if (data !== shadow[address >> 2])
+          fail($sformatf("read of %h after its write: %h, expected %h", address, data, shadow[address >> 2]));
+      end
+      else if (data !== old_value && data !== shadow[address >> 2])
+        fail($sformatf("read of %h during its write: %h, neither %h nor %h", address, data, old_value, shadow[address >> 2]));
+    end
+    check_all_registers();
+
+    // a second write waits for the first response
+    write_behind_response();
+    check_all_registers();
+
+    // commit while idle; later writes without a commit leave the core's copy alone
+    load_case(pick_case("short", "random1"));
+    configure_case();
+    for (int i = 0; i < 5; i++)
+      write_register(random_writable(), $urandom());
+    axi_write(COMMIT_ADDRESS, 32'hffff_fffe, 4'hf, 0, done);
+    axi_write(COMMIT_ADDRESS, 32'h0000_0001, 4'he, 0, done);
+    check_all_registers();
+    read_status(status);
+    if (status[0])
+      fail("COMMIT without bit 0 set a pending commit");
+    west_restart = 1'b1;
+    east_restart = 1'b1;
+    west_run = 1'b1;
+    desc_run = 1'b1;
+    step();
+    west_restart = 1'b0;
+    east_restart = 1'b0;
+    wait_case_done();
+  endtask
+
+  // holds bready low after a write and offers the next one at once
+  task automatic write_behind_response();
+    int waited;
+    int responses;
+    int held;
+    while (axi_write_busy)
+      reg_step();
+    axi_write_busy = 1;
+    s_axi_awaddr = LAMBDA_SATD_ADDRESS;
+    s_axi_wdata = 32'h0000_1234;
+    s_axi_wstrb = 4'hf;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    waited = 0;
+    responses = 0;
+    held = -1;
+    while (waited < AXI_TIMEOUT && responses < 2) begin
+      reg_step();
+      waited++;
+      if (axi_fired[0])
+        s_axi_awvalid = 1'b0;
+      if (axi_fired[1])
+        s_axi_wvalid = 1'b0;
+      if (axi_fired[2])
+        responses++;
+
+      // the second write stands for six cycles behind the held response
+      if (held < 0 && b_valid_seen) begin
+        s_axi_awaddr = LAMBDA_SSE_ADDRESS;
+        s_axi_wdata = 32'h0000_0777;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+        held = 0;
+      end
+      else if (held >= 0 && held < 6) begin
+        held++;
+        if (held == 6)
+          s_axi_bready = 1'b1;
+      end
+    end
+    if (responses < 2)
+      fail("two writes in a row did not both get a response");
+    shadow_write(LAMBDA_SATD_ADDRESS, 32'h0000_1234, 4'hf);
+    shadow_write(LAMBDA_SSE_ADDRESS, 32'h0000_0777, 4'hf);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    axi_write_busy = 0;
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":     test_workload();
+      "random":       test_random();
+      "backpressure": test_backpressure();
+      "axi":          test_axi();
+      "reset_core":   test_reset_core();
+      "reset_reg":    test_reset_reg();
+      "reset_both":   test_reset_both();
+      "edges":        test_named("edges");
+      "ties":         test_named("ties");
+      "mixed":        test_named("mixed");
+      default:        fail({"unknown test ", name});
+    endcase
+  endtask
