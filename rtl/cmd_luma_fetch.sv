@@ -167,6 +167,7 @@ module cmd_luma_fetch (
   logic        word_last;
   logic [4:0]  word_x;
   logic [4:0]  word_y;
+  logic        word_left_edge;
   logic [59:0] word [4];
 
   always_ff @(posedge clk) begin
@@ -176,12 +177,14 @@ module cmd_luma_fetch (
       word_last <= 1'b0;
       word_x <= '0;
       word_y <= '0;
+      word_left_edge <= 1'b0;
     end else begin
       word_valid <= data_valid;
       word_first <= data_first;
       word_last <= data_last;
       word_x <= data_x;
       word_y <= data_y;
+      word_left_edge <= data_x == '0;
     end
   end
 
@@ -207,7 +210,7 @@ module cmd_luma_fetch (
       for (int column = 0; column < 4; column++) begin
         luma[row][column + 1] = word[(row / 2) * 2 + column / 2][((row % 2) * 2 + column % 2) * 10 +: 10];
       end
-      luma[row][0] = word_x == '0 ? luma[row][1] : right_column[lower_half][row];
+      luma[row][0] = word_left_edge ? luma[row][1] : right_column[lower_half][row];
     end
   end
 
@@ -219,10 +222,8 @@ module cmd_luma_fetch (
     end
   end
 
-  // downsampling
+  // downsampling, column pairs summed first
   logic [10:0] column_sum [2][5];
-  logic [12:0] weighted [4];
-  logic [39:0] downsampled;
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
@@ -230,18 +231,64 @@ module cmd_luma_fetch (
         column_sum[pair][column] = luma[2 * pair][column] + luma[2 * pair + 1][column];
       end
     end
-    for (int pair = 0; pair < 2; pair++) begin
-      for (int dx = 0; dx < 2; dx++) begin
-        weighted[2 * pair + dx] = {1'b0, column_sum[pair][2 * dx + 1], 1'b0}
-                                + {2'b0, column_sum[pair][2 * dx]}
-                                + {2'b0, column_sum[pair][2 * dx + 2]}
-                                + 13'd4;
-        downsampled[10 * (2 * pair + dx) +: 10] = weighted[2 * pair + dx][12:3];
+  end
+
+  // sum register
+  logic         sum_valid;
+  logic         sum_first;
+  logic         sum_last;
+  logic [4:0]   sum_x;
+  logic [4:0]   sum_y;
+  logic [39:0]  sum_cb;
+  logic [39:0]  sum_cr;
+  logic [199:0] sum_luma;
+  logic [10:0]  sum_columns [2][5];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_first <= 1'b0;
+      sum_last <= 1'b0;
+      sum_x <= '0;
+      sum_y <= '0;
+    end else begin
+      sum_valid <= word_valid;
+      sum_first <= word_first & word_valid;
+      sum_last <= word_last & word_valid;
+      sum_x <= word_x;
+      sum_y <= word_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      for (int b = 0; b < 4; b++) begin
+        sum_cb[10 * b +: 10] <= word[b][49:40];
+        sum_cr[10 * b +: 10] <= word[b][59:50];
       end
+      for (int row = 0; row < 4; row++) begin
+        for (int column = 0; column < 5; column++) begin
+          sum_luma[10 * (row * 5 + column) +: 10] <= luma[row][column];
+        end
+      end
+      sum_columns <= column_sum;
     end
   end
 
   // broadcast register
+  logic [12:0] weighted [4];
+
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int dx = 0; dx < 2; dx++) begin
+        weighted[2 * pair + dx] = {1'b0, sum_columns[pair][2 * dx + 1], 1'b0}
+                                + {2'b0, sum_columns[pair][2 * dx]}
+                                + {2'b0, sum_columns[pair][2 * dx + 2]}
+                                + 13'd4;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bc_valid <= 1'b0;
@@ -250,26 +297,22 @@ module cmd_luma_fetch (
       bc_x <= '0;
       bc_y <= '0;
     end else begin
-      bc_valid <= word_valid;
-      bc_first <= word_first & word_valid;
-      bc_last <= word_last & word_valid;
-      bc_x <= word_x;
-      bc_y <= word_y;
+      bc_valid <= sum_valid;
+      bc_first <= sum_first;
+      bc_last <= sum_last;
+      bc_x <= sum_x;
+      bc_y <= sum_y;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (word_valid) begin
-      for (int b = 0; b < 4; b++) begin
-        bc_cb[10 * b +: 10] <= word[b][49:40];
-        bc_cr[10 * b +: 10] <= word[b][59:50];
+    if (sum_valid) begin
+      bc_cb <= sum_cb;
+      bc_cr <= sum_cr;
+      bc_luma <= sum_luma;
+      for (int f = 0; f < 4; f++) begin
+        bc_ld[10 * f +: 10] <= weighted[f][12:3];
       end
-      for (int row = 0; row < 4; row++) begin
-        for (int column = 0; column < 5; column++) begin
-          bc_luma[10 * (row * 5 + column) +: 10] <= luma[row][column];
-        end
-      end
-      bc_ld <= downsampled;
     end
   end
 

@@ -1,6 +1,6 @@
-// bench model of the kit macro: a write replaces the whole word, and read
-// data is held for one cycle only, then turns into a marker pattern so that
-// a late capture shows up as a mismatch
+// the kit's model ORs a write into the old word, so the bench uses this one,
+// which replaces the word as the macro does; read data turns into a marker
+// pattern after its one cycle, so a late capture shows up as a mismatch
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,

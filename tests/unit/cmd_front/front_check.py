@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Stimulus and expected broadcast windows for the cmd_west and cmd_luma_fetch bench.
-
-The expected values follow doc/function.rst (Downsampling) and the window
-order of doc/microarchitecture.rst (Broadcast).
-"""
 
 import argparse
 import random
@@ -67,8 +62,8 @@ def orig_beat(cb, cr, beat):
     return value
 
 
+# D(P)(x, y) of the function text, with P(-1, j) = P(0, j)
 def downsample(sample, x, y):
-    """D(P)(x, y) with P(-1, j) = P(0, j); sample(i, j) reads the unit's luma."""
     def p(i, j):
         return sample(max(i, 0), j)
     return (2 * p(2 * x, 2 * y) + 2 * p(2 * x, 2 * y + 1)

@@ -1,0 +1,706 @@
+module cmd_neighbor (
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   scan_en,
+  input  logic                                   gather_start,
+  input  logic [31:0]                            gather_desc,
+  output logic                                   gather_done,
+  output logic [cmd_pkg::RING*cmd_pkg::SAMPLE-1:0] ring_cb,
+  output logic [cmd_pkg::RING*cmd_pkg::SAMPLE-1:0] ring_cr,
+  output logic [cmd_pkg::RING*cmd_pkg::SAMPLE-1:0] ring_t,
+  input  logic                                   capture_enable,
+  input  logic                                   bc_valid,
+  input  logic [4:0]                             bc_x,
+  input  logic [4:0]                             bc_y,
+  input  logic [39:0]                            bc_ld,
+  input  logic                                   rc_valid,
+  input  logic                                   rc_second,
+  input  logic                                   rc_plane,
+  input  logic [4:0]                             rc_x,
+  input  logic [4:0]                             rc_y,
+  input  logic [39:0]                            rc_data,
+  input  logic                                   win_valid,
+  input  logic                                   win_second,
+  output logic                                   edge_done
+);
+
+  import cmd_pkg::*;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WRITEBACK,
+    LOAD,
+    BUILD
+  } state_t;
+
+  // luma mode, quadrant end and reserved bits do not concern the references
+  /* verilator lint_off UNUSEDSIGNAL */
+  desc_t start_desc;
+  /* verilator lint_on UNUSEDSIGNAL */
+  state_t     state;
+  state_t     next_state;
+  logic [3:0] count;
+  logic [3:0] next_count;
+
+  assign start_desc = desc_t'(gather_desc);
+
+  // side limits
+  // groups are four ring entries; a side has real groups below its limit
+  // and takes its pad value above it, which is the entry at W (or 2W when
+  // the whole above-right range is real)
+  logic [3:0] start_column;
+  logic [3:0] start_row;
+  logic [4:0] start_top_limit;
+  logic [4:0] start_left_limit;
+  logic [4:0] top_room;
+  logic [4:0] left_room;
+
+  assign start_column = {start_desc.quadrant[0], start_desc.xq};
+  assign start_row = {start_desc.quadrant[1], start_desc.yq};
+  assign top_room = 5'd16 - {1'b0, start_column};
+  assign left_room = 5'd16 - {1'b0, start_row};
+
+  function automatic logic [3:0] log2_groups(logic [1:0] log2_size);
+    return 4'd1 << log2_size;
+  endfunction
+
+  function automatic logic [4:0] side_limit(logic present, logic extended, logic [3:0] groups, logic [4:0] room);
+    logic [4:0] twice;
+    twice = {groups, 1'b0};
+    if (!present) begin
+      return '0;
+    end
+    if (!extended) begin
+      return {1'b0, groups};
+    end
+    return twice < room ? twice : room;
+  endfunction
+
+  assign start_top_limit = side_limit(start_desc.avail_above, start_desc.avail_above_right,
+                                      log2_groups(start_desc.log2w), top_room);
+  assign start_left_limit = side_limit(start_desc.avail_left, start_desc.avail_below_left,
+                                       log2_groups(start_desc.log2h), left_room);
+
+  // unit registers
+  logic [1:0] log2w;
+  logic [1:0] log2h;
+  logic [3:0] column;
+  logic [3:0] row;
+  logic [4:0] ctu_x;
+  logic [4:0] previous_ctu_x;
+  logic       has_previous;
+  logic [4:0] top_limit;
+  logic [4:0] left_limit;
+  logic       top_present;
+  logic       left_present;
+  logic [3:0] top_pad_group;
+  logic [3:0] left_pad_group;
+  logic [2:0] last_cycle;
+
+  function automatic logic [3:0] pad_group(logic [4:0] limit, logic [3:0] groups);
+    logic [4:0] twice;
+    twice = {groups, 1'b0};
+    return limit == twice ? 4'(twice - 1'b1) : 4'(groups - 1'b1);
+  endfunction
+
+  function automatic logic [2:0] real_cycles(logic [4:0] limit);
+    return 3'((limit + 5'd3) >> 2);
+  endfunction
+
+  // a side with pad groups spends one more cycle on them, and never the
+  // first, so that an absent side can copy the other side's first entry
+  function automatic logic [2:0] side_last(logic [4:0] limit);
+    logic [2:0] cycles;
+    cycles = real_cycles(limit);
+    if (limit == 5'd16) begin
+      return cycles - 1'b1;
+    end
+    return cycles == 3'd0 ? 3'd1 : cycles;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log2w <= '0;
+      log2h <= '0;
+      column <= '0;
+      row <= '0;
+      ctu_x <= '0;
+      previous_ctu_x <= '0;
+      has_previous <= 1'b0;
+      top_limit <= '0;
+      left_limit <= '0;
+      top_present <= 1'b0;
+      left_present <= 1'b0;
+      top_pad_group <= '0;
+      left_pad_group <= '0;
+      last_cycle <= '0;
+    end else if (gather_start && state == IDLE) begin
+      log2w <= start_desc.log2w;
+      log2h <= start_desc.log2h;
+      column <= start_column;
+      row <= start_row;
+      top_limit <= start_top_limit;
+      left_limit <= start_left_limit;
+      top_present <= start_desc.avail_above;
+      left_present <= start_desc.avail_left;
+      top_pad_group <= pad_group(start_top_limit, log2_groups(start_desc.log2w));
+      left_pad_group <= pad_group(start_left_limit, log2_groups(start_desc.log2h));
+      last_cycle <= side_last(start_top_limit) > side_last(start_left_limit)
+                  ? side_last(start_top_limit) : side_last(start_left_limit);
+      if (start_desc.first_in_ctu) begin
+        ctu_x <= start_desc.ctu_x;
+        previous_ctu_x <= ctu_x;
+        has_previous <= 1'b1;
+      end
+    end
+  end
+
+  // sequence
+  always_comb begin
+    next_state = state;
+    next_count = count + 1'b1;
+    case (state)
+      IDLE: begin
+        next_count = '0;
+        if (gather_start) begin
+          next_state = BUILD;
+          if (start_desc.first_in_ctu) begin
+            next_state = has_previous ? WRITEBACK : LOAD;
+          end
+        end
+      end
+      WRITEBACK: begin
+        if (count == 4'd8) begin
+          next_state = LOAD;
+          next_count = '0;
+        end
+      end
+      LOAD: begin
+        if (count == 4'd9) begin
+          next_state = BUILD;
+          next_count = '0;
+        end
+      end
+      default: begin
+        if (count[2:0] == last_cycle) begin
+          next_state = IDLE;
+          next_count = '0;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      count <= '0;
+      gather_done <= 1'b0;
+    end else begin
+      state <= next_state;
+      count <= next_count;
+      gather_done <= state == BUILD && next_state == IDLE;
+    end
+  end
+
+  // window controls for the next cycle
+  logic [3:0]      next_top_group;
+  logic [3:0]      next_left_group;
+  logic [3:0][1:0] top_phase;
+  logic [3:0][1:0] left_phase;
+  logic [1:0]      top_rotate;
+  logic [1:0]      left_rotate;
+  logic            top_pad;
+  logic            left_pad;
+  logic [3:0]      unit_column;
+  logic [3:0]      unit_row;
+  logic [4:0]      unit_top_limit;
+  logic [4:0]      unit_left_limit;
+
+  assign unit_column = state == IDLE ? start_column : column;
+  assign unit_row = state == IDLE ? start_row : row;
+  assign unit_top_limit = state == IDLE ? start_top_limit : top_limit;
+  assign unit_left_limit = state == IDLE ? start_left_limit : left_limit;
+
+  function automatic logic [3:0][1:0] phases(logic [3:0] first_group);
+    logic [3:0][1:0] index;
+    for (int phase = 0; phase < 4; phase++) begin
+      index[phase] = phase < int'(first_group[1:0]) ? first_group[3:2] + 1'b1 : first_group[3:2];
+    end
+    return index;
+  endfunction
+
+  function automatic logic pad_cycle(logic [4:0] limit, logic [3:0] step);
+    logic [2:0] cycles;
+    cycles = real_cycles(limit);
+    if (limit == 5'd16) begin
+      return 1'b0;
+    end
+    return {1'b0, cycles == 3'd0 ? 3'd1 : cycles} == step;
+  endfunction
+
+  always_comb begin
+    next_top_group = 4'(unit_column + {next_count[1:0], 2'b0});
+    next_left_group = 4'(unit_row + {next_count[1:0], 2'b0});
+    if (next_state == WRITEBACK) begin
+      next_top_group = {next_count[2:0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      top_phase <= '0;
+      left_phase <= '0;
+      top_rotate <= '0;
+      left_rotate <= '0;
+      top_pad <= 1'b0;
+      left_pad <= 1'b0;
+    end else begin
+      top_phase <= phases(next_top_group);
+      left_phase <= phases(next_left_group);
+      top_rotate <= next_top_group[1:0];
+      left_rotate <= next_left_group[1:0];
+      top_pad <= next_state == BUILD && pad_cycle(unit_top_limit, next_count);
+      left_pad <= next_state == BUILD && pad_cycle(unit_left_limit, next_count);
+    end
+  end
+
+  // stores
+  logic [9:0] top_cb [64];
+  logic [9:0] top_cr [64];
+  logic [9:0] top_t [64];
+  logic [9:0] left_cb [64];
+  logic [9:0] left_cr [64];
+  logic [9:0] left_t [64];
+
+  logic [63:0][29:0] top_entries;
+  logic [63:0][29:0] left_entries;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      top_entries[i] = {top_t[i], top_cr[i], top_cb[i]};
+      left_entries[i] = {left_t[i], left_cr[i], left_cb[i]};
+    end
+  end
+
+  // ring groups
+  logic [15:0][3:0][29:0] ring_top;
+  logic [15:0][3:0][29:0] ring_left;
+  logic [29:0]            ring_corner;
+  logic [15:0][29:0]      top_window;
+  logic [15:0][29:0]      left_window;
+  logic [29:0]            top_pad_value;
+  logic [29:0]            left_pad_value;
+  logic [15:0]            top_group_write;
+  logic [15:0]            left_group_write;
+
+  localparam logic [29:0] MID_GREY = {10'd512, 10'd512, 10'd512};
+
+
+  // the pad entry is the last of group 0, 1, 3, 7 or 15
+  function automatic logic [29:0] pad_entry(logic [15:0][3:0][29:0] ring, logic [3:0] group);
+    logic [29:0] value;
+    value = ring[0][3];
+    for (int g = 1; g < 16; g = 2 * g + 1) begin
+      if (group == 4'(g)) begin
+        value = ring[g][3];
+      end
+    end
+    return value;
+  endfunction
+
+  always_comb begin
+    top_pad_value = MID_GREY;
+    if (top_present) begin
+      top_pad_value = pad_entry(ring_top, top_pad_group);
+    end else if (left_present) begin
+      top_pad_value = ring_left[0][0];
+    end
+    left_pad_value = MID_GREY;
+    if (left_present) begin
+      left_pad_value = pad_entry(ring_left, left_pad_group);
+    end else if (top_present) begin
+      left_pad_value = ring_top[0][0];
+    end
+  end
+
+  cmd_neighbor_window u_top_window (
+    .store       (top_entries),
+    .phase_index (top_phase),
+    .rotate      (top_rotate),
+    .pad         (top_pad),
+    .pad_value   (top_pad_value),
+    .window      (top_window)
+  );
+
+  cmd_neighbor_window u_left_window (
+    .store       (left_entries),
+    .phase_index (left_phase),
+    .rotate      (left_rotate),
+    .pad         (left_pad),
+    .pad_value   (left_pad_value),
+    .window      (left_window)
+  );
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      top_group_write[g] = 1'b0;
+      left_group_write[g] = 1'b0;
+      if (state == WRITEBACK) begin
+        top_group_write[g] = count <= 4'd7 && g < 2;
+      end
+      if (state == BUILD) begin
+        top_group_write[g] = top_pad ? 5'(g) >= top_limit
+                           : {1'b0, count[2:0]} == 4'(g / 4) && 5'(g) < top_limit;
+        left_group_write[g] = left_pad ? 5'(g) >= left_limit
+                            : {1'b0, count[2:0]} == 4'(g / 4) && 5'(g) < left_limit;
+      end
+    end
+  end
+
+  // the rings are large and written only during a gather, so each group
+  // sits behind its own clock gate
+  for (genvar g = 0; g < 16; g++) begin : g_ring
+    logic top_clock;
+    logic left_clock;
+
+    cmd_clock_gate u_top_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (top_group_write[g]),
+      .scan_en   (scan_en),
+      .gated_clk (top_clock)
+    );
+
+    cmd_clock_gate u_left_gate (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .enable    (left_group_write[g]),
+      .scan_en   (scan_en),
+      .gated_clk (left_clock)
+    );
+
+    logic [3:0][29:0] top_group;
+    logic [3:0][29:0] left_group;
+
+    always_ff @(posedge top_clock) begin
+      top_group <= top_window[4 * (g % 4) +: 4];
+    end
+
+    always_ff @(posedge left_clock) begin
+      left_group <= left_window[4 * (g % 4) +: 4];
+    end
+
+    assign ring_top[g] = top_group;
+    assign ring_left[g] = left_group;
+  end
+
+  // corner
+  logic [29:0] corner_above;
+  logic [29:0] corner_left;
+
+  always_comb begin
+    corner_above = top_present ? ring_top[0][0] : left_present ? ring_left[0][0] : MID_GREY;
+    corner_left = left_present ? ring_left[0][0] : top_present ? ring_top[0][0] : MID_GREY;
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == BUILD && count == 4'd1) begin
+      for (int plane = 0; plane < 3; plane++) begin
+        ring_corner[10 * plane +: 10] <= 10'(({1'b0, corner_above[10 * plane +: 10]}
+                                             + {1'b0, corner_left[10 * plane +: 10]} + 11'd1) >> 1);
+      end
+    end
+  end
+
+  // ring ports
+  always_comb begin
+    for (int k = 1; k <= 64; k++) begin
+      ring_cb[10 * (64 + k) +: 10] = ring_top[(k - 1) / 4][(k - 1) % 4][9:0];
+      ring_cr[10 * (64 + k) +: 10] = ring_top[(k - 1) / 4][(k - 1) % 4][19:10];
+      ring_t[10 * (64 + k) +: 10] = ring_top[(k - 1) / 4][(k - 1) % 4][29:20];
+      ring_cb[10 * (64 - k) +: 10] = ring_left[(k - 1) / 4][(k - 1) % 4][9:0];
+      ring_cr[10 * (64 - k) +: 10] = ring_left[(k - 1) / 4][(k - 1) % 4][19:10];
+      ring_t[10 * (64 - k) +: 10] = ring_left[(k - 1) / 4][(k - 1) % 4][29:20];
+    end
+    ring_cb[640 +: 10] = ring_corner[9:0];
+    ring_cr[640 +: 10] = ring_corner[19:10];
+    ring_t[640 +: 10] = ring_corner[29:20];
+  end
+
+  // above-row buffers
+  // the buffers are used only at a CTU start: the previous CTU's bottom row
+  // leaves through the top window into ring groups 0 and 1, eight columns a
+  // cycle, and the new above row comes back into the top store
+  logic [63:0] above_read [4];
+  logic        above_enable;
+  logic        above_write;
+  logic [7:0]  above_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      above_enable <= 1'b0;
+      above_write <= 1'b0;
+      above_address <= '0;
+    end else begin
+      above_enable <= 1'b0;
+      above_write <= 1'b0;
+      if (state == WRITEBACK && count <= 4'd7) begin
+        above_enable <= 1'b1;
+        above_write <= 1'b1;
+        above_address <= {previous_ctu_x, count[2:0]};
+      end
+      if (state == LOAD && count <= 4'd7) begin
+        above_enable <= 1'b1;
+        above_address <= {ctu_x, count[2:0]};
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_above
+    cmd_sram_256x64 u_sram (
+      .clk        (clk),
+      .enable     (above_enable),
+      .write      (above_write),
+      .address    (above_address),
+      .write_data ({4'b0, ring_top[b / 2][2 * (b % 2) + 1], ring_top[b / 2][2 * (b % 2)]}),
+      .read_data  (above_read[b])
+    );
+  end
+
+  // beat registers
+  logic        rc_q_valid;
+  logic        rc_q_second;
+  logic        rc_q_plane;
+  logic [4:0]  rc_q_x;
+  logic [4:0]  rc_q_y;
+  logic [39:0] rc_q_data;
+  logic        capture_q_valid;
+  logic [4:0]  capture_q_x;
+  logic [4:0]  capture_q_y;
+  logic [39:0] capture_q_ld;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rc_q_valid <= 1'b0;
+      capture_q_valid <= 1'b0;
+    end else begin
+      rc_q_valid <= rc_valid;
+      capture_q_valid <= bc_valid & capture_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rc_valid) begin
+      rc_q_second <= rc_second;
+      rc_q_plane <= rc_plane;
+      rc_q_x <= rc_x;
+      rc_q_y <= rc_y;
+      rc_q_data <= rc_data;
+    end
+    if (bc_valid) begin
+      capture_q_x <= bc_x;
+      capture_q_y <= bc_y;
+      capture_q_ld <= bc_ld;
+    end
+  end
+
+  // edge positions
+  logic [4:0] last_x;
+  logic [4:0] last_y;
+  logic       rc_bottom;
+  logic       rc_right;
+  logic       capture_bottom;
+  logic       capture_right;
+  logic [3:0] rc_top_group;
+  logic [5:0] rc_left_row;
+  logic [4:0] capture_top_pair;
+  logic [4:0] capture_left_pair;
+
+  assign last_x = 5'((6'd4 << log2w) - 1'b1);
+  assign last_y = 5'((6'd4 << log2h) - 1'b1);
+  assign rc_bottom = rc_q_valid && rc_q_y == last_y;
+  assign rc_right = rc_q_valid && rc_q_x == 5'(last_x - 5'd3);
+  assign capture_bottom = capture_q_valid && capture_q_y == 5'(last_y - 1'b1);
+  assign capture_right = capture_q_valid && capture_q_x == 5'(last_x - 1'b1);
+  assign rc_top_group = 4'(column + rc_q_x[4:2]);
+  assign rc_left_row = 6'({row, 2'b0} + rc_q_y);
+  assign capture_top_pair = 5'({column, 1'b0} + capture_q_x[4:1]);
+  assign capture_left_pair = 5'({row, 1'b0} + capture_q_y[4:1]);
+
+  // pending edges of the second candidate
+  logic [9:0] pending_bottom [2][32];
+  logic [9:0] pending_right [2][32];
+
+  always_ff @(posedge clk) begin
+    if (rc_q_second && rc_bottom) begin
+      for (int i = 0; i < 4; i++) begin
+        pending_bottom[rc_q_plane][{rc_q_x[4:2], 2'(i)}] <= rc_q_data[10 * i +: 10];
+      end
+    end
+    if (rc_q_second && rc_right) begin
+      pending_right[rc_q_plane][rc_q_y] <= rc_q_data[39:30];
+    end
+  end
+
+  // commit
+  logic       win_q;
+  logic       win_second_q;
+  logic       committing;
+  logic [2:0] commit_group;
+  logic [2:0] commit_last;
+
+  assign commit_last = 3'((4'd1 << (log2w > log2h ? log2w : log2h)) - 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      win_q <= 1'b0;
+      win_second_q <= 1'b0;
+      committing <= 1'b0;
+      commit_group <= '0;
+      edge_done <= 1'b0;
+    end else begin
+      win_q <= win_valid;
+      win_second_q <= win_second;
+      edge_done <= win_valid & ~win_second;
+      if (win_q && win_second_q) begin
+        committing <= 1'b1;
+        commit_group <= '0;
+      end else if (committing) begin
+        commit_group <= commit_group + 1'b1;
+        if (commit_group == commit_last) begin
+          committing <= 1'b0;
+          edge_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // top store writes
+  // eight slots a cycle, slot s serving entries with index s mod 8; narrower
+  // sources are repeated across the slots
+  logic [7:0][9:0] top_slot_cb;
+  logic [7:0][9:0] top_slot_cr;
+  logic [7:0][9:0] top_slot_t;
+  logic            loading;
+  logic [2:0]      load_word;
+
+  // read data arrives two cycles after the request is registered
+  assign loading = state == LOAD && count >= 4'd2;
+  assign load_word = 3'(count - 4'd2);
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      top_slot_cb[s] = rc_q_data[10 * (s % 4) +: 10];
+      top_slot_cr[s] = rc_q_data[10 * (s % 4) +: 10];
+      top_slot_t[s] = capture_q_ld[10 * (2 + s % 2) +: 10];
+      if (committing) begin
+        top_slot_cb[s] = pending_bottom[0][{commit_group, 2'(s % 4)}];
+        top_slot_cr[s] = pending_bottom[1][{commit_group, 2'(s % 4)}];
+      end
+      if (loading) begin
+        top_slot_cb[s] = above_read[s / 2][30 * (s % 2) +: 10];
+        top_slot_cr[s] = above_read[s / 2][30 * (s % 2) + 10 +: 10];
+        top_slot_t[s] = above_read[s / 2][30 * (s % 2) + 20 +: 10];
+      end
+    end
+  end
+
+  logic [63:0] top_write_cb;
+  logic [63:0] top_write_cr;
+  logic [63:0] top_write_t;
+  logic [3:0]  commit_top_group;
+
+  assign commit_top_group = 4'(column + {1'b0, commit_group});
+
+  always_comb begin
+    for (int e = 0; e < 64; e++) begin
+      top_write_cb[e] = 1'b0;
+      top_write_cr[e] = 1'b0;
+      top_write_t[e] = 1'b0;
+      if (loading && load_word == 3'(e / 8)) begin
+        top_write_cb[e] = 1'b1;
+        top_write_cr[e] = 1'b1;
+        top_write_t[e] = 1'b1;
+      end
+      if (committing && commit_top_group == 4'(e / 4) && {1'b0, commit_group} < log2_groups(log2w)) begin
+        top_write_cb[e] = 1'b1;
+        top_write_cr[e] = 1'b1;
+      end
+      if (rc_bottom && !rc_q_second && rc_top_group == 4'(e / 4)) begin
+        top_write_cb[e] = ~rc_q_plane;
+        top_write_cr[e] = rc_q_plane;
+      end
+      if (capture_bottom && capture_top_pair == 5'(e / 2)) begin
+        top_write_t[e] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 64; e++) begin
+      if (top_write_cb[e]) begin
+        top_cb[e] <= top_slot_cb[e % 8];
+      end
+      if (top_write_cr[e]) begin
+        top_cr[e] <= top_slot_cr[e % 8];
+      end
+      if (top_write_t[e]) begin
+        top_t[e] <= top_slot_t[e % 8];
+      end
+    end
+  end
+
+  // left store writes
+  logic [3:0][9:0] left_slot_cb;
+  logic [3:0][9:0] left_slot_cr;
+  logic [3:0][9:0] left_slot_t;
+  logic [63:0]     left_write_cb;
+  logic [63:0]     left_write_cr;
+  logic [63:0]     left_write_t;
+  logic [3:0]      commit_left_group;
+
+  assign commit_left_group = 4'(row + {1'b0, commit_group});
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      left_slot_cb[s] = rc_q_data[39:30];
+      left_slot_cr[s] = rc_q_data[39:30];
+      left_slot_t[s] = capture_q_ld[10 * (1 + 2 * (s % 2)) +: 10];
+      if (committing) begin
+        left_slot_cb[s] = pending_right[0][{commit_group, 2'(s)}];
+        left_slot_cr[s] = pending_right[1][{commit_group, 2'(s)}];
+      end
+    end
+    for (int r = 0; r < 64; r++) begin
+      left_write_cb[r] = 1'b0;
+      left_write_cr[r] = 1'b0;
+      left_write_t[r] = 1'b0;
+      if (committing && commit_left_group == 4'(r / 4) && {1'b0, commit_group} < log2_groups(log2h)) begin
+        left_write_cb[r] = 1'b1;
+        left_write_cr[r] = 1'b1;
+      end
+      if (rc_right && !rc_q_second && rc_left_row == 6'(r)) begin
+        left_write_cb[r] = ~rc_q_plane;
+        left_write_cr[r] = rc_q_plane;
+      end
+      if (capture_right && capture_left_pair == 5'(r / 2)) begin
+        left_write_t[r] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 64; r++) begin
+      if (left_write_cb[r]) begin
+        left_cb[r] <= left_slot_cb[r % 4];
+      end
+      if (left_write_cr[r]) begin
+        left_cr[r] <= left_slot_cr[r % 4];
+      end
+      if (left_write_t[r]) begin
+        left_t[r] <= left_slot_t[r % 4];
+      end
+    end
+  end
+
+endmodule

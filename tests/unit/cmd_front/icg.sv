@@ -1,0 +1,20 @@
+// bench model of the kit clock gate, since the kit's own model needs
+// primitives that the simulator does not take
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic open;
+
+  always_latch begin
+    if (!CLK) begin
+      open = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open;
+
+endmodule
