@@ -195,3 +195,15 @@
     @(posedge clk_reg);
     #(SKEW);
   endtask
+
+  // +progress=N prints the stream counts every N cycles
+  int progress_cycles;
+
+  initial begin
+    progress_cycles = 0;
+    void'($value$plusargs("progress=%d", progress_cycles));
+  end
+
+  always @(posedge clk)
+    if (progress_cycles != 0 && cycle % progress_cycles == 0)
+      note($sformatf("cycle %0d: luma %0d orig %0d desc %0d, coef %0d rec %0d dec %0d", cycle, luma_index, orig_index, desc_index, coef_index, rec_index, dec_index));

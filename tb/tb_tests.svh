@@ -26,6 +26,7 @@
     east_restart = 1'b0;
     configure_case();
     desc_run = 1'b1;
+    note($sformatf("case %s configured at cycle %0d", name, cycle));
   endtask
 
   task automatic wait_case_done();
