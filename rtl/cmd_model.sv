@@ -54,7 +54,7 @@ module cmd_model
       step <= 4'd1;
     end else if (busy) begin
       step <= step + 4'd1;
-      if (step == 4'd12) begin
+      if (step == 4'd13) begin
         busy <= 1'b0;
       end
     end
@@ -343,13 +343,13 @@ module cmd_model
     assign models[c*110 +: 110] = store[c];
   end
 
-  // the top template's cr models are written in step 12; a restart leaves
+  // the top template's cr models are written in step 13; a restart leaves
   // earlier results in flight, which the new run overwrites
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       model_done <= 1'b0;
     end else begin
-      model_done <= busy && step == 4'd12 && !model_start;
+      model_done <= busy && step == 4'd13 && !model_start;
     end
   end
 

@@ -123,25 +123,50 @@ module cmd_model_parameters
     end
   end
 
-  // offset
+  // offset, product and shift in separate cycles
   logic signed [15:0] product;
+  logic               third_valid;
+  logic [2:0]         third_tag;
+  logic signed [4:0]  third_a;
+  logic [3:0]         third_k;
+  logic [9:0]         third_cmin;
+  logic signed [15:0] third_product;
   logic signed [15:0] offset;
 
   assign product = second_a * $signed({1'b0, second_tmin});
-  assign offset = $signed({6'd0, second_cmin}) - (product >>> second_k);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done <= 1'b0;
+      third_valid <= 1'b0;
     end else begin
-      done <= second_valid;
+      third_valid <= second_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (second_valid) begin
-      done_tag <= second_tag;
-      lm <= '{a: second_a, k: second_k, b: offset};
+      third_tag <= second_tag;
+      third_a <= second_a;
+      third_k <= second_k;
+      third_cmin <= second_cmin;
+      third_product <= product;
+    end
+  end
+
+  assign offset = $signed({6'd0, third_cmin}) - (third_product >>> third_k);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= third_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (third_valid) begin
+      done_tag <= third_tag;
+      lm <= '{a: third_a, k: third_k, b: offset};
     end
   end
 
