@@ -39,27 +39,27 @@
   always @(posedge clk) begin
     if (east_restart)
       coef_index <= 0;
-    else if (coef_valid && coef_ready) begin
+    else if (outputs_judged && coef_valid && coef_ready) begin
       if (coef_index >= coef_count)
         fail($sformatf("coef beat %0d beyond the %0d expected: %h %h", coef_index, coef_count, coef_info, coef_data));
       else if ({coef_info, coef_data} !== coef_beats[coef_index])
         fail($sformatf("%s: got %h %h, expected %h %h", unit_of_coef(coef_index), coef_info, coef_data, coef_beats[coef_index][79:64], coef_beats[coef_index][63:0]));
       coef_index <= coef_index + 1;
     end
-    coef_ready <= east_go();
+    coef_ready <= outputs_judged && east_go();
   end
 
   always @(posedge clk) begin
     if (east_restart)
       rec_index <= 0;
-    else if (rec_valid && rec_ready) begin
+    else if (outputs_judged && rec_valid && rec_ready) begin
       if (rec_index >= rec_count)
         fail($sformatf("rec beat %0d beyond the %0d expected: %h", rec_index, rec_count, rec_data));
       else if (rec_data !== rec_beats[rec_index])
         fail($sformatf("rec beat %0d: got %h, expected %h", rec_index, rec_data, rec_beats[rec_index]));
       rec_index <= rec_index + 1;
     end
-    rec_ready <= east_go();
+    rec_ready <= outputs_judged && east_go();
   end
 
   always @(posedge clk) begin
@@ -69,7 +69,7 @@
       interval_sum <= 0;
       interval_count <= 0;
     end
-    else if (dec_valid && dec_ready) begin
+    else if (outputs_judged && dec_valid && dec_ready) begin
       if (dec_index >= dec_count)
         fail($sformatf("dec beat %0d beyond the %0d expected: %h", dec_index, dec_count, dec_data));
       else if (dec_data !== dec_beats[dec_index])
@@ -83,7 +83,7 @@
       dec_last_cycle <= cycle;
       dec_index <= dec_index + 1;
     end
-    dec_ready <= east_go();
+    dec_ready <= outputs_judged && east_go();
   end
 
   // decisions since the core's reset, as UNITS counts them

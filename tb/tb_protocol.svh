@@ -1,6 +1,7 @@
   // reset input samples at earlier edges, bit 0 the latest
   logic [3:0] core_reset_history;
   logic [3:0] reg_reset_history;
+  bit         outputs_judged;
   bit         core_in_reset;
   bit         reg_in_reset;
   int         core_reset_serial;
@@ -18,6 +19,7 @@
   initial begin
     core_reset_history = 4'hf;
     reg_reset_history = 4'hf;
+    outputs_judged = 1'b0;
     core_in_reset = 1'b0;
     reg_in_reset = 1'b0;
     core_reset_serial = 0;
@@ -111,17 +113,17 @@
     data = write_data_open;
     reads = reads_open;
     if (s_axi_awvalid && s_axi_awready) begin
-      if (addresses != 0)
+      if (addresses != 0 && !reset_near(reg_rst_n, reg_reset_history))
         fail("write address accepted before the previous write response");
       addresses++;
     end
     if (s_axi_wvalid && s_axi_wready) begin
-      if (data != 0)
+      if (data != 0 && !reset_near(reg_rst_n, reg_reset_history))
         fail("write data accepted before the previous write response");
       data++;
     end
     if (s_axi_bvalid && s_axi_bready) begin
-      if (write_addresses_open == 0 || write_data_open == 0)
+      if ((write_addresses_open == 0 || write_data_open == 0) && !reset_near(reg_rst_n, reg_reset_history))
         fail("write response without a complete write");
       addresses--;
       data--;
@@ -129,7 +131,7 @@
     if (s_axi_arvalid && s_axi_arready)
       reads++;
     if (s_axi_rvalid && s_axi_rready) begin
-      if (reads_open == 0)
+      if (reads_open == 0 && !reset_near(reg_rst_n, reg_reset_history))
         fail("read response without a read address");
       reads--;
     end

@@ -43,6 +43,7 @@
       reg_step();
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
+    outputs_judged = 1;
     axi_after_reset(32);
   endtask
 

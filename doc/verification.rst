@@ -1,0 +1,171 @@
+Verification
+============
+
+The top-level bench ``tb_blackbuck_cmd`` is written from the interface and
+function chapters alone. It drives the west streams and the AXI4-Lite port,
+takes the east streams, and compares every output beat with the expected
+files of one case in ``tests/cases``, which the reference model writes. The
+bench reads the files with ``$readmemh`` and writes none. Each run prints
+``BENCH PASS`` as its last line, or ``BENCH FAIL`` after the errors it found.
+
+Verilator builds the bench with ``--binary --timing``, and each run takes
+the plusargs of one row below with ``+period_ns`` added last. ``clk`` has
+that period, and ``clk_reg`` toggles on every rising edge of ``clk``, so its
+rising edges fall on every other ``clk`` edge. ``+case=NAME`` replaces the
+case of a run, ``+case_root=DIR`` the folder of the cases, and
+``+progress=N`` prints the stream counts every ``N`` cycles.
+
+Runs
+----
+
+============================  ==========================  =====================================================
+Plusargs                      Case                        What the run checks
+============================  ==========================  =====================================================
+``+test=workload``            ``work8``, ``work16``,      Back-to-back dependent units of one size, west always
+                              ``work32`` in turn          valid and east always ready. Prints the figures
+                                                          ``pair8_cycles``, ``pair16_cycles`` and
+                                                          ``pair32_cycles`` with their means. Its activity
+                                                          gives the power figure.
+``+test=random +seed=1``      ``random1``                 Random units over every size and candidate, with
+                                                          register reads and writes without a commit beside
+                                                          the streams.
+``+test=random +seed=2``      ``random2``                 As above on the second random case.
+``+test=backpressure``        ``short``                   Random gaps in every west stream, random ready on
+                                                          every east stream and random ``bready`` and
+                                                          ``rready``.
+``+test=axi``                 ``short``                   Reset values, read and write with strobes, undefined
+                                                          and read-only addresses, address and data in both
+                                                          orders, back-pressure on both responses, a write
+                                                          and read of one register together, a second write
+                                                          behind a held response, and a commit while idle
+                                                          followed by writes without a commit ahead of the
+                                                          case.
+``+test=reset_core``          ``short``                   ``rst_n`` alone, nine times in mid-traffic.
+``+test=reset_reg``           ``short``                   ``reg_rst_n`` alone, eight times in mid-traffic.
+``+test=reset_both``          ``short``                   Both resets together, seven times in mid-traffic.
+``+test=edges``               ``edges``                   Units at quadrant and CTU edges.
+``+test=ties``                ``ties``                    Equal costs in ``J1`` and ``J2``.
+``+test=mixed``               ``mixed``                   A 32 x 32 unit won by the second candidate followed
+                                                          by dependent 8 x 8 units. Prints
+                                                          ``mixed_mean_cycles`` and ``mixed_cycles``.
+============================  ==========================  =====================================================
+
+A throughput figure is the longest interval in ``clk`` cycles between
+successive ``dec`` transfers of one case, and the mean interval is printed
+beside it.
+
+Checks in every run
+-------------------
+
+=====================================  ==============================================================
+Check                                  Rule
+=====================================  ==============================================================
+Output beats                           Every ``coef``, ``rec`` and ``dec`` beat equals the next line of
+                                       its expected file, and no beat comes beyond the expected count.
+Case completion                        Every west beat is accepted, every expected beat arrives, and
+                                       nothing more comes out in the following 400 cycles.
+Valid and ready                        A valid output that is not taken stays high with its payload
+                                       unchanged until it is, on the east streams and on both AXI
+                                       responses.
+Register responses                     Every AXI response is ``OKAY`` and follows its request, and no
+                                       write address or data is taken before the previous write
+                                       response.
+Reset gating                           From the third edge after a reset input falls until two edges
+                                       after it rises, every ready and valid output of that domain is
+                                       low.
+Status after a case                    ``STATUS`` reads core idle with no commit pending, and ``UNITS``
+                                       equals the number of decisions since the core's reset.
+Case files                             ``count.hex`` matches the other files and the descriptors, and
+                                       a missing, short or long file fails the run.
+Watchdog                               A run fails after 60,000 cycles without a stream transfer or
+                                       after 4,000,000 cycles in all.
+=====================================  ==============================================================
+
+Each run starts with both resets low for 20 ``clk_reg`` cycles. A read of
+``ID`` and a write of ``QP`` are offered during the reset and must complete
+after it. The case's configuration is then written and committed, and
+descriptors are sent only once ``STATUS`` shows the commit taken.
+
+Resets in mid-traffic
+---------------------
+
+Each reset falls on the edge of a transfer on a chosen stream or at a random
+cycle, for the minimum of 16 cycles of its clock or for a random longer time.
+
+=====================================  ==============================================================
+Run                                    Sequence and checks
+=====================================  ==============================================================
+``reset_core``                         Falls on a transfer of ``luma``, ``orig``, ``desc``, ``coef``,
+                                       ``rec``, ``dec`` and an AXI write address, then twice at random
+                                       cycles. The west streams offer the first beat of the case again
+                                       through the reset, and a commit is written while the core is
+                                       held, so the first cycle after the reset may already transfer.
+                                       The AXI write in flight must complete. After the last reset the
+                                       whole expected output must appear.
+``reset_reg``                          Falls on a transfer of ``luma``, ``dec``, and each AXI channel,
+                                       then at a random cycle, while random register writes without a
+                                       commit run beside the streams. A read of ``ID`` and a write of
+                                       ``QP`` are offered through the reset. Registers must read their
+                                       reset values afterwards, the streams go on, and every output must
+                                       still match the committed configuration.
+``reset_both``                         Falls on a transfer of ``luma``, ``desc``, ``dec``, ``coef``, an
+                                       AXI write address and write data, then at a random cycle. After
+                                       both rise the configuration is written and committed again, and
+                                       the case restarts from its first beat.
+=====================================  ==============================================================
+
+An AXI transaction in flight when ``reg_rst_n`` falls may go without a
+response; every other one must get its response within 256 ``clk_reg``
+cycles.
+
+Four-state reset simulation
+---------------------------
+
+``tests/xprop/run.sh`` simulates the RTL of ``design.json`` in Icarus
+Verilog with the kit's cell models for every kit cell that the RTL
+instantiates and the kit's SRAM models, all taken from the platform at run
+time. Every input is held at a known value, both resets are held low for 16
+cycles of their clocks, and for 64 cycles after the release every ready and
+valid output and ``s_axi_bresp`` and ``s_axi_rresp`` must be known. The
+script exits with a non-zero status otherwise. ``+reset_cycles=N`` changes
+the reset length, and the check fails with a length of one cycle.
+
+Icarus cannot parse the package file, so the script falls back to the design
+as Yosys elaborates it with ``read_slang``, written out as Verilog after
+``proc`` and ``bwmuxmap``. The SRAM models are copied with their write
+corrected to replace the old word and without their timing placeholders,
+which Icarus does not parse.
+
+Design review tests
+-------------------
+
+=======  ======================================================================================
+Item     Test
+=======  ======================================================================================
+DR-1     ``pair8_cycles``, ``pair16_cycles`` and ``pair32_cycles`` of the workload run against
+         192, 768 and 3072 cycles, checked by sign-off against the locked goals.
+DR-2     The workload figures are the longest interval between decisions, with the mean printed
+         beside them, over cases that include angular DM modes and wins by the second candidate.
+DR-3     The throughput figures of the workload run. The top-level bench sees only the ports, so
+         the one window a cycle of the broadcast is asserted in the unit benches.
+DR-4     Not a bench item. Sign-off ``ir`` with the stated feed points and the grid track-share
+         check.
+DR-5     Not a bench item. The floorplan check on the placed database.
+DR-6     ``reset_core``, ``reset_reg`` and ``reset_both``: resets on the edge of a transfer on
+         every stream and of an AXI write, with the reset gating and response checks above.
+DR-7     ``tests/xprop/run.sh``, and the gate-level runs of sign-off from random starts.
+DR-8     Not a bench item. The scan shift simulation through all 16 chains.
+DR-9     ``reset_reg`` on the case ``short``, whose configuration differs from the reset values,
+         and the commit sequence of the ``axi`` run.
+DR-10    The ``mixed`` run and its mean interval.
+DR-11    The ``edges`` run, whose units sit at the edges of quadrants and CTUs.
+=======  ======================================================================================
+
+Not covered
+-----------
+
+A commit pending when ``reg_rst_n`` falls is not tested, because whether the
+core takes it first depends on where the next unit boundary falls. Unaligned
+register addresses are not used. ``STATUS`` is checked for idle after reset
+and after each case, and for its reserved bits during traffic, but not for
+the cycle in which a pending commit is taken while the core is busy.
