@@ -10,7 +10,7 @@
   localparam logic [31:0] ID_VALUE = 32'h424b4344;
   localparam int AXI_TIMEOUT = 256;
 
-  // register values as the bench expects them, by word address
+  // expected register values
   logic [31:0] shadow [0:9];
 
   bit     axi_abort;
@@ -79,7 +79,7 @@
     return value;
   endfunction
 
-  // a write the register block takes, as the shadow sees it
+  // shadow update
   task automatic shadow_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
     logic [31:0] mask;
     mask = register_mask(address);
@@ -219,7 +219,7 @@
       fail($sformatf("write of %h to %h not done", data, address));
   endtask
 
-  // a read checked against the shadow; STATUS and UNITS against the core's state
+  // checked register read
   task automatic check_register(input logic [11:0] address);
     logic [31:0] data;
     logic [31:0] expected;
@@ -256,7 +256,7 @@
       check_register(address);
   endtask
 
-  // write the case's configuration, commit it and wait until the core has taken it
+  // configure and commit
   task automatic configure_case();
     logic [31:0] status;
     int          polls;
@@ -283,7 +283,7 @@
     end while (status[0]);
   endtask
 
-  // register traffic beside the streams: 1 reads and rewrites of the same values, 2 reads and new values
+  // background register traffic, mode 1 rewriting the shadow's values and mode 2 writing new ones
   int axi_traffic_mode;
   bit axi_traffic_pause;
   bit axi_traffic_idle;

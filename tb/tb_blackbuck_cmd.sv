@@ -139,7 +139,7 @@ module tb_blackbuck_cmd;
       $display("%s", message);
   endtask
 
-  // the design's side stops a run through stop_requested, so that its blocks never wait
+  // blocks that must never wait stop the run through stop_requested
   bit stop_requested;
 
   always @(posedge clk)

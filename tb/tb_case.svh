@@ -151,7 +151,7 @@
     note($sformatf("case %s: %0d units, %0d luma beats, class %0d, config %h %h %h %h %h", name, desc_count, luma_count, size_class, case_config[0], case_config[1], case_config[2], case_config[3], case_config[4]));
   endtask
 
-  // the named case, else the first of the fallbacks that exists
+  // case choice
   function automatic string pick_case(input string first, input string second);
     if (case_option != "")
       return case_option;

@@ -86,7 +86,7 @@
     dec_ready <= outputs_judged && east_go();
   end
 
-  // decisions since the core's reset, as UNITS counts them
+  // decisions since core reset
   always @(posedge clk) begin
     if (reset_window(rst_n, core_reset_history))
       units_sent <= 0;

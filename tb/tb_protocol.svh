@@ -1,4 +1,4 @@
-  // reset input samples at earlier edges, bit 0 the latest
+  // reset input history
   logic [3:0] core_reset_history;
   logic [3:0] reg_reset_history;
   bit         outputs_judged;
@@ -94,7 +94,7 @@
     r_held <= {s_axi_rresp, s_axi_rdata};
   end
 
-  // axi responses match requests, one write at a time
+  // axi request tracking
   int write_addresses_open;
   int write_data_open;
   int reads_open;
@@ -198,7 +198,7 @@
     #(SKEW);
   endtask
 
-  // +progress=N prints the stream counts every N cycles
+  // progress report
   int progress_cycles;
 
   initial begin

@@ -21,7 +21,7 @@
     s_axi_rready = 1'b1;
   endtask
 
-  // the read and write offered in reset complete in the first cycles after it
+  // first accesses after reset
   task automatic axi_after_reset(input logic [31:0] qp_value);
     logic [31:0] data;
     bit          read_done;
@@ -47,7 +47,7 @@
     axi_after_reset(32);
   endtask
 
-  // rst_n alone for length clk cycles; the case restarts from its first beat
+  // core reset and case restart
   task automatic core_reset(input int length, input bit restart);
     rst_n = 1'b0;
     repeat (2)
@@ -74,7 +74,7 @@
     rst_n = 1'b1;
   endtask
 
-  // reg_rst_n alone for length clk_reg cycles; register traffic in flight is dropped
+  // register reset
   task automatic register_reset(input int length);
     reg_rst_n = 1'b0;
     axi_abort = 1;

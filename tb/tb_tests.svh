@@ -78,7 +78,7 @@
       fail({"no interval between decisions for ", name});
   endtask
 
-  // waits for the skip-th transfer after the current one; returns at its edge
+  // wait for a chosen transfer
   function automatic bit transfer_on(input int kind);
     case (kind)
       ON_LUMA: return stream_fired[0];
@@ -258,7 +258,7 @@
     pause_axi_traffic();
   endtask
 
-  // register block alone, then a commit while idle ahead of a case
+  // register test
   task automatic test_axi();
     logic [11:0] address;
     logic [31:0] data;
@@ -304,7 +304,7 @@
     b_ready_percent = 100;
     r_ready_percent = 100;
 
-    // write and read of one register together; a read taken with the write sees the old value
+    // write and read together
     for (int i = 0; i < 12; i++) begin
       address = random_writable();
       old_value = shadow[address >> 2];
@@ -333,7 +333,7 @@
     write_behind_response();
     check_all_registers();
 
-    // commit while idle; later writes without a commit leave the core's copy alone
+    // commit while idle
     load_case(pick_case("short", "random1"));
     configure_case();
     for (int i = 0; i < 5; i++)
@@ -354,7 +354,7 @@
     wait_case_done();
   endtask
 
-  // holds bready low after a write and offers the next one at once
+  // second write behind a held response
   task automatic write_behind_response();
     int waited;
     int responses;

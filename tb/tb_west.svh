@@ -60,7 +60,7 @@
     end
   end
 
-  // descriptors wait for desc_run, which follows the commit of the case's configuration
+  // descriptors after the commit
   always @(posedge clk) begin
     int next;
     next = desc_index;

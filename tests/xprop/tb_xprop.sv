@@ -26,7 +26,7 @@ module tb_xprop;
   logic [1:0]  s_axi_rresp;
   logic [15:0] scan_out;
 
-  // every input held at a known value; east and axi responses always taken
+  // inputs held known
   blackbuck_cmd dut (
     .clk           (clk),
     .clk_reg       (clk_reg),
@@ -101,7 +101,7 @@ module tb_xprop;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
 
-    // both resets at their minimum length, released on their own clocks
+    // resets at minimum length
     fork
       begin
         repeat (reset_cycles)
