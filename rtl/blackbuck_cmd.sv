@@ -174,6 +174,7 @@ module blackbuck_cmd #(
     .ring_cr        (ring_cr),
     .ring_t         (ring_t),
     .capture_enable (capture_enable),
+    .bc_first       (bc_first),
     .bc_valid       (bc_valid),
     .bc_x           (bc_x),
     .bc_y           (bc_y),

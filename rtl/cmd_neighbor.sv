@@ -9,6 +9,7 @@ module cmd_neighbor (
   output logic [cmd_pkg::RING*cmd_pkg::SAMPLE-1:0] ring_cr,
   output logic [cmd_pkg::RING*cmd_pkg::SAMPLE-1:0] ring_t,
   input  logic                                   capture_enable,
+  input  logic                                   bc_first,
   input  logic                                   bc_valid,
   input  logic [4:0]                             bc_x,
   input  logic [4:0]                             bc_y,
@@ -475,6 +476,7 @@ module cmd_neighbor (
   logic [4:0]  rc_q_y;
   logic [39:0] rc_q_data;
   logic        capture_q_valid;
+  logic        capture_pass;
   logic [4:0]  capture_q_x;
   logic [4:0]  capture_q_y;
   logic [39:0] capture_q_ld;
@@ -483,9 +485,13 @@ module cmd_neighbor (
     if (!rst_n) begin
       rc_q_valid <= 1'b0;
       capture_q_valid <= 1'b0;
+      capture_pass <= 1'b0;
     end else begin
       rc_q_valid <= rc_valid;
-      capture_q_valid <= bc_valid & capture_enable;
+      capture_q_valid <= bc_valid & (bc_first ? capture_enable : capture_pass);
+      if (bc_valid && bc_first) begin
+        capture_pass <= capture_enable;
+      end
     end
   end
 
