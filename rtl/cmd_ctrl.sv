@@ -56,6 +56,7 @@ module cmd_ctrl #(
 
   localparam int RANK_LATENCY = LANES + 4;
   localparam logic [3:0] NO_CAND = 4'hf;
+  localparam int MODEL_LANES = 2;
 
   typedef enum logic [2:0] {
     WAIT,
@@ -143,16 +144,26 @@ module cmd_ctrl #(
   logic [LANES-1:0]    plan_enable;
   logic                plan_model;
 
+  // lanes 0 and 1 alone have the cross-component path, so they take those
+  // candidates first and the other lanes take the rest in candidate order
   always_comb begin
     pool = first_round ? remaining & 11'h01f : remaining;
     pick_mask = '0;
     pick_cand = {LANES{NO_CAND}};
     pick_enable = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int cand = 10; cand >= 0; cand--) begin
+      for (int cand = 4; cand >= 0; cand--) begin
         if (pool[cand]) begin
           pick_cand[lane*4 +: 4] = 4'(cand);
           pick_enable[lane] = 1'b1;
+        end
+      end
+      if (lane < MODEL_LANES) begin
+        for (int cand = 10; cand >= 5; cand--) begin
+          if (pool[cand]) begin
+            pick_cand[lane*4 +: 4] = 4'(cand);
+            pick_enable[lane] = 1'b1;
+          end
         end
       end
       if (pick_enable[lane]) begin

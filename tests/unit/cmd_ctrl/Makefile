@@ -2,7 +2,7 @@ ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/ctrl/cmd_ctrl
 SEED  ?= 1
 
-.PHONY: test wrong clean
+.PHONY: test wrong any-lane clean
 
 test: $(BUILD)/obj/Vtb_cmd_ctrl
 	python3 cases.py $(SEED) 120 > $(BUILD)/cases.txt
@@ -12,6 +12,11 @@ test: $(BUILD)/obj/Vtb_cmd_ctrl
 wrong: $(BUILD)/obj/Vtb_cmd_ctrl
 	python3 cases.py $(SEED) 120 --wrong > $(BUILD)/wrong.txt
 	! $(BUILD)/obj/Vtb_cmd_ctrl +verilator+seed+$(SEED) +cases=$(BUILD)/wrong.txt
+
+# a cross-component candidate on lane 2 must make the bench fail
+any-lane: $(BUILD)/obj/Vtb_cmd_ctrl
+	python3 cases.py $(SEED) 120 --any-lane > $(BUILD)/any_lane.txt
+	! $(BUILD)/obj/Vtb_cmd_ctrl +verilator+seed+$(SEED) +cases=$(BUILD)/any_lane.txt
 
 $(BUILD)/obj/Vtb_cmd_ctrl: tb_cmd_ctrl.sv $(ROOT)/rtl/cmd_ctrl.sv $(ROOT)/rtl/cmd_rank.sv
 	mkdir -p $(BUILD)

@@ -4,6 +4,7 @@ import random
 import sys
 
 LANES = 3
+MODEL_LANES = 2
 NO_CAND = 15
 TWIN = {0: 1, 1: 4, 10: 2, 26: 3}
 BURST = 10
@@ -19,13 +20,21 @@ def candidates(luma_mode, mode_bits):
     return listed, mode in TWIN
 
 
-def rounds(listed):
+def rounds(listed, model_lanes=MODEL_LANES):
     first = [c for c in listed if c < 5][:LANES]
-    rest = [c for c in listed if c not in first]
+    plain = [c for c in listed if c < 5 and c not in first]
+    model = [c for c in listed if c >= 5]
     passes = [first]
-    while rest:
-        passes.append(rest[:LANES])
-        rest = rest[LANES:]
+    while plain or model:
+        chosen = []
+        for lane in range(LANES):
+            if lane < model_lanes and model:
+                chosen.append(model.pop(0))
+            elif plain:
+                chosen.append(plain.pop(0))
+            else:
+                chosen.append(NO_CAND)
+        passes.append(chosen)
     return passes
 
 
@@ -33,6 +42,7 @@ def main():
     rng = random.Random(int(sys.argv[1]) if len(sys.argv) > 1 else 1)
     count = int(sys.argv[2]) if len(sys.argv) > 2 else 120
     wrong = "--wrong" in sys.argv
+    any_lane = "--any-lane" in sys.argv
     out = []
     for number in range(count):
         if number % BURST == 0:
@@ -53,7 +63,8 @@ def main():
         satd = [rng.randrange(40) for _ in range(11)]
         cost = lambda c: (satd[c] + ((lambda_satd * ((mode_bits >> (4 * c)) & 15)) >> 4), c)
         best = sorted(listed, key=cost)
-        passes = rounds(list(range(11)) if wrong else listed)
+        passes = rounds(list(range(11)) if wrong else listed, LANES if any_lane else MODEL_LANES)
+        assert len(passes) == 4
         vectors = []
         for chosen in passes:
             vector = 0

@@ -3,6 +3,7 @@ module tb_cmd_ctrl;
   import cmd_pkg::*;
 
   localparam int LANES = 3;
+  localparam int MODEL_LANES = 2;
   localparam int FETCH_LATENCY = 2;
   localparam int LANE_LATENCY = 6;
   localparam int GATHER_LATENCY = 2;
@@ -277,6 +278,10 @@ module tb_cmd_ctrl;
           for (int lane = 0; lane < LANES; lane++) begin
             if (enable[lane] && cands[lane*4 +: 4] >= 5 && !models_ready) begin
               fail("cross-component round before model_done");
+            end
+            if (enable[lane] && cands[lane*4 +: 4] >= 5 && lane >= MODEL_LANES) begin
+              fail($sformatf("unit %0d round %0d: candidate %0d on lane %0d, which has no model path", this_unit, round,
+                             cands[lane*4 +: 4], lane));
             end
           end
           round = round + 1;
