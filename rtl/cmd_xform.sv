@@ -379,6 +379,8 @@ module cmd_xform
   end
 
   // pass sequencing
+  logic       engine_state;
+  logic       stream_state;
   logic [5:0] vector_count;
   logic [3:0] beat_count;
   logic [2:0] engine_log2n;
@@ -429,6 +431,15 @@ module cmd_xform
     endcase
   end
 
+  // engine settings from flops, a pass starts its first vector well after its state begins
+  logic [2:0] start_log2n;
+  logic [1:0] start_pass;
+
+  always_ff @(posedge clk) begin
+    start_log2n <= engine_log2n;
+    start_pass <= engine_pass;
+  end
+
   // read beats: vector loads for the engine, level readout, reconstruction and copy
   logic       reader_active;
   logic [5:0] reader_vector;
@@ -456,8 +467,6 @@ module cmd_xform
     endcase
   end
 
-  logic       engine_state;
-  logic       stream_state;
   logic       beat_last;
   logic       vector_last;
   logic       step_last;
@@ -572,9 +581,8 @@ module cmd_xform
     endcase
   end
 
-  // a buffer may be refilled once its vector is sure to start before the first beat lands
-  assign buffer_free = reader_vector <= start_vector + 6'd1
-                    || (reader_vector == start_vector + 6'd2 && vector_loaded[start_vector[0]] && engine_ready_soon);
+  // a buffer may be refilled once the engine is sure to be done with it before the first beat lands
+  assign buffer_free = reader_vector == start_vector || (reader_vector == start_vector + 6'd1 && engine_ready_soon);
 
   assign read_issue = reader_active && !read_blocked
                    && ((engine_state && buffer_free) || (state == STATE_READOUT && coef_fits) || (state == STATE_RECONSTRUCT && rec_allowed)
@@ -827,8 +835,8 @@ module cmd_xform
     .load_data   (load_data),
     .start       (engine_start),
     .start_buffer (start_vector[0]),
-    .start_pass  (engine_pass),
-    .start_log2n (engine_log2n),
+    .start_pass  (start_pass),
+    .start_log2n (start_log2n),
     .start_tag   (5'(start_vector)),
     .ready       (engine_ready),
     .ready_soon  (engine_ready_soon),

@@ -27,30 +27,44 @@ module cmd_xform_engine (
   localparam logic [1:0] PASS_FCOL = 2'd1;
   localparam logic [1:0] PASS_ICOL = 2'd2;
 
-  localparam logic [6:0] C_TABLE [33] = '{
-    7'd0,  7'd90, 7'd90, 7'd90, 7'd89, 7'd88, 7'd87, 7'd85, 7'd83, 7'd82, 7'd80,
-    7'd78, 7'd75, 7'd73, 7'd70, 7'd67, 7'd64, 7'd61, 7'd57, 7'd54, 7'd50, 7'd46,
-    7'd43, 7'd38, 7'd36, 7'd31, 7'd25, 7'd22, 7'd18, 7'd13, 7'd9,  7'd4,  7'd0
+  localparam int C_TABLE [33] = '{
+    0,  90, 90, 90, 89, 88, 87, 85, 83, 82, 80, 78, 75, 73, 70, 67, 64,
+    61, 57, 54, 50, 46, 43, 38, 36, 31, 25, 22, 18, 13, 9,  4,  0
   };
 
-  function automatic logic signed [7:0] coefficient(input logic [4:0] row, input logic [4:0] column,
-                                                    input logic [2:0] log2n);
-    logic [4:0] row32;
-    logic [6:0] j;
-    logic [6:0] folded;
-    row32 = row << (3'd5 - log2n);
-    j = 7'(({1'b0, column, 1'b1}) * {2'b0, row32});
-    folded = (j > 7'd64) ? 7'd0 - j : j;
-    if (row32 == 5'd0) begin
-      coefficient = 8'sd64;
-    end else if (folded <= 7'd32) begin
-      coefficient = $signed({1'b0, C_TABLE[folded[5:0]]});
+  function automatic int matrix_entry(input int row32, input int column);
+    int j;
+    j = ((2 * column + 1) * row32) % 128;
+    if (j > 64) begin
+      j = 128 - j;
+    end
+    if (row32 == 0) begin
+      matrix_entry = 64;
+    end else if (j <= 32) begin
+      matrix_entry = C_TABLE[j];
     end else begin
-      coefficient = -$signed({1'b0, C_TABLE[6'(7'd64 - folded)]});
+      matrix_entry = -C_TABLE[64 - j];
     end
   endfunction
 
-  // two input vectors, so that one loads while the other waits for the engine
+  // coefficients of each multiplier, indexed by mode, size, group and chunk
+  logic signed [7:0] coefficient_table [4][4][256];
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    for (genvar m = 0; m < 4; m++) begin : g_term
+      for (genvar index = 0; index < 256; index++) begin : g_entry
+        localparam int SIZE = 4 << ((index >> 5) & 3);
+        localparam int TERM = 4 * (index & 3) + m;
+        localparam int GROUP = (index >> 2) & 7;
+        localparam int ROW = (index >= 128) ? 2 * TERM + (l & 1) : 4 * GROUP + l;
+        localparam int COLUMN = (index >= 128) ? 2 * GROUP + (l >> 1) : TERM;
+        localparam int VALUE = (ROW < SIZE && COLUMN < SIZE) ? matrix_entry(ROW * 32 / SIZE, COLUMN) : 0;
+        assign coefficient_table[l][m][index] = 8'(VALUE);
+      end
+    end
+  end
+
+  // two input vectors, so that one loads while the other is in use
   logic signed [15:0] buffer [2][32];
   logic signed [15:0] vector [32];
 
@@ -59,12 +73,6 @@ module cmd_xform_engine (
       for (int i = 0; i < 4; i++) begin
         buffer[load_buffer][{load_beat, 2'(i)}] <= load_data[16*i +: 16];
       end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      vector[i] = buffer[start_buffer][i];
     end
   end
 
@@ -119,39 +127,68 @@ module cmd_xform_engine (
     end
   end
 
-  // operands: folded sums and differences forward, even and odd entries inverse
-  logic signed [16:0] even_term [16];
-  logic signed [16:0] odd_term [16];
-  logic               inverse;
+  // the vector stays in its buffer until its last chunk is issued
+  logic current_buffer;
+  logic inverse;
 
   always_ff @(posedge clk) begin
     if (start && ready) begin
+      current_buffer <= start_buffer;
       inverse <= start_pass[1];
-      for (int n = 0; n < 16; n++) begin
-        logic signed [15:0] low;
-        logic signed [15:0] high;
-        low = (n < (1 << (start_log2n - 3'd1))) ? vector[n] : 16'sd0;
-        case (start_log2n)
-          3'd2:    high = vector[3 - (n & 3)];
-          3'd3:    high = vector[7 - (n & 7)];
-          3'd4:    high = vector[15 - (n & 15)];
-          default: high = vector[31 - n];
-        endcase
-        if (n >= (1 << (start_log2n - 3'd1))) begin
-          even_term[n] <= '0;
-          odd_term[n] <= '0;
-        end else if (start_pass[1]) begin
-          even_term[n] <= 17'(vector[2*n]);
-          odd_term[n] <= 17'(vector[2*n+1]);
-        end else begin
-          even_term[n] <= 17'(low) + 17'(high);
-          odd_term[n] <= 17'(low) - 17'(high);
-        end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      vector[i] = buffer[current_buffer][i];
+    end
+  end
+
+  // stage 0: the two entries of each term, and the coefficients
+  logic               s0_valid;
+  logic               s0_first;
+  logic               s0_last;
+  logic [2:0]         s0_group;
+  logic [4:0]         s0_tag;
+  logic signed [15:0] s0_low [4];
+  logic signed [15:0] s0_high [4];
+  logic signed [7:0]  s0_coefficient [4][4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+    end else begin
+      s0_valid <= busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s0_first <= chunk == 2'd0;
+    s0_last <= chunk == last_chunk;
+    s0_group <= group;
+    s0_tag <= tag;
+    for (int m = 0; m < 4; m++) begin
+      logic [4:0] term;
+      logic       used;
+      term = {1'b0, chunk, 2'(m)};
+      used = 6'(term) < (6'd1 << (log2n - 3'd1));
+      if (!used) begin
+        s0_low[m] <= '0;
+        s0_high[m] <= '0;
+      end else if (inverse) begin
+        s0_low[m] <= vector[{term[3:0], 1'b0}];
+        s0_high[m] <= vector[{term[3:0], 1'b1}];
+      end else begin
+        s0_low[m] <= vector[term];
+        s0_high[m] <= vector[5'((6'd1 << log2n) - 6'd1 - 6'(term))];
+      end
+      for (int l = 0; l < 4; l++) begin
+        s0_coefficient[l][m] <= coefficient_table[l][m][{inverse, 2'(log2n - 3'd2), group, chunk}];
       end
     end
   end
 
-  // stage 1: operand and coefficient select
+  // stage 1: folded operands, sum and difference forward, even and odd entries inverse
   logic               s1_valid;
   logic               s1_first;
   logic               s1_last;
@@ -164,26 +201,23 @@ module cmd_xform_engine (
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= busy;
+      s1_valid <= s0_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_first <= chunk == 2'd0;
-    s1_last <= chunk == last_chunk;
-    s1_group <= group;
-    s1_tag <= tag;
+    s1_first <= s0_first;
+    s1_last <= s0_last;
+    s1_group <= s0_group;
+    s1_tag <= s0_tag;
+    s1_coefficient <= s0_coefficient;
     for (int m = 0; m < 4; m++) begin
-      s1_operand[m][0] <= even_term[{chunk, 2'(m)}];
-      s1_operand[m][1] <= odd_term[{chunk, 2'(m)}];
-      for (int l = 0; l < 4; l++) begin
-        logic [4:0] term;
-        term = {1'b0, chunk, 2'(m)};
-        if (inverse) begin
-          s1_coefficient[l][m] <= coefficient(5'({term, 1'b0} | 5'(l & 1)), 5'({group, 1'b0} | 5'(l >> 1)), log2n);
-        end else begin
-          s1_coefficient[l][m] <= coefficient({group, 2'(l)}, term, log2n);
-        end
+      if (inverse) begin
+        s1_operand[m][0] <= 17'(s0_low[m]);
+        s1_operand[m][1] <= 17'(s0_high[m]);
+      end else begin
+        s1_operand[m][0] <= 17'(s0_low[m]) + 17'(s0_high[m]);
+        s1_operand[m][1] <= 17'(s0_low[m]) - 17'(s0_high[m]);
       end
     end
   end
@@ -261,12 +295,26 @@ module cmd_xform_engine (
       s4_group <= s3_group;
       s4_tag <= s3_tag;
       for (int l = 0; l < 4; l++) begin
-        s4_total[l] <= (s3_first ? 29'sd0 : s4_total[l]) + 29'(s3_sum[l]);
+        s4_total[l] <= s3_first ? 29'(s3_sum[l]) : s4_total[l] + 29'(s3_sum[l]);
       end
     end
   end
 
-  // stage 5: inverse butterfly
+  // scaling of each pass
+  logic [3:0]         scale;
+  logic signed [29:0] rounding;
+
+  always_ff @(posedge clk) begin
+    case (pass)
+      PASS_FROW: scale <= 4'(log2n) + 4'd1;
+      PASS_FCOL: scale <= 4'(log2n) + 4'd6;
+      PASS_ICOL: scale <= 4'd7;
+      default:   scale <= 4'd10;
+    endcase
+    rounding <= 30'sd1 <<< (scale - 4'd1);
+  end
+
+  // stage 5: inverse butterfly and rounding
   logic               s5_valid;
   logic [2:0]         s5_group;
   logic [4:0]         s5_tag;
@@ -285,33 +333,23 @@ module cmd_xform_engine (
       s5_group <= s4_group;
       s5_tag <= s4_tag;
       if (inverse) begin
-        s5_value[0] <= 30'(s4_total[0]) + 30'(s4_total[1]);
-        s5_value[1] <= 30'(s4_total[2]) + 30'(s4_total[3]);
-        s5_value[2] <= 30'(s4_total[2]) - 30'(s4_total[3]);
-        s5_value[3] <= 30'(s4_total[0]) - 30'(s4_total[1]);
+        s5_value[0] <= 30'(s4_total[0]) + 30'(s4_total[1]) + rounding;
+        s5_value[1] <= 30'(s4_total[2]) + 30'(s4_total[3]) + rounding;
+        s5_value[2] <= 30'(s4_total[2]) - 30'(s4_total[3]) + rounding;
+        s5_value[3] <= 30'(s4_total[0]) - 30'(s4_total[1]) + rounding;
       end else begin
         for (int l = 0; l < 4; l++) begin
-          s5_value[l] <= 30'(s4_total[l]);
+          s5_value[l] <= 30'(s4_total[l]) + rounding;
         end
       end
     end
   end
 
-  // stage 6: rounding, scaling and clipping
+  // stage 6: scaling and clipping
   logic               s6_valid;
   logic [2:0]         s6_group;
   logic [4:0]         s6_tag;
   logic signed [15:0] s6_value [4];
-  logic [3:0]         scale;
-
-  always_comb begin
-    case (pass)
-      PASS_FROW: scale = 4'(log2n) + 4'd1;
-      PASS_FCOL: scale = 4'(log2n) + 4'd6;
-      PASS_ICOL: scale = 4'd7;
-      default:   scale = 4'd10;
-    endcase
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -327,7 +365,7 @@ module cmd_xform_engine (
       s6_tag <= s5_tag;
       for (int l = 0; l < 4; l++) begin
         logic signed [29:0] shifted;
-        shifted = (s5_value[l] + (30'sd1 <<< (scale - 4'd1))) >>> scale;
+        shifted = s5_value[l] >>> scale;
         // the inverse row keeps 12 bits, enough for the reconstruction clip
         if (pass == 2'd3) begin
           s6_value[l] <= (shifted > 30'sd2047) ? 16'sd2047 : (shifted < -30'sd2048) ? -16'sd2048 : 16'(shifted);
