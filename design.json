@@ -14,6 +14,8 @@
     "rtl/cmd_model_parameters.sv",
     "rtl/cmd_model.sv",
     "rtl/cmd_lane_window.sv",
+    "rtl/cmd_lane_dc.sv",
+    "rtl/cmd_lane_cross.sv",
     "rtl/cmd_lane_satd.sv",
     "rtl/cmd_lane.sv",
     "rtl/cmd_rank.sv",

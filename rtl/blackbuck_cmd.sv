@@ -225,8 +225,11 @@ module blackbuck_cmd #(
   logic [LANES*40-1:0]  fd_orig_cb;
   logic [LANES*40-1:0]  fd_orig_cr;
 
+  // lanes 0 and 1 carry the cross-component candidates, lane 0 also the feed passes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    cmd_lane u_lane (
+    cmd_lane #(
+      .MODEL (lane < 2)
+    ) u_lane (
       .clk        (clk),
       .rst_n      (core_rst_n),
       .enable     (lane_enable[lane]),

@@ -22,8 +22,8 @@ def load(name, path):
 reference = load("lane_reference", os.path.join(HERE, "reference.py"))
 model_reference = load("model_reference", os.path.join(HERE, "..", "cmd_model", "reference.py"))
 
-FD_LATENCY = 3
-SATD_LATENCY = 10
+FD_LATENCY = 4
+SATD_LATENCY = 11
 SHAPES = [(w, h) for w in range(4) for h in range(4)]
 
 
@@ -124,8 +124,11 @@ def build(rng, passes, directory):
         # gap cycles carry the pass's inputs, a back-to-back pass sets them on the last window before
         if item["gap"] == 0 and steps:
             steps[-1] = (steps[-1] & ~(((1 << 147) - 1) << 293)) | (step(0, *hold) & (((1 << 147) - 1) << 293))
-        for _ in range(item["gap"]):
-            steps.append(step(ring, *hold))
+        # the rings change between units, they must hold from one cycle after the last window of a pass
+        # until one cycle before the first window of the next
+        previous = passes[index - 1]["unit"]["ring_index"] if index > 0 else ring
+        for n in range(item["gap"]):
+            steps.append(step(previous if n == 0 else ring, *hold))
 
         w, h = 4 << unit["log2w"], 4 << unit["log2h"]
         pred = [reference.predict(item["cand"], item["luma_mode"], unit[ring_name], unit["luma"],
@@ -137,8 +140,9 @@ def build(rng, passes, directory):
             last = int(n == len(order) - 1)
             cb = pack_fields(window_fields(unit["cb"], x, y))
             cr = pack_fields(window_fields(unit["cr"], x, y))
-            inputs = hold if first else (rng.randrange(2), rng.randrange(16), rng.getrandbits(32) & ~0xF | desc & 0xF,
-                                         rng.getrandbits(110))
+            # the lane takes a pass's inputs from the cycle before its first window
+            inputs = (rng.randrange(2), rng.randrange(16), rng.getrandbits(32) & ~0xF | desc & 0xF,
+                      rng.getrandbits(110))
             steps.append(step(ring, *inputs, 1, first, last, x, y, cb, cr, luma_window(unit["luma"], x, y)))
             if item["enable"]:
                 expected["windows"].append({
@@ -168,10 +172,12 @@ def build(rng, passes, directory):
     return len(steps), len(rings), len(passes)
 
 
-def plan(rng, quick):
+def plan(rng, quick, cross):
     passes = []
 
     def add(unit, cand, luma_mode=None, model=None, enable=1):
+        if cand >= 5 and not cross:
+            cand = rng.randrange(5)
         left, above = rng.randrange(2), rng.randrange(2)
         if model is None:
             if rng.randrange(2):
@@ -213,10 +219,10 @@ def plan(rng, quick):
                   ((0, 0, 0), (0, 0, 1023), (1, 1, 0), (-1, 1, 1023), 300)):
         add(unit, rng.choice(range(5, 11)), model=model)
 
-    # passes of a new unit start after a gap, as the rings change
-    for item in passes:
-        if passes.index(item) > 0 and passes[passes.index(item) - 1]["unit"] is not item["unit"]:
-            item["gap"] = max(item["gap"], 1)
+    # a new unit's rings and shape come after a gap
+    for index, item in enumerate(passes):
+        if index == 0 or passes[index - 1]["unit"] is not item["unit"]:
+            item["gap"] = max(item["gap"], 2)
     return passes
 
 
@@ -275,11 +281,12 @@ def main():
     parser.add_argument("directory")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--quick", action="store_true")
+    parser.add_argument("--no-cross", action="store_true", help="no cross-component candidates, for MODEL = 0")
     args = parser.parse_args()
     if args.command == "check":
         sys.exit(check(args.directory))
     rng = random.Random(args.seed)
-    steps, rings, count = build(rng, plan(rng, args.quick), args.directory)
+    steps, rings, count = build(rng, plan(rng, args.quick, not args.no_cross), args.directory)
     print(f"{count} passes, {steps} steps, {rings} rings")
 
 

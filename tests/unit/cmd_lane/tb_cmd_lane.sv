@@ -1,4 +1,6 @@
-module tb_cmd_lane;
+module tb_cmd_lane #(
+  parameter bit MODEL = 1'b1
+);
 
   localparam int RING_BITS = 1290;
   localparam int STEP_BITS = 448;
@@ -32,7 +34,9 @@ module tb_cmd_lane;
   logic [39:0]          fd_orig_cb;
   logic [39:0]          fd_orig_cr;
 
-  cmd_lane dut (.*);
+  cmd_lane #(
+    .MODEL (MODEL)
+  ) dut (.*);
 
   logic [STEP_BITS-1:0]   steps [1 << 17];
   logic [2*RING_BITS-1:0] rings [256];
