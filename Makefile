@@ -15,6 +15,7 @@ CHECK_CASES := $(wildcard tests/cases/floorplan_bad/*.def)
 
 export TMPDIR := /tmp
 export PYTHONDONTWRITEBYTECODE := 1
+export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all platform synth floorplan macros pins pdn place check-floorplan check-floorplan-bad \
 	ir-estimate signoff-validate signoff-bench signoff-early ci clean FORCE
@@ -81,25 +82,29 @@ pdn: $(FLOW)/5_pdn.odb
 
 # placement
 $(FLOW)/place.sum: $(FLOW)/5_pdn.odb FORCE
-	$(STAMP) flow/place.tcl flow/common.tcl flow/picture.py $(FLOW)/5_pdn.odb constraints/func.sdc section:$(CONFIG):placement
+	$(STAMP) flow/place.tcl flow/common.tcl $(FLOW)/5_pdn.odb constraints/func.sdc section:$(CONFIG):placement
 
 $(FLOW)/6_place.odb: $(FLOW)/place.sum
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/6_place.log
-	$(PYTHON_EXE) flow/picture.py $(FLOW)/6_place.def $(FLOW)/reports/6_place.png
+	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(LOGS)/6_place.log
 
 place: $(FLOW)/6_place.odb
 
 # own checks
+# utilization is judged at the floorplan, everything else on the placed database
 check-floorplan: $(FLOW)/6_place.odb
-	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/6_place.odb
+	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/6_place.odb --floorplan $(FLOW)/3_macros.odb
 
-check-floorplan-bad: $(FLOW)/6_place.odb
+# each bad case is named after the check that must reject it
+check-floorplan-bad: platform
+	mkdir -p $(LOGS)
 	test -n "$(CHECK_CASES)"
 	for case in $(CHECK_CASES); do \
-	  if $(OPENROAD) -python scripts/check_floorplan.py $$case > $(LOGS)/$$(basename $$case .def).log 2>&1; then \
+	  name=$$(basename $$case .def); \
+	  if $(OPENROAD) -python scripts/check_floorplan.py $$case > $(LOGS)/$$name.log 2>&1; then \
 	    echo "the check passed the bad input $$case"; exit 1; \
 	  fi; \
-	  grep '^FAIL' $(LOGS)/$$(basename $$case .def).log; \
+	  grep "^FAIL  $${name%%_*} " $(LOGS)/$$name.log || { echo "$$case was not rejected by its check"; exit 1; }; \
 	done
 
 ir-estimate:

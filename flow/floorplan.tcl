@@ -138,7 +138,7 @@ foreach layer $::env(KEEPOUT_LAYERS) {
 # rows end at the keep-out, so that no tap or cell is put there
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= [lindex $keepout 1]} continue
+  if {[$box yMax] < [lindex $keepout 1]} continue
   set origin [$row getOrigin]
   set sites [expr {([lindex $keepout 0] - [lindex $origin 0]) / [$site getWidth]}]
   set name [$row getName]

@@ -67,13 +67,22 @@ set liberty {}
 foreach lib [concat $map_libs $flop_lib] {
   lappend liberty -liberty $lib
 }
-yosys abc -D $::env(SYNTH_PERIOD_PS) -constr $constraints {*}$liberty {*}$dont_use
+
+# the stock delay script runs fraig and scorr, which take over half an hour on this netlist
+set period $::env(SYNTH_PERIOD_PS)
+set script $out/abc.script
+set handle [open $script w]
+foreach step [list strash "&get -n" "&dch -f" "&nf -D $period" "&put" buffer "upsize -D $period" "dnsize -D $period" "stime -p"] {
+  puts $handle $step
+}
+close $handle
+yosys abc -D $period -constr $constraints -script $script {*}$liberty {*}$dont_use
 yosys opt_clean -purge
 
 # ties, port buffers and clean-up
 yosys hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
 yosys setundef -zero
-yosys splitnets -ports
+yosys splitnets
 yosys insbuf -buf {*}$::env(PORT_BUFFER)
 yosys opt_clean -purge
 yosys check -assert

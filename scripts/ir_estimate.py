@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+
+def settings(path="flow/config.mk"):
+    values = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"export\s+(\w+)\s*\??=\s*(.*)$", line)
+        if match:
+            values[match.group(1)] = match.group(2).strip()
+    for name, value in values.items():
+        values[name] = re.sub(r"\$\((\w+)\)", lambda found: values.get(found.group(1), found.group(0)), value)
+    return values
+
+
+def sheet_resistances(platform):
+    # the kit gives ohms per micron at each layer's minimum width
+    tech = (platform / "lef" / "asap7_tech_7m.lef").read_text()
+    widths = {name: float(width) for name, width in re.findall(r"^LAYER (M\d)\n(?:(?!^END).*\n)*?\s*WIDTH ([\d.]+) ;", tech, re.M)}
+    per_micron = {name: float(value) for name, value in re.findall(r"set_layer_rc -layer (M\d) -resistance (\S+)", (platform / "openroad" / "set_rc.tcl").read_text())}
+    return {name: per_micron[name] * 1000 * widths[name] for name in per_micron if name in widths}
+
+
+def tracks_blocked(width, spacing, pitch, wire):
+    # a track is lost where a minimum wire on it would break the wide-metal spacing to the strap
+    return math.ceil((width + 2 * spacing + wire) / pitch)
+
+
+def main():
+    config = settings()
+    platform = Path(config["PLATFORM_DIR"])
+    floorplan = json.loads(Path("build/flow/reports/floorplan.json").read_text())
+    left, bottom, right, top = floorplan["core"]
+    width = right - left
+    height = top - bottom
+    current = float(config["RAIL_CURRENT_MA"]) / 1000
+    volts = float(config["SUPPLY_VOLTS"])
+    limit = float(config["IR_LIMIT_PCT"])
+    sheet = sheet_resistances(platform)
+
+    # straps of one net in the north-south direction, fed at both ends and loaded evenly
+    straps = {layer: (float(config[f"{layer}_WIDTH"]), float(config[f"{layer}_PITCH"])) for layer in ("M7", "M5")}
+    conductance = {layer: strap_width / pitch / sheet[layer] for layer, (strap_width, pitch) in straps.items()}
+
+    def drop(layers):
+        return current * height / (8 * width * sum(conductance[layer] for layer in layers))
+
+    print(f"core {width:.1f} x {height:.1f} um, {current * 1000:.0f} mA per rail, fed at the north and south ends")
+    print(f"{'layers':<10}{'mV':>8}{'%':>8}")
+    for layers in (["M7"], ["M7", "M5"]):
+        print(f"{'+'.join(layers):<10}{drop(layers) * 1000:>8.1f}{100 * drop(layers) / volts:>8.2f}")
+    for layer, (strap_width, pitch) in straps.items():
+        print(f"{layer}: {strap_width} um straps every {pitch} um per net, {sheet[layer]:.3f} ohm per square")
+
+    # grid share of the routing tracks
+    shares = {}
+    for layer, track, spacing, wire in (("M7", 0.064, 0.072, 0.032), ("M6", 0.064, 0.072, 0.032), ("M5", 0.048, 0.072, 0.024)):
+        strap_width = float(config[f"{layer}_WIDTH"])
+        pitch = float(config[f"{layer}_PITCH"])
+        shares[layer] = 2 * tracks_blocked(strap_width, spacing, track, wire) * track / pitch
+        print(f"{layer}: at most {100 * shares[layer]:.1f}% of the tracks")
+
+    failed = []
+    total = drop(["M7", "M5"])
+    if 100 * total / volts >= limit:
+        failed.append(f"drop {100 * total / volts:.2f}% is not under {limit}%")
+    for layer in ("M7", "M6"):
+        if shares[layer] > float(config[f"{layer}_SHARE_MAX"]):
+            failed.append(f"{layer} takes {100 * shares[layer]:.1f}% of its tracks")
+    for message in failed:
+        print(f"FAIL: {message}")
+    if not failed:
+        print("PASS: edge-fed drop and track shares within their limits")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
