@@ -75,29 +75,38 @@ module cmd_lane
     endcase
   endfunction
 
-  // ring start and fractions of the two lines (rows or columns) of a window
-  function automatic index_t window_index(input logic [4:0] x, input logic [4:0] y,
-                                          input logic signed [6:0] d, input logic vertical);
-    logic [4:0]         line;
-    logic [4:0]         along;
+  typedef struct packed {
     logic signed [11:0] step0;
     logic signed [11:0] step1;
-    logic signed [6:0]  whole0;
-    logic signed [6:0]  whole1;
-    logic signed [6:0]  low;
-    logic signed [7:0]  start;
-    index_t             result;
+    logic [4:0]         along;
+  } step_t;
+
+  // steps along the angle for the two lines (rows or columns) of a window
+  function automatic step_t window_step(input logic [4:0] x, input logic [4:0] y,
+                                        input logic signed [6:0] d, input logic vertical);
+    logic [4:0] line;
+    step_t      result;
     line = vertical ? y : x;
-    along = vertical ? x : y;
-    step0 = $signed({6'd0, line} + 12'd1) * d;
-    step1 = step0 + 12'(d);
-    whole0 = 7'(step0 >>> 5);
-    whole1 = 7'(step1 >>> 5);
-    low = d[6] ? whole1 : whole0;
-    start = $signed({3'd0, along}) + 8'sd1 + 8'(low);
+    result.along = vertical ? x : y;
+    result.step0 = $signed({6'd0, line} + 12'd1) * d;
+    result.step1 = result.step0 + 12'(d);
+    return result;
+  endfunction
+
+  // ring start and fractions of the two lines
+  function automatic index_t window_index(input step_t step, input logic negative, input logic vertical);
+    logic signed [6:0] whole0;
+    logic signed [6:0] whole1;
+    logic signed [6:0] low;
+    logic signed [7:0] start;
+    index_t            result;
+    whole0 = 7'(step.step0 >>> 5);
+    whole1 = 7'(step.step1 >>> 5);
+    low = negative ? whole1 : whole0;
+    start = $signed({3'd0, step.along}) + 8'sd1 + 8'(low);
     result.start = vertical ? 7'(8'sd65 + start) : 7'(8'sd62 - start);
-    result.lines.fraction0 = step0[4:0];
-    result.lines.fraction1 = step1[4:0];
+    result.lines.fraction0 = step.step0[4:0];
+    result.lines.fraction1 = step.step1[4:0];
     result.lines.offset0 = whole0[0] ^ low[0];
     result.lines.offset1 = whole1[0] ^ low[0];
     return result;
@@ -150,7 +159,7 @@ module cmd_lane
     vertical = kind != KIND_ANGULAR || mode >= 6'd18;
   end
 
-  // inputs of the cycle before the first window
+  // inputs of the two cycles before the first window
   // the controller may set up the next pass in the cycle of bc_first, so a
   // pass takes its parameters from these copies
   logic              early_enable;
@@ -159,6 +168,9 @@ module cmd_lane
   logic signed [6:0] early_angle;
   logic [1:0]        early_log2w;
   logic [1:0]        early_log2h;
+  index_t            early_index0;
+  index_t            early_index1;
+  step_t             early_step2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -175,6 +187,9 @@ module cmd_lane
     early_angle <= d;
     early_log2w <= unit.log2w;
     early_log2h <= unit.log2h;
+    early_index0 <= window_index(window_step(5'd0, 5'd0, early_angle, early_vertical), early_angle[6], early_vertical);
+    early_index1 <= window_index(window_step(5'd2, 5'd0, early_angle, early_vertical), early_angle[6], early_vertical);
+    early_step2 <= window_step(5'd0, 5'd2, early_angle, early_vertical);
   end
 
   // pass parameters, taken on the first window
@@ -185,8 +200,6 @@ module cmd_lane
   logic signed [6:0] pass_angle;
   logic [1:0]        pass_log2w;
   logic [1:0]        pass_log2h;
-  logic [9:0]        pass_below [2];
-  logic [9:0]        pass_right [2];
 
   assign pass_start = bc_valid && bc_first;
 
@@ -206,29 +219,54 @@ module cmd_lane
       pass_angle <= early_angle;
       pass_log2w <= early_log2w;
       pass_log2h <= early_log2h;
-      case (early_log2h)
-        2'd0: pass_below <= '{ring_cb[59*10 +: 10], ring_cr[59*10 +: 10]};
-        2'd1: pass_below <= '{ring_cb[55*10 +: 10], ring_cr[55*10 +: 10]};
-        2'd2: pass_below <= '{ring_cb[47*10 +: 10], ring_cr[47*10 +: 10]};
-        default: pass_below <= '{ring_cb[31*10 +: 10], ring_cr[31*10 +: 10]};
-      endcase
-      case (early_log2w)
-        2'd0: pass_right <= '{ring_cb[69*10 +: 10], ring_cr[69*10 +: 10]};
-        2'd1: pass_right <= '{ring_cb[73*10 +: 10], ring_cr[73*10 +: 10]};
-        2'd2: pass_right <= '{ring_cb[81*10 +: 10], ring_cr[81*10 +: 10]};
-        default: pass_right <= '{ring_cb[97*10 +: 10], ring_cr[97*10 +: 10]};
-      endcase
     end
   end
 
-  // stage a: ring index of the window
-  logic              now_enable;
-  logic              now_vertical;
-  logic signed [6:0] now_angle;
+  // window indices, computed two windows ahead in the fixed window order
+  logic [4:0] ahead_x;
+  logic [4:0] ahead_y;
+  logic [4:0] after_x;
+  logic [4:0] after_y;
+  step_t      ahead_step;
+  index_t     following_index;
+
+  always_comb begin
+    after_x = ahead_x;
+    after_y = ahead_y;
+    if (!ahead_x[1]) begin
+      after_x = ahead_x + 5'd2;
+    end else if (!ahead_y[1]) begin
+      after_x = ahead_x - 5'd2;
+      after_y = ahead_y + 5'd2;
+    end else if (ahead_x[4:2] != 3'((4'd1 << pass_log2w) - 4'd1)) begin
+      after_x = ahead_x + 5'd2;
+      after_y = ahead_y - 5'd2;
+    end else begin
+      after_x = 5'd0;
+      after_y = ahead_y + 5'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bc_valid) begin
+      if (bc_first) begin
+        ahead_x <= 5'd2;
+        ahead_y <= 5'd2;
+        ahead_step <= early_step2;
+        following_index <= early_index1;
+      end else begin
+        ahead_x <= after_x;
+        ahead_y <= after_y;
+        ahead_step <= window_step(ahead_x, ahead_y, pass_angle, pass_vertical);
+        following_index <= window_index(ahead_step, pass_angle[6], pass_vertical);
+      end
+    end
+  end
+
+  // stage a: window index, luma compare
+  logic now_enable;
 
   assign now_enable = bc_first ? early_enable : pass_enable;
-  assign now_vertical = bc_first ? early_vertical : pass_vertical;
-  assign now_angle = bc_first ? early_angle : pass_angle;
 
   logic        a_valid;
   logic        a_start;
@@ -258,11 +296,11 @@ module cmd_lane
       a_y <= bc_y;
       a_orig_cb <= bc_cb;
       a_orig_cr <= bc_cr;
-      a_index <= window_index(bc_x, bc_y, now_angle, now_vertical);
+      a_index <= bc_first ? early_index0 : following_index;
     end
   end
 
-  // stage b: ring entries, interpolation operands
+  // stage b: ring entries
   logic [39:0] window_cb;
   logic [39:0] window_cr;
   logic [9:0]  entry [2][4];
@@ -308,55 +346,16 @@ module cmd_lane
     end
   end
 
-  logic [9:0]         near [2][4];
-  logic signed [10:0] difference [2][4];
-  logic [4:0]         weight [4];
-
-  for (genvar n = 0; n < 4; n++) begin : g_operand
-    logic [1:0] lead;
-
-    always_comb begin
-      lead = 2'd0;
-      weight[n] = (n < 2) ? a_y + 5'd1 : a_x + 5'd1;
-      if (pass_kind != KIND_BILINEAR) begin
-        if (pass_vertical) begin
-          lead = 2'(n % 2) + 2'((n / 2 == 0) ? a_index.lines.offset0 : a_index.lines.offset1);
-          weight[n] = (n / 2 == 0) ? a_index.lines.fraction0 : a_index.lines.fraction1;
-        end else begin
-          lead = 2'(n / 2) + 2'((n % 2 == 0) ? a_index.lines.offset0 : a_index.lines.offset1);
-          weight[n] = (n % 2 == 0) ? a_index.lines.fraction0 : a_index.lines.fraction1;
-        end
-      end
-    end
-
-    for (genvar p = 0; p < 2; p++) begin : g_plane
-      logic [9:0] far;
-
-      always_comb begin
-        if (pass_kind == KIND_BILINEAR) begin
-          near[p][n] = entry[p][n];
-          far = (n < 2) ? pass_below[p] : pass_right[p];
-        end else begin
-          near[p][n] = entry[p][lead];
-          far = entry[p][lead + 2'd1];
-        end
-      end
-
-      assign difference[p][n] = $signed({1'b0, far}) - $signed({1'b0, near[p][n]});
-    end
-  end
-
-  logic               b_valid;
-  logic               b_start;
-  logic               b_first;
-  logic               b_last;
-  logic [4:0]         b_x;
-  logic [4:0]         b_y;
-  logic [39:0]        b_orig_cb;
-  logic [39:0]        b_orig_cr;
-  logic [9:0]         b_near [2][4];
-  logic signed [10:0] b_difference [2][4];
-  logic [4:0]         b_weight [4];
+  logic        b_valid;
+  logic        b_start;
+  logic        b_first;
+  logic        b_last;
+  logic [4:0]  b_x;
+  logic [4:0]  b_y;
+  logic [39:0] b_orig_cb;
+  logic [39:0] b_orig_cr;
+  logic [9:0]  b_entry [2][4];
+  lines_t      b_lines;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -376,54 +375,102 @@ module cmd_lane
       b_y <= a_y;
       b_orig_cb <= a_orig_cb;
       b_orig_cr <= a_orig_cr;
-      b_near <= near;
-      b_difference <= difference;
-      b_weight <= weight;
+      b_entry <= entry;
+      b_lines <= a_index.lines;
     end
   end
 
   // parameters aligned with stage c
-  logic [2:0] blend_scale [2];
+  logic       operand_bilinear;
+  logic       operand_vertical;
+  logic [2:0] operand_scale [2];
+  logic [9:0] operand_below [2];
+  logic [9:0] operand_right [2];
 
   always_ff @(posedge clk) begin
     if (a_start) begin
+      operand_bilinear <= pass_kind == KIND_BILINEAR;
+      operand_vertical <= pass_vertical;
       if (pass_kind == KIND_BILINEAR) begin
-        blend_scale <= '{3'(pass_log2h) + 3'd2, 3'(pass_log2w) + 3'd2};
+        operand_scale <= '{3'(pass_log2h) + 3'd2, 3'(pass_log2w) + 3'd2};
       end else begin
-        blend_scale <= '{3'd5, 3'd5};
+        operand_scale <= '{3'd5, 3'd5};
       end
+      case (pass_log2h)
+        2'd0: operand_below <= '{ring_cb[59*10 +: 10], ring_cr[59*10 +: 10]};
+        2'd1: operand_below <= '{ring_cb[55*10 +: 10], ring_cr[55*10 +: 10]};
+        2'd2: operand_below <= '{ring_cb[47*10 +: 10], ring_cr[47*10 +: 10]};
+        default: operand_below <= '{ring_cb[31*10 +: 10], ring_cr[31*10 +: 10]};
+      endcase
+      case (pass_log2w)
+        2'd0: operand_right <= '{ring_cb[69*10 +: 10], ring_cr[69*10 +: 10]};
+        2'd1: operand_right <= '{ring_cb[73*10 +: 10], ring_cr[73*10 +: 10]};
+        2'd2: operand_right <= '{ring_cb[81*10 +: 10], ring_cr[81*10 +: 10]};
+        default: operand_right <= '{ring_cb[97*10 +: 10], ring_cr[97*10 +: 10]};
+      endcase
     end
   end
 
-  // stage c: interpolation, shared by angular and bilinear prediction
-  logic [14:0] blend [2][4];
+  // stage c: interpolation operands
+  logic [14:0]        base [2][4];
+  logic signed [10:0] difference [2][4];
+  logic [4:0]         weight [4];
 
-  for (genvar p = 0; p < 2; p++) begin : g_blend_plane
-    for (genvar n = 0; n < 4; n++) begin : g_blend
-      logic signed [14:0] sum;
+  for (genvar n = 0; n < 4; n++) begin : g_operand
+    logic [1:0] lead;
 
-      // the sum lies in 0 to 32736, so 15 bits taken unsigned are exact
-      assign sum = ($signed({5'd0, b_near[p][n]}) <<< blend_scale[n / 2])
-                 + $signed({1'b0, b_weight[n]}) * b_difference[p][n];
-      assign blend[p][n] = sum;
+    always_comb begin
+      lead = 2'd0;
+      weight[n] = (n < 2) ? b_y + 5'd1 : b_x + 5'd1;
+      if (!operand_bilinear) begin
+        if (operand_vertical) begin
+          lead = 2'(n % 2) + 2'((n / 2 == 0) ? b_lines.offset0 : b_lines.offset1);
+          weight[n] = (n / 2 == 0) ? b_lines.fraction0 : b_lines.fraction1;
+        end else begin
+          lead = 2'(n / 2) + 2'((n % 2 == 0) ? b_lines.offset0 : b_lines.offset1);
+          weight[n] = (n % 2 == 0) ? b_lines.fraction0 : b_lines.fraction1;
+        end
+      end
+    end
+
+    for (genvar p = 0; p < 2; p++) begin : g_plane
+      logic [9:0] near;
+      logic [9:0] far;
+
+      always_comb begin
+        if (operand_bilinear) begin
+          near = b_entry[p][n];
+          far = (n < 2) ? operand_below[p] : operand_right[p];
+        end else begin
+          near = b_entry[p][lead];
+          far = b_entry[p][lead + 2'd1];
+        end
+      end
+
+      assign base[p][n] = {5'd0, near} << operand_scale[n / 2];
+      assign difference[p][n] = $signed({1'b0, far}) - $signed({1'b0, near});
     end
   end
 
   logic               c_valid;
+  logic               c_start;
   logic               c_first;
   logic               c_last;
   logic [4:0]         c_x;
   logic [4:0]         c_y;
   logic [39:0]        c_orig_cb;
   logic [39:0]        c_orig_cr;
-  logic [14:0]        c_blend [2][4];
-  logic signed [10:0] c_step [2][4];
+  logic [14:0]        c_base [2][4];
+  logic signed [10:0] c_difference [2][4];
+  logic [4:0]         c_weight [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c_valid <= 1'b0;
+      c_start <= 1'b0;
     end else begin
       c_valid <= b_valid;
+      c_start <= b_start;
     end
   end
 
@@ -435,22 +482,69 @@ module cmd_lane
       c_y <= b_y;
       c_orig_cb <= b_orig_cb;
       c_orig_cr <= b_orig_cr;
-      c_blend <= blend;
-      c_step <= b_difference;
+      c_base <= base;
+      c_difference <= difference;
+      c_weight <= weight;
     end
   end
 
-  // parameters aligned with stage d
+  // stage d: interpolation, shared by angular and bilinear prediction
+  logic [14:0] blend [2][4];
+
+  for (genvar p = 0; p < 2; p++) begin : g_blend_plane
+    for (genvar n = 0; n < 4; n++) begin : g_blend
+      logic signed [14:0] sum;
+
+      // the sum lies in 0 to 32736, so 15 bits taken unsigned are exact
+      assign sum = $signed(c_base[p][n]) + $signed({1'b0, c_weight[n]}) * c_difference[p][n];
+      assign blend[p][n] = sum;
+    end
+  end
+
+  logic               d_valid;
+  logic               d_first;
+  logic               d_last;
+  logic [4:0]         d_x;
+  logic [4:0]         d_y;
+  logic [39:0]        d_orig_cb;
+  logic [39:0]        d_orig_cr;
+  logic [14:0]        d_blend [2][4];
+  logic signed [10:0] d_step [2][4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= c_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_valid) begin
+      d_first <= c_first;
+      d_last <= c_last;
+      d_x <= c_x;
+      d_y <= c_y;
+      d_orig_cb <= c_orig_cb;
+      d_orig_cr <= c_orig_cr;
+      d_blend <= blend;
+      d_step <= c_difference;
+    end
+  end
+
+  // parameters aligned with stage e
+  // bilinear weights the vertical part by W and the horizontal part by H,
+  // both divided by the smaller of the two
   logic [1:0] final_kind;
-  logic       final_swap;
-  logic [1:0] final_spread;
+  logic [1:0] final_vertical_shift;
+  logic [1:0] final_horizontal_shift;
   logic [2:0] final_scale;
 
   always_ff @(posedge clk) begin
-    if (b_start) begin
+    if (c_start) begin
       final_kind <= pass_kind;
-      final_swap <= pass_log2h > pass_log2w;
-      final_spread <= (pass_log2h > pass_log2w) ? pass_log2h - pass_log2w : pass_log2w - pass_log2h;
+      final_vertical_shift <= (pass_log2w > pass_log2h) ? pass_log2w - pass_log2h : 2'd0;
+      final_horizontal_shift <= (pass_log2h > pass_log2w) ? pass_log2h - pass_log2w : 2'd0;
       final_scale <= 3'((pass_log2h > pass_log2w) ? pass_log2h : pass_log2w) + 3'd2;
     end
   end
@@ -493,9 +587,9 @@ module cmd_lane
       .product_start (a_start),
       .product_valid (a_valid),
       .level_valid   (b_valid),
-      .filter_valid  (c_valid),
-      .filter_edge   (c_x == 5'd0),
-      .filter_row    (c_y[1]),
+      .pair_valid    (c_valid),
+      .pair_edge     (c_x == 5'd0),
+      .pair_row      (c_y[1]),
       .pred_cb       (cross_pred[0]),
       .pred_cr       (cross_pred[1])
     );
@@ -503,32 +597,26 @@ module cmd_lane
     assign cross_pred = '{40'd0, 40'd0};
   end
 
-  // stage d: final prediction
+  // stage e: final prediction
   logic [9:0] predicted [2][4];
 
   for (genvar p = 0; p < 2; p++) begin : g_predict_plane
     for (genvar n = 0; n < 4; n++) begin : g_predict
       localparam int C = n % 2;
       localparam int R = n / 2;
-      logic [19:0] major_blend;
-      logic [19:0] major_step;
-      logic [19:0] minor_blend;
-      logic [19:0] minor_step;
       logic [19:0] bilinear_sum;
       logic [9:0]  angular_value;
       logic [9:0]  bilinear_value;
 
-      assign angular_value = 10'((16'(c_blend[p][n]) + 16'd16) >> 5);
+      assign angular_value = 10'((16'(d_blend[p][n]) + 16'd16) >> 5);
 
-      // vertical part of column C, row R and horizontal part of row R, column C
-      assign major_blend = final_swap ? 20'(c_blend[p][2 + R]) : 20'(c_blend[p][C]);
-      assign major_step = final_swap ? ((C == 1) ? 20'(c_step[p][2 + R]) : 20'd0)
-                                     : ((R == 1) ? 20'(c_step[p][C]) : 20'd0);
-      assign minor_blend = final_swap ? 20'(c_blend[p][C]) : 20'(c_blend[p][2 + R]);
-      assign minor_step = final_swap ? ((R == 1) ? 20'(c_step[p][C]) : 20'd0)
-                                     : ((C == 1) ? 20'(c_step[p][2 + R]) : 20'd0);
-      assign bilinear_sum = (major_blend << final_spread) + (major_step << final_spread)
-                          + minor_blend + minor_step + (20'd1 << final_scale);
+      // vertical part of column C and horizontal part of row R, with the
+      // following row or column one step further
+      assign bilinear_sum = (20'(d_blend[p][C]) << final_vertical_shift)
+                          + ((R == 1) ? 20'(d_step[p][C]) << final_vertical_shift : 20'd0)
+                          + (20'(d_blend[p][2 + R]) << final_horizontal_shift)
+                          + ((C == 1) ? 20'(d_step[p][2 + R]) << final_horizontal_shift : 20'd0)
+                          + (20'd1 << final_scale);
       assign bilinear_value = 10'(bilinear_sum >> (final_scale + 3'd1));
 
       always_comb begin
@@ -547,18 +635,18 @@ module cmd_lane
     if (!rst_n) begin
       fd_valid <= 1'b0;
     end else begin
-      fd_valid <= c_valid;
+      fd_valid <= d_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (c_valid) begin
-      fd_first <= c_first;
-      fd_last <= c_last;
-      fd_x <= c_x;
-      fd_y <= c_y;
-      fd_orig_cb <= c_orig_cb;
-      fd_orig_cr <= c_orig_cr;
+    if (d_valid) begin
+      fd_first <= d_first;
+      fd_last <= d_last;
+      fd_x <= d_x;
+      fd_y <= d_y;
+      fd_orig_cb <= d_orig_cb;
+      fd_orig_cr <= d_orig_cr;
       for (int n = 0; n < 4; n++) begin
         fd_pred_cb[n*10 +: 10] <= predicted[0][n];
         fd_pred_cr[n*10 +: 10] <= predicted[1][n];

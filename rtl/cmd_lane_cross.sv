@@ -9,9 +9,9 @@ module cmd_lane_cross
   input  logic         product_start,
   input  logic         product_valid,
   input  logic         level_valid,
-  input  logic         filter_valid,
-  input  logic         filter_edge,
-  input  logic         filter_row,
+  input  logic         pair_valid,
+  input  logic         pair_edge,
+  input  logic         pair_row,
   output logic [39:0]  pred_cb,
   output logic [39:0]  pred_cr
 );
@@ -60,14 +60,12 @@ module cmd_lane_cross
   end
 
   // parameters aligned with the level stage
-  logic               late_negative [4];
   logic [3:0]         late_k [4];
   logic signed [14:0] late_b [4];
 
   always_ff @(posedge clk) begin
     if (product_start) begin
       for (int i = 0; i < 4; i++) begin
-        late_negative[i] <= pass_map[i].negative;
         late_k[i] <= pass_map[i].k;
         late_b[i] <= pass_map[i].b;
       end
@@ -89,9 +87,11 @@ module cmd_lane_cross
     end
   end
 
-  // magnitude product, less one for a negative slope
-  logic [14:0] product [2][4][4];
-  logic        product_upper [4][4];
+  // signed product a * Y
+  // the magnitude product less one, inverted, is the negative product, so
+  // the adder tree stays unsigned
+  logic signed [14:0] product [2][4][4];
+  logic               product_upper [4][4];
 
   for (genvar p = 0; p < 2; p++) begin : g_product_plane
     for (genvar r = 0; r < 4; r++) begin : g_product_row
@@ -110,7 +110,7 @@ module cmd_lane_cross
 
         always_ff @(posedge clk) begin
           if (product_valid) begin
-            product[p][r][c] <= value;
+            product[p][r][c] <= value ^ {15{negative}};
           end
         end
       end
@@ -124,27 +124,21 @@ module cmd_lane_cross
   end
 
   // shift, offset and clip
-  // for a < 0, (a * Y) >> k equals ~((|a| * Y - 1) >> k), so the product
-  // stays unsigned and the shift keeps its floor
   logic [9:0] level [2][4][4];
 
   for (genvar p = 0; p < 2; p++) begin : g_level_plane
     for (genvar r = 0; r < 4; r++) begin : g_level_row
       for (genvar c = 0; c < 4; c++) begin : g_level
-        logic               negative;
         logic [3:0]         k;
         logic signed [14:0] b;
         logic signed [14:0] shifted;
-        logic signed [14:0] flipped;
         logic signed [15:0] sum;
         logic [9:0]         clipped;
 
-        assign negative = product_upper[r][c] ? late_negative[2 + p] : late_negative[p];
         assign k = product_upper[r][c] ? late_k[2 + p] : late_k[p];
         assign b = product_upper[r][c] ? late_b[2 + p] : late_b[p];
-        assign shifted = $signed(product[p][r][c]) >>> k;
-        assign flipped = shifted ^ {15{negative}};
-        assign sum = 16'(flipped) + 16'(b);
+        assign shifted = product[p][r][c] >>> k;
+        assign sum = 16'(shifted) + 16'(b);
         assign clipped = sum[15] ? 10'd0 : (|sum[14:10]) ? 10'd1023 : sum[9:0];
 
         always_ff @(posedge clk) begin
@@ -156,43 +150,46 @@ module cmd_lane_cross
     end
   end
 
-  // downsampling, column 2x - 1 comes from the previous window of the row pair
-  logic [9:0] previous [2][2][4];
+  // column sums of each row pair, column 2x - 1 from the previous window
+  logic [10:0] column [2][2][4];
+  logic [10:0] previous [2][2][2];
+  logic [10:0] pair [2][2][5];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int h = 0; h < 2; h++) begin
+        for (int c = 0; c < 4; c++) begin
+          column[p][h][c] = 11'(level[p][2*h][c]) + 11'(level[p][2*h + 1][c]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_valid) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int h = 0; h < 2; h++) begin
+          pair[p][h][0] <= pair_edge ? column[p][h][0] : previous[p][pair_row][h];
+          for (int c = 0; c < 4; c++) begin
+            pair[p][h][c + 1] <= column[p][h][c];
+          end
+          previous[p][pair_row][h] <= column[p][h][3];
+        end
+      end
+    end
+  end
+
+  // downsampling
   logic [9:0] predicted [2][4];
 
   for (genvar p = 0; p < 2; p++) begin : g_filter_plane
     for (genvar n = 0; n < 4; n++) begin : g_filter
       localparam int C = n % 2;
       localparam int R = n / 2;
-      logic [9:0]  outer [2];
       logic [12:0] sum;
 
-      for (genvar j = 0; j < 2; j++) begin : g_outer
-        if (C == 0) begin : g_edge
-          assign outer[j] = filter_edge ? level[p][2*R + j][0] : previous[p][filter_row][2*R + j];
-        end else begin : g_inner
-          assign outer[j] = level[p][2*R + j][1];
-        end
-      end
-
-      assign sum = (13'(level[p][2*R][2*C]) << 1)
-                 + (13'(level[p][2*R + 1][2*C]) << 1)
-                 + 13'(outer[0])
-                 + 13'(outer[1])
-                 + 13'(level[p][2*R][2*C + 1])
-                 + 13'(level[p][2*R + 1][2*C + 1])
-                 + 13'd4;
+      assign sum = (13'(pair[p][R][2*C + 1]) << 1) + 13'(pair[p][R][2*C]) + 13'(pair[p][R][2*C + 2]) + 13'd4;
       assign predicted[p][n] = 10'(sum >> 3);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (filter_valid) begin
-      for (int p = 0; p < 2; p++) begin
-        for (int r = 0; r < 4; r++) begin
-          previous[p][filter_row][r] <= level[p][r][3];
-        end
-      end
     end
   end
 

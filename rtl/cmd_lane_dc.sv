@@ -23,42 +23,22 @@ module cmd_lane_dc
     end
   end
 
-  function automatic logic [13:0] ring_sum(input logic [RING*10-1:0] ring, input int first, input int count,
-                                           input int direction);
-    logic [13:0] sum;
-    sum = '0;
-    for (int k = 0; k < count; k++) begin
-      sum = sum + 14'(ring[(64 + direction * (first + k))*10 +: 10]);
-    end
-    return sum;
-  endfunction
-
-  // group sums of entries 1-4, 5-8, 9-16 and 17-32 of each side
+  // sums of four entries, 1 to 32 on each side
   logic [RING*10-1:0] ring;
-  logic [13:0]        above [4];
-  logic [13:0]        left [4];
+  logic               quad_plane;
+  logic [11:0]        quad_above [8];
+  logic [11:0]        quad_left [8];
 
   assign ring = plane ? ring_cr : ring_cb;
 
-  always_comb begin
-    above[0] = ring_sum(ring, 1, 4, 1);
-    above[1] = ring_sum(ring, 5, 4, 1);
-    above[2] = ring_sum(ring, 9, 8, 1);
-    above[3] = ring_sum(ring, 17, 16, 1);
-    left[0] = ring_sum(ring, 1, 4, -1);
-    left[1] = ring_sum(ring, 5, 4, -1);
-    left[2] = ring_sum(ring, 9, 8, -1);
-    left[3] = ring_sum(ring, 17, 16, -1);
-  end
-
-  logic        group_plane;
-  logic [13:0] group_above [4];
-  logic [13:0] group_left [4];
-
   always_ff @(posedge clk) begin
-    group_plane <= plane;
-    group_above <= above;
-    group_left <= left;
+    quad_plane <= plane;
+    for (int q = 0; q < 8; q++) begin
+      quad_above[q] <= 12'(ring[(65 + 4*q)*10 +: 10]) + 12'(ring[(66 + 4*q)*10 +: 10])
+                     + 12'(ring[(67 + 4*q)*10 +: 10]) + 12'(ring[(68 + 4*q)*10 +: 10]);
+      quad_left[q] <= 12'(ring[(63 - 4*q)*10 +: 10]) + 12'(ring[(62 - 4*q)*10 +: 10])
+                    + 12'(ring[(61 - 4*q)*10 +: 10]) + 12'(ring[(60 - 4*q)*10 +: 10]);
+    end
   end
 
   // side totals for the shape
@@ -72,16 +52,20 @@ module cmd_lane_dc
     shape_log2h <= log2h;
   end
 
+  logic [11:0] above_part [8];
+  logic [11:0] left_part [8];
+
   always_comb begin
-    above_total = 15'(group_above[0])
-                + ((shape_log2w >= 2'd1) ? 15'(group_above[1]) : 15'd0)
-                + ((shape_log2w >= 2'd2) ? 15'(group_above[2]) : 15'd0)
-                + ((shape_log2w >= 2'd3) ? 15'(group_above[3]) : 15'd0);
-    left_total = 15'(group_left[0])
-               + ((shape_log2h >= 2'd1) ? 15'(group_left[1]) : 15'd0)
-               + ((shape_log2h >= 2'd2) ? 15'(group_left[2]) : 15'd0)
-               + ((shape_log2h >= 2'd3) ? 15'(group_left[3]) : 15'd0);
+    for (int q = 0; q < 8; q++) begin
+      above_part[q] = (4'(q) < (4'd1 << shape_log2w)) ? quad_above[q] : 12'd0;
+      left_part[q] = (4'(q) < (4'd1 << shape_log2h)) ? quad_left[q] : 12'd0;
+    end
   end
+
+  assign above_total = 15'(above_part[0]) + 15'(above_part[1]) + 15'(above_part[2]) + 15'(above_part[3])
+                     + 15'(above_part[4]) + 15'(above_part[5]) + 15'(above_part[6]) + 15'(above_part[7]);
+  assign left_total = 15'(left_part[0]) + 15'(left_part[1]) + 15'(left_part[2]) + 15'(left_part[3])
+                    + 15'(left_part[4]) + 15'(left_part[5]) + 15'(left_part[6]) + 15'(left_part[7]);
 
   logic        total_plane;
   logic [14:0] total_above;
@@ -91,7 +75,7 @@ module cmd_lane_dc
   logic [2:0]  shift;
 
   always_ff @(posedge clk) begin
-    total_plane <= group_plane;
+    total_plane <= quad_plane;
     total_above <= above_total;
     total_left <= left_total;
     use_above <= shape_log2w >= shape_log2h;

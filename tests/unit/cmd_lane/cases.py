@@ -22,8 +22,8 @@ def load(name, path):
 reference = load("lane_reference", os.path.join(HERE, "reference.py"))
 model_reference = load("model_reference", os.path.join(HERE, "..", "cmd_model", "reference.py"))
 
-FD_LATENCY = 4
-SATD_LATENCY = 11
+FD_LATENCY = 5
+SATD_LATENCY = 12
 SHAPES = [(w, h) for w in range(4) for h in range(4)]
 
 
@@ -121,14 +121,19 @@ def build(rng, passes, directory):
         model = model_reference.pack_model(item["model"])
         hold = (item["enable"], item["cand"], desc, model)
 
-        # gap cycles carry the pass's inputs, a back-to-back pass sets them on the last window before
-        if item["gap"] == 0 and steps:
-            steps[-1] = (steps[-1] & ~(((1 << 147) - 1) << 293)) | (step(0, *hold) & (((1 << 147) - 1) << 293))
-        # the rings change between units, they must hold from one cycle after the last window of a pass
-        # until one cycle before the first window of the next
-        previous = passes[index - 1]["unit"]["ring_index"] if index > 0 else ring
+        # the lane takes a pass's inputs from the two cycles before its first window, gap cycles carry
+        # them and a pass that follows closely sets them on the last windows of the one before
+        for back in range(1, 3 - item["gap"]):
+            steps[-back] = (steps[-back] & ~(((1 << 147) - 1) << 293)) | (step(0, *hold) & (((1 << 147) - 1) << 293))
+        # rings and shape change between units, they must hold until one cycle after the last window
+        # of a pass and be new from two cycles before the first window of the next
+        new_unit = index > 0 and passes[index - 1]["unit"] is not unit
         for n in range(item["gap"]):
-            steps.append(step(previous if n == 0 else ring, *hold))
+            if new_unit and n == 0:
+                steps.append(step(passes[index - 1]["unit"]["ring_index"], *previous_hold))
+            else:
+                steps.append(step(ring, *hold))
+        previous_hold = hold
 
         w, h = 4 << unit["log2w"], 4 << unit["log2h"]
         pred = [reference.predict(item["cand"], item["luma_mode"], unit[ring_name], unit["luma"],
@@ -140,7 +145,6 @@ def build(rng, passes, directory):
             last = int(n == len(order) - 1)
             cb = pack_fields(window_fields(unit["cb"], x, y))
             cr = pack_fields(window_fields(unit["cr"], x, y))
-            # the lane takes a pass's inputs from the cycle before its first window
             inputs = (rng.randrange(2), rng.randrange(16), rng.getrandbits(32) & ~0xF | desc & 0xF,
                       rng.getrandbits(110))
             steps.append(step(ring, *inputs, 1, first, last, x, y, cb, cr, luma_window(unit["luma"], x, y)))
@@ -222,7 +226,7 @@ def plan(rng, quick, cross):
     # a new unit's rings and shape come after a gap
     for index, item in enumerate(passes):
         if index == 0 or passes[index - 1]["unit"] is not item["unit"]:
-            item["gap"] = max(item["gap"], 2)
+            item["gap"] = max(item["gap"], 3)
     return passes
 
 
