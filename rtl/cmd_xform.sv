@@ -212,8 +212,22 @@ module cmd_xform
   logic        read_request [4];
   logic [1:0]  read_bank [4];
   logic [7:0]  read_address [4];
-  logic        read_blocked;
-  logic        read_issue;
+  logic        read_generate;
+
+  // every request is registered, so the macros see flops through the bank select alone
+  logic        feed_pending [4];
+  logic [7:0]  feed_pending_address [4];
+  logic [63:0] feed_pending_data [4];
+  logic        result_pending;
+  logic [1:0]  result_pending_bank;
+  logic [7:0]  result_pending_address;
+  logic [63:0] result_pending_data;
+  logic        request_valid;
+  logic        request_read [4];
+  logic [1:0]  request_bank [4];
+  logic [7:0]  request_address [4];
+  logic        request_blocked;
+  logic        request_issue;
 
   logic        bank_enable [4];
   logic        bank_write [4];
@@ -221,14 +235,40 @@ module cmd_xform
   logic [63:0] bank_write_data [4];
   logic [63:0] bank_read_data [4];
 
-  always_comb begin
-    read_blocked = 1'b0;
-    for (int q = 0; q < 4; q++) begin
-      if (read_request[q] && result_write && read_bank[q] == result_bank) begin
-        read_blocked = 1'b1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_pending <= 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        feed_pending[b] <= 1'b0;
+      end
+    end else begin
+      result_pending <= result_write;
+      for (int b = 0; b < 4; b++) begin
+        feed_pending[b] <= feed_write[b];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    result_pending_bank <= result_bank;
+    result_pending_address <= result_address;
+    result_pending_data <= result_data;
+    for (int b = 0; b < 4; b++) begin
+      feed_pending_address[b] <= feed_address[b];
+      feed_pending_data[b] <= feed_data[b];
+    end
+  end
+
+  always_comb begin
+    request_blocked = 1'b0;
+    for (int q = 0; q < 4; q++) begin
+      if (request_read[q] && result_pending && request_bank[q] == result_pending_bank) begin
+        request_blocked = 1'b1;
+      end
+    end
+  end
+
+  assign request_issue = request_valid && !request_blocked;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -236,21 +276,21 @@ module cmd_xform
       bank_write[b] = 1'b0;
       bank_address[b] = '0;
       bank_write_data[b] = '0;
-      if (feed_write[b]) begin
+      if (feed_pending[b]) begin
         bank_enable[b] = 1'b1;
         bank_write[b] = 1'b1;
-        bank_address[b] = feed_address[b];
-        bank_write_data[b] = feed_data[b];
-      end else if (result_write && result_bank == 2'(b)) begin
+        bank_address[b] = feed_pending_address[b];
+        bank_write_data[b] = feed_pending_data[b];
+      end else if (result_pending && result_pending_bank == 2'(b)) begin
         bank_enable[b] = 1'b1;
         bank_write[b] = 1'b1;
-        bank_address[b] = result_address;
-        bank_write_data[b] = result_data;
+        bank_address[b] = result_pending_address;
+        bank_write_data[b] = result_pending_data;
       end else begin
         for (int q = 0; q < 4; q++) begin
-          if (read_issue && read_request[q] && read_bank[q] == 2'(b)) begin
+          if (request_issue && request_read[q] && request_bank[q] == 2'(b)) begin
             bank_enable[b] = 1'b1;
-            bank_address[b] = read_address[q];
+            bank_address[b] = request_address[q];
           end
         end
       end
@@ -584,7 +624,7 @@ module cmd_xform
   // a buffer may be refilled once the engine is sure to be done with it before the first beat lands
   assign buffer_free = reader_vector == start_vector || (reader_vector == start_vector + 6'd1 && engine_ready_soon);
 
-  assign read_issue = reader_active && !read_blocked
+  assign read_generate = reader_active && (!request_valid || request_issue)
                    && ((engine_state && buffer_free) || (state == STATE_READOUT && coef_fits) || (state == STATE_RECONSTRUCT && rec_allowed)
                        || state == STATE_COPY);
 
@@ -611,22 +651,60 @@ module cmd_xform
       reader_active <= 1'b1;
     end else if (engine_state) begin
       // run at most one vector ahead of the engine, the depth of the input buffers
-      if (read_issue && beat_last) begin
+      if (read_generate && beat_last) begin
         reader_beat <= '0;
         reader_vector <= reader_vector + 6'd1;
         if (vector_last) begin
           reader_active <= 1'b0;
           reader_waiting <= 1'b1;
         end
-      end else if (read_issue) begin
+      end else if (read_generate) begin
         reader_beat <= reader_beat + 4'd1;
       end
-    end else if (read_issue) begin
+    end else if (read_generate) begin
       if (step_last) begin
         reader_active <= 1'b0;
         reader_waiting <= 1'b1;
       end else begin
         reader_step <= reader_step + 9'd1;
+      end
+    end
+  end
+
+  // registered read requests
+  beat_t      request_kind;
+  logic [3:0] request_beat;
+  logic [5:0] request_vector;
+  logic [8:0] request_step;
+  logic [4:0] request_row;
+  logic [2:0] request_segment;
+  logic       request_plane;
+  logic [4:0] request_readout_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else if (read_generate) begin
+      request_valid <= 1'b1;
+    end else if (request_issue) begin
+      request_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_generate) begin
+      request_kind <= beat_kind;
+      request_beat <= reader_beat;
+      request_vector <= reader_vector;
+      request_step <= reader_step;
+      request_row <= step_row;
+      request_segment <= step_segment;
+      request_plane <= step_plane;
+      request_readout_row <= readout_row;
+      for (int q = 0; q < 4; q++) begin
+        request_read[q] <= read_request[q];
+        request_bank[q] <= read_bank[q];
+        request_address[q] <= read_address[q];
       end
     end
   end
@@ -659,22 +737,22 @@ module cmd_xform
       issued_valid <= 1'b0;
       r1_valid <= 1'b0;
     end else begin
-      issued_valid <= read_issue;
+      issued_valid <= request_issue;
       r1_valid <= issued_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    issued_kind <= beat_kind;
-    issued_beat <= reader_beat;
-    issued_vector <= reader_vector;
-    issued_step <= reader_step;
-    issued_row <= step_row;
-    issued_segment <= step_segment;
-    issued_plane <= step_plane;
-    issued_readout_row <= readout_row;
+    issued_kind <= request_kind;
+    issued_beat <= request_beat;
+    issued_vector <= request_vector;
+    issued_step <= request_step;
+    issued_row <= request_row;
+    issued_segment <= request_segment;
+    issued_plane <= request_plane;
+    issued_readout_row <= request_readout_row;
     for (int q = 0; q < 4; q++) begin
-      issued_bank[q] <= read_bank[q];
+      issued_bank[q] <= request_bank[q];
     end
     r1_kind <= issued_kind;
     r1_beat <= issued_beat;
@@ -1031,7 +1109,7 @@ module cmd_xform
       written_words <= '0;
     end else if (pass_finished || !(engine_state || stream_state)) begin
       written_words <= '0;
-    end else if ((engine_state && result_write) || (state == STATE_READOUT && cw_enable)
+    end else if ((engine_state && result_pending) || (state == STATE_READOUT && cw_enable)
                  || (state == STATE_RECONSTRUCT && r4_valid) || (state == STATE_COPY && r3_rec_valid)) begin
       written_words <= written_words + 9'd1;
     end
