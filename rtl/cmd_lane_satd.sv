@@ -112,6 +112,7 @@ module cmd_lane_satd (
   logic signed [13:0] pair_difference [2][2];
   logic signed [14:0] group_coef [2][4];
   logic [13:0]        group_magnitude [2][4];
+  logic [2:0]         group_negative [2];
 
   assign group_valid = group_issue || (|group_pending);
 
@@ -146,9 +147,12 @@ module cmd_lane_satd (
     assign group_coef[p][2] = pair_sum[p][0] - pair_sum[p][1];
     assign group_coef[p][3] = pair_difference[p][0] - pair_difference[p][1];
 
+    // ones' complement here, the missing ones are added with the block sum
     for (genvar n = 0; n < 4; n++) begin : g_magnitude
-      assign group_magnitude[p][n] = group_coef[p][n][14] ? 14'(-group_coef[p][n]) : group_coef[p][n][13:0];
+      assign group_magnitude[p][n] = group_coef[p][n][13:0] ^ {14{group_coef[p][n][14]}};
     end
+    assign group_negative[p] = 3'(group_coef[p][0][14]) + 3'(group_coef[p][1][14])
+                             + 3'(group_coef[p][2][14]) + 3'(group_coef[p][3][14]);
   end
 
   logic        magnitude_valid;
@@ -156,6 +160,7 @@ module cmd_lane_satd (
   logic        magnitude_first;
   logic        magnitude_last;
   logic [13:0] magnitude [2][4];
+  logic [2:0]  magnitude_negative [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,6 +176,7 @@ module cmd_lane_satd (
       magnitude_first <= group_issue ? block_first : group_first;
       magnitude_last <= group_issue ? coef_last : group_last;
       magnitude <= group_magnitude;
+      magnitude_negative <= group_negative;
     end
   end
 
@@ -183,7 +189,7 @@ module cmd_lane_satd (
 
   for (genvar p = 0; p < 2; p++) begin : g_sum
     assign magnitude_sum[p] = 16'(magnitude[p][0]) + 16'(magnitude[p][1])
-                            + 16'(magnitude[p][2]) + 16'(magnitude[p][3]);
+                            + 16'(magnitude[p][2]) + 16'(magnitude[p][3]) + 16'(magnitude_negative[p]);
   end
 
   always_ff @(posedge clk) begin
@@ -208,14 +214,11 @@ module cmd_lane_satd (
     end
   end
 
-  // unit total
-  logic [16:0] block_cost [2];
-  logic [17:0] block_total;
+  // unit total, (s + 1) >> 1 per block and plane
   logic [23:0] total;
+  logic [23:0] carried;
 
-  assign block_cost[0] = 17'((block_sum[0] + 18'd1) >> 1);
-  assign block_cost[1] = 17'((block_sum[1] + 18'd1) >> 1);
-  assign block_total = 18'(block_cost[0]) + 18'(block_cost[1]);
+  assign carried = block_first_sum ? 24'd0 : total;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -224,7 +227,8 @@ module cmd_lane_satd (
     end else begin
       satd_valid <= block_valid && block_last_sum;
       if (block_valid) begin
-        total <= (block_first_sum ? 24'd0 : total) + 24'(block_total);
+        total <= carried + 24'(block_sum[0][17:1]) + 24'(block_sum[1][17:1])
+               + 24'(block_sum[0][0]) + 24'(block_sum[1][0]);
       end
     end
   end

@@ -121,6 +121,8 @@ module cmd_xform
       mode_bits[0] <= unit_config.mode_bits[4*unit_first +: 4];
       mode_bits[1] <= unit_config.mode_bits[4*unit_second +: 4];
       qp <= (unit_config.qp > 6'd51) ? 6'd51 : unit_config.qp;
+      qp_period <= 4'(((unit_config.qp > 6'd51) ? 6'd51 : unit_config.qp) / 6'd6);
+      qp_phase <= 3'(((unit_config.qp > 6'd51) ? 6'd51 : unit_config.qp) % 6'd6);
       half_log2 <= 3'((5'(unit_desc[1:0]) + 5'(unit_desc[3:2]) + 5'd4) >> 1);
     end
   end
@@ -131,11 +133,9 @@ module cmd_xform
   logic [4:0]  quant_shift;
   logic [6:0]  dequant_scale;
   logic [2:0]  dequant_shift;
-
-  always_comb begin
-    qp_period = 4'(qp / 6'd6);
-    qp_phase = 3'(qp % 6'd6);
-  end
+  logic [3:0]  dequant_left;
+  logic [2:0]  dequant_right;
+  logic [5:0]  dequant_rounding;
 
   always_ff @(posedge clk) begin
     quant_scale <= QUANT_SCALE[qp_phase];
@@ -143,6 +143,16 @@ module cmd_xform
     quant_rounding <= 30'h2AAAAAAA >> (5'd31 - quant_shift);
     dequant_scale <= DEQUANT_SCALE[qp_phase];
     dequant_shift <= half_log2 + 3'd1;
+    // the left shift by qp / 6 and the right shift by the size cancel in part
+    if (qp_period >= 4'(dequant_shift)) begin
+      dequant_left <= qp_period - 4'(dequant_shift);
+      dequant_right <= '0;
+      dequant_rounding <= '0;
+    end else begin
+      dequant_left <= '0;
+      dequant_right <= 3'(4'(dequant_shift) - qp_period);
+      dequant_rounding <= 6'(7'd1 << (3'(4'(dequant_shift) - qp_period) - 3'd1));
+    end
   end
 
   // block in progress: candidate in bit 1, plane in bit 0
@@ -778,7 +788,6 @@ module cmd_xform
   logic [2:0]         r2_segment;
   logic               r2_plane;
   logic [63:0]        r2_elements;
-  logic signed [22:0] r2_product [4];
   logic [63:0]        r2_levels;
   logic [63:0]        r2_levels_next;
   logic [39:0]        r2_rec;
@@ -808,17 +817,16 @@ module cmd_xform
     r2_segment <= r1_segment;
     r2_plane <= r1_plane;
     for (int i = 0; i < 4; i++) begin
-      logic signed [15:0] level;
       logic [9:0]         pred;
       logic signed [12:0] sum;
       logic [9:0]         rec;
       if (r1_kind == BEAT_ROWS) begin
         r2_elements[16*i +: 16] <= 16'(word[0][16*i +: 10]) - 16'(word[1][16*i +: 10]);
+      end else if (r1_kind == BEAT_LEVELS) begin
+        r2_elements[16*i +: 16] <= word[0][16*i +: 16];
       end else begin
         r2_elements[16*i +: 16] <= word[i][16*r1_vector[1:0] +: 16];
       end
-      level = word[0][16*i +: 16];
-      r2_product[i] <= level * $signed({1'b0, dequant_scale});
       r2_levels[16*i +: 16] <= word[i][16*r1_readout_row[1:0] +: 16];
       r2_levels_next[16*i +: 16] <= word[i][16*{r1_readout_row[1], 1'b1} +: 16];
       pred = word[1][16*i +: 10];
@@ -830,27 +838,47 @@ module cmd_xform
   end
 
 
-  // stage 3: engine load, dequantized values, squared errors
+  // stage 3: dequantizing products, squared errors
+  logic               r3_valid;
+  beat_t              r3_kind;
+  logic [20:0]        r3_square [4];
+  logic               r3_load;
+  logic [5:0]         r3_vector;
+  logic [2:0]         r3_beat;
+  logic [63:0]        r3_elements;
+  logic signed [22:0] r3_product [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r3_load <= 1'b0;
+    end else begin
+      r3_load <= r2_valid && (r2_kind == BEAT_ROWS || r2_kind == BEAT_COLUMNS || r2_kind == BEAT_LEVELS || r2_kind == BEAT_GATHER);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r3_vector <= r2_vector;
+    r3_beat <= 3'(r2_beat);
+    r3_elements <= r2_elements;
+    for (int i = 0; i < 4; i++) begin
+      r3_product[i] <= $signed(r2_elements[16*i +: 16]) * $signed({1'b0, dequant_scale});
+    end
+  end
+
+  // engine load, levels scaled back on the way
   logic        load_enable;
   logic [2:0]  load_beat;
   logic [63:0] load_data;
-  logic        r3_valid;
-  beat_t       r3_kind;
-  logic [20:0] r3_square [4];
 
   always_comb begin
-    logic [5:0] left;
-    left = 6'(qp_period);
-    load_enable = r2_valid && (r2_kind == BEAT_ROWS || r2_kind == BEAT_COLUMNS || r2_kind == BEAT_LEVELS || r2_kind == BEAT_GATHER);
-    load_beat = 3'(r2_beat);
-    load_data = r2_elements;
-    if (r2_kind == BEAT_LEVELS) begin
+    load_enable = r3_load;
+    load_beat = r3_beat;
+    load_data = r3_elements;
+    if (r3_kind == BEAT_LEVELS) begin
       for (int i = 0; i < 4; i++) begin
-        logic signed [31:0] scaled;
-        logic signed [31:0] value;
-        scaled = 32'(r2_product[i]) <<< left;
-        value = (scaled + (32'sd1 <<< (dequant_shift - 3'd1))) >>> dequant_shift;
-        load_data[16*i +: 16] = (value > 32'sd32767) ? 16'sd32767 : (value < -32'sd32768) ? -16'sd32768 : 16'(value);
+        logic signed [30:0] value;
+        value = ((31'(r3_product[i]) + $signed(31'(dequant_rounding))) >>> dequant_right) <<< dequant_left;
+        load_data[16*i +: 16] = (value > 31'sd32767) ? 16'sd32767 : (value < -31'sd32768) ? -16'sd32768 : 16'(value);
       end
     end
   end
@@ -885,7 +913,7 @@ module cmd_xform
       if (load_enable) begin
         if (landed_beats == beat_count - 4'd1) begin
           landed_beats <= '0;
-          vector_loaded[r2_vector[0]] <= 1'b1;
+          vector_loaded[r3_vector[0]] <= 1'b1;
         end else begin
           landed_beats <= landed_beats + 4'd1;
         end
@@ -908,7 +936,7 @@ module cmd_xform
     .clk         (clk),
     .rst_n       (rst_n),
     .load_enable (load_enable),
-    .load_buffer (r2_vector[0]),
+    .load_buffer (r3_vector[0]),
     .load_beat   (load_beat),
     .load_data   (load_data),
     .start       (engine_start),
@@ -1118,21 +1146,40 @@ module cmd_xform
   assign pass_finished = (engine_state || stream_state) && written_words == pass_words;
 
   // costs and the winner
-  logic [32:0] cost [2];
-  logic [31:0] weighted_low [2];
-  logic [31:0] weighted_high [2];
+  // each step below holds one short product or addition, the decision waits for them
+  logic [19:0] weighted_part [2][4];
+  logic [23:0] weighted_pair [2][2];
+  logic [31:0] weighted [2];
+  logic [16:0] cost_low [2];
+  logic [15:0] distortion_high [2];
+  logic [16:0] cost_high [2];
+  logic        lower_low;
+  logic        equal_low;
+  logic        lower_high;
+  logic        equal_high;
   logic        second_wins;
   logic [15:0] winner_rate;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      weighted_low[c] <= lambda_sse * rate[c][7:0];
-      weighted_high[c] <= lambda_sse * rate[c][15:8];
-      cost[c] <= 33'(distortion[c]) + 33'((({weighted_high[c], 8'd0}) + 40'(weighted_low[c])) >> 4);
+      for (int i = 0; i < 4; i++) begin
+        weighted_part[c][i] <= lambda_sse * rate[c][4*i +: 4];
+      end
+      weighted_pair[c][0] <= 24'(weighted_part[c][0]) + {weighted_part[c][1], 4'd0};
+      weighted_pair[c][1] <= 24'(weighted_part[c][2]) + {weighted_part[c][3], 4'd0};
+      weighted[c][7:0] <= weighted_pair[c][0][7:0];
+      weighted[c][31:8] <= 24'(weighted_pair[c][0][23:8]) + weighted_pair[c][1];
+      cost_low[c] <= 17'(distortion[c][15:0]) + 17'(weighted[c][19:4]);
+      distortion_high[c] <= distortion[c][31:16];
+      cost_high[c] <= 17'(distortion_high[c]) + 17'(weighted[c][31:20]) + 17'(cost_low[c][16]);
     end
+    lower_low <= cost_low[1][15:0] < cost_low[0][15:0];
+    equal_low <= cost_low[1][15:0] == cost_low[0][15:0];
+    lower_high <= cost_high[1] < cost_high[0];
+    equal_high <= cost_high[1] == cost_high[0];
   end
 
-  assign second_wins = cost[1] < cost[0] || (cost[1] == cost[0] && candidate[1] < candidate[0]);
+  assign second_wins = lower_high || (equal_high && (lower_low || (equal_low && candidate[1] < candidate[0])));
   assign winner_rate = second_wins ? rate[1] : rate[0];
 
   // unit sequence
@@ -1198,7 +1245,7 @@ module cmd_xform
         end
         STATE_COST: begin
           drain <= drain + 3'd1;
-          if (drain == 3'd3) begin
+          if (drain == 3'd7) begin
             state <= STATE_DECIDE;
           end
         end

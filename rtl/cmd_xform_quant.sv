@@ -19,6 +19,32 @@ module cmd_xform_quant (
   output logic        out_nonzero
 );
 
+  // magnitudes
+  logic        s0_valid;
+  logic [4:0]  s0_tag;
+  logic [2:0]  s0_segment;
+  logic [3:0]  s0_negative;
+  logic [15:0] s0_magnitude [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_valid <= 1'b0;
+    end else begin
+      s0_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s0_tag <= in_tag;
+    s0_segment <= in_segment;
+    for (int i = 0; i < 4; i++) begin
+      logic signed [15:0] value;
+      value = in_data[16*i +: 16];
+      s0_negative[i] <= value[15];
+      s0_magnitude[i] <= value[15] ? 16'(-value) : 16'(value);
+    end
+  end
+
   // magnitude products, split to fit the cycle
   logic        s1_valid;
   logic [4:0]  s1_tag;
@@ -31,21 +57,17 @@ module cmd_xform_quant (
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= in_valid;
+      s1_valid <= s0_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_tag <= in_tag;
-    s1_segment <= in_segment;
+    s1_tag <= s0_tag;
+    s1_segment <= s0_segment;
+    s1_negative <= s0_negative;
     for (int i = 0; i < 4; i++) begin
-      logic signed [15:0] value;
-      logic [15:0]        magnitude;
-      value = in_data[16*i +: 16];
-      magnitude = value[15] ? 16'(-value) : 16'(value);
-      s1_negative[i] <= value[15];
-      s1_high[i] <= magnitude * scale[14:8];
-      s1_low[i] <= magnitude * scale[7:0];
+      s1_high[i] <= s0_magnitude[i] * scale[14:8];
+      s1_low[i] <= s0_magnitude[i] * scale[7:0];
     end
   end
 
