@@ -381,9 +381,18 @@ module cmd_lane
   end
 
   // parameters aligned with stage c
+  // bilinear weights the vertical part by W and the horizontal part by H,
+  // both divided by the smaller of the two
+  logic [1:0] vertical_shift;
+  logic [1:0] horizontal_shift;
+
+  assign vertical_shift = (pass_log2w > pass_log2h) ? pass_log2w - pass_log2h : 2'd0;
+  assign horizontal_shift = (pass_log2h > pass_log2w) ? pass_log2h - pass_log2w : 2'd0;
+
   logic       operand_bilinear;
   logic       operand_vertical;
-  logic [2:0] operand_scale [2];
+  logic [3:0] operand_scale [2];
+  logic [1:0] operand_shift [2];
   logic [9:0] operand_below [2];
   logic [9:0] operand_right [2];
 
@@ -392,9 +401,11 @@ module cmd_lane
       operand_bilinear <= pass_kind == KIND_BILINEAR;
       operand_vertical <= pass_vertical;
       if (pass_kind == KIND_BILINEAR) begin
-        operand_scale <= '{3'(pass_log2h) + 3'd2, 3'(pass_log2w) + 3'd2};
+        operand_scale <= '{4'(pass_log2h) + 4'd2 + 4'(vertical_shift), 4'(pass_log2w) + 4'd2 + 4'(horizontal_shift)};
+        operand_shift <= '{vertical_shift, horizontal_shift};
       end else begin
-        operand_scale <= '{3'd5, 3'd5};
+        operand_scale <= '{4'd5, 4'd5};
+        operand_shift <= '{2'd0, 2'd0};
       end
       case (pass_log2h)
         2'd0: operand_below <= '{ring_cb[59*10 +: 10], ring_cr[59*10 +: 10]};
@@ -412,8 +423,8 @@ module cmd_lane
   end
 
   // stage c: interpolation operands
-  logic [14:0]        base [2][4];
-  logic signed [10:0] difference [2][4];
+  logic [17:0]        base [2][4];
+  logic signed [13:0] difference [2][4];
   logic [4:0]         weight [4];
 
   for (genvar n = 0; n < 4; n++) begin : g_operand
@@ -447,8 +458,11 @@ module cmd_lane
         end
       end
 
-      assign base[p][n] = {5'd0, near} << operand_scale[n / 2];
-      assign difference[p][n] = $signed({1'b0, far}) - $signed({1'b0, near});
+      logic signed [10:0] step;
+
+      assign base[p][n] = {8'd0, near} << operand_scale[n / 2];
+      assign step = $signed({1'b0, far}) - $signed({1'b0, near});
+      assign difference[p][n] = 14'(step) <<< operand_shift[n / 2];
     end
   end
 
@@ -460,8 +474,8 @@ module cmd_lane
   logic [4:0]         c_y;
   logic [39:0]        c_orig_cb;
   logic [39:0]        c_orig_cr;
-  logic [14:0]        c_base [2][4];
-  logic signed [10:0] c_difference [2][4];
+  logic [17:0]        c_base [2][4];
+  logic signed [13:0] c_difference [2][4];
   logic [4:0]         c_weight [4];
 
   always_ff @(posedge clk) begin
@@ -489,13 +503,13 @@ module cmd_lane
   end
 
   // stage d: interpolation, shared by angular and bilinear prediction
-  logic [14:0] blend [2][4];
+  logic [17:0] blend [2][4];
 
   for (genvar p = 0; p < 2; p++) begin : g_blend_plane
     for (genvar n = 0; n < 4; n++) begin : g_blend
-      logic signed [14:0] sum;
+      logic signed [17:0] sum;
 
-      // the sum lies in 0 to 32736, so 15 bits taken unsigned are exact
+      // the sum lies in 0 to 261888, so 18 bits taken unsigned are exact
       assign sum = $signed(c_base[p][n]) + $signed({1'b0, c_weight[n]}) * c_difference[p][n];
       assign blend[p][n] = sum;
     end
@@ -508,8 +522,8 @@ module cmd_lane
   logic [4:0]         d_y;
   logic [39:0]        d_orig_cb;
   logic [39:0]        d_orig_cr;
-  logic [14:0]        d_blend [2][4];
-  logic signed [10:0] d_step [2][4];
+  logic [17:0]        d_blend [2][4];
+  logic signed [13:0] d_step [2][4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -533,18 +547,12 @@ module cmd_lane
   end
 
   // parameters aligned with stage e
-  // bilinear weights the vertical part by W and the horizontal part by H,
-  // both divided by the smaller of the two
   logic [1:0] final_kind;
-  logic [1:0] final_vertical_shift;
-  logic [1:0] final_horizontal_shift;
   logic [2:0] final_scale;
 
   always_ff @(posedge clk) begin
     if (c_start) begin
       final_kind <= pass_kind;
-      final_vertical_shift <= (pass_log2w > pass_log2h) ? pass_log2w - pass_log2h : 2'd0;
-      final_horizontal_shift <= (pass_log2h > pass_log2w) ? pass_log2h - pass_log2w : 2'd0;
       final_scale <= 3'((pass_log2h > pass_log2w) ? pass_log2h : pass_log2w) + 3'd2;
     end
   end
@@ -608,14 +616,14 @@ module cmd_lane
       logic [9:0]  angular_value;
       logic [9:0]  bilinear_value;
 
-      assign angular_value = 10'((16'(d_blend[p][n]) + 16'd16) >> 5);
+      assign angular_value = 10'((d_blend[p][n] + 18'd16) >> 5);
 
       // vertical part of column C and horizontal part of row R, with the
       // following row or column one step further
-      assign bilinear_sum = (20'(d_blend[p][C]) << final_vertical_shift)
-                          + ((R == 1) ? 20'(d_step[p][C]) << final_vertical_shift : 20'd0)
-                          + (20'(d_blend[p][2 + R]) << final_horizontal_shift)
-                          + ((C == 1) ? 20'(d_step[p][2 + R]) << final_horizontal_shift : 20'd0)
+      assign bilinear_sum = 20'(d_blend[p][C])
+                          + ((R == 1) ? 20'(d_step[p][C]) : 20'd0)
+                          + 20'(d_blend[p][2 + R])
+                          + ((C == 1) ? 20'(d_step[p][2 + R]) : 20'd0)
                           + (20'd1 << final_scale);
       assign bilinear_value = 10'(bilinear_sum >> (final_scale + 3'd1));
 

@@ -104,10 +104,11 @@ module cmd_lane_satd (
     end
   end
 
-  // outer 2x2 hadamard across the windows, one coefficient a cycle
+  // outer 2x2 hadamard across the windows, one coefficient a cycle, with
+  // its operands registered
   logic               group_valid;
   logic [1:0]         group_index;
-  logic signed [12:0] operand [2][4];
+  logic signed [12:0] selected [2][4];
   logic signed [13:0] pair_sum [2][2];
   logic signed [13:0] pair_difference [2][2];
   logic signed [14:0] group_coef [2][4];
@@ -128,15 +129,41 @@ module cmd_lane_satd (
     end
   end
 
-  for (genvar p = 0; p < 2; p++) begin : g_group
+  for (genvar p = 0; p < 2; p++) begin : g_select
     always_comb begin
       case (group_index)
-        2'd0: operand[p] = '{hold[p][0][0], hold[p][1][0], hold[p][2][0], coef[p][0]};
-        2'd1: operand[p] = '{hold[p][0][1], hold[p][1][1], hold[p][2][1], hold[p][3][1]};
-        2'd2: operand[p] = '{late[p][0], hold[p][1][2], hold[p][2][2], hold[p][3][2]};
-        default: operand[p] = '{late[p][1], late[p][2], hold[p][2][3], hold[p][3][3]};
+        2'd0: selected[p] = '{hold[p][0][0], hold[p][1][0], hold[p][2][0], coef[p][0]};
+        2'd1: selected[p] = '{hold[p][0][1], hold[p][1][1], hold[p][2][1], hold[p][3][1]};
+        2'd2: selected[p] = '{late[p][0], hold[p][1][2], hold[p][2][2], hold[p][3][2]};
+        default: selected[p] = '{late[p][1], late[p][2], hold[p][2][3], hold[p][3][3]};
       endcase
     end
+  end
+
+  logic               operand_valid;
+  logic [1:0]         operand_index;
+  logic               operand_first;
+  logic               operand_last;
+  logic signed [12:0] operand [2][4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= group_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_valid) begin
+      operand_index <= group_index;
+      operand_first <= group_issue ? block_first : group_first;
+      operand_last <= group_issue ? coef_last : group_last;
+      operand <= selected;
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_group
 
     for (genvar r = 0; r < 2; r++) begin : g_pair
       assign pair_sum[p][r] = operand[p][2*r] + operand[p][2*r + 1];
@@ -166,30 +193,29 @@ module cmd_lane_satd (
     if (!rst_n) begin
       magnitude_valid <= 1'b0;
     end else begin
-      magnitude_valid <= group_valid;
+      magnitude_valid <= operand_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (group_valid) begin
-      magnitude_index <= group_index;
-      magnitude_first <= group_issue ? block_first : group_first;
-      magnitude_last <= group_issue ? coef_last : group_last;
+    if (operand_valid) begin
+      magnitude_index <= operand_index;
+      magnitude_first <= operand_first;
+      magnitude_last <= operand_last;
       magnitude <= group_magnitude;
       magnitude_negative <= group_negative;
     end
   end
 
   // block sums
-  logic [15:0] magnitude_sum [2];
   logic [17:0] block_sum [2];
+  logic [17:0] block_carried [2];
   logic        block_valid;
   logic        block_first_sum;
   logic        block_last_sum;
 
   for (genvar p = 0; p < 2; p++) begin : g_sum
-    assign magnitude_sum[p] = 16'(magnitude[p][0]) + 16'(magnitude[p][1])
-                            + 16'(magnitude[p][2]) + 16'(magnitude[p][3]) + 16'(magnitude_negative[p]);
+    assign block_carried[p] = (magnitude_index == 2'd0) ? 18'd0 : block_sum[p];
   end
 
   always_ff @(posedge clk) begin
@@ -205,11 +231,8 @@ module cmd_lane_satd (
       block_first_sum <= magnitude_first;
       block_last_sum <= magnitude_last;
       for (int p = 0; p < 2; p++) begin
-        if (magnitude_index == 2'd0) begin
-          block_sum[p] <= 18'(magnitude_sum[p]);
-        end else begin
-          block_sum[p] <= block_sum[p] + 18'(magnitude_sum[p]);
-        end
+        block_sum[p] <= block_carried[p] + 18'(magnitude[p][0]) + 18'(magnitude[p][1]) + 18'(magnitude[p][2])
+                      + 18'(magnitude[p][3]) + 18'(magnitude_negative[p]);
       end
     end
   end

@@ -23,7 +23,7 @@ reference = load("lane_reference", os.path.join(HERE, "reference.py"))
 model_reference = load("model_reference", os.path.join(HERE, "..", "cmd_model", "reference.py"))
 
 FD_LATENCY = 5
-SATD_LATENCY = 12
+SATD_LATENCY = 13
 SHAPES = [(w, h) for w in range(4) for h in range(4)]
 
 
