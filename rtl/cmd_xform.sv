@@ -868,17 +868,26 @@ module cmd_xform
   // engine load, levels scaled back on the way
   logic        load_enable;
   logic [2:0]  load_beat;
+  logic [5:0]  load_vector;
   logic [63:0] load_data;
 
-  always_comb begin
-    load_enable = r3_load;
-    load_beat = r3_beat;
-    load_data = r3_elements;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_enable <= 1'b0;
+    end else begin
+      load_enable <= r3_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_beat <= r3_beat;
+    load_vector <= r3_vector;
+    load_data <= r3_elements;
     if (r3_kind == BEAT_LEVELS) begin
       for (int i = 0; i < 4; i++) begin
         logic signed [30:0] value;
         value = ((31'(r3_product[i]) + $signed(31'(dequant_rounding))) >>> dequant_right) <<< dequant_left;
-        load_data[16*i +: 16] = (value > 31'sd32767) ? 16'sd32767 : (value < -31'sd32768) ? -16'sd32768 : 16'(value);
+        load_data[16*i +: 16] <= (value > 31'sd32767) ? 16'sd32767 : (value < -31'sd32768) ? -16'sd32768 : 16'(value);
       end
     end
   end
@@ -913,7 +922,7 @@ module cmd_xform
       if (load_enable) begin
         if (landed_beats == beat_count - 4'd1) begin
           landed_beats <= '0;
-          vector_loaded[r3_vector[0]] <= 1'b1;
+          vector_loaded[load_vector[0]] <= 1'b1;
         end else begin
           landed_beats <= landed_beats + 4'd1;
         end
@@ -936,7 +945,7 @@ module cmd_xform
     .clk         (clk),
     .rst_n       (rst_n),
     .load_enable (load_enable),
-    .load_buffer (r3_vector[0]),
+    .load_buffer (load_vector[0]),
     .load_beat   (load_beat),
     .load_data   (load_data),
     .start       (engine_start),

@@ -250,13 +250,27 @@ module cmd_xform_engine (
     end
   end
 
-  // stage 3: lane sums
+  // scaling of each pass
+  logic [3:0]         scale;
+  logic signed [29:0] rounding;
+
+  always_ff @(posedge clk) begin
+    case (pass)
+      PASS_FROW: scale <= 4'(log2n) + 4'd1;
+      PASS_FCOL: scale <= 4'(log2n) + 4'd6;
+      PASS_ICOL: scale <= 4'd7;
+      default:   scale <= 4'd10;
+    endcase
+    rounding <= 30'sd1 <<< (scale - 4'd1);
+  end
+
+  // stage 3: pairs of products
   logic               s3_valid;
   logic               s3_first;
   logic               s3_last;
   logic [2:0]         s3_group;
   logic [4:0]         s3_tag;
-  logic signed [26:0] s3_sum [4];
+  logic signed [25:0] s3_pair [4][2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -272,49 +286,74 @@ module cmd_xform_engine (
     s3_group <= s2_group;
     s3_tag <= s2_tag;
     for (int l = 0; l < 4; l++) begin
-      s3_sum[l] <= (27'(s2_product[l][0]) + 27'(s2_product[l][1])) + (27'(s2_product[l][2]) + 27'(s2_product[l][3]));
+      s3_pair[l][0] <= 26'(s2_product[l][0]) + 26'(s2_product[l][1]);
+      s3_pair[l][1] <= 26'(s2_product[l][2]) + 26'(s2_product[l][3]);
     end
   end
 
-  // stage 4: accumulate over chunks
+  // stage 3b: lane sums
+  logic               s3b_valid;
+  logic               s3b_first;
+  logic               s3b_last;
+  logic [2:0]         s3b_group;
+  logic [4:0]         s3b_tag;
+  logic signed [26:0] s3b_sum [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3b_valid <= 1'b0;
+    end else begin
+      s3b_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3b_first <= s3_first;
+    s3b_last <= s3_last;
+    s3b_group <= s3_group;
+    s3b_tag <= s3_tag;
+    for (int l = 0; l < 4; l++) begin
+      s3b_sum[l] <= 27'(s3_pair[l][0]) + 27'(s3_pair[l][1]);
+    end
+  end
+
+  // stage 4: accumulate over chunks, starting from the rounding offset
   logic               s4_valid;
   logic [2:0]         s4_group;
   logic [4:0]         s4_tag;
   logic signed [28:0] s4_total [4];
+  logic signed [28:0] start_offset [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
     end else begin
-      s4_valid <= s3_valid && s3_last;
+      s4_valid <= s3b_valid && s3b_last;
+    end
+  end
+
+  // the inverse butterfly adds the even lane to the odd one, so only the even lanes carry the offset
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      start_offset[l] = (inverse && l[0]) ? 29'sd0 : 29'(rounding);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s3_valid) begin
-      s4_group <= s3_group;
-      s4_tag <= s3_tag;
+    if (s3b_valid) begin
+      s4_group <= s3b_group;
+      s4_tag <= s3b_tag;
       for (int l = 0; l < 4; l++) begin
-        s4_total[l] <= s3_first ? 29'(s3_sum[l]) : s4_total[l] + 29'(s3_sum[l]);
+        logic signed [28:0] continued;
+        logic signed [28:0] started;
+        continued = s4_total[l] + 29'(s3b_sum[l]);
+        started = start_offset[l] + 29'(s3b_sum[l]);
+        s4_total[l] <= s3b_first ? started : continued;
       end
     end
   end
 
-  // scaling of each pass
-  logic [3:0]         scale;
-  logic signed [29:0] rounding;
-
-  always_ff @(posedge clk) begin
-    case (pass)
-      PASS_FROW: scale <= 4'(log2n) + 4'd1;
-      PASS_FCOL: scale <= 4'(log2n) + 4'd6;
-      PASS_ICOL: scale <= 4'd7;
-      default:   scale <= 4'd10;
-    endcase
-    rounding <= 30'sd1 <<< (scale - 4'd1);
-  end
-
-  // stage 5: inverse butterfly and rounding
+  // stage 5: inverse butterfly
   logic               s5_valid;
   logic [2:0]         s5_group;
   logic [4:0]         s5_tag;
@@ -333,13 +372,13 @@ module cmd_xform_engine (
       s5_group <= s4_group;
       s5_tag <= s4_tag;
       if (inverse) begin
-        s5_value[0] <= 30'(s4_total[0]) + 30'(s4_total[1]) + rounding;
-        s5_value[1] <= 30'(s4_total[2]) + 30'(s4_total[3]) + rounding;
-        s5_value[2] <= 30'(s4_total[2]) - 30'(s4_total[3]) + rounding;
-        s5_value[3] <= 30'(s4_total[0]) - 30'(s4_total[1]) + rounding;
+        s5_value[0] <= 30'(s4_total[0]) + 30'(s4_total[1]);
+        s5_value[1] <= 30'(s4_total[2]) + 30'(s4_total[3]);
+        s5_value[2] <= 30'(s4_total[2]) - 30'(s4_total[3]);
+        s5_value[3] <= 30'(s4_total[0]) - 30'(s4_total[1]);
       end else begin
         for (int l = 0; l < 4; l++) begin
-          s5_value[l] <= 30'(s4_total[l]) + rounding;
+          s5_value[l] <= 30'(s4_total[l]);
         end
       end
     end
