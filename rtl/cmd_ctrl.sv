@@ -67,6 +67,24 @@ module cmd_ctrl #(
   } state_t;
 
   state_t      state;
+
+  // feed pass label, delayed to meet the pass's first window at cmd_xform
+  // (broadcast 5 cycles after pass_start, lane feed output 5 cycles later),
+  // so that a short pass cannot relabel the one before it
+  localparam int FEED_DELAY = 10;
+
+  logic                  feed_pass_second;
+  logic [FEED_DELAY-1:0] feed_label;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      feed_label <= '0;
+    end else begin
+      feed_label <= {feed_label[FEED_DELAY-2:0], feed_pass_second};
+    end
+  end
+
+  assign feed_second = feed_label[FEED_DELAY-2];
   desc_t       desc;
   desc_t       next_desc;
   logic        have_next;
@@ -252,7 +270,7 @@ module cmd_ctrl #(
       pass_start <= 1'b0;
       capture_enable <= 1'b0;
       unit_start <= 1'b0;
-      feed_second <= 1'b0;
+      feed_pass_second <= 1'b0;
       set_release <= 1'b0;
       set_release_index <= 1'b0;
       lane_enable <= '0;
@@ -331,7 +349,7 @@ module cmd_ctrl #(
             unit_start <= 1'b1;
             unit_first <= rank_first;
             unit_second <= rank_second;
-            feed_second <= 1'b0;
+            feed_pass_second <= 1'b0;
             lane_enable <= LANES'(1);
             lane_cand <= {{(LANES - 1){NO_CAND}}, rank_first};
             pass_start <= 1'b1;
@@ -342,7 +360,7 @@ module cmd_ctrl #(
 
         FEED_FIRST: begin
           if (pass_idle) begin
-            feed_second <= 1'b1;
+            feed_pass_second <= 1'b1;
             lane_cand[3:0] <= unit_second;
             pass_start <= 1'b1;
             state <= FEED_SECOND;

@@ -89,6 +89,11 @@ module cmd_xform
     BEAT_COPY
   } beat_t;
 
+  // scan is stitched after synthesis, and the unit needs no more of the descriptor or configuration
+  logic unused;
+
+  assign unused = ^{scan_en, unit_desc[31:29], unit_desc[27:12], unit_config.lambda_satd, fd_x[0]};
+
   // unit parameters
   state_t      state;
   logic [2:0]  log2w;
@@ -101,7 +106,6 @@ module cmd_xform
   logic        duplicate;
   logic [15:0] lambda_sse;
   logic [3:0]  mode_bits [2];
-  logic [5:0]  qp;
   logic [3:0]  qp_period;
   logic [2:0]  qp_phase;
   logic [2:0]  half_log2;
@@ -120,7 +124,6 @@ module cmd_xform
       lambda_sse <= unit_config.lambda_sse;
       mode_bits[0] <= unit_config.mode_bits[4*unit_first +: 4];
       mode_bits[1] <= unit_config.mode_bits[4*unit_second +: 4];
-      qp <= (unit_config.qp > 6'd51) ? 6'd51 : unit_config.qp;
       qp_period <= 4'(((unit_config.qp > 6'd51) ? 6'd51 : unit_config.qp) / 6'd6);
       qp_phase <= 3'(((unit_config.qp > 6'd51) ? 6'd51 : unit_config.qp) % 6'd6);
       half_log2 <= 3'((5'(unit_desc[1:0]) + 5'(unit_desc[3:2]) + 5'd4) >> 1);
@@ -191,8 +194,10 @@ module cmd_xform
   function automatic logic [1:0] word_bank(input logic [4:0] row, input logic [2:0] segment,
                                            input logic [1:0] segments_log2, input logic [1:0] offset);
     logic [1:0] step;
+    logic       unused_bits;
+    unused_bits = ^{row[4:2], segment[2]};
     step = (segments_log2 == 2'd1) ? 2'd2 : 2'd1;
-    word_bank = 2'(row) + 2'(segment) * step + offset;
+    word_bank = row[1:0] + segment[1:0] * step + offset;
   endfunction
 
   function automatic logic [7:0] word_address(input logic [2:0] region, input logic [4:0] row,
@@ -408,6 +413,7 @@ module cmd_xform
     logic [2:0] segment;
     logic       active;
     logic [1:0] bank;
+    bank = '0;
     for (int b = 0; b < 4; b++) begin
       feed_write[b] = 1'b0;
       feed_address[b] = '0;
@@ -683,13 +689,13 @@ module cmd_xform
 
   // registered read requests
   beat_t      request_kind;
-  logic [3:0] request_beat;
-  logic [5:0] request_vector;
+  logic [2:0] request_beat;
+  logic [1:0] request_vector;
   logic [8:0] request_step;
   logic [4:0] request_row;
   logic [2:0] request_segment;
   logic       request_plane;
-  logic [4:0] request_readout_row;
+  logic [1:0] request_readout_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -704,13 +710,13 @@ module cmd_xform
   always_ff @(posedge clk) begin
     if (read_generate) begin
       request_kind <= beat_kind;
-      request_beat <= reader_beat;
-      request_vector <= reader_vector;
+      request_beat <= 3'(reader_beat);
+      request_vector <= reader_vector[1:0];
       request_step <= reader_step;
       request_row <= step_row;
       request_segment <= step_segment;
       request_plane <= step_plane;
-      request_readout_row <= readout_row;
+      request_readout_row <= readout_row[1:0];
       for (int q = 0; q < 4; q++) begin
         request_read[q] <= read_request[q];
         request_bank[q] <= read_bank[q];
@@ -723,24 +729,24 @@ module cmd_xform
   logic        r1_valid;
   beat_t       r1_kind;
   logic [1:0]  r1_bank [4];
-  logic [3:0]  r1_beat;
-  logic [5:0]  r1_vector;
+  logic [2:0]  r1_beat;
+  logic [1:0]  r1_vector;
   logic [8:0]  r1_step;
   logic [4:0]  r1_row;
   logic [2:0]  r1_segment;
   logic        r1_plane;
-  logic [4:0]  r1_readout_row;
+  logic [1:0]  r1_readout_row;
   logic [63:0] r1_data [4];
   logic        issued_valid;
   beat_t       issued_kind;
   logic [1:0]  issued_bank [4];
-  logic [3:0]  issued_beat;
-  logic [5:0]  issued_vector;
+  logic [2:0]  issued_beat;
+  logic [1:0]  issued_vector;
   logic [8:0]  issued_step;
   logic [4:0]  issued_row;
   logic [2:0]  issued_segment;
   logic        issued_plane;
-  logic [4:0]  issued_readout_row;
+  logic [1:0]  issued_readout_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -781,8 +787,8 @@ module cmd_xform
   // stage 2: select lanes, form residuals, dequantize, reconstruct
   logic               r2_valid;
   beat_t              r2_kind;
-  logic [5:0]         r2_vector;
-  logic [3:0]         r2_beat;
+  logic               r2_odd;
+  logic [2:0]         r2_beat;
   logic [8:0]         r2_step;
   logic [4:0]         r2_row;
   logic [2:0]         r2_segment;
@@ -810,7 +816,7 @@ module cmd_xform
 
   always_ff @(posedge clk) begin
     r2_kind <= r1_kind;
-    r2_vector <= r1_vector;
+    r2_odd <= r1_vector[0];
     r2_beat <= r1_beat;
     r2_step <= r1_step;
     r2_row <= r1_row;
@@ -827,7 +833,7 @@ module cmd_xform
       end else begin
         r2_elements[16*i +: 16] <= word[i][16*r1_vector[1:0] +: 16];
       end
-      r2_levels[16*i +: 16] <= word[i][16*r1_readout_row[1:0] +: 16];
+      r2_levels[16*i +: 16] <= word[i][16*r1_readout_row +: 16];
       r2_levels_next[16*i +: 16] <= word[i][16*{r1_readout_row[1], 1'b1} +: 16];
       pred = word[1][16*i +: 10];
       sum = 13'(pred) + 13'($signed(word[2][16*i +: 12]));
@@ -843,7 +849,7 @@ module cmd_xform
   beat_t              r3_kind;
   logic [20:0]        r3_square [4];
   logic               r3_load;
-  logic [5:0]         r3_vector;
+  logic               r3_odd;
   logic [2:0]         r3_beat;
   logic [63:0]        r3_elements;
   logic signed [22:0] r3_product [4];
@@ -857,8 +863,8 @@ module cmd_xform
   end
 
   always_ff @(posedge clk) begin
-    r3_vector <= r2_vector;
-    r3_beat <= 3'(r2_beat);
+    r3_odd <= r2_odd;
+    r3_beat <= r2_beat;
     r3_elements <= r2_elements;
     for (int i = 0; i < 4; i++) begin
       r3_product[i] <= $signed(r2_elements[16*i +: 16]) * $signed({1'b0, dequant_scale});
@@ -868,7 +874,7 @@ module cmd_xform
   // engine load, levels scaled back on the way
   logic        load_enable;
   logic [2:0]  load_beat;
-  logic [5:0]  load_vector;
+  logic        load_odd;
   logic [63:0] load_data;
 
   always_ff @(posedge clk) begin
@@ -881,7 +887,7 @@ module cmd_xform
 
   always_ff @(posedge clk) begin
     load_beat <= r3_beat;
-    load_vector <= r3_vector;
+    load_odd <= r3_odd;
     load_data <= r3_elements;
     if (r3_kind == BEAT_LEVELS) begin
       for (int i = 0; i < 4; i++) begin
@@ -922,7 +928,7 @@ module cmd_xform
       if (load_enable) begin
         if (landed_beats == beat_count - 4'd1) begin
           landed_beats <= '0;
-          vector_loaded[load_vector[0]] <= 1'b1;
+          vector_loaded[load_odd] <= 1'b1;
         end else begin
           landed_beats <= landed_beats + 4'd1;
         end
@@ -945,7 +951,7 @@ module cmd_xform
     .clk         (clk),
     .rst_n       (rst_n),
     .load_enable (load_enable),
-    .load_buffer (load_vector[0]),
+    .load_buffer (load_odd),
     .load_beat   (load_beat),
     .load_data   (load_data),
     .start       (engine_start),

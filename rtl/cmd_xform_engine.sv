@@ -252,7 +252,7 @@ module cmd_xform_engine (
 
   // scaling of each pass
   logic [3:0]         scale;
-  logic signed [29:0] rounding;
+  logic signed [28:0] rounding;
 
   always_ff @(posedge clk) begin
     case (pass)
@@ -261,7 +261,7 @@ module cmd_xform_engine (
       PASS_ICOL: scale <= 4'd7;
       default:   scale <= 4'd10;
     endcase
-    rounding <= 30'sd1 <<< (scale - 4'd1);
+    rounding <= 29'sd1 <<< (scale - 4'd1);
   end
 
   // stage 3: pairs of products
