@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Compares the bench transcript with expected.txt, unit by unit."""
-
 import sys
 
 

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Expected results of cmd_xform, written from the specification's
-Transform and quantization and Decision sections."""
-
 import random
 import sys
 

@@ -1,4 +1,3 @@
-// bench model: a write replaces the word, and read data lasts one cycle
 module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in,
@@ -9,6 +8,8 @@ module fakeram_256x64 (
 );
 
   logic [63:0] memory [256];
+
+  // a write replaces the whole word, and read data lasts one cycle
 
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
