@@ -68,10 +68,10 @@ module cmd_ctrl #(
 
   state_t      state;
 
-  // feed pass label, delayed to meet the pass's first window at cmd_xform
-  // (broadcast 5 cycles after pass_start, lane feed output 5 cycles later),
-  // so that a short pass cannot relabel the one before it
-  localparam int FEED_DELAY = 10;
+  // the feed pass label is delayed to reach cmd_xform one cycle ahead of the
+  // pass's first feed window (broadcast 5 cycles after pass_start, lane feed
+  // output 5 cycles later), so that a short pass cannot relabel the one before
+  localparam int FEED_DELAY = 9;
 
   logic                  feed_pass_second;
   logic [FEED_DELAY-1:0] feed_label;
@@ -84,7 +84,7 @@ module cmd_ctrl #(
     end
   end
 
-  assign feed_second = feed_label[FEED_DELAY-2];
+  assign feed_second = feed_label[FEED_DELAY-1];
   desc_t       desc;
   desc_t       next_desc;
   logic        have_next;

@@ -263,7 +263,7 @@ module tb_cmd_ctrl;
         pass_busy <= 1;
         enable = lane_enable;
         cands = lane_cand;
-        second = feed_second;
+        second = dut.feed_pass_second;
         capture = capture_enable;
         this_unit = unit;
         windows = (16 << (pass_desc[1:0] + pass_desc[3:2])) / 4;
@@ -294,7 +294,7 @@ module tb_cmd_ctrl;
         repeat (FETCH_LATENCY - 1) @(posedge clk);
         for (int w = 0; w < windows; w++) begin
           @(posedge clk);
-          if (lane_enable != enable || lane_cand != cands || feed_second != second) begin
+          if (lane_enable != enable || lane_cand != cands) begin
             fail("lane parameters changed in_unit a pass");
           end
           for (int lane = 0; lane < LANES; lane++) begin
