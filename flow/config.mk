@@ -67,6 +67,7 @@ export M67_CUT_PITCH = 0.078
 
 # placement
 export PLACE_DENSITY = 0.62
+export PLACE_KEEP_RESIZE_OVERFLOW = 0
 export PLACE_PADDING = 1
 export REPAIR_VT = LVT SLVT
 export SLVT_SHARE_MAX = 0.32

@@ -95,7 +95,7 @@ def check_keepout(block, config, micron):
     for net in block.getNets():
         for swire in net.getSWires():
             for wire in swire.getWires():
-                if not wire.isVia() and wire.getTechLayer().getName() in wanted and overlap(wire.getBox(), keepout):
+                if not wire.isVia() and wire.getTechLayer().getName() in wanted and overlap(wire, keepout):
                     shapes.append(net.getName())
     passed = (abs(share - float(config["KEEPOUT_SHARE"])) <= 0.005 and abs(aspect - die.dx() / die.dy()) <= 0.02
               and wanted <= layers and not cells and not rows and not shapes)
@@ -183,11 +183,11 @@ def check_layers(db, block):
     for net in block.getNets():
         for swire in net.getSWires():
             for wire in swire.getWires():
-                shapes.add(wire.getTechLayer().getName())
-        wire = net.getWire()
-        if wire:
-            for shape in wire.getShapes() if hasattr(wire, "getShapes") else []:
-                shapes.add(shape.getTechLayer().getName())
+                if wire.isVia():
+                    via = wire.getTechVia() or wire.getBlockVia()
+                    shapes.add(via.getTopLayer().getName())
+                else:
+                    shapes.add(wire.getTechLayer().getName())
     for bterm in block.getBTerms():
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
