@@ -93,7 +93,8 @@ set remaining $::env(SCAN_CHAINS)
 set domain_count [dict size $domains]
 dict for {clock members} [lsort -stride 2 -index 0 $domains] {
   incr domain_count -1
-  set count [expr {$domain_count == 0 ? $remaining : max(1, round($::env(SCAN_CHAINS) * double([llength $members]) / $flops))}]
+  set share [expr {max(1, round($::env(SCAN_CHAINS) * double([llength $members]) / $flops))}]
+  set count [expr {$domain_count == 0 ? $remaining : min($share, $remaining - $domain_count)}]
   incr remaining -$count
   set members [lsort -real -index 0 $members]
   set size [expr {int(ceil(double([llength $members]) / $count))}]
@@ -137,7 +138,9 @@ if {$chain != $::env(SCAN_CHAINS)} {
 # electrical repair and legal placement
 estimate_parasitics -placement
 repair_design
-detailed_placement
+
+# repair can put a buffer over the keep-out or a macro column, far from the nearest row
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose
 
