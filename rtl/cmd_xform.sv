@@ -67,6 +67,8 @@ module cmd_xform
   typedef enum logic [3:0] {
     STATE_IDLE,
     STATE_FEED,
+    STATE_REQUEST,
+    STATE_MERGE,
     STATE_FORWARD_ROWS,
     STATE_FORWARD_COLUMNS,
     STATE_READOUT,
@@ -86,7 +88,8 @@ module cmd_xform
     BEAT_GATHER,
     BEAT_READOUT,
     BEAT_RECONSTRUCT,
-    BEAT_COPY
+    BEAT_COPY,
+    BEAT_MERGE
   } beat_t;
 
   // scan is stitched after synthesis, and the unit needs no more of the descriptor or configuration
@@ -111,7 +114,7 @@ module cmd_xform
   logic [2:0]  half_log2;
 
   always_ff @(posedge clk) begin
-    if (unit_start && xform_ready) begin
+    if (unit_start && state == STATE_IDLE) begin
       log2w <= 3'(unit_desc[1:0]) + 3'd2;
       log2h <= 3'(unit_desc[3:2]) + 3'd2;
       log2n <= 4'(unit_desc[1:0]) + 4'(unit_desc[3:2]) + 4'd4;
@@ -166,6 +169,14 @@ module cmd_xform
   assign block_candidate = block[1];
   assign block_plane = block[0];
 
+  // a 32 x 32 unit does not fit with both predictions, so it takes one feed
+  // pass for each candidate and plane and keeps only that block's samples
+  logic split;
+  logic keep_rec;
+
+  assign split = log2n == 4'd10;
+  assign keep_rec = split && block == 2'd2;
+
   // region and bank offset of each array of the block
   logic [2:0] orig_region;
   logic [1:0] orig_offset;
@@ -180,7 +191,7 @@ module cmd_xform
     if (block_candidate) begin
       pred_region = block_plane ? REGION_PRED1_CR : REGION_PRED1_CB;
       pred_offset = block_plane ? 2'd1 : 2'd3;
-      residue_region = block_plane ? REGION_PRED0_CR : REGION_PRED0_CB;
+      residue_region = split ? REGION_LEVELS : block_plane ? REGION_PRED0_CR : REGION_PRED0_CB;
       residue_offset = block_plane ? 2'd3 : 2'd1;
     end else begin
       pred_region = block_plane ? REGION_PRED0_CR : REGION_PRED0_CB;
@@ -204,8 +215,19 @@ module cmd_xform
                                               input logic [2:0] segment, input logic [1:0] segments_log2,
                                               input logic [3:0] size_log2);
     logic [7:0] linear;
+    logic [2:0] place;
     linear = (8'(row) << segments_log2) + 8'(segment);
-    word_address = (8'(region) << (size_log2 - 4'd4)) + (linear >> 2);
+    place = region;
+    // split units hold originals, predictions, rows and levels in a quarter each
+    if (size_log2 == 4'd10) begin
+      case (region)
+        REGION_ORIG_CB, REGION_ORIG_CR: place = 3'd0;
+        REGION_ROWS:                    place = 3'd2;
+        REGION_LEVELS:                  place = 3'd3;
+        default:                        place = 3'd1;
+      endcase
+    end
+    word_address = (8'(place) << (size_log2 - 4'd4)) + (linear >> 2);
   endfunction
 
   logic [1:0] row_segments_log2;
@@ -324,6 +346,7 @@ module cmd_xform
   end
 
   // feed intake: pairs of windows make two rows of four samples
+  logic        feeding;
   logic        feed_pass;
   logic        feed_pass_now;
   logic [1:0]  feed_done_count;
@@ -336,6 +359,7 @@ module cmd_xform
   logic [63:0] row_word [2][4];
   logic [39:0] window [4];
 
+  assign feeding = state == STATE_FEED || state == STATE_REQUEST;
   assign feed_pass_now = fd_first ? feed_second : feed_pass;
 
   always_comb begin
@@ -352,7 +376,7 @@ module cmd_xform
   end
 
   always_ff @(posedge clk) begin
-    if (fd_valid && state == STATE_FEED) begin
+    if (fd_valid && feeding) begin
       if (fd_first) begin
         feed_pass <= feed_second;
       end
@@ -375,10 +399,10 @@ module cmd_xform
       staged_valid <= 1'b0;
       feed_done_count <= '0;
     end else begin
-      staged_valid <= fd_valid && fd_x[1] && state == STATE_FEED;
-      if (state == STATE_IDLE) begin
+      staged_valid <= fd_valid && fd_x[1] && feeding;
+      if (!feeding) begin
         feed_done_count <= '0;
-      end else if (fd_valid && fd_last && state == STATE_FEED) begin
+      end else if (fd_valid && fd_last) begin
         feed_done_count <= feed_done_count + 2'd1;
       end
     end
@@ -419,13 +443,13 @@ module cmd_xform
       feed_address[b] = '0;
       feed_data[b] = '0;
     end
-    active = staged_valid || (fd_valid && fd_x[1] && state == STATE_FEED);
+    active = staged_valid || (fd_valid && fd_x[1] && feeding);
     pass_index = staged_valid ? staged_pass : feed_pass_now;
     row = staged_valid ? staged_row : fd_y;
     segment = staged_valid ? staged_segment : fd_x[4:2];
     for (int a = 0; a < 4; a++) begin
       // the second pass carries the same originals, which are already stored
-      if (active && (!pass_index || a[0])) begin
+      if (active && (split ? a[1] == block_plane : !pass_index || a[0])) begin
         bank = word_bank(row, segment, row_segments_log2, feed_offset[pass_index][a]);
         feed_write[bank] = 1'b1;
         feed_address[bank] = word_address(feed_region[pass_index][a], row, segment, row_segments_log2, log2n);
@@ -441,8 +465,8 @@ module cmd_xform
   logic [3:0] beat_count;
   logic [2:0] engine_log2n;
   logic [1:0] engine_pass;
-  logic [8:0] pass_words;
-  logic [8:0] written_words;
+  logic [9:0] pass_words;
+  logic [9:0] written_words;
   logic       pass_finished;
 
   always_comb begin
@@ -450,7 +474,7 @@ module cmd_xform
     beat_count = '0;
     engine_log2n = log2w;
     engine_pass = 2'd0;
-    pass_words = 9'(10'd1 << (log2n - 4'd2));
+    pass_words = 10'd1 << (log2n - 4'd2);
     case (state)
       STATE_FORWARD_ROWS: begin
         vector_count = 6'(7'd1 << log2h);
@@ -477,10 +501,10 @@ module cmd_xform
         engine_pass = 2'd3;
       end
       STATE_READOUT: begin
-        pass_words = 9'(10'd1 << (log2n - 4'd3));
+        pass_words = 10'd1 << (log2n - 4'd3);
       end
-      STATE_COPY: begin
-        pass_words = 9'(10'd1 << (log2n - 4'd1));
+      STATE_COPY, STATE_MERGE: begin
+        pass_words = 10'd1 << (log2n - 4'd1);
       end
       default: begin
       end
@@ -509,7 +533,7 @@ module cmd_xform
   logic       engine_ready_soon;
   logic       buffer_free;
   logic       engine_start;
-  logic [8:0] step_count;
+  logic [9:0] step_count;
   logic       coef_fits;
   logic       rec_allowed;
 
@@ -517,9 +541,9 @@ module cmd_xform
 
   always_comb begin
     case (state)
-      STATE_READOUT:     step_count = (log2w == 3'd2) ? 9'(10'd1 << (log2n - 4'd3)) : 9'(10'd1 << (log2n - 4'd2));
-      STATE_RECONSTRUCT: step_count = 9'(10'd1 << (log2n - 4'd2));
-      default:           step_count = 9'(10'd1 << (log2n - 4'd1));
+      STATE_READOUT:     step_count = (log2w == 3'd2) ? 10'd1 << (log2n - 4'd3) : 10'd1 << (log2n - 4'd2);
+      STATE_RECONSTRUCT: step_count = 10'd1 << (log2n - 4'd2);
+      default:           step_count = 10'd1 << (log2n - 4'd1);
     endcase
   end
 
@@ -533,17 +557,18 @@ module cmd_xform
 
   assign engine_state = state == STATE_FORWARD_ROWS || state == STATE_FORWARD_COLUMNS
                      || state == STATE_INVERSE_COLUMNS || state == STATE_INVERSE_ROWS;
-  assign stream_state = state == STATE_READOUT || state == STATE_RECONSTRUCT || state == STATE_COPY;
+  assign stream_state = state == STATE_READOUT || state == STATE_RECONSTRUCT || state == STATE_COPY
+                     || state == STATE_MERGE;
   assign beat_last = reader_beat == beat_count - 4'd1;
   assign vector_last = reader_vector == vector_count - 6'd1;
-  assign step_last = reader_step == step_count - 9'd1;
+  assign step_last = 10'(reader_step) == step_count - 10'd1;
 
   // reconstruction and copy visit the two rows of each patch in turn
   always_comb begin
     logic [8:0] index;
     index = reader_step;
     step_plane = 1'b0;
-    if (state == STATE_COPY) begin
+    if (state == STATE_COPY || state == STATE_MERGE) begin
       step_plane = reader_step[log2n - 4'd2];
       index = reader_step & ((9'd1 << (log2n - 4'd2)) - 9'd1);
     end
@@ -559,6 +584,7 @@ module cmd_xform
       STATE_INVERSE_ROWS:    beat_kind = BEAT_GATHER;
       STATE_READOUT:         beat_kind = BEAT_READOUT;
       STATE_COPY:            beat_kind = BEAT_COPY;
+      STATE_MERGE:           beat_kind = BEAT_MERGE;
       default:               beat_kind = BEAT_RECONSTRUCT;
     endcase
   end
@@ -626,6 +652,14 @@ module cmd_xform
         read_bank[2] = word_bank(step_row, step_segment, row_segments_log2, residue_offset);
         read_address[2] = word_address(residue_region, step_row, step_segment, row_segments_log2, log2n);
       end
+      BEAT_MERGE: begin
+        read_request[0] = 1'b1;
+        read_bank[0] = word_bank(step_row, step_segment, row_segments_log2, step_plane ? 2'd1 : 2'd2);
+        read_address[0] = word_address(step_plane ? REGION_PRED1_CR : REGION_ORIG_CR, step_row, step_segment, row_segments_log2, log2n);
+        read_request[3] = 1'b1;
+        read_bank[3] = word_bank(step_row, step_segment, row_segments_log2, 2'd3);
+        read_address[3] = word_address(REGION_ROWS, step_row, step_segment, row_segments_log2, log2n);
+      end
       default: begin
         read_request[1] = 1'b1;
         read_bank[1] = word_bank(step_row, step_segment, row_segments_log2, step_plane ? 2'd1 : 2'd3);
@@ -633,6 +667,13 @@ module cmd_xform
         read_request[2] = 1'b1;
         read_bank[2] = word_bank(step_row, step_segment, row_segments_log2, step_plane ? 2'd3 : 2'd1);
         read_address[2] = word_address(step_plane ? REGION_PRED0_CR : REGION_PRED0_CB, step_row, step_segment, row_segments_log2, log2n);
+        // a split unit keeps the second candidate's cb samples in the spare bits of its cr words
+        if (split) begin
+          read_bank[1] = word_bank(step_row, step_segment, row_segments_log2, 2'd1);
+          read_address[1] = word_address(REGION_PRED1_CR, step_row, step_segment, row_segments_log2, log2n);
+          read_bank[2] = word_bank(step_row, step_segment, row_segments_log2, step_plane ? 2'd3 : 2'd2);
+          read_address[2] = word_address(step_plane ? REGION_LEVELS : REGION_ORIG_CR, step_row, step_segment, row_segments_log2, log2n);
+        end
       end
     endcase
   end
@@ -642,7 +683,7 @@ module cmd_xform
 
   assign read_generate = reader_active && (!request_valid || request_issue)
                    && ((engine_state && buffer_free) || (state == STATE_READOUT && coef_fits) || (state == STATE_RECONSTRUCT && rec_allowed)
-                       || state == STATE_COPY);
+                       || state == STATE_COPY || state == STATE_MERGE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -830,6 +871,8 @@ module cmd_xform
         r2_elements[16*i +: 16] <= 16'(word[0][16*i +: 10]) - 16'(word[1][16*i +: 10]);
       end else if (r1_kind == BEAT_LEVELS) begin
         r2_elements[16*i +: 16] <= word[0][16*i +: 16];
+      end else if (r1_kind == BEAT_MERGE) begin
+        r2_elements[16*i +: 16] <= {1'b0, r1_plane ? word[3][16*i+5 +: 5] : word[3][16*i +: 5], word[0][16*i +: 10]};
       end else begin
         r2_elements[16*i +: 16] <= word[i][16*r1_vector[1:0] +: 16];
       end
@@ -838,6 +881,9 @@ module cmd_xform
       pred = word[1][16*i +: 10];
       sum = 13'(pred) + 13'($signed(word[2][16*i +: 12]));
       rec = (sum < 13'sd0) ? 10'd0 : (sum > 13'sd1023) ? 10'd1023 : 10'(sum);
+      if (r1_kind == BEAT_COPY && split && !r1_plane) begin
+        rec = {word[1][16*i+10 +: 5], word[2][16*i+10 +: 5]};
+      end
       r2_rec[10*i +: 10] <= rec;
       r2_error[i] <= 11'(word[0][16*i +: 10]) - 11'(rec);
     end
@@ -1017,6 +1063,16 @@ module cmd_xform
       result_write = 1'b1;
       result_bank = word_bank(engine_out_tag, engine_out_segment, row_segments_log2, residue_offset);
       result_address = word_address(residue_region, engine_out_tag, engine_out_segment, row_segments_log2, log2n);
+    end else if (r2_valid && r2_kind == BEAT_RECONSTRUCT && keep_rec) begin
+      result_write = 1'b1;
+      result_bank = word_bank(r2_row, r2_segment, row_segments_log2, 2'd3);
+      result_address = word_address(REGION_ROWS, r2_row, r2_segment, row_segments_log2, log2n);
+      result_data = {6'd0, r2_rec[39:30], 6'd0, r2_rec[29:20], 6'd0, r2_rec[19:10], 6'd0, r2_rec[9:0]};
+    end else if (r2_valid && r2_kind == BEAT_MERGE) begin
+      result_write = 1'b1;
+      result_bank = word_bank(r2_row, r2_segment, row_segments_log2, r2_plane ? 2'd1 : 2'd2);
+      result_address = word_address(r2_plane ? REGION_PRED1_CR : REGION_ORIG_CR, r2_row, r2_segment, row_segments_log2, log2n);
+      result_data = r2_elements;
     end
   end
 
@@ -1124,7 +1180,7 @@ module cmd_xform
   end
 
   always_ff @(posedge clk) begin
-    if (state == STATE_FEED) begin
+    if (state == STATE_FEED && block == 2'd0) begin
       for (int c = 0; c < 2; c++) begin
         distortion[c] <= '0;
         // the rate stays below 65536: at most 2048 levels of 31 bits plus 15 mode bits
@@ -1153,8 +1209,9 @@ module cmd_xform
     end else if (pass_finished || !(engine_state || stream_state)) begin
       written_words <= '0;
     end else if ((engine_state && result_pending) || (state == STATE_READOUT && cw_enable)
-                 || (state == STATE_RECONSTRUCT && r4_valid) || (state == STATE_COPY && r3_rec_valid)) begin
-      written_words <= written_words + 9'd1;
+                 || (state == STATE_RECONSTRUCT && r4_valid) || (state == STATE_COPY && r3_rec_valid)
+                 || (state == STATE_MERGE && result_pending)) begin
+      written_words <= written_words + 10'd1;
     end
   end
 
@@ -1217,8 +1274,18 @@ module cmd_xform
             block <= '0;
           end
         end
+        STATE_REQUEST: begin
+          if (fd_valid && fd_first) begin
+            state <= STATE_FEED;
+          end
+        end
         STATE_FEED: begin
-          if (feed_done_count == 2'd2 && !staged_valid) begin
+          if (feed_done_count == (split ? 2'd1 : 2'd2) && !staged_valid) begin
+            state <= (split && block == 2'd3) ? STATE_MERGE : STATE_FORWARD_ROWS;
+          end
+        end
+        STATE_MERGE: begin
+          if (pass_finished) begin
             state <= STATE_FORWARD_ROWS;
           end
         end
@@ -1254,7 +1321,7 @@ module cmd_xform
               drain <= '0;
             end else begin
               block <= block + 2'd1;
-              state <= STATE_FORWARD_ROWS;
+              state <= split ? STATE_REQUEST : STATE_FORWARD_ROWS;
             end
           end
         end
@@ -1285,7 +1352,22 @@ module cmd_xform
     end
   end
 
-  assign xform_ready = state == STATE_IDLE;
+  // ready for the next feed pass: a new unit, the second pass of a unit that
+  // fits, or the next block of a split unit
+  logic second_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_seen <= 1'b0;
+    end else if (state == STATE_IDLE) begin
+      second_seen <= 1'b0;
+    end else if (feeding && fd_valid && fd_first && feed_second) begin
+      second_seen <= 1'b1;
+    end
+  end
+
+  assign xform_ready = state == STATE_IDLE || state == STATE_REQUEST
+                    || (state == STATE_FEED && !split && !second_seen);
   assign rec_allowed = !first_in_ctu || rec_idle || block != 2'd0;
 
   // decision record

@@ -1,5 +1,5 @@
 ROOT := ../../..
-BUILD := $(ROOT)/build/xform/unit
+BUILD := $(ROOT)/build/xform2/unit
 RTL := $(ROOT)/rtl/cmd_pkg.sv $(ROOT)/rtl/cmd_sram_256x64.sv $(ROOT)/rtl/cmd_xform_engine.sv \
        $(ROOT)/rtl/cmd_xform_quant.sv $(ROOT)/rtl/cmd_xform.sv
 SEED ?= 1

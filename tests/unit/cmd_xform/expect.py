@@ -131,10 +131,13 @@ def main():
     cases = []
     for lw in range(2, 6):
         for lh in range(2, 6):
-            if (1 << lw) * (1 << lh) > 512 or only and only != "%d%d" % (lw, lh):
+            if only and only != "%d%d" % (lw, lh):
                 continue
             for kind in ["max", "min", "mixed", "tie"] + ["random"] * count:
                 cases.append(make_case(rng, lw, lh, kind))
+            for qp in (0, 51):
+                cases.append(make_case(rng, lw, lh, "random"))
+                cases[-1]["qp"] = qp
     rng.shuffle(cases)
     with open("cases.hex", "w") as stim, open("expected.txt", "w") as exp:
         stim.write("%x\n" % len(cases))

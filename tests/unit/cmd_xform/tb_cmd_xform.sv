@@ -121,7 +121,7 @@ module tb_cmd_xform;
   logic [31:0] header [8];
   logic [63:0] mode_bits;
 
-  task automatic feed(input int c, input int w, input int h);
+  task automatic feed(input int c, input int w, input int h, input bit first);
     int windows;
     int index;
     windows = w * h / 4;
@@ -135,7 +135,7 @@ module tb_cmd_xform;
           x = bx + 2 * (o & 1);
           y = by + (o & 2);
           @(negedge clk);
-          if (c == 0 && index == 0) begin
+          if (first && index == 0) begin
             feed_cycle = cycle;
           end
           fd_valid = 1'b1;
@@ -208,8 +208,15 @@ module tb_cmd_xform;
       unit_start = 1'b0;
       unit_config = '0;
       repeat (2) @(negedge clk);
-      feed(0, w, h);
-      feed(1, w, h);
+      // a 32 x 32 unit takes a pass for each candidate and plane
+      for (int f = 0; f < (w * h == 1024 ? 4 : 2); f++) begin
+        if (f > 0) begin
+          while (!xform_ready) begin
+            @(negedge clk);
+          end
+        end
+        feed(w * h == 1024 ? f / 2 : f, w, h, f == 0);
+      end
       while (!dq_push) begin
         @(posedge clk);
       end
