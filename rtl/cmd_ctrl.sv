@@ -249,6 +249,13 @@ module cmd_ctrl #(
   assign issue_round = state == COST && remaining != '0 && pass_idle && outstanding_low && (!plan_model || model_ready);
   assign issue_feed = rank_ready && xform_ready && pass_idle;
 
+  // a 32 x 32 unit is fed once for each candidate and plane, each pass
+  // waiting for cmd_xform to finish the block before
+  logic split;
+  logic feed_repeat;
+
+  assign split = desc.log2w == 2'd3 && desc.log2h == 2'd3;
+
   // sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -271,6 +278,7 @@ module cmd_ctrl #(
       capture_enable <= 1'b0;
       unit_start <= 1'b0;
       feed_pass_second <= 1'b0;
+      feed_repeat <= 1'b0;
       set_release <= 1'b0;
       set_release_index <= 1'b0;
       lane_enable <= '0;
@@ -349,6 +357,7 @@ module cmd_ctrl #(
             unit_start <= 1'b1;
             unit_first <= rank_first;
             unit_second <= rank_second;
+            feed_repeat <= split;
             feed_pass_second <= 1'b0;
             lane_enable <= LANES'(1);
             lane_cand <= {{(LANES - 1){NO_CAND}}, rank_first};
@@ -359,16 +368,22 @@ module cmd_ctrl #(
         end
 
         FEED_FIRST: begin
-          if (pass_idle) begin
-            feed_pass_second <= 1'b1;
-            lane_cand[3:0] <= unit_second;
+          if (pass_idle && xform_ready) begin
+            if (!feed_repeat) begin
+              feed_pass_second <= 1'b1;
+              lane_cand[3:0] <= unit_second;
+              state <= FEED_SECOND;
+            end
+            feed_repeat <= !feed_repeat && split;
             pass_start <= 1'b1;
-            state <= FEED_SECOND;
           end
         end
 
         FEED_SECOND: begin
-          if (pass_idle) begin
+          if (pass_idle && feed_repeat && xform_ready) begin
+            feed_repeat <= 1'b0;
+            pass_start <= 1'b1;
+          end else if (pass_idle && !feed_repeat) begin
             if (desc.last_in_quadrant) begin
               set_release <= 1'b1;
               set_release_index <= current_set;

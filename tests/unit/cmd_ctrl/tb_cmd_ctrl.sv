@@ -286,7 +286,9 @@ module tb_cmd_ctrl;
           end
           round = round + 1;
         end else begin
-          if (enable != LANES'(1) || cands[3:0] != (feeds == 0 ? unit_first : unit_second) || second != (feeds == 1)) begin
+          int half;
+          half = pass_desc[3:0] == 4'hf ? 2 : 1;
+          if (enable != LANES'(1) || cands[3:0] != (feeds < half ? unit_first : unit_second) || second != (feeds >= half)) begin
             fail($sformatf("unit %0d feed pass %0d: lane 0 %0d second %b", this_unit, feeds, cands[3:0], second));
           end
           feeds = feeds + 1;
@@ -337,24 +339,34 @@ module tb_cmd_ctrl;
   int unit_start_cycle = 0;
   int decided = 0;
 
+  // xform_ready changes between rising edges, so every pass can be checked against the value it saw
   initial begin
     forever begin
-      @(posedge clk);
-      if (!xform_ready) begin
+      @(negedge clk);
+      if (pass_start && (dut.state == dut.FEED_FIRST || dut.state == dut.FEED_SECOND)) begin
+        if (!xform_ready) begin
+          fail("feed pass while xform_ready is low");
+        end
+        xform_ready <= $urandom_range(0, 1) == 0;
+      end else if (!xform_ready) begin
         xform_ready <= $urandom_range(0, 3) == 0;
       end
+    end
+  end
+
+  initial begin
+    forever begin
+      int feed_passes;
+      @(posedge clk);
       if (unit_start) begin
-        if (!xform_ready) begin
-          fail("unit_start while xform_ready is low");
-        end
         if (unit_desc != unit_descs[unit] || unit_first != unit_firsts[unit] || unit_second != unit_seconds[unit]
             || unit_duplicate != unit_duplicates[unit]) begin
           fail($sformatf("unit %0d: first %0d second %0d duplicate %b, expected %0d %0d %b", unit, unit_first,
                          unit_second, unit_duplicate, unit_firsts[unit], unit_seconds[unit], unit_duplicates[unit]));
         end
         edge_waiting = 1;
-        xform_ready <= $urandom_range(0, 1) == 0;
-        while (feeds < 2 || pass_busy) @(posedge clk);
+        feed_passes = unit_desc[3:0] == 4'hf ? 4 : 2;
+        while (feeds < feed_passes || pass_busy) @(posedge clk);
         repeat (TAIL_LATENCY) @(posedge clk);
         win_valid <= 1;
         @(posedge clk);
