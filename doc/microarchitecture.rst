@@ -165,13 +165,49 @@ with the candidate's ``SATD``. A disabled lane raises no ``satd_valid``.
 Transform
 ---------
 
-``unit_start`` (one cycle, while ``xform_ready`` is high) gives
-``cmd_xform`` the descriptor, the first and second candidate numbers,
-``unit_duplicate`` (DM duplicated a fixed candidate) and the configuration.
-The two feed passes then arrive on lane 0's ``fd_*`` with ``feed_second``
-held low for the first candidate and high for the second. ``xform_ready``
-is high when ``cmd_xform`` can take a new unit's two feed passes without a
-stall.
+``unit_start`` (one cycle, with the first feed pass) gives ``cmd_xform``
+the descriptor, the first and second candidate numbers, ``unit_duplicate``
+(DM duplicated a fixed candidate) and the configuration. The feed passes
+arrive on lane 0's ``fd_*`` with ``feed_second`` low for the first
+candidate and high for the second. ``xform_ready`` is high while
+``cmd_xform`` can take the next feed pass, and ``cmd_ctrl`` starts every
+feed pass, the first included, only while it is high.
+
+A unit of up to 512 samples per plane takes two feed passes, one for each
+candidate, and the second may follow the first at once. The original and
+both predictions are stored in the four transpose macros, and the four
+blocks (each candidate's Cb and Cr) are then processed in turn. Each block
+goes through forward rows, forward columns with quantization, level
+readout, inverse columns with dequantization, inverse rows and
+reconstruction.
+
+A 32 x 32 unit does not fit that way, because its original and both
+predictions alone take 61,440 of the 65,536 bits. It takes four feed
+passes instead, the first candidate twice and then the second twice. Each
+pass stores the original and prediction of one plane (Cb on a candidate's
+first pass, Cr on its second), and ``cmd_xform`` finishes that block before
+it raises ``xform_ready`` for the next pass. Each macro then holds a
+quarter of the 16-bit values, for the original, the prediction, the row
+results and the levels.
+
+The second candidate's Cb reconstruction is still needed after its Cr pass
+in case that candidate wins. It is written to the row quarter as it is
+made, and after the fourth feed pass it is moved into the unused bits of
+the Cr original and prediction words, five bits of each sample in each.
+If the second candidate wins, the copy into the CTU buffer takes Cb from
+those bits and rebuilds Cr from its prediction and residual.
+
+The unit testbench measures these cycles from the first feed window to
+``win_valid``, with no wait for the east side:
+
+=========  ======  ======  ======  ======
+Width      H 4     H 8     H 16    H 32
+=========  ======  ======  ======  ======
+4          604     811     1,299   2,739
+8          816     1,115   1,905   4,445
+16         1,338   1,856   3,294   8,104
+32         2,792   4,284   8,036   20,844
+=========  ======  ======  ======  ======
 
 ``cmd_xform`` writes levels through ``cw_*`` (buffer 0 for the first
 candidate, 1 for the second; eight levels of 16 bits a word, raster order,
