@@ -1352,8 +1352,8 @@ module cmd_xform
     end
   end
 
-  // ready for the next feed pass: a new unit, the second pass of a unit that
-  // fits, or the next block of a split unit
+  // ready for a new unit, for the second pass of a unit that fits, or for the
+  // next block of a split unit
   logic second_seen;
 
   always_ff @(posedge clk) begin
