@@ -246,6 +246,17 @@ module cmd_ctrl #(
   // the plan of round 1 is registered one cycle after gather_start, so a
   // gather_done in that cycle is held until the next
   assign issue_first = state == GATHER && (gather_done || gathered) && !gather_start;
+
+  // marks the cycle in which the first costing pass's pass_start is high
+  logic round_one_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_one_start <= 1'b0;
+    end else begin
+      round_one_start <= issue_first;
+    end
+  end
   assign issue_round = state == COST && remaining != '0 && pass_idle && outstanding_low && (!plan_model || model_ready);
   assign issue_feed = rank_ready && xform_ready && pass_idle;
 
@@ -305,7 +316,10 @@ module cmd_ctrl #(
       if (model_done) begin
         model_ready <= 1'b1;
       end
-      if (capture_enable && pass_idle) begin
+      // cmd_neighbor samples the enable with the pass's first window, which
+      // comes after the issue of a 4 x 4 pass has ended, so the enable is
+      // held until the next pass starts (round 2 waits for model_done)
+      if (capture_enable && pass_start && !round_one_start) begin
         capture_enable <= 1'b0;
       end
 

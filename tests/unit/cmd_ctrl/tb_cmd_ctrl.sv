@@ -264,16 +264,13 @@ module tb_cmd_ctrl;
         enable = lane_enable;
         cands = lane_cand;
         second = dut.feed_pass_second;
-        capture = capture_enable;
+        capture = feeds == 0 && round == 0;
         this_unit = unit;
         windows = (16 << (pass_desc[1:0] + pass_desc[3:2])) / 4;
         passes++;
         if (round < unit_rounds[this_unit] && feeds == 0) begin
           if (cands != unit_vectors[this_unit][round] || enable != LANES'(~lane_enable_of(cands))) begin
             fail($sformatf("unit %0d round %0d: lanes %h enable %b, expected %h", this_unit, round, cands, enable, unit_vectors[this_unit][round]));
-          end
-          if ((round == 0) != capture) begin
-            fail("capture_enable not with round 1");
           end
           for (int lane = 0; lane < LANES; lane++) begin
             if (enable[lane] && cands[lane*4 +: 4] >= 5 && !models_ready) begin
@@ -305,8 +302,9 @@ module tb_cmd_ctrl;
               fail("lane_model is not the candidate's model");
             end
           end
+          // cmd_neighbor samples the enable with a pass's first window
           if (w == 0 && capture_enable != capture) begin
-            fail("capture_enable changed in_unit a pass");
+            fail("capture_enable is not high at the first window of round 1 alone");
           end
         end
         pass_busy <= 0;
