@@ -17,7 +17,7 @@ export TMPDIR := /tmp
 export PYTHONDONTWRITEBYTECODE := 1
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all platform synth floorplan macros pins pdn place check-floorplan check-floorplan-bad \
+.PHONY: all platform synth floorplan macros pins pdn place repair check-floorplan check-floorplan-bad \
 	ir-estimate signoff-validate signoff-bench signoff-early ci clean FORCE
 
 all: place
@@ -89,6 +89,15 @@ $(FLOW)/6_place.odb: $(FLOW)/place.sum
 	! grep -E '^\[WARNING STA-[0-9]+\].*not found' $(LOGS)/6_place.log
 
 place: $(FLOW)/6_place.odb
+
+# scan stitching and timing repair, outside CI because repair takes over an hour
+$(FLOW)/repair.sum: $(FLOW)/6_place.odb FORCE
+	$(STAMP) flow/repair.tcl flow/common.tcl $(FLOW)/6_place.odb constraints/func.sdc section:$(CONFIG):placement
+
+$(FLOW)/7_repair.odb: $(FLOW)/repair.sum
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/7_repair.log
+
+repair: $(FLOW)/7_repair.odb
 
 # own checks
 # utilization is judged at the floorplan, everything else on the placed database

@@ -10,136 +10,14 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
 
-# repair uses the faster flavours only
-set dont_use {}
-foreach pattern $::env(DONT_USE) {
-  lappend dont_use $pattern
-}
-foreach lib_cell [get_lib_cells *] {
-  set name [get_name $lib_cell]
-  if {[string match SDF* $name] || [string match ICG* $name]} continue
-  set vt [lindex [split $name _] end]
-  if {$vt ni [lmap flavour $::env(REPAIR_VT) {string map {VT ""} $flavour}]} {
-    lappend dont_use $name
-  }
-}
-set_dont_use [get_lib_cells $dont_use]
-
 # global placement
-# resizing during timing-driven placement is only estimated, because real repair there took over half an hour
+# timing-driven placement ran for over half an hour on the full design, so
+# this stage places by wire length and leaves timing to the repair stage
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
-global_placement -timing_driven -density $::env(PLACE_DENSITY) \
-  -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE_OVERFLOW) \
+global_placement -density $::env(PLACE_DENSITY) \
   -pad_left $::env(PLACE_PADDING) -pad_right $::env(PLACE_PADDING)
 
-# scan chains by clock domain and location
-proc clock_source {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[string match BUF* $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
-proc port {name index} {
-  set bterm [[ord::get_db_block] findBTerm "$name\[$index\]"]
-  if {$bterm eq "NULL"} {
-    error "scan: no port $name\[$index\]"
-  }
-  return $bterm
-}
-
-proc output_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_$pin]
-    $iterm connect $net
-  }
-  return $net
-}
-
-set domains {}
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set clock [clock_source [[$inst findITerm CLK] getNet]]
-  if {$clock eq ""} {
-    error "scan: no clock port found for [$inst getName]"
-  }
-  dict lappend domains $clock [list {*}[$inst getLocation] $inst]
-}
-set flops 0
-dict for {clock members} $domains {
-  incr flops [llength $members]
-}
-
-# each domain gets chains in proportion to its flops, cut into vertical strips that run up and back down
-set chain 0
-set remaining $::env(SCAN_CHAINS)
-set domain_count [dict size $domains]
-dict for {clock members} [lsort -stride 2 -index 0 $domains] {
-  incr domain_count -1
-  set share [expr {max(1, round($::env(SCAN_CHAINS) * double([llength $members]) / $flops))}]
-  set count [expr {$domain_count == 0 ? $remaining : min($share, $remaining - $domain_count)}]
-  incr remaining -$count
-  set members [lsort -real -index 0 $members]
-  set size [expr {int(ceil(double([llength $members]) / $count))}]
-  for {set strip 0} {$strip < $count} {incr strip} {
-    set part [lrange $members [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]]
-    set half [expr {[llength $part] / 2}]
-    set order [concat [lsort -real -index 1 [lrange $part 0 [expr {$half - 1}]]] \
-      [lsort -real -decreasing -index 1 [lrange $part $half end]]]
-    set previous [[port scan_in $chain] getNet]
-    foreach member $order {
-      set inst [lindex $member 2]
-      [$inst findITerm SI] connect $previous
-      set previous [output_net $inst QN]
-    }
-
-    # the port's constant driver from synthesis now follows the chain's last flop
-    set port_net [[port scan_out $chain] getNet]
-    set driver [$port_net getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set input [[$driver getInst] findITerm A]
-      $input disconnect
-      $input connect $previous
-    } else {
-      if {$driver ne "NULL"} {
-        $driver disconnect
-      }
-      set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $port_net
-      $buffer setLocation {*}[lrange [lindex $order end] 0 1]
-      $buffer setPlacementStatus PLACED
-    }
-    puts "scan: chain $chain on $clock with [llength $order] flops"
-    incr chain
-  }
-}
-if {$chain != $::env(SCAN_CHAINS)} {
-  error "scan: $chain chains stitched, $::env(SCAN_CHAINS) wanted"
-}
-
-# electrical repair and legal placement
-estimate_parasitics -placement
-repair_design
-
-# repair can put a buffer over the keep-out or a macro column, far from the nearest row
+# legal placement
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose
@@ -154,10 +32,13 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
 report_design_area
-# the reset ports are bounded by set_max_delay alone, which sign-off accepts and check_setup still lists
+# the reset ports are bounded by set_max_delay alone, which sign-off accepts
+# and check_setup still lists; scan inputs stay open until the repair stage
+# stitches the chains
 set unchecked {}
 foreach line [split [read [open $reports/6_place_check_setup.txt]] "\n"] {
   if {[regexp {^\s*(rst_n|reg_rst_n|u_core_reset\.u_stage1/D|u_reg_reset\.u_stage1/D)?\s*$} $line]} continue
+  if {[regexp {^\s*\S+/SI$} $line]} continue
   if {[regexp {^Warning: There are [0-9]+ (input ports missing set_input_delay|unconstrained endpoints)} $line]} continue
   lappend unchecked $line
 }
