@@ -18,7 +18,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all platform synth floorplan macros pins pdn place repair check-floorplan check-floorplan-bad \
-	ir-estimate signoff-validate signoff-bench signoff-early ci clean FORCE
+	ir-estimate signoff-validate signoff-bench signoff-early model-check xprop ci clean FORCE
 
 all: place
 
@@ -124,13 +124,21 @@ signoff-validate:
 	signoff validate signoff/blackbuck_cmd.toml
 
 signoff-bench:
-	signoff run signoff/blackbuck_cmd.toml --only lock,design,bench
+	signoff run signoff/blackbuck_cmd.toml --only lock,design,bench,mutants -j 6 --out build/signoff/bench
+
+model-check:
+	$(PYTHON) -m pytest -q model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+xprop:
+	bash tests/xprop/run.sh
 
 signoff-early: $(FLOW)/6_place.odb
-	signoff run signoff/blackbuck_cmd.toml --early $(FLOW)/6_place.odb
+	signoff run signoff/blackbuck_cmd.toml --early $(FLOW)/6_place.odb --out build/signoff/early
 
 ci:
 	$(MAKE) signoff-validate
+	$(MAKE) model-check xprop
 	$(MAKE) -j2 signoff-bench place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad

@@ -21,3 +21,4 @@ chip team, and the design review keeps the cases found in the plan.
    plan
    integration
    design_review
+   verification

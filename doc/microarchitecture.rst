@@ -46,22 +46,46 @@ each unit through these steps:
    pass starts with three candidates that need no model. ``capture_enable``
    is high during this pass so that ``cmd_neighbor`` keeps the downsampled
    luma of the unit's bottom row and right column.
-4. Further costing passes of up to ``LANES`` candidates each, in candidate
-   order, until every candidate has been costed. A pass that contains a
-   cross-component candidate starts only after ``model_done``.
+4. Further costing passes until every candidate has been costed. Lanes 0
+   and 1 take the cross-component candidates (5 to 10) and lane 2 the
+   remaining candidates without a model, so eleven candidates take four
+   passes. A pass that contains a cross-component candidate starts only
+   after ``model_done``. ``capture_enable`` falls when the second pass
+   starts.
 5. Rank: after the last ``satd_valid`` the best two stand on
    ``rank_first`` and ``rank_second``.
-6. Transform: ``unit_start`` hands the unit to ``cmd_xform`` once
-   ``xform_ready`` is high. Two feed passes follow, lane 0 predicting the
-   first candidate (``feed_second`` low) and then the second (high).
+6. Transform: ``unit_start`` hands the unit to ``cmd_xform`` with the first
+   feed pass. Lane 0 predicts the first candidate and then the second, two
+   feed passes in all, or four for a 32 x 32 unit (see Transform). Every
+   feed pass waits for ``xform_ready``.
 7. ``cmd_xform`` reconstructs both candidates, picks the winner and raises
    ``win_valid``. ``cmd_neighbor`` writes the winner's edges into its stores
    and raises ``edge_done``. The unit's decision, levels and reconstruction
    go east from the buffers while the next unit runs.
 
 A pass of ``N`` samples per plane takes ``N / 4`` cycles, one window a
-cycle. The chain for an 8 x 8 unit is listed in the specification's latency
-table.
+cycle. The chain of an 8 x 8 unit in the workload run of the testbench,
+in cycles after the previous unit's ``edge_done``:
+
+=====================================  =====
+Step                                   Cycle
+=====================================  =====
+``gather_start``                       1
+``gather_done``                        4
+first costing pass starts              5
+``model_done``                         19
+passes 2, 3 and 4 start                22, 40, 57
+last ``satd_valid``                    90
+``unit_start`` and first feed pass     98
+second feed pass                       115
+``win_valid``                          1,223
+``edge_done``                          1,227
+=====================================  =====
+
+Costing takes about 95 cycles, close to the plan. The transform path takes
+about 1,100 cycles against the 100 that the 192-cycle budget leaves it,
+because one shared one-dimensional engine of 16 multipliers serves all four
+passes of all four blocks in turn.
 
 Broadcast
 ---------
@@ -156,11 +180,16 @@ Lanes
 -----
 
 ``cmd_ctrl`` sets ``lane_enable``, ``lane_cand``, ``lane_model`` and
-``lane_desc`` before ``pass_start`` and holds them through the pass. An
-enabled lane predicts its candidate for every window and, a fixed number of
-cycles later, drives the window on ``fd_*`` with prediction and original of
-both planes. After the last window it raises ``satd_valid`` for one cycle
-with the candidate's ``SATD``. A disabled lane raises no ``satd_valid``.
+``lane_desc`` at ``pass_start``. A lane takes them, with the rings and the
+unit's shape, two cycles before the pass's first window, so the next
+pass's values may already stand during the last windows of a pass. Lanes
+0 and 1 are built with the cross-component path (parameter ``MODEL``) and
+lane 2 without it. An enabled lane predicts its candidate for every window
+and, 5 cycles later, drives the window on ``fd_*`` with prediction and
+original of both planes. It raises ``satd_valid`` for one cycle 13 cycles
+after the pass's last window, with the candidate's ``SATD``. A disabled
+lane raises no ``satd_valid``. ``cmd_rank`` pairs each result with the
+candidate that stood at its pass's start.
 
 Transform
 ---------

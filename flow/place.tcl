@@ -48,9 +48,6 @@ if {$unchecked ne ""} {
   error "timing: check_setup is not clean"
 }
 
-# congestion from a global route
-global_route -congestion_report_file $reports/6_place_congestion.rpt -allow_congestion
-
 write_def $flow/6_place.def
 write_stage 6_place
 

@@ -148,4 +148,8 @@ report_tns -digits 1
 report_wns -digits 1
 report_design_area
 
+# congestion from a global route
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
+global_route -congestion_report_file $reports/7_repair_congestion.rpt -allow_congestion
+
 write_stage 7_repair
