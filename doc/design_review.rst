@@ -27,7 +27,8 @@ that covers it. A run marked planned does not exist yet.
        in the first version. Units run one after another, and the chain
        estimate is about 190 cycles.
      - ``+test=workload``, figures ``pair8_cycles``, ``pair16_cycles`` and
-       ``pair32_cycles`` (planned)
+       ``pair32_cycles``, measured at 1,282, 3,730 and 22,463 cycles in run
+       bench-1, so the budgets are still missed (open item)
    * - DR-2
      - Loops of 188 and 196 cycles average 192, yet every unit with an
        angular DM breaks the limit.
@@ -35,7 +36,8 @@ that covers it. A run marked planned does not exist yet.
      - The figures are the longest interval between successive decisions,
        with the mean beside them. The workload includes angular DM modes
        and wins by the second candidate.
-     - ``+test=workload``, its figures against the goals (planned)
+     - ``+test=workload``, its figures against the goals (missed in bench-1,
+       open item)
    * - DR-3
      - The four current banks give four words a cycle, one lane's need, and
        arbitration among lanes takes about 297 cycles for an 8 x 8 pair.
@@ -43,8 +45,9 @@ that covers it. A run marked planned does not exist yet.
      - ``cmd_luma_fetch`` broadcasts one window a cycle to every lane. No
        bank arbiter is needed, because only the broadcast reads the current
        set.
-     - A bench assertion that every pass gives one window a cycle, and
-       ``+test=workload`` (planned)
+     - ``+test=workload``. The bench cannot look inside the block, so the
+       one-window-a-cycle rule is checked by the unit testbench of
+       ``cmd_luma_fetch`` only
    * - DR-4
      - M7 straps fed only at the north and south edges drop about 4.3% at
        mid-height.
@@ -59,7 +62,8 @@ that covers it. A run marked planned does not exist yet.
      - Utilization is defined over the core less the keep-out, which gives
        294 x 210 um. The outline joins the limits as ``die_area_um2`` at RTL
        freeze.
-     - The floorplan check in CI on the placed database (planned)
+     - The floorplan check in CI on the placed database, 52.0% in run
+       place-1
    * - DR-6
      - With synchronously reset boundary flops, ``luma_ready`` stays high for
        up to three edges after ``rst_n`` falls and beats are lost. An AXI
@@ -70,15 +74,15 @@ that covers it. A run marked planned does not exist yet.
        domain's state, and the AXI master is reset with ``reg_rst_n``. The
        proposed asynchronous assertion gave way to R-3.
      - ``+test=reset_core``, ``+test=reset_reg`` and ``+test=reset_both``,
-       a reset in the cycle of a transfer on every stream (planned)
+       a reset in the cycle of a transfer on every stream
    * - DR-7
      - A clock gate whose enable starts at 0 stays closed through reset, and
        its registers keep their start values.
      - serious
      - ``cmd_clock_gate`` is open while its domain is in reset, and the
        minimum reset length includes the gate latch.
-     - The four-state simulation, and the reset runs on the netlist from a
-       random start state (planned)
+     - The four-state simulation in CI. The reset runs on the netlist from a
+       random start state are planned
    * - DR-8
      - Through the chip's divider, ``clk_reg`` shifts 500 times in a load of
        1,000 cycles while the core chains shift 1,000 times.
@@ -95,7 +99,7 @@ that covers it. A run marked planned does not exist yet.
      - The core keeps its own configuration copy on ``clk``, loaded at a
        unit boundary after a commit, and ``reg_rst_n`` leaves it.
      - ``+test=reset_reg`` in mid-traffic, units against the model with the
-       committed configuration (planned)
+       committed configuration
    * - DR-10
      - After a 32 x 32 pair, a dependent 8 x 8 waits about 375 cycles for a
        whole coefficient buffer.
@@ -103,7 +107,7 @@ that covers it. A run marked planned does not exist yet.
      - Coefficient regions are allocated by address range, and a unit waits
        only while its region overlaps words not yet sent.
      - ``+test=workload``, a 32 x 32 pair won by the second candidate and
-       then dependent 8 x 8 pairs (planned)
+       then dependent 8 x 8 pairs (``+test=mixed``)
    * - DR-11
      - A unit at the left edge of the second quadrant needs luma columns 61
        to 63 of the first, which have been overwritten.
@@ -111,8 +115,8 @@ that covers it. A run marked planned does not exist yet.
      - The filter pads at the unit's left edge, so no luma column outside
        the unit is kept. The edge stores keep downsampled luma templates
        with Cb and Cr.
-     - ``+test=random``, units at quadrant and CTU edges against the model
-       (planned)
+     - ``+test=random`` and ``+test=edges``, units at quadrant and CTU edges
+       against the model
    * - R-1
      - A mid-height M7 feed needs a layer above M7 to spread the current
        from a bump, and the stack has none. A 210 um strap fed at its ends
@@ -121,8 +125,8 @@ that covers it. A run marked planned does not exist yet.
      - Sign-off gets only the north and south strap ends as sources.
        North-south M5 straps are added in parallel, with M6 and M7 within
        their track shares, until the drop is under 2.5%.
-     - The flow's IR estimate script, and sign-off's ``ir`` check once
-       routed (planned)
+     - The flow's IR estimate script (2.42% in run place-1), and sign-off's
+       ``ir`` check once routed (planned)
    * - R-2
      - The model applied to downsampled luma changes the prediction. With
        10 bits, the model 2L - 500 on a centre of 1000 and sides of 0 gives
@@ -132,7 +136,6 @@ that covers it. A run marked planned does not exist yet.
        result is downsampled. Templates use downsampled luma, and the
        broadcast carries full-resolution luma.
      - The lane unit tests, and ``+test=random`` against the model
-       (planned)
    * - R-3
      - A reset asserted asynchronously but used as a synchronous reset can
        clear some configuration flops and miss the commit flag on the same
@@ -142,7 +145,7 @@ that covers it. A run marked planned does not exist yet.
        registers, the clock-gate enables and the handshake gating use that
        signal, and the minimum reset is 16 cycles.
      - ``+test=reset_reg``, ``+test=reset_core``, ``+test=reset_both`` and
-       the four-state simulation (planned)
+       the four-state simulation
    * - R-4
      - Above 64 samples per plane the transform would need two bank windows
        a cycle, for the second candidate's residual and the first
@@ -150,8 +153,11 @@ that covers it. A run marked planned does not exist yet.
      - serious
      - The transform path keeps the prediction and the original of each
        block in its own buffers, and nothing is read twice from the banks.
-     - ``+test=workload``, figures ``pair16_cycles`` and ``pair32_cycles``
-       (planned)
+       A 32 x 32 unit fits only one plane at a time, so lane 0 feeds each
+       candidate twice; its samples come from the banks again, which the
+       west side does not write.
+     - ``+test=workload``. The 16 x 16 and 32 x 32 budgets are still missed
+       for the transform's own throughput (run bench-1)
    * - R-5
      - ``clk`` and ``clk_reg`` arrive through separate branches of the chip,
        and without a limit a hold miss on the commit path could load a
@@ -160,11 +166,12 @@ that covers it. A run marked planned does not exist yet.
      - The integration notes limit the arrival difference at the ports to
        20 ps, and the constraints add it to the uncertainty between the two
        clocks.
-     - Sign-off timing in both modes (planned)
+     - Sign-off timing in both modes (planned; the constraints carry the
+       20 ps)
    * - R-6
      - Equal costs had no tie rule, so a decision could depend on the
        costing order.
      - serious
      - The lower candidate number wins every tie, in the best-two ranking
        and in the final decision.
-     - ``+test=ties`` and the model's self-checks (planned)
+     - ``+test=ties`` and the model's self-checks
