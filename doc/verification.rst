@@ -43,7 +43,12 @@ Plusargs                      Case                        What the run checks
 ``+test=reset_core``          ``short``                   ``rst_n`` alone, nine times in mid-traffic.
 ``+test=reset_reg``           ``short``                   ``reg_rst_n`` alone, eight times in mid-traffic.
 ``+test=reset_both``          ``short``                   Both resets together, seven times in mid-traffic.
-``+test=edges``               ``edges``                   Units at quadrant and CTU edges.
+``+test=edges``               ``edges``                   Units at quadrant and CTU edges. The content aims
+                                                          for a cross-component win with a top or full
+                                                          template on the top row of a CTU whose above row
+                                                          the previous CTU did not write, and for a DM win
+                                                          with angular mode 34 on 32 x 32 units, which reads
+                                                          the far end of the above-right range.
 ``+test=ties``                ``ties``                    Equal costs in ``J1`` and ``J2``.
 ``+test=mixed``               ``mixed``                   A 32 x 32 unit won by the second candidate followed
                                                           by dependent 8 x 8 units. Prints

@@ -39,7 +39,8 @@ CASES = {
                   size_class=0, flags="combinations",
                   content=["texture", "edges", "gradient", "extreme"],
                   goals=["any", "win:2", "win:3", "win:4", "win:5", "win:6", "win:7",
-                         "second", "win:0", "win:1", "win:8", "win:9", "win:10"]),
+                         "second", "win:0", "win:1", "win:8", "win:9", "win:10"],
+                  above_goals=["win:7", "win:10", "win:5", "win:8"], large_goal="dm:34"),
     "ties": dict(seed=4001, ctus=[(12, 0)], partition="ties", size_class=0,
                  content=["flat", "flat", "gradient", "flat"],
                  config=m.Config(32, 64, 1024, 0x33333333, 0x333),
@@ -244,8 +245,8 @@ def orig_variants(rng, goal, predictions, template, width, height):
     numbers = list(predictions)
     sigmas = [1, 2, 4, 8, 16, 32]
     kind, _, value = goal.partition(":")
-    if kind in ("win", "dm_angular"):
-        target = m.DM if kind == "dm_angular" else int(value)
+    if kind in ("win", "dm_angular", "dm"):
+        target = int(value) if kind == "win" else m.DM
         for round in range(18):
             sigma = sigmas[round % len(sigmas)]
             if target in predictions:
@@ -305,6 +306,8 @@ def meets(goal, outcome, luma_mode):
         return outcome.winner == outcome.second and outcome.winner in CROSS
     if kind == "dm_angular":
         return outcome.winner == m.DM and m.dm_mode(luma_mode) in ANGULAR
+    if kind == "dm":
+        return outcome.winner == m.DM
     if kind == "tie":
         return tie_j1(outcome) and tie_j2(outcome)
     return True
@@ -389,6 +392,8 @@ def case_config(case):
 def luma_mode_for(rng, goal):
     if goal == "dm_angular":
         return rng.choice(ANGULAR)
+    if goal.startswith("dm:"):
+        return int(goal[3:])
     if rng.random() < 0.06:
         return rng.randint(35, 63)
     return rng.randint(0, 34)
@@ -420,6 +425,7 @@ def generate(name, case):
     records = []
     wanted = set(SHAPES) if case["partition"] in ("random", "edges") else set()
     covered = set()
+    above_units = 0
     for ctu_index, (ctu_x, ctu_row) in enumerate(ctus):
         for quadrant in range(4):
             kind = case["content"][(4 * ctu_index + quadrant) % len(case["content"])]
@@ -433,6 +439,17 @@ def generate(name, case):
                 y0 = (quadrant >> 1) * m.QUADRANT_SIZE + uy
                 existing = picture.flags(ctu_index, x0, y0, width, height)
                 flags = choose_flags(case.get("flags"), existing, covered, rng)
+
+                # templates of an above row that the previous CTU did not write
+                if "above_goals" in case and y0 == 0 and existing[1] and ctu_index > 0 \
+                        and ctus[ctu_index - 1] != (ctu_x, ctu_row - 1):
+                    goal = case["above_goals"][above_units % len(case["above_goals"])]
+                    above_units += 1
+                    flags = (flags[0], 1, flags[2], flags[3])
+
+                # angular prediction from the far end of the above-right range
+                if "large_goal" in case and (width, height) == (32, 32):
+                    goal = case["large_goal"]
                 desc = m.Descriptor(width.bit_length() - 3, height.bit_length() - 3, ux // 4, uy // 4,
                                     quadrant, ctu_x, luma_mode_for(rng, goal), *flags,
                                     int(unit_index == len(units) - 1),
