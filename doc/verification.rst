@@ -46,7 +46,8 @@ Plusargs                      Case                        What the run checks
 ``+test=edges``               ``edges``                   Units at quadrant and CTU edges. The content aims
                                                           for a cross-component win with a top or full
                                                           template on the top row of a CTU whose above row
-                                                          the previous CTU did not write, and for a DM win
+                                                          the previous CTU did not write, where 4-wide
+                                                          units see the above side alone, and for a DM win
                                                           with angular mode 34 on 32 x 32 units, which reads
                                                           the far end of the above-right range.
 ``+test=ties``                ``ties``                    Equal costs in ``J1`` and ``J2``.

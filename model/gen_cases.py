@@ -37,10 +37,12 @@ CASES = {
                     + ["second_cc", "extreme", "dm_angular", "second", "any"]),
     "edges": dict(seed=3001, ctus=[(6, 2), (7, 2), (6, 3), (7, 3)], partition="edges",
                   size_class=0, flags="combinations",
-                  content=["texture", "edges", "gradient", "extreme"],
+                  content=["texture", "edges", "gradient", "extreme", "texture"],
                   goals=["any", "win:2", "win:3", "win:4", "win:5", "win:6", "win:7",
                          "second", "win:0", "win:1", "win:8", "win:9", "win:10"],
-                  above_goals=["win:7", "win:10", "win:5", "win:8"], large_goal="dm:34"),
+                  above_goals=["win:7", "win:10", "win:5", "win:8"], large_goal="dm:34",
+                  quadrants={(2, 1): [(0, 0, 8, 32), (8, 0, 4, 32), (12, 0, 4, 32), (16, 0, 16, 32)]},
+                  unit_goals={(0, 32, 32): "win:5"}),
     "ties": dict(seed=4001, ctus=[(12, 0)], partition="ties", size_class=0,
                  content=["flat", "flat", "gradient", "flat"],
                  config=m.Config(32, 64, 1024, 0x33333333, 0x333),
@@ -108,6 +110,8 @@ def random_partition(rng, wanted, leaf_chance, node=(0, 0, 32, 32)):
 
 def case_partition(case, rng, index, wanted):
     kind = case["partition"]
+    if divmod(index, 4) in case.get("quadrants", {}):
+        return case["quadrants"][divmod(index, 4)]
     if kind == "fixed":
         return fixed_partition(case["size"])
     if kind == "random":
@@ -446,6 +450,14 @@ def generate(name, case):
                     goal = case["above_goals"][above_units % len(case["above_goals"])]
                     above_units += 1
                     flags = (flags[0], 1, flags[2], flags[3])
+
+                    # with the above side alone a 4-wide full template takes four adjacent columns
+                    if width == 4:
+                        goal = "win:5"
+                        flags = (0, 1, flags[2], 0)
+
+                # goals fixed by position
+                goal = case.get("unit_goals", {}).get((ctu_index, x0, y0), goal)
 
                 # angular prediction from the far end of the above-right range
                 if "large_goal" in case and (width, height) == (32, 32):
