@@ -43,13 +43,13 @@ Plusargs                      Case                        What the run checks
 ``+test=reset_core``          ``short``                   ``rst_n`` alone, nine times in mid-traffic.
 ``+test=reset_reg``           ``short``                   ``reg_rst_n`` alone, eight times in mid-traffic.
 ``+test=reset_both``          ``short``                   Both resets together, seven times in mid-traffic.
-``+test=edges``               ``edges``                   Units at quadrant and CTU edges. The content aims
-                                                          for a cross-component win with a top or full
-                                                          template on the top row of a CTU whose above row
-                                                          the previous CTU did not write, where 4-wide
-                                                          units see the above side alone, and for a DM win
-                                                          with angular mode 34 on 32 x 32 units, which reads
-                                                          the far end of the above-right range.
+``+test=edges``               ``edges``                   Units at quadrant and CTU edges. On the top row of
+                                                          a CTU whose above row the previous CTU did not
+                                                          write, the content aims for a cross-component win
+                                                          with a top or full template, and 4-wide units there
+                                                          see the above side alone. On 32 x 32 units it aims
+                                                          for a DM win with angular mode 34, which reads the
+                                                          far end of the above-right range.
 ``+test=ties``                ``ties``                    Equal costs in ``J1`` and ``J2``.
 ``+test=mixed``               ``mixed``                   A 32 x 32 unit won by the second candidate followed
                                                           by dependent 8 x 8 units. Prints
