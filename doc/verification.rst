@@ -175,3 +175,13 @@ core takes it first depends on where the next unit boundary falls. Unaligned
 register addresses are not used. ``STATUS`` is checked for idle after reset
 and after each case, and for its reserved bits during traffic, but not for
 the cycle in which a pending commit is taken while the core is busy.
+
+Four mutants of the sign-off run change nothing at the ports, so no input
+can show them. A read of the CTU store on ``rec`` that meets a write and is
+retried one cycle later changes only the timing of ``rec``. An idle operand
+of the SATD adder tree carries group index 0, so the next group restarts the
+block sum before it is taken. The transform engine's chunk limit, reloaded
+while busy, keeps its value because the size changes only once a pass has
+been written back. A luma template capture that writes every row of a unit
+into the top store, not the bottom row alone, still ends with the bottom row
+before any unit reads the store.
