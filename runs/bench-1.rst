@@ -42,4 +42,10 @@ structure is the next work on the RTL.
 Six mutants survived, within the bar: ``cmd_east`` line 363 (``rec_hit``
 stuck at 0), ``cmd_neighbor`` lines 386, 639 and 640 (above-row reload and
 template capture), ``cmd_lane_satd`` line 118 and ``cmd_xform_engine``
-line 121. Each needs a better test.
+line 121. Later edges cases (commits 91c7365 and ec683a4) catch the two
+above-row survivors of lines 386 and 640 in a mutants run of 676 s. The
+other four change no port in any cycle, by reading of the RTL: a retried
+east read gives the same data in the same order, an extra SATD group
+operand carries index 0 and is never summed, the engine's start size is
+reloaded with the same value, and the bottom-row capture is overwritten
+before any read. That reasoning was not confirmed in simulation.

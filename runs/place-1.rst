@@ -1,7 +1,9 @@
 place-1: first synthesis and placement of the full design
 =========================================================
 
-The run is ``make place`` on commit 959cae1: Yosys synthesis at the SS
+The run is ``make place`` inside ``bash .ci/run`` on a clean clone of
+commit 31d1d63 (the RTL of 959cae1), 19 minutes for the whole CI run on
+15 cores: Yosys synthesis at the SS
 corner, floorplan with scan replacement, macro and pin placement, power
 grid, wire-length global placement and detailed placement. Timing repair
 and scan stitching belong to the repair stage, which did not take part.
@@ -11,9 +13,8 @@ Synthesis and floorplan
 
 ::
 
-    211054  4.7E+04 cells
-    Chip area for module '\blackbuck_cmd': 46969.774700
-      of which used for sequential elements: 8576.539200 (18.26%)
+    211035  46986.6 cells
+    Chip area for module '\blackbuck_cmd': 46986.600020
     scan: 29408 flops swapped for scan twins, 4 synchronizer stages kept
     scan: 524 clock gates given scan_en
     "die": [0,0,396.144,282.96], "utilization": 0.5200
@@ -21,7 +22,7 @@ Synthesis and floorplan
 ==============================================  ==================  ====================
 Figure                                          Plan                place-1
 ==============================================  ==================  ====================
-Instances after synthesis                       about 50,000        211,054
+Instances after synthesis                       about 50,000        211,035
 Standard-cell area after scan replacement       about 8,000 um2     29,850 um2
 Macro area                                      19,663 um2          19,663 um2
 Outline                                         294 x 210 um        396.1 x 283.0 um
@@ -52,8 +53,8 @@ Timing after placement
 
 ::
 
-    tns max -974847.8
-    wns max -1568.5
+    tns max -807347.3
+    wns max -1517.1
 
 The worst paths start at the core reset synchronizer, whose output reaches
 every synchronous reset and the gating of the handshake outputs through an
@@ -61,14 +62,14 @@ unrepaired buffer chain:
 
 ::
 
-    u_core_reset.u_stage2/QN (DFFHQNx1_ASAP7_75t_R)   220.9  220.9 v
-    _199763_/Y (BUFx2_ASAP7_75t_L)                      112.9  548.1 ^
-    _199764_/Y (BUFx2_ASAP7_75t_L)                      264.5  812.6 ^
-    _200052_/Y (BUFx2_ASAP7_75t_L)                      387.3 1199.9 ^
-    _200893_/Y (BUFx2_ASAP7_75t_L)                      295.0 1494.8 ^
-    _374167_/Y (NOR2x1_ASAP7_75t_L)                     444.8 1939.6 v
-    coef_valid (out)                                     76.0 2015.5 v
-    slack (VIOLATED)                                        -1568.5
+    u_core_reset.u_stage2/QN (DFFHQNx1_ASAP7_75t_R)   114.9  114.9 v
+    _199747_/Y (BUFx2_ASAP7_75t_L)                       81.0  195.9 v
+    _199749_/Y (BUFx2_ASAP7_75t_L)                      104.1  629.0 ^
+    _199750_/Y (BUFx2_ASAP7_75t_L)                      162.7  791.7 ^
+    _201026_/Y (BUFx2_ASAP7_75t_L)                      169.1  960.8 ^
+    _201027_/Y (BUFx2_ASAP7_75t_L)                      271.8 1232.5 ^
+    rec_valid (out)                                      82.8 1964.1 v
+    slack (VIOLATED)                                        -1517.1
 
 The placed stage has no repair, so these figures say little about the
 logic depth. The fix that follows from the path is in the RTL: register
@@ -76,6 +77,22 @@ the synchronized reset once more near each unit and near each port group,
 so that no reset net spans the block in one cycle, and gate the handshake
 outputs from those local copies. The repair stage (``make repair``) ran for
 over an hour on an earlier netlist without finishing; it was stopped.
+
+The early sign-off run on this database passes its five groups:
+
+::
+
+    PASS  placement    2 of 2 items passed, 26 s
+    PASS  exceptions   3 of 3 items passed, 169 s
+    PASS  constrained  19 of 19 items passed, 170 s
+    PASS  sdc          23 of 23 items passed, 170 s
+
+The floorplan and scan check passes all ten of its items, and rejects both
+bad floorplans in ``tests/cases/floorplan_bad``.
+
+The picture (``place-1.png``) is OpenROAD's image of the placed database.
+At this scale the power grid, with M5 straps on 43% of the tracks, covers
+the cells; the macro bands and the north-east keep-out are visible.
 
 Not run
 -------

@@ -10,7 +10,7 @@ derate, so every figure that depends on it is an estimate.
 Run      Commit   Stage reached             WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Area (um2)
 =======  =======  ========================  ========  ========  =========  ========  =======  ==========
 bench-1  959cae1  testbench, 11 runs        n/a       n/a       n/a        n/a       n/a      n/a
-place-1  959cae1  placed, no timing repair  -1.569    -974.8    -0.005     not run   not run  49,743
+place-1  31d1d63  placed, no timing repair  -1.517    -807.3    -0.005     not run   not run  49,760
 =======  =======  ========================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. Hold is the worst hold slack

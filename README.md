@@ -20,11 +20,11 @@ are listed below and in `signoff/pending` and `tb/pending`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, SS, `func` | 0.952 ns, WNS >= 0 | WNS -1.569 ns after placement, before repair | place-1 |
+| Core clock, SS, `func` | 0.952 ns, WNS >= 0 | WNS -1.517 ns after placement, before repair | place-1 |
 | 8x8 pair, longest interval | 192 cycles | 1,282 | bench-1 |
 | 16x16 pair, longest interval | 768 cycles | 3,730 | bench-1 |
 | 32x32 pair, longest interval | 3,072 cycles | 22,463 | bench-1 |
-| Instances | about 50,000 (locked size bar 150,000) | 211,054 after synthesis | place-1 |
+| Instances | about 50,000 (locked size bar 150,000) | 211,035 after synthesis | place-1 |
 | Macros | 22, 19,663 um2 | 22, 19,663 um2 | place-1 |
 | Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.0% | place-1 |
 | Outline | 1.4:1, long side east-west | 396.1 x 283.0 um, 1.400 | place-1 |
@@ -35,9 +35,10 @@ are listed below and in `signoff/pending` and `tb/pending`.
 | No shape on M8, M9 or their vias | none | the stack has no such layers; no GDS yet | place-1 |
 | Testbench, 11 runs against the model | all pass | all pass | bench-1 |
 
-Runs are described in `runs/`. The figures of place-1 come from
-`make place` on commit-level RTL of this README; bench-1 is
-`signoff run signoff/blackbuck_cmd.toml --only lock,design,bench`.
+Runs are described in `runs/`. place-1 is `make place` in a CI run on a
+clean clone of commit 31d1d63; bench-1 is `signoff run
+signoff/blackbuck_cmd.toml --only lock,design,bench,mutants` on commit
+959cae1, with the same RTL.
 
 ## What is open
 
