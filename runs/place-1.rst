@@ -94,6 +94,29 @@ The picture (``place-1.png``) is OpenROAD's image of the placed database.
 At this scale the power grid, with M5 straps on 43% of the tracks, covers
 the cells; the macro bands and the north-east keep-out are visible.
 
+Away from the reset, the worst path of each unit in the same database
+(OpenSTA, placement parasitics, ``func``, SS; reset paths left out; run
+after place-1 on its database, before any repair):
+
+====================  ==========  ==========================================================
+Unit                  WNS (ps)    Worst path
+====================  ==========  ==========================================================
+lane 0                -570        ``c_difference`` to ``d_blend``, prediction blend
+lane 2                -432        DC sums, ``u_dc.plane`` to ``quad_left``
+``cmd_neighbor``      -379        unit height to a ring clock-gate enable
+``cmd_ctrl``          -346        ``first_round`` to ``plan_enable``, round planning
+lane 1                -332        cross-component shift ``late_k`` to ``level``
+``cmd_east``          -316        ``rec_ready`` port to the read word
+``cmd_xform``         -307        engine multiplier, ``s1_operand`` to ``s2_product``
+lane 0 SATD           -177        feed prediction to the Hadamard coefficients
+``cmd_luma_fetch``    -34         block position to the lanes' candidate register
+``cmd_regs``          +578        AXI read address to read data
+====================  ==========  ==========================================================
+
+Every unit has paths that repair alone will not close at this depth; the
+lane blend, the DC sums and the round planning need another pipeline
+stage in the RTL.
+
 Not run
 -------
 
