@@ -113,9 +113,9 @@ lane 0 SATD           -177        feed prediction to the Hadamard coefficients
 ``cmd_regs``          +578        AXI read address to read data
 ====================  ==========  ==========================================================
 
-Every unit has paths that repair alone will not close at this depth; the
-lane blend, the DC sums and the round planning need another pipeline
-stage in the RTL.
+No repair has run on these paths, so part of each figure is unsized
+buffering. The deepest (the lane blend, the DC sums and the round
+planning) are the first candidates for another pipeline stage in the RTL.
 
 Not run
 -------
