@@ -200,7 +200,7 @@ Offset   Name             Type  Reset        Fields
 0x008    ``LAMBDA_SATD``  RW    64           15:0 weight of mode bits in ``J1``
 0x00C    ``LAMBDA_SSE``   RW    1024         15:0 weight of rate in ``J2``
 0x010    ``COMMIT``       WO    0            0: writing 1 requests a commit
-0x014    ``STATUS``       RO    0            bit 0 commit pending, bit 1 core idle
+0x014    ``STATUS``       RO    0x2          bit 0 commit pending, bit 1 core idle
 0x018    ``UNITS``        RO    0            31:0 decisions sent since the core's reset
 0x020    ``MODE_BITS0``   RW    0x55354431   candidate ``i`` (0 to 7) in bits 4i+3:4i
 0x024    ``MODE_BITS1``   RW    0x00000665   candidate ``8 + i`` (0 to 2) in bits 4i+3:4i
