@@ -45,8 +45,10 @@ each unit through these steps:
 
 1. Wait for a descriptor, for its quadrant's bank set to be full and for the
    previous unit's edge update (``edge_done``). Take a pending commit.
-2. Gather: ``gather_start`` with the descriptor. ``cmd_neighbor`` loads the
-   rings and raises ``gather_done``.
+2. Gather: ``gather_start``. ``cmd_neighbor`` loads the rings and raises
+   ``gather_done``. Its ``gather_desc`` carries the queued descriptor, which
+   stands from the cycle of the unit's start, and the unit registers it
+   before use.
 3. Model and round 1: ``model_start``; at the same time the first costing
    pass starts with three candidates that need no model. ``capture_enable``
    is high during this pass so that ``cmd_neighbor`` keeps the downsampled

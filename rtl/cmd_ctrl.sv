@@ -91,14 +91,21 @@ module cmd_ctrl #(
   logic        current_set;
   logic        edge_pending;
 
+  // cmd_neighbor registers the queued descriptor itself, which is unchanged in
+  // the cycle of unit_go and the one after
   assign pass_desc = desc;
-  assign gather_desc = desc;
+  assign gather_desc = next_desc;
   assign model_desc = desc;
   assign lane_desc = desc;
   assign unit_desc = desc;
   assign pass_set = current_set;
 
   // descriptor prefetch
+  // verilator lint_off UNUSEDSIGNAL
+  desc_t queue_desc;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign queue_desc = desc_t'(queue_data);
   assign queue_ready = !have_next;
 
   // configuration copy
@@ -110,42 +117,61 @@ module cmd_ctrl #(
   assign take_commit = state == WAIT && edge_clear && commit_pending && !commit_ack;
   assign unit_go = state == WAIT && edge_clear && have_next && set_full[current_set] && !take_commit;
 
+  // twins that cost fewer mode bits than DM, kept with each configuration copy
+  function automatic logic [3:0] twin_cheaper(input logic [43:0] mode_bits);
+    for (int twin = 0; twin < 4; twin++) begin
+      twin_cheaper[twin] = mode_bits[(twin + 1)*4 +: 4] < mode_bits[3:0];
+    end
+  endfunction
+
+  logic [3:0] cheaper;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_config <= CONFIG_RESET;
+      cheaper <= twin_cheaper(CONFIG_RESET.mode_bits);
       commit_ack <= 1'b0;
     end else if (commit_ack) begin
       commit_ack <= commit_pending;
     end else if (take_commit) begin
       core_config <= register_config;
+      cheaper <= twin_cheaper(register_config.mode_bits);
       commit_ack <= 1'b1;
     end
   end
 
   // candidate list, less the one that DM duplicates
-  logic [5:0]  luma_mode;
+  // the twin is decoded as the descriptor is taken, one bit for each of DC, HOR, VER and BI
+  function automatic logic [3:0] twin_of(input logic [5:0] luma_mode);
+    twin_of = '0;
+    if (luma_mode == 6'd0 || luma_mode > 6'd34) begin
+      twin_of[CAND_DC - 1] = 1'b1;
+    end
+    if (luma_mode == 6'd1) begin
+      twin_of[CAND_BI - 1] = 1'b1;
+    end
+    if (luma_mode == 6'd10) begin
+      twin_of[CAND_HOR - 1] = 1'b1;
+    end
+    if (luma_mode == 6'd26) begin
+      twin_of[CAND_VER - 1] = 1'b1;
+    end
+  endfunction
+
+  logic [3:0]  next_twin;
   logic        duplicate;
-  logic [3:0]  twin;
   logic [10:0] candidates;
 
   always_comb begin
-    luma_mode = next_desc.luma_mode > 6'd34 ? 6'd0 : next_desc.luma_mode;
-    duplicate = 1'b1;
-    case (luma_mode)
-      6'd0:    twin = CAND_DC;
-      6'd1:    twin = CAND_BI;
-      6'd10:   twin = CAND_HOR;
-      6'd26:   twin = CAND_VER;
-      default: begin
-        twin = CAND_DM;
-        duplicate = 1'b0;
-      end
-    endcase
+    duplicate = |next_twin;
     candidates = '1;
-    if (duplicate && core_config.mode_bits[twin*4 +: 4] < core_config.mode_bits[3:0]) begin
+    if (|(next_twin & cheaper)) begin
       candidates[CAND_DM] = 1'b0;
-    end else if (duplicate) begin
-      candidates[twin] = 1'b0;
+    end
+    for (int twin = 0; twin < 4; twin++) begin
+      if (next_twin[twin] && !cheaper[twin]) begin
+        candidates[twin + 1] = 1'b0;
+      end
     end
   end
 
@@ -267,6 +293,31 @@ module cmd_ctrl #(
 
   assign split = desc.log2w == 2'd3 && desc.log2h == 2'd3;
 
+  // lane candidates
+  // they leave reset a cycle after the sequencer from a local reset stage, which
+  // is safe because no pass can start in the first cycle after reset, and keeps
+  // the long reset net of the unit off their input logic
+  logic cand_rst_n;
+  logic take_second;
+
+  always_ff @(posedge clk) begin
+    cand_rst_n <= rst_n;
+  end
+
+  assign take_second = state == FEED_FIRST && pass_idle && xform_ready && !feed_repeat;
+
+  always_ff @(posedge clk) begin
+    if (!cand_rst_n) begin
+      lane_cand <= {LANES{NO_CAND}};
+    end else if (issue_first || issue_round) begin
+      lane_cand <= plan_cand;
+    end else if (state == COST && issue_feed) begin
+      lane_cand <= {{(LANES - 1){NO_CAND}}, rank_first};
+    end else if (take_second) begin
+      lane_cand[3:0] <= unit_second;
+    end
+  end
+
   // sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -293,7 +344,6 @@ module cmd_ctrl #(
       set_release <= 1'b0;
       set_release_index <= 1'b0;
       lane_enable <= '0;
-      lane_cand <= {LANES{NO_CAND}};
       core_idle <= 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
         outstanding[lane] <= '0;
@@ -374,7 +424,6 @@ module cmd_ctrl #(
             feed_repeat <= split;
             feed_pass_second <= 1'b0;
             lane_enable <= LANES'(1);
-            lane_cand <= {{(LANES - 1){NO_CAND}}, rank_first};
             pass_start <= 1'b1;
             edge_pending <= 1'b1;
             state <= FEED_FIRST;
@@ -385,7 +434,6 @@ module cmd_ctrl #(
           if (pass_idle && xform_ready) begin
             if (!feed_repeat) begin
               feed_pass_second <= 1'b1;
-              lane_cand[3:0] <= unit_second;
               state <= FEED_SECOND;
             end
             feed_repeat <= !feed_repeat && split;
@@ -417,7 +465,6 @@ module cmd_ctrl #(
         remaining <= remaining & ~plan_mask;
         first_round <= 1'b0;
         lane_enable <= plan_enable;
-        lane_cand <= plan_cand;
         pass_start <= 1'b1;
         for (int lane = 0; lane < LANES; lane++) begin
           outstanding[lane] <= outstanding[lane] + 2'(plan_enable[lane]) - 2'(satd_valid[lane] && costing);
@@ -432,6 +479,7 @@ module cmd_ctrl #(
     end
     if (queue_valid && queue_ready) begin
       next_desc <= queue_data;
+      next_twin <= twin_of(queue_desc.luma_mode);
     end
   end
 

@@ -489,31 +489,29 @@ module cmd_lane
 
   assign bilinear = pass_kind == KIND_BILINEAR;
 
-  // each left entry of each plane has its own copy of the window row
-  // the reset keeps synthesis from merging the copies with a_y
+  // each left entry of each plane has its own one-hot copy of the window row
+  // the reset keeps synthesis from merging the copies
   for (genvar p = 0; p < 2; p++) begin : g_side
     logic [RING*10-1:0] ring;
 
     assign ring = (p == 0) ? local_cb : local_cr;
 
     for (genvar e = 0; e < 2; e++) begin : g_entry
-      logic [3:0] row;
+      logic [15:0] row;
 
       (* keep *)
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          row <= 4'd0;
+          row <= 16'd1;
         end else if (bc_valid) begin
-          row <= bc_y[4:1];
+          row <= 16'd1 << bc_y[4:1];
         end
       end
 
       always_comb begin
         side[p][e] = 10'd0;
         for (int k = 0; k < 16; k++) begin
-          if (row == 4'(k)) begin
-            side[p][e] = ring[(63 - 2*k - e)*10 +: 10];
-          end
+          side[p][e] = side[p][e] | ({10{row[k]}} & ring[(63 - 2*k - e)*10 +: 10]);
         end
       end
     end
@@ -735,6 +733,7 @@ module cmd_lane
   logic [39:0]        e_orig_cr;
   logic [1:0]         e_kind;
   logic [2:0]         e_scale;
+  logic [7:0]         e_round;
   logic [17:0]        e_blend [2][4];
   logic signed [13:0] e_step [2][4];
 
@@ -758,6 +757,7 @@ module cmd_lane
       e_orig_cr <= d_orig_cr;
       e_kind <= d_kind;
       e_scale <= d_scale;
+      e_round <= 8'd1 << d_scale;
       e_step <= d_step;
       for (int p = 0; p < 2; p++) begin
         for (int n = 0; n < 4; n++) begin
@@ -780,7 +780,7 @@ module cmd_lane
       localparam int R = n / 2;
 
       assign angular[p][n] = 10'((e_blend[p][n] + 18'd16) >> 5);
-      assign bilinear_near[p][n] = 20'(e_blend[p][C]) + 20'(e_blend[p][2 + R]) + (20'd1 << e_scale);
+      assign bilinear_near[p][n] = 20'(e_blend[p][C]) + 20'(e_blend[p][2 + R]) + 20'(e_round);
       assign bilinear_step[p][n] = ((R == 1) ? 20'(e_step[p][C]) : 20'd0) + ((C == 1) ? 20'(e_step[p][2 + R]) : 20'd0);
     end
   end

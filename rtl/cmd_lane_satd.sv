@@ -376,7 +376,7 @@ module cmd_lane_satd (
   logic [23:0] total;
   logic [23:0] carried;
 
-  assign carried = rounded_first ? 24'd0 : total;
+  assign carried = total + 24'(rounded);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -388,7 +388,7 @@ module cmd_lane_satd (
 
   always_ff @(posedge clk) begin
     if (rounded_valid) begin
-      total <= carried + 24'(rounded);
+      total <= rounded_first ? 24'(rounded) : carried;
     end
   end
 

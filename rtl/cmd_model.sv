@@ -196,6 +196,7 @@ module cmd_model
   logic [1:0] rank [4];
   point_t [3:0] ranked;
   logic [11:0] point_sum;
+  logic [2:0] point_lower;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -218,6 +219,15 @@ module cmd_model
       end
     end
     point_sum = 12'(points[0].t) + 12'(points[1].t) + 12'(points[2].t) + 12'(points[3].t) + 12'd2;
+
+    // t <= point_sum >> 2 exactly when 4t <= point_sum, and the count is the
+    // same before and after the sort
+    point_lower = 3'd0;
+    for (int i = 0; i < 4; i++) begin
+      if ({points[i].t, 2'b00} <= point_sum) begin
+        point_lower = point_lower + 3'd1;
+      end
+    end
   end
 
   logic       sorted_valid;
@@ -225,6 +235,7 @@ module cmd_model
   logic       sorted_usable;
   point_t [3:0] sorted;
   logic [9:0] threshold;
+  logic [2:0] lower_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,11 +251,11 @@ module cmd_model
       sorted_usable <= points_usable;
       sorted <= ranked;
       threshold <= 10'(point_sum >> 2);
+      lower_count <= point_lower;
     end
   end
 
   // spans of the single model and of both groups, per plane
-  logic [2:0] lower_count;
   point_t     lower_high;
   point_t     upper_low;
   span_t      span [3][2];
@@ -252,12 +263,6 @@ module cmd_model
   logic [9:0]  average_high [3];
 
   always_comb begin
-    lower_count = 3'd0;
-    for (int i = 0; i < 4; i++) begin
-      if (sorted[i].t <= threshold) begin
-        lower_count = lower_count + 3'd1;
-      end
-    end
     case (lower_count)
       3'd1: {lower_high, upper_low} = {sorted[0], sorted[1]};
       3'd2: {lower_high, upper_low} = {sorted[1], sorted[2]};

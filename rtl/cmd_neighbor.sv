@@ -45,7 +45,16 @@ module cmd_neighbor (
   logic [3:0] count;
   logic [3:0] next_count;
 
-  assign start_desc = desc_t'(gather_desc);
+  // gather_desc carries the queued descriptor, which stands from at least one
+  // cycle before gather_start, so a local copy keeps the long wire from cmd_ctrl
+  // out of the start logic
+  logic [31:0] ahead_desc;
+
+  always_ff @(posedge clk) begin
+    ahead_desc <= gather_desc;
+  end
+
+  assign start_desc = desc_t'(ahead_desc);
 
   // side limits
   // groups are four ring entries; a side has real groups below its limit

@@ -191,8 +191,18 @@ module tb_cmd_ctrl;
     end
   end
 
+  // cmd_neighbor uses the copy of gather_desc from the cycle before gather_start
+  logic [31:0] early_gather_desc;
+
+  always @(posedge clk) begin
+    early_gather_desc <= gather_desc;
+  end
+
   always @(posedge clk) begin
     if (gather_start) begin
+      if (early_gather_desc != unit_descs[unit + 1]) begin
+        fail("descriptor not standing a cycle before the gather");
+      end
       if (edge_waiting) begin
         fail("gather before the previous edge update");
       end
