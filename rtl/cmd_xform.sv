@@ -146,7 +146,7 @@ module cmd_xform
   // quantizer settings copied for each sample lane
   logic [14:0] quant_scale [4];
   logic [29:0] quant_rounding [4];
-  logic [4:0]  quant_lane_shift [4];
+  logic [3:0]  quant_lane_shift [4];
   logic [6:0]  dequant_scale [4];
   logic [3:0]  dequant_left [4];
   logic [2:0]  dequant_right [4];
@@ -155,7 +155,7 @@ module cmd_xform
   for (genvar i = 0; i < 4; i++) begin : g_setting
     logic [14:0] scale;
     logic [29:0] rounding;
-    logic [4:0]  shift;
+    logic [3:0]  shift;
     logic [6:0]  inverse_scale;
     logic [3:0]  left;
     logic [2:0]  right;
@@ -165,7 +165,8 @@ module cmd_xform
     always_ff @(posedge clk) begin
       scale <= QUANT_SCALE[qp_phase];
       rounding <= 30'h2AAAAAAA >> (5'd31 - quant_shift);
-      shift <= 5'd19 + 5'(qp_period) - 5'(half_log2);
+      // the quantizer drops the 14 low bits at a fixed place and shifts the rest
+      shift <= 4'd5 + qp_period - 4'(half_log2);
       inverse_scale <= DEQUANT_SCALE[qp_phase];
       // the left shift by qp / 6 and the right shift by the size cancel in part
       if (qp_period >= 4'(dequant_shift)) begin
@@ -239,6 +240,7 @@ module cmd_xform
 
   // pass in progress at the reader, and its block
   beat_t      pass_kind;
+  beat_t      port_kind [4];
   logic [1:0] pass_block;
   logic       pass_ready;
   logic       rec_generate;
@@ -441,10 +443,7 @@ module cmd_xform
   logic [1:0]  feed_done_count;
   logic [39:0] held_window [4];
   logic        staged_valid;
-  logic        staged_pass;
   logic [63:0] staged_word [4];
-  logic [4:0]  staged_row;
-  logic [2:0]  staged_segment;
   logic [63:0] row_word [2][4];
   logic [39:0] window [4];
 
@@ -477,9 +476,6 @@ module cmd_xform
         end
       end
     end
-    staged_pass <= feed_pass_now;
-    staged_row <= fd_y + 5'd1;
-    staged_segment <= fd_x[4:2];
     for (int a = 0; a < 4; a++) begin
       staged_word[a] <= row_word[1][a];
     end
@@ -560,29 +556,65 @@ module cmd_xform
     end
   end
 
+  // bank and address of each array's word, for the row written now and for
+  // the staged row, which are registered with one bank hit per array
+  logic       direct_use [4];
+  logic [1:0] direct_bank [4];
+  logic [7:0] direct_address [4];
+  logic [1:0] next_bank [4];
+  logic [7:0] next_address [4];
+  logic [3:0] staged_hit [4];
+  logic [7:0] staged_address [4];
+
   always_comb begin
-    logic       pass_index;
-    logic [4:0] row;
-    logic [2:0] segment;
-    logic       active;
-    logic [1:0] bank;
-    bank = '0;
+    for (int a = 0; a < 4; a++) begin
+      // the second pass carries the same originals, which are already stored
+      direct_use[a] = fd_valid && fd_x[1] && feeding && (split ? a[1] == block_plane : !feed_pass_now || a[0]);
+      direct_bank[a] = word_bank(fd_y, fd_x[4:2], feed_segments_log2, feed_offset[feed_pass_now][a]);
+      direct_address[a] = word_address(feed_region[feed_pass_now][a], fd_y, fd_x[4:2], feed_segments_log2);
+      next_bank[a] = word_bank(fd_y + 5'd1, fd_x[4:2], feed_segments_log2, feed_offset[feed_pass_now][a]);
+      next_address[a] = word_address(feed_region[feed_pass_now][a], fd_y + 5'd1, fd_x[4:2], feed_segments_log2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 4; b++) begin
+        staged_hit[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        for (int a = 0; a < 4; a++) begin
+          staged_hit[b][a] <= direct_use[a] && next_bank[a] == 2'(b);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 4; a++) begin
+      staged_address[a] <= next_address[a];
+    end
+  end
+
+  // windows alternate in x, so a staged row never meets a direct one and the
+  // selects may be merged without priority
+  always_comb begin
     for (int b = 0; b < 4; b++) begin
       feed_write[b] = 1'b0;
       feed_address[b] = '0;
       feed_data[b] = '0;
-    end
-    active = staged_valid || (fd_valid && fd_x[1] && feeding);
-    pass_index = staged_valid ? staged_pass : feed_pass_now;
-    row = staged_valid ? staged_row : fd_y;
-    segment = staged_valid ? staged_segment : fd_x[4:2];
-    for (int a = 0; a < 4; a++) begin
-      // the second pass carries the same originals, which are already stored
-      if (active && (split ? a[1] == block_plane : !pass_index || a[0])) begin
-        bank = word_bank(row, segment, feed_segments_log2, feed_offset[pass_index][a]);
-        feed_write[bank] = 1'b1;
-        feed_address[bank] = word_address(feed_region[pass_index][a], row, segment, feed_segments_log2);
-        feed_data[bank] = staged_valid ? staged_word[a] : row_word[0][a];
+      for (int a = 0; a < 4; a++) begin
+        if (staged_hit[b][a]) begin
+          feed_write[b] = 1'b1;
+          feed_address[b] = feed_address[b] | staged_address[a];
+          feed_data[b] = feed_data[b] | staged_word[a];
+        end
+        if (direct_use[a] && direct_bank[a] == 2'(b)) begin
+          feed_write[b] = 1'b1;
+          feed_address[b] = feed_address[b] | direct_address[a];
+          feed_data[b] = feed_data[b] | row_word[0][a];
+        end
       end
     end
   end
@@ -590,33 +622,13 @@ module cmd_xform
   // pass sizes
   logic       engine_kind;
   logic       tile;
-  logic [5:0] vector_count;
-  logic [3:0] beat_count;
   logic [2:0] engine_log2n;
-  logic [9:0] step_count;
-
-  assign engine_kind = pass_kind == BEAT_ROWS || pass_kind == BEAT_COLUMNS || pass_kind == BEAT_LEVELS
-                    || pass_kind == BEAT_GATHER;
-
-  // columns of 4 and 8 entries are gathered four at a time, one 4 x 4 tile a read
-  assign tile = (pass_kind == BEAT_COLUMNS || pass_kind == BEAT_GATHER) && engine_log2n <= 3'd3;
-
-  always_comb begin
-    if (pass_kind == BEAT_ROWS || pass_kind == BEAT_GATHER) begin
-      vector_count = 6'(7'd1 << log2h);
-      beat_count = 4'(5'd1 << (log2w - 3'd2));
-      engine_log2n = log2w;
-    end else begin
-      vector_count = 6'(7'd1 << log2w);
-      beat_count = 4'(5'd1 << (log2h - 3'd2));
-      engine_log2n = log2h;
-    end
-    case (pass_kind)
-      BEAT_READOUT:     step_count = 10'd1 << (log2n - 4'd4);
-      BEAT_RECONSTRUCT: step_count = 10'd1 << (log2n - 4'd2);
-      default:          step_count = 10'd1 << (log2n - 4'd1);
-    endcase
-  end
+  logic       pass_whole;
+  logic       pass_readout;
+  logic       pass_reconstruct;
+  logic [5:0] vector_final;
+  logic [3:0] beat_final;
+  logic [9:0] step_final;
 
   // engine passes finished in this run, counted by their result words
   logic [4:0] engine_done;
@@ -695,13 +707,11 @@ module cmd_xform
   logic [4:0] step_row;
   logic [2:0] step_segment;
   logic       step_plane;
-  beat_t      beat_kind;
 
   assign reader_run = (state == STATE_RUN || state == STATE_MERGE || state == STATE_COPY) && !sequence_done;
-  assign beat_kind = pass_kind;
-  assign beat_last = reader_beat == beat_count - 4'd1;
-  assign vector_last = reader_vector == vector_count - (tile ? 6'd4 : 6'd1);
-  assign step_last = 10'(reader_step) == step_count - 10'd1;
+  assign beat_last = reader_beat == beat_final;
+  assign vector_last = reader_vector == vector_final;
+  assign step_last = 10'(reader_step) == step_final;
   assign read_last = engine_kind ? beat_last && vector_last : step_last;
 
   // the ring is emptied before a pass of another vector size
@@ -736,7 +746,7 @@ module cmd_xform
     logic [8:0] index;
     index = reader_step;
     step_plane = 1'b0;
-    if (pass_kind == BEAT_COPY || pass_kind == BEAT_MERGE) begin
+    if (pass_whole) begin
       step_plane = reader_step[step_log2n - 4'd2];
       index = reader_step & ((9'd1 << (step_log2n - 4'd2)) - 9'd1);
     end
@@ -760,87 +770,96 @@ module cmd_xform
     end
   end
 
+  // every port evaluates the beat with its own kind copy and keeps its own word
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      read_request[q] = 1'b0;
-      read_bank[q] = '0;
-      read_address[q] = '0;
-    end
-    case (beat_kind)
-      BEAT_ROWS: begin
-        read_request[0] = 1'b1;
-        read_bank[0] = word_bank(5'(reader_vector), 3'(reader_beat), row_segments_log2, orig_offset);
-        read_address[0] = word_address(orig_region, 5'(reader_vector), 3'(reader_beat), row_segments_log2);
-        read_request[1] = 1'b1;
-        read_bank[1] = word_bank(5'(reader_vector), 3'(reader_beat), row_segments_log2, pred_offset);
-        read_address[1] = word_address(pred_region, 5'(reader_vector), 3'(reader_beat), row_segments_log2);
+    for (int p = 0; p < 4; p++) begin
+      logic       plan_request [4];
+      logic [1:0] plan_bank [4];
+      logic [7:0] plan_address [4];
+      for (int q = 0; q < 4; q++) begin
+        plan_request[q] = 1'b0;
+        plan_bank[q] = '0;
+        plan_address[q] = '0;
       end
-      BEAT_COLUMNS: begin
-        for (int q = 0; q < 4; q++) begin
-          read_request[q] = 1'b1;
-          read_bank[q] = word_bank(5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2), row_segments_log2, 2'd0);
-          read_address[q] = word_address(rows_region(pass_plane, interleave), 5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2),
+      case (port_kind[p])
+        BEAT_ROWS: begin
+          plan_request[0] = 1'b1;
+          plan_bank[0] = word_bank(5'(reader_vector), 3'(reader_beat), row_segments_log2, orig_offset);
+          plan_address[0] = word_address(orig_region, 5'(reader_vector), 3'(reader_beat), row_segments_log2);
+          plan_request[1] = 1'b1;
+          plan_bank[1] = word_bank(5'(reader_vector), 3'(reader_beat), row_segments_log2, pred_offset);
+          plan_address[1] = word_address(pred_region, 5'(reader_vector), 3'(reader_beat), row_segments_log2);
+        end
+        BEAT_COLUMNS: begin
+          for (int q = 0; q < 4; q++) begin
+            plan_request[q] = 1'b1;
+            plan_bank[q] = word_bank(5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2), row_segments_log2, 2'd0);
+            plan_address[q] = word_address(rows_region(pass_plane, interleave), 5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2),
+                                           row_segments_log2);
+          end
+        end
+        BEAT_LEVELS: begin
+          plan_request[0] = 1'b1;
+          plan_bank[0] = word_bank(5'(reader_vector), 3'(reader_beat), column_segments_log2, 2'd0);
+          plan_address[0] = word_address(levels_region(pass_plane, interleave), 5'(reader_vector), 3'(reader_beat),
+                                         column_segments_log2);
+        end
+        BEAT_GATHER: begin
+          for (int q = 0; q < 4; q++) begin
+            plan_request[q] = 1'b1;
+            plan_bank[q] = word_bank(5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2), column_segments_log2, 2'd0);
+            plan_address[q] = word_address(rows_region(pass_plane, interleave), 5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2),
+                                           column_segments_log2);
+          end
+        end
+        BEAT_READOUT: begin
+          for (int q = 0; q < 4; q++) begin
+            plan_request[q] = 1'b1;
+            plan_bank[q] = word_bank(readout_column + 5'(q), 3'(readout_row >> 2), column_segments_log2, 2'd0);
+            plan_address[q] = word_address(levels_region(pass_plane, interleave), readout_column + 5'(q), 3'(readout_row >> 2),
+                                           column_segments_log2);
+          end
+        end
+        BEAT_RECONSTRUCT: begin
+          plan_request[0] = 1'b1;
+          plan_bank[0] = word_bank(step_row, step_segment, row_segments_log2, orig_offset);
+          plan_address[0] = word_address(orig_region, step_row, step_segment, row_segments_log2);
+          plan_request[1] = 1'b1;
+          plan_bank[1] = word_bank(step_row, step_segment, row_segments_log2, pred_offset);
+          plan_address[1] = word_address(pred_region, step_row, step_segment, row_segments_log2);
+          plan_request[2] = 1'b1;
+          plan_bank[2] = word_bank(step_row, step_segment, row_segments_log2, residue_offset(pass_block));
+          plan_address[2] = word_address(residue_region(pass_block, split, interleave), step_row, step_segment, row_segments_log2);
+        end
+        BEAT_MERGE: begin
+          plan_request[0] = 1'b1;
+          plan_bank[0] = word_bank(step_row, step_segment, row_segments_log2, step_plane ? 2'd1 : 2'd2);
+          plan_address[0] = word_address(step_plane ? REGION_PRED1_CR : REGION_ORIG_CR, step_row, step_segment, row_segments_log2);
+          plan_request[3] = 1'b1;
+          plan_bank[3] = word_bank(step_row, step_segment, row_segments_log2, 2'd3);
+          plan_address[3] = word_address(REGION_ROWS, step_row, step_segment, row_segments_log2);
+        end
+        default: begin
+          plan_request[1] = 1'b1;
+          plan_bank[1] = word_bank(step_row, step_segment, row_segments_log2, step_plane ? 2'd1 : 2'd3);
+          plan_address[1] = word_address(step_plane ? REGION_PRED1_CR : REGION_PRED1_CB, step_row, step_segment, row_segments_log2);
+          plan_request[2] = 1'b1;
+          plan_bank[2] = word_bank(step_row, step_segment, row_segments_log2, step_plane ? 2'd3 : 2'd1);
+          plan_address[2] = word_address(residue_region({1'b1, step_plane}, split, interleave), step_row, step_segment,
                                          row_segments_log2);
+          // a split unit keeps the second candidate's cb samples in the spare bits of its cr words
+          if (split) begin
+            plan_bank[1] = word_bank(step_row, step_segment, row_segments_log2, 2'd1);
+            plan_address[1] = word_address(REGION_PRED1_CR, step_row, step_segment, row_segments_log2);
+            plan_bank[2] = word_bank(step_row, step_segment, row_segments_log2, step_plane ? 2'd3 : 2'd2);
+            plan_address[2] = word_address(step_plane ? REGION_LEVELS : REGION_ORIG_CR, step_row, step_segment, row_segments_log2);
+          end
         end
-      end
-      BEAT_LEVELS: begin
-        read_request[0] = 1'b1;
-        read_bank[0] = word_bank(5'(reader_vector), 3'(reader_beat), column_segments_log2, 2'd0);
-        read_address[0] = word_address(levels_region(pass_plane, interleave), 5'(reader_vector), 3'(reader_beat),
-                                       column_segments_log2);
-      end
-      BEAT_GATHER: begin
-        for (int q = 0; q < 4; q++) begin
-          read_request[q] = 1'b1;
-          read_bank[q] = word_bank(5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2), column_segments_log2, 2'd0);
-          read_address[q] = word_address(rows_region(pass_plane, interleave), 5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2),
-                                         column_segments_log2);
-        end
-      end
-      BEAT_READOUT: begin
-        for (int q = 0; q < 4; q++) begin
-          read_request[q] = 1'b1;
-          read_bank[q] = word_bank(readout_column + 5'(q), 3'(readout_row >> 2), column_segments_log2, 2'd0);
-          read_address[q] = word_address(levels_region(pass_plane, interleave), readout_column + 5'(q), 3'(readout_row >> 2),
-                                         column_segments_log2);
-        end
-      end
-      BEAT_RECONSTRUCT: begin
-        read_request[0] = 1'b1;
-        read_bank[0] = word_bank(step_row, step_segment, row_segments_log2, orig_offset);
-        read_address[0] = word_address(orig_region, step_row, step_segment, row_segments_log2);
-        read_request[1] = 1'b1;
-        read_bank[1] = word_bank(step_row, step_segment, row_segments_log2, pred_offset);
-        read_address[1] = word_address(pred_region, step_row, step_segment, row_segments_log2);
-        read_request[2] = 1'b1;
-        read_bank[2] = word_bank(step_row, step_segment, row_segments_log2, residue_offset(pass_block));
-        read_address[2] = word_address(residue_region(pass_block, split, interleave), step_row, step_segment, row_segments_log2);
-      end
-      BEAT_MERGE: begin
-        read_request[0] = 1'b1;
-        read_bank[0] = word_bank(step_row, step_segment, row_segments_log2, step_plane ? 2'd1 : 2'd2);
-        read_address[0] = word_address(step_plane ? REGION_PRED1_CR : REGION_ORIG_CR, step_row, step_segment, row_segments_log2);
-        read_request[3] = 1'b1;
-        read_bank[3] = word_bank(step_row, step_segment, row_segments_log2, 2'd3);
-        read_address[3] = word_address(REGION_ROWS, step_row, step_segment, row_segments_log2);
-      end
-      default: begin
-        read_request[1] = 1'b1;
-        read_bank[1] = word_bank(step_row, step_segment, row_segments_log2, step_plane ? 2'd1 : 2'd3);
-        read_address[1] = word_address(step_plane ? REGION_PRED1_CR : REGION_PRED1_CB, step_row, step_segment, row_segments_log2);
-        read_request[2] = 1'b1;
-        read_bank[2] = word_bank(step_row, step_segment, row_segments_log2, step_plane ? 2'd3 : 2'd1);
-        read_address[2] = word_address(residue_region({1'b1, step_plane}, split, interleave), step_row, step_segment,
-                                       row_segments_log2);
-        // a split unit keeps the second candidate's cb samples in the spare bits of its cr words
-        if (split) begin
-          read_bank[1] = word_bank(step_row, step_segment, row_segments_log2, 2'd1);
-          read_address[1] = word_address(REGION_PRED1_CR, step_row, step_segment, row_segments_log2);
-          read_bank[2] = word_bank(step_row, step_segment, row_segments_log2, step_plane ? 2'd3 : 2'd2);
-          read_address[2] = word_address(step_plane ? REGION_LEVELS : REGION_ORIG_CR, step_row, step_segment, row_segments_log2);
-        end
-      end
-    endcase
+      endcase
+      read_request[p] = plan_request[p];
+      read_bank[p] = plan_bank[p];
+      read_address[p] = plan_address[p];
+    end
   end
 
   // each pass waits for the engine pass whose results it reads; the inverse
@@ -887,7 +906,7 @@ module cmd_xform
     end
   end
 
-  assign pass_ready = pass_ready_held || pass_kind == BEAT_COPY || pass_kind == BEAT_MERGE
+  assign pass_ready = pass_ready_held || pass_whole
                    || (pass_kind == BEAT_ROWS && (!pass_block[1] || split || second_stored));
 
   // interleaved units read the reconstruction beside the other passes: its
@@ -963,14 +982,14 @@ module cmd_xform
   // a readout tile needs an empty request register, so the reconstruction stands back for it
   logic readout_waiting;
 
-  assign readout_waiting = reader_run && pass_ready && pass_kind == BEAT_READOUT && coef_fits && !readout_wait;
+  assign readout_waiting = reader_run && pass_ready && pass_readout && coef_fits && !readout_wait;
   assign rec_generate = rec_run && rec_ready_held && rec_may && !read_generate && !readout_waiting
                      && (!request_valid || request_issue);
 
   assign read_generate = reader_run && pass_ready && (!request_valid || request_issue)
                    && ((engine_kind && ring_match && buffer_free)
-                       || (pass_kind == BEAT_READOUT && coef_fits && !request_valid && !readout_wait)
-                       || (pass_kind == BEAT_RECONSTRUCT && rec_allowed) || pass_kind == BEAT_COPY || pass_kind == BEAT_MERGE);
+                       || (pass_readout && coef_fits && !request_valid && !readout_wait)
+                       || (pass_reconstruct && rec_allowed) || pass_whole);
 
   // beats of the pass, and the next pass once its last beat is read
   always_ff @(posedge clk) begin
@@ -1030,42 +1049,117 @@ module cmd_xform
     endcase
   end
 
+  beat_t      kind_next;
+  logic [1:0] block_next;
+
+  always_comb begin
+    kind_next = pass_kind;
+    block_next = pass_block;
+    if (sequence_start) begin
+      kind_next = sequence_kind;
+      block_next = split ? block : 2'd0;
+    end else if (read_generate && read_last && !pass_whole) begin
+      if (interleave) begin
+        kind_next = step_kind;
+        block_next = step_block;
+      end else if (pass_kind != BEAT_RECONSTRUCT) begin
+        case (pass_kind)
+          BEAT_ROWS:    kind_next = BEAT_COLUMNS;
+          BEAT_COLUMNS: kind_next = BEAT_READOUT;
+          BEAT_READOUT: kind_next = BEAT_LEVELS;
+          BEAT_LEVELS:  kind_next = BEAT_GATHER;
+          default:      kind_next = BEAT_RECONSTRUCT;
+        endcase
+      end else if (!split && pass_block != 2'd3) begin
+        kind_next = BEAT_ROWS;
+        block_next = pass_block + 2'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_kind <= BEAT_ROWS;
       pass_block <= '0;
       pass_step <= '0;
       sequence_done <= 1'b1;
-    end else if (sequence_start) begin
-      pass_kind <= sequence_kind;
-      pass_block <= split ? block : 2'd0;
-      pass_step <= '0;
-      sequence_done <= 1'b0;
-    end else if (read_generate && read_last) begin
-      pass_step <= pass_step + 5'd1;
-      if (pass_kind == BEAT_COPY || pass_kind == BEAT_MERGE) begin
-        sequence_done <= 1'b1;
-      end else if (interleave) begin
-        pass_kind <= step_kind;
-        pass_block <= step_block;
-        if (pass_step == 5'd19) begin
+    end else begin
+      pass_kind <= kind_next;
+      pass_block <= block_next;
+      if (sequence_start) begin
+        pass_step <= '0;
+        sequence_done <= 1'b0;
+      end else if (read_generate && read_last) begin
+        pass_step <= pass_step + 5'd1;
+        if (pass_whole || (interleave && pass_step == 5'd19)
+            || (!interleave && pass_kind == BEAT_RECONSTRUCT && (split || pass_block == 2'd3))) begin
           sequence_done <= 1'b1;
         end
-      end else if (pass_kind != BEAT_RECONSTRUCT) begin
-        case (pass_kind)
-          BEAT_ROWS:    pass_kind <= BEAT_COLUMNS;
-          BEAT_COLUMNS: pass_kind <= BEAT_READOUT;
-          BEAT_READOUT: pass_kind <= BEAT_LEVELS;
-          BEAT_LEVELS:  pass_kind <= BEAT_GATHER;
-          default:      pass_kind <= BEAT_RECONSTRUCT;
-        endcase
-      end else if (!split && pass_block != 2'd3) begin
-        pass_kind <= BEAT_ROWS;
-        pass_block <= pass_block + 2'd1;
-      end else begin
-        sequence_done <= 1'b1;
       end
     end
+  end
+
+  // pass sizes and kind flags, decoded from the next pass so that they come from flops
+  logic       next_engine;
+  logic       next_rows;
+  logic [2:0] next_log2n;
+  logic       next_tile;
+  logic [5:0] next_vector_count;
+  logic [3:0] next_beat_count;
+  logic [9:0] next_step_count;
+
+  always_comb begin
+    next_engine = kind_next == BEAT_ROWS || kind_next == BEAT_COLUMNS || kind_next == BEAT_LEVELS
+               || kind_next == BEAT_GATHER;
+    next_rows = kind_next == BEAT_ROWS || kind_next == BEAT_GATHER;
+    next_log2n = next_rows ? log2w : log2h;
+    next_tile = (kind_next == BEAT_COLUMNS || kind_next == BEAT_GATHER) && next_log2n <= 3'd3;
+    next_vector_count = next_rows ? 6'(7'd1 << log2h) : 6'(7'd1 << log2w);
+    next_beat_count = next_rows ? 4'(5'd1 << (log2w - 3'd2)) : 4'(5'd1 << (log2h - 3'd2));
+    case (kind_next)
+      BEAT_READOUT:     next_step_count = 10'd1 << (log2n - 4'd4);
+      BEAT_RECONSTRUCT: next_step_count = 10'd1 << (log2n - 4'd2);
+      default:          next_step_count = 10'd1 << (log2n - 4'd1);
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_kind <= 1'b1;
+      tile <= 1'b0;
+      engine_log2n <= 3'd2;
+      pass_whole <= 1'b0;
+      pass_readout <= 1'b0;
+      pass_reconstruct <= 1'b0;
+      vector_final <= '0;
+      beat_final <= '0;
+      step_final <= '0;
+    end else begin
+      engine_kind <= next_engine;
+      tile <= next_tile;
+      engine_log2n <= next_log2n;
+      pass_whole <= kind_next == BEAT_COPY || kind_next == BEAT_MERGE;
+      pass_readout <= kind_next == BEAT_READOUT;
+      pass_reconstruct <= kind_next == BEAT_RECONSTRUCT;
+      vector_final <= next_vector_count - (next_tile ? 6'd4 : 6'd1);
+      beat_final <= next_beat_count - 4'd1;
+      step_final <= next_step_count - 10'd1;
+    end
+  end
+
+  // the read ports decode their own copies of the pass kind
+  for (genvar q = 0; q < 4; q++) begin : g_port_kind
+    beat_t kind;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        kind <= BEAT_ROWS;
+      end else begin
+        kind <= kind_next;
+      end
+    end
+
+    assign port_kind[q] = kind;
   end
 
   // engine ring counts and the start of each vector
@@ -1125,12 +1219,37 @@ module cmd_xform
     end
   end
 
+  // vector records are written a cycle after the first beat's request; the
+  // engine reads one only after its words have landed, several cycles later
+  logic       record_write;
+  logic       record_tile;
+  logic [3:0] record_slot;
+  logic [1:0] record_pass;
+  logic [4:0] record_tag;
+  logic [1:0] record_block;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_write <= 1'b0;
+    end else begin
+      record_write <= read_generate && engine_kind && reader_beat == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_tile <= tile;
+    record_slot <= ring_generated[3:0];
+    record_pass <= 2'(pass_kind);
+    record_tag <= 5'(reader_vector);
+    record_block <= pass_block;
+  end
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      if (read_generate && engine_kind && reader_beat == '0 && (j == 0 || tile)) begin
-        vector_pass[ring_generated[3:0] + 4'(j)] <= 2'(pass_kind);
-        vector_tag[ring_generated[3:0] + 4'(j)] <= 5'(reader_vector) + 5'(j);
-        vector_block[ring_generated[3:0] + 4'(j)] <= pass_block;
+      if (record_write && (j == 0 || record_tile)) begin
+        vector_pass[record_slot + 4'(j)] <= record_pass;
+        vector_tag[record_slot + 4'(j)] <= record_tag + 5'(j);
+        vector_block[record_slot + 4'(j)] <= record_block;
       end
     end
   end
@@ -1158,7 +1277,7 @@ module cmd_xform
 
   always_ff @(posedge clk) begin
     if (read_generate) begin
-      request_kind <= beat_kind;
+      request_kind <= pass_kind;
       request_beat <= 3'(reader_beat);
       request_vector <= reader_vector[1:0];
       request_slot <= ring_generated[3:0];
@@ -1212,7 +1331,6 @@ module cmd_xform
   // returned words are registered before use
   logic        r1_valid;
   beat_t       r1_kind;
-  logic [1:0]  r1_bank [4];
   logic [2:0]  r1_beat;
   logic [1:0]  r1_vector;
   logic [3:0]  r1_slot;
@@ -1271,7 +1389,6 @@ module cmd_xform
     r1_segment <= issued_segment;
     r1_plane <= issued_plane;
     for (int q = 0; q < 4; q++) begin
-      r1_bank[q] <= issued_bank[q];
       if (bank_read[q]) begin
         r1_data[q] <= bank_read_data[q];
       end
@@ -1286,18 +1403,28 @@ module cmd_xform
   logic               r2_tile;
   logic [63:0]        r2_lanes [1:3];
   logic [2:0]         r2_beat;
-  logic [8:0]         r2_step;
   logic [4:0]         r2_row;
   logic [2:0]         r2_segment;
   logic               r2_plane;
   logic [63:0]        r2_elements;
   logic [39:0]        r2_rec;
-  logic signed [10:0] r2_error [4];
+  logic [9:0]         r2_error [4];
   logic [63:0]        word [4];
 
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      word[q] = r1_data[r1_bank[q]];
+  // each lane of each word has its own copy of the bank select
+  for (genvar q = 0; q < 4; q++) begin : g_word
+    for (genvar i = 0; i < 4; i++) begin : g_lane
+      logic [1:0] bank;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          bank <= '0;
+        end else begin
+          bank <= issued_bank[q];
+        end
+      end
+
+      assign word[q][16*i +: 16] = r1_data[bank][16*i +: 16];
     end
   end
 
@@ -1325,7 +1452,6 @@ module cmd_xform
       end
     end
     r2_beat <= r1_beat;
-    r2_step <= r1_step;
     r2_row <= r1_row;
     r2_segment <= r1_segment;
     r2_plane <= r1_plane;
@@ -1333,6 +1459,8 @@ module cmd_xform
       logic [9:0]         pred;
       logic signed [12:0] sum;
       logic [9:0]         rec;
+      logic [10:0]        difference;
+      logic [9:0]         negated;
       if (r1_kind == BEAT_ROWS) begin
         r2_elements[16*i +: 16] <= 16'(word[0][16*i +: 10]) - 16'(word[1][16*i +: 10]);
       end else if (r1_kind == BEAT_LEVELS) begin
@@ -1349,10 +1477,21 @@ module cmd_xform
         rec = {word[1][16*i+10 +: 5], word[2][16*i+10 +: 5]};
       end
       r2_rec[10*i +: 10] <= rec;
-      r2_error[i] <= 11'(word[0][16*i +: 10]) - 11'(rec);
+      // the error magnitude is formed beside the clamp rather than after it;
+      // only reconstruction beats use it, so the copy case is left out
+      difference = 11'(word[0][16*i +: 10]) - 11'(pred) - 11'(word[2][16*i +: 12]);
+      negated = pred + 10'(word[2][16*i +: 12]) - word[0][16*i +: 10];
+      if (sum < 13'sd0) begin
+        r2_error[i] <= word[0][16*i +: 10];
+      end else if (sum > 13'sd1023) begin
+        r2_error[i] <= 10'd1023 - word[0][16*i +: 10];
+      end else if (difference[10]) begin
+        r2_error[i] <= negated;
+      end else begin
+        r2_error[i] <= 10'(difference);
+      end
     end
   end
-
 
   // stage 3: dequantizing products, squared errors
   logic               r3_valid;
@@ -1380,7 +1519,7 @@ module cmd_xform
     r3_beat <= r2_beat;
     r3_elements <= r2_elements;
     for (int i = 0; i < 4; i++) begin
-      r3_product[i] <= $signed(r2_elements[16*i +: 16]) * $signed({1'b0, dequant_scale[i]}) + $signed(23'(dequant_rounding[i]));
+      r3_product[i] <= $signed(r2_elements[16*i +: 16]) * $signed({1'b0, dequant_scale[i]});
     end
   end
 
@@ -1388,22 +1527,44 @@ module cmd_xform
   logic [3:0]  load_group;
   logic [63:0] load_data;
 
+  // rounding and right shift, a stage ahead of the load
+  logic               shift_load;
+  logic               shift_levels;
+  logic               shift_tile;
+  logic [3:0]         shift_slot;
+  logic [2:0]         shift_beat;
+  logic [63:0]        shift_elements;
+  logic signed [22:0] shift_value [4];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      shift_load <= 1'b0;
       load_enable <= 1'b0;
     end else begin
-      load_enable <= r3_load;
+      shift_load <= r3_load;
+      load_enable <= shift_load;
     end
   end
 
   always_ff @(posedge clk) begin
-    load_group <= 4'(((6'(r3_slot) << ring_log2n) >> 2) | 6'(r3_beat));
-    load_data <= r3_elements;
-    load_tile <= r3_tile;
-    if (r3_kind == BEAT_LEVELS) begin
+    shift_levels <= r3_kind == BEAT_LEVELS;
+    shift_tile <= r3_tile;
+    shift_slot <= r3_slot;
+    shift_beat <= r3_beat;
+    shift_elements <= r3_elements;
+    for (int i = 0; i < 4; i++) begin
+      shift_value[i] <= (r3_product[i] + $signed(23'(dequant_rounding[i]))) >>> dequant_right[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_group <= 4'(((6'(shift_slot) << ring_log2n) >> 2) | 6'(shift_beat));
+    load_data <= shift_elements;
+    load_tile <= shift_tile;
+    if (shift_levels) begin
       for (int i = 0; i < 4; i++) begin
         logic signed [30:0] value;
-        value = (31'(r3_product[i]) >>> dequant_right[i]) <<< dequant_left[i];
+        value = 31'(shift_value[i]) <<< dequant_left[i];
         load_data[16*i +: 16] <= (value > 31'sd32767) ? 16'sd32767 : (value < -31'sd32768) ? -16'sd32768 : 16'(value);
       end
     end
@@ -1420,9 +1581,7 @@ module cmd_xform
   always_ff @(posedge clk) begin
     r3_kind <= r2_kind;
     for (int i = 0; i < 4; i++) begin
-      logic signed [21:0] error;
-      error = 22'(r2_error[i]);
-      r3_square[i] <= 21'(error * error);
+      r3_square[i] <= 21'(r2_error[i]) * 21'(r2_error[i]);
     end
   end
 
@@ -1462,6 +1621,7 @@ module cmd_xform
 
   // quantizer on the forward column results
   logic        quant_valid;
+  logic [2:0]  quant_select;
   logic [4:0]  quant_tag;
   logic [1:0]  quant_block;
   logic [2:0]  quant_segment;
@@ -1481,6 +1641,7 @@ module cmd_xform
     .in_segment  (engine_out_segment),
     .in_data     (engine_out_data),
     .out_valid   (quant_valid),
+    .out_select  (quant_select),
     .out_tag     ({quant_block, quant_tag}),
     .out_segment (quant_segment),
     .out_data    (quant_data),
@@ -1489,48 +1650,61 @@ module cmd_xform
     .idle        (quant_idle)
   );
 
-  // result writes
+  // result writes, the quantizer's last
+  logic        other_write;
+  logic        other_engine;
+  logic [1:0]  other_bank;
+  logic [7:0]  other_address;
+  logic [63:0] other_data;
+
   always_comb begin
-    result_write = 1'b0;
-    result_engine = 1'b0;
-    result_bank = '0;
-    result_address = '0;
-    result_data = engine_out_data;
-    if (quant_valid) begin
-      result_write = 1'b1;
-      result_engine = 1'b1;
+    result_write = quant_select[0] || other_write;
+    result_engine = quant_select[0] || other_engine;
+    result_bank = other_bank;
+    result_address = other_address;
+    if (quant_select[0]) begin
       result_bank = word_bank(quant_tag, quant_segment, column_segments_log2, 2'd0);
       result_address = word_address(levels_region(quant_block[0], interleave), quant_tag, quant_segment,
                                     column_segments_log2);
-      result_data = quant_data;
-    end else if (engine_out_valid && engine_out_pass == 2'd0) begin
-      result_write = 1'b1;
-      result_engine = 1'b1;
-      result_bank = word_bank(engine_out_tag, engine_out_segment, row_segments_log2, 2'd0);
-      result_address = word_address(rows_region(engine_out_block[0], interleave), engine_out_tag, engine_out_segment,
-                                    row_segments_log2);
+    end
+    result_data[31:0] = quant_select[1] ? quant_data[31:0] : other_data[31:0];
+    result_data[63:32] = quant_select[2] ? quant_data[63:32] : other_data[63:32];
+  end
+
+  always_comb begin
+    other_write = 1'b0;
+    other_engine = 1'b0;
+    other_bank = '0;
+    other_address = '0;
+    other_data = engine_out_data;
+    if (engine_out_valid && engine_out_pass == 2'd0) begin
+      other_write = 1'b1;
+      other_engine = 1'b1;
+      other_bank = word_bank(engine_out_tag, engine_out_segment, row_segments_log2, 2'd0);
+      other_address = word_address(rows_region(engine_out_block[0], interleave), engine_out_tag, engine_out_segment,
+                                   row_segments_log2);
     end else if (engine_out_valid && engine_out_pass == 2'd2) begin
-      result_write = 1'b1;
-      result_engine = 1'b1;
-      result_bank = word_bank(engine_out_tag, engine_out_segment, column_segments_log2, 2'd0);
-      result_address = word_address(rows_region(engine_out_block[0], interleave), engine_out_tag, engine_out_segment,
-                                    column_segments_log2);
+      other_write = 1'b1;
+      other_engine = 1'b1;
+      other_bank = word_bank(engine_out_tag, engine_out_segment, column_segments_log2, 2'd0);
+      other_address = word_address(rows_region(engine_out_block[0], interleave), engine_out_tag, engine_out_segment,
+                                   column_segments_log2);
     end else if (engine_out_valid && engine_out_pass == 2'd3) begin
-      result_write = 1'b1;
-      result_engine = 1'b1;
-      result_bank = word_bank(engine_out_tag, engine_out_segment, row_segments_log2, residue_offset(engine_out_block));
-      result_address = word_address(residue_region(engine_out_block, split, interleave), engine_out_tag,
-                                    engine_out_segment, row_segments_log2);
+      other_write = 1'b1;
+      other_engine = 1'b1;
+      other_bank = word_bank(engine_out_tag, engine_out_segment, row_segments_log2, residue_offset(engine_out_block));
+      other_address = word_address(residue_region(engine_out_block, split, interleave), engine_out_tag,
+                                   engine_out_segment, row_segments_log2);
     end else if (r2_valid && r2_kind == BEAT_RECONSTRUCT && keep_rec) begin
-      result_write = 1'b1;
-      result_bank = word_bank(r2_row, r2_segment, row_segments_log2, 2'd3);
-      result_address = word_address(REGION_ROWS, r2_row, r2_segment, row_segments_log2);
-      result_data = {6'd0, r2_rec[39:30], 6'd0, r2_rec[29:20], 6'd0, r2_rec[19:10], 6'd0, r2_rec[9:0]};
+      other_write = 1'b1;
+      other_bank = word_bank(r2_row, r2_segment, row_segments_log2, 2'd3);
+      other_address = word_address(REGION_ROWS, r2_row, r2_segment, row_segments_log2);
+      other_data = {6'd0, r2_rec[39:30], 6'd0, r2_rec[29:20], 6'd0, r2_rec[19:10], 6'd0, r2_rec[9:0]};
     end else if (r2_valid && r2_kind == BEAT_MERGE) begin
-      result_write = 1'b1;
-      result_bank = word_bank(r2_row, r2_segment, row_segments_log2, r2_plane ? 2'd1 : 2'd2);
-      result_address = word_address(r2_plane ? REGION_PRED1_CR : REGION_ORIG_CR, r2_row, r2_segment, row_segments_log2);
-      result_data = r2_elements;
+      other_write = 1'b1;
+      other_bank = word_bank(r2_row, r2_segment, row_segments_log2, r2_plane ? 2'd1 : 2'd2);
+      other_address = word_address(r2_plane ? REGION_PRED1_CR : REGION_ORIG_CR, r2_row, r2_segment, row_segments_log2);
+      other_data = r2_elements;
     end
   end
 
@@ -1541,10 +1715,13 @@ module cmd_xform
   logic [63:0]  readout_left [4];
   logic [63:0]  readout_right [1:3];
   logic [1:0]   readout_count;
-  logic [1:0]   readout_index;
   logic [7:0]   readout_stride;
   logic [7:0]   readout_first;
   logic [63:0]  tile_row [4];
+  logic         take_left [4];
+  logic         take_pair [4];
+  logic         take_narrow [4];
+  logic         take_next [4];
 
   assign coef_used = 10'(coef_write_pointer - coef_read_pointer) + 10'(10'd1 << (log2n - 4'd2));
 
@@ -1569,10 +1746,30 @@ module cmd_xform
     for (int k = 1; k < 4; k++) begin
       tile_row[k] = r2_lanes[k];
     end
+  end
+
+  // first word of a readout tile, a stage ahead, and the base of each plane's levels
+  logic [7:0] plane_base [2];
+
+  always_ff @(posedge clk) begin
     if (readout_narrow) begin
-      readout_first = 8'(r2_step << 1);
+      readout_first <= 8'(r1_step << 1);
     end else begin
-      readout_first = 8'((((r2_step >> 1) >> (log2w - 3'd3)) << (log2w - 3'd1)) | ((r2_step >> 1) & ((9'd1 << (log2w - 3'd3)) - 9'd1)));
+      readout_first <= 8'((((r1_step >> 1) >> (log2w - 3'd3)) << (log2w - 3'd1)) | ((r1_step >> 1) & ((9'd1 << (log2w - 3'd3)) - 9'd1)));
+    end
+    plane_base[0] <= coef_base;
+    plane_base[1] <= coef_base + 8'(10'd1 << (log2n - 4'd3));
+  end
+
+  // words still to go after the current one, and the same count a cycle ahead
+  logic [1:0] readout_count_next;
+
+  always_comb begin
+    readout_count_next = readout_count;
+    if (take_pair[0]) begin
+      readout_count_next = (take_narrow[0]) ? 2'd1 : 2'd3;
+    end else if (readout_count != '0) begin
+      readout_count_next = readout_count - 2'd1;
     end
   end
 
@@ -1581,43 +1778,85 @@ module cmd_xform
       cw_enable <= 1'b0;
       readout_count <= '0;
     end else begin
-      cw_enable <= 1'b0;
-      if (r2_valid && r2_kind == BEAT_READOUT && (readout_narrow || r2_step[0])) begin
-        cw_enable <= 1'b1;
-        readout_count <= (readout_narrow) ? 2'd1 : 2'd3;
-      end else if (readout_count != '0) begin
-        cw_enable <= 1'b1;
-        readout_count <= readout_count - 2'd1;
-      end
+      cw_enable <= take_pair[0] || readout_count != '0;
+      readout_count <= readout_count_next;
     end
   end
 
   // a 4-wide unit gives two words a tile, a wider one four words a tile pair;
-  // the left tile is held until the pair's last word has gone
-  always_ff @(posedge clk) begin
-    if (r2_valid && r2_kind == BEAT_READOUT && (readout_narrow || !r2_step[0])) begin
-      readout_left <= tile_row;
-    end
-    if (r2_valid && r2_kind == BEAT_READOUT && (readout_narrow || r2_step[0])) begin
-      cw_buffer <= r2_block[1];
-      cw_address <= coef_base + readout_first + (r2_block[0] ? 8'(10'd1 << (log2n - 4'd3)) : 8'd0);
-      readout_stride <= (readout_narrow) ? 8'd1 : 8'(9'd1 << (log2w - 3'd3));
-      readout_index <= 2'd1;
-      if (readout_narrow) begin
-        cw_data <= {tile_row[1], tile_row[0]};
+  // the left tile is held until the pair's last word has gone. The tile
+  // selects are decoded a stage ahead, with one copy for each group of words.
+  for (genvar c = 0; c < 4; c++) begin : g_take
+    logic left;
+    logic pair;
+    logic narrow;
+    logic next;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        left <= 1'b0;
+        pair <= 1'b0;
+        narrow <= 1'b0;
+        next <= 1'b0;
       end else begin
-        cw_data <= {tile_row[0], readout_left[0]};
-        for (int k = 1; k < 4; k++) begin
-          readout_right[k] <= tile_row[k];
+        left <= r1_valid && r1_kind == BEAT_READOUT && (readout_narrow || !r1_step[0]);
+        pair <= r1_valid && r1_kind == BEAT_READOUT && (readout_narrow || r1_step[0]);
+        narrow <= readout_narrow;
+        next <= readout_count_next != '0;
+      end
+    end
+
+    assign take_left[c] = left;
+    assign take_pair[c] = pair;
+    assign take_narrow[c] = narrow;
+    assign take_next[c] = next;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (take_left[k]) begin
+        readout_left[k] <= tile_row[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_pair[0]) begin
+      cw_buffer <= r2_block[1];
+      cw_address <= plane_base[r2_block[0]] + readout_first;
+      readout_stride <= (readout_narrow) ? 8'd1 : 8'(9'd1 << (log2w - 3'd3));
+    end else if (take_next[0]) begin
+      cw_address <= cw_address + readout_stride;
+    end
+  end
+
+  // word halves and the right tile, each with its own select and index
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [1:0] index;
+
+    always_ff @(posedge clk) begin
+      if (take_pair[h + 1]) begin
+        index <= 2'd1;
+        if (take_narrow[h + 1]) begin
+          cw_data[64*h +: 64] <= tile_row[h];
+        end else begin
+          cw_data[64*h +: 64] <= h == 0 ? readout_left[0] : tile_row[0];
+        end
+      end else if (take_next[h + 1]) begin
+        index <= index + 2'd1;
+        if (take_narrow[h + 1]) begin
+          cw_data[64*h +: 64] <= readout_left[2 + h];
+        end else begin
+          cw_data[64*h +: 64] <= h == 0 ? readout_left[index] : readout_right[index];
         end
       end
-    end else if (readout_count != '0) begin
-      cw_address <= cw_address + readout_stride;
-      readout_index <= readout_index + 2'd1;
-      if (readout_narrow) begin
-        cw_data <= {readout_left[3], readout_left[2]};
-      end else begin
-        cw_data <= {readout_right[readout_index], readout_left[readout_index]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_pair[3] && !take_narrow[3]) begin
+      for (int k = 1; k < 4; k++) begin
+        readout_right[k] <= tile_row[k];
       end
     end
   end
@@ -1730,7 +1969,7 @@ module cmd_xform
   logic       quiet;
 
   assign quiet = sequence_done && (!interleave || rec_done == 3'd4 || state != STATE_RUN) && !request_valid && !issued_valid && !r1_valid && !r2_valid && !r3_valid && !r3_load
-              && !load_enable && !r4_valid && ring_generated == ring_started && engine_idle && quant_idle
+              && !shift_load && !load_enable && !r4_valid && ring_generated == ring_started && engine_idle && quant_idle
               && !result_pending && !cw_enable && readout_count == '0 && !r3_rec_valid && !tw_enable;
 
   // passes of a run, a merge and a copy

@@ -75,7 +75,7 @@ module cmd_xform_engine (
 
   // a tile fills the same beat of four vectors in consecutive slots, starting
   // at a slot that is a multiple of four; its first vector comes through the
-  // load and the other three two cycles earlier, straight from the read
+  // load and the others three cycles earlier, straight from the read
   // the first vector's slot is a multiple of four, so group bit 1 of the tile is zero
   logic unused_group;
 
@@ -112,7 +112,6 @@ module cmd_xform_engine (
   logic [2:0] log2n;
   logic [4:0] tag;
   logic [1:0] block;
-  logic [3:0] base;
   logic       inverse;
   logic [2:0] group;
   logic [1:0] chunk;
@@ -120,7 +119,20 @@ module cmd_xform_engine (
   logic [1:0] last_chunk;
   logic       issue_last;
 
-  assign issue_last = busy && group == last_group && chunk == last_chunk;
+  // the last issue cycle of a vector is flagged a cycle ahead, from the counters' next values
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_last <= 1'b0;
+    end else if (start && ready) begin
+      issue_last <= start_log2n == 3'd2;
+    end else if (issue_last || !busy) begin
+      issue_last <= 1'b0;
+    end else if (chunk == last_chunk) begin
+      issue_last <= group + 3'd1 == last_group && last_chunk == '0;
+    end else begin
+      issue_last <= group == last_group && chunk + 2'd1 == last_chunk;
+    end
+  end
 
   // a forward vector right after an inverse one waits a cycle, so that its
   // first output word does not meet the inverse vector's held half
@@ -202,7 +214,6 @@ module cmd_xform_engine (
 
   always_ff @(posedge clk) begin
     if (start && ready) begin
-      base <= start_group;
       inverse <= start_pass[1];
     end
   end
@@ -234,6 +245,39 @@ module cmd_xform_engine (
     assign term_log2n[m] = size;
     assign term_base[m] = slot;
     assign term_inverse[m] = direction;
+  end
+
+  // table index copies for each lane of multipliers
+  logic [7:0] coefficient_index [4];
+
+  for (genvar l = 0; l < 4; l++) begin : g_index
+    logic       direction;
+    logic [1:0] size;
+    logic [2:0] position;
+    logic [1:0] step;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        direction <= 1'b0;
+        size <= '0;
+        position <= '0;
+        step <= '0;
+      end else if (start && ready) begin
+        direction <= start_pass[1];
+        size <= 2'(start_log2n - 3'd2);
+        position <= '0;
+        step <= '0;
+      end else if (busy && !issue_last) begin
+        if (step == last_chunk) begin
+          step <= '0;
+          position <= position + 3'd1;
+        end else begin
+          step <= step + 2'd1;
+        end
+      end
+    end
+
+    assign coefficient_index[l] = {direction, size, position, step};
   end
 
   // stage 0: the two entries of each term, and the coefficients
@@ -299,7 +343,7 @@ module cmd_xform_engine (
         s0_high[m] <= buffer[{term_base[m] | mirror_index[5:2], mirror_index[1:0]}];
       end
       for (int l = 0; l < 4; l++) begin
-        s0_coefficient[l][m] <= coefficient_table[l][m][{inverse, 2'(log2n - 3'd2), group, chunk}];
+        s0_coefficient[l][m] <= coefficient_table[l][m][coefficient_index[l]];
       end
     end
   end

@@ -4,7 +4,7 @@ module cmd_xform_quant (
 
   input  logic [14:0] scale [4],
   input  logic [29:0] rounding [4],
-  input  logic [4:0]  shift [4],
+  input  logic [3:0]  shift [4],
 
   input  logic        in_valid,
   input  logic [6:0]  in_tag,
@@ -12,6 +12,7 @@ module cmd_xform_quant (
   input  logic [63:0] in_data,
 
   output logic        out_valid,
+  output logic [2:0]  out_select,
   output logic [6:0]  out_tag,
   output logic [2:0]  out_segment,
   output logic [63:0] out_data,
@@ -72,12 +73,12 @@ module cmd_xform_quant (
     end
   end
 
-  // sum with rounding
+  // sum with rounding, of which the 14 low bits are always shifted out
   logic        s2_valid;
   logic [6:0]  s2_tag;
   logic [2:0]  s2_segment;
   logic [3:0]  s2_negative;
-  logic [30:0] s2_product [4];
+  logic [16:0] s2_product [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,8 +93,8 @@ module cmd_xform_quant (
     s2_segment <= s1_segment;
     s2_negative <= s1_negative;
     for (int i = 0; i < 4; i++) begin
-      s2_product[i] <= ({s1_part[i][3], 12'd0} + {4'd0, s1_part[i][2], 8'd0}) + ({8'd0, s1_part[i][1], 4'd0} + 31'(s1_part[i][0]))
-                     + 31'(rounding[i]);
+      s2_product[i] <= 17'((({s1_part[i][3], 12'd0} + {4'd0, s1_part[i][2], 8'd0}) + ({8'd0, s1_part[i][1], 4'd0} + 31'(s1_part[i][0]))
+                            + 31'(rounding[i])) >> 14);
     end
   end
 
@@ -118,11 +119,11 @@ module cmd_xform_quant (
     s3_tag <= s2_tag;
     s3_segment <= s2_segment;
     for (int i = 0; i < 4; i++) begin
-      logic [30:0] shifted;
+      logic [16:0] shifted;
       logic [14:0] level;
       logic [3:0]  length;
       shifted = s2_product[i] >> shift[i];
-      level = (shifted > 31'd32767) ? 15'd32767 : 15'(shifted);
+      level = (shifted > 17'd32767) ? 15'd32767 : 15'(shifted);
       length = 4'd0;
       for (int b = 0; b < 15; b++) begin
         if (level[b]) begin
@@ -144,6 +145,17 @@ module cmd_xform_quant (
       out_valid <= 1'b0;
     end else begin
       out_valid <= s3_valid;
+    end
+  end
+
+  // copies of the valid flag for the result selects
+  for (genvar c = 0; c < 3; c++) begin : g_select
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_select[c] <= 1'b0;
+      end else begin
+        out_select[c] <= s3_valid;
+      end
     end
   end
 
