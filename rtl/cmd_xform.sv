@@ -1077,6 +1077,7 @@ module cmd_xform
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_kind <= BEAT_ROWS;
@@ -1099,28 +1100,32 @@ module cmd_xform
     end
   end
 
-  // pass sizes and kind flags, decoded from the next pass so that they come from flops
-  logic       next_engine;
-  logic       next_rows;
-  logic [2:0] next_log2n;
-  logic       next_tile;
-  logic [5:0] next_vector_count;
-  logic [3:0] next_beat_count;
-  logic [9:0] next_step_count;
+  // pass sizes and kind flags, decoded from the next pass so that they come
+  // from flops; the sizes of each kind are set up from the unit beforehand
+  logic [5:0] rows_vector_final;
+  logic [5:0] columns_vector_final;
+  logic [5:0] rows_tile_final;
+  logic [5:0] columns_tile_final;
+  logic [3:0] rows_beat_final;
+  logic [3:0] columns_beat_final;
+  logic [9:0] readout_step_final;
+  logic [9:0] rec_step_final;
+  logic [9:0] pair_step_final;
+  logic       rows_narrow;
+  logic       columns_narrow;
 
-  always_comb begin
-    next_engine = kind_next == BEAT_ROWS || kind_next == BEAT_COLUMNS || kind_next == BEAT_LEVELS
-               || kind_next == BEAT_GATHER;
-    next_rows = kind_next == BEAT_ROWS || kind_next == BEAT_GATHER;
-    next_log2n = next_rows ? log2w : log2h;
-    next_tile = (kind_next == BEAT_COLUMNS || kind_next == BEAT_GATHER) && next_log2n <= 3'd3;
-    next_vector_count = next_rows ? 6'(7'd1 << log2h) : 6'(7'd1 << log2w);
-    next_beat_count = next_rows ? 4'(5'd1 << (log2w - 3'd2)) : 4'(5'd1 << (log2h - 3'd2));
-    case (kind_next)
-      BEAT_READOUT:     next_step_count = 10'd1 << (log2n - 4'd4);
-      BEAT_RECONSTRUCT: next_step_count = 10'd1 << (log2n - 4'd2);
-      default:          next_step_count = 10'd1 << (log2n - 4'd1);
-    endcase
+  always_ff @(posedge clk) begin
+    rows_vector_final <= 6'((7'd1 << log2h) - 7'd1);
+    columns_vector_final <= 6'((7'd1 << log2w) - 7'd1);
+    rows_tile_final <= 6'((7'd1 << log2h) - 7'd4);
+    columns_tile_final <= 6'((7'd1 << log2w) - 7'd4);
+    rows_beat_final <= 4'((5'd1 << (log2w - 3'd2)) - 5'd1);
+    columns_beat_final <= 4'((5'd1 << (log2h - 3'd2)) - 5'd1);
+    readout_step_final <= (10'd1 << (log2n - 4'd4)) - 10'd1;
+    rec_step_final <= (10'd1 << (log2n - 4'd2)) - 10'd1;
+    pair_step_final <= (10'd1 << (log2n - 4'd1)) - 10'd1;
+    rows_narrow <= log2w <= 3'd3;
+    columns_narrow <= log2h <= 3'd3;
   end
 
   always_ff @(posedge clk) begin
@@ -1135,15 +1140,34 @@ module cmd_xform
       beat_final <= '0;
       step_final <= '0;
     end else begin
-      engine_kind <= next_engine;
-      tile <= next_tile;
-      engine_log2n <= next_log2n;
+      engine_kind <= kind_next == BEAT_ROWS || kind_next == BEAT_COLUMNS || kind_next == BEAT_LEVELS
+                  || kind_next == BEAT_GATHER;
       pass_whole <= kind_next == BEAT_COPY || kind_next == BEAT_MERGE;
       pass_readout <= kind_next == BEAT_READOUT;
       pass_reconstruct <= kind_next == BEAT_RECONSTRUCT;
-      vector_final <= next_vector_count - (next_tile ? 6'd4 : 6'd1);
-      beat_final <= next_beat_count - 4'd1;
-      step_final <= next_step_count - 10'd1;
+      tile <= 1'b0;
+      if (kind_next == BEAT_ROWS || kind_next == BEAT_GATHER) begin
+        engine_log2n <= log2w;
+        vector_final <= rows_vector_final;
+        beat_final <= rows_beat_final;
+        if (kind_next == BEAT_GATHER && rows_narrow) begin
+          tile <= 1'b1;
+          vector_final <= rows_tile_final;
+        end
+      end else begin
+        engine_log2n <= log2h;
+        vector_final <= columns_vector_final;
+        beat_final <= columns_beat_final;
+        if (kind_next == BEAT_COLUMNS && columns_narrow) begin
+          tile <= 1'b1;
+          vector_final <= columns_tile_final;
+        end
+      end
+      case (kind_next)
+        BEAT_READOUT:     step_final <= readout_step_final;
+        BEAT_RECONSTRUCT: step_final <= rec_step_final;
+        default:          step_final <= pair_step_final;
+      endcase
     end
   end
 
@@ -1151,6 +1175,7 @@ module cmd_xform
   for (genvar q = 0; q < 4; q++) begin : g_port_kind
     beat_t kind;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         kind <= BEAT_ROWS;
@@ -1416,6 +1441,7 @@ module cmd_xform
     for (genvar i = 0; i < 4; i++) begin : g_lane
       logic [1:0] bank;
 
+      (* keep *)
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           bank <= '0;
@@ -1428,8 +1454,35 @@ module cmd_xform
     end
   end
 
-  // a tile read keeps lane 0 here, the other lanes go straight to the engine
-  logic [1:0] column_lane;
+  // a tile read keeps lane 0 here, the other lanes go straight to the engine,
+  // whose group selects are decoded here a stage ahead; the tile's first slot
+  // is a multiple of four, so group bit 1 of the tile is zero
+  logic [1:0]  column_lane;
+  logic [15:0] tile_hits;
+  logic [3:0]  tile_group;
+  logic        tile_enable;
+  logic        unused_tile_group;
+
+  assign unused_tile_group = tile_group[1];
+  assign tile_group = 4'((6'(r1_slot) << ring_log2n) >> 2) | 4'(r1_beat);
+  assign tile_enable = r1_valid && r1_tile && (r1_kind == BEAT_COLUMNS || r1_kind == BEAT_GATHER);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_hits <= '0;
+    end else begin
+      for (int g = 0; g < 16; g++) begin
+        logic [3:0] group_index;
+        group_index = 4'(g);
+        if (engine_ring_log2n == 3'd3) begin
+          tile_hits[g] <= tile_enable && group_index[3] == tile_group[3] && group_index[0] == tile_group[0]
+                       && group_index[2:1] != '0;
+        end else begin
+          tile_hits[g] <= tile_enable && group_index[3:2] == tile_group[3:2] && group_index[1:0] != '0;
+        end
+      end
+    end
+  end
 
   assign column_lane = r1_tile ? 2'd0 : r1_vector;
 
@@ -1524,7 +1577,7 @@ module cmd_xform
   end
 
   // engine load, levels scaled back on the way
-  logic [3:0]  load_group;
+  logic [15:0] load_hits;
   logic [63:0] load_data;
 
   // rounding and right shift, a stage ahead of the load
@@ -1540,9 +1593,13 @@ module cmd_xform
     if (!rst_n) begin
       shift_load <= 1'b0;
       load_enable <= 1'b0;
+      load_hits <= '0;
     end else begin
       shift_load <= r3_load;
       load_enable <= shift_load;
+      for (int g = 0; g < 16; g++) begin
+        load_hits[g] <= shift_load && 4'(((6'(shift_slot) << ring_log2n) >> 2) | 6'(shift_beat)) == 4'(g);
+      end
     end
   end
 
@@ -1558,7 +1615,6 @@ module cmd_xform
   end
 
   always_ff @(posedge clk) begin
-    load_group <= 4'(((6'(shift_slot) << ring_log2n) >> 2) | 6'(shift_beat));
     load_data <= shift_elements;
     load_tile <= shift_tile;
     if (shift_levels) begin
@@ -1596,11 +1652,9 @@ module cmd_xform
   cmd_xform_engine u_engine (
     .clk         (clk),
     .rst_n       (rst_n),
-    .load_enable (load_enable),
-    .load_group  (load_group),
+    .load_hits   (load_hits),
     .load_data   (load_data),
-    .tile_enable (r2_valid && r2_tile && (r2_kind == BEAT_COLUMNS || r2_kind == BEAT_GATHER)),
-    .tile_group  (4'((6'(r2_slot) << ring_log2n) >> 2) | 4'(r2_beat)),
+    .tile_hits   (tile_hits),
     .tile_lanes  (r2_lanes),
     .start       (engine_start),
     .start_group (4'((ring_started << ring_log2n) >> 2)),
@@ -1792,6 +1846,7 @@ module cmd_xform
     logic narrow;
     logic next;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         left <= 1'b0;
@@ -1955,10 +2010,12 @@ module cmd_xform
           distortion[c] <= distortion[c] + 32'(r5_square_sum);
         end
       end
-      if (quant_valid) begin
-        rate[quant_block[1]] <= rate[quant_block[1]] + 16'(quant_rate);
-        if (quant_nonzero) begin
-          nonzero[quant_block[1]][quant_block[0]] <= 1'b1;
+      for (int c = 0; c < 2; c++) begin
+        if (quant_valid && quant_block[1] == 1'(c)) begin
+          rate[c] <= rate[c] + 16'(quant_rate);
+          if (quant_nonzero) begin
+            nonzero[c][quant_block[0]] <= 1'b1;
+          end
         end
       end
     end

@@ -2,11 +2,9 @@ module cmd_xform_engine (
   input  logic               clk,
   input  logic               rst_n,
 
-  input  logic               load_enable,
-  input  logic [3:0]         load_group,
+  input  logic [15:0]        load_hits,
   input  logic [63:0]        load_data,
-  input  logic               tile_enable,
-  input  logic [3:0]         tile_group,
+  input  logic [15:0]        tile_hits,
   input  logic [63:0]        tile_lanes [1:3],
 
   input  logic               start,
@@ -75,30 +73,19 @@ module cmd_xform_engine (
 
   // a tile fills the same beat of four vectors in consecutive slots, starting
   // at a slot that is a multiple of four; its first vector comes through the
-  // load and the others three cycles earlier, straight from the read
-  // the first vector's slot is a multiple of four, so group bit 1 of the tile is zero
-  logic unused_group;
-
-  assign unused_group = tile_group[1];
-
+  // load and the others three cycles earlier, straight from the read. Both
+  // arrive with one-hot group selects from flops.
   always_ff @(posedge clk) begin
     for (int g = 0; g < 16; g++) begin
       logic [3:0] group_index;
-      logic       tile_hit;
       logic [1:0] lane;
       group_index = 4'(g);
-      if (start_log2n == 3'd3) begin
-        tile_hit = group_index[3] == tile_group[3] && group_index[0] == tile_group[0] && group_index[2:1] != '0;
-        lane = group_index[2:1];
-      end else begin
-        tile_hit = group_index[3:2] == tile_group[3:2] && group_index[1:0] != '0;
-        lane = group_index[1:0];
-      end
-      if (load_enable && group_index == load_group) begin
+      lane = (start_log2n == 3'd3) ? group_index[2:1] : group_index[1:0];
+      if (load_hits[g]) begin
         for (int i = 0; i < 4; i++) begin
           buffer[{group_index, 2'(i)}] <= load_data[16*i +: 16];
         end
-      end else if (tile_enable && tile_hit) begin
+      end else if (tile_hits[g]) begin
         for (int i = 0; i < 4; i++) begin
           buffer[{group_index, 2'(i)}] <= tile_lanes[lane][16*i +: 16];
         end
@@ -256,6 +243,7 @@ module cmd_xform_engine (
     logic [2:0] position;
     logic [1:0] step;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         direction <= 1'b0;

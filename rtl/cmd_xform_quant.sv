@@ -150,6 +150,7 @@ module cmd_xform_quant (
 
   // copies of the valid flag for the result selects
   for (genvar c = 0; c < 3; c++) begin : g_select
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_select[c] <= 1'b0;
