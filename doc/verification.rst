@@ -182,6 +182,9 @@ register addresses are not used. ``STATUS`` is checked for idle after reset
 and after each case, and for its reserved bits during traffic, but not for
 the cycle in which a pending commit is taken while the core is busy.
 
+Mutant survivors
+----------------
+
 Four mutants survived the first mutant run. Each was flipped in a copy of
 the RTL and every output compared cycle by cycle over all eleven runs. Two
 change nothing: an idle operand of the SATD adder tree carries group index
@@ -196,3 +199,40 @@ pair only (chroma columns 54 and 55); as drawn it changes no port in the
 eleven runs, while the same fault on every pair fails eight of them and
 pairs 7, 15, 23 and 31 are caught. Whether pair 27 can be reached is not
 settled, so that mutant stands as an open survivor.
+
+Six mutants survived the second run. Each was injected into a copy of the
+RTL, and the port outputs of all eleven runs were compared cycle by cycle
+with those of the unchanged RTL. Four change no output in any cycle, and the
+other two move some outputs later with the same beats in the same order.
+None of them can be caught at the ports, for the reasons in the table. The
+lane reasons rest on the costing plan of ``cmd_ctrl``, in which lane 1 costs
+only DC, HOR and the cross-component candidates and lane 2 only HOR, VER and
+BI.
+
+==========================================  =====================================================
+Mutant                                      Why no run can catch it
+==========================================  =====================================================
+``cmd_east``, ``rec_hit`` stuck at 0 in     The retry of a CTU read that meets a reconstruction
+the retry request                           write is issued a cycle later, so ``rec`` moves by a
+                                            cycle with the same data in the same order.
+``cmd_xform``, bit 0 of                     The copy can only read lower, so a reconstruction
+``row_pairs_copy`` stuck at 0               pass may start a row pair later, and its outputs come
+                                            later with the same values.
+``cmd_lane_window``, lane 1 Cb, bit 8 of    The element carries ``R[-63]`` or ``R[1]`` only into
+``shift64`` element 2 (reported as          entry 2 of the coarse windows with select 0 and 8,
+``shift64[64]``)                            which only vertical angular and bilinear predictions
+                                            use, and lane 1 costs neither.
+``cmd_lane_dc``, lane 2 ``plane`` held at   Lane 2 never costs DC, so its DC value is never
+0                                           selected.
+``cmd_lane``, lane 2 Cb ring load of group  The group holds ``R[52]`` to ``R[55]``, and HOR, VER
+29 stuck at 0                               and BI read no entry beyond ``R[33]`` and ``R[-33]``.
+``cmd_lane_satd``, lane 1 ``group_valid``   The same idle operand as in the first run, with group
+held high                                   index 0, which restarts a block sum that the next
+                                            block restarts again.
+==========================================  =====================================================
+
+The mutant report counts the elements of an unpacked array from the far
+end, so ``shift64[64]`` is element 2, as the mutated netlist of sign-off
+shows. Element 64 carries ``R[-1]`` into the first row of HOR in lane 1, and
+the same fault there fails the workload run. If the costing plan changes,
+the three lane mutants become reachable and must be read again.
