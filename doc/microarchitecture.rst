@@ -80,7 +80,7 @@ Step                                   Cycle
 ``gather_start``                       1
 ``gather_done``                        4
 first costing pass starts              5
-``model_done``                         19
+``model_done``                         20
 passes 2, 3 and 4 start                22, 48, 65
 last ``satd_valid``                    106
 ``unit_start`` and first feed pass     114

@@ -48,7 +48,7 @@ module cmd_model
       step <= 4'd1;
     end else if (busy) begin
       step <= step + 4'd1;
-      if (step == 4'd13) begin
+      if (step == 4'd14) begin
         busy <= 1'b0;
       end
     end
@@ -90,7 +90,9 @@ module cmd_model
     logic [9:0] first_left;
     logic [9:0] first_above;
     logic [9:0] field_chosen [4];
+    // verilator lint_off UNUSEDSIGNAL
     logic [RING*10-1:0] ring_field;
+    // verilator lint_on UNUSEDSIGNAL
 
     // fields of point_t from the highest: t, cb, cr
     assign ring_field = (f == 0) ? ring_t : (f == 1) ? ring_cb : ring_cr;
@@ -196,7 +198,6 @@ module cmd_model
   logic [1:0] rank [4];
   point_t [3:0] ranked;
   logic [11:0] point_sum;
-  logic [2:0] point_lower;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -219,15 +220,6 @@ module cmd_model
       end
     end
     point_sum = 12'(points[0].t) + 12'(points[1].t) + 12'(points[2].t) + 12'(points[3].t) + 12'd2;
-
-    // t <= point_sum >> 2 exactly when 4t <= point_sum, and the count is the
-    // same before and after the sort
-    point_lower = 3'd0;
-    for (int i = 0; i < 4; i++) begin
-      if ({points[i].t, 2'b00} <= point_sum) begin
-        point_lower = point_lower + 3'd1;
-      end
-    end
   end
 
   logic       sorted_valid;
@@ -235,7 +227,6 @@ module cmd_model
   logic       sorted_usable;
   point_t [3:0] sorted;
   logic [9:0] threshold;
-  logic [2:0] lower_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,26 +242,56 @@ module cmd_model
       sorted_usable <= points_usable;
       sorted <= ranked;
       threshold <= 10'(point_sum >> 2);
-      lower_count <= point_lower;
     end
   end
 
-  // spans of the single model and of both groups, per plane
-  point_t     lower_high;
-  point_t     upper_low;
-  span_t      span [3][2];
-  logic [9:0]  average_low [3];
-  logic [9:0]  average_high [3];
+  // split of the sorted points at the threshold, a cycle after the sort
+  // the sort registers hold each template for two cycles, so the spans read them
+  // there; each plane has its own copy of the count, kept apart by its reset
+  logic       split_valid;
+  logic [2:0] sorted_count;
+  logic [2:0] lower_count [2];
 
   always_comb begin
-    case (lower_count)
-      3'd1: {lower_high, upper_low} = {sorted[0], sorted[1]};
-      3'd2: {lower_high, upper_low} = {sorted[1], sorted[2]};
-      default: {lower_high, upper_low} = {sorted[2], sorted[3]};
-    endcase
-    if (lower_count == 3'd4) begin
-      lower_high = sorted[3];
+    sorted_count = 3'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (sorted[i].t <= threshold) begin
+        sorted_count = sorted_count + 3'd1;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      split_valid <= 1'b0;
+    end else begin
+      split_valid <= sorted_valid && !model_start;
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_count
+    logic [2:0] count;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= 3'd0;
+      end else if (sorted_valid) begin
+        count <= sorted_count;
+      end
+    end
+
+    assign lower_count[p] = count;
+  end
+
+  // spans of the single model and of both groups, per plane
+  point_t     lower_high [2];
+  point_t     upper_low [2];
+  span_t      span [3][2];
+  logic [9:0] average_low [3];
+  logic [9:0] average_high [3];
+
+  always_comb begin
     for (int f = 0; f < 3; f++) begin
       average_low[f] = 10'((11'(sorted[0][f*10 +: 10]) + 11'(sorted[1][f*10 +: 10]) + 11'd1) >> 1);
       average_high[f] = 10'((11'(sorted[2][f*10 +: 10]) + 11'(sorted[3][f*10 +: 10]) + 11'd1) >> 1);
@@ -278,12 +299,20 @@ module cmd_model
 
     // fields of point_t from the lowest: cr, cb, t
     for (int p = 0; p < 2; p++) begin
+      case (lower_count[p])
+        3'd1: {lower_high[p], upper_low[p]} = {sorted[0], sorted[1]};
+        3'd2: {lower_high[p], upper_low[p]} = {sorted[1], sorted[2]};
+        default: {lower_high[p], upper_low[p]} = {sorted[2], sorted[3]};
+      endcase
+      if (lower_count[p] == 3'd4) begin
+        lower_high[p] = sorted[3];
+      end
       span[0][p] = '{average_low[2], average_high[2], average_low[1 - p], average_high[1 - p]};
-      span[1][p] = '{sorted[0].t, lower_high.t, sorted[0][(1 - p)*10 +: 10], lower_high[(1 - p)*10 +: 10]};
-      if (lower_count == 3'd4) begin
+      span[1][p] = '{sorted[0].t, lower_high[p].t, sorted[0][(1 - p)*10 +: 10], lower_high[p][(1 - p)*10 +: 10]};
+      if (lower_count[p] == 3'd4) begin
         span[2][p] = span[0][p];
       end else begin
-        span[2][p] = '{upper_low.t, sorted[3].t, upper_low[(1 - p)*10 +: 10], sorted[3][(1 - p)*10 +: 10]};
+        span[2][p] = '{upper_low[p].t, sorted[3].t, upper_low[p][(1 - p)*10 +: 10], sorted[3][(1 - p)*10 +: 10]};
       end
       if (!sorted_usable) begin
         for (int s = 0; s < 3; s++) begin
@@ -305,12 +334,12 @@ module cmd_model
     if (!rst_n) begin
       spans_loaded <= 1'b0;
     end else begin
-      spans_loaded <= sorted_valid && !model_start;
+      spans_loaded <= split_valid && !model_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sorted_valid) begin
+    if (split_valid) begin
       spans_template <= sorted_template;
       for (int u = 0; u < 3; u++) begin
         spans_cr[u] <= span[u][1];
@@ -320,7 +349,7 @@ module cmd_model
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 3; u++) begin
-      if (sorted_valid) begin
+      if (split_valid) begin
         issue_span[u] <= span[u][0];
       end else if (spans_loaded) begin
         issue_span[u] <= spans_cr[u];
@@ -418,13 +447,13 @@ module cmd_model
     assign models[c*110 +: 110] = store[c];
   end
 
-  // the top template's cr models are written in step 13; a restart leaves
+  // the top template's cr models are written in step 14; a restart leaves
   // earlier results in flight, which the new run overwrites
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       model_done <= 1'b0;
     end else begin
-      model_done <= busy && step == 4'd13 && !model_start;
+      model_done <= busy && step == 4'd14 && !model_start;
     end
   end
 

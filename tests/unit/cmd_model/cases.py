@@ -12,7 +12,7 @@ _spec = importlib.util.spec_from_file_location("model_reference", os.path.join(H
 reference = importlib.util.module_from_spec(_spec)
 _spec.loader.exec_module(reference)
 
-DONE_LIMIT = 14
+DONE_LIMIT = 15
 
 
 def pack_ring(ring):
