@@ -381,6 +381,22 @@ module cmd_xform_engine (
   end
 
   // stage 2: products in two halves of the coefficient, added with the pairs
+  // each product is written as four shifted terms summed in two levels, which
+  // maps shorter than the generic multiplier; a signed nibble subtracts its top term
+  function automatic logic signed [20:0] nibble_product(input logic signed [16:0] operand, input logic [3:0] nibble,
+                                                        input logic top_negative);
+    logic signed [20:0] value;
+    logic signed [20:0] lower;
+    logic signed [20:0] upper;
+    value = 21'(operand);
+    lower = (nibble[0] ? value : 21'sd0) + (nibble[1] ? value <<< 1 : 21'sd0);
+    if (top_negative) begin
+      upper = (nibble[2] ? value <<< 2 : 21'sd0) - (nibble[3] ? value <<< 3 : 21'sd0);
+    end else begin
+      upper = (nibble[2] ? value <<< 2 : 21'sd0) + (nibble[3] ? value <<< 3 : 21'sd0);
+    end
+    nibble_product = lower + upper;
+  endfunction
   logic               s2_valid;
   logic               s2_first;
   logic               s2_last;
@@ -414,8 +430,8 @@ module cmd_xform_engine (
     s2_scale <= s1_scale;
     for (int l = 0; l < 4; l++) begin
       for (int m = 0; m < 4; m++) begin
-        s2_low[l][m] <= s1_operand[m][l & 1] * $signed({1'b0, s1_coefficient[l][m][3:0]});
-        s2_high[l][m] <= s1_operand[m][l & 1] * $signed(s1_coefficient[l][m][7:4]);
+        s2_low[l][m] <= nibble_product(s1_operand[m][l & 1], s1_coefficient[l][m][3:0], 1'b0);
+        s2_high[l][m] <= nibble_product(s1_operand[m][l & 1], s1_coefficient[l][m][7:4], 1'b1);
       end
     end
   end

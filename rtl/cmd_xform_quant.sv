@@ -47,7 +47,15 @@ module cmd_xform_quant (
     end
   end
 
-  // magnitude products in four parts, to fit the cycle
+  // magnitude products in four parts, to fit the cycle, each as shifted
+  // terms summed in two levels, which maps shorter than the generic multiplier
+  function automatic logic [18:0] nibble_product(input logic [15:0] magnitude, input logic [3:0] nibble);
+    logic [18:0] value;
+    value = 19'(magnitude);
+    nibble_product = ((nibble[0] ? value : 19'd0) + (nibble[1] ? value << 1 : 19'd0))
+                   + ((nibble[2] ? value << 2 : 19'd0) + (nibble[3] ? value << 3 : 19'd0));
+  endfunction
+
   logic        s1_valid;
   logic [6:0]  s1_tag;
   logic [2:0]  s1_segment;
@@ -68,7 +76,7 @@ module cmd_xform_quant (
     s1_negative <= s0_negative;
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 4; j++) begin
-        s1_part[i][j] <= s0_magnitude[i] * 4'(scale[i] >> (4 * j));
+        s1_part[i][j] <= nibble_product(s0_magnitude[i], 4'(scale[i] >> (4 * j)));
       end
     end
   end
