@@ -296,10 +296,10 @@ The unit testbench measures these cycles from the first feed window to
 =========  ======  ======  ======  ======
 Width      H 4     H 8     H 16    H 32
 =========  ======  ======  ======  ======
-4          219     274     512     1,455
-8          276     396     974     2,871
-16         518     1,005   2,367   7,405
-32         1,522   2,971   7,529   20,215
+4          226     282     519     1,461
+8          286     400     984     2,880
+16         525     1,013   2,371   7,544
+32         1,526   2,983   7,420   20,231
 =========  ======  ======  ======  ======
 
 ``cmd_xform`` writes levels through ``cw_*`` (buffer 0 for the first

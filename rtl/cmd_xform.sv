@@ -2060,29 +2060,35 @@ module cmd_xform
   logic        equal_high;
   logic [15:0] winner_rate;
 
-  // lambda is copied beside each candidate's products, and each 16 x 4 product is
-  // taken in two halves; the rate is final early enough to absorb both cycles
-  logic [15:0] lambda_first;
-  logic [15:0] lambda_second;
+  // lambda and its triple are copied beside each candidate's products, so that
+  // each 16 x 2 product is a select; the rate is final early enough to absorb
+  // the extra cycles
+  logic [17:0] lambda_multiple [2][4];
   logic [17:0] part_low [2][4];
   logic [17:0] part_high [2][4];
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    lambda_first <= lambda_sse;
+  for (genvar c = 0; c < 2; c++) begin : g_lambda
+    logic [17:0] single;
+    logic [17:0] triple;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      single <= 18'(lambda_sse);
+      triple <= 18'(lambda_sse) + {1'b0, lambda_sse, 1'b0};
+    end
+
+    assign lambda_multiple[c][0] = '0;
+    assign lambda_multiple[c][1] = single;
+    assign lambda_multiple[c][2] = {single[16:0], 1'b0};
+    assign lambda_multiple[c][3] = triple;
   end
 
-  (* keep *)
   always_ff @(posedge clk) begin
-    lambda_second <= lambda_sse;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      part_low[0][i] <= 18'(lambda_first) * 18'(rate[0][4*i +: 2]);
-      part_high[0][i] <= 18'(lambda_first) * 18'(rate[0][4*i+2 +: 2]);
-      part_low[1][i] <= 18'(lambda_second) * 18'(rate[1][4*i +: 2]);
-      part_high[1][i] <= 18'(lambda_second) * 18'(rate[1][4*i+2 +: 2]);
+    for (int c = 0; c < 2; c++) begin
+      for (int i = 0; i < 4; i++) begin
+        part_low[c][i] <= lambda_multiple[c][rate[c][4*i +: 2]];
+        part_high[c][i] <= lambda_multiple[c][rate[c][4*i+2 +: 2]];
+      end
     end
   end
 
