@@ -199,14 +199,27 @@ module cmd_model
   point_t [3:0] ranked;
   logic [11:0] point_sum;
 
+  // one comparator for each pair, read from both sides
+  logic [3:0] not_above [4];
+
   always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        not_above[i][j] = 1'b0;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < i; j++) begin
+        not_above[i][j] = points[j].t <= points[i].t;
+      end
+    end
     for (int i = 0; i < 4; i++) begin
       rank[i] = 2'd0;
       for (int j = 0; j < 4; j++) begin
-        if (j < i && points[j].t <= points[i].t) begin
+        if (j < i && not_above[i][j]) begin
           rank[i] = rank[i] + 2'd1;
         end
-        if (j > i && points[j].t < points[i].t) begin
+        if (j > i && !not_above[j][i]) begin
           rank[i] = rank[i] + 2'd1;
         end
       end
