@@ -1049,8 +1049,37 @@ module cmd_xform
     endcase
   end
 
+  // the pass after the current one is formed apart from the read decision,
+  // which then only selects it
+  beat_t      kind_advance;
+  logic [1:0] block_advance;
+  logic       pass_advance;
   beat_t      kind_next;
   logic [1:0] block_next;
+
+  always_comb begin
+    kind_advance = pass_kind;
+    block_advance = pass_block;
+    if (pass_whole) begin
+      kind_advance = pass_kind;
+    end else if (interleave) begin
+      kind_advance = step_kind;
+      block_advance = step_block;
+    end else if (pass_kind != BEAT_RECONSTRUCT) begin
+      case (pass_kind)
+        BEAT_ROWS:    kind_advance = BEAT_COLUMNS;
+        BEAT_COLUMNS: kind_advance = BEAT_READOUT;
+        BEAT_READOUT: kind_advance = BEAT_LEVELS;
+        BEAT_LEVELS:  kind_advance = BEAT_GATHER;
+        default:      kind_advance = BEAT_RECONSTRUCT;
+      endcase
+    end else if (!split && pass_block != 2'd3) begin
+      kind_advance = BEAT_ROWS;
+      block_advance = pass_block + 2'd1;
+    end
+  end
+
+  assign pass_advance = read_generate && read_last;
 
   always_comb begin
     kind_next = pass_kind;
@@ -1058,22 +1087,9 @@ module cmd_xform
     if (sequence_start) begin
       kind_next = sequence_kind;
       block_next = split ? block : 2'd0;
-    end else if (read_generate && read_last && !pass_whole) begin
-      if (interleave) begin
-        kind_next = step_kind;
-        block_next = step_block;
-      end else if (pass_kind != BEAT_RECONSTRUCT) begin
-        case (pass_kind)
-          BEAT_ROWS:    kind_next = BEAT_COLUMNS;
-          BEAT_COLUMNS: kind_next = BEAT_READOUT;
-          BEAT_READOUT: kind_next = BEAT_LEVELS;
-          BEAT_LEVELS:  kind_next = BEAT_GATHER;
-          default:      kind_next = BEAT_RECONSTRUCT;
-        endcase
-      end else if (!split && pass_block != 2'd3) begin
-        kind_next = BEAT_ROWS;
-        block_next = pass_block + 2'd1;
-      end
+    end else if (pass_advance) begin
+      kind_next = kind_advance;
+      block_next = block_advance;
     end
   end
 
@@ -1128,48 +1144,73 @@ module cmd_xform
     columns_narrow <= log2h <= 3'd3;
   end
 
+  typedef struct packed {
+    logic       engine;
+    logic       tile;
+    logic [2:0] log2n;
+    logic       whole;
+    logic       readout;
+    logic       reconstruct;
+    logic [5:0] vector_final;
+    logic [3:0] beat_final;
+    logic [9:0] step_final;
+  } pass_flags_t;
+
+  function automatic pass_flags_t decode_pass(input beat_t kind);
+    pass_flags_t flags;
+    flags.engine = kind == BEAT_ROWS || kind == BEAT_COLUMNS || kind == BEAT_LEVELS || kind == BEAT_GATHER;
+    flags.whole = kind == BEAT_COPY || kind == BEAT_MERGE;
+    flags.readout = kind == BEAT_READOUT;
+    flags.reconstruct = kind == BEAT_RECONSTRUCT;
+    flags.tile = 1'b0;
+    if (kind == BEAT_ROWS || kind == BEAT_GATHER) begin
+      flags.log2n = log2w;
+      flags.vector_final = rows_vector_final;
+      flags.beat_final = rows_beat_final;
+      if (kind == BEAT_GATHER && rows_narrow) begin
+        flags.tile = 1'b1;
+        flags.vector_final = rows_tile_final;
+      end
+    end else begin
+      flags.log2n = log2h;
+      flags.vector_final = columns_vector_final;
+      flags.beat_final = columns_beat_final;
+      if (kind == BEAT_COLUMNS && columns_narrow) begin
+        flags.tile = 1'b1;
+        flags.vector_final = columns_tile_final;
+      end
+    end
+    case (kind)
+      BEAT_READOUT:     flags.step_final = readout_step_final;
+      BEAT_RECONSTRUCT: flags.step_final = rec_step_final;
+      default:          flags.step_final = pair_step_final;
+    endcase
+    decode_pass = flags;
+  endfunction
+
+  pass_flags_t pass_flags;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      engine_kind <= 1'b1;
-      tile <= 1'b0;
-      engine_log2n <= 3'd2;
-      pass_whole <= 1'b0;
-      pass_readout <= 1'b0;
-      pass_reconstruct <= 1'b0;
-      vector_final <= '0;
-      beat_final <= '0;
-      step_final <= '0;
+      pass_flags <= '{engine: 1'b1, log2n: 3'd2, default: '0};
+    end else if (sequence_start) begin
+      pass_flags <= decode_pass(sequence_kind);
+    end else if (pass_advance) begin
+      pass_flags <= decode_pass(kind_advance);
     end else begin
-      engine_kind <= kind_next == BEAT_ROWS || kind_next == BEAT_COLUMNS || kind_next == BEAT_LEVELS
-                  || kind_next == BEAT_GATHER;
-      pass_whole <= kind_next == BEAT_COPY || kind_next == BEAT_MERGE;
-      pass_readout <= kind_next == BEAT_READOUT;
-      pass_reconstruct <= kind_next == BEAT_RECONSTRUCT;
-      tile <= 1'b0;
-      if (kind_next == BEAT_ROWS || kind_next == BEAT_GATHER) begin
-        engine_log2n <= log2w;
-        vector_final <= rows_vector_final;
-        beat_final <= rows_beat_final;
-        if (kind_next == BEAT_GATHER && rows_narrow) begin
-          tile <= 1'b1;
-          vector_final <= rows_tile_final;
-        end
-      end else begin
-        engine_log2n <= log2h;
-        vector_final <= columns_vector_final;
-        beat_final <= columns_beat_final;
-        if (kind_next == BEAT_COLUMNS && columns_narrow) begin
-          tile <= 1'b1;
-          vector_final <= columns_tile_final;
-        end
-      end
-      case (kind_next)
-        BEAT_READOUT:     step_final <= readout_step_final;
-        BEAT_RECONSTRUCT: step_final <= rec_step_final;
-        default:          step_final <= pair_step_final;
-      endcase
+      pass_flags <= decode_pass(pass_kind);
     end
   end
+
+  assign engine_kind = pass_flags.engine;
+  assign tile = pass_flags.tile;
+  assign engine_log2n = pass_flags.log2n;
+  assign pass_whole = pass_flags.whole;
+  assign pass_readout = pass_flags.readout;
+  assign pass_reconstruct = pass_flags.reconstruct;
+  assign vector_final = pass_flags.vector_final;
+  assign beat_final = pass_flags.beat_final;
+  assign step_final = pass_flags.step_final;
 
   // the read ports decode their own copies of the pass kind
   for (genvar q = 0; q < 4; q++) begin : g_port_kind
