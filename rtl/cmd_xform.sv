@@ -200,7 +200,12 @@ module cmd_xform
   logic split;
   logic keep_rec;
 
-  assign split = log2n == 4'd10;
+  always_ff @(posedge clk) begin
+    if (unit_start && state == STATE_IDLE) begin
+      split <= unit_desc[3:0] == 4'hF;
+    end
+  end
+
   assign keep_rec = split && block == 2'd2;
 
   // units of up to 256 samples run the cb and cr blocks of a candidate
@@ -208,7 +213,11 @@ module cmd_xform
   // the second candidate's residue apart from the first one's prediction
   logic interleave;
 
-  assign interleave = log2n <= 4'd8;
+  always_ff @(posedge clk) begin
+    if (unit_start && state == STATE_IDLE) begin
+      interleave <= 3'(unit_desc[1:0]) + 3'(unit_desc[3:2]) <= 3'd4;
+    end
+  end
 
   function automatic logic [3:0] rows_region(input logic plane, input logic both);
     rows_region = (both && plane) ? REGION_ROWS_CR : REGION_ROWS;
@@ -1015,7 +1024,11 @@ module cmd_xform
   // would otherwise wait for them.
   logic early_gather;
 
-  assign early_gather = log2n <= 4'd6;
+  always_ff @(posedge clk) begin
+    if (unit_start && state == STATE_IDLE) begin
+      early_gather <= 3'(unit_desc[1:0]) + 3'(unit_desc[3:2]) <= 3'd2;
+    end
+  end
 
   logic [4:0] pass_step;
   logic [4:0] next_step;

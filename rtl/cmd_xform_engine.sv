@@ -484,8 +484,8 @@ module cmd_xform_engine (
   logic [2:0]         s3b_log2n;
   logic               s3b_inverse;
   logic [3:0]         s3b_scale;
-  logic signed [28:0] s3b_rounding;
   logic signed [26:0] s3b_sum [4];
+  logic signed [28:0] s3b_started [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -504,9 +504,14 @@ module cmd_xform_engine (
     s3b_log2n <= s3_log2n;
     s3b_inverse <= s3_inverse;
     s3b_scale <= s3_scale;
-    s3b_rounding <= 29'sd1 <<< (s3_scale - 4'd1);
+    // a first chunk's total is formed here with the rounding offset, so that
+    // the accumulator only selects it; the inverse butterfly adds the even
+    // lane to the odd one, so only the even lanes carry the offset
     for (int l = 0; l < 4; l++) begin
+      logic signed [28:0] offset;
+      offset = (s3_inverse && l[0]) ? 29'sd0 : 29'sd1 <<< (s3_scale - 4'd1);
       s3b_sum[l] <= 27'(s3_pair[l][0]) + 27'(s3_pair[l][1]);
+      s3b_started[l] <= offset + 29'(s3_pair[l][0]) + 29'(s3_pair[l][1]);
     end
   end
 
@@ -532,20 +537,12 @@ module cmd_xform_engine (
   logic               s4_inverse;
   logic [3:0]         s4_scale;
   logic signed [28:0] s4_total [4];
-  logic signed [28:0] start_offset [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
     end else begin
       s4_valid <= s3b_valid && s3b_last;
-    end
-  end
-
-  // the inverse butterfly adds the even lane to the odd one, so only the even lanes carry the offset
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      start_offset[l] = (s3b_inverse && l[0]) ? 29'sd0 : s3b_rounding;
     end
   end
 
@@ -559,11 +556,7 @@ module cmd_xform_engine (
       s4_inverse <= s3b_inverse;
       s4_scale <= s3b_scale;
       for (int l = 0; l < 4; l++) begin
-        logic signed [28:0] continued;
-        logic signed [28:0] started;
-        continued = s4_total[l] + 29'(s3b_sum[l]);
-        started = start_offset[l] + 29'(s3b_sum[l]);
-        s4_total[l] <= s3b_first[l] ? started : continued;
+        s4_total[l] <= s3b_first[l] ? s3b_started[l] : s4_total[l] + 29'(s3b_sum[l]);
       end
     end
   end
