@@ -68,7 +68,6 @@ module cmd_east (
     if (!rst_n) begin
       dec_out_valid <= 1'b0;
       dec_read <= '0;
-      units_sent <= '0;
     end else begin
       if (dec_read != record_write && (!dec_out_valid || dec_ready)) begin
         dec_out_valid <= 1'b1;
@@ -76,12 +75,26 @@ module cmd_east (
       end else if (dec_fire) begin
         dec_out_valid <= 1'b0;
       end
-      if (dec_fire) begin
-        units_sent <= units_sent + 32'd1;
-      end
     end
     if (dec_read != record_write && (!dec_out_valid || dec_ready)) begin
       dec_data <= record[dec_read[1:0]][31:0];
+    end
+  end
+
+  // unit counter
+  // the counter clears from a local register of the reset, so the unit's reset copy,
+  // which reaches every register of the unit, does not drive its clock gate enable
+  logic sent_reset_n;
+
+  always_ff @(posedge clk) begin
+    sent_reset_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!sent_reset_n) begin
+      units_sent <= '0;
+    end else if (dec_fire) begin
+      units_sent <= units_sent + 32'd1;
     end
   end
 
@@ -335,12 +348,28 @@ module cmd_east (
   assign rec_capture = rec_landing && rec_count != 2'd2;
   assign rec_retry = rec_landing && !rec_capture;
   assign rec_valid = rec_count != 2'd0;
-  assign rec_data = rec_entry[rec_read_slot];
   assign rec_out_last = rec_entry_last[rec_read_slot];
   assign rec_fire = rec_valid & rec_ready;
   assign rec_finish = rec_fire && rec_out_last;
   assign rec_x_last = 4'(rec_x) == (4'd1 << rec_log2w) - 4'd1;
   assign rec_y_last = 5'(rec_y) == (5'd2 << rec_log2h) - 5'd1;
+
+  // output select copies
+  // each quarter of rec_data has its own copy of the read slot, so the slot
+  // register does not drive all 80 output multiplexers across the east edge
+  logic rec_data_slot [4];
+
+  for (genvar q = 0; q < 4; q++) begin : g_rec_slot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rec_data_slot[q] <= 1'b0;
+      end else if (rec_fire) begin
+        rec_data_slot[q] <= !rec_data_slot[q];
+      end
+    end
+
+    assign rec_data[q*20 +: 20] = rec_entry[rec_data_slot[q]][q*20 +: 20];
+  end
 
   // next patch in raster order, Cb then Cr
   always_comb begin
