@@ -103,11 +103,18 @@ $(FLOW)/7_repair.odb: $(FLOW)/repair.sum
 repair: $(FLOW)/7_repair.odb
 
 # clock trees, with timing repaired at both corners
-$(FLOW)/cts.sum: $(FLOW)/7_repair.odb FORCE
-	$(STAMP) flow/cts.tcl flow/common.tcl $(FLOW)/7_repair.odb constraints/func.sdc section:$(CONFIG):repair section:$(CONFIG):clock\ tree
+# (the tree and restitching first, then repair on it, so that a repair change keeps the tree)
+$(FLOW)/cts_tree.sum: $(FLOW)/7_repair.odb FORCE
+	$(STAMP) flow/cts.tcl flow/restitch.tcl flow/common.tcl $(FLOW)/7_repair.odb constraints/func.sdc section:$(CONFIG):repair section:$(CONFIG):clock\ tree
+
+$(FLOW)/8_cts_tree.odb: $(FLOW)/cts_tree.sum
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/8_cts_tree.log
+
+$(FLOW)/cts.sum: $(FLOW)/8_cts_tree.odb FORCE
+	$(STAMP) flow/cts_hold.tcl flow/common.tcl $(FLOW)/8_cts_tree.odb constraints/func.sdc section:$(CONFIG):repair section:$(CONFIG):clock\ tree
 
 $(FLOW)/8_cts.odb: $(FLOW)/cts.sum
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/8_cts.log
+	$(OPENROAD) flow/cts_hold.tcl 2>&1 | tee $(LOGS)/8_cts.log
 
 cts: $(FLOW)/8_cts.odb
 

@@ -18,10 +18,13 @@ foreach inst [instances_of $::env(MACRO_NAMES)] {
   $iterm disconnect
 }
 
-# dummy loads stop the builder with two corners loaded (CTS-0118 on a cell that the LEF has)
+# dummy loads stop the builder with two corners loaded (CTS-0118 on a cell that the LEF has);
+# the builder counts the clock gates as macro sinks, and by itself clustered them four at a time
+# over 168 um (flow-1), which left 569 um of wire on the average path to a gate
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -dont_use_dummy_load -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER)
 repair_clock_nets
 
 # nets of the tree below a net: the net itself, then every net behind a buffer,
@@ -132,19 +135,3 @@ report_clock_latency -digits 1 > $flow/reports/8_cts_latency.txt
 
 report_worst_slack -max -digits 1
 write_stage 8_cts_tree
-
-# setup at both corners, then hold at both with a margin; each is capped in iterations,
-# because with two corners and propagated clocks a full pass takes hours at this size
-if {$::env(CTS_SETUP_ITERATIONS) > 0} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
-    -max_iterations $::env(CTS_SETUP_ITERATIONS)
-}
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) \
-  -max_iterations $::env(CTS_HOLD_ITERATIONS)
-detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
-optimize_mirroring
-check_placement -verbose
-
-estimate_parasitics -placement
-report_stage 8_cts
-write_stage 8_cts
