@@ -10,7 +10,11 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMEN
 
 # global route, then repair on its parasitics and route the changed nets again
 set reports $flow/reports
-global_route -congestion_iterations 50 -congestion_report_file $reports/9_grt_congestion.rpt
+# with GRT_ALLOW_CONGESTION the stage goes on to detailed routing with the overflow left,
+# so that a first pass shows what the router makes of it
+set congestion [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) {*}$congestion \
+  -congestion_report_file $reports/9_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 9_grt_before_repair
 
@@ -23,7 +27,7 @@ if {$::env(GRT_SETUP_ITERATIONS) > 0} {
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) \
   -max_iterations $::env(GRT_HOLD_ITERATIONS)
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
-global_route -end_incremental -congestion_report_file $reports/9_grt_congestion_final.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file $reports/9_grt_congestion_final.rpt
 
 estimate_parasitics -global_routing
 report_stage 9_grt
