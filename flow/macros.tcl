@@ -66,36 +66,31 @@ foreach inst $luma index {0 1 2 3 4 5 6 7} {
   put $inst $x $y MY
 }
 
-# CTU chroma and above-row buffers, three columns at mid-width with pins west towards the lanes
+# above-row buffers along the north edge beside the north-west luma banks, pins west towards
+# cmd_neighbor; the luma pins face the same channel, so it is twice as wide
 set pitch [expr {$narrow + $channel}]
-set first [expr {($core_left + $core_right) / 2 - 1.5 * $pitch + $channel}]
-set last_right [expr {$first + 2 * $pitch + $narrow}]
-if {$last_right + $halo > $keepout_left} {
-  set first [expr {$first - ($last_right + $halo - $keepout_left)}]
+set luma_right [expr {$core_left + 2 * $narrow + $channel}]
+foreach inst $above index {0 1 2 3} {
+  put $inst [expr {$luma_right + 2 * $channel + $index * $pitch}] [expr {$core_top - $short}] R0
 }
-set middle [expr {($core_bottom + $core_top) / 2}]
-foreach column [list [lrange $ctu 0 1] [lrange $ctu 2 3] $above] index {0 1 2} {
-  set height [expr {-$halo}]
-  foreach inst $column {
-    set height [expr {$height + [microns [[$inst getMaster] getHeight]] + $halo}]
-  }
-  set x [expr {$first + $index * $pitch}]
-  set y [expr {$middle - $height / 2}]
-  foreach inst $column {
-    put $inst $x $y R0
-    set y [expr {$y + [microns [[$inst getMaster] getHeight]] + $halo}]
-  }
-}
-set columns_right [expr {$first + 2 * $pitch + $narrow}]
 
-# coefficient buffers in the south-east corner, pins west towards cmd_xform and cmd_east
+# the south-east group, from the east edge inwards: coefficient buffers, CTU chroma buffers in two
+# columns of two and the transpose buffers, so that the middle of the core stays open for the flow
+# from the lanes to the transform; coefficient and CTU pins face west, transpose pins east, and the
+# channel that transpose and CTU pins share is twice as wide
 foreach inst $coef index {0 1} {
   put $inst [expr {$core_right - $narrow - $index * $pitch}] $core_bottom R0
 }
-
-# transpose buffers east of the columns, pins east towards cmd_xform
+set ctu_right [expr {$core_right - $narrow - $pitch - $channel}]
+foreach inst $ctu index {0 1 2 3} {
+  set x [expr {$ctu_right - $narrow - (1 - $index % 2) * $pitch}]
+  set y [expr {$core_bottom + ($index / 2) * ($tall + $halo)}]
+  put $inst $x $y R0
+}
+set ctu_left [expr {$ctu_right - $narrow - $pitch}]
+set transpose_right [expr {$ctu_left - 2 * $channel}]
 foreach inst $transpose index {0 1 2 3} {
-  set x [expr {$columns_right + $halo + ($index % 2) * $pitch}]
+  set x [expr {$transpose_right - $narrow - (1 - $index % 2) * $pitch}]
   set y [expr {$core_bottom + ($index / 2) * ($short + $halo)}]
   put $inst $x $y MY
 }

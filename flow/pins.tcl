@@ -46,13 +46,16 @@ foreach box [boxes fakeram_256x128 $::env(MACRO_COEF)] {
 set east [ports {coef_* rec_* dec_*}]
 set_io_pin_constraint -pin_names $east -region right:$east_low-[expr {$keepout_bottom - $channel / 2}]
 
-# registers, clocks, resets and scan on the south edge, between the luma banks and the mid-width columns
-set columns_left 1e9
-foreach box [concat [boxes fakeram_256x128 $::env(MACRO_CTU)] [boxes fakeram_256x64 u_neighbor.*]] {
-  set columns_left [expr {min($columns_left, [lindex $box 0])}]
+# registers, clocks, resets and scan on the south edge, between the luma banks and the south-east group
+set group_left 1e9
+foreach box [concat [boxes fakeram_256x128 *] [boxes fakeram_256x64 *]] {
+  lassign $box left bottom
+  if {$bottom < $middle && $left > $luma_right} {
+    set group_left [expr {min($group_left, $left)}]
+  }
 }
 set south [ports {s_axi_* clk clk_reg rst_n reg_rst_n scan_*}]
-set_io_pin_constraint -pin_names $south -region bottom:[expr {$luma_right + $channel}]-[expr {$columns_left - $channel}]
+set_io_pin_constraint -pin_names $south -region bottom:[expr {$luma_right + $channel}]-[expr {$group_left - $channel}]
 
 set placed [expr {[llength $west] + [llength $east] + [llength $south]}]
 if {$placed != [llength [$block getBTerms]]} {
