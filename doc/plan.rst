@@ -185,21 +185,29 @@ west to east.
    words.
 2. ``cmd_luma_fetch``, ``cmd_model``, the lanes stacked north to south, and
    ``cmd_rank``.
-3. The CTU chroma buffers and the above-row buffers in columns at mid-width,
-   pins facing the lanes, so that the neighbour reads from the west and the
-   reconstruction writes from the east are both short.
-4. ``cmd_xform`` with the transpose buffers, and the coefficient buffers in
-   the south-east corner beside the east pins, which lie on the east edge
-   below the keep-out.
+3. The above-row buffers along the north edge, east of the north-west luma
+   banks, pins facing ``cmd_neighbor``.
+4. ``cmd_xform``, and a south-east group of macros beside the east pins,
+   which lie on the east edge below the keep-out. From the east edge
+   inwards the group holds the coefficient buffers, the CTU chroma buffers
+   in two columns of two, and the transpose buffers. The transform writes
+   the CTU buffers and the east streams read them, so both sides stay
+   short.
 5. ``cmd_regs`` and ``cmd_ctrl`` along the south edge, next to the AXI,
    clock, reset and scan pins.
+
+The CTU chroma and above-row buffers first stood in three columns at
+mid-width. With the cells at 37,500 um2 rather than 8,000, those columns
+covered 175 um of the core's height, where only M6 runs east-west over the
+macros, and global routing after the clock tree overflowed along them
+(run flow-2). The arrangement above leaves the middle of the core open.
 
 ==============  =====  ===================  =========  ====
 Group           Count  Macro                Area       Band
 ==============  =====  ===================  =========  ====
 Luma banks      8      ``fakeram_256x64``   5,618 um2  1
 Above row       4      ``fakeram_256x64``   2,809 um2  3
-CTU chroma      4      ``fakeram_256x128``  5,618 um2  3
+CTU chroma      4      ``fakeram_256x128``  5,618 um2  4
 Transpose       4      ``fakeram_256x64``   2,809 um2  4
 Coefficients    2      ``fakeram_256x128``  2,809 um2  4
 ==============  =====  ===================  =========  ====
