@@ -36,6 +36,27 @@ if {[llength $synchronizers] != 2 * [llength $reset_ports]} {
   error "found synchronizer stages $synchronizers for $reset_ports"
 }
 
+# clock gates with a constant enable
+# synthesis can reduce an enable to a constant after it placed the gate, and a gate whose
+# enable is held at 1 passes no edge in the timer, so its registers take the clock directly
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set driver [[[$inst findITerm ENA] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIEHI* [[[$driver getInst] getMaster] getName]]} continue
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $clock
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gated
+  incr bypassed
+}
+puts "clock gates: $bypassed with the enable tied high taken out"
+
 # scan twins
 # the twins have QN only, so a flop with Q gets an inverter behind its twin
 set scan_enable [[$block findBTerm scan_en] getNet]
