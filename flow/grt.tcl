@@ -18,16 +18,20 @@ global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) {*}$conges
 estimate_parasitics -global_routing
 report_stage 9_grt_before_repair
 
-global_route -start_incremental
-repair_design
-if {$::env(GRT_SETUP_ITERATIONS) > 0} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
-    -max_iterations $::env(GRT_SETUP_ITERATIONS)
+# repair on the routed parasitics reroutes each changed net at once, and on 300,000 cells its
+# electrical pass had not finished a report after an hour (flow-2), so GRT_REPAIR can skip it
+if {$::env(GRT_REPAIR)} {
+  global_route -start_incremental
+  repair_design
+  if {$::env(GRT_SETUP_ITERATIONS) > 0} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
+      -max_iterations $::env(GRT_SETUP_ITERATIONS)
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) \
+    -max_iterations $::env(GRT_HOLD_ITERATIONS)
+  detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+  global_route -end_incremental {*}$congestion -congestion_report_file $reports/9_grt_congestion_final.rpt
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) \
-  -max_iterations $::env(GRT_HOLD_ITERATIONS)
-detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
-global_route -end_incremental {*}$congestion -congestion_report_file $reports/9_grt_congestion_final.rpt
 
 estimate_parasitics -global_routing
 report_stage 9_grt
