@@ -19,9 +19,12 @@ repair-3  dcc47c7  placed and repaired               -0.362    -68.8     not run
 repair-4  5bd8f71  placed and repaired               -0.043    -2.5      not run    not run   not run  59,360
 bench-2   cfd0fe5  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 repair-5  5e08e53  placed and repaired               -0.231    -74.1     not run    not run   not run  60,820
+flow-2    2eb6609  clock trees, hold, global route   -0.365    -160.9    -0.189     10,787    not run  65,640
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
-Area is the placed standard cells and macros. flow-1's slack is with
-propagated clocks after the tree, its hold at the FF corner; its global
-route was stopped unfinished after 70 minutes. repair-1
+Area is the placed standard cells and macros. The slack of flow-1 and
+flow-2 is with propagated clocks after the tree, their hold at the FF
+corner; flow-2 runs on the database of repair-5 and its overflow is that
+of global route after the tree. The global route of flow-1 was stopped
+unfinished after 70 minutes. repair-1
 includes the global route of its database (no overflow).
