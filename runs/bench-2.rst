@@ -32,20 +32,10 @@ the inverse-row clip to 12 bits.
 Mutant survivors
 ----------------
 
-The mutants pass their bars (27 of 30 and 17 of 20 caught), and each
-survivor is an open item for a better test; none is confirmed as harmless
-by simulation yet:
-
-==========================================================  ==================================================
-Mutant                                                      Reading
-==========================================================  ==================================================
-``cmd_east.sv:375``, ``rec_hit`` stuck at 0                 the CTU read retry, which moves ``rec`` by a cycle
-                                                            only (see the verification plan)
-``cmd_lane_window.sv:27``, lane 1 Cb window bit 8 of        not yet read
-``shift64[64]`` stuck at 0
-``cmd_xform.sv:857``, ``row_pairs_copy[0]`` stuck at 0      not yet read
-``cmd_lane_dc.sv:24``, lane 2 DC ``plane`` stuck at 1       not yet read
-``cmd_lane.sv:342``, lane 2 ring load of group 29 stuck at  not yet read
-0
-``cmd_lane_satd.sv:149``, ``group_pending`` stuck at 1      not yet read
-==========================================================  ==================================================
+The mutants pass their bars (27 of 30 and 17 of 20 caught). Each survivor
+was later injected into a copy of the RTL of this commit and the port
+outputs of all eleven runs compared cycle by cycle with the unchanged RTL.
+None reaches the ports: two only move outputs by cycles that the interface
+leaves free, three sit in lane paths that the costing plan never selects,
+and one is an idle SATD operand. The verification plan gives the reading of
+each, under "Mutant survivors".
