@@ -195,14 +195,31 @@ pass's values may already stand during the last windows of a pass. Each
 lane keeps its own copy of the rings, which it takes in cycles without a
 broadcast window. New rings must therefore stand from three cycles before
 the first window of a unit's first pass, and at least four cycles without
-``bc_valid`` must precede that window. Lanes 0 and 1 are built with the
-cross-component path (parameter ``MODEL``) and lane 2 without it. An
+``bc_valid`` must precede that window. An
 enabled lane predicts its candidate for every window and, 8 cycles later,
 drives the window on ``fd_*`` with prediction and original of both planes.
 It raises ``satd_valid`` for one cycle 21 cycles after the pass's last
 window, with the candidate's ``SATD``. A disabled lane raises no
 ``satd_valid``. ``cmd_rank`` pairs each result with the candidate that
 stood at its pass's start.
+
+Each lane is built for a set of candidates, given by its parameter
+``CANDIDATES`` with one bit for each candidate number, and leaves out the
+predictors that the set does not use. Only DM asks for an angle other than
+0, so a lane without DM has no line steps and no fractional weights.
+``cmd_ctrl`` takes the same sets (parameter ``LANE_CANDIDATES``) and gives a
+lane only candidates of its set. With the sets below its plan is the one it
+would follow with unrestricted lanes, since that plan never gives lane 1 or
+lane 2 a candidate outside them. Lane 0 also takes every feed pass.
+
+====  ==========================  ======================================
+Lane  Candidates                  Left out
+====  ==========================  ======================================
+0     all                         nothing
+1     DC, HOR, TS_L, TS2, TS2_T   line steps, bilinear path, weights
+2     HOR, VER, BI                line steps, DC unit, cross-component
+                                  path
+====  ==========================  ======================================
 
 Transform
 ---------

@@ -269,10 +269,15 @@ module blackbuck_cmd #(
   logic [LANES*40-1:0]  fd_orig_cb;
   logic [LANES*40-1:0]  fd_orig_cr;
 
-  // lanes 0 and 1 carry the cross-component candidates, lane 0 also the feed passes
+  // candidates each lane implements, 11 bits a lane from lane 0
+  // with three lanes the plan gives lane 1 only DC, HOR, TS_L, TS2 and TS2_T
+  // and lane 2 only HOR, VER and BI, and lane 0 takes every feed pass
+  localparam logic [LANES*11-1:0] LANE_CANDIDATES = (LANES == 3) ? (LANES*11)'({11'h01c, 11'h546, 11'h7ff})
+                                                  : {LANES{11'h01f}} | (LANES*11)'({22{1'b1}});
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     cmd_lane #(
-      .MODEL (lane < 2)
+      .CANDIDATES (LANE_CANDIDATES[lane*11 +: 11])
     ) u_lane (
       .clk        (clk),
       .rst_n      (unit_rst_n[RESET_LANE + lane]),
@@ -430,7 +435,8 @@ module blackbuck_cmd #(
   logic    core_idle;
 
   cmd_ctrl #(
-    .LANES (LANES)
+    .LANES           (LANES),
+    .LANE_CANDIDATES (LANE_CANDIDATES)
   ) u_ctrl (
     .clk               (clk),
     .rst_n             (unit_rst_n[RESET_CTRL]),

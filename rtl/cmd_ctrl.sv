@@ -1,5 +1,8 @@
 module cmd_ctrl #(
-  parameter int LANES = 3
+  parameter int LANES = 3,
+  // candidates each lane implements, 11 bits a lane from lane 0, by default
+  // all on lanes 0 and 1 and those without a model on the others
+  parameter logic [LANES*11-1:0] LANE_CANDIDATES = {LANES{11'h01f}} | (LANES*11)'({22{1'b1}})
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -56,7 +59,6 @@ module cmd_ctrl #(
 
   localparam int RANK_LATENCY = LANES + 4;
   localparam logic [3:0] NO_CAND = 4'hf;
-  localparam int MODEL_LANES = 2;
 
   typedef enum logic [2:0] {
     WAIT,
@@ -188,8 +190,10 @@ module cmd_ctrl #(
   logic [LANES-1:0]    plan_enable;
   logic                plan_model;
 
-  // lanes 0 and 1 alone have the cross-component path, so they take those
-  // candidates first and the other lanes take the rest in candidate order
+  // a lane takes only candidates of its set, the cross-component ones
+  // first, and the rest in candidate order
+  // with the sets of the top level this is the pick of the unrestricted
+  // plan, whose lanes 1 and 2 never reach beyond their sets
   always_comb begin
     pool = first_round ? remaining & 11'h01f : remaining;
     pick_mask = '0;
@@ -197,17 +201,15 @@ module cmd_ctrl #(
     pick_enable = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int cand = 4; cand >= 0; cand--) begin
-        if (pool[cand]) begin
+        if (pool[cand] && LANE_CANDIDATES[lane*11 + cand]) begin
           pick_cand[lane*4 +: 4] = 4'(cand);
           pick_enable[lane] = 1'b1;
         end
       end
-      if (lane < MODEL_LANES) begin
-        for (int cand = 10; cand >= 5; cand--) begin
-          if (pool[cand]) begin
-            pick_cand[lane*4 +: 4] = 4'(cand);
-            pick_enable[lane] = 1'b1;
-          end
+      for (int cand = 10; cand >= 5; cand--) begin
+        if (pool[cand] && LANE_CANDIDATES[lane*11 + cand]) begin
+          pick_cand[lane*4 +: 4] = 4'(cand);
+          pick_enable[lane] = 1'b1;
         end
       end
       if (pick_enable[lane]) begin

@@ -1,7 +1,7 @@
 module cmd_lane
   import cmd_pkg::*;
 #(
-  parameter bit MODEL = 1'b1
+  parameter logic [10:0] CANDIDATES = 11'h7ff
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -40,6 +40,14 @@ module cmd_lane
   localparam logic [1:0] KIND_ANGULAR = 2'd1;
   localparam logic [1:0] KIND_BILINEAR = 2'd2;
   localparam logic [1:0] KIND_CROSS = 2'd3;
+
+  // predictors of the candidates the lane implements
+  // only DM can ask for an angle other than 0
+  localparam bit USE_DC = CANDIDATES[CAND_DM] || CANDIDATES[CAND_DC];
+  localparam bit USE_ANGLE = CANDIDATES[CAND_DM];
+  localparam bit USE_BILINEAR = CANDIDATES[CAND_DM] || CANDIDATES[CAND_BI];
+  localparam bit USE_CROSS = |CANDIDATES[10:5];
+  localparam bit USE_WEIGHT = USE_ANGLE || USE_BILINEAR;
 
   typedef struct packed {
     logic [4:0] fraction0;
@@ -137,13 +145,15 @@ module cmd_lane
     kind = KIND_DC;
     case (in_cand)
       CAND_DM: begin
-        mode = (in_luma_mode > 6'd34) ? 6'd0 : in_luma_mode;
-        if (mode == 6'd0) begin
-          kind = KIND_DC;
-        end else if (mode == 6'd1) begin
-          kind = KIND_BILINEAR;
-        end else begin
-          kind = KIND_ANGULAR;
+        if (CANDIDATES[CAND_DM]) begin
+          mode = (in_luma_mode > 6'd34) ? 6'd0 : in_luma_mode;
+          if (mode == 6'd0) begin
+            kind = KIND_DC;
+          end else if (mode == 6'd1) begin
+            kind = KIND_BILINEAR;
+          end else begin
+            kind = KIND_ANGULAR;
+          end
         end
       end
       CAND_HOR: begin
@@ -158,13 +168,13 @@ module cmd_lane
         kind = KIND_BILINEAR;
       end
       CAND_TS, CAND_TS_L, CAND_TS_T, CAND_TS2, CAND_TS2_L, CAND_TS2_T: begin
-        kind = MODEL ? KIND_CROSS : KIND_DC;
+        kind = USE_CROSS ? KIND_CROSS : KIND_DC;
       end
       default: begin
         kind = KIND_DC;
       end
     endcase
-    d = (kind == KIND_ANGULAR) ? angle(mode) : 7'sd0;
+    d = (USE_ANGLE && kind == KIND_ANGULAR) ? angle(mode) : 7'sd0;
     vertical = kind != KIND_ANGULAR || mode >= 6'd18;
   end
 
@@ -172,7 +182,9 @@ module cmd_lane
   logic [1:0]          early_kind;
   logic                early_vertical;
   logic signed [11:0]  early_angle;
+  // verilator lint_off UNUSEDSIGNAL
   logic signed [11:0]  early_triple;
+  // verilator lint_on UNUSEDSIGNAL
   logic [1:0]          early_log2w;
   logic [1:0]          early_log2h;
 
@@ -210,8 +222,6 @@ module cmd_lane
   always_ff @(posedge clk) begin
     if (reload) begin
       index_vertical <= early_vertical;
-      index_angle <= early_angle;
-      index_double <= early_angle <<< 1;
       index_last_x <= 3'((4'd1 << early_log2w) - 4'd1);
     end
   end
@@ -225,8 +235,10 @@ module cmd_lane
   logic signed [11:0] next_step1;
   logic [4:0]         after_x;
   logic [4:0]         after_y;
+  // verilator lint_off UNUSEDSIGNAL
   logic signed [11:0] after_step0;
   logic signed [11:0] after_step1;
+  // verilator lint_on UNUSEDSIGNAL
 
   always_comb begin
     logic [1:0] move;
@@ -274,15 +286,36 @@ module cmd_lane
       next_x <= 5'd2;
       next_y <= 5'd0;
       next_term <= early_vertical ? 7'd68 : 7'd61;
-      next_step0 <= early_vertical ? early_angle : early_triple;
-      next_step1 <= early_vertical ? early_angle <<< 1 : early_angle <<< 2;
     end else begin
       next_x <= after_x;
       next_y <= after_y;
       next_term <= after_term;
-      next_step0 <= after_step0;
-      next_step1 <= after_step1;
     end
+  end
+
+  // steps of the lines, zero in a lane without DM
+  if (USE_ANGLE) begin : g_step
+    always_ff @(posedge clk) begin
+      if (reload) begin
+        index_angle <= early_angle;
+        index_double <= early_angle <<< 1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reload) begin
+        next_step0 <= early_vertical ? early_angle : early_triple;
+        next_step1 <= early_vertical ? early_angle <<< 1 : early_angle <<< 2;
+      end else begin
+        next_step0 <= after_step0;
+        next_step1 <= after_step1;
+      end
+    end
+  end else begin : g_no_step
+    assign index_angle = '0;
+    assign index_double = '0;
+    assign next_step0 = '0;
+    assign next_step1 = '0;
   end
 
   // index of the window on the broadcast
@@ -487,32 +520,38 @@ module cmd_lane
   logic [9:0] far [2][4];
   logic [4:0] weight [4];
 
-  assign bilinear = pass_kind == KIND_BILINEAR;
+  assign bilinear = USE_BILINEAR && pass_kind == KIND_BILINEAR;
 
   // each left entry of each plane has its own one-hot copy of the window row
   // the reset keeps synthesis from merging the copies
   for (genvar p = 0; p < 2; p++) begin : g_side
+    // verilator lint_off UNUSEDSIGNAL
     logic [RING*10-1:0] ring;
+    // verilator lint_on UNUSEDSIGNAL
 
     assign ring = (p == 0) ? local_cb : local_cr;
 
     for (genvar e = 0; e < 2; e++) begin : g_entry
-      logic [15:0] row;
+      if (USE_BILINEAR) begin : g_row
+        logic [15:0] row;
 
-      (* keep *)
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          row <= 16'd1;
-        end else if (bc_valid) begin
-          row <= 16'd1 << bc_y[4:1];
+        (* keep *)
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            row <= 16'd1;
+          end else if (bc_valid) begin
+            row <= 16'd1 << bc_y[4:1];
+          end
         end
-      end
 
-      always_comb begin
-        side[p][e] = 10'd0;
-        for (int k = 0; k < 16; k++) begin
-          side[p][e] = side[p][e] | ({10{row[k]}} & ring[(63 - 2*k - e)*10 +: 10]);
+        always_comb begin
+          side[p][e] = 10'd0;
+          for (int k = 0; k < 16; k++) begin
+            side[p][e] = side[p][e] | ({10{row[k]}} & ring[(63 - 2*k - e)*10 +: 10]);
+          end
         end
+      end else begin : g_no_row
+        assign side[p][e] = 10'd0;
       end
     end
   end
@@ -549,7 +588,9 @@ module cmd_lane
   logic [2:0]  b_scale;
   logic [9:0]  b_near [2][4];
   logic [9:0]  b_far [2][4];
+  // verilator lint_off UNUSEDSIGNAL
   logic [4:0]  b_weight [4];
+  // verilator lint_on UNUSEDSIGNAL
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -591,7 +632,7 @@ module cmd_lane
 
   always_ff @(posedge clk) begin
     if (a_start) begin
-      if (pass_kind == KIND_BILINEAR) begin
+      if (bilinear) begin
         operand_scale <= '{4'(pass_log2h) + 4'd2 + 4'(vertical_shift), 4'(pass_log2w) + 4'd2 + 4'(horizontal_shift)};
         operand_shift <= '{vertical_shift, horizontal_shift};
       end else begin
@@ -657,15 +698,20 @@ module cmd_lane
   logic [19:0] low [2][4];
   logic [19:0] high [2][4];
 
-  // each plane has its own copy of the weights
+  // each plane has its own copy of the weights, which are zero in a lane
+  // with neither DM nor BI
   for (genvar p = 0; p < 2; p++) begin : g_product_plane
     logic [19:0] weight_copy;
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (b_valid) begin
-        weight_copy <= {b_weight[3], b_weight[2], b_weight[1], b_weight[0]};
+    if (USE_WEIGHT) begin : g_weight
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (b_valid) begin
+          weight_copy <= {b_weight[3], b_weight[2], b_weight[1], b_weight[0]};
+        end
       end
+    end else begin : g_no_weight
+      assign weight_copy = '0;
     end
 
     for (genvar n = 0; n < 4; n++) begin : g_product
@@ -828,21 +874,25 @@ module cmd_lane
   // dc value, from the rings and the unit's shape
   logic [9:0] dc_value [2];
 
-  cmd_lane_dc u_dc (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .ring_cb  (local_cb),
-    .ring_cr  (local_cr),
-    .log2w    (in_log2w),
-    .log2h    (in_log2h),
-    .value_cb (dc_value[0]),
-    .value_cr (dc_value[1])
-  );
+  if (USE_DC) begin : g_dc_unit
+    cmd_lane_dc u_dc (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .ring_cb  (local_cb),
+      .ring_cr  (local_cr),
+      .log2w    (in_log2w),
+      .log2h    (in_log2h),
+      .value_cb (dc_value[0]),
+      .value_cr (dc_value[1])
+    );
+  end else begin : g_no_dc_unit
+    assign dc_value = '{10'd0, 10'd0};
+  end
 
   // cross-component prediction
   logic [39:0] cross_pred [2];
 
-  if (MODEL) begin : g_cross
+  if (USE_CROSS) begin : g_cross
     logic [109:0] in_model;
     logic [159:0] luma;
 
@@ -981,6 +1031,7 @@ module cmd_lane
   end
 
   // final prediction, each plane with its own copy of the kind
+  // kinds the lane never predicts fall back to the angular value
   logic [9:0] predicted [2][4];
 
   for (genvar p = 0; p < 2; p++) begin : g_predict_plane
@@ -996,10 +1047,10 @@ module cmd_lane
     for (genvar n = 0; n < 4; n++) begin : g_predict
       always_comb begin
         case (select)
-          KIND_DC:       predicted[p][n] = g_dc[p];
+          KIND_DC:       predicted[p][n] = USE_DC ? g_dc[p] : g_angular[p][n];
           KIND_ANGULAR:  predicted[p][n] = g_angular[p][n];
-          KIND_BILINEAR: predicted[p][n] = g_bilinear[p][n];
-          default:       predicted[p][n] = cross_pred[p][n*10 +: 10];
+          KIND_BILINEAR: predicted[p][n] = USE_BILINEAR ? g_bilinear[p][n] : g_angular[p][n];
+          default:       predicted[p][n] = USE_CROSS ? cross_pred[p][n*10 +: 10] : g_angular[p][n];
         endcase
       end
     end

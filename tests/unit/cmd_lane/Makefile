@@ -1,28 +1,35 @@
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/lane2/bench
+BUILD := $(ROOT)/build/lanes6/bench
 RTL := $(addprefix $(ROOT)/rtl/,cmd_pkg.sv cmd_lane_window.sv cmd_lane_dc.sv cmd_lane_cross.sv cmd_lane_satd.sv cmd_lane.sv)
 PYTHON ?= python3
 SEED ?= 1
-MODEL ?= 1
-CASES := $(BUILD)/cases_$(SEED)$(if $(QUICK),_quick)_model$(MODEL)
-OBJ := $(BUILD)/obj_model$(MODEL)
+# hexadecimal mask of the candidates the lane implements, CASES_SET those the cases ask for
+CANDIDATES ?= 7ff
+CASES_SET ?= $(CANDIDATES)
+CASES := $(BUILD)/cases_$(SEED)$(if $(QUICK),_quick)_$(CASES_SET)
+OBJ := $(BUILD)/obj_$(CANDIDATES)
 
-.PHONY: run all check clean
+.PHONY: run all outside clean
 
 run: $(OBJ)/Vtb_cmd_lane
-	$(PYTHON) cases.py generate $(CASES) --seed $(SEED) $(if $(QUICK),--quick) $(if $(filter 0,$(MODEL)),--no-cross)
+	$(PYTHON) cases.py generate $(CASES) --seed $(SEED) $(if $(QUICK),--quick) --candidates $(CASES_SET)
 	$(OBJ)/Vtb_cmd_lane +cases=$(CASES) $$(cat $(CASES)/counts)
 	$(PYTHON) cases.py check $(CASES)
 
-# both lane variants
+# the three lanes of the top level
 all:
-	$(MAKE) run MODEL=1
-	$(MAKE) run MODEL=0
+	$(MAKE) run CANDIDATES=7ff
+	$(MAKE) run CANDIDATES=546
+	$(MAKE) run CANDIDATES=01c
 
-$(OBJ)/Vtb_cmd_lane: $(RTL) tb_cmd_lane.sv
+# a lane asked for candidates outside its set must stop the bench
+outside:
+	! $(MAKE) run CANDIDATES=01c CASES_SET=7ff QUICK=1
+
+$(OBJ)/Vtb_cmd_lane: $(RTL) tb_cmd_lane.sv lane_candidate_check.sv
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDPARAM --top-module tb_cmd_lane -GMODEL=$(MODEL) \
-	  -Mdir $(OBJ) $(RTL) tb_cmd_lane.sv > $(BUILD)/verilator_model$(MODEL).log
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDPARAM --top-module tb_cmd_lane "-GCANDIDATES=11'h$(CANDIDATES)" \
+	  -Mdir $(OBJ) $(RTL) tb_cmd_lane.sv lane_candidate_check.sv > $(BUILD)/verilator_$(CANDIDATES).log
 
 clean:
-	rm -rf $(BUILD)/obj_model* $(BUILD)/cases_*
+	rm -rf $(BUILD)/obj_* $(BUILD)/cases_*

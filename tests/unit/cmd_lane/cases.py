@@ -176,12 +176,13 @@ def build(rng, passes, directory):
     return len(steps), len(rings), len(passes)
 
 
-def plan(rng, quick, cross):
+def plan(rng, quick, candidates):
     passes = []
+    implemented = [cand for cand in range(11) if candidates >> cand & 1]
 
     def add(unit, cand, luma_mode=None, model=None, enable=1):
-        if cand >= 5 and not cross:
-            cand = rng.randrange(5)
+        if cand not in implemented:
+            cand = rng.choice(implemented)
         left, above = rng.randrange(2), rng.randrange(2)
         if model is None:
             if rng.randrange(2):
@@ -285,12 +286,13 @@ def main():
     parser.add_argument("directory")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--quick", action="store_true")
-    parser.add_argument("--no-cross", action="store_true", help="no cross-component candidates, for MODEL = 0")
+    parser.add_argument("--candidates", type=lambda text: int(text, 16), default=0x7ff,
+                        help="mask of the candidates the lane implements, in hexadecimal")
     args = parser.parse_args()
     if args.command == "check":
         sys.exit(check(args.directory))
     rng = random.Random(args.seed)
-    steps, rings, count = build(rng, plan(rng, args.quick, not args.no_cross), args.directory)
+    steps, rings, count = build(rng, plan(rng, args.quick, args.candidates), args.directory)
     print(f"{count} passes, {steps} steps, {rings} rings")
 
 

@@ -1,5 +1,5 @@
 module tb_cmd_lane #(
-  parameter bit MODEL = 1'b1
+  parameter logic [10:0] CANDIDATES = 11'h7ff
 );
 
   localparam int RING_BITS = 1290;
@@ -35,7 +35,7 @@ module tb_cmd_lane #(
   logic [39:0]          fd_orig_cr;
 
   cmd_lane #(
-    .MODEL (MODEL)
+    .CANDIDATES (CANDIDATES)
   ) dut (.*);
 
   logic [STEP_BITS-1:0]   steps [1 << 17];
