@@ -11,8 +11,10 @@ module cmd_lane
   // verilator lint_off UNUSEDSIGNAL
   input  logic [109:0]       model,
   // verilator lint_on UNUSEDSIGNAL
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [RING*10-1:0] ring_cb,
   input  logic [RING*10-1:0] ring_cr,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic               bc_valid,
   input  logic               bc_first,
   input  logic               bc_last,
@@ -48,6 +50,10 @@ module cmd_lane
   localparam bit USE_BILINEAR = CANDIDATES[CAND_DM] || CANDIDATES[CAND_BI];
   localparam bit USE_CROSS = |CANDIDATES[10:5];
   localparam bit USE_WEIGHT = USE_ANGLE || USE_BILINEAR;
+
+  // ring fields read without an angle, R[-33] to R[33]
+  localparam int RING_LOW = USE_ANGLE ? 0 : 31;
+  localparam int RING_HIGH = USE_ANGLE ? RING - 1 : 97;
 
   typedef struct packed {
     logic [4:0] fraction0;
@@ -346,37 +352,44 @@ module cmd_lane
   logic [RING*10-1:0] local_cb;
   logic [RING*10-1:0] local_cr;
 
+  // a lane without DM keeps only the groups that its predictors read
   for (genvar g = 0; g < (RING + 3) / 4; g++) begin : g_ring
     localparam int FIRST = 4*g;
     localparam int COUNT = (RING - FIRST < 4) ? RING - FIRST : 4;
-    logic load_cb;
-    logic load_cr;
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        load_cb <= 1'b1;
-      end else begin
-        load_cb <= !bc_valid;
-      end
-    end
+    if (FIRST + COUNT > RING_LOW && FIRST <= RING_HIGH) begin : g_copy
+      logic load_cb;
+      logic load_cr;
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        load_cr <= 1'b1;
-      end else begin
-        load_cr <= !bc_valid;
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          load_cb <= 1'b1;
+        end else begin
+          load_cb <= !bc_valid;
+        end
       end
-    end
 
-    always_ff @(posedge clk) begin
-      if (load_cb) begin
-        local_cb[FIRST*10 +: COUNT*10] <= ring_cb[FIRST*10 +: COUNT*10];
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          load_cr <= 1'b1;
+        end else begin
+          load_cr <= !bc_valid;
+        end
       end
-      if (load_cr) begin
-        local_cr[FIRST*10 +: COUNT*10] <= ring_cr[FIRST*10 +: COUNT*10];
+
+      always_ff @(posedge clk) begin
+        if (load_cb) begin
+          local_cb[FIRST*10 +: COUNT*10] <= ring_cb[FIRST*10 +: COUNT*10];
+        end
+        if (load_cr) begin
+          local_cr[FIRST*10 +: COUNT*10] <= ring_cr[FIRST*10 +: COUNT*10];
+        end
       end
+    end else begin : g_unused
+      assign local_cb[FIRST*10 +: COUNT*10] = '0;
+      assign local_cr[FIRST*10 +: COUNT*10] = '0;
     end
   end
 
