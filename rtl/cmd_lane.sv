@@ -525,6 +525,7 @@ module cmd_lane
   end
 
   // stage b: entries and weights
+  // without an angle the far entry of a window has weight 0
   // bilinear takes the left entries R[-(y + 1)] and R[-(y + 2)] for its
   // horizontal part and the corner entries for the far ends
   logic       bilinear;
@@ -575,8 +576,10 @@ module cmd_lane
         near[p][n] = (bilinear && n >= 2) ? side[p][n - 2] : a_coarse[p][a_near[n]];
         if (bilinear) begin
           far[p][n] = (n < 2) ? pass_below[p] : pass_right[p];
-        end else begin
+        end else if (USE_ANGLE) begin
           far[p][n] = a_coarse[p][a_far[n]];
+        end else begin
+          far[p][n] = near[p][n];
         end
       end
       if (bilinear) begin
