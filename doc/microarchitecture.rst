@@ -206,7 +206,9 @@ stood at its pass's start.
 Each lane is built for a set of candidates, given by its parameter
 ``CANDIDATES`` with one bit for each candidate number, and leaves out the
 predictors that the set does not use. Only DM asks for an angle other than
-0, so a lane without DM has no line steps and no fractional weights.
+0, so a lane without DM has no line steps and no fractional weights, and
+it copies only the groups of ring entries that hold ``R[-33]`` to
+``R[33]``, the ones it reads.
 ``cmd_ctrl`` takes the same sets (parameter ``LANE_CANDIDATES``) and gives a
 lane only candidates of its set. With the sets below its plan is the one it
 would follow with unrestricted lanes, since that plan never gives lane 1 or
