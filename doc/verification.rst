@@ -236,3 +236,10 @@ end, so ``shift64[64]`` is element 2, as the mutated netlist of sign-off
 shows. Element 64 carries ``R[-1]`` into the first row of HOR in lane 1, and
 the same fault there fails the workload run. If the costing plan changes,
 the three lane mutants become reachable and must be read again.
+
+A later mutant run left one more survivor, bit 4 of a magnitude flipped in
+the term of bit 1 of a scale nibble in ``cmd_xform_quant``, which moves a
+level only next to a level step, so the first unit of ``random1`` now has a
+residual whose levels sit next to a step in every beat lane at QP 0, and
+``+test=random +seed=1`` fails with that fault in any of the four lanes and
+four nibbles.

@@ -29,7 +29,8 @@ CASES = {
                    goals=["dm_angular", "second", "win:5", "second_cc", "dm_angular", "win:9",
                           "second", "win:1"]),
     # random1's second CTU ends with a 32 x 32 unit at 1023 beside reconstructed zeros, so at QP 0 its DC
-    # levels reach the quantizer's limit, and its fixed splits give the 4 x 32 and 32 x 4 shapes
+    # levels reach the quantizer's limit, and its fixed splits give the 4 x 32 and 32 x 4 shapes, and its
+    # first unit, with no neighbours, puts levels next to a level step in every beat lane
     "random1": dict(seed=2001, ctus=[(0, 0), (1, 0)], partition="random", size_class=0,
                     content=["texture", "gradient", "edges", "extreme", "noise", "texture"],
                     config=m.Config(0, 64, 1024, 0x55354431, 0x665),
@@ -38,7 +39,7 @@ CASES = {
                     quadrants={(1, 0): [(0, 0, 4, 32), (4, 0, 4, 32), (8, 0, 8, 32), (16, 0, 16, 16), (16, 16, 16, 16)],
                                (1, 1): [(0, 0, 32, 4), (0, 4, 32, 4), (0, 8, 32, 8), (0, 16, 16, 16), (16, 16, 16, 16)],
                                (1, 2): QUARTERS, (1, 3): [(0, 0, 32, 32)]},
-                    unit_goals={(1, 16, 16): "flat:0", (1, 32, 16): "flat:0", (1, 48, 16): "flat:0",
+                    unit_goals={(0, 0, 0): "steps", (1, 16, 16): "flat:0", (1, 32, 16): "flat:0", (1, 48, 16): "flat:0",
                                 (1, 16, 32): "flat:0", (1, 16, 48): "flat:0", (1, 32, 32): "flat:1023"}),
     "random2": dict(seed=2002, ctus=[(28, 5), (29, 5)], partition="random", size_class=0,
                     content=["gradient", "edges", "texture", "extreme", "flat", "texture"],
@@ -313,6 +314,81 @@ def tie_j2(outcome):
     return best[outcome.first].j2 == best[outcome.second].j2
 
 
+# the quantizer forms abs(c) * QS as one shifted term per set bit of each scale nibble, and an error of
+# 32 << 4j in the term of bit 1 of nibble j moves the level only next to a level step
+def step_quantizer(log2w, log2h, qp):
+    qs = 19 + qp // 6 - ((log2w + log2h) >> 1)
+    scale = m.QS[qp % 6]
+    nibbles = [j for j in range(4) if (scale >> (4 * j)) & 2]
+    return qs, scale, nibbles
+
+
+def next_to_step(magnitude, qs, scale, nibbles):
+    product = magnitude * scale + (1 << qs) // 3
+    for j in nibbles:
+        error = 32 << (4 * j)
+        if magnitude & 16:
+            error = -error
+        if (product + error) >> qs == product >> qs:
+            return False
+    return bool(nibbles)
+
+
+def step_lanes(coefficients, log2w, log2h, qp):
+    qs, scale, nibbles = step_quantizer(log2w, log2h, qp)
+    covered = set()
+    for v, row in enumerate(coefficients):
+        for u, c in enumerate(row):
+            if next_to_step(abs(c), qs, scale, nibbles):
+                covered.add(("row", u % 4))
+                covered.add(("column", v % 4))
+    return covered
+
+
+def steps_met(predictions, orig, outcome, desc, qp):
+    log2w = desc.log2w + 2
+    log2h = desc.log2h + 2
+    covered = set()
+    for plane in (0, 1):
+        residual = m.subtract(orig[plane], predictions[outcome.winner][plane])
+        covered |= step_lanes(m.forward(residual, log2w, log2h), log2w, log2h, qp)
+    return covered == {(order, lane) for order in ("row", "column") for lane in range(4)}
+
+
+# the beat lane of a coefficient is its column or its row modulo 4, depending on the pass, so four
+# coefficients on the diagonal cover both, two in each plane. the smallest magnitudes next to a step,
+# and the last basis function peaking where the second is small, keep the residual inside the sample
+# range for one of the two signs
+def step_variants(rng, predictions, desc, qp):
+    log2w = desc.log2w + 2
+    log2h = desc.log2h + 2
+    qs, scale, nibbles = step_quantizer(log2w, log2h, qp)
+    magnitudes = [a for a in range(1, 32768) if next_to_step(a, qs, scale, nibbles)][:14]
+    if not magnitudes:
+        raise SystemExit(f"no coefficient of a {desc.width} x {desc.height} unit sits next to a step at QP {qp}")
+    cw = m.MATRIX[desc.width]
+    ch = m.MATRIX[desc.height]
+    base = predictions[min(predictions)]
+    last = (desc.height - 1, desc.width - 1)
+    for _ in range(40):
+        orig = []
+        for plane, positions in enumerate(([(0, 0), (2, 2)], [(1, 1), last])):
+            targets = []
+            for v, u in positions:
+                norm = sum(b * b for b in ch[v]) * sum(b * b for b in cw[u])
+                weight = rng.choice(magnitudes) * rng.choice((-1, 1)) * (1 << (log2w + log2h + 7)) / norm
+                targets.append((v, u, weight))
+            rows = []
+            for y in range(desc.height):
+                row = []
+                for x in range(desc.width):
+                    residual = sum(weight * ch[v][y] * cw[u][x] for v, u, weight in targets)
+                    row.append(m.clip1(base[plane][y][x] + round(residual + rng.uniform(-0.5, 0.5))))
+                rows.append(row)
+            orig.append(rows)
+        yield orig
+
+
 def meets(goal, outcome, luma_mode):
     kind, _, value = goal.partition(":")
     if kind == "win":
@@ -418,13 +494,21 @@ def luma_mode_for(rng, goal):
 
 def search(rng, goal, predictions, duplicate, template, desc, config):
     planes = list(predictions.values())
-    if goal not in ("tie", "extreme") and not goal.startswith("flat:") and all(p == planes[0] for p in planes):
+    if goal not in ("tie", "extreme", "steps") and not goal.startswith("flat:") and all(p == planes[0] for p in planes):
         goal = "any"
     chosen = None
-    for orig in orig_variants(rng, goal, predictions, template, desc.width, desc.height):
+    if goal == "steps":
+        variants = step_variants(rng, predictions, desc, config.quantizer())
+    else:
+        variants = orig_variants(rng, goal, predictions, template, desc.width, desc.height)
+    for orig in variants:
         outcome = m.decide_unit(predictions, duplicate, orig[0], orig[1],
                                 desc.log2w + 2, desc.log2h + 2, config)
-        if meets(goal, outcome, desc.luma_mode):
+        if goal == "steps":
+            met = steps_met(predictions, orig, outcome, desc, config.quantizer())
+        else:
+            met = meets(goal, outcome, desc.luma_mode)
+        if met:
             return goal, True, orig, outcome
         if chosen is None:
             chosen = (orig, outcome)
@@ -497,6 +581,9 @@ def generate(name, case):
                 predictions, duplicate = m.unit_predictions(desc, ring_set, models, unit_luma, config)
                 template = m.downsample(unit_luma)
                 goal, met, orig, outcome = search(rng, goal, predictions, duplicate, template, desc, config)
+                if goal == "steps" and not met:
+                    raise SystemExit(f"{name}: no content of the unit at ({x0}, {y0}) of CTU {ctu_x} "
+                                     "puts levels next to a step in every lane")
                 for y in range(height):
                     cb[uy + y][ux:ux + width] = orig[0][y]
                     cr[uy + y][ux:ux + width] = orig[1][y]
