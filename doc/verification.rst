@@ -234,8 +234,11 @@ held high                                   index 0, which restarts a block sum 
 The mutant report counts the elements of an unpacked array from the far
 end, so ``shift64[64]`` is element 2, as the mutated netlist of sign-off
 shows. Element 64 carries ``R[-1]`` into the first row of HOR in lane 1, and
-the same fault there fails the workload run. If the costing plan changes,
-the three lane mutants become reachable and must be read again.
+the same fault there fails the workload run. The lanes are now built for
+their candidate sets (``CANDIDATES`` of ``cmd_lane``), which leaves out the
+DC unit of lane 2, the far ring entries of lanes 1 and 2 and the paths
+that only DM and BI read. Whether any logic of the three lane mutants is
+left in the netlist has not been checked; the next mutant run will show.
 
 A later mutant run left one more survivor, bit 4 of a magnitude flipped in
 the term of bit 1 of a scale nibble in ``cmd_xform_quant``, which moves a
