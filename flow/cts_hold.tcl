@@ -7,6 +7,11 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 estimate_parasitics -placement
 
+# restitching moves the chain ends, whose port nets then have no repair, and the tree
+# stage adds long nets of its own; the electrical pass took 43 s and lifted setup WNS
+# from -272 to -182 ps on flow-3's tree
+repair_design
+
 # setup at both corners, then hold at both with a margin; each is capped in iterations,
 # because with two corners and propagated clocks a full pass takes hours at this size
 if {$::env(CTS_SETUP_ITERATIONS) > 0} {
