@@ -103,15 +103,21 @@ $(FLOW)/7_repair.odb: $(FLOW)/repair.sum
 repair: $(FLOW)/7_repair.odb
 
 # clock trees, with timing repaired at both corners
-# (the tree and restitching first, then repair on it, so that a repair change keeps the tree)
+# (the tree and restitching first, then setup and hold repair on it, so that a repair change keeps the tree)
 $(FLOW)/cts_tree.sum: $(FLOW)/7_repair.odb FORCE
 	$(STAMP) flow/cts.tcl flow/restitch.tcl flow/common.tcl $(FLOW)/7_repair.odb constraints/func.sdc section:$(CONFIG):repair section:$(CONFIG):clock\ tree
 
 $(FLOW)/8_cts_tree.odb: $(FLOW)/cts_tree.sum
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/8_cts_tree.log
 
-$(FLOW)/cts.sum: $(FLOW)/8_cts_tree.odb FORCE
-	$(STAMP) flow/cts_hold.tcl flow/common.tcl $(FLOW)/8_cts_tree.odb constraints/func.sdc section:$(CONFIG):repair section:$(CONFIG):clock\ tree
+$(FLOW)/cts_setup.sum: $(FLOW)/8_cts_tree.odb FORCE
+	$(STAMP) flow/cts_setup.tcl flow/common.tcl $(FLOW)/8_cts_tree.odb constraints/func.sdc section:$(CONFIG):repair section:$(CONFIG):clock\ tree
+
+$(FLOW)/8_cts_setup.odb: $(FLOW)/cts_setup.sum
+	$(OPENROAD) flow/cts_setup.tcl 2>&1 | tee $(LOGS)/8_cts_setup.log
+
+$(FLOW)/cts.sum: $(FLOW)/8_cts_setup.odb FORCE
+	$(STAMP) flow/cts_hold.tcl flow/common.tcl $(FLOW)/8_cts_setup.odb constraints/func.sdc section:$(CONFIG):repair section:$(CONFIG):clock\ tree
 
 $(FLOW)/8_cts.odb: $(FLOW)/cts.sum
 	$(OPENROAD) flow/cts_hold.tcl 2>&1 | tee $(LOGS)/8_cts.log
