@@ -1,4 +1,6 @@
 source flow/common.tcl
+# common.tcl sets the stages' thread count, and detailed routing has its own
+set_thread_count $::env(ROUTE_THREADS)
 read_stage_corners 9_grt
 read_guides $flow/9_grt.guide
 set reports $flow/reports
