@@ -25,7 +25,9 @@ foreach layer {M5 M6} {
 add_pdn_stripe -grid core -layer M7 -width $::env(M7_WIDTH) -spacing [spacing M7] \
   -pitch $::env(M7_PITCH) -offset $::env(M7_OFFSET) -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# a full via stack under each M5 strap at every rail blocks the M3 tracks beneath it, which left
+# M3 over capacity at 4,364 cells of the placed design (repair-7), so each stack is two cuts wide
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 
 # the default via array between M6 and M7 breaks the cut spacing of the deck
