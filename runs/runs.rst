@@ -22,6 +22,7 @@ repair-5  5e08e53  placed and repaired               -0.231    -74.1     not run
 flow-2    2eb6609  clock trees, hold, global route   -0.365    -160.9    -0.189     10,787    not run  65,640
 repair-6  df4a724  placed and repaired               -0.012    -0.044    not run    not run   not run  60,619
 bench-3   b937694  testbench, mutants                n/a       n/a       n/a        n/a       n/a      n/a
+flow-3    df4a724  clock trees, hold, global route   -0.245    -51.5     -0.174     27,460    not run  64,954
 repair-7  c584ccc  placed and repaired               -0.032    -0.349    not run    not run   not run  56,782
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 

@@ -108,9 +108,10 @@ Each stage writes a database under `build/flow` (or `FLOW_DIR`) and reruns
 only when the content of its inputs changes: `make synth`, `floorplan`,
 `macros`, `pins`, `pdn`, `place`, `repair` (scan stitching, electrical and
 setup repair), `cts` (clock trees, SRAM clocks on the register tree, the
-`clk_reg` tree balanced to `clk`, chains restitched by clock arrival, hold
-repair at both corners), `grt` (global route and repair on its
-parasitics), `route` (detailed route and fill), `final` (views and the
+`clk_reg` tree balanced to `clk` and chains restitched by clock arrival,
+then electrical and setup repair with the tree at the slow corner, then
+hold repair at both corners), `grt` (global route; repair on its
+parasitics behind `GRT_REPAIR`), `route` (detailed route and fill), `final` (views and the
 merged GDS). `make signoff` rebuilds all of them and runs the project's own
 checks (scan shift simulation on the final netlist, four-state simulation,
 floorplan, grid share and SLVT share) and then every check of
