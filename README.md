@@ -8,40 +8,43 @@ reconstruction and decision east. It is one flat level, `blackbuck_cmd`, in
 ASAP7 on a seven-layer stack (M1 to M7), with 22 SRAM macros, for 1,050 MHz
 at the SS corner.
 
-![Placement density after repair, run repair-5](runs/repair-5.png)
+![Placement density after repair, run repair-7](runs/repair-7.png)
 
 **Status: not signed off.** The RTL is complete at full size and passes
-every testbench run against the reference model, with 99.97% line and
-99.78% branch coverage. The design is synthesized, placed on its floorplan and
-repaired at the SS corner. One placement of the RTL of 5bd8f71 met the 5%
-margin (WNS -43.2 ps, repair-4); the current RTL misses it at -231 ps
-(repair-5), and the throughput budgets are missed by three to seven times. The flow has stages up to the GDS; the first pass
-through them (flow-1) reached global routing on an earlier netlist, which
-was stopped unfinished, so there is no routed database or GDS yet. The open
-items are listed below and in `signoff/pending`.
+every testbench run against the reference model. The design is
+synthesized, placed on its floorplan and repaired, and its placed timing
+at the SS corner is within the 5% margin on the current RTL (WNS -31.7 ps,
+repair-7) and on the one before it (-12.3 ps, repair-6). The throughput
+budgets are missed by three to seven times, and the design is 1.4 times
+the size bar. The clock tree stages and global route have run on three
+databases (flow-2 to flow-4), and the first two found causes of routing
+overflow that the later ones remove, so there is no detailed route, GDS or
+full sign-off run yet. The open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.231 ns, TNS -74.1 ns, 876 endpoints (current RTL); WNS -0.043 ns, TNS -2.5 ns, 183 endpoints on 5bd8f71 | repair-5, repair-4 |
-| Register clock, SS, `func` | 1.904 ns, met | +0.362 ns | repair-4 |
-| 8x8 pair, longest interval | 192 cycles | 581 (mean 524) | bench-2 |
-| 16x16 pair, longest interval | 768 cycles | 2,814 (mean 2,685.6) | bench-2 |
-| 32x32 pair, longest interval | 3,072 cycles | 21,853 (mean 21,340) | bench-2 |
-| Testbench, 11 runs against the model | all pass | all pass | bench-2 |
-| Line and branch coverage | 90% each | 99.97% and 99.78% | bench-2 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | bench-2 |
-| Instances | about 50,000 (locked size bar 150,000) | 234,038 after synthesis | repair-5 |
-| Macros | 22, 19,663 um2 | 22, 19,663 um2 | repair-5 |
-| Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.0% | repair-5 |
-| Outline | 1.4:1, long side east-west | 425.6 x 304.0 um, 1.400 | repair-5 |
-| Keep-out, north-east corner | 14% of the outline, cells and M1 to M5 | 14.0% | repair-5 |
+| Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.032 ns, TNS -0.35 ns (current RTL); WNS -0.012 ns, TNS -0.044 ns on the RTL before | repair-7, repair-6 |
+| Register clock, SS, `func` | 1.904 ns, met | +0.345 ns | repair-7 |
+| Core clock, SS, after the clock tree and its repair | as above | WNS -0.088 ns, TNS -2.2 ns, placement parasitics | flow-4 |
+| 8x8 pair, longest interval | 192 cycles | 585 (mean 528) | bench-3 |
+| 16x16 pair, longest interval | 768 cycles | 2,818 (mean 2,689.6) | bench-3 |
+| 32x32 pair, longest interval | 3,072 cycles | 21,869 (mean 21,356) | bench-3 |
+| Testbench, 11 runs against the model | all pass | all pass | bench-3 |
+| Line and branch coverage | 90% each | 99.97% and 99.78% on the RTL of cfd0fe5, not run since | bench-2 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | bench-3 |
+| Instances | about 50,000 (locked size bar 150,000) | 209,242 after synthesis | repair-7 |
+| Macros | 22, 19,663 um2 | 22, 19,663 um2 | repair-7 |
+| Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.0% | repair-7 |
+| Outline | 1.4:1, long side east-west | 412.4 x 294.6 um, 1.400 | repair-7 |
+| Keep-out, north-east corner | 14% of the outline, cells and M1 to M5 | 14.0% | repair-7 |
 | Static IR drop per rail | 2.5% | 2.42%, hand estimate of the M5 and M7 straps, edge-fed | place-1 |
-| Grid share of M7 and M6 tracks | 25% and 15% | 21.9% and 12.6% | repair-5 |
-| SLVT share | 32% of cells | 0.5% after repair | repair-5 |
-| Scan | 16 chains, each in one clock domain | 15 chains of 3,019 on `clk`, one of 171 on `clk_reg`; shift simulation passes | flow-1 |
-| Clock trees | built, balanced between `clk` and `clk_reg` | mean arrival 739.5 and 732.9 ps at SS | flow-1 |
+| Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | repair-7 |
+| SLVT share | 32% of cells | 0.3% after repair | repair-7 |
+| Scan | 16 chains, each in one clock domain | 15 chains of up to 3,084 flops on `clk`, one of 171 on `clk_reg` | repair-7 |
+| Clock trees | built, balanced between `clk` and `clk_reg` | mean arrival 658.0 and 661.5 ps at SS | flow-4 |
 | No shape on M8, M9 or their vias | none | the stack has no such layers; no GDS yet | flow-1 |
 
 Runs are described in `runs/`, one record each, with the commit they ran
@@ -49,29 +52,27 @@ on. The targets that a later run replaced are kept in the records.
 
 ## What is open
 
-- Placed timing misses the 5% margin. The remaining paths are spread over
-  the transform, the model and the lanes; each is a control register
-  reaching many data registers over a large area, or a product or sort
-  that needs one more stage. The records of repair-1 to repair-5 list
-  them by group. repair-4 and repair-5 differ by 190 ps for RTL that
-  differs only in register copies, so the margin is not yet robust to a
-  new placement.
+- No detailed route, GDS or full sign-off run exists. flow-2 found the
+  macro columns at mid-width blocking the flow from the lanes to the
+  transform, and the macros moved. flow-3 found M3 blocked under every M5
+  strap by the grid's full via stacks, and the stacks are now two cuts
+  wide, which cut the overflow of a placed database from 6,987 to 1,106.
+  flow-5 runs on both fixes.
+- Hold at the FF corner still fails after the tree's hold repair (about
+  -170 ps), on SRAM write data, on paths between clock-gate branches and on
+  the AXI inputs. The clock gates' branches arrive over about 200 ps at the
+  slow corner, and the free registers are on a separate branch.
 - The transform path still takes about 410 cycles of an 8x8 unit against
   the 100 that the budget leaves it: sixteen passes on one engine of 16
   multipliers need 256 cycles alone. Costing takes about 110 cycles
   against the plan's 60, because the lanes' pipelines grew to meet the
   clock. A 32x32 unit takes four feed passes.
-- The design is about 4.6 times the planned instance count. The lanes'
+- The design is about 4.2 times the planned instance count. The lanes'
   extra stages, ring copies and select copies, added to meet the clock,
-  took each lane from about 47,000 to 66,000 cells.
-- The first pass through the back end (flow-1) built the clock trees,
-  restitched the chains by clock arrival, repaired hold with 45,245
-  buffers; its global route, congested by them, was stopped unfinished
-  after 70 minutes. Detailed routing, the GDS and the
-  full sign-off run have not run. Hold at the fast corner still fails on
-  the scan input ports and on SRAM write data.
+  keep lane 0 at about 66,000 cells; lanes 1 and 2 are now built for their
+  candidates only.
 - Look-ahead costing is not built; units run strictly one after another.
-- The RTL is not frozen: the timing paths above still call for changes.
+- The RTL is not frozen, and coverage has not run on the current RTL.
 
 ## Repository
 
