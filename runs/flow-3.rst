@@ -50,7 +50,7 @@ then ``repair_timing -setup``, slow corner alone       1,290 s   -151.6 ps   -2.
 =====================================================  ========  ==========  =======
 
 Both steps now run in the clock tree stages (commits 773c2f5 and e050092),
-between the tree and hold repair. On repair-7's database they took setup
+between the tree and hold repair. On repair-7's database (flow-4) they took setup
 after the tree from -282.7 to -89.6 ps (TNS -0.67 ns) in about ten minutes,
 and hold repair then left -87.6 ps, TNS -2.2 ns and a hold WNS of -167.6 ps.
 
@@ -88,7 +88,7 @@ stacks two cuts wide (``-max_columns 2``)          2,925,229  0         1,106
 =================================================  =========  ========  =======
 
 Routability-driven placement gained 9%, the narrow stacks 84%, so the grid
-now uses two-cut stacks, and a new pass (flow-4)
+now uses two-cut stacks, and a new pass (flow-5)
 starts from the grid stage with them. The drop through the narrower stacks
 is not estimated by the project's hand estimate, which models the straps
 only; sign-off's ``ir`` check on a routed database will judge it.
