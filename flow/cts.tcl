@@ -77,10 +77,24 @@ dict for {inst net} $macro_clocks {
     }
   }
   if {$best eq ""} {
-    set best $net
+    error "cts: no register leaf of [$net getName] for [$inst getName]"
   }
-  [$inst findITerm $::env(MACRO_CLOCK_PIN)] connect $best
-  puts "cts: [$inst getName] clocked from [$best getName], [format %.1f [microns $best_distance]] um from its driver"
+
+  # a buffer of its own beside the pin, fed from the net ahead of the leaf: hung on the leaf
+  # itself, five SRAMs shared one leaf up to 79 um away and their clocks arrived 147 ps after
+  # it at the FF corner (flow-4)
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]_clock
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)] $name]
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set macro_net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  [$inst findITerm $::env(MACRO_CLOCK_PIN)] connect $macro_net
+  puts "cts: [$inst getName] clocked by $name from [$parent getName], ahead of [$best getName] [format %.1f [microns $best_distance]] um away"
 }
 
 # port budgets follow the built tree
