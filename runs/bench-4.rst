@@ -31,4 +31,4 @@ a machine running a layout pass beside it.
 Four mutants survived: the CTU read retry (``rec_hit``) and the idle SATD
 operand, both read in the verification plan, and two new lane sites, an
 element of lane 1's Cb window shift register and the ring copy of group 9
-in lane 2. The quantizer survivor of bench-3 is caught.
+in lane 2. The quantizer mutant of bench-3 is not among the survivors.

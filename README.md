@@ -32,9 +32,9 @@ full sign-off run yet. The open items are listed below and in
 | 8x8 pair, longest interval | 192 cycles | 585 (mean 528) | bench-3 |
 | 16x16 pair, longest interval | 768 cycles | 2,818 (mean 2,689.6) | bench-3 |
 | 32x32 pair, longest interval | 3,072 cycles | 21,869 (mean 21,356) | bench-3 |
-| Testbench, 11 runs against the model | all pass | all pass | bench-3 |
+| Testbench, 11 runs against the model | all pass | all pass | bench-4 |
 | Line and branch coverage | 90% each | 99.97% and 99.78% on the RTL of cfd0fe5, not run since | bench-2 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 | bench-3 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | bench-4 |
 | Instances | about 50,000 (locked size bar 150,000) | 209,242 after synthesis | repair-7 |
 | Macros | 22, 19,663 um2 | 22, 19,663 um2 | repair-7 |
 | Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.0% | repair-7 |
