@@ -246,3 +246,28 @@ level only next to a level step, so the first unit of ``random1`` now has a
 residual whose levels sit next to a step in every beat lane at QP 0, and
 ``+test=random +seed=1`` fails with that fault in any of the four lanes and
 four nibbles.
+
+The mutant run on the lanes built for their candidate sets left two new
+survivors besides the ``rec_hit`` retry and the idle SATD operand. Each was
+injected into a copy of the RTL, and no port output of the eleven runs
+changed in any cycle.
+
+==========================================  =====================================================
+Mutant                                      Why no run can catch it
+==========================================  =====================================================
+``cmd_lane_window``, lane 1 Cb, bit 8 of    The element carries ``R[-34]`` or ``R[30]`` only into
+``shift64`` element 31 (reported as         entry 7 of the coarse windows with select 3 and 11.
+``shift64[35]``)                            Lane 1 predicts from the window only for HOR, whose
+                                            windows start at ``61 - y``, so select 3 comes only
+                                            with rows 30 and 31, which read entries 9 and 10,
+                                            and select 11 never comes.
+``cmd_lane``, lane 2 Cb ring load of group  The rings change only during a gather or a reset,
+9 stuck at 1                                and a pass starts only after cycles without a
+                                            window, in which the copy is loaded in any case.
+==========================================  =====================================================
+
+A monitor of the ring ports over the eleven runs found ring changes only
+in cycles without a window, except at the start of a core reset in the
+reset runs, after which the reset itself loads every copy. The injection
+was seen to reach lane 1, since the same fault on element 64 fails the
+workload run.
