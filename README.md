@@ -16,10 +16,11 @@ synthesized, placed on its floorplan and repaired, and its placed timing
 at the SS corner is within the 5% margin on the current RTL (WNS -31.7 ps,
 repair-7) and on the one before it (-12.3 ps, repair-6). The throughput
 budgets are missed by three to seven times, and the design is 1.4 times
-the size bar. The clock tree stages and global route have run on three
-databases (flow-2 to flow-4), and the first two found causes of routing
-overflow that the later ones remove, so there is no detailed route, GDS or
-full sign-off run yet. The open items are listed below and in
+the size bar. The clock tree stages and global route have run on four
+databases (flow-2 to flow-5). The first two found causes of routing
+overflow that the later ones remove, and flow-5 brought the overflow of a
+one-iteration global route from 27,460 to 3,042. There is no detailed
+route, GDS or full sign-off run yet. The open items are listed below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -28,7 +29,8 @@ full sign-off run yet. The open items are listed below and in
 | --- | --- | --- | --- |
 | Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.032 ns, TNS -0.35 ns (current RTL); WNS -0.012 ns, TNS -0.044 ns on the RTL before | repair-7, repair-6 |
 | Register clock, SS, `func` | 1.904 ns, met | +0.345 ns | repair-7 |
-| Core clock, SS, after the clock tree and its repair | as above | WNS -0.088 ns, TNS -2.2 ns, placement parasitics | flow-4 |
+| Core clock, SS, after the clock tree and its repair | as above | WNS -0.093 ns, TNS -3.6 ns, placement parasitics | flow-5 |
+| Hold, FF, after the clock tree and its repair | met | WNS -0.102 ns, placement parasitics | flow-5 |
 | 8x8 pair, longest interval | 192 cycles | 585 (mean 528) | bench-3 |
 | 16x16 pair, longest interval | 768 cycles | 2,818 (mean 2,689.6) | bench-3 |
 | 32x32 pair, longest interval | 3,072 cycles | 21,869 (mean 21,356) | bench-3 |
@@ -44,7 +46,7 @@ full sign-off run yet. The open items are listed below and in
 | Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | repair-7 |
 | SLVT share | 32% of cells | 0.3% after repair | repair-7 |
 | Scan | 16 chains, each in one clock domain | 15 chains of up to 3,084 flops on `clk`, one of 171 on `clk_reg` | repair-7 |
-| Clock trees | built, balanced between `clk` and `clk_reg` | mean arrival 658.0 and 661.5 ps at SS | flow-4 |
+| Clock trees | built, balanced between `clk` and `clk_reg` | mean arrival 658.2 and 661.5 ps at SS | flow-5 |
 | No shape on M8, M9 or their vias | none | the stack has no such layers; no GDS yet | flow-1 |
 
 Runs are described in `runs/`, one record each, with the commit they ran
@@ -57,11 +59,12 @@ on. The targets that a later run replaced are kept in the records.
   transform, and the macros moved. flow-3 found M3 blocked under every M5
   strap by the grid's full via stacks, and the stacks are now two cuts
   wide, which cut the overflow of a placed database from 6,987 to 1,106.
-  flow-5 runs on both fixes.
-- Hold at the FF corner still fails after the tree's hold repair (about
-  -170 ps), on SRAM write data, on paths between clock-gate branches and on
-  the AXI inputs. The clock gates' branches arrive over about 200 ps at the
-  slow corner, and the free registers are on a separate branch.
+  flow-5 runs on both fixes; what overflow is left lies mostly south of the
+  above-row buffers and west of the keep-out.
+- Hold at the FF corner still fails after the tree's hold repair
+  (-101.7 ps in flow-5), on paths between branches of the clock tree. The
+  clock gates' branches arrive over about 200 ps at the slow corner, and
+  the free registers are on a separate branch.
 - The transform path still takes about 410 cycles of an 8x8 unit against
   the 100 that the budget leaves it: sixteen passes on one engine of 16
   multipliers need 256 cycles alone. Costing takes about 110 cycles
