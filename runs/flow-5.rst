@@ -67,4 +67,6 @@ trial beside the stage (33 s):
 Against 27,460 for the same trial on flow-3, the overflow fell ninefold, and
 M3 is clear. What is left lies mostly in the north-middle of the core,
 south of the above-row buffers and west of the keep-out (x = 140 to 220 um,
-y = 180 to 260 um). GRT_STATUS
+y = 180 to 260 um). The stage's own global route, with ten congestion
+iterations, was still running at the end of the session and was stopped,
+so detailed routing was not started.

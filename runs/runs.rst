@@ -26,6 +26,7 @@ flow-3    df4a724  clock trees, hold, global route   -0.245    -51.5     -0.174 
 repair-7  c584ccc  placed and repaired               -0.032    -0.349    not run    not run   not run  56,782
 flow-4    e050092  clock trees with setup repair     -0.088    -2.2      -0.168     not run   not run  60,916
 bench-4   0ea3942  testbench, mutants                n/a       n/a       n/a        n/a       n/a      n/a
+flow-5    0ea3942  clock trees, repair, hold, GRT    -0.093    -3.6      -0.102     3,042     not run  60,780
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 and
