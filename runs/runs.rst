@@ -29,9 +29,11 @@ bench-4   0ea3942  testbench, mutants                n/a       n/a       n/a    
 flow-5    0ea3942  clock trees, repair, hold, GRT    -0.093    -3.6      -0.102     3,042     not run  60,780
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
-Area is the placed standard cells and macros. The slack of flow-1 and
-flow-2 is with propagated clocks after the tree, their hold at the FF
-corner; flow-2 runs on the database of repair-5 and its overflow is that
-of global route after the tree. The global route of flow-1 was stopped
-unfinished after 70 minutes. repair-1
-includes the global route of its database (no overflow).
+Area is the placed standard cells and macros. The slack of flow-1 to
+flow-5 is with propagated clocks after the tree, their hold at the FF
+corner. flow-2 runs on the database of repair-5, flow-3 on repair-6, flow-4
+and flow-5 on repair-7's netlist. The overflow of flow-2 is that of a
+global route with two congestion iterations after the tree, that of flow-3
+and flow-5 of one iteration. The global route of flow-1 was stopped
+unfinished after 70 minutes. repair-1 includes the global route of its
+database (no overflow).
