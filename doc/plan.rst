@@ -294,6 +294,11 @@ where the macros' pins already crowd the routing, and it is the grid's main
 risk. Sign-off's ``ir`` check gives the final figure once the design is
 routed.
 
+Each M5 strap joins the M2 rails through a via stack of two cuts at every
+crossing rather than one across the strap's whole width. The full stacks
+blocked every M3 track beneath the straps, and global routing of the placed
+design overflowed there (run flow-3).
+
 Port timing budgets
 -------------------
 
