@@ -21,7 +21,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all platform synth floorplan macros pins pdn place repair cts grt route eco final check-floorplan check-floorplan-bad \
-	ir-estimate scan scan-cases signoff signoff-validate signoff-bench signoff-early model-check xprop ci clean FORCE
+	ir-estimate scan scan-cases signoff check-final signoff-full signoff-validate signoff-bench signoff-early model-check xprop ci clean FORCE
 
 all: place
 
@@ -204,9 +204,13 @@ check-floorplan-bad: platform
 
 # full sign-off from a clean checkout: the layout to GDS, the project's own checks, then every check of signoff
 signoff: $(FLOW)/final.gds
-	$(MAKE) scan xprop check-floorplan-bad
+	$(MAKE) -j 4 scan xprop check-floorplan-bad check-final signoff-full
+
+check-final: $(FLOW)/final.odb
 	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/final.odb --floorplan $(FLOW)/3_macros.odb
-	signoff run signoff/blackbuck_cmd.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
+
+signoff-full: $(FLOW)/final.gds
+	signoff run signoff/blackbuck_cmd.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 ir-estimate:
 	$(PYTHON) scripts/ir_estimate.py

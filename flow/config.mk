@@ -110,14 +110,18 @@ export GRT_SETUP_ITERATIONS = 0
 export GRT_HOLD_ITERATIONS = 1000
 
 # detailed routing
-export ROUTE_THREADS = 12
+export ROUTE_THREADS = 14
 export SIGNOFF_JOBS = 4
-export ROUTE_ITERATIONS = 20
+export ROUTE_ITERATIONS = 10
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 export GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # eco
+# off (0 and 0) in flow-7: the stage then passes the routed database on. Run to its detailed route
+# on flow-6's global-route database, the hold repair added 11,646 buffers (hold -109.4 to -71.5 ps
+# at FF with global-route parasitics) and changed 23,212 nets, whose detailed route would not
+# have ended within the session after the three-hour route
 export ECO_HOLD_MARGIN_PS = 10
-export ECO_HOLD_ITERATIONS = 6000
+export ECO_HOLD_ITERATIONS = 0
 export ECO_SETUP_ITERATIONS = 0

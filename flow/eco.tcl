@@ -14,6 +14,13 @@ set block [ord::get_db_block]
 # timing repair on the routed database: the last hold and setup misses are mended here with
 # buffers and sizing, then only the nets that changed are routed again; the other wires stay
 
+# with both repairs off the stage passes the routed database on unchanged
+if {$::env(ECO_HOLD_ITERATIONS) == 0 && $::env(ECO_SETUP_ITERATIONS) == 0} {
+  puts "eco: no repair asked for; the routed database goes on as it is"
+  write_stage 11_eco
+  exit
+}
+
 # the fill goes, so that new cells find room; it comes back at the end
 remove_fillers
 
@@ -48,6 +55,10 @@ proc snapshot {block} {
 }
 lassign [snapshot $block] nets_before insts_before
 
+# the repair itself runs on placement parasitics: on global-route parasitics every buffer reroutes
+# its nets at once, and on flow-6's routed database 100 iterations of hold repair had not ended
+# after 6 minutes, against about 0.2 s an iteration on placement parasitics in the tree stage
+estimate_parasitics -placement
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) \
   -max_iterations $::env(ECO_HOLD_ITERATIONS)
@@ -55,7 +66,22 @@ if {$::env(ECO_SETUP_ITERATIONS) > 0} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
     -max_iterations $::env(ECO_SETUP_ITERATIONS)
 }
+# only new and resized cells are legalized: every other cell is locked where the route left it,
+# so that its wires stay valid, and placed again afterwards
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $insts_before $name]} continue
+  if {[dict get $insts_before $name] ne "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "eco: [llength $locked] unchanged cells locked for the legalization"
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental -allow_congestion
 
 # a net whose pins changed, or that reaches a cell that moved or changed its master, loses its
@@ -92,7 +118,33 @@ foreach name [dict keys $changed] {
 }
 puts "eco: $moved instances new, moved or resized; [dict size $changed] nets changed, $destroyed of them lose their wires"
 
-detailed_route -output_drc $reports/11_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# the router can stop on a pin without an access point on a net that the repair did not touch;
+# that net loses its wires too and the route runs once more
+proc eco_route {reports} {
+  detailed_route -output_drc $reports/11_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
+if {[catch {eco_route $reports} message]} {
+  puts "eco: the detailed route stopped: $message"
+  set again 0
+  foreach word [regexp -all -inline {[^\s{}()]+} $message] {
+    set net [$block findNet $word]
+    if {$net eq "NULL"} {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr again
+    }
+  }
+  if {$again == 0} {
+    error "eco: no net named in the router's message; nothing to route again"
+  }
+  puts "eco: $again more nets lose their wires, and the route runs again"
+  eco_route $reports
+}
 check_antennas -report_file $reports/11_eco_antenna.rpt
 
 source flow/fill.tcl

@@ -4,10 +4,14 @@ related_clocks = [["clk", "clk_reg"]]
 # about 270,000 cells and 46,000 flops after routing, four to five times the planned size, so every tool gets four times its time-out
 patience = 4
 
+# the flow's build folder; another pass is judged with -D flow=build/NAME
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
