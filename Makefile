@@ -202,6 +202,9 @@ check-floorplan-bad: platform
 	  grep "^FAIL  $${name%%_*} " $(LOGS)/$$name.log || { echo "$$case was not rejected by its check"; exit 1; }; \
 	done
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a run that moves them
+SIGNOFF_FLAGS ?=
+
 # full sign-off from a clean checkout: the layout to GDS, the project's own checks, then every check of signoff
 signoff: $(FLOW)/final.gds
 	$(MAKE) -j 4 scan xprop check-floorplan-bad check-final signoff-full
@@ -210,7 +213,7 @@ check-final: $(FLOW)/final.odb
 	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/final.odb --floorplan $(FLOW)/3_macros.odb
 
 signoff-full: $(FLOW)/final.gds
-	signoff run signoff/blackbuck_cmd.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/full
+	signoff run signoff/blackbuck_cmd.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS)
 
 ir-estimate:
 	$(PYTHON) scripts/ir_estimate.py

@@ -61,6 +61,19 @@ output_ns = [0.0, 0.860]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# output bits that the interface defines as 0 (doc/interface.rst): coef_info's bits 1:0 (a beat
+# starts at a multiple of four levels) and 15:13, the decision's bits 15:12, and the AXI responses,
+# which are always OKAY
+[[allow]]
+what = "constant_output"
+names = ["coef_info[0]", "coef_info[1]", "coef_info[13]", "coef_info[14]", "coef_info[15]", "dec_data[12]", "dec_data[13]", "dec_data[14]", "dec_data[15]", "s_axi_bresp", "s_axi_rresp"]
+reason = "the interface fixes these bits at 0: coef_info 1:0 and 15:13, the decision's 15:12, and OKAY on every AXI response"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[29]", "desc_data[30]", "desc_data[31]"]
+reason = "the descriptor's bits 31:29 are reserved and the block ignores them (doc/interface.rst)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
