@@ -30,6 +30,8 @@ flow-5    0ea3942  tree stages, GRT; DR stopped      -0.093    -3.6      -0.102 
 bench-5   566b132  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 flow-6    ec3bdbc  tree stages, GRT, DR unfinished   -0.200    -4.4      -0.077     672       1,206    60,787
 freeze-1  57dd776  RTL freeze                        n/a       n/a       n/a        n/a       n/a      n/a
+flow-7    4fe11bf  DR to 892 violations, no DB       n/a       n/a       n/a        672       892      60,787
+bench-6   ed1b490  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -42,6 +44,10 @@ the global route stage's three iterations. The DRC column of flow-6 is the
 detailed router's violation count after its ninth iteration of 20, when
 the session ended (136,715 after the first); flow-5's
 detailed route stopped in its first iteration on SRAM pins off the routing
-grid. freeze-1's commit is that of the frozen RTL. The global route of flow-1 was stopped
+grid. freeze-1's commit is that of the frozen RTL. flow-7 routes flow-6's
+global-route database (its overflow and area are flow-6's; its timing was
+not measured again) and counts 892 violations after iteration 10 of the
+detailed route, when the fill stopped the stage before the database was
+written. bench-6 runs on the first RTL change after the freeze. The global route of flow-1 was stopped
 unfinished after 70 minutes. repair-1 includes the global route of its
 database (no overflow).

@@ -12,14 +12,17 @@ at the SS corner.
 
 **Status: not signed off.** The RTL is complete at full size, passes
 every testbench run against the reference model with 99.97% line and
-99.79% branch coverage, and is frozen (freeze-1). The design is
+99.79% branch coverage, and is frozen (freeze-1), with one change since,
+for the clock-gate enables that set the worst setup paths (bench-6). The design is
 synthesized, placed on its floorplan and repaired; placed timing at the SS
 corner was within the 5% margin on repair-7 (WNS -31.7 ps) and is not on
 the latest placement (flow-6, -107.9 ps). The clock tree stages and
 global route run through, and flow-6 is the first pass whose detailed
 route runs on past its first iteration: the router no longer stops at the
-SRAM pins, which now sit on the routing grid. Its detailed route was in its tenth of 20 iterations, with
-1,206 violations, when the session ended (flow-6), so there is still no
+SRAM pins, which now sit on the routing grid. flow-7 took that route to
+892 violations in three hours, all but three of them in one patch of
+about 25 um square where the cells are densest; the fill then stopped the
+stage before the database was written (fixed), so there is still no
 routed database, GDS or full sign-off run. The
 throughput budgets are missed by three to seven times, and the design is
 1.4 times the size bar. The open items are listed below and in
@@ -36,9 +39,9 @@ throughput budgets are missed by three to seven times, and the design is
 | 8x8 pair, longest interval | 192 cycles | 585 (mean 528) | bench-3 |
 | 16x16 pair, longest interval | 768 cycles | 2,818 (mean 2,689.6) | bench-3 |
 | 32x32 pair, longest interval | 3,072 cycles | 21,869 (mean 21,356) | bench-3 |
-| Testbench, 11 runs against the model | all pass | all pass | bench-4 |
-| Line and branch coverage | 90% each | 99.97% and 99.79% | bench-5 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | bench-5 |
+| Testbench, 11 runs against the model | all pass | all pass | bench-6 |
+| Line and branch coverage | 90% each | 99.97% and 99.79% | bench-6 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | bench-6 |
 | Instances | about 50,000 (locked size bar 150,000) | 209,242 after synthesis | repair-7 |
 | Macros | 22, 19,663 um2 | 22, 19,663 um2 | repair-7 |
 | Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.0% | repair-7 |
@@ -50,7 +53,7 @@ throughput budgets are missed by three to seven times, and the design is
 | Scan | 16 chains, each in one clock domain | 15 chains of up to 3,084 flops on `clk`, one of 171 on `clk_reg` | repair-7 |
 | Clock trees | built, balanced between `clk` and `clk_reg` | mean arrival 666.8 and 670.0 ps at SS | flow-6 |
 | Global route | no overflow | 672 on 263 edges after three congestion iterations, mostly single clock nets whose wider rule the router dropped | flow-6 |
-| Detailed route, M2 to M7 | no violation, no open | not finished: 136,715 violations after the first of 20 iterations, 1,206 after the ninth, when the session ended | flow-6 |
+| Detailed route, M2 to M7 | no violation, no open | 892 violations after iteration 10 (136,715 after the first), all but three in one 25 um square; the database was lost when the fill stopped the stage | flow-7 |
 | RTL freeze | declared, coverage in CI | RTL of 57dd776; outline 412.398 x 294.570 um (121,480 um2) as a goal | freeze-1 |
 | No shape on M8, M9 or their vias | none | the stack has no such layers; no GDS yet | flow-1 |
 
@@ -59,8 +62,16 @@ on. The targets that a later run replaced are kept in the records.
 
 ## What is open
 
-- No pass has finished detailed routing, so there is no GDS, final
+- No pass has written a routed database, so there is no GDS, final
   netlist or full sign-off run, and `make signoff` has not run end to end.
+  flow-7's detailed route ended at 892 violations, nearly all in one
+  patch at x 150 to 175 um and y 200 to 225 um, where cells fill 76% of
+  the area with 212 clock-tree buffers among them; the fill then stopped
+  on the missing SLVT and RVT fillers (now listed) before the database
+  was written, and the route stage now saves the wires ahead of the fill.
+  The detailed route takes three hours at fourteen threads and 33 GB, so
+  a pass from a clean checkout to sign-off does not yet fit in one
+  session.
   flow-2 and flow-3 found causes of global route overflow (macro columns at
   mid-width, full via stacks under the M5 straps), both fixed. flow-5's
   detailed route stopped at once because no SRAM pin lay on a routing
@@ -74,6 +85,9 @@ on. The targets that a later run replaced are kept in the records.
   enable logic travels across the core, and the gate's clock arrives
   about 180 ps before its registers'. Repair on the global route's
   parasitics (`GRT_REPAIR`) and the ECO stage's setup repair are off.
+  The RTL change of bench-6 keeps the registers behind the latest
+  enables ungated and shortens the transform engine's start enable; its
+  effect on placed and routed timing is not measured yet.
 - Hold at the FF corner still fails after the tree's hold repair
   (-77.1 ps in flow-6, 15,213 hold buffers). The branches of the clock
   tree, one for each clock gate, arrive over about 180 ps at the slow
@@ -137,10 +151,13 @@ then electrical and setup repair with the tree at the slow corner, then
 hold repair at both corners), `grt` (global route; repair on its
 parasitics behind `GRT_REPAIR`), `route` (detailed route and fill), `eco`
 (hold and setup repair on the routed database, changed nets routed again;
-not run yet), `final` (views and the merged GDS). `make signoff` rebuilds all of them and runs the project's own
+run to its route on flow-6's global-route database, and off in flow-7),
+`final` (views and the merged GDS). `make signoff` rebuilds all of them and runs the project's own
 checks (scan shift simulation on the final netlist, four-state simulation,
-floorplan, grid share and SLVT share) and then every check of
-`signoff run signoff/blackbuck_cmd.toml`. `make scan`, `make scan-cases`,
+floorplan, grid share and SLVT share) beside every check of
+`signoff run signoff/blackbuck_cmd.toml`, which reads the build folder
+given as `FLOW_DIR` (`-D flow=...`); `SIGNOFF_FLAGS=--record` writes the
+run's figures to `runs/signoff.csv`. `make scan`, `make scan-cases`,
 `make check-floorplan` and `make ir-estimate` run single checks.
 
 The block is flat, so no flat-timing script across levels is needed. The
