@@ -99,16 +99,6 @@ synchronized reset is low. A gate whose enable starts at 0 would otherwise
 stay closed through the reset, and its registers would keep their start
 values.
 
-Synthesis gives each register enable of at least the flow's minimum width
-its own gate. Registers marked ``(* ungated *)`` in the RTL keep their
-enable as a load multiplexer instead: those that load on the transform
-engine's start and those that load on ``coef_ready`` or ``dec_ready``. A
-gate sits near the root of its branch, and in flow-6 its clock arrived
-about 180 ps before its registers', which those late enables could not
-meet; at a register's D pin they have that time back. The change is after
-the RTL freeze and its effect on placed and routed timing is not
-measured yet.
-
 Resets
 ------
 
