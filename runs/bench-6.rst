@@ -37,3 +37,12 @@ RTL bench cannot see: in the synthesized netlist all 355 marked flops are
 clocked by ``clk`` directly and no gate enable depends on ``coef_ready``
 or ``dec_ready``. Gate-level simulation, equivalence and the layout of
 this RTL have not run yet.
+
+The change is not in main. Synthesized with it, the design is larger by
+about 50 um2, and the floorplan, which derives the outline from the
+synthesized area, drew 412.78 x 294.84 um in place of the frozen
+412.398 x 294.570 um; the M7 straps moved with it, and the CI run of the
+change failed at the floorplan check, whose power sources no longer
+matched the strap ends that sign-off is given. It was taken out again
+(commit 7d760f6) and waits on branch ``icg-proto`` for a pass whose
+floorplan keeps the outline of the freeze.

@@ -12,8 +12,7 @@ at the SS corner.
 
 **Status: not signed off.** The RTL is complete at full size, passes
 every testbench run against the reference model with 99.97% line and
-99.79% branch coverage, and is frozen (freeze-1), with one change since,
-for the clock-gate enables that set the worst setup paths (bench-6). The design is
+99.79% branch coverage, and is frozen (freeze-1). The design is
 synthesized, placed on its floorplan and repaired; placed timing at the SS
 corner was within the 5% margin on repair-7 (WNS -31.7 ps) and is not on
 the latest placement (flow-6, -107.9 ps). The clock tree stages and
@@ -39,9 +38,9 @@ throughput budgets are missed by three to seven times, and the design is
 | 8x8 pair, longest interval | 192 cycles | 585 (mean 528) | bench-3 |
 | 16x16 pair, longest interval | 768 cycles | 2,818 (mean 2,689.6) | bench-3 |
 | 32x32 pair, longest interval | 3,072 cycles | 21,869 (mean 21,356) | bench-3 |
-| Testbench, 11 runs against the model | all pass | all pass | bench-6 |
-| Line and branch coverage | 90% each | 99.97% and 99.79% | bench-6 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | bench-6 |
+| Testbench, 11 runs against the model | all pass | all pass | bench-4 |
+| Line and branch coverage | 90% each | 99.97% and 99.79% | bench-5 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | bench-5 |
 | Instances | about 50,000 (locked size bar 150,000) | 209,242 after synthesis | repair-7 |
 | Macros | 22, 19,663 um2 | 22, 19,663 um2 | repair-7 |
 | Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.0% | repair-7 |
@@ -85,9 +84,13 @@ on. The targets that a later run replaced are kept in the records.
   enable logic travels across the core, and the gate's clock arrives
   about 180 ps before its registers'. Repair on the global route's
   parasitics (`GRT_REPAIR`) and the ECO stage's setup repair are off.
-  The RTL change of bench-6 keeps the registers behind the latest
-  enables ungated and shortens the transform engine's start enable; its
-  effect on placed and routed timing is not measured yet.
+  An RTL change that keeps the registers behind the latest enables
+  ungated and shortens the transform engine's start enable passes the
+  bench, coverage and mutants (bench-6), but is not in main: the
+  floorplan derives the outline from the synthesized area, so the
+  change moved the outline and the power grid's strap ends (the floorplan
+  check failed in CI). It waits on branch `icg-proto` for a pass with
+  the outline fixed at the freeze; its effect on timing is not measured.
 - Hold at the FF corner still fails after the tree's hold repair
   (-77.1 ps in flow-6, 15,213 hold buffers). The branches of the clock
   tree, one for each clock gate, arrive over about 180 ps at the slow
