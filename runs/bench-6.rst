@@ -44,5 +44,5 @@ synthesized area, drew 412.78 x 294.84 um in place of the frozen
 412.398 x 294.570 um; the M7 straps moved with it, and the CI run of the
 change failed at the floorplan check, whose power sources no longer
 matched the strap ends that sign-off is given. It was taken out again
-(commit 7d760f6) and waits on branch ``icg-proto`` for a pass whose
-floorplan keeps the outline of the freeze.
+(commit 7d760f6); it stays in the history for a pass whose floorplan
+keeps the outline of the freeze.

@@ -89,8 +89,8 @@ on. The targets that a later run replaced are kept in the records.
   bench, coverage and mutants (bench-6), but is not in main: the
   floorplan derives the outline from the synthesized area, so the
   change moved the outline and the power grid's strap ends (the floorplan
-  check failed in CI). It waits on branch `icg-proto` for a pass with
-  the outline fixed at the freeze; its effect on timing is not measured.
+  check failed in CI). It stays in the history (ed1b490, taken out by
+  7d760f6) for a pass with the outline fixed at the freeze; its effect on timing is not measured.
 - Hold at the FF corner still fails after the tree's hold repair
   (-77.1 ps in flow-6, 15,213 hold buffers). The branches of the clock
   tree, one for each clock gate, arrive over about 180 ps at the slow
