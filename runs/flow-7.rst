@@ -63,6 +63,20 @@ clean. The next pass should spread the tree's buffers and the
 hold buffers there (placement padding on the clock buffers before the
 tree stage's legalization, or a partial placement blockage over the
 patch), and judge it by the cell density of that square before routing.
+Of the square's 258 buffers of four, eight and twelve drive strengths,
+about 170 are the tree's own (``clkbuf_*``), the upper levels of many
+clock gates' branches, which the tree builder puts near the middle of
+each branch's registers. A
+trial that padded all 5,788 tree buffers of flow-6's tree database by two
+sites on each side and legalized again left the square at 473.5 um2
+(474.3 before): legalization moves cells too little to thin the square,
+so the fix belongs to global placement or the tree's own placement.
+
+.. image:: flow-7.png
+   :alt: flow-7's 892 remaining route violations (red) on the die, with the SRAMs
+
+The picture is drawn by ``scripts/drc_map.py`` from the router's report
+and flow-6's placed DEF.
 
 The stage then placed the fill and stopped::
 
