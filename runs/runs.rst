@@ -32,6 +32,7 @@ flow-6    ec3bdbc  tree stages, GRT, DR unfinished   -0.200    -4.4      -0.077 
 freeze-1  57dd776  RTL freeze                        n/a       n/a       n/a        n/a       n/a      n/a
 flow-7    4fe11bf  DR to 892 violations, no DB       n/a       n/a       n/a        672       892      60,787
 bench-6   ed1b490  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
+repair-8  ed1b490  placed and repaired               -0.070    -3.0      not run    not run   not run  56,810
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -48,6 +49,7 @@ grid. freeze-1's commit is that of the frozen RTL. flow-7 routes flow-6's
 global-route database (its overflow and area are flow-6's; its timing was
 not measured again) and counts 892 violations after iteration 10 of the
 detailed route, when the fill stopped the stage before the database was
-written. bench-6 runs on the first RTL change after the freeze. The global route of flow-1 was stopped
+written. bench-6 and repair-8 run on the first RTL change after the freeze,
+which is not in main (bench-6). The global route of flow-1 was stopped
 unfinished after 70 minutes. repair-1 includes the global route of its
 database (no overflow).
