@@ -163,5 +163,10 @@ given as `FLOW_DIR` (`-D flow=...`); `SIGNOFF_FLAGS=--record` writes the
 run's figures to `runs/signoff.csv`. `make scan`, `make scan-cases`,
 `make check-floorplan` and `make ir-estimate` run single checks.
 
+The detailed route (`make route`) takes about three hours at fourteen
+threads and 33 GB at its peak (flow-7), so it needs a machine of at least
+48 GB with nothing large beside it; the stages before it take about two
+hours at four threads (flow-6).
+
 The block is flat, so no flat-timing script across levels is needed. The
 SDC sets no clock slew limit, so no own clock-slew check is needed either.
