@@ -59,18 +59,18 @@ square holds 2,800 cells of 474 um2, 76% of its area (57%, 51% and 63% in
 squares of the same size to its south, east and west), among them 212
 BUFx12, the clock tree's buffer, 788 BUFx2 and 654 scan flops. The
 violations lie where the cells are densest; elsewhere the route is
-clean. The next pass should spread the tree's buffers and the
-hold buffers there (placement padding on the clock buffers before the
-tree stage's legalization, or a partial placement blockage over the
-patch), and judge it by the cell density of that square before routing.
+clean.
+
 Of the square's 258 buffers of four, eight and twelve drive strengths,
 about 170 are the tree's own (``clkbuf_*``), the upper levels of many
 clock gates' branches, which the tree builder puts near the middle of
-each branch's registers. A
-trial that padded all 5,788 tree buffers of flow-6's tree database by two
-sites on each side and legalized again left the square at 473.5 um2
-(474.3 before): legalization moves cells too little to thin the square,
-so the fix belongs to global placement or the tree's own placement.
+each branch's registers. A trial that padded all 5,788 tree buffers of
+flow-6's tree database by two sites on each side and legalized again
+left the square at 473.5 um2 (474.3 before): legalization moves cells too
+little to thin the square. The next pass should thin it at global
+placement (a partial placement blockage or a lower density over the
+square) or in the tree's own placement, and judge the change by the cell
+area of that square before routing.
 
 .. image:: flow-7.png
    :alt: flow-7's 892 remaining route violations (red) on the die, with the SRAMs
@@ -99,8 +99,8 @@ The ECO stage is off in this pass (``ECO_HOLD_ITERATIONS`` and
 ``ECO_SETUP_ITERATIONS`` 0) and passes the routed database on. Its first
 run, on flow-6's global-route database with the detailed route left out,
 showed what it would do: on the global route's parasitics 100 iterations
-of hold repair had not ended after 6 minutes, since every buffer reroutes
-its nets at once; on placement parasitics, as the stage now repairs, it
+of hold repair had not ended after 6 minutes (on those parasitics each
+change is routed again at once); on placement parasitics, as the stage now repairs, it
 added 11,646 hold buffers in about 10 minutes and took hold at FF from
 -109.4 to -71.5 ps (global-route parasitics, before and after), with
 266,131 unchanged cells locked so that the legalization moved only the
