@@ -65,8 +65,9 @@ on. The targets that a later run replaced are kept in the records.
   netlist or full sign-off run, and `make signoff` has not run end to end.
   flow-7's detailed route ended at 892 violations, nearly all in one
   patch at x 150 to 175 um and y 200 to 225 um, where cells fill 76% of
-  the area with 212 clock-tree buffers among them; the fill then stopped
-  on the missing SLVT and RVT fillers (now listed) before the database
+  the area with about 170 clock-tree buffers among them; the fill then stopped
+  on a missing SLVT filler (the fillers of all
+  three implants are now listed) before the database
   was written, and the route stage now saves the wires ahead of the fill.
   The detailed route takes three hours at fourteen threads and 33 GB, so
   a pass from a clean checkout to sign-off does not yet fit in one
