@@ -114,6 +114,20 @@ Sign-off
 Not run: with no routed database there is no final database or GDS, and
 ``make signoff`` was not started.
 
+Ahead of the route, some of sign-off's checks ran on flow-6's
+global-route database in its place (``-D flow=`` a folder whose
+``final.odb`` is ``9_grt.odb``, with ``--only``: not a sign-off run, and
+its figures are not the final database's). equiv (176 s), crossings
+(191 s), placement (43 s) and macros (301 s) passed every item of their
+own; sign-off then asked for their pending rows to go, which stay until a
+final database exists. structure named 13 constant outputs and 3 unread
+inputs, all bits that the interface fixes or reserves, which the
+configuration now allows with reasons. grid found 113,842 supply pins of
+late cells on no net; the route stage joins every cell's supplies again
+after the fill, which has not yet run on a routed database. The timing checks (slack, clocks, electrical, corners,
+parasitics) stop with "extraction found no routed net" on an unrouted
+database. The run's log is not committed.
+
 Global route trial
 ------------------
 
