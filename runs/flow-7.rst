@@ -126,7 +126,15 @@ configuration now allows with reasons. grid found 113,842 supply pins of
 late cells on no net; the route stage joins every cell's supplies again
 after the fill, which has not yet run on a routed database. The timing checks (slack, clocks, electrical, corners,
 parasitics) stop with "extraction found no routed net" on an unrouted
-database. The run's log is not committed.
+database. gatesim (2,035 s) passed every bench run from four starts on
+the synthesized netlist and on the global-route netlist. rtl (2,031 s)
+proved the clocks, edges, resets and sets of all 46,136 registers equal
+to the RTL, but stayed open: 1,367 registers of the RTL found no partner
+in the netlist, whose 457 unpartnered registers carry synthesis names
+(for instance the read-address registers that synthesis makes for the
+inferred memories), and so 9,638 registers' next states, 304 SRAM inputs
+and ``dec_data[15:12]`` were not matched. Those names have to survive
+synthesis before the check can close. The run's log is not committed.
 
 Global route trial
 ------------------
