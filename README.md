@@ -91,7 +91,10 @@ on. The targets that a later run replaced are kept in the records.
   floorplan derives the outline from the synthesized area, so the
   change moved the outline and the power grid's strap ends (the floorplan
   check failed in CI). It stays in the history (ed1b490, taken out by
-  7d760f6) for a pass with the outline fixed at the freeze; its effect on timing is not measured.
+  7d760f6) for a pass with the outline fixed at the freeze. Placed and
+  repaired with ideal clocks it ends at -69.5 ps against flow-6's
+  -115.9 ps (repair-8), its worst paths now into the ungated `units_sent`
+  count; its effect after the tree is not measured.
 - Hold at the FF corner still fails after the tree's hold repair
   (-77.1 ps in flow-6, 15,213 hold buffers). The branches of the clock
   tree, one for each clock gate, arrive over about 180 ps at the slow
