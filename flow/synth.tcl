@@ -43,6 +43,9 @@ yosys dfflegalize -cell {$_SDFFCE_PP0P_} x -cell {$_SDFFCE_PP1P_} x -cell {$_DFF
 yosys dfflegalize -cell {$_DFFE_PP_} x -cell {$_DFF_P_} x
 yosys opt_merge
 yosys opt_clean
+# registers marked ungated in the RTL keep their enable as a multiplexer, because it arrives
+# too late for a gate, whose clock pin sits about 180 ps ahead of the flops in the tree
+yosys dffunmap -ce-only a:ungated %ci1:+\[Q\]
 yosys clockgate -pos $::env(CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # register names survive into the netlist for equivalence

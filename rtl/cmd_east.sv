@@ -6,6 +6,7 @@ module cmd_east (
   input  logic         cw_buffer,
   input  logic [7:0]   cw_address,
   input  logic [127:0] cw_data,
+  (* ungated *)
   output logic [8:0]   coef_read_pointer,
   input  logic         tw_enable,
   input  logic         tw_plane,
@@ -28,6 +29,7 @@ module cmd_east (
   output logic         dec_valid,
   input  logic         dec_ready,
   output logic [31:0]  dec_data,
+  (* ungated *)
   output logic [31:0]  units_sent
 );
 
@@ -163,20 +165,30 @@ module cmd_east (
   );
 
   // level stream state
+  // registers marked ungated load on a handshake with coef_ready or dec_ready, which arrive
+  // late from the ports, so synthesis gives them a load multiplexer instead of a clock gate
+  // (the output data registers are marked at the top, whose port names they keep)
   logic         coef_active;
   logic         coef_buffer;
   logic [2:0]   coef_size;
+  (* ungated *)
   logic [7:0]   coef_address;
+  (* ungated *)
   logic [7:0]   coef_index;
   logic         coef_all_read;
   logic         coef_request;
   logic         coef_landing;
+  (* ungated *)
   logic [127:0] coef_word;
   logic         coef_word_valid;
   logic         coef_half;
+  (* ungated *)
   logic [6:0]   coef_word_position;
+  (* ungated *)
   logic         coef_word_plane;
+  (* ungated *)
   logic         coef_word_last_plane;
+  (* ungated *)
   logic         coef_word_last_unit;
   logic         coef_out_valid;
 

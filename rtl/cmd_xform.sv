@@ -1333,6 +1333,24 @@ module cmd_xform
     end
   end
 
+  // pass of the vector at the head of the ring
+  // the engine's ready depends on it and enables the engine's clock gates, so the
+  // read is made a cycle early into a register, with this cycle's record write forwarded
+  logic [3:0] head_slot_next;
+  logic [3:0] head_offset;
+  logic [1:0] head_pass;
+
+  assign head_slot_next = (!rst_n || ring_change) ? 4'd0 : ring_started[3:0] + 4'(engine_start);
+  assign head_offset = head_slot_next - record_slot;
+
+  always_ff @(posedge clk) begin
+    if (record_write && (head_offset == 4'd0 || (record_tile && head_offset < 4'd4))) begin
+      head_pass <= record_pass;
+    end else begin
+      head_pass <= vector_pass[head_slot_next];
+    end
+  end
+
   // registered read requests
   beat_t      request_kind;
   logic [2:0] request_beat;
@@ -1712,7 +1730,7 @@ module cmd_xform
     .tile_lanes  (r2_lanes),
     .start       (engine_start),
     .start_group (4'((ring_started << ring_log2n) >> 2)),
-    .start_pass  (vector_pass[ring_started[3:0]]),
+    .start_pass  (head_pass),
     .start_log2n (engine_ring_log2n),
     .start_tag   (vector_tag[ring_started[3:0]]),
     .start_block (vector_block[ring_started[3:0]]),

@@ -94,6 +94,8 @@ module cmd_xform_engine (
   end
 
   // issue counters
+  // registers marked ungated load on the vector start, which comes late from the
+  // ring control, so synthesis gives them a load multiplexer instead of a clock gate
   logic       busy;
   logic [1:0] pass;
   logic [2:0] log2n;
@@ -101,6 +103,7 @@ module cmd_xform_engine (
   logic [1:0] block;
   logic       inverse;
   logic [2:0] group;
+  (* ungated *)
   logic [1:0] chunk;
   logic [2:0] last_group;
   logic [1:0] last_chunk;
@@ -146,6 +149,7 @@ module cmd_xform_engine (
   assign ready = (!busy || (issue_last && !held_ahead)) && !quant_ahead;
 
   // ready within the next three cycles, counted down from the vector's issue cycles
+  (* ungated *)
   logic [4:0] remaining;
 
   always_ff @(posedge clk) begin
@@ -212,8 +216,11 @@ module cmd_xform_engine (
   logic       term_inverse [4];
 
   for (genvar m = 0; m < 4; m++) begin : g_operand
+    (* ungated *)
     logic [2:0] size;
+    (* ungated *)
     logic [3:0] slot;
+    (* ungated *)
     logic       direction;
 
     (* keep *)
@@ -238,9 +245,13 @@ module cmd_xform_engine (
   logic [7:0] coefficient_index [4];
 
   for (genvar l = 0; l < 4; l++) begin : g_index
+    (* ungated *)
     logic       direction;
+    (* ungated *)
     logic [1:0] size;
+    (* ungated *)
     logic [2:0] position;
+    (* ungated *)
     logic [1:0] step;
 
     (* keep *)
