@@ -29,7 +29,6 @@ module cmd_east (
   output logic         dec_valid,
   input  logic         dec_ready,
   output logic [31:0]  dec_data,
-  (* ungated *)
   output logic [31:0]  units_sent
 );
 
@@ -85,8 +84,11 @@ module cmd_east (
 
   // unit counter
   // the counter clears from a local register of the reset, so the unit's reset copy,
-  // which reaches every register of the unit, does not drive its clock gate enable
+  // which reaches every register of the unit, does not drive its clock gate enable;
+  // it counts a beat one cycle after the handshake, from a register, because dec_ready
+  // arrives late from the port and would otherwise meet the count's carry chain
   logic sent_reset_n;
+  logic dec_fire_q;
 
   always_ff @(posedge clk) begin
     sent_reset_n <= rst_n;
@@ -94,8 +96,16 @@ module cmd_east (
 
   always_ff @(posedge clk) begin
     if (!sent_reset_n) begin
+      dec_fire_q <= 1'b0;
+    end else begin
+      dec_fire_q <= dec_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!sent_reset_n) begin
       units_sent <= '0;
-    end else if (dec_fire) begin
+    end else if (dec_fire_q) begin
       units_sent <= units_sent + 32'd1;
     end
   end
