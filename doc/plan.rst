@@ -167,7 +167,11 @@ core of 294 x 210 um (61,740 um2, 52.1%). Any margin that the floorplan
 leaves around the core adds to the die. Sign-off's ``utilisation_pct``
 divides by the whole core and reads about 44.8% for the same design. The
 project's floorplan check computes the defined figure, and the outline
-joins the limits as a goal on ``die_area_um2`` at RTL freeze.
+joins the limits as a goal on ``die_area_um2`` at RTL freeze. From the
+freeze on, the floorplan takes the frozen outline (412.398 x 294.570 um)
+instead of sizing it from the netlist, so that a later netlist keeps the
+power grid and the pin places. Its utilization must then stay within one
+point of 52%, which the floorplan check enforces.
 
 The keep-out is a rectangle at the north-east corner for the chip's process
 monitor. It has the core's aspect, with each side 0.374 (the square root

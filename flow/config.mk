@@ -26,6 +26,8 @@ export PORT_BUFFER = BUFx2_ASAP7_75t_L A Y
 
 # floorplan
 export ASPECT = 1.4
+# outline at the RTL freeze, sized for 52% by the plan's definition (freeze-1)
+export DIE_SIZE = 412.398 294.570
 export UTILIZATION = 0.52
 export KEEPOUT_SHARE = 0.14
 export KEEPOUT_LAYERS = M1 M2 M3 M4 M5

@@ -119,28 +119,14 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# utilization counts over the core less the keep-out, because no cell can go there
-set aspect $::env(ASPECT)
+# the outline stays at the one sized at the RTL freeze, so that a later netlist keeps the
+# power grid and pin places; the utilization below must stay within a point of the plan's
 set margin $::env(CORE_MARGIN)
 set side [expr {sqrt($::env(KEEPOUT_SHARE))}]
-set needed [expr {($cell_area + $macro_area) / $::env(UTILIZATION)}]
-set low 10.0
-set high 2000.0
-while {$high - $low > 0.001} {
-  set height [expr {($low + $high) / 2}]
-  set width [expr {$aspect * $height}]
-  set free [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($side * $width - $margin) * ($side * $height - $margin)}]
-  if {$free < $needed} {
-    set low $height
-  } else {
-    set high $height
-  }
-}
 set site [[lindex [$db getLibs] 0] findSite $::env(SITE)]
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set height [expr {round($high / $row_height) * $row_height}]
-set width [expr {round($aspect * $height / $site_width) * $site_width}]
+lassign $::env(DIE_SIZE) width height
 initialize_floorplan \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] \
