@@ -1,6 +1,8 @@
 # scan chains again in the order of the built tree: each chain keeps its flops, which run from
-# the latest clock arrival to the earliest in bands, by location inside a band, so that no shift
-# step goes from an early clock to a later one beyond the band's width
+# the latest clock arrival to the earliest in bands, so that no shift step goes from an early
+# clock to a later one beyond the band's width. Inside a band the flops of one tree leaf stay
+# together, because a step between two leaves carries the derates of both branches and needed
+# hold buffers on most such steps (flow-6's tree: 2,252 of 2,513 steps in the densest square)
 
 proc chain_port {name index} {
   set block [ord::get_db_block]
@@ -80,7 +82,7 @@ proc restitch_chains {count band_ps} {
       error "restitch: chain $chain has no flop with a clock arrival"
     }
     set median [lindex [lsort -real $known] [expr {[llength $known] / 2}]]
-    set keyed {}
+    set leaves {}
     set unclocked 0
     foreach inst $members {
       set name [string map {\\ ""} [$inst getName]]
@@ -91,7 +93,23 @@ proc restitch_chains {count band_ps} {
         incr unclocked
       }
       lassign [$inst getLocation] x y
-      lappend keyed [list [expr {int(floor($arrival / $band_ps))}] $x $y $inst]
+      dict lappend leaves [[$inst findITerm CLK] getNet] [list $arrival $x $y $inst]
+    }
+
+    # each leaf takes the band of its mean arrival and sits at the mean of its flops
+    set keyed {}
+    dict for {leaf items} $leaves {
+      set size [llength $items]
+      set arrival 0.0
+      set x 0
+      set y 0
+      foreach item $items {
+        set arrival [expr {$arrival + [lindex $item 0]}]
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+      }
+      set band [expr {int(floor($arrival / $size / $band_ps))}]
+      lappend keyed [list $band [expr {$x / $size}] [expr {$y / $size}] [lsort -integer -index 2 $items]]
     }
 
     # bands from the latest arrival down; inside a band, columns of 20 um run up and down
@@ -104,12 +122,18 @@ proc restitch_chains {count band_ps} {
       }
       set upward 1
       foreach column [lsort -integer [dict keys $columns]] {
-        set sorted [lsort -integer -index 2 [dict get $columns $column]]
+        set sorted [lsort -real -index 2 [dict get $columns $column]]
         if {!$upward} {
           set sorted [lreverse $sorted]
         }
+        foreach item $sorted {
+          set flops [lindex $item 3]
+          if {!$upward} {
+            set flops [lreverse $flops]
+          }
+          lappend order {*}[lmap flop $flops {lindex $flop 3}]
+        }
         set upward [expr {!$upward}]
-        lappend order {*}[lmap item $sorted {lindex $item 3}]
       }
     }
 
