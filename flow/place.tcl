@@ -13,8 +13,10 @@ set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMEN
 # global placement
 # timing-driven placement ran for over half an hour on the full design, so
 # this stage places by wire length and leaves timing to the repair stage
+# the padded cells fill 59% of the free area, so the density penalty can run away just short
+# of the usual 10% overflow (flow-9's netlist diverged at 10.3% and fell back to 16.7%)
 set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
-global_placement -density $::env(PLACE_DENSITY) \
+global_placement -density $::env(PLACE_DENSITY) -overflow $::env(PLACE_OVERFLOW) \
   -pad_left $::env(PLACE_PADDING) -pad_right $::env(PLACE_PADDING)
 
 # legal placement
