@@ -206,8 +206,9 @@ check-floorplan-bad: platform
 SIGNOFF_FLAGS ?=
 
 # full sign-off from a clean checkout: the layout to GDS, the project's own checks, then every check of signoff
+# -k, so that a failing own check does not hold back the sign-off run
 signoff: $(FLOW)/final.gds
-	$(MAKE) -j 4 scan xprop check-floorplan-bad check-final signoff-full
+	$(MAKE) -k -j 4 scan xprop check-floorplan-bad check-final signoff-full
 
 check-final: $(FLOW)/final.odb
 	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/final.odb --floorplan $(FLOW)/3_macros.odb
