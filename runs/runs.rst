@@ -33,6 +33,7 @@ freeze-1  57dd776  RTL freeze                        n/a       n/a       n/a    
 flow-7    4fe11bf  DR to 892 violations, no DB       n/a       n/a       n/a        672       892      60,787
 bench-6   ed1b490  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 repair-8  ed1b490  placed and repaired               -0.070    -3.0      not run    not run   not run  56,810
+flow-9    db1c1b3  tree stages, GRT, no DR           -0.202    -28.6     -0.108     102       not run  59,637
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -50,6 +51,9 @@ global-route database (its overflow and area are flow-6's; its timing was
 not measured again) and counts 892 violations after iteration 10 of the
 detailed route, when the fill stopped the stage before the database was
 written. bench-6 and repair-8 run on the first RTL change after the freeze,
-which is not in main (bench-6). The global route of flow-1 was stopped
+which is not in main (bench-6). flow-9 runs that change with a registered
+``units_sent``, the frozen outline and leaf-ordered chains; its slack is
+with the global route's parasitics, and its overflow leaves out 19 edges
+that single clock nets fill (flow-9 record). The global route of flow-1 was stopped
 unfinished after 70 minutes. repair-1 includes the global route of its
 database (no overflow).
