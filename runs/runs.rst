@@ -33,8 +33,8 @@ freeze-1  57dd776  RTL freeze                        n/a       n/a       n/a    
 flow-7    4fe11bf  DR to 892 violations, no DB       n/a       n/a       n/a        672       892      60,787
 bench-6   ed1b490  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 repair-8  ed1b490  placed and repaired               -0.070    -3.0      not run    not run   not run  56,810
-bench-7   fd5b9d5  CI: testbench, mutants, coverage  n/a       n/a       n/a        n/a       n/a      n/a
 flow-9    db1c1b3  tree stages, GRT, no DR           -0.202    -28.6     -0.108     102       not run  59,637
+bench-7   fd5b9d5  CI: testbench, mutants, coverage  n/a       n/a       n/a        n/a       n/a      n/a
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
