@@ -35,6 +35,7 @@ bench-6   ed1b490  testbench, mutants, coverage      n/a       n/a       n/a    
 repair-8  ed1b490  placed and repaired               -0.070    -3.0      not run    not run   not run  56,810
 flow-9    db1c1b3  tree stages, GRT, no DR           -0.202    -28.6     -0.108     102       not run  59,637
 bench-7   fd5b9d5  CI: testbench, mutants, coverage  n/a       n/a       n/a        n/a       n/a      n/a
+synth-1   34344d9  synthesis, rtl check and gatesim  n/a       n/a       n/a        n/a       n/a      n/a
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
