@@ -34,43 +34,14 @@ yosys read_slang --top $top {*}$includes {*}$files
 yosys hierarchy -check -top $top
 
 # generic synthesis
-# synth's own steps with three changes, so that every RTL register stays a flop of its own under
-# its RTL name and bit, which the rtl check needs to pair them. state machines keep their encoding
-# (no fsm). flops without reset are neither merged with a twin nor replaced by the constant they
-# load, because their start values can differ (-keepdc). register arrays keep every word and bit
-# (no opt_mem, memory_dff or widening)
-yosys proc
-yosys flatten
-yosys opt_expr -keepdc
-yosys opt_clean
-yosys opt -nodffe -nosdff -keepdc
-yosys opt -keepdc
-yosys wreduce -keepdc
-yosys peepopt
-yosys opt_clean
-yosys alumacc
-yosys share
-yosys opt -keepdc
-yosys opt_mem_priority
-yosys opt_mem_feedback
-yosys memory_bmux2rom
-yosys opt_clean
-yosys memory_share -nowiden
-yosys opt_mem_widen
-yosys opt_clean
-yosys memory_collect
-yosys opt -fast -full -keepdc
-yosys memory_map
-yosys opt -full -keepdc
-yosys techmap
-yosys opt -fast -keepdc
+yosys synth -flatten -top $top -noabc
 yosys opt_clean -purge
 
 # clock gates ahead of flop mapping
 # the synchronous reset is first moved under the enable, so that each gate opens during reset
 yosys dfflegalize -cell {$_SDFFCE_PP0P_} x -cell {$_SDFFCE_PP1P_} x -cell {$_DFFE_PP_} x -cell {$_DFF_P_} x
 yosys dfflegalize -cell {$_DFFE_PP_} x -cell {$_DFF_P_} x
-yosys opt_merge -keepdc
+yosys opt_merge
 yosys opt_clean
 # registers marked ungated in the RTL keep their enable as a multiplexer, because it arrives
 # too late for a gate, whose clock pin sits about 180 ps ahead of the flops in the tree
