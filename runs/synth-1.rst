@@ -62,3 +62,12 @@ The run's only failing item was the pending row for ``rtl``, which stands
 for the final netlist. The area grows 1.7%, because every register now
 stays; timing with it has not been measured. flow-9 ran on the synthesis
 before this change.
+
+The change is not in main. With the outline frozen at freeze-1 the
+larger netlist fills 53.0% of the core less the keep-out at the
+floorplan, and the floorplan check, which holds that figure within one
+point of the plan's 52%, fails on it (a pass of this synthesis to the
+global route in ``build/flow11``, whose other figures are not recorded).
+It stays on the branch ``rtlnames`` (commit 34344d9) until either the
+outline is sized again for it, which moves the grid and the die-area
+goal, or the extra registers are accepted at 53%.
