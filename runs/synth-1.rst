@@ -66,8 +66,12 @@ before this change.
 The change is not in main. With the outline frozen at freeze-1 the
 larger netlist fills 53.0% of the core less the keep-out at the
 floorplan, and the floorplan check, which holds that figure within one
-point of the plan's 52%, fails on it (a pass of this synthesis to the
-global route in ``build/flow11``, whose other figures are not recorded).
+point of the plan's 52%, fails on it. A pass of this synthesis with the
+flow of flow-9 to the global route (``build/flow11``) also came out
+worse on every figure: setup WNS -223.8 ps and TNS -96.0 ns, hold
+-130.2 ps after 26,120 hold buffers, and an overflow of 340 on 333 edges
+outside single clock nets (flow-9: -202.0 ps, -28.6 ns, -108.3 ps,
+19,685 buffers, 102 on 101 edges).
 It stays on the branch ``rtlnames`` (commit 34344d9) until either the
 outline is sized again for it, which moves the grid and the die-area
 goal, or the extra registers are accepted at 53%.
