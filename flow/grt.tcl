@@ -8,6 +8,15 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
 
+# synthesis gives all constants one tie cell each, and repair leaves constant nets alone, so the
+# tie nets crossed the core with an 11 ns slew in flow-8's sign-off; every load gets a tie nearby
+foreach tie [list $::env(TIE_LOW) $::env(TIE_HIGH)] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) $library/$cell/$port
+}
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+
 # global route, then repair on its parasitics and route the changed nets again
 set reports $flow/reports
 # with GRT_ALLOW_CONGESTION the stage goes on to detailed routing with the overflow left,
