@@ -72,6 +72,17 @@ repair worked on. Hold repair stopped at -97.5 ps (its own margin of
 10 ps included) on endpoints whose setup has no room left, such as
 ``g_lane[0].u_lane.cand[0]``.
 
+Ties
+----
+
+flow-8's sign-off found 11 ns slews on the two tie cells' nets, so the
+global-route stage now gives each constant load a tie of its own before
+it routes, and flow-9's global route ran again with it (268 TIELO and 32
+TIEHI cells). The second global route came out at setup WNS -185.9 ps,
+TNS -41.4 ns and hold WNS -107.6 ps, with an overflow of 182 on 179
+edges and 562 on three single clock-net edges; that database
+(``build/flow10/9_grt.odb``) is the one for the detailed route.
+
 Not adopted
 -----------
 
@@ -84,9 +95,10 @@ with the gated registers about 50 ps after the ungated ones.
 Not run
 -------
 
-Detailed route, GDS and sign-off for this pass; electrical repair on
-global-route parasitics (``GRT_REPAIR`` stays 0); the scan shift
-simulation on this netlist.
+Detailed route, GDS and sign-off for this pass; the scan shift
+simulation on this netlist. Electrical repair on global-route parasitics
+(``GRT_REPAIR`` stays 0) was tried once on this database: its
+incremental route stopped on congestion (GRT-0232) after the repair.
 
 .. image:: flow-9.png
    :alt: Placement density after the global route, flow-9
