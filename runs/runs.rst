@@ -33,7 +33,8 @@ freeze-1  57dd776  RTL freeze                        n/a       n/a       n/a    
 flow-7    4fe11bf  DR to 892 violations, no DB       n/a       n/a       n/a        672       892      60,787
 bench-6   ed1b490  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 repair-8  ed1b490  placed and repaired               -0.070    -3.0      not run    not run   not run  56,810
-flow-9    db1c1b3  tree stages, GRT, no DR           -0.202    -28.6     -0.108     102       not run  59,637
+flow-8    91c05dd  DR, GDS, every sign-off check     -0.214    -21.5     -0.109     672       892      60,787
+flow-9    401e7b4  tree stages, GRT, no DR           -0.186    -41.4     -0.108     182       not run  59,650
 bench-7   fd5b9d5  CI: testbench, mutants, coverage  n/a       n/a       n/a        n/a       n/a      n/a
 synth-1   34344d9  synthesis, rtl check and gatesim  n/a       n/a       n/a        n/a       n/a      n/a
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
@@ -53,9 +54,13 @@ global-route database (its overflow and area are flow-6's; its timing was
 not measured again) and counts 892 violations after iteration 10 of the
 detailed route, when the fill stopped the stage before the database was
 written. bench-6 and repair-8 run on the first RTL change after the freeze,
-which is not in main (bench-6). flow-9 runs that change with a registered
-``units_sent``, the frozen outline and leaf-ordered chains; its slack is
-with the global route's parasitics, and its overflow leaves out 19 edges
-that single clock nets fill (flow-9 record). The global route of flow-1 was stopped
+which is not in main (bench-6). flow-8 routes flow-6's global-route
+database again and runs every sign-off check on it: its slack is
+sign-off's with extracted parasitics, setup at SS and hold at FF, and its
+DRC column the router's count. flow-9 runs the clock-gate change with a
+registered ``units_sent``, the frozen outline and leaf-ordered chains;
+its slack is with the global route's parasitics after a tie per constant
+load, and its overflow leaves out three edges that single clock nets
+fill (flow-9 record). The global route of flow-1 was stopped
 unfinished after 70 minutes. repair-1 includes the global route of its
 database (no overflow).
