@@ -62,6 +62,12 @@ removed, which this commit does)::
     OPEN  lvs          6 of 7 items passed        70 shorts
     OPEN  slack        29 of 36 items passed      setup at SS, hold at every corner
     OPEN  electrical   0 of 13 items passed       slew and capacitance
+    PASS  mutants      2 of 2 items passed
+    OPEN  drc          3 of 12 items passed       79 markers in nine rules
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    OPEN  clocks       11 of 16 items passed      port skew, clock-pin slew at TT
+    FAIL  sdc          21 of 23 items passed      no func budget for the scan ports in the toml
 
 Sign-off's antenna check has no rule to apply in this kit (its note),
 so its only item was the pending row; the router's own antenna check
@@ -95,13 +101,21 @@ than the estimate repair worked on. LVS traced the GDS to the cells' pins
 violations. The rtl check failed as on flow-6's global-route netlist
 (synth-1 gives the cause and a fix).
 
+The clocks check holds the registers on port paths to 5% of the
+period or 30 ps of the mean arrival: at SS 281 of 772 miss, the worst by
+130 ps (a lane-1 DC ring register at 739 ps against a mean of 609 ps),
+and clock-pin slew at TT reaches 258 ps against 60 ps at 605 pins. The
+sdc check found no budget in ``signoff/blackbuck_cmd.toml`` for
+``scan_in`` and ``scan_out`` in ``func``, where the SDC gives them 0.4 ns;
+the entry was added after the run and has not been judged yet.
+
 DRC
 ---
 
-The run's DRC had checked 107 of its 252 windows after 80 minutes,
-because it shared four slots with the other checks. A DRC-only run on
-the same GDS with eight slots (``--only drc -j 8``, its own folder)
-checked all 252 windows in 1,423 s::
+The run's DRC shared four slots with the other checks and took
+6,339 s for its 252 windows. A DRC-only run on the same GDS with eight
+slots (``--only drc -j 8``, its own folder) took 1,423 s and gave the
+same verdict::
 
     OPEN  drc          3 of 12 items passed
     fail rule/M2.S.6: 14 ... at (172.43, 202.94), (172.75, 202.13), (156.30, 219.57) and 11 more

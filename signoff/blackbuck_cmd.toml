@@ -36,6 +36,16 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# in functional mode the scan ports still reach flops (scan_in a flop's SI behind its mux, scan_out a
+# chain's last flop), so they take the 0.4 ns budget of the west neighbour's ports that the SDC gives them
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # the neighbours keep their distances in shift mode, so the functional budgets stand there too
 [[timing.port]]
 name = ["luma_*", "orig_*", "desc_*"]
