@@ -14,13 +14,15 @@ at the SS corner.
 database, a GDS and a run of every sign-off check: the detailed route of
 the frozen RTL's database (freeze-1) ended with 892 violations, all but
 three in one dense square, and the run passes lock, design, bench,
-coverage, equivalence, structure, crossings, placement, antenna,
-gate-level simulation, parasitics and corners, and the project's scan
-shift simulation, reset simulation and floorplan check on the final
-netlist. It fails on setup at SS (-213.5 ps), hold at every corner
-(-109 to -120 ps), slew on the tie nets and long routes, the route's
-shorts and spacing markers in that square, the rtl comparison and the
-size bar. The next pass (flow-9), with the clock-gate enable RTL, the
+coverage, mutants, equivalence, structure, crossings, placement,
+antenna, gate-level simulation, parasitics, corners, constrained and
+exceptions, and the project's scan shift simulation, reset simulation
+and floorplan check on the final netlist. It fails on setup at SS
+(-213.5 ps), hold at every corner (-109 to -120 ps), port-register skew
+and clock-pin slew, slew on the tie nets and long routes, the route's
+shorts and spacing markers in that square, the rtl comparison, the size
+bar, and a missing budget for the scan ports in the sign-off
+configuration (added since). The next pass (flow-9), with the clock-gate enable RTL, the
 frozen outline and scan chains ordered by tree leaf, thins the square
 and halves the hold misses before repair, and stands at the global route
 ready for its detailed route. The throughput budgets are missed by three
