@@ -68,6 +68,8 @@ removed, which this commit does)::
     PASS  constrained  19 of 19 items passed
     OPEN  clocks       11 of 16 items passed      port skew, clock-pin slew at TT
     FAIL  sdc          21 of 23 items passed      no func budget for the scan ports in the toml
+    FAIL  power        4 of 5 items passed        pending row only
+    FAIL  grid         7 of 8 items passed        pending row only
 
 Sign-off's antenna check has no rule to apply in this kit (its note),
 so its only item was the pending row; the router's own antenna check

@@ -15,8 +15,8 @@ database, a GDS and a run of every sign-off check: the detailed route of
 the frozen RTL's database (freeze-1) ended with 892 violations, all but
 three in one dense square, and the run passes lock, design, bench,
 coverage, mutants, equivalence, structure, crossings, placement,
-antenna, gate-level simulation, parasitics, corners, constrained and
-exceptions, and the project's scan shift simulation, reset simulation
+antenna, gate-level simulation, parasitics, corners, constrained,
+exceptions, power and grid, and the project's scan shift simulation, reset simulation
 and floorplan check on the final netlist. It fails on setup at SS
 (-213.5 ps), hold at every corner (-109 to -120 ps), port-register skew
 and clock-pin slew, slew on the tie nets and long routes, the route's
