@@ -70,6 +70,7 @@ removed, which this commit does)::
     FAIL  sdc          21 of 23 items passed      no func budget for the scan ports in the toml
     FAIL  power        4 of 5 items passed        pending row only
     FAIL  grid         7 of 8 items passed        pending row only
+    OPEN  ir           0 of 2 items passed        VDD 5.65%, VSS 4.87% (at most 2.5%)
 
 Sign-off's antenna check has no rule to apply in this kit (its note),
 so its only item was the pending row; the router's own antenna check
@@ -110,6 +111,12 @@ and clock-pin slew at TT reaches 258 ps against 60 ps at 605 pins. The
 sdc check found no budget in ``signoff/blackbuck_cmd.toml`` for
 ``scan_in`` and ``scan_out`` in ``func``, where the SDC gives them 0.4 ns;
 the entry was added after the run and has not been judged yet.
+
+Static IR drop with the 128 strap ends of ``power.sources`` as ideal
+supplies reads 5.65% on VDD (39.5 mV, at a delay buffer at x 360 um,
+y 151 um) and 4.87% on VSS, against 2.5%; the plan's hand estimate of
+the edge-fed straps (2.42%, place-1) was half of that, so the grid needs
+more metal or more feed points.
 
 DRC
 ---

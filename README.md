@@ -19,7 +19,7 @@ antenna, gate-level simulation, parasitics, corners, constrained,
 exceptions, power and grid, and the project's scan shift simulation, reset simulation
 and floorplan check on the final netlist. It fails on setup at SS
 (-213.5 ps), hold at every corner (-109 to -120 ps), port-register skew
-and clock-pin slew, slew on the tie nets and long routes, the route's
+and clock-pin slew, IR drop (5.65%), slew on the tie nets and long routes, the route's
 shorts and spacing markers in that square, the rtl comparison, the size
 bar, and a missing budget for the scan ports in the sign-off
 configuration (added since). The next pass (flow-9), with the clock-gate enable RTL, the
@@ -50,7 +50,7 @@ are listed below and in `signoff/pending`.
 | Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.0% (frozen RTL), 52.1% (clock-gate RTL) | flow-8, flow-9 |
 | Outline | 1.4:1, long side east-west | 412.398 x 294.570 um, 1.400, fixed since the freeze | flow-8, flow-9 |
 | Keep-out, north-east corner | 14% of the outline, cells and M1 to M5 | 14.0% | flow-8 |
-| Static IR drop per rail | 2.5% | 2.42%, hand estimate of the M5 and M7 straps, edge-fed | place-1 |
+| Static IR drop per rail | 2.5% | 5.65% on VDD, 4.87% on VSS, edge-fed from the strap ends (hand estimate 2.42%) | flow-8 |
 | Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | flow-8 |
 | SLVT share | 32% of cells | 1.0% of the final cells | flow-8 |
 | Scan | 16 chains, each in one clock domain, shift through every chain | 15 chains of up to 3,084 flops on `clk`, one of 171 on `clk_reg`; shift simulation passes on the final netlist (3,184 cycles) | flow-8 |
@@ -86,6 +86,9 @@ on. The targets that a later run replaced are kept in the records.
   about -95 ps on endpoints whose setup has no room. The ECO stage's
   repairs on the routed database are written but off; its detailed route
   has not run. The tree builder's `-balance_levels` changed nothing.
+- IR drop reads 5.65% on VDD and 4.87% on VSS against 2.5% (flow-8),
+  twice the hand estimate of the edge-fed straps, so the grid needs more
+  metal or more feed points, which moves the grid and its sources.
 - Electrical: 3,975 pins over the slew limit at SS, the worst on the two
   tie cells' nets (11 ns), which now get a tie per load before the
   global route; the rest on routes longer than repair's estimate.
