@@ -71,6 +71,7 @@ removed, which this commit does)::
     FAIL  power        4 of 5 items passed        pending row only
     FAIL  grid         7 of 8 items passed        pending row only
     OPEN  ir           0 of 2 items passed        VDD 5.65%, VSS 4.87% (at most 2.5%)
+    FAIL  macros       11 of 12 items passed      pending row only
 
 Sign-off's antenna check has no rule to apply in this kit (its note),
 so its only item was the pending row; the router's own antenna check
@@ -140,9 +141,11 @@ violations; flow-9 thins that square.
 Not run or not finished
 -----------------------
 
-The ECO stage's repairs (off), a DRC of the other 1,008 windows, and the
-checks that the run had not reached when the session's landing time
-came are listed in the run table's note and in ``signoff/pending``.
+The run was stopped after 2 h 22 min so that the session could land:
+routing (its tile checks were still running), goals, faults, levels,
+rebuilt and record had not printed a verdict, so there is no
+``report.json`` and no ``runs/signoff.csv``. Not run at all: the ECO
+stage's repairs (off) and a DRC of the other 1,008 windows.
 
 .. image:: flow-8.png
    :alt: The routed and filled layout of flow-8, placement density

@@ -16,7 +16,7 @@ the frozen RTL's database (freeze-1) ended with 892 violations, all but
 three in one dense square, and the run passes lock, design, bench,
 coverage, mutants, equivalence, structure, crossings, placement,
 antenna, gate-level simulation, parasitics, corners, constrained,
-exceptions, power and grid, and the project's scan shift simulation, reset simulation
+exceptions, power, grid and macros, and the project's scan shift simulation, reset simulation
 and floorplan check on the final netlist. It fails on setup at SS
 (-213.5 ps), hold at every corner (-109 to -120 ps), port-register skew
 and clock-pin slew, IR drop (5.65%), slew on the tie nets and long routes, the route's
@@ -107,6 +107,9 @@ on. The targets that a later run replaced are kept in the records.
   candidates only.
 - Look-ahead costing (DR-1) is not built; units run strictly one after
   another.
+- flow-8's sign-off run was stopped after 2 h 22 min to land the
+  session, before its routing, goals and record checks had finished, so
+  it wrote no report or `runs/signoff.csv`.
 - `make signoff` from a clean checkout takes about eight hours (two to
   the global route, three for the route, two for sign-off, whose DRC
   shares four slots with the other checks), so it has run only from a
