@@ -170,8 +170,9 @@ The detailed route (`make route`) takes about three hours at fourteen
 threads and 33.7 GB at its peak (flow-8), so it needs a machine of at
 least 48 GB with nothing large beside it; the stages before it take about
 two hours at two to four threads (flow-6, flow-9), the final views and
-GDS three minutes, and sign-off with four slots about two and a half
-hours, most of it DRC (flow-8).
+GDS three minutes, and sign-off with four slots more than two and a
+half hours (flow-8's run was stopped at 2 h 22 min, its DRC alone took
+1 h 46 min).
 
 The block is flat, so no flat-timing script across levels is needed. The
 SDC sets no clock slew limit, so no own clock-slew check is needed either.
