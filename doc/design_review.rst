@@ -53,9 +53,13 @@ that covers it. A run marked planned does not exist yet.
      - M7 straps fed only at the north and south edges drop about 4.3% at
        mid-height.
      - serious
-     - The proposed mid-height feed points cannot be built and are replaced
-       by the fix of R-1.
-     - As R-1
+     - Feed points on every M7 strap at both ends and between them at most
+       105 um apart, which is four a strap at the block's height of
+       294.6 um, stated in the integration notes and given to sign-off as
+       ``power.sources``.
+     - Sign-off ``ir``: 5.65% on VDD fed at the ends (flow-8), 2.86% with
+       one point at mid-height (ir-1); the four-point figure is in the
+       latest flow record
    * - DR-5
      - Read over the whole core, 52% shrinks the outline to 273 x 195 um,
        and the macro bands no longer fit.
@@ -123,11 +127,10 @@ that covers it. A run marked planned does not exist yet.
        from a bump, and the stack has none. A 210 um strap fed at its ends
        drops about 4.3%.
      - serious
-     - Sign-off gets only the north and south strap ends as sources.
-       North-south M5 straps are added in parallel, with M6 and M7 within
-       their track shares, until the drop is under 2.5%.
-     - The flow's IR estimate script (2.42% in run place-1), and sign-off's
-       ``ir`` check once routed (planned)
+     - Withdrawn. Fed at the strap ends only, with M5 straps in parallel,
+       the routed design dropped 5.65% at 184 mW, and the chip's bump level
+       gives the interior feed points of DR-4.
+     - Sign-off ``ir`` on flow-8 (5.65%) and ir-1
    * - R-2
      - The model applied to downsampled luma changes the prediction. With
        10 bits, the model 2L - 500 on a centre of 1000 and sides of 0 gives

@@ -2,11 +2,11 @@ Integration notes
 =================
 
 Blackbuck-CMD is delivered to chip integration as a hard block,
-``blackbuck_cmd``, of 294 x 210 um on the seven-layer ASAP7 stack (M1 to
+``blackbuck_cmd``, of 412.398 x 294.570 um on the seven-layer ASAP7 stack (M1 to
 M7). The hand-off contains its GDS, LEF, Liberty, netlist, SPEF and the
 constraints of both modes. The block routes on M1 to M7 across its whole
 outline, and the chip routes nothing over it. The one exception is the
-keep-out at the north-east corner (110 x 79 um), which the block leaves
+keep-out at the north-east corner (154.332 x 110.160 um), which the block leaves
 free of cells and of M1 to M5 for the chip's process monitor. The block's
 M6 and M7 cross above the keep-out, and its cells and routing border it on
 the west and south sides. The monitor's connections must therefore leave
@@ -16,18 +16,17 @@ Supply
 ------
 
 The block's supply pins are its M7 straps of ``VDD`` and ``VSS``, which run
-the full height of the block from north to south. The chip connects its M7
-supply to every strap at both the north and the south end, at the strap
-positions in the LEF. There is no feed point at mid-height. A feed there
-would need a layer above M7 to spread the current from a bump along the
-strap, and the stack has no such layer.
+the full height of the block from north to south. The chip feeds every
+strap at four points, at the strap positions in the LEF: the south end
+(y = 0.272 um), 98.190 um, 196.380 um and the north end (294.298 um). The
+two interior points must come from the chip's bump level above M7. Fed at
+its ends alone, a strap drops more than twice the limit at mid-height.
 
-The block's limit of 2.5% static IR drop on each rail is measured from the
-strap ends, which are the only sources in the block's sign-off. The chip's
-own drop up to those ends adds to it and must be budgeted by the chip.
-The block draws about 73 mW at 0.7 V (53 mW in the 22 macros and an
-estimate of 20 mW in the logic), about 104 mA in each rail. The workload
-run's activity will replace the logic's share.
+The block's limit of 2.5% static IR drop on each rail is measured from
+those points, which are the only sources in the block's sign-off. The
+chip's own drop up to them adds to it and must be budgeted by the chip.
+The block draws 184 mW at 0.7 V in the workload run, 53 mW of it in the 22
+macros, about 263 mA in each rail (run ir-1).
 
 Clocks
 ------

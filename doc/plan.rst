@@ -263,10 +263,13 @@ from M5, which may cross the macros because they block only M1 to M4. M5
 cannot enter the keep-out. The M5 straps of the east band end at its south
 side and join the M7 straps there through M6.
 
-The M7 straps are fed only at their north and south ends. A feed point at
-mid-height would need a layer above M7 to spread the current from a bump
-along the strap, and the stack has none. Sign-off's ``ir`` check is given
-exactly the north and south ends of the straps as ``power.sources``.
+The M7 straps are fed at their north and south ends and at points between
+them no more than 105 um apart. The block is 294.6 um tall, so each strap
+has two interior feed points, 98.2 um apart, which the chip makes from its
+bump level above M7. Sign-off's ``ir`` check is given exactly those four
+points of every strap as ``power.sources``. Fed at the two ends alone, the
+routed design dropped 5.65% on VDD (run flow-8), and with one feed at
+mid-height, 147 um from each end, 2.86% on VDD and 2.95% on VSS (run ir-1).
 
 Static IR drop must stay within 2.5% of 0.7 V on each rail. The 22 macros
 are counted at 2.0 mW for each ``fakeram_256x64`` and 3.5 mW for each
