@@ -37,6 +37,7 @@ flow-8    91c05dd  DR, GDS, every sign-off check     -0.214    -21.5     -0.109 
 flow-9    401e7b4  tree stages, GRT, no DR           -0.186    -41.4     -0.108     182       not run  59,650
 bench-7   fd5b9d5  CI: testbench, mutants, coverage  n/a       n/a       n/a        n/a       n/a      n/a
 synth-1   34344d9  synthesis, rtl check and gatesim  n/a       n/a       n/a        n/a       n/a      n/a
+ir-1      7b48cf0  sign-off ir, mid-height feeds     n/a       n/a       n/a        n/a       n/a      n/a
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -64,3 +65,5 @@ load, and its overflow leaves out three edges that single clock nets
 fill (flow-9 record). The global route of flow-1 was stopped
 unfinished after 70 minutes. repair-1 includes the global route of its
 database (no overflow).
+ir-1 runs sign-off's ``ir`` check alone on flow-8's database with one
+more feed point on every strap, at mid-height (ir-1 record).
