@@ -65,5 +65,6 @@ load, and its overflow leaves out three edges that single clock nets
 fill (flow-9 record). The global route of flow-1 was stopped
 unfinished after 70 minutes. repair-1 includes the global route of its
 database (no overflow).
+
 ir-1 runs sign-off's ``ir`` check alone on flow-8's database with one
 more feed point on every strap, at mid-height (ir-1 record).
