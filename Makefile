@@ -15,6 +15,7 @@ STAMP = $(PYTHON) scripts/stamp.py $@
 CONFIG := flow/config.mk
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 CHECK_CASES := $(wildcard tests/cases/floorplan_bad/*.def)
+SOURCE_CASES := $(wildcard tests/cases/sources_bad/*.toml)
 
 export TMPDIR := /tmp
 export PYTHONDONTWRITEBYTECODE := 1
@@ -191,7 +192,7 @@ check-floorplan: $(FLOW)/6_place.odb
 	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/6_place.odb --floorplan $(FLOW)/3_macros.odb
 
 # each bad case is named after the check that must reject it
-check-floorplan-bad: platform
+check-floorplan-bad: platform $(FLOW)/6_place.odb
 	mkdir -p $(LOGS)
 	test -n "$(CHECK_CASES)"
 	for case in $(CHECK_CASES); do \
@@ -200,6 +201,14 @@ check-floorplan-bad: platform
 	    echo "the check passed the bad input $$case"; exit 1; \
 	  fi; \
 	  grep "^FAIL  $${name%%_*} " $(LOGS)/$$name.log || { echo "$$case was not rejected by its check"; exit 1; }; \
+	done
+	test -n "$(SOURCE_CASES)"
+	for case in $(SOURCE_CASES); do \
+	  name=sources_$$(basename $$case .toml); \
+	  if $(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/6_place.odb --sources $$case > $(LOGS)/$$name.log 2>&1; then \
+	    echo "the check passed the bad input $$case"; exit 1; \
+	  fi; \
+	  grep "^FAIL  sources " $(LOGS)/$$name.log || { echo "$$case was not rejected by its check"; exit 1; }; \
 	done
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a run that moves them

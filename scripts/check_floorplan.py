@@ -12,6 +12,8 @@ from ir_estimate import settings  # noqa: E402
 
 WEST = ("luma_", "orig_", "desc_")
 EAST = ("coef_", "rec_", "dec_")
+# the plan's longest stretch of M7 strap between two feed points
+FEED_SPACING_MAX = 105.0
 SOUTH = ("s_axi_", "clk", "rst_n", "reg_rst_n", "scan_")
 PHYSICAL = ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER", "CORE_TIEHIGH_PHYSICAL")
 
@@ -327,23 +329,34 @@ def check_grid(block, config, micron):
     check("grid", passed, ", ".join(f"{layer} {share * 100:.1f}% of tracks in {count} straps" for layer, (share, count) in shares.items()))
 
 
-def check_sources(block, micron):
-    listed = tomllib.loads(Path("signoff/blackbuck_cmd.toml").read_text()).get("power", {}).get("sources", {})
+def check_sources(block, micron, sources):
+    listed = tomllib.loads(Path(sources).read_text()).get("power", {}).get("sources", {})
     problems = []
     for name in ("VDD", "VSS"):
         net = block.findNet(name)
-        ends = set()
+        straps = {}
         for swire in net.getSWires() if net else []:
             for wire in swire.getWires():
                 if not wire.isVia() and wire.getTechLayer().getName() == "M7":
                     x = round((wire.xMin() + wire.xMax()) / 2 / micron, 3)
                     inset = wire.getDX() / 2
-                    ends.add(("M7", x, round((wire.yMin() + inset) / micron, 3)))
-                    ends.add(("M7", x, round((wire.yMax() - inset) / micron, 3)))
-        given = {(layer, round(x, 3), round(y, 3)) for layer, x, y in listed.get(name, [])}
-        if not ends or given != ends:
-            problems.append(f"{name}: {len(ends)} strap ends, {len(given)} listed, {len(ends ^ given)} differ")
-    check("sources", not problems, "sign-off feeds every M7 strap at its north and south ends" + (": " + "; ".join(problems) if problems else ""))
+                    straps[x] = ((wire.yMin() + inset) / micron, (wire.yMax() - inset) / micron)
+        points = {}
+        for layer, x, y in listed.get(name, []):
+            if layer != "M7" or round(x, 3) not in straps:
+                problems.append(f"{name}: ({x}, {y}) is on no M7 strap")
+                continue
+            points.setdefault(round(x, 3), []).append(y)
+        if not straps:
+            problems.append(f"{name}: no M7 straps")
+        for x, (low, high) in straps.items():
+            ys = sorted(points.get(x, []))
+            if not ys or abs(ys[0] - low) > 0.01 or abs(ys[-1] - high) > 0.01:
+                problems.append(f"{name}: strap at x {x} is not fed at both ends")
+            elif max(b - a for a, b in zip(ys, ys[1:] + [ys[-1]])) > FEED_SPACING_MAX:
+                problems.append(f"{name}: strap at x {x} has feed points more than {FEED_SPACING_MAX:g} um apart")
+    detail = f"sign-off feeds every M7 strap at both ends and at most {FEED_SPACING_MAX:g} um apart"
+    check("sources", not problems, detail + (": " + "; ".join(problems[:3]) + (f" and {len(problems) - 3} more" if len(problems) > 3 else "") if problems else ""))
 
 
 def check_flavours(block, config):
@@ -357,6 +370,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", help="placed .odb, or a .def")
     parser.add_argument("--floorplan", help="the floorplan's .odb, for utilization at the floorplan")
+    parser.add_argument("--sources", default="signoff/blackbuck_cmd.toml", help="the sign-off configuration whose power.sources are checked")
     arguments = parser.parse_args(sys.argv[1:] if sys.argv[0].endswith(".py") else sys.argv)
     config = settings()
     try:
@@ -371,7 +385,7 @@ def main():
         check_layers(db, block)
         check_scan(block, config)
         check_grid(block, config, micron)
-        check_sources(block, micron)
+        check_sources(block, micron, arguments.sources)
         check_flavours(block, config)
     except Exception as error:
         check("run", False, f"the check could not run: {error!r}")
