@@ -105,7 +105,7 @@ repair: $(FLOW)/7_repair.odb
 # clock trees, with timing repaired at both corners
 # (the tree and restitching first, then setup and hold repair on it, so that a repair change keeps the tree)
 $(FLOW)/cts_tree.sum: $(FLOW)/7_repair.odb FORCE
-	$(STAMP) flow/cts.tcl flow/restitch.tcl flow/common.tcl $(FLOW)/7_repair.odb constraints/func.sdc section:$(CONFIG):repair section:$(CONFIG):clock\ tree
+	$(STAMP) flow/cts.tcl flow/gate_split.tcl flow/restitch.tcl flow/common.tcl $(FLOW)/7_repair.odb constraints/func.sdc section:$(CONFIG):repair section:$(CONFIG):clock\ tree
 
 $(FLOW)/8_cts_tree.odb: $(FLOW)/cts_tree.sum
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/8_cts_tree.log

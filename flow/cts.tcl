@@ -18,6 +18,12 @@ foreach inst [instances_of $::env(MACRO_NAMES)] {
   $iterm disconnect
 }
 
+# a clock gate's registers spread up to 450 um, and its own subtree then put them 50 to 150 ps
+# behind the free registers (flow-9), so each gate is copied beside every group of its registers
+source flow/gate_split.tcl
+split_clock_gates $::env(CLOCK_GATE) $::env(GATE_SPLIT_SIZE) $::env(GATE_SPLIT_SPAN)
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+
 # dummy loads stop the builder with two corners loaded (CTS-0118 on a cell that the LEF has);
 # the builder counts the clock gates as macro sinks, and by itself clustered them four at a time
 # over 168 um (flow-1), which left 569 um of wire on the average path to a gate

@@ -16,18 +16,16 @@ module blackbuck_cmd #(
   output logic        desc_ready,
   input  logic [31:0] desc_data,
 
-  // east data registers load on the port's ready and stay ungated, as in cmd_east
   output logic        coef_valid,
   input  logic        coef_ready,
-  (* ungated *)
   output logic [63:0] coef_data,
-  (* ungated *)
   output logic [15:0] coef_info,
   output logic        rec_valid,
   input  logic        rec_ready,
   output logic [79:0] rec_data,
   output logic        dec_valid,
   input  logic        dec_ready,
+  // the data register loads on the port's ready and stays ungated, as in cmd_east
   (* ungated *)
   output logic [31:0] dec_data,
 

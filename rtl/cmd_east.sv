@@ -175,32 +175,26 @@ module cmd_east (
   );
 
   // level stream state
-  // registers marked ungated load on a handshake with coef_ready or dec_ready, which arrive
-  // late from the ports, so synthesis gives them a load multiplexer instead of a clock gate
-  // (the output data registers are marked at the top, whose port names they keep)
   logic         coef_active;
   logic         coef_buffer;
   logic [2:0]   coef_size;
-  (* ungated *)
   logic [7:0]   coef_address;
-  (* ungated *)
   logic [7:0]   coef_index;
   logic         coef_all_read;
   logic         coef_request;
   logic         coef_landing;
-  (* ungated *)
   logic [127:0] coef_word;
   logic         coef_word_valid;
   logic         coef_half;
-  (* ungated *)
   logic [6:0]   coef_word_position;
-  (* ungated *)
   logic         coef_word_plane;
-  (* ungated *)
   logic         coef_word_last_plane;
-  (* ungated *)
   logic         coef_word_last_unit;
-  logic         coef_out_valid;
+  logic [79:0]  coef_entry [2];
+  logic         coef_write_slot;
+  logic         coef_read_slot;
+  logic [1:0]   coef_count;
+  logic         coef_push;
 
   // write wins, the read waits
   always_comb begin
@@ -223,16 +217,18 @@ module cmd_east (
   logic [7:0]   coef_plane_mask;
 
   assign coef_hit = coef_write[coef_buffer];
-  assign coef_accept = !coef_out_valid || coef_ready;
+  // beats leave from a two-entry queue, so coef_ready reaches only its slot and count registers
+  assign coef_accept = coef_count != 2'd2;
+  assign coef_push = coef_word_valid && coef_accept;
   assign coef_drain = coef_word_valid && coef_half && coef_accept;
   assign coef_capture = coef_landing && (!coef_word_valid || coef_drain);
   assign coef_retry = coef_landing && !coef_capture;
   assign coef_last_index = 8'((9'd4 << coef_size) - 9'd1);
   assign coef_plane_mask = 8'((9'd2 << coef_size) - 9'd1);
   assign coef_capture_last = coef_capture && coef_index == coef_last_index;
-  assign coef_valid = coef_out_valid;
+  assign coef_valid = coef_count != 2'd0;
   assign coef_fire = coef_valid & coef_ready;
-  assign coef_finish = coef_fire && coef_info[12];
+  assign coef_finish = coef_fire && coef_entry[coef_read_slot][76];
 
   // level reads, one in flight, repeated when the word cannot be taken
   always_ff @(posedge clk) begin
@@ -285,19 +281,23 @@ module cmd_east (
     if (!rst_n) begin
       coef_word_valid <= 1'b0;
       coef_half <= 1'b0;
-      coef_out_valid <= 1'b0;
+      coef_count <= '0;
+      coef_write_slot <= 1'b0;
+      coef_read_slot <= 1'b0;
     end else begin
       if (coef_capture) begin
         coef_word_valid <= 1'b1;
         coef_half <= 1'b0;
-      end else if (coef_word_valid && coef_accept) begin
+      end else if (coef_push) begin
         coef_word_valid <= !coef_half;
         coef_half <= !coef_half;
       end
-      if (coef_word_valid && coef_accept) begin
-        coef_out_valid <= 1'b1;
-      end else if (coef_fire) begin
-        coef_out_valid <= 1'b0;
+      coef_count <= coef_count + 2'(coef_push) - 2'(coef_fire);
+      if (coef_push) begin
+        coef_write_slot <= !coef_write_slot;
+      end
+      if (coef_fire) begin
+        coef_read_slot <= !coef_read_slot;
       end
     end
   end
@@ -310,13 +310,13 @@ module cmd_east (
       coef_word_last_plane <= (coef_index & coef_plane_mask) == coef_plane_mask;
       coef_word_last_unit <= coef_index == coef_last_index;
     end
-    if (coef_word_valid && coef_accept) begin
-      coef_data <= coef_half ? coef_word[127:64] : coef_word[63:0];
-      coef_info[9:0] <= {coef_word_position, coef_half, 2'b00};
-      coef_info[10] <= coef_word_plane;
-      coef_info[11] <= coef_word_last_plane && coef_half;
-      coef_info[12] <= coef_word_last_unit && coef_half;
-      coef_info[15:13] <= '0;
+    if (coef_push) begin
+      coef_entry[coef_write_slot][63:0] <= coef_half ? coef_word[127:64] : coef_word[63:0];
+      coef_entry[coef_write_slot][73:64] <= {coef_word_position, coef_half, 2'b00};
+      coef_entry[coef_write_slot][74] <= coef_word_plane;
+      coef_entry[coef_write_slot][75] <= coef_word_last_plane && coef_half;
+      coef_entry[coef_write_slot][76] <= coef_word_last_unit && coef_half;
+      coef_entry[coef_write_slot][79:77] <= '0;
     end
   end
 
@@ -375,6 +375,25 @@ module cmd_east (
   assign rec_finish = rec_fire && rec_out_last;
   assign rec_x_last = 4'(rec_x) == (4'd1 << rec_log2w) - 4'd1;
   assign rec_y_last = 5'(rec_y) == (5'd2 << rec_log2h) - 5'd1;
+
+  // coefficient output select copies, one for each quarter of coef_data and coef_info
+  logic coef_data_slot [4];
+  logic [79:0] coef_out;
+
+  for (genvar q = 0; q < 4; q++) begin : g_coef_slot
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        coef_data_slot[q] <= 1'b0;
+      end else if (coef_fire) begin
+        coef_data_slot[q] <= !coef_data_slot[q];
+      end
+    end
+
+    assign coef_out[q*20 +: 20] = coef_entry[coef_data_slot[q]][q*20 +: 20];
+  end
+
+  assign coef_data = coef_out[63:0];
+  assign coef_info = coef_out[79:64];
 
   // output select copies
   // each quarter of rec_data has its own copy of the read slot, so the slot
