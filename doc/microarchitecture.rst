@@ -354,7 +354,11 @@ Writes of ``cmd_xform`` win every cycle against the reads of ``cmd_east``.
 The ``rec`` stream leaves from a two-entry queue: ``rec_data`` is the entry
 at the read slot, and ``rec_ready`` reaches only the read slot and the
 count, so that the port's input budget is not spent on the 80 data
-registers. A CTU read lands whenever the queue has room.
+registers. A CTU read lands whenever the queue has room. The ``coef``
+stream leaves the same way: each half of a coefficient word enters a
+two-entry queue of ``coef_data`` and ``coef_info``, and the next word is
+read while the queue has room, so ``coef_ready`` reaches only the read
+slot, the count and the end of the unit's coefficients.
 
 Configuration
 -------------
