@@ -21,13 +21,40 @@ foreach inst [instances_of $::env(MACRO_NAMES)] {
 # a clock gate's registers spread up to 450 um, and its own subtree then put them 50 to 150 ps
 # behind the free registers (flow-9), so each gate is copied beside every group of its registers
 source flow/gate_split.tcl
-split_clock_gates $::env(CLOCK_GATE) $::env(GATE_SPLIT_SIZE) $::env(GATE_SPLIT_SPAN)
+split_clock_gates $::env(CLOCK_GATE) $::env(GATE_SPLIT_SIZE) $::env(GATE_SPLIT_SPAN) $::env(GATE_SPLIT_DRIVE)
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+
+# each gate drives its group directly, so only the nets ahead of the gates get a tree: the
+# net of each clock port past the buffers that repair put on it
+proc sink_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+set tree_nets {}
+if {$::env(GATE_DIRECT)} {
+  foreach port {clk clk_reg} {
+    lappend tree_nets [[sink_net $port] getName]
+  }
+  puts "cts: trees on [join $tree_nets {, }] only"
+}
 
 # dummy loads stop the builder with two corners loaded (CTS-0118 on a cell that the LEF has);
 # the builder counts the clock gates as macro sinks, and by itself clustered them four at a time
 # over 168 um (flow-1), which left 569 um of wire on the average path to a gate
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+set only [expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : {}}]
+clock_tree_synthesis {*}$only -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -dont_use_dummy_load -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER)

@@ -28,7 +28,7 @@ proc group_centre {sinks} {
 
 # every clock gate whose registers are many or far apart gets a copy beside each group of them,
 # so that a gated register sits as deep in the tree as a free one
-proc split_clock_gates {master size span} {
+proc split_clock_gates {master size span {drive ""}} {
   set block [ord::get_db_block]
   set gates 0
   set added 0
@@ -45,6 +45,9 @@ proc split_clock_gates {master size span} {
     if {[llength $sinks] == 0} continue
     set groups [register_groups $sinks $size $span]
     $gate setLocation {*}[group_centre [lindex $groups 0]]
+    if {$drive ne ""} {
+      $gate swapMaster [[ord::get_db] findMaster $drive]
+    }
     if {[llength $groups] == 1} continue
     incr gates
     set number 0

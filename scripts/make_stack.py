@@ -83,9 +83,9 @@ def filtered_tcl(source, target):
     return target
 
 
-def fixed_lyt(source, target, lefs):
+def fixed_lyt(source, target, lefs, staging, out):
     text = source.read_text()
-    text = re.sub(r"<base-path>.*?</base-path>", f"<base-path>{target.parent}</base-path>", text)
+    text = re.sub(r"<base-path>.*?</base-path>", f"<base-path>{out / target.parent.relative_to(staging)}</base-path>", text)
 
     def kept_entries(match):
         entries = [entry for entry in match.group(1).split(";") if not re.match(r"'(M8|M9|V7|V8|V9)[ .]", entry)]
@@ -93,7 +93,7 @@ def fixed_lyt(source, target, lefs):
 
     text = re.sub(r"<layer-map>layer_map\((.*?)\)</layer-map>", kept_entries, text)
     text = "".join(line for line in text.splitlines(keepends=True) if not re.search(r"<(connection|symbols)>.*\b(M8|M9|V7|V8|V9)\b", line))
-    files = "".join(f"<lef-files>{lef}</lef-files>" for lef in lefs)
+    files = "".join(f"<lef-files>{out / lef.relative_to(staging)}</lef-files>" for lef in lefs)
     text = re.sub(r"<lef-files>.*?</lef-files>", files, text, count=1)
     target.parent.mkdir(parents=True, exist_ok=True)
     target.write_text(text)
@@ -107,7 +107,10 @@ def main():
     arguments = parser.parse_args()
 
     kit = Path(arguments.kit)
-    out = Path(arguments.out).resolve()
+    # the stack is built beside the old one and replaces it only when it differs, so that runs
+    # reading the old one are not disturbed
+    final = Path(arguments.out).resolve()
+    out = final.with_name(final.name + ".new")
     if out.exists():
         shutil.rmtree(out)
     written = []
@@ -144,7 +147,7 @@ def main():
     # openroad and klayout set-up
     written.append(filtered_tcl(kit / "setRC.tcl", out / "openroad" / "set_rc.tcl"))
     written.append(filtered_tcl(kit / "openRoad" / "make_tracks.tcl", out / "openroad" / "make_tracks.tcl"))
-    written.append(fixed_lyt(kit / "KLayout" / "asap7.lyt", out / "klayout" / "asap7.lyt", [tech] + cell_lefs + macro_lefs))
+    written.append(fixed_lyt(kit / "KLayout" / "asap7.lyt", out / "klayout" / "asap7.lyt", [tech] + cell_lefs + macro_lefs, out, final))
     written.append(copy(kit / "KLayout" / "asap7.lyp", out / "klayout" / "asap7.lyp"))
 
     # no trace of the removed layers may remain
@@ -162,7 +165,15 @@ def main():
     with open(out / "manifest.txt", "w") as manifest:
         for path in written:
             manifest.write(f"{hashlib.sha256(path.read_bytes()).hexdigest()}  {path.relative_to(out)}\n")
-    print(f"stack of {len(KEPT_LAYERS) // 2 + 1} metal layers written to {out}")
+    old = final / "manifest.txt"
+    if old.exists() and old.read_text() == (out / "manifest.txt").read_text():
+        shutil.rmtree(out)
+        print(f"stack of {len(KEPT_LAYERS) // 2 + 1} metal layers unchanged in {final}")
+        return 0
+    if final.exists():
+        shutil.rmtree(final)
+    out.rename(final)
+    print(f"stack of {len(KEPT_LAYERS) // 2 + 1} metal layers written to {final}")
     return 0
 
 
