@@ -38,9 +38,9 @@ flow-9    401e7b4  tree stages, GRT, no DR           -0.186    -41.4     -0.108 
 bench-7   fd5b9d5  CI: testbench, mutants, coverage  n/a       n/a       n/a        n/a       n/a      n/a
 synth-1   34344d9  synthesis, rtl check and gatesim  n/a       n/a       n/a        n/a       n/a      n/a
 ir-1      7b48cf0  sign-off ir, mid-height feeds     n/a       n/a       n/a        n/a       n/a      n/a
-flow-11   2ed9aea  gate copies, tree stages, GRT     -0.177    -25.7     -0.008     171       not run  61,682
-flow-12   1a8ca04  coef queue RTL, synthesis to GRT  -0.158    -16.2     -0.042     302       not run  62,089
-flow-13   1a8ca04  gates drive registers, GRT        -0.142    -13.1     -0.018     193       not run  59,225
+flow-11   9cf6052  gate copies, tree stages, GRT     -0.177    -25.7     -0.008     171       not run  61,682
+flow-12   9cf6052  coef queue RTL, synthesis to GRT  -0.158    -16.2     -0.042     302       not run  62,089
+flow-13   fdef927  gates drive registers, GRT        -0.142    -13.1     -0.018     193       not run  59,225
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
