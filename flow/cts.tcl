@@ -82,13 +82,17 @@ proc tree_nets {net} {
   return $found
 }
 
-# each SRAM joins the nearest leaf of its own clock's tree, a net that reaches registers
-proc has_register_sinks {net} {
+# each SRAM joins the nearest leaf of its own clock's tree, a net that reaches registers or
+# the clock gates that drive them (with the gates on the leaves, the free registers' leaves
+# alone put an SRAM's buffer up to 96.6 um from its pin, flow-13)
+proc has_clock_sinks {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
-      return 1
+    foreach pattern {SDF* DFF* ICG*} {
+      if {[string match $pattern [$master getName]]} {
+        return 1
+      }
     }
   }
   return 0
@@ -99,7 +103,7 @@ dict for {inst net} $macro_clocks {
   set best ""
   set best_distance 0
   foreach leaf [tree_nets $net] {
-    if {![has_register_sinks $leaf]} continue
+    if {![has_clock_sinks $leaf]} continue
     set driver [$leaf getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [[$driver getInst] getLocation] x y
