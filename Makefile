@@ -210,6 +210,10 @@ check-floorplan-bad: platform $(FLOW)/6_place.odb
 	  fi; \
 	  grep "^FAIL  sources " $(LOGS)/$$name.log || { echo "$$case was not rejected by its check"; exit 1; }; \
 	done
+	if $(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/6_place.odb --stitched > $(LOGS)/scan_not_stitched.log 2>&1; then \
+	  echo "the check passed the unstitched placed database as a final one"; exit 1; \
+	fi
+	grep "^FAIL  scan " $(LOGS)/scan_not_stitched.log
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a run that moves them
 SIGNOFF_FLAGS ?=
@@ -220,7 +224,7 @@ signoff: $(FLOW)/final.gds
 	$(MAKE) -k -j 4 scan xprop check-floorplan-bad check-final signoff-full
 
 check-final: $(FLOW)/final.odb
-	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/final.odb --floorplan $(FLOW)/3_macros.odb
+	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/final.odb --floorplan $(FLOW)/3_macros.odb --stitched
 
 signoff-full: $(FLOW)/final.gds
 	signoff run signoff/blackbuck_cmd.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS)

@@ -252,7 +252,7 @@ def driving_net(net):
     return net
 
 
-def check_scan(block, config):
+def check_scan(block, config, stitched_required):
     ports = {port_name(bterm): bterm for bterm in block.getBTerms()}
     chains = int(config["SCAN_CHAINS"])
     have = (all(f"scan_in[{index}]" in ports for index in range(chains)) and all(f"scan_out[{index}]" in ports for index in range(chains))
@@ -288,6 +288,9 @@ def check_scan(block, config):
     stitched = sum(lengths) > 0
     missing = len(flops) - len(reached) if stitched else 0
     passed = have and not off and not gates and len(plain) <= 4 and not broken and missing == 0
+    if stitched_required and (not stitched or min(lengths, default=0) == 0):
+        passed = False
+        broken.append("a chain is not stitched on a database that must have them")
     detail = (f"{chains} scan_in, {chains} scan_out and scan_en {'present' if have else 'missing'}, {len(flops)} scan flops, "
               f"{len(plain)} plain flops (synchronizers), {len(off)} flops and {len(gates)} clock gates off scan_en, ")
     detail += f"chains of {min(lengths)} to {max(lengths)} flops" if stitched else "chains not stitched yet"
@@ -370,6 +373,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", help="placed .odb, or a .def")
     parser.add_argument("--floorplan", help="the floorplan's .odb, for utilization at the floorplan")
+    parser.add_argument("--stitched", action="store_true", help="every chain must be stitched, as on the final database")
     parser.add_argument("--sources", default="signoff/blackbuck_cmd.toml", help="the sign-off configuration whose power.sources are checked")
     arguments = parser.parse_args(sys.argv[1:] if sys.argv[0].endswith(".py") else sys.argv)
     config = settings()
@@ -383,7 +387,7 @@ def main():
         check_pins(block, micron)
         check_macros(block, config, micron)
         check_layers(db, block)
-        check_scan(block, config)
+        check_scan(block, config, arguments.stitched)
         check_grid(block, config, micron)
         check_sources(block, micron, arguments.sources)
         check_flavours(block, config)
