@@ -8,10 +8,17 @@ proc read_views {} {
   }
 }
 
+# placement parasitics of signal wires came 90 to 150 ps of setup short of the global
+# route's (flow-9, flow-12), so the stages before routing estimate every wire on one layer
+proc read_rc {} {
+  source $::env(SET_RC_TCL)
+  set_wire_rc -signal -layer $::env(SIGNAL_WIRE_LAYER)
+}
+
 proc read_stage {name} {
   read_db $::flow/$name.odb
   read_views
-  source $::env(SET_RC_TCL)
+  read_rc
 }
 
 proc write_stage {name} {
@@ -56,7 +63,7 @@ proc read_stage_corners {name} {
   foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -corner fast $lib
   }
-  source $::env(SET_RC_TCL)
+  read_rc
 }
 
 # repair uses the faster flavours only; scan flops and clock gates stay as placed
