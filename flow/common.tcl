@@ -109,3 +109,18 @@ proc stage_image {name} {
   save_image -resolution 0.6 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {{Heat Maps/Placement Density} true} $::flow/reports/$name.png
 }
+
+# register, clock gate and SRAM clock pins that are on no net
+proc open_clock_pins {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match BUF* [[$inst getMaster] getName]]} continue
+    foreach pin [list CLK $::env(MACRO_CLOCK_PIN)] {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+        lappend found "[$inst getName]/$pin"
+      }
+    }
+  }
+  return $found
+}

@@ -130,6 +130,13 @@ dict for {inst net} $macro_clocks {
   puts "cts: [$inst getName] clocked by $name from [$parent getName], ahead of [$best getName] [format %.1f [microns $best_distance]] um away"
 }
 
+# flow-9's tree left one clock gate's clock pin open, which only the scan simulation of the
+# final netlist found, so every register, gate and SRAM clock pin must now be on a net
+set open_pins [open_clock_pins]
+if {[llength $open_pins]} {
+  error "cts: [llength $open_pins] clock pins left open: [lrange $open_pins 0 9]"
+}
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_flow_sdc
