@@ -41,6 +41,7 @@ ir-1      7b48cf0  sign-off ir, mid-height feeds     n/a       n/a       n/a    
 flow-11   9cf6052  gate copies, tree stages, GRT     -0.177    -25.7     -0.008     171       not run  61,682
 flow-12   9cf6052  coef queue RTL, synthesis to GRT  -0.158    -16.2     -0.042     302       not run  62,089
 flow-13   fdef927  gates drive registers, GRT        -0.142    -13.1     -0.018     193       not run  59,225
+flow-14   be6b9a1  wires estimated on M2, GRT        -0.116    -2.9      -0.048     237       not run  59,510
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -72,6 +73,7 @@ database (no overflow).
 ir-1 runs sign-off's ``ir`` check alone on flow-8's database with one
 more feed point on every strap, at mid-height (ir-1 record).
 
-flow-11 to flow-13 are judged at the global route: slack with the global
+flow-11 to flow-14 are judged at the global route: slack with the global
 route's parasitics, setup at SS and hold at FF. flow-11 and flow-13 start
-from the repaired databases of flow-9 and flow-12.
+from the repaired databases of flow-9 and flow-12, flow-14 from the placed
+database of flow-12.
