@@ -43,7 +43,7 @@ diverged at 17.2% overflow and returned to its snapshot of iteration 406.
 ==================================  ===============  ===============
 Figure                              flow-11          flow-12
 ==================================  ===============  ===============
-Setup after repair (placed)         -31.2 ps         +0.03 ps
+Setup after repair (placed)         -31.2 ps         -28.8 ps
 Setup after the tree stages         -123.4 ps        -12.2 ps
 TNS after the tree stages           -7.0 ns          -0.06 ns
 Hold buffers                        18,615           19,642

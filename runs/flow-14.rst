@@ -26,7 +26,7 @@ tree stages (with flow-13's gate copies) and the global route in
 ==================================  ===============  ===============
 Figure                              flow-13          flow-14
 ==================================  ===============  ===============
-Setup after repair, own estimate    +0.03 ps         -46.5 ps
+Setup after repair, own estimate    -28.8 ps         -47.6 ps
 Setup after the tree stages         -10.7 ps         -79.3 ps
 Hold buffers                        14,129           14,011
 Setup at global route (SS)          -142.1 ps        -115.6 ps
@@ -38,7 +38,7 @@ Cell and macro area                 59,225 um2       59,510 um2
 
 flow-13 took flow-12's repaired database, so its repair figure is
 flow-12's. With the M2 estimate the stages before routing read their
-own slack about 70 ps worse and repair more (16,481 buffers in the
+own slack 20 to 70 ps worse and repair more (16,481 buffers in the
 electrical repair against 14,767), and the global route then reads 26 ps
 better in WNS and 10 ns better in TNS. The worst path at the global route
 runs from ``u_xform.pass_plane`` to the request addresses. The worst hold

@@ -8,90 +8,99 @@ reconstruction and decision east. It is one flat level, `blackbuck_cmd`, in
 ASAP7 on a seven-layer stack (M1 to M7), with 22 SRAM macros, for 1,050 MHz
 at the SS corner.
 
-![Routed and filled layout with placement density, run flow-8](runs/flow-8.png)
+![Routed and filled layout with placement density, run flow-10](runs/flow-10.png)
 
-**Status: not signed off.** flow-8 is the first pass to a routed
-database, a GDS and a run of every sign-off check: the detailed route of
-the frozen RTL's database (freeze-1) ended with 892 violations, all but
-three in one dense square, and the run passes lock, design, bench,
-coverage, mutants, equivalence, structure, crossings, placement,
-antenna, gate-level simulation, parasitics, corners, constrained,
-exceptions, power, grid and macros, and the project's scan shift simulation, reset simulation
-and floorplan check on the final netlist. It fails on setup at SS
-(-213.5 ps), hold at every corner (-109 to -120 ps), port-register skew
-and clock-pin slew, IR drop (5.65%), slew on the tie nets and long routes, the route's
-shorts and spacing markers in that square, the rtl comparison, the size
-bar, and a missing budget for the scan ports in the sign-off
-configuration (added since). The next pass (flow-9), with the clock-gate enable RTL, the
-frozen outline and scan chains ordered by tree leaf, thins the square
-and halves the hold misses before repair, and stands at the global route
-ready for its detailed route. The throughput budgets are missed by three
-to seven times, and the design is 1.4 times the size bar. The open items
-are listed below and in `signoff/pending`.
+**Status: not signed off.** flow-10 routed the database of flow-9 and ran
+every sign-off check. Its detailed route ended with 1,239 violations, all
+but six in one square of 60 x 50 um, which leave 20 judged DRC markers
+and 78 LVS shorts. Its tree stage had left one clock gate's clock pin
+open, so 20 registers take no clock in the final netlist: the scan
+simulation, structure, equivalence, crossings, gate-level simulation and
+the rtl comparison fail on them, and the IR check could not run its
+workload. Setup at SS misses by 229.2 ps and hold by 83 to 113 ps. The
+run passes lock, design, bench, coverage, mutants, placement, grid,
+macros, parasitics and corners, and the project's reset simulation and
+floorplan check. The next pass is built and judged at the global route
+(flow-11 to flow-14): clock gates copied beside their registers and
+driving them (1,090 clock buffers instead of 5,922, register arrivals
+within about 100 ps, no dense square), the coefficient stream sent from a
+two-entry queue (an RTL change after the freeze, for the worst setup
+paths) and wires estimated on M2 before routing. Its global route reads
+setup -115.6 ps, TNS -2.9 ns and hold -47.5 ps. Static IR drop is judged
+from the plan's four feed points on every strap now; with three it read
+2.86% on VDD and 2.95% on VSS (ir-1). The throughput budgets are missed
+by three to seven times, and the design is 1.4 times the size bar. The
+open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.031 ns, TNS -0.88 ns (clock-gate RTL); -0.032 ns on the frozen RTL | flow-9, repair-7 |
-| Core clock, SS, routed, sign-off | 0.952 ns, met | WNS -0.214 ns, 589 endpoints, TNS -21.5 ns; met at TT (+0.015) and FF (+0.120) | flow-8 |
-| Hold, routed, sign-off | met at every corner | WNS -0.120 ns at SS, -0.110 at TT, -0.109 at FF (5,055 endpoints) | flow-8 |
-| Core clock, SS, after the tree stages | as above | WNS -0.096 ns with placement parasitics, -0.202 ns with the global route's (clock-gate RTL); -0.200 and -0.215 ns on the frozen RTL | flow-9, flow-6 |
-| Hold, FF, after the tree stages | met | WNS -0.095 ns after 19,685 hold buffers (15,664 endpoints missed before repair, 30,329 on the frozen RTL) | flow-9 |
+| Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.029 ns, TNS -0.33 ns (coefficient queue RTL); -0.048 ns with wires estimated on M2 | flow-12, flow-14 |
+| Core clock, SS, routed, sign-off | 0.952 ns, met | WNS -0.229 ns, 844 endpoints, TNS -48.4 ns; -0.039 ns at TT (41 endpoints, `coef_ready`), met at FF | flow-10 |
+| Hold, routed, sign-off | met at every corner | WNS -0.113 ns at SS, -0.090 at TT, -0.083 at FF (3,537 endpoints) | flow-10 |
+| Core clock, SS, after the tree stages | as above | WNS -0.079 ns with M2 estimates, -0.116 ns and TNS -2.9 ns with the global route's parasitics | flow-14 |
+| Hold, FF, after the tree stages | met | +0.007 ns after 14,011 hold buffers in two rounds; -0.048 ns with the global route's parasitics | flow-14 |
 | Register clock, SS, `func` | 1.904 ns, met | +0.345 ns | repair-7 |
 | 8x8 pair, longest interval | 192 cycles | 585 (mean 528) | bench-7 |
 | 16x16 pair, longest interval | 768 cycles | 2,818 (mean 2,689.6) | bench-7 |
 | 32x32 pair, longest interval | 3,072 cycles | 21,869 (mean 21,356) | bench-7 |
-| Testbench, 11 runs against the model | all pass | all pass, and all 22 gate-level runs on the final netlist | bench-7, flow-8 |
+| Testbench, 11 runs against the model | all pass | all pass; all 22 gate-level runs pass on flow-8's final netlist, 16 on flow-10's (20 unclocked registers) | bench-7, flow-8, flow-10 |
 | Line and branch coverage | 90% each | 99.97% and 99.79% | bench-7 |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | bench-7 |
-| Instances | about 50,000 (locked size bar 150,000) | about 209,200 in the final netlist, buffers and ties aside | flow-8 |
+| Instances | about 50,000 (locked size bar 150,000) | about 209,300 in the final netlist, buffers and ties aside | flow-10 |
 | Macros | 22, 19,663 um2 | 22, 19,663 um2 | flow-8 |
-| Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.0% (frozen RTL), 52.1% (clock-gate RTL) | flow-8, flow-9 |
+| Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.0% (frozen RTL), 52.1% (clock-gate RTL and coefficient queue) | flow-8, flow-9, flow-12 |
 | Outline | 1.4:1, long side east-west | 412.398 x 294.570 um, 1.400, fixed since the freeze | flow-8, flow-9 |
 | Keep-out, north-east corner | 14% of the outline, cells and M1 to M5 | 14.0% | flow-8 |
-| Static IR drop per rail | 2.5% | 5.65% on VDD, 4.87% on VSS, edge-fed from the strap ends (hand estimate 2.42%) | flow-8 |
-| Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | flow-8 |
-| SLVT share | 32% of cells | 1.0% of the final cells | flow-8 |
-| Scan | 16 chains, each in one clock domain, shift through every chain | 15 chains of up to 3,084 flops on `clk`, one of 171 on `clk_reg`; shift simulation passes on the final netlist (3,184 cycles) | flow-8 |
-| Clock trees | built, balanced between `clk` and `clk_reg` | mean arrival 680.5 and 682.3 ps at SS; register arrivals 550 to 800 ps | flow-9 |
-| Global route | no overflow | 102 on 101 edges, and 19 edges that single clock nets fill (3,568) | flow-9 |
-| Detailed route, M2 to M7 | no violation, no open | 892 violations after iteration 10, all but three in one 25 um square; antenna clean | flow-8 |
-| DRC, LVS | clean | 79 judged DRC markers in nine rules and 70 shorts, all in that square | flow-8 |
-| RTL freeze | declared, coverage in CI | RTL of 57dd776 (freeze-1); changed after it for the clock-gate enables and the unit count (bench-7) | freeze-1, bench-7 |
-| No shape on M8, M9 or their vias | none | the stack has no such layers | flow-8 |
+| Static IR drop per rail | 2.5% | not measured from the four feed points yet (flow-10's workload run failed); 2.86% on VDD and 2.95% on VSS from three, 5.65% and 4.87% from the strap ends | ir-1, flow-8 |
+| Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | flow-10 |
+| SLVT share | 32% of cells | 0.7% of the final cells | flow-10 |
+| Scan | 16 chains, each in one clock domain, shift through every chain | 15 chains of up to 3,084 flops on `clk`, one of 171 on `clk_reg`; the shift simulation passes on flow-8's final netlist and fails on flow-10's on 20 unclocked registers | flow-8, flow-10 |
+| Clock trees | built, balanced between `clk` and `clk_reg` | 1,090 buffers; mean arrival 570.0 and 574.1 ps at SS; register arrivals 500 to 650 ps | flow-13 |
+| Global route | no overflow | 237 on 226 edges | flow-14 |
+| Detailed route, M2 to M7 | no violation, no open | 1,239 violations after iteration 10, all but six in one 60 x 50 um square; antenna clean | flow-10 |
+| DRC, LVS | clean | 20 judged DRC markers in four rules and 78 shorts, all in that square | flow-10 |
+| RTL freeze | declared, coverage in CI | RTL of 57dd776 (freeze-1); changed after it for the clock-gate enables and the unit count (bench-7) and for the coefficient stream's queue (flow-12) | freeze-1, bench-7, flow-12 |
+| No shape on M8, M9 or their vias | none | the stack has no such layers | flow-10 |
 
 Runs are described in `runs/`, one record each, with the commit they ran
 on. The targets that a later run replaced are kept in the records.
 
 ## What is open
 
-- Route. flow-8's detailed route (three hours at fourteen threads, 33.7
-  GB) ended at 892 violations in one square at x 150 to 175 um and y 200
-  to 225 um, which leave 79 judged DRC markers and 70 LVS shorts. The
-  square filled up in the hold repair, where buffers on scan links
-  between different clock-tree leaves took 91 to 94% of 10 um bins. The
-  restitch now keeps each leaf's flops together (flow-9: densest bin
-  79.4%, global-route overflow 102 against 293); flow-9's database has not
-  been routed yet. DRC ran on 252 of the die's 1,260 windows.
-- Setup at SS misses by 213.5 ps on flow-8's routed database. The
-  clock-gate enable RTL (bench-7) brings the tree stages from -199.7 to
-  -95.7 ps with placement parasitics, but the global route's parasitics
-  still read -202.0 ps (flow-9): its worst paths carry nets much longer
-  than repair estimated (a NAND2x1 at 410 ps slew). Repair on the global
-  route's parasitics is off; a trial of its electrical pass on flow-9
-  stopped in the incremental route on congestion (GRT-0232).
-- Hold misses by 109 to 120 ps at every corner (flow-8). Register
-  arrivals at SS spread from 550 to 800 ps, and hold repair stops at
-  about -95 ps on endpoints whose setup has no room. The ECO stage's
+- Route. flow-10's detailed route (3 h 15 min at fourteen threads, 32.9
+  GB) ended at 1,239 violations, 1,233 of them in the square at x 140 to
+  200 um and y 190 to 240 um, where the subtrees of several clock gates
+  crowd M2 to M4; flow-8's route left its 892 in the same square. They
+  leave 20 judged DRC markers and 78 LVS shorts. The next pass copies
+  each clock gate beside its registers and lets it drive them (flow-13),
+  which takes the clock trees from 5,922 buffers to 1,090 and moves the
+  densest bins away from the square; it is built to the global route
+  (flow-14) but not routed. DRC ran on 252 of the die's 1,260 windows.
+- flow-10's tree stage left the clock pin of one clock gate open, so 20
+  registers of `u_neighbor.top_entries` take no clock in its final
+  netlist; the scan simulation, structure, equivalence, crossings,
+  gate-level simulation, the rtl comparison and the IR check's workload
+  fail on them. The tree stage now stops on an open clock pin.
+- Setup at SS misses by 229.2 ps on flow-10's routed database, and by
+  39.3 ps at TT on the `coef_ready` port. The coefficient stream now
+  leaves from a two-entry queue (flow-12), and the stages before routing
+  estimate wires on M2 (flow-14), which leaves -115.6 ps and -2.9 ns at
+  the global route, on paths inside `cmd_xform`.
+- Hold misses by 83 to 113 ps at every corner (flow-10). Hold repair now
+  runs in rounds and closes at the tree stage (flow-11); with the global
+  route's parasitics the next pass reads -47.5 ps. The ECO stage's
   repairs on the routed database are written but off; its detailed route
-  has not run. The tree builder's `-balance_levels` changed nothing.
-- IR drop reads 5.65% on VDD and 4.87% on VSS against 2.5% (flow-8),
-  twice the hand estimate of the edge-fed straps, so the grid needs more
-  metal or more feed points, which moves the grid and its sources.
-- Electrical: 3,975 pins over the slew limit at SS, the worst on the two
-  tie cells' nets (11 ns), which now get a tie per load before the
-  global route; the rest on routes longer than repair's estimate.
+  has not run.
+- IR drop: sign-off now feeds every strap at the plan's four points; no
+  routed database has been judged that way (flow-10's workload run
+  failed). With one feed at mid-height the drop was 2.86% on VDD and
+  2.95% on VSS (ir-1) against 2.5%. The block draws 184 mW in the
+  workload, where the plan counted 73 mW.
+- Electrical: 3,923 pins over the slew limit at SS (flow-10), the worst
+  0.596 ns on long routes in `cmd_xform`; the tie nets are clean since
+  each constant load got its own tie.
 - The rtl check fails on names that synthesis changes. Synthesis that
   keeps every register passes it (synth-1), but its 1.7% more area fills
   53.0% of the frozen outline, outside the plan's 52% by more than the
@@ -107,12 +116,9 @@ on. The targets that a later run replaced are kept in the records.
   candidates only.
 - Look-ahead costing (DR-1) is not built; units run strictly one after
   another.
-- flow-8's sign-off run was stopped after 2 h 22 min to land the
-  session, before its routing, goals and record checks had finished, so
-  it wrote no report or `runs/signoff.csv`.
-- `make signoff` from a clean checkout takes about eight hours (two to
-  the global route, three for the route, two for sign-off, whose DRC
-  shares four slots with the other checks), so it has run only from a
+- `make signoff` from a clean checkout takes about seven hours (one and a
+  half to the global route, a little over three for the route, two for
+  sign-off), longer than a working session, so it has run only from a
   build folder with the stages before the route in place.
 
 ## Repository
@@ -148,12 +154,15 @@ through placement, the floorplan and scan check with its bad inputs, and
 `signoff run --early` on the placed database.
 
 Each stage writes a database under `build/flow` (or `FLOW_DIR`) and reruns
-only when the content of its inputs changes: `make synth`, `floorplan`,
+only when the content of its inputs changes. The stages before routing
+estimate every signal wire on M2. `make synth`, `floorplan`,
 `macros`, `pins`, `pdn`, `place`, `repair` (scan stitching, electrical and
-setup repair), `cts` (clock trees, SRAM clocks on the register tree, the
-`clk_reg` tree balanced to `clk` and chains restitched by clock arrival
-and tree leaf, then electrical and setup repair with the tree at the slow corner, then
-hold repair at both corners), `grt` (a tie cell for each constant load,
+setup repair), `cts` (each clock gate copied beside every group of up to 20 of its
+registers and driving them, trees on the two clock ports' nets, SRAM
+clocks on the register tree, the `clk_reg` tree balanced to `clk` and
+chains restitched by clock arrival and tree leaf, a stop on any open
+clock pin, then electrical and setup repair with the tree at the slow
+corner, then hold repair at both corners in rounds), `grt` (a tie cell for each constant load,
 global route; repair on its parasitics behind `GRT_REPAIR`), `route`
 (detailed route and fill), `eco` (hold and setup repair on the routed
 database, changed nets routed again; off in flow-8, which passed the
@@ -166,13 +175,14 @@ given as `FLOW_DIR` (`-D flow=...`); `SIGNOFF_FLAGS=--record` writes the
 run's figures to `runs/signoff.csv`. `make scan`, `make scan-cases`,
 `make check-floorplan` and `make ir-estimate` run single checks.
 
-The detailed route (`make route`) takes about three hours at fourteen
-threads and 33.7 GB at its peak (flow-8), so it needs a machine of at
-least 48 GB with nothing large beside it; the stages before it take about
-two hours at two to four threads (flow-6, flow-9), the final views and
-GDS three minutes, and sign-off with four slots more than two and a
-half hours (flow-8's run was stopped at 2 h 22 min, its DRC alone took
-1 h 46 min).
+The detailed route (`make route`) takes about three and a quarter hours
+at fourteen threads and 32.9 GB at its peak (flow-10), so it needs a
+machine of at least 48 GB with nothing large beside it; the stages before
+it take about one and a half hours at four threads (flow-12), the final
+views and GDS three minutes, and sign-off with six slots about two hours
+(flow-10), its python process near 20 GB. Two builds may run side by side:
+the stack stage writes the platform beside the old one and keeps the old
+one when nothing changed.
 
 The block is flat, so no flat-timing script across levels is needed. The
 SDC sets no clock slew limit, so no own clock-slew check is needed either.
