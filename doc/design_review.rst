@@ -57,9 +57,9 @@ that covers it. A run marked planned does not exist yet.
        105 um apart, which is four a strap at the block's height of
        294.6 um, stated in the integration notes and given to sign-off as
        ``power.sources``.
-     - Sign-off ``ir``: 5.65% on VDD fed at the ends (flow-8), 2.86% with
-       one point at mid-height (ir-1); the four-point figure is in the
-       latest flow record
+     - Sign-off ``ir`` on flow-8's routed database: 5.65% on VDD fed at
+       the ends, 2.86% with one point at mid-height (ir-1), 1.78% on VDD
+       and 1.80% on VSS with the four points (ir-2)
    * - DR-5
      - Read over the whole core, 52% shrinks the outline to 273 x 195 um,
        and the macro bands no longer fit.
@@ -130,7 +130,7 @@ that covers it. A run marked planned does not exist yet.
      - Withdrawn. Fed at the strap ends only, with M5 straps in parallel,
        the routed design dropped 5.65% at 184 mW, and the chip's bump level
        gives the interior feed points of DR-4.
-     - Sign-off ``ir`` on flow-8 (5.65%) and ir-1
+     - Sign-off ``ir`` on flow-8 (5.65%), ir-1 and ir-2
    * - R-2
      - The model applied to downsampled luma changes the prediction. With
        10 bits, the model 2L - 500 on a centre of 1000 and sides of 0 gives

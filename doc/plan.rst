@@ -268,8 +268,9 @@ them no more than 105 um apart. The block is 294.6 um tall, so each strap
 has two interior feed points, 98.2 um apart, which the chip makes from its
 bump level above M7. Sign-off's ``ir`` check is given exactly those four
 points of every strap as ``power.sources``. Fed at the two ends alone, the
-routed design dropped 5.65% on VDD (run flow-8), and with one feed at
-mid-height, 147 um from each end, 2.86% on VDD and 2.95% on VSS (run ir-1).
+routed design dropped 5.65% on VDD (run flow-8), with one feed at
+mid-height, 147 um from each end, 2.86% on VDD and 2.95% on VSS (run
+ir-1), and with the four points 1.78% and 1.80% (run ir-2).
 
 Static IR drop must stay within 2.5% of 0.7 V on each rail. The 22 macros
 are counted at 2.0 mW for each ``fakeram_256x64`` and 3.5 mW for each

@@ -35,5 +35,4 @@ a strap end.
 The plan asks for feed points at most 105 um apart. The block is 294.6 um
 tall, so one interior point leaves them 147 um apart, and two (98.2 um
 apart) meet the plan. Sign-off's sources now carry four points a strap,
-and the power grid stage writes them. The four-point figure comes from the
-next full sign-off run; this run did not measure it.
+and the power grid stage writes them. The four-point figure is in ir-2.

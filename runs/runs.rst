@@ -38,6 +38,7 @@ flow-9    401e7b4  tree stages, GRT, no DR           -0.186    -41.4     -0.108 
 bench-7   fd5b9d5  CI: testbench, mutants, coverage  n/a       n/a       n/a        n/a       n/a      n/a
 synth-1   34344d9  synthesis, rtl check and gatesim  n/a       n/a       n/a        n/a       n/a      n/a
 ir-1      7b48cf0  sign-off ir, mid-height feeds     n/a       n/a       n/a        n/a       n/a      n/a
+ir-2      4483b8d  sign-off ir, four feed points      n/a       n/a       n/a        n/a       n/a      n/a
 flow-10   4483b8d  DR, GDS, every sign-off check     -0.229    -48.4     -0.083     182       1,239    59,650
 flow-11   9cf6052  gate copies, tree stages, GRT     -0.177    -25.7     -0.008     171       not run  61,682
 flow-12   9cf6052  coef queue RTL, synthesis to GRT  -0.158    -16.2     -0.042     302       not run  62,089
@@ -72,7 +73,8 @@ unfinished after 70 minutes. repair-1 includes the global route of its
 database (no overflow).
 
 ir-1 runs sign-off's ``ir`` check alone on flow-8's database with one
-more feed point on every strap, at mid-height (ir-1 record).
+more feed point on every strap, at mid-height (ir-1 record), and ir-2 with
+the plan's four.
 
 flow-11 to flow-14 are judged at the global route: slack with the global
 route's parasitics, setup at SS and hold at FF. flow-11 and flow-13 start

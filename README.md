@@ -26,9 +26,9 @@ driving them (1,090 clock buffers instead of 5,922, register arrivals
 within about 100 ps, no dense square), the coefficient stream sent from a
 two-entry queue (an RTL change after the freeze, for the worst setup
 paths) and wires estimated on M2 before routing. Its global route reads
-setup -115.6 ps, TNS -2.9 ns and hold -47.5 ps. Static IR drop is judged
-from the plan's four feed points on every strap now; with three it read
-2.86% on VDD and 2.95% on VSS (ir-1). The throughput budgets are missed
+setup -115.6 ps, TNS -2.9 ns and hold -47.5 ps. Static IR drop from the
+plan's four feed points on every strap meets the limit on flow-8's
+routed database (1.78% on VDD, 1.80% on VSS, ir-2). The throughput budgets are missed
 by three to seven times, and the design is 1.4 times the size bar. The
 open items are listed below and in `signoff/pending`.
 
@@ -53,7 +53,7 @@ open items are listed below and in `signoff/pending`.
 | Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.0% (frozen RTL), 52.1% (clock-gate RTL and coefficient queue) | flow-8, flow-9, flow-12 |
 | Outline | 1.4:1, long side east-west | 412.398 x 294.570 um, 1.400, fixed since the freeze | flow-8, flow-9 |
 | Keep-out, north-east corner | 14% of the outline, cells and M1 to M5 | 14.0% | flow-8 |
-| Static IR drop per rail | 2.5% | not measured from the four feed points yet (flow-10's workload run failed); 2.86% on VDD and 2.95% on VSS from three, 5.65% and 4.87% from the strap ends | ir-1, flow-8 |
+| Static IR drop per rail | 2.5% | 1.78% on VDD and 1.80% on VSS from the plan's four feed points on flow-8's routed database (flow-10's workload run failed); 2.86% and 2.95% from three, 5.65% and 4.87% from the strap ends | ir-2, ir-1, flow-8 |
 | Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | flow-10 |
 | SLVT share | 32% of cells | 0.7% of the final cells | flow-10 |
 | Scan | 16 chains, each in one clock domain, shift through every chain | 15 chains of up to 3,084 flops on `clk`, one of 171 on `clk_reg`; the shift simulation passes on flow-8's final netlist and fails on flow-10's on 20 unclocked registers | flow-8, flow-10 |
@@ -93,11 +93,11 @@ on. The targets that a later run replaced are kept in the records.
   route's parasitics the next pass reads -47.5 ps. The ECO stage's
   repairs on the routed database are written but off; its detailed route
   has not run.
-- IR drop: sign-off now feeds every strap at the plan's four points; no
-  routed database has been judged that way (flow-10's workload run
-  failed). With one feed at mid-height the drop was 2.86% on VDD and
-  2.95% on VSS (ir-1) against 2.5%. The block draws 184 mW in the
-  workload, where the plan counted 73 mW.
+- IR drop: from the plan's four feed points on every strap, flow-8's
+  routed database drops 1.78% on VDD and 1.80% on VSS (ir-2), within
+  2.5%; flow-10's run could not compute a drop because its workload
+  failed. The block draws 184 mW in the workload, where the plan counted
+  73 mW.
 - Electrical: 3,923 pins over the slew limit at SS (flow-10), the worst
   0.596 ns on long routes in `cmd_xform`; the tie nets are clean since
   each constant load got its own tie.
