@@ -95,3 +95,19 @@ removes that path), and hold is 8 to 26 ps better at every corner with
 3,923 and their worst from 11 ns to 0.6 ns, since the tie nets are clean.
 DRC judged 20 markers in four rules on the same 252 windows (flow-8: 79
 in nine), and LVS found 78 shorts (flow-8: 70), all in the square.
+
+The timing audit, after the lines above::
+
+    PASS  exceptions   3 of 3 items passed
+    OPEN  clocks       11 of 16 items passed
+    FAIL  constrained  14 of 19 items passed      20 register clock pins have no clock
+    FAIL  sdc          23 of 24 items passed      pending row only
+
+    fail port_skew/func/SS/clk: 0.086216 ns (at most 0.0476), g_lane[2].u_lane.pass_below[4]$_DFF_P_/CLK at 0.5556, mean 0.6418; 207 of 934 port registers over
+    fail slew/func/TT: 184.19 ps (at most 60), g_lane[0].u_lane.ring_cr[829]$_DFF_P_/CLK; 560 of 46401 pins over
+
+The scan ports' budget added to the configuration after flow-8 passes
+``sdc``, whose pending row goes. Port-register skew fell from 130 to 86 ps
+at SS, and the clock-pin slew at TT from 258 to 184 ps; with placement
+parasitics no clock pin was over 60 ps at SS, so the routed clock wires
+make the slew.
