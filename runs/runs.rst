@@ -44,6 +44,7 @@ flow-11   9cf6052  gate copies, tree stages, GRT     -0.177    -25.7     -0.008 
 flow-12   9cf6052  coef queue RTL, synthesis to GRT  -0.158    -16.2     -0.042     302       not run  62,089
 flow-13   fdef927  gates drive registers, GRT        -0.142    -13.1     -0.018     193       not run  59,225
 flow-14   be6b9a1  wires estimated on M2, GRT        -0.116    -2.9      -0.048     237       not run  59,510
+flow-15   0421583  make from synthesis to GRT        -0.138    -3.8      -0.023     193       not run  59,303
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -76,10 +77,10 @@ ir-1 runs sign-off's ``ir`` check alone on flow-8's database with one
 more feed point on every strap, at mid-height (ir-1 record), and ir-2 with
 the plan's four.
 
-flow-11 to flow-14 are judged at the global route: slack with the global
+flow-11 to flow-15 are judged at the global route: slack with the global
 route's parasitics, setup at SS and hold at FF. flow-11 and flow-13 start
 from the repaired databases of flow-9 and flow-12, flow-14 from the placed
-database of flow-12.
+database of flow-12, and flow-15 is a whole build of the next pass.
 
 flow-10 routes flow-9's global-route database and runs every sign-off
 check on it; its slack is sign-off's, setup at SS and hold at FF, its

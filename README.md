@@ -21,12 +21,14 @@ workload. Setup at SS misses by 229.2 ps and hold by 83 to 113 ps. The
 run passes lock, design, bench, coverage, mutants, placement, grid,
 macros, parasitics and corners, and the project's reset simulation and
 floorplan check. The next pass is built and judged at the global route
-(flow-11 to flow-14): clock gates copied beside their registers and
+(flow-11 to flow-15): clock gates copied beside their registers and
 driving them (1,090 clock buffers instead of 5,922, register arrivals
 within about 100 ps, no dense square), the coefficient stream sent from a
 two-entry queue (an RTL change after the freeze, for the worst setup
-paths) and wires estimated on M2 before routing. Its global route reads
-setup -115.6 ps, TNS -2.9 ns and hold -47.5 ps. Static IR drop from the
+paths) and wires estimated on M2 before routing. Built by make from
+synthesis (flow-15, `build/flow19`), its global route reads setup
+-137.7 ps, TNS -3.8 ns and hold -23.0 ps, and it is the database to route
+next. Static IR drop from the
 plan's four feed points on every strap meets the limit on flow-8's
 routed database (1.78% on VDD, 1.80% on VSS, ir-2). The throughput budgets are missed
 by three to seven times, and the design is 1.4 times the size bar. The
@@ -39,8 +41,8 @@ open items are listed below and in `signoff/pending`.
 | Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.029 ns, TNS -0.33 ns (coefficient queue RTL); -0.048 ns with wires estimated on M2 | flow-12, flow-14 |
 | Core clock, SS, routed, sign-off | 0.952 ns, met | WNS -0.229 ns, 844 endpoints, TNS -48.4 ns; -0.039 ns at TT (41 endpoints, `coef_ready`), met at FF | flow-10 |
 | Hold, routed, sign-off | met at every corner | WNS -0.113 ns at SS, -0.090 at TT, -0.083 at FF (3,537 endpoints) | flow-10 |
-| Core clock, SS, after the tree stages | as above | WNS -0.079 ns with M2 estimates, -0.116 ns and TNS -2.9 ns with the global route's parasitics | flow-14 |
-| Hold, FF, after the tree stages | met | +0.007 ns after 14,011 hold buffers in two rounds; -0.048 ns with the global route's parasitics | flow-14 |
+| Core clock, SS, after the tree stages | as above | WNS -0.079 ns with M2 estimates, -0.138 ns and TNS -3.8 ns with the global route's parasitics | flow-15 |
+| Hold, FF, after the tree stages | met | +0.007 ns after 11,281 hold buffers in two rounds; -0.023 ns with the global route's parasitics | flow-15 |
 | Register clock, SS, `func` | 1.904 ns, met | +0.345 ns | repair-7 |
 | 8x8 pair, longest interval | 192 cycles | 585 (mean 528) | bench-7 |
 | 16x16 pair, longest interval | 768 cycles | 2,818 (mean 2,689.6) | bench-7 |
@@ -58,7 +60,7 @@ open items are listed below and in `signoff/pending`.
 | SLVT share | 32% of cells | 0.7% of the final cells | flow-10 |
 | Scan | 16 chains, each in one clock domain, shift through every chain | 15 chains of up to 3,084 flops on `clk`, one of 171 on `clk_reg`; the shift simulation passes on flow-8's final netlist and fails on flow-10's on 20 unclocked registers | flow-8, flow-10 |
 | Clock trees | built, balanced between `clk` and `clk_reg` | 1,090 buffers; mean arrival 570.0 and 574.1 ps at SS; register arrivals 500 to 650 ps | flow-13 |
-| Global route | no overflow | 237 on 226 edges | flow-14 |
+| Global route | no overflow | 193 on 183 edges | flow-15 |
 | Detailed route, M2 to M7 | no violation, no open | 1,239 violations after iteration 10, all but six in one 60 x 50 um square; antenna clean | flow-10 |
 | DRC, LVS | clean | 20 judged DRC markers in four rules and 78 shorts, all in that square | flow-10 |
 | RTL freeze | declared, coverage in CI | RTL of 57dd776 (freeze-1); changed after it for the clock-gate enables and the unit count (bench-7) and for the coefficient stream's queue (flow-12) | freeze-1, bench-7, flow-12 |
@@ -77,7 +79,7 @@ on. The targets that a later run replaced are kept in the records.
   each clock gate beside its registers and lets it drive them (flow-13),
   which takes the clock trees from 5,922 buffers to 1,090 and moves the
   densest bins away from the square; it is built to the global route
-  (flow-14) but not routed. DRC ran on 252 of the die's 1,260 windows.
+  (flow-15) but not routed. DRC ran on 252 of the die's 1,260 windows.
 - flow-10's tree stage left the clock pin of one clock gate open, so 20
   registers of `u_neighbor.top_entries` take no clock in its final
   netlist; the scan simulation, structure, equivalence, crossings,
@@ -86,11 +88,12 @@ on. The targets that a later run replaced are kept in the records.
 - Setup at SS misses by 229.2 ps on flow-10's routed database, and by
   39.3 ps at TT on the `coef_ready` port. The coefficient stream now
   leaves from a two-entry queue (flow-12), and the stages before routing
-  estimate wires on M2 (flow-14), which leaves -115.6 ps and -2.9 ns at
-  the global route, on paths inside `cmd_xform`.
+  estimate wires on M2 (flow-14), which leaves -137.7 ps and -3.8 ns at
+  the global route of the next pass (flow-15), on paths inside
+  `cmd_xform`.
 - Hold misses by 83 to 113 ps at every corner (flow-10). Hold repair now
   runs in rounds and closes at the tree stage (flow-11); with the global
-  route's parasitics the next pass reads -47.5 ps. The ECO stage's
+  route's parasitics the next pass reads -23.0 ps (flow-15). The ECO stage's
   repairs on the routed database are written but off; its detailed route
   has not run.
 - IR drop: from the plan's four feed points on every strap, flow-8's
