@@ -8,7 +8,11 @@ database on), the final views, the GDS and
 SIGNOFF_JOBS=6``, on commit 4483b8d (the route stage's inputs unchanged
 since 401e7b4, so make reran only the route and the stages after it). The
 sources of sign-off's drop analysis are the plan's four feed points on
-every strap. The block is not signed off.
+every strap. The kernel's out-of-memory handler killed the sign-off run
+after 2 h 6 min, in its routing check, when a CI rehearsal and a global
+route ran beside its 19.5 GB process, so the routing, power, goals and
+record checks did not finish and no report or ``runs/signoff.csv`` was
+written. The block is not signed off.
 
 Route, views and GDS
 --------------------

@@ -11,7 +11,8 @@ at the SS corner.
 ![Routed and filled layout with placement density, run flow-10](runs/flow-10.png)
 
 **Status: not signed off.** flow-10 routed the database of flow-9 and ran
-every sign-off check. Its detailed route ended with 1,239 violations, all
+sign-off on it, until the out-of-memory handler stopped the run in its
+routing check (routing, power, goals and record did not finish). Its detailed route ended with 1,239 violations, all
 but six in one square of 60 x 50 um, which leave 20 judged DRC markers
 and 78 LVS shorts. Its tree stage had left one clock gate's clock pin
 open, so 20 registers take no clock in the final netlist: the scan
@@ -119,6 +120,10 @@ on. The targets that a later run replaced are kept in the records.
   candidates only.
 - Look-ahead costing (DR-1) is not built; units run strictly one after
   another.
+- flow-10's sign-off run was killed by the out-of-memory handler after
+  2 h 6 min, in its routing check, because a CI rehearsal and a global
+  route ran beside its 19.5 GB process; routing, power, goals and record
+  did not finish, so there is no report or `runs/signoff.csv`.
 - `make signoff` from a clean checkout takes about seven hours (one and a
   half to the global route, a little over three for the route, two for
   sign-off), longer than a working session, so it has run only from a
@@ -183,7 +188,8 @@ at fourteen threads and 32.9 GB at its peak (flow-10), so it needs a
 machine of at least 48 GB with nothing large beside it; the stages before
 it take about one and a half hours at four threads (flow-12), the final
 views and GDS three minutes, and sign-off with six slots about two hours
-(flow-10), its python process near 20 GB. Two builds may run side by side:
+(flow-10), its python process near 20 GB, so nothing large may run
+beside it. Two builds may run side by side:
 the stack stage writes the platform beside the old one and keeps the old
 one when nothing changed.
 
