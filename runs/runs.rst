@@ -82,6 +82,6 @@ route's parasitics, setup at SS and hold at FF. flow-11 and flow-13 start
 from the repaired databases of flow-9 and flow-12, flow-14 from the placed
 database of flow-12, and flow-15 is a whole build of the next pass.
 
-flow-10 routes flow-9's global-route database and runs every sign-off
-check on it; its slack is sign-off's, setup at SS and hold at FF, its
+flow-10 routes flow-9's global-route database and runs sign-off on it,
+until the out-of-memory handler killed the run in its routing check; its slack is sign-off's, setup at SS and hold at FF, its
 overflow and area flow-9's, and its DRC column the router's count.
