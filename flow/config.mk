@@ -129,10 +129,19 @@ export GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_D
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # eco
-# off (0 and 0) in flow-7: the stage then passes the routed database on. Run to its detailed route
-# on flow-6's global-route database, the hold repair added 11,646 buffers (hold -109.4 to -71.5 ps
-# at FF with global-route parasitics) and changed 23,212 nets, whose detailed route would not
-# have ended within the session after the three-hour route
+# repair on the routed database with its extracted parasitics. On flow-10's routed database
+# (eco-1), repair_design inserted 1,783 buffers on 1,045 nets and hold repair 1,035 buffers in
+# three rounds (hold -116.5 ps to +10.0 ps); setup repair stopped there with GRT-0703 in the
+# incremental global route, so it stays off
 export ECO_HOLD_MARGIN_PS = 10
-export ECO_HOLD_ITERATIONS = 0
+export ECO_HOLD_ITERATIONS = 5000
 export ECO_SETUP_ITERATIONS = 0
+export ECO_HOLD_ROUNDS = 4
+# repair_design on the extracted parasitics, for the slew and capacitance misses that sign-off's
+# electrical check found after the route (flow-10: 3,923 slew pins at SS)
+export ECO_REPAIR_DESIGN = 1
+export ECO_SLEW_MARGIN_PCT = 10
+# stops the stage after the repair and its reports, without legalization or routing, to judge a
+# repair on a routed database within minutes
+export ECO_STOP_BEFORE_ROUTE = 0
+export RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

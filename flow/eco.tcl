@@ -15,20 +15,36 @@ set block [ord::get_db_block]
 # buffers and sizing, then only the nets that changed are routed again; the other wires stay
 
 # with both repairs off the stage passes the routed database on unchanged
-if {$::env(ECO_HOLD_ITERATIONS) == 0 && $::env(ECO_SETUP_ITERATIONS) == 0} {
+if {$::env(ECO_HOLD_ITERATIONS) == 0 && $::env(ECO_SETUP_ITERATIONS) == 0 && !$::env(ECO_REPAIR_DESIGN)} {
   puts "eco: no repair asked for; the routed database goes on as it is"
   write_stage 11_eco
   exit
 }
 
+# the routed wires' own parasitics, extracted with the kit's rules, are what the repair works
+# on: flow-10's routed database read -229.2 ps of setup that way, sign-off's own figure at SS,
+# where the global-route estimate had read -185.9 ps. The kit has one rule set, so both corners
+# read the same file
+define_process_corner -ext_model_index 0 X
+proc extract_routed {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::flow/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::flow/$name.spef
+  }
+}
+extract_routed 10_route
+report_stage 11_eco_before
+report_check_types -max_slew -max_capacitance -violators > $reports/11_eco_before_electrical.txt
+
 # the fill goes, so that new cells find room; it comes back at the end
 remove_fillers
 
-# a one-iteration global route of every net gives the parasitics that repair works on and
-# the router's guides for the nets that repair changes (the detailed wires stay as they are)
+# a one-iteration global route of every net gives the router's guides for the nets that repair
+# changes (the detailed wires stay as they are). No estimate follows it: on flow-10's routed
+# database, estimate_parasitics -global_routing replaced the extracted figures (-229.2 ps setup,
+# -116.5 ps hold) with -305.0 ps of hold and no setup miss at all
 global_route -congestion_iterations 1 -allow_congestion
-estimate_parasitics -global_routing
-report_stage 11_eco_before
 
 # each signal net's pins, and each instance's master and place, before the repair
 proc net_pins {net} {
@@ -55,16 +71,30 @@ proc snapshot {block} {
 }
 lassign [snapshot $block] nets_before insts_before
 
-# the repair itself runs on placement parasitics: on global-route parasitics every buffer reroutes
-# its nets at once, and on flow-6's routed database 100 iterations of hold repair had not ended
-# after 6 minutes, against about 0.2 s an iteration on placement parasitics in the tree stage
-estimate_parasitics -placement
+# a net that the repair changes loses its extracted parasitics and is estimated from its
+# placement, with signal wires on M2 as before routing; every other net keeps its extraction.
+# Repair on global-route parasitics reroutes each changed net at once: on flow-6's routed
+# database 100 iterations of hold repair had not ended after 6 minutes
+est::set_parasitics_src placement
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) \
-  -max_iterations $::env(ECO_HOLD_ITERATIONS)
+if {$::env(ECO_REPAIR_DESIGN)} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
+}
+# setup first, then hold, which keeps the setup slack that it finds
 if {$::env(ECO_SETUP_ITERATIONS) > 0} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
     -max_iterations $::env(ECO_SETUP_ITERATIONS)
+}
+# hold in rounds, as in the tree stage, since one call can stop with endpoints left
+for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
+  if {[worst_slack -min] >= $::env(ECO_HOLD_MARGIN_PS) - 0.5} break
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) \
+    -max_iterations $::env(ECO_HOLD_ITERATIONS)
+}
+report_stage 11_eco_repaired
+if {$::env(ECO_STOP_BEFORE_ROUTE)} {
+  puts "eco: stopped before legalization and routing, as ECO_STOP_BEFORE_ROUTE asks"
+  exit
 }
 # only new and resized cells are legalized: every other cell is locked where the route left it,
 # so that its wires stay valid, and placed again afterwards
@@ -150,6 +180,9 @@ check_antennas -report_file $reports/11_eco_antenna.rpt
 source flow/fill.tcl
 fill_and_connect
 
-estimate_parasitics -global_routing
-report_stage 11_eco
+# the database is written before the extraction, which drops the router's patches; the stage's
+# last report reads the repaired wires' own parasitics, as the first did
 write_stage 11_eco
+extract_routed 11_eco
+report_stage 11_eco
+report_check_types -max_slew -max_capacitance -violators > $reports/11_eco_electrical.txt
