@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 # with both repairs off the stage passes the routed database on unchanged
 if {$::env(ECO_HOLD_ITERATIONS) == 0 && $::env(ECO_SETUP_ITERATIONS) == 0 && !$::env(ECO_REPAIR_DESIGN)} {
   puts "eco: no repair asked for; the routed database goes on as it is"
-  write_stage 11_eco
+  write_stage 11_eco_repaired
   exit
 }
 
@@ -25,14 +25,7 @@ if {$::env(ECO_HOLD_ITERATIONS) == 0 && $::env(ECO_SETUP_ITERATIONS) == 0 && !$:
 # on: flow-10's routed database read -229.2 ps of setup that way, sign-off's own figure at SS,
 # where the global-route estimate had read -185.9 ps. The kit has one rule set, so both corners
 # read the same file
-define_process_corner -ext_model_index 0 X
-proc extract_routed {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::flow/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::flow/$name.spef
-  }
-}
+source flow/extract.tcl
 extract_routed 10_route
 report_stage 11_eco_before
 report_check_types -max_slew -max_capacitance -violators > $reports/11_eco_before_electrical.txt
@@ -148,41 +141,19 @@ foreach name [dict keys $changed] {
 }
 puts "eco: $moved instances new, moved or resized; [dict size $changed] nets changed, $destroyed of them lose their wires"
 
-# the router can stop on a pin without an access point on a net that the repair did not touch;
-# that net loses its wires too and the route runs once more
-proc eco_route {reports} {
-  detailed_route -output_drc $reports/11_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# the detailed router takes up every net that has a guide, and the global route above gave guides
+# to all of them: on flow-16's routed database its first iteration laid new wires over the old
+# ones (9.6 million markers at 80%) until the out-of-memory handler stopped it at 49 GB. Only
+# the changed nets keep their guides, so that the router routes them alone and leaves the rest
+set cleared 0
+foreach net [$block getNets] {
+  if {[dict exists $changed [$net getName]]} continue
+  if {[llength [$net getGuides]] == 0} continue
+  $net clearGuides
+  incr cleared
 }
-if {[catch {eco_route $reports} message]} {
-  puts "eco: the detailed route stopped: $message"
-  set again 0
-  foreach word [regexp -all -inline {[^\s{}()]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL"} {
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr again
-    }
-  }
-  if {$again == 0} {
-    error "eco: no net named in the router's message; nothing to route again"
-  }
-  puts "eco: $again more nets lose their wires, and the route runs again"
-  eco_route $reports
-}
-check_antennas -report_file $reports/11_eco_antenna.rpt
+puts "eco: $cleared unchanged nets lose their guides"
 
-source flow/fill.tcl
-fill_and_connect
-
-# the database is written before the extraction, which drops the router's patches; the stage's
-# last report reads the repaired wires' own parasitics, as the first did
-write_stage 11_eco
-extract_routed 11_eco
-report_stage 11_eco
-report_check_types -max_slew -max_capacitance -violators > $reports/11_eco_electrical.txt
+# the route runs in a session of its own (eco_route.tcl), without the timing data and the
+# extracted parasitics that this one holds
+write_stage 11_eco_repaired
