@@ -6,9 +6,11 @@ from pathlib import Path
 
 
 def section(config, name):
-    # the lines of one "# name" group of the flow settings
+    # the lines of one "# name" group of the flow settings, up to the blank line that ends it;
+    # comment lines inside a group belong to it (the groups once ended at the first comment, so
+    # that the floorplan outline and the ECO settings went unstamped)
     text = Path(config).read_text()
-    match = re.search(rf"^# {re.escape(name)}\n(.*?)(?=^# |\Z)", text, re.M | re.S)
+    match = re.search(rf"^# {re.escape(name)}\n(.*?)(?=^\s*\n|\Z)", text, re.M | re.S)
     if not match:
         sys.exit(f"stamp: {config} has no section '{name}'")
     return match.group(1)
