@@ -13,7 +13,12 @@ estimate_parasitics -placement
 
 # restitching moves the chain ends, whose port nets then have no repair, and the tree stage
 # adds long nets of its own, so the electrical pass comes first (setup WNS -272 to -182 ps)
+# the clock gate copies of the tree stage hang on the scan_en net, which the functional mode holds
+# at 0 and repair therefore skips: the case analysis is lifted for repair_design (flow-16 had
+# 184 SE pins on one buffer, 3.3 ns of slew)
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
   -max_iterations $::env(CTS_SETUP_ITERATIONS)
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)

@@ -70,8 +70,13 @@ lassign [snapshot $block] nets_before insts_before
 # database 100 iterations of hold repair had not ended after 6 minutes
 est::set_parasitics_src placement
 global_route -start_incremental
+# repair skips a constant net, and scan_en is held at 0 in the functional mode: the tree stage's
+# clock gate copies all hang on one scan_en net (flow-16: 184 pins on one BUFx12, 3.3 ns of slew at
+# their SE pins), so the case analysis is lifted while repair_design runs, as in the repair stage
 if {$::env(ECO_REPAIR_DESIGN)} {
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
+  set_case_analysis 0 [get_ports scan_en]
 }
 # setup first, then hold, which keeps the setup slack that it finds
 if {$::env(ECO_SETUP_ITERATIONS) > 0} {
