@@ -146,9 +146,10 @@ route: $(FLOW)/10_route.odb
 # timing repair on the routed database, and the changed nets routed again
 # (the repair and the route in sessions of their own: together they held 49 GB on flow-16)
 $(FLOW)/eco.sum: $(FLOW)/10_route.odb FORCE
-	$(STAMP) flow/eco.tcl flow/extract.tcl flow/common.tcl $(FLOW)/10_route.odb constraints/func.sdc section:$(CONFIG):repair section:$(CONFIG):routing section:$(CONFIG):detailed\ routing section:$(CONFIG):eco
+	$(STAMP) flow/eco_extract.tcl flow/eco.tcl flow/extract.tcl flow/common.tcl $(FLOW)/10_route.odb constraints/func.sdc section:$(CONFIG):repair section:$(CONFIG):routing section:$(CONFIG):detailed\ routing section:$(CONFIG):eco
 
 $(FLOW)/11_eco_repaired.odb: $(FLOW)/eco.sum
+	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/11_eco_extract.log
 	$(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
 
 $(FLOW)/eco_route.sum: $(FLOW)/11_eco_repaired.odb FORCE

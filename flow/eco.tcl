@@ -24,9 +24,9 @@ if {$::env(ECO_HOLD_ITERATIONS) == 0 && $::env(ECO_SETUP_ITERATIONS) == 0 && !$:
 # the routed wires' own parasitics, extracted with the kit's rules, are what the repair works
 # on: flow-10's routed database read -229.2 ps of setup that way, sign-off's own figure at SS,
 # where the global-route estimate had read -185.9 ps. The kit has one rule set, so both corners
-# read the same file
+# read the same file, which eco_extract.tcl wrote in a session of its own
 source flow/extract.tcl
-extract_routed 10_route
+read_routed_spef 10_route
 report_stage 11_eco_before
 report_check_types -max_slew -max_capacitance -violators > $reports/11_eco_before_electrical.txt
 

@@ -51,6 +51,7 @@ write_stage 11_eco
 set ::clock_tree_built 1
 read_flow_sdc
 source flow/extract.tcl
-extract_routed 11_eco
+write_routed_spef 11_eco
+read_routed_spef 11_eco
 report_stage 11_eco
 report_check_types -max_slew -max_capacitance -violators > $reports/11_eco_electrical.txt
