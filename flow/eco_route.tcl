@@ -13,11 +13,6 @@ if {$::env(ECO_HOLD_ITERATIONS) == 0 && $::env(ECO_SETUP_ITERATIONS) == 0 && !$:
 }
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# the router computes access points only for cells that the repair added or resized; an unchanged
-# register whose input net the repair rebuilt then had none (flow-17: DRT-1231 on a D pin at the
-# start of the first iteration), so every pin's access is computed again first
-pin_access
-
 # the router can stop on a pin without an access point on a net that the repair did not touch;
 # that net loses its wires too and the route runs once more
 proc eco_route {reports} {
