@@ -146,18 +146,9 @@ foreach name [dict keys $changed] {
 }
 puts "eco: $moved instances new, moved or resized; [dict size $changed] nets changed, $destroyed of them lose their wires"
 
-# the detailed router takes up every net that has a guide, and the global route above gave guides
-# to all of them: on flow-16's routed database its first iteration laid new wires over the old
-# ones (9.6 million markers at 80%) until the out-of-memory handler stopped it at 49 GB. Only
-# the changed nets keep their guides, so that the router routes them alone and leaves the rest
-set cleared 0
-foreach net [$block getNets] {
-  if {[dict exists $changed [$net getName]]} continue
-  if {[llength [$net getGuides]] == 0} continue
-  $net clearGuides
-  incr cleared
-}
-puts "eco: $cleared unchanged nets lose their guides"
+# every net keeps its guide: the router takes up only the nets without wires and leaves the
+# routed ones in its first iterations. A first trial that gave guides to the changed nets alone
+# stopped on an unchanged net's pin without an access point (flow-17)
 
 # the route runs in a session of its own (eco_route.tcl), without the timing data and the
 # extracted parasitics that this one holds

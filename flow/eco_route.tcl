@@ -13,32 +13,45 @@ if {$::env(ECO_HOLD_ITERATIONS) == 0 && $::env(ECO_SETUP_ITERATIONS) == 0 && !$:
 }
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# the router can stop on a pin without an access point on a net that the repair did not touch;
-# that net loses its wires too and the route runs once more
+# the router can stop on a pin without an access point on a net that the repair did not touch
+# (flow-17: an unchanged register's D pin); that net loses its wires and is routed again on its
+# guide, and the route runs once more. The pins are read from the router's own messages, since
+# the error that it raises names only the message code
 proc eco_route {reports} {
-  detailed_route -output_drc $reports/11_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/11_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return {}
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {[llength $pins] == 0} {
+    error "eco: the detailed route stopped: $message"
+  }
+  return [lmap {line pin} $pins {set pin}]
 }
-if {[catch {eco_route $reports} message]} {
-  puts "eco: the detailed route stopped: $message"
+for {set attempt 1} {1} {incr attempt} {
+  set pins [eco_route $reports]
+  if {[llength $pins] == 0} break
+  if {$attempt == 3} {
+    error "eco: pins without an access point after three routes: $pins"
+  }
   set again 0
-  foreach word [regexp -all -inline {[^\s{}()]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL"} {
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
-      }
+  foreach pin $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: the router names a pin of no instance: $pin"
     }
+    set net [[$inst findITerm $term_name] getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr again
     }
   }
-  if {$again == 0} {
-    error "eco: no net named in the router's message; nothing to route again"
-  }
-  puts "eco: $again more nets lose their wires, and the route runs again"
-  eco_route $reports
+  puts "eco: [llength $pins] pins without an access point; $again nets lose their wires, and the route runs again"
 }
 check_antennas -report_file $reports/11_eco_antenna.rpt
 
