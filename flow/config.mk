@@ -132,10 +132,8 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # repair on the routed database with its extracted parasitics. On flow-10's routed database
 # (eco-1), repair_design inserted 1,783 buffers on 1,045 nets and hold repair 1,035 buffers in
 # three rounds (hold -116.5 ps to +10.0 ps); setup repair stopped there with GRT-0703 in the
-# incremental global route, so it stays off. On flow-16's routed database the stage's detailed
-# route took up every net, since the stage's global route had given guides to all of them, and was
-# stopped by the out-of-memory handler at 49 GB in its first iteration: the stage is off until
-# its route takes only the changed nets (flow-16)
+# incremental global route, so it stays off. On flow-16's routed database (flow-17) the repair
+# reads -53.7 ps and +10.0 ps before the route; the stage is off until its route has ended clean
 export ECO_HOLD_MARGIN_PS = 10
 export ECO_HOLD_ITERATIONS = 0
 export ECO_SETUP_ITERATIONS = 0
