@@ -45,6 +45,9 @@ flow-12   9cf6052  coef queue RTL, synthesis to GRT  -0.158    -16.2     -0.042 
 flow-13   fdef927  gates drive registers, GRT        -0.142    -13.1     -0.018     193       not run  59,225
 flow-14   be6b9a1  wires estimated on M2, GRT        -0.116    -2.9      -0.048     237       not run  59,510
 flow-15   0421583  make from synthesis to GRT        -0.138    -3.8      -0.023     193       not run  59,303
+eco-1     a622faa  ECO repair on flow-10, no route   -0.152    -35.2     +0.010     n/a       n/a      60,864
+flow-16   e6e59c3  DR, GDS, every sign-off check     -0.119    -4.6      -0.044     193       0        59,303
+flow-17   abdf710  ECO repair; its route unfinished  -0.054    -1.8      +0.010     n/a       not run  59,711
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -85,3 +88,19 @@ database of flow-12, and flow-15 is a whole build of the next pass.
 flow-10 routes flow-9's global-route database and runs sign-off on it,
 until the out-of-memory handler killed the run in its routing check; its slack is sign-off's, setup at SS and hold at FF, its
 overflow and area flow-9's, and its DRC column the router's count.
+
+eco-1 runs the ECO stage's repair alone on flow-10's routed database
+with its extracted parasitics, without legalization or route: its slack
+mixes extracted parasitics on unchanged nets with placement estimates on
+the nets that the repair changed, setup at SS and hold at both corners.
+
+flow-16 routes flow-15's global-route database and runs every sign-off
+check on it, to the end; its slack is sign-off's, setup at SS and hold at
+FF, its overflow and area flow-15's, and its DRC column the router's
+count.
+
+flow-17 runs the ECO stage on a copy of flow-16's routed database; its
+slack is the stage's own after the repair and before the route, on
+extracted parasitics for unchanged nets and placement estimates for the
+changed ones, setup at SS and hold at both corners. Its route had not
+ended when the records were written.
