@@ -19,23 +19,23 @@ with no violation, in 48 min 44 s of routing (53 min for the stage, peak
 30.7 GB), against flow-10's 3 h 15 min and 1,239 violations. The markers
 by iteration:
 
-=========  ==========  ========
-Iteration  Violations  Time
-=========  ==========  ========
-0          113,164     15:28
-1          26,468      14:11
-2          23,239      10:36
-3          1,625       5:17
-4          316         1:11
-5          43          0:30
+=========  ============  ========
+Iteration  Violations    Time
+=========  ============  ========
+0          113,164       15:28
+1          26,468        14:11
+2          23,239        10:36
+3          1,625         5:17
+4          316           1:11
+5          43            0:30
 6 to 9     14, 9, 9, 0
-=========  ==========  ========
+=========  ============  ========
 
-The wires are 2,384,113 um long (M2 465,915, M3 783,111) with 3,006,765
+The wires are 2,384,113 um long (M2 452,769, M3 778,842) with 3,006,765
 vias, check_antennas found no violation (the kit has no antenna rules),
 and the fill placed 1,213,402 cells. The square at x 140 to 200 um and
 y 190 to 240 um, where flow-8 and flow-10 left their violations, routed
-like the rest: the copied clock gates took the crowding away.
+like the rest, with the clock gates copied beside their registers.
 
 .. image:: flow-16.png
    :alt: flow-16's routed and filled layout with placement density

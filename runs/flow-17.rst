@@ -82,12 +82,17 @@ router stopped on another unchanged pin, ``pass_map\[0\]\[10\]$_DFF_P_/SE``
 in the same unit; the stage destroyed that net's wire too and began its
 third and last route. The pins come one at a time, each costing a reread
 of the design (about four minutes) and part of an iteration, and the
-markers carried into each new route. When this record was written the
-third route was in its first iteration; its end, the fill and the
-stage's closing extraction are not recorded, and the stage stays off.
+markers carried into each new route. The third route reached 42,499
+markers at 40% of its first iteration (28,580 at 20%) and stopped on a
+third pin in another unit, ``u_xform.u_engine.buffer\[17\]\[1\]$_DFF_P_/SE``,
+and the stage ended as written::
+
+    Error: eco_route.tcl, 55 eco: pins without an access point after three routes: {u_xform.u_engine.buffer\[17\]\[1\]$_DFF_P_/SE}
+
+No ECO database, fill or closing extraction exists; the stage stays off.
 
 For a next trial: find every pin whose stored access point the router
-rejects before the route rather than one per route (all of those seen
-lie in ``g_lane[0].u_lane.g_cross.u_cross``), or let the router compute
+rejects before the route rather than one per route (the three seen are
+scan-flop D and SE pins in two units), or let the router compute
 access points for every pin; and judge the route by its markers per
 iteration against the full route's (flow-16: 113,164 after iteration 0).

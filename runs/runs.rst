@@ -47,7 +47,7 @@ flow-14   be6b9a1  wires estimated on M2, GRT        -0.116    -2.9      -0.048 
 flow-15   0421583  make from synthesis to GRT        -0.138    -3.8      -0.023     193       not run  59,303
 eco-1     a622faa  ECO repair on flow-10, no route   -0.152    -35.2     +0.010     n/a       n/a      60,864
 flow-16   e6e59c3  DR, GDS, every sign-off check     -0.119    -4.6      -0.044     193       0        59,303
-flow-17   abdf710  ECO repair; its route unfinished  -0.054    -1.8      +0.010     n/a       not run  59,711
+flow-17   abdf710  ECO repair; its route stopped     -0.054    -1.8      +0.010     n/a       not run  59,711
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -102,5 +102,5 @@ count.
 flow-17 runs the ECO stage on a copy of flow-16's routed database; its
 slack is the stage's own after the repair and before the route, on
 extracted parasitics for unchanged nets and placement estimates for the
-changed ones, setup at SS and hold at both corners. Its route had not
-ended when the records were written.
+changed ones, setup at SS and hold at both corners. Its route stopped on
+pins without an access point (flow-17 record).

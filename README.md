@@ -30,8 +30,8 @@ the run lists as failed failed only on rows of that file that nothing
 failed under any more, which are removed (the run was not repeated with
 the new file). The ECO stage's repair on a copy of the routed database reads setup
 -53.7 ps and hold +10.0 ps before its route (flow-17, the stage's own
-extraction, not sign-off); its route of the changed nets had not ended
-when this was written, so the stage stays off.
+extraction, not sign-off); its route of the changed nets stopped three
+times on unchanged pins without an access point, so the stage stays off.
 
 Runs are described in `runs/`, one record each, with the commit they ran
 on. The targets that a later run replaced are kept in the records.
