@@ -145,4 +145,7 @@ export ECO_SLEW_MARGIN_PCT = 10
 # stops the stage after the repair and its reports, without legalization or routing, to judge a
 # repair on a routed database within minutes
 export ECO_STOP_BEFORE_ROUTE = 0
+# routes every net again on its guide after the repair, since a route of the repaired nets alone
+# stopped on unchanged pins without an access point (flow-17)
+export ECO_REROUTE = 1
 export RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

@@ -32,6 +32,21 @@ proc eco_route {reports} {
   }
   return [lmap {line pin} $pins {set pin}]
 }
+# ECO_REROUTE=1: every signal and clock net loses its wires before the route and is routed again
+# on its guide (the repaired nets on the incremental global route's), so that no stored access
+# point of the routed database is used
+if {$::env(ECO_REROUTE)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: $destroyed nets lose their wires and are routed again on their guides"
+}
 for {set attempt 1} {1} {incr attempt} {
   set pins [eco_route $reports]
   if {[llength $pins] == 0} break
