@@ -133,14 +133,16 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # (eco-1), repair_design inserted 1,783 buffers on 1,045 nets and hold repair 1,035 buffers in
 # three rounds (hold -116.5 ps to +10.0 ps); setup repair stopped there with GRT-0703 in the
 # incremental global route, so it stays off. On flow-16's routed database (flow-17) the repair
-# reads -53.7 ps and +10.0 ps before the route; the stage is off until its route has ended clean
+# read -53.7 ps and +10.0 ps before the route, and a route of the changed nets alone stopped on
+# unchanged pins without an access point; every net routed again on its guide (flow-18) ended with
+# 44 markers after iteration 10 and read -59.4 ps of setup and -1.1 ps of hold on its extraction
 export ECO_HOLD_MARGIN_PS = 10
-export ECO_HOLD_ITERATIONS = 0
+export ECO_HOLD_ITERATIONS = 5000
 export ECO_SETUP_ITERATIONS = 0
 export ECO_HOLD_ROUNDS = 4
 # repair_design on the extracted parasitics, for the slew and capacitance misses that sign-off's
 # electrical check found after the route (flow-10: 3,923 slew pins at SS)
-export ECO_REPAIR_DESIGN = 0
+export ECO_REPAIR_DESIGN = 1
 export ECO_SLEW_MARGIN_PCT = 10
 # stops the stage after the repair and its reports, without legalization or routing, to judge a
 # repair on a routed database within minutes
@@ -148,4 +150,7 @@ export ECO_STOP_BEFORE_ROUTE = 0
 # routes every net again on its guide after the repair, since a route of the repaired nets alone
 # stopped on unchanged pins without an access point (flow-17)
 export ECO_REROUTE = 1
+# the route of every net ran the router's optimization passes to iteration 10 and stopped with 44
+# markers (flow-18), so the stage's route may run longer than the first route's
+export ECO_ROUTE_ITERATIONS = 30
 export RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

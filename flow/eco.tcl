@@ -78,10 +78,13 @@ if {$::env(ECO_REPAIR_DESIGN)} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
   set_case_analysis 0 [get_ports scan_en]
 }
-# setup first, then hold, which keeps the setup slack that it finds
+# setup first, then hold, which keeps the setup slack that it finds. Pin swaps and gate clones
+# are left out: on flow-10's routed database (eco-1) setup repair stopped in its first iteration
+# with GRT-0703 (no segment of the routing reaches the pin position) in the incremental global
+# route, and these are the moves that move a net onto another pin of a placed cell
 if {$::env(ECO_SETUP_ITERATIONS) > 0} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
-    -max_iterations $::env(ECO_SETUP_ITERATIONS)
+    -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_pin_swap -skip_gate_cloning
 }
 # hold in rounds, as in the tree stage, since one call can stop with endpoints left
 for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {

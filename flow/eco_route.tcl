@@ -20,7 +20,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 proc eco_route {reports} {
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $reports/11_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    detailed_route -output_drc $reports/11_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
   } message]
   set output [utl::teeStringEnd]
   if {!$failed} {

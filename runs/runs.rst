@@ -48,6 +48,7 @@ flow-15   0421583  make from synthesis to GRT        -0.138    -3.8      -0.023 
 eco-1     a622faa  ECO repair on flow-10, no route   -0.152    -35.2     +0.010     n/a       n/a      60,864
 flow-16   e6e59c3  DR, GDS, every sign-off check     -0.119    -4.6      -0.044     193       0        59,303
 flow-17   abdf710  ECO repair; its route stopped     -0.054    -1.8      +0.010     n/a       not run  59,711
+flow-18   ca9c7b4  ECO route of every net            -0.059    -2.1      -0.001     n/a       44       59,711
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -104,3 +105,8 @@ slack is the stage's own after the repair and before the route, on
 extracted parasitics for unchanged nets and placement estimates for the
 changed ones, setup at SS and hold at both corners. Its route stopped on
 pins without an access point (flow-17 record).
+
+flow-18 runs the ECO stage's route session on flow-17's repaired
+database, every net routed again on its guide; its slack is the stage's
+own on the extraction of its routed result, setup at SS and hold at FF,
+and its DRC column the router's count after iteration 10.

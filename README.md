@@ -125,10 +125,10 @@ corner, then hold repair at both corners in rounds), `grt` (a tie cell for each 
 global route; repair on its parasitics behind `GRT_REPAIR`), `route`
 (detailed route and fill), `eco` (the routed wires extracted with the kit's rules,
 repair_design with scan_en's case analysis lifted and hold repair in
-rounds on those parasitics; then, in a session of its own, only the
-changed nets keep their guides and are routed again, and the result is
-extracted and reported; off in flow-16, which passed the routed database
-on),
+rounds on those parasitics; then, in a session of its own, every net
+loses its wires and is routed again on its guide, and the result is
+extracted and reported; on in main since flow-18, off in flow-16 and in
+the clean checkout's run that passed the routed database on),
 `final` (views and the merged GDS). `make signoff` rebuilds all of them and runs the project's own
 checks (scan shift simulation on the final netlist, four-state simulation,
 floorplan, grid share and SLVT share) beside every check of
