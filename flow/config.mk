@@ -132,18 +132,24 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # repair on the routed database with its extracted parasitics. On flow-10's routed database
 # (eco-1), repair_design inserted 1,783 buffers on 1,045 nets and hold repair 1,035 buffers in
 # three rounds (hold -116.5 ps to +10.0 ps); setup repair stopped there with GRT-0703 in the
-# incremental global route, so it stays off. On flow-16's routed database (flow-17) the repair
+# incremental global route. On flow-16's routed database (flow-17) the repair
 # read -53.7 ps and +10.0 ps before the route, and a route of the changed nets alone stopped on
 # unchanged pins without an access point; every net routed again on its guide (flow-18) ended with
-# 44 markers after iteration 10 and read -59.4 ps of setup and -1.1 ps of hold on its extraction
+# 44 markers after iteration 10 and read -59.4 ps of setup and -1.1 ps of hold on its extraction.
+# Setup repair runs since eco-3, without the incremental global route (-53.7 to -39.9 ps before
+# the route, 90 endpoints to 3)
 export ECO_HOLD_MARGIN_PS = 10
 export ECO_HOLD_ITERATIONS = 5000
-export ECO_SETUP_ITERATIONS = 0
+export ECO_SETUP_ITERATIONS = 1000
 export ECO_HOLD_ROUNDS = 4
 # repair_design on the extracted parasitics, for the slew and capacitance misses that sign-off's
 # electrical check found after the route (flow-10: 3,923 slew pins at SS)
 export ECO_REPAIR_DESIGN = 1
 export ECO_SLEW_MARGIN_PCT = 10
+# a buffer at every output port, which sign-off's electrical check asks for (flow-16: 181 outputs
+# without one)
+export ECO_BUFFER_PORTS = 1
+export PORT_BUFFER = BUFx4_ASAP7_75t_L
 # stops the stage after the repair and its reports, without legalization or routing, to judge a
 # repair on a routed database within minutes
 export ECO_STOP_BEFORE_ROUTE = 0

@@ -33,11 +33,17 @@ report_check_types -max_slew -max_capacitance -violators > $reports/11_eco_befor
 # the fill goes, so that new cells find room; it comes back at the end
 remove_fillers
 
-# a one-iteration global route of every net gives the router's guides for the nets that repair
+# with ECO_REROUTE every net is routed again after the repair, so the guides come from a whole
+# global route of the repaired netlist after its legalization, and the repair runs without the
+# incremental global route, whose update stopped setup repair with GRT-0703 in its first
+# iteration (eco-1, and eco-2 with pin swaps and gate clones left out). Otherwise a
+# one-iteration global route of every net gives the router's guides for the nets that repair
 # changes (the detailed wires stay as they are). No estimate follows it: on flow-10's routed
 # database, estimate_parasitics -global_routing replaced the extracted figures (-229.2 ps setup,
 # -116.5 ps hold) with -305.0 ps of hold and no setup miss at all
-global_route -congestion_iterations 1 -allow_congestion
+if {!$::env(ECO_REROUTE)} {
+  global_route -congestion_iterations 1 -allow_congestion
+}
 
 # each signal net's pins, and each instance's master and place, before the repair
 proc net_pins {net} {
@@ -69,22 +75,27 @@ lassign [snapshot $block] nets_before insts_before
 # Repair on global-route parasitics reroutes each changed net at once: on flow-6's routed
 # database 100 iterations of hold repair had not ended after 6 minutes
 est::set_parasitics_src placement
-global_route -start_incremental
+if {!$::env(ECO_REROUTE)} {
+  global_route -start_incremental
+}
 # repair skips a constant net, and scan_en is held at 0 in the functional mode: the tree stage's
 # clock gate copies all hang on one scan_en net (flow-16: 184 pins on one BUFx12, 3.3 ns of slew at
 # their SE pins), so the case analysis is lifted while repair_design runs, as in the repair stage
+# sign-off wants a buffer between each switching port and the logic, and the stages before the
+# route place none: flow-16's sign-off found 181 outputs (coef_data and others) driven straight
+# from registers or gates. Each output gets one here, beside its port, and is routed with the rest
+if {$::env(ECO_BUFFER_PORTS)} {
+  buffer_ports -outputs -buffer_cell $::env(PORT_BUFFER)
+}
 if {$::env(ECO_REPAIR_DESIGN)} {
   unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
   set_case_analysis 0 [get_ports scan_en]
 }
-# setup first, then hold, which keeps the setup slack that it finds. Pin swaps and gate clones
-# are left out: on flow-10's routed database (eco-1) setup repair stopped in its first iteration
-# with GRT-0703 (no segment of the routing reaches the pin position) in the incremental global
-# route, and these are the moves that move a net onto another pin of a placed cell
+# setup first, then hold, which keeps the setup slack that it finds
 if {$::env(ECO_SETUP_ITERATIONS) > 0} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PCT) \
-    -max_iterations $::env(ECO_SETUP_ITERATIONS) -skip_pin_swap -skip_gate_cloning
+    -max_iterations $::env(ECO_SETUP_ITERATIONS)
 }
 # hold in rounds, as in the tree stage, since one call can stop with endpoints left
 for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
@@ -113,7 +124,20 @@ detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental -allow_congestion
+if {$::env(ECO_REROUTE)} {
+  # the detailed wires go first, as the route takes up every net again
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion \
+    -congestion_report_file $reports/11_eco_congestion.rpt
+} else {
+  global_route -end_incremental -allow_congestion
+}
 
 # a net whose pins changed, or that reaches a cell that moved or changed its master, loses its
 # wires, and the detailed router routes it again on its new guide

@@ -49,6 +49,10 @@ eco-1     a622faa  ECO repair on flow-10, no route   -0.152    -35.2     +0.010 
 flow-16   e6e59c3  DR, GDS, every sign-off check     -0.119    -4.6      -0.044     193       0        59,303
 flow-17   abdf710  ECO repair; its route stopped     -0.054    -1.8      +0.010     n/a       not run  59,711
 flow-18   ca9c7b4  ECO route of every net            -0.059    -2.1      -0.001     n/a       44       59,711
+eco-2     67ba0cd  ECO setup repair; GRT-0703       -0.054    -1.8      not run    n/a       n/a      59,711
+eco-3     (next)   ECO repair, no incremental GRT    -0.040    -0.1      +0.010     n/a       n/a      59,712
+eco-4     (next)   ECO repair, output buffers, GRT   -0.040    -0.1      +0.010     955       n/a      59,712
+eco-5     (next)   ECO repair, wires off before GRT  -0.040    -0.1      +0.010     240       n/a      59,712
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -110,3 +114,10 @@ flow-18 runs the ECO stage's route session on flow-17's repaired
 database, every net routed again on its guide; its slack is the stage's
 own on the extraction of its routed result, setup at SS and hold at FF,
 and its DRC column the router's count after iteration 10.
+
+eco-2 to eco-5 run the ECO stage's repair session on flow-16's routed
+database with setup repair on; their slack is the stage's own after the
+repair, on extracted parasitics for unchanged nets and placement
+estimates for the changed ones, setup at SS and hold at both corners, and
+their overflow column the count of entries in the congestion report of
+the stage's global route (eco-2 and eco-3 stop before it).
