@@ -50,9 +50,9 @@ flow-16   e6e59c3  DR, GDS, every sign-off check     -0.119    -4.6      -0.044 
 flow-17   abdf710  ECO repair; its route stopped     -0.054    -1.8      +0.010     n/a       not run  59,711
 flow-18   ca9c7b4  ECO route of every net            -0.059    -2.1      -0.001     n/a       44       59,711
 eco-2     67ba0cd  ECO setup repair; GRT-0703       -0.054    -1.8      not run    n/a       n/a      59,711
-eco-3     (next)   ECO repair, no incremental GRT    -0.040    -0.1      +0.010     n/a       n/a      59,712
-eco-4     (next)   ECO repair, output buffers, GRT   -0.040    -0.1      +0.010     955       n/a      59,712
-eco-5     (next)   ECO repair, wires off before GRT  -0.040    -0.1      +0.010     240       n/a      59,712
+eco-3     2737457 ECO repair, no incremental GRT    -0.040    -0.1      +0.010     n/a       n/a      59,712
+eco-4     2737457 ECO repair, output buffers, GRT   -0.040    -0.1      +0.010     955       n/a      59,712
+eco-5     2737457 ECO repair, wires off before GRT  -0.040    -0.1      +0.010     240       n/a      59,712
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
