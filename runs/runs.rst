@@ -38,7 +38,7 @@ flow-9    401e7b4  tree stages, GRT, no DR           -0.186    -41.4     -0.108 
 bench-7   fd5b9d5  CI: testbench, mutants, coverage  n/a       n/a       n/a        n/a       n/a      n/a
 synth-1   34344d9  synthesis, rtl check and gatesim  n/a       n/a       n/a        n/a       n/a      n/a
 ir-1      7b48cf0  sign-off ir, mid-height feeds     n/a       n/a       n/a        n/a       n/a      n/a
-ir-2      4483b8d  sign-off ir, four feed points      n/a       n/a       n/a        n/a       n/a      n/a
+ir-2      4483b8d  sign-off ir, four feed points     n/a       n/a       n/a        n/a       n/a      n/a
 flow-10   4483b8d  DR, GDS, every sign-off check     -0.229    -48.4     -0.083     182       1,239    59,650
 flow-11   9cf6052  gate copies, tree stages, GRT     -0.177    -25.7     -0.008     171       not run  61,682
 flow-12   9cf6052  coef queue RTL, synthesis to GRT  -0.158    -16.2     -0.042     302       not run  62,089
@@ -49,10 +49,10 @@ eco-1     a622faa  ECO repair on flow-10, no route   -0.152    -35.2     +0.010 
 flow-16   e6e59c3  DR, GDS, every sign-off check     -0.119    -4.6      -0.044     193       0        59,303
 flow-17   abdf710  ECO repair; its route stopped     -0.054    -1.8      +0.010     n/a       not run  59,711
 flow-18   ca9c7b4  ECO route of every net            -0.059    -2.1      -0.001     n/a       44       59,711
-eco-2     67ba0cd  ECO setup repair; GRT-0703       -0.054    -1.8      not run    n/a       n/a      59,711
-eco-3     2737457 ECO repair, no incremental GRT    -0.040    -0.1      +0.010     n/a       n/a      59,712
-eco-4     2737457 ECO repair, output buffers, GRT   -0.040    -0.1      +0.010     955       n/a      59,712
-eco-5     2737457 ECO repair, wires off before GRT  -0.040    -0.1      +0.010     240       n/a      59,712
+eco-2     67ba0cd  ECO setup repair; GRT-0703        -0.054    -1.8      not run    n/a       n/a      59,711
+eco-3     2737457  ECO repair, no incremental GRT    -0.040    -0.1      +0.010     n/a       n/a      59,712
+eco-4     2737457  ECO repair, output buffers, GRT   -0.040    -0.1      +0.010     955       n/a      59,712
+eco-5     2737457  ECO repair, wires off before GRT  -0.040    -0.1      +0.010     240       n/a      59,712
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
