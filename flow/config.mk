@@ -149,7 +149,7 @@ export ECO_SLEW_MARGIN_PCT = 10
 # a buffer at every output port, which sign-off's electrical check asks for (flow-16: 181 outputs
 # without one)
 export ECO_BUFFER_PORTS = 1
-export PORT_BUFFER = BUFx4_ASAP7_75t_L
+export ECO_PORT_BUFFER = BUFx4_ASAP7_75t_L
 # stops the stage after the repair and its reports, without legalization or routing, to judge a
 # repair on a routed database within minutes
 export ECO_STOP_BEFORE_ROUTE = 0

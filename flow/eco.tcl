@@ -85,7 +85,7 @@ if {!$::env(ECO_REROUTE)} {
 # route place none: flow-16's sign-off found 181 outputs (coef_data and others) driven straight
 # from registers or gates. Each output gets one here, beside its port, and is routed with the rest
 if {$::env(ECO_BUFFER_PORTS)} {
-  buffer_ports -outputs -buffer_cell $::env(PORT_BUFFER)
+  buffer_ports -outputs -buffer_cell $::env(ECO_PORT_BUFFER)
 }
 if {$::env(ECO_REPAIR_DESIGN)} {
   unset_case_analysis [get_ports scan_en]
