@@ -1,4 +1,4 @@
-eco-2 to eco-4: setup repair in the ECO stage
+eco-2 to eco-6: setup repair in the ECO stage
 =============================================
 
 The repair session of the ECO stage (``eco.tcl``) run by hand on
@@ -97,3 +97,32 @@ from scratch. The remaining setup miss before the route, -39.9 ps on three
 ``head_pass`` registers, is the tree's skew between a gated launch and an
 ungated capture register (151.6 ps), which no repair of the data path
 removes.
+
+eco-6: the stage by make on flow-19's routed database
+-----------------------------------------------------
+
+``make build/flow23/11_eco_repaired.odb FLOW_DIR=build/flow23`` in a
+worktree of commit e3656ed, ``build/flow23`` being a copy of flow-19's
+folder (``build/flow21``, its stamps' paths rewritten and every date kept),
+beside flow-19's sign-off run. Only the ECO stage's extraction and repair
+sessions ran; every earlier stamp was unchanged. 14 min 44 s for the
+repair session, peak 10.8 GB::
+
+    worst slack max -98.4
+    worst slack min -66.3
+    tns max -4693.5
+    [INFO RSZ-0028] Inserted 242 BUFx4_ASAP7_75t_L output buffers.
+    [INFO RSZ-0038] Inserted 1268 buffers in 771 nets.
+        final |      24 |     137 |       57 |      2 |    42 |    +0.0% |  -43.893 |    -3219.8 |      -98.7 |      3 | u_xform.head_pass\[0\]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 220 hold buffers.
+    worst slack max -43.9
+    worst slack min 10.0
+    tns max -98.7
+    eco: 3832 instances new, moved or resized; 7126 nets changed, 0 of them lose their wires
+
+flow-19's routed database reads -98.4 ps of setup and -66.3 ps of hold on
+the stage's extraction (flow-16's: -119.2 and -67.2). After the repair,
+setup reads -43.9 ps on three ``head_pass`` registers and hold +10.0 ps,
+with 220 hold buffers against eco-5's 701. The stage's global route
+reports 168 congestion entries. The repaired database
+(``build/flow23/11_eco_repaired.odb``, with its stamp) has not been routed.

@@ -51,8 +51,9 @@ flow-17   abdf710  ECO repair; its route stopped     -0.054    -1.8      +0.010 
 flow-18   ca9c7b4  ECO route of every net            -0.059    -2.1      -0.001     n/a       44       59,711
 eco-2     67ba0cd  ECO setup repair; GRT-0703        -0.054    -1.8      not run    n/a       n/a      59,711
 eco-3     2737457  ECO repair, no incremental GRT    -0.040    -0.1      +0.010     n/a       n/a      59,712
-eco-4     2737457  ECO repair, output buffers, GRT   -0.040    -0.1      +0.010     955       n/a      59,712
-eco-5     2737457  ECO repair, wires off before GRT  -0.040    -0.1      +0.010     240       n/a      59,712
+eco-4     2737457  ECO repair, output buffers, GRT   -0.040    -0.1      +0.010     955       n/a      59,737
+eco-5     2737457  ECO repair, wires off before GRT  -0.040    -0.1      +0.010     240       n/a      59,737
+eco-6     e3656ed  ECO repair by make on flow-19     -0.044    -0.1      +0.010     168       n/a      59,701
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -116,8 +117,9 @@ own on the extraction of its routed result, setup at SS and hold at FF,
 and its DRC column the router's count after iteration 10.
 
 eco-2 to eco-5 run the ECO stage's repair session on flow-16's routed
-database with setup repair on; their slack is the stage's own after the
-repair, on extracted parasitics for unchanged nets and placement
-estimates for the changed ones, setup at SS and hold at both corners, and
-their overflow column the count of entries in the congestion report of
-the stage's global route (eco-2 and eco-3 stop before it).
+database with setup repair on, eco-6 on flow-19's; their slack is the
+stage's own after the repair, on extracted parasitics for unchanged nets
+and placement estimates for the changed ones, setup at SS and hold at
+both corners, and their overflow column the count of entries in the
+congestion report of the stage's global route (eco-2 and eco-3 stop
+before it).
