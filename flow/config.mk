@@ -107,6 +107,8 @@ export CTS_GATE_CLUSTER_DIAMETER = 50
 export CTS_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_BALANCE_PS = 10
 export CTS_BALANCE_MAX = 40
+# buffers after the driver of each tree leaf that drives registers alone (off: 0)
+export CTS_FREE_LEAF_BUFFERS = 1
 export RESTITCH_BAND_PS = 15
 export CTS_SETUP_ITERATIONS = 3000
 export CTS_HOLD_ITERATIONS = 5000

@@ -146,6 +146,42 @@ set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
 
+# a register on a tree leaf reaches its clock ahead of one behind a clock gate, whose delay comes
+# on top: flow-19's sign-off at SS put the 9,553 free registers of clk at a mean of 486.2 ps and
+# its 36,776 gated ones at 522.8 ps, and the worst setup paths after the ECO repair run from a
+# gated register to a free one (eco-6: 151.6 ps of skew). Each leaf that drives registers alone
+# gets CTS_FREE_LEAF_BUFFERS buffers after its driver
+if {$::env(CTS_FREE_LEAF_BUFFERS) > 0} {
+  set free_leaves 0
+  foreach port {clk clk_reg} {
+    foreach net [tree_nets [sink_net $port]] {
+      set registers 0
+      set others 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match SDF* $master] || [string match DFF* $master]} {
+          incr registers
+        } else {
+          incr others
+        }
+      }
+      if {$registers == 0 || $others > 0} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [[$driver getInst] getLocation] x y
+      for {set i 0} {$i < $::env(CTS_FREE_LEAF_BUFFERS)} {incr i} {
+        insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -net [$net getName] \
+          -location [list [microns $x] [microns $y]] \
+          -buffer_name clkfree_${free_leaves}_$i -net_name clkfree_net_${free_leaves}_$i
+      }
+      incr free_leaves
+    }
+  }
+  estimate_parasitics -placement
+  puts "cts: $free_leaves leaves of free registers delayed by $::env(CTS_FREE_LEAF_BUFFERS) buffers each"
+}
+
 # the register tree is far smaller than the core tree, so a chain of buffers ahead of its
 # root brings its mean arrival to the core's, for the synchronous paths between the two
 proc root_net {port} {

@@ -54,6 +54,7 @@ eco-3     2737457  ECO repair, no incremental GRT    -0.040    -0.1      +0.010 
 eco-4     2737457  ECO repair, output buffers, GRT   -0.040    -0.1      +0.010     955       n/a      59,737
 eco-5     2737457  ECO repair, wires off before GRT  -0.040    -0.1      +0.010     240       n/a      59,737
 eco-6     e3656ed  ECO repair by make on flow-19     -0.044    -0.1      +0.010     168       n/a      59,701
+cts-1     00de1a6  free leaves delayed, tree to GRT  -0.107    -3.0      -0.014     240       not run  59,535
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -123,3 +124,7 @@ and placement estimates for the changed ones, setup at SS and hold at
 both corners, and their overflow column the count of entries in the
 congestion report of the stage's global route (eco-2 and eco-3 stop
 before it).
+
+cts-1 builds the tree stages and the global route again from flow-19's
+repaired database with one buffer after each tree leaf of free registers;
+its slack is the global route's, setup at SS and hold at both corners.
