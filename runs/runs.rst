@@ -49,6 +49,7 @@ eco-1     a622faa  ECO repair on flow-10, no route   -0.152    -35.2     +0.010 
 flow-16   e6e59c3  DR, GDS, every sign-off check     -0.119    -4.6      -0.044     193       0        59,303
 flow-17   abdf710  ECO repair; its route stopped     -0.054    -1.8      +0.010     n/a       not run  59,711
 flow-18   ca9c7b4  ECO route of every net            -0.059    -2.1      -0.001     n/a       44       59,711
+flow-19   d5e0683  clean checkout to sign-off        -0.098    -4.7      -0.043     207       0        59,339
 eco-2     67ba0cd  ECO setup repair; GRT-0703        -0.054    -1.8      not run    n/a       n/a      59,711
 eco-3     2737457  ECO repair, no incremental GRT    -0.040    -0.1      +0.010     n/a       n/a      59,712
 eco-4     2737457  ECO repair, output buffers, GRT   -0.040    -0.1      +0.010     955       n/a      59,737
@@ -128,3 +129,8 @@ before it).
 cts-1 builds the tree stages and the global route again from flow-19's
 repaired database with one buffer after each tree leaf of free registers;
 its slack is the global route's, setup at SS and hold at both corners.
+
+flow-19 runs make signoff from a clean checkout of d5e0683 (ECO stage
+off); its slack is sign-off's, setup at SS and hold at FF, its overflow
+the count of entries in its global route's congestion report, its area
+the global route's, and its DRC column the router's count.

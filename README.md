@@ -8,53 +8,92 @@ reconstruction and decision east. It is one flat level, `blackbuck_cmd`, in
 ASAP7 on a seven-layer stack (M1 to M7), with 22 SRAM macros, for 1,050 MHz
 at the SS corner.
 
-![Routed and filled layout with placement density, run flow-16](runs/flow-16.png)
+![Routed and filled layout with placement density, run flow-19](runs/flow-19.png)
 
-**Status: not signed off.** flow-16 routed the next pass (clock gates
-copied beside their registers, the coefficient queue, wires estimated on
-M2; built by make from synthesis) with no violation in 53 minutes and ran
-`make signoff` on it to the end, with `--record`. Routing, DRC on the
-windows drawn, LVS, structure, equivalence, crossings, all 22 gate-level
-runs, power (185.1 mW), IR drop (1.76% and 1.81% from the plan's feed
-points), the scan shift simulation and every other check pass, except the
-open ones: setup at SS misses by 119.2 ps on 157 endpoints inside
-`cmd_xform` (TT and FF meet), hold by 44 to 83 ps (the ECO stage was off),
-3,021 pins exceed the slew limit at SS (the worst, 3.34 ns, on one
-unbuffered scan enable net of the copied clock gates), clock-pin slew at TT reaches 99.8 ps against
-60, four port registers at SS sit more than 47.6 ps from the mean
-arrival, the
-rtl comparison fails on names that synthesis changes, the design is 1.4
-times the size bar, and the throughput budgets are missed by three to
-seven times. Every open item stands in `signoff/pending`; the checks that
-the run lists as failed failed only on rows of that file that nothing
-failed under any more, which are removed (the run was not repeated with
-the new file). The ECO stage's repair on a copy of the routed database reads setup
--53.7 ps and hold +10.0 ps before its route (flow-17, the stage's own
-extraction, not sign-off); its route of the changed nets stopped three
-times on unchanged pins without an access point, so the stage stays off.
+**Status: not signed off.** flow-19 ran `make signoff` from a clean
+checkout to the end in one make (4 h 43 min, ECO stage off): synthesis,
+every stage to GDS and all of sign-off, with `--record`. Sign-off reads
+OPEN: 22 checks pass (routing with no violation, DRC on the windows
+drawn, LVS, equivalence, structure, crossings, all 22 gate-level runs,
+power 185.1 mW, IR drop 1.81%, coverage, mutants and the rest), and all
+that fails stands in `signoff/pending`: setup at SS misses by 98.4 ps on
+166 endpoints (TT and FF meet), hold by 43 to 80 ps, 1,863 pins exceed
+the slew limit at SS (worst 519 ps), 181 outputs have no port buffer,
+clock-pin slew at TT reaches 98.9 ps against 60, five port registers at
+SS sit more than 47.6 ps from the mean arrival, the rtl comparison fails
+on names that synthesis changes, the design is 1.4 times the size bar,
+and the throughput budgets are missed by three to seven times. The ECO
+stage now repairs slew, setup and hold on the routed wires' extraction,
+buffers every output and routes every net again (flow-18, eco-2 to
+eco-6): on a copy of flow-19's routed database it reads -43.9 ps and
++10.0 ps before its route, the rest being the skew between registers
+behind clock gates and free ones. The tree stage now delays the free
+registers' leaves by one buffer (cts-1: -107.0 ps against -119.8 at the
+global route, a sixth of the hold buffers); that database is the next
+pass's start and has not been routed.
 
 Runs are described in `runs/`, one record each, with the commit they ran
 on. The targets that a later run replaced are kept in the records.
 
+## Targets and results
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.048 ns, TNS -0.57 ns | flow-19 |
+| Core clock, SS, routed, sign-off | 0.952 ns, met | WNS -0.098 ns on 166 endpoints, TNS -4.7 ns (`u_xform.half_log2[0]` to `rec_block[1]`); met at TT and FF | flow-19 |
+| Hold, routed, sign-off | met at every corner | WNS -0.080 ns at SS, -0.058 at TT, -0.043 at FF (240 endpoints), the worst from `scan_in[15]` | flow-19 |
+| Core clock and hold after the ECO stage's repair (its own extraction, before its route) | met | setup -43.9 ps on three `head_pass` registers, hold +10.0 ps; not routed | eco-6 |
+| Core clock, SS, after the tree stages, global route | as above | WNS -0.120 ns, TNS -3.4 ns; -0.107 ns and -3.0 ns with free register leaves delayed | flow-19, cts-1 |
+| Hold after the tree stages, global route | met | -14.6 ps (11,280 hold buffers in the tree's repair); -14.3 ps with 1,765 | flow-19, cts-1 |
+| Register clock, SS, `func` | 1.904 ns, met | setup met at SS (+0.352 ns on the `clk_reg` group); hold -0.080 ns on `scan_in[15]`, the chain input of `u_regs` | flow-19 |
+| 8x8 pair, longest interval | 192 cycles | 585 (mean 528) | bench-7 |
+| 16x16 pair, longest interval | 768 cycles | 2,818 (mean 2,689.6) | bench-7 |
+| 32x32 pair, longest interval | 3,072 cycles | 21,869 (mean 21,356) | bench-7 |
+| Testbench, 11 runs against the model | all pass | all pass; all 22 gate-level runs pass on the synthesized and the final netlist | flow-19 |
+| Line and branch coverage | 90% each | 99.97% and 99.79% | flow-19 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | flow-19 |
+| Instances | about 50,000 (locked size bar 150,000) | 209,537 logic cells in the synthesized netlist, buffers and ties aside; 243,405 placed cells | flow-19 |
+| Macros | 22, 19,663 um2 | 22, 19,663 um2 | flow-19 |
+| Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.1% | flow-19 |
+| Outline | 1.4:1, long side east-west | 412.40 x 294.57 um, 1.400, fixed since the freeze | flow-19 |
+| Keep-out, north-east corner | 14% of the outline, cells and M1 to M5 | 14.00% | flow-19 |
+| Power, workload run, TT | none set | 185.1 mW (macros 118.2, clock 23.3) | flow-19 |
+| Static IR drop per rail | 2.5% | 1.76% on VDD and 1.81% on VSS from the plan's four feed points | flow-19 |
+| Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | flow-19 |
+| SLVT share | 32% of cells | 1.0% (2,489 of 243,405 cells) | flow-19 |
+| Scan | 16 chains, each in one clock domain, shift through every chain | 15 chains on `clk`, one of 171 flops on `clk_reg`, 171 to 3,089 flops; the shift simulation passes on the final netlist (3,189 cycles) | flow-19 |
+| Clock trees | built, balanced between `clk` and `clk_reg` | mean register arrival 515.3 ps (`clk`) and 581.7 ps (`clk_reg`) at SS; 5 of 861 port registers at SS more than 47.6 ps from the mean (73.7 ps); clock-pin slew at TT 98.9 ps against 60 | flow-19 |
+| Global route | no overflow | 207 congestion entries | flow-19 |
+| Detailed route, M2 to M7 | no violation, no open | 0 violations after iteration 9 (51 min, 30.8 GB); sign-off: 0 violations, 0 opens, 0 shorts of 245,481 nets; antenna clean | flow-19 |
+| DRC, LVS | clean | no judged DRC marker on the 252 windows of 1,260 that sign-off draws; LVS by tracing, 0 shorts and 0 opens | flow-19 |
+| RTL freeze | declared, coverage in CI | RTL of 57dd776 (freeze-1); changed after it for the clock-gate enables and the unit count (bench-7) and for the coefficient stream's queue (flow-12) | freeze-1, bench-7, flow-12 |
+| No shape on M8, M9 or their vias | none | the stack has no such layers | flow-19 |
+| `make signoff` from a clean checkout | runs end to end | ran end to end in one make, 5 h 5 min | flow-19 |
+
 ## What is open
 
-- Setup at SS misses by 119.2 ps on 157 endpoints, TNS -4.6 ns, on paths
-  inside `cmd_xform` (flow-16, sign-off); TT and FF meet. The ECO stage
-  does not repair setup: on flow-10's database its setup repair stopped
-  with GRT-0703 in the incremental global route (eco-1).
-- Hold misses by 83 ps at SS, 59 ps at TT and 44 ps at FF (581 endpoints
-  at FF), the worst from `scan_in[15]` (flow-16). The ECO stage repairs
-  hold and slew on the routed database with its extracted parasitics
-  (eco-1, flow-17); it is off in the configuration that flow-16 ran.
-- Electrical: 3,021 pins over the slew limit at SS, the worst 3.34 ns at
-  the scan enable of the clock gate copies, which the tree stage hangs on
-  one net that repair skipped under the functional case analysis (now
-  lifted in the tree's setup stage and the ECO stage, not yet in a routed
-  pass); two pins over capacitance; 181 ports meet logic with no buffer,
-  and the flow buffers no port.
-- Clocks: clock-pin slew at TT reaches 99.8 ps against 60 at 1,284 of
-  46,502 pins; four port registers at SS and one at TT sit more than
-  47.6 ps from the mean arrival (flow-16).
+- Setup at SS misses by 98.4 ps on 166 endpoints, TNS -4.7 ns, on paths
+  inside `cmd_xform` and the lanes (flow-19, sign-off); TT and FF meet.
+  The ECO stage's repair, with setup repair now on, reads -43.9 ps on
+  three `head_pass` registers before its route (eco-6), where a gated
+  register launches 159.7 ps after the free one that captures; cts-1
+  narrows that skew. Neither has been routed and signed off.
+- Hold misses by 80 ps at SS, 58 ps at TT and 43 ps at FF (240 endpoints
+  at FF), the worst from `scan_in[15]` (flow-19, ECO stage off). The ECO
+  stage's repair reads +10.0 ps before its route (eco-6); its route of
+  every net kept that within 11 ps on flow-17's repair (flow-18: -1.1 ps
+  at FF).
+- Electrical: 1,863 pins over the slew limit at SS (worst 519 ps), 59 at
+  TT and 26 at FF (the scan enable pins of one gate's copies); two pins
+  over capacitance; 181 outputs meet logic with no buffer. The ECO stage
+  buffers every output and runs repair_design on the extracted
+  parasitics (eco-4 to eco-6), not yet signed off.
+- Clocks: clock-pin slew at TT reaches 98.9 ps against 60 at 1,239 of
+  46,502 pins; five port registers at SS, two at TT and one at FF sit more
+  than 47.6 ps from the mean arrival (flow-19).
+- The ECO stage's route stopped with 44 markers after iteration 10 on
+  flow-17's repair (flow-18); it now runs to iteration 30, which has not
+  been run.
 - The rtl check fails on names that synthesis changes. Synthesis that
   keeps every register passes it (synth-1), but its 1.7% more area fills
   53.0% of the frozen outline, outside the plan's 52% by more than the
@@ -71,14 +110,9 @@ on. The targets that a later run replaced are kept in the records.
 - Look-ahead costing (DR-1) is not built; units run strictly one after
   another.
 - DRC ran on 252 of the die's 1,260 windows, as sign-off draws them.
-- `make signoff` has not run from a clean checkout in one go. flow-16's
-  database was built by make from synthesis in one session and routed and
-  signed off by make in the next, with every earlier stage's stamp
-  unchanged. From the floorplan to the global route takes about one and a
-  half hours, the route about one, sign-off about three. The stamp script
-  now stamps whole settings groups (it had skipped every line after a
-  group's first comment), so folders stamped before rebuild from the
-  floorplan.
+- The comment in `flow/cts.tcl` on the free leaves names eco-6 for eco-3's
+  skew figure (151.6 ps; eco-6's is 159.7 ps); it stays until the file
+  next changes, since a change rebuilds cts-1's tree stage.
 
 ## Repository
 
@@ -118,17 +152,19 @@ estimate every signal wire on M2. `make synth`, `floorplan`,
 `macros`, `pins`, `pdn`, `place`, `repair` (scan stitching, electrical and
 setup repair), `cts` (each clock gate copied beside every group of up to 20 of its
 registers and driving them, trees on the two clock ports' nets, SRAM
-clocks on the register tree, the `clk_reg` tree balanced to `clk` and
+clocks on the register tree, one buffer after each leaf that drives
+registers alone, the `clk_reg` tree balanced to `clk` and
 chains restitched by clock arrival and tree leaf, a stop on any open
 clock pin, then electrical and setup repair with the tree at the slow
 corner, then hold repair at both corners in rounds), `grt` (a tie cell for each constant load,
 global route; repair on its parasitics behind `GRT_REPAIR`), `route`
-(detailed route and fill), `eco` (the routed wires extracted with the kit's rules,
-repair_design with scan_en's case analysis lifted and hold repair in
-rounds on those parasitics; then, in a session of its own, every net
-loses its wires and is routed again on its guide, and the result is
-extracted and reported; on in main since flow-18, off in flow-16 and in
-the clean checkout's run that passed the routed database on),
+(detailed route and fill), `eco` (the routed wires extracted with the kit's rules; a
+buffer at every output port, repair_design with scan_en's case analysis
+lifted, setup repair and hold repair in rounds on those parasitics, a
+legalization of the new cells and a whole global route with the wires
+taken off; then, in a session of its own, every net is routed again on
+its guide, and the result is extracted and reported; on in main since
+flow-18, off in flow-16 and flow-19, which passed the routed database on),
 `final` (views and the merged GDS). `make signoff` rebuilds all of them and runs the project's own
 checks (scan shift simulation on the final netlist, four-state simulation,
 floorplan, grid share and SLVT share) beside every check of
@@ -137,15 +173,15 @@ given as `FLOW_DIR` (`-D flow=...`); `SIGNOFF_FLAGS=--record` writes the
 run's figures to `runs/signoff.csv`. `make scan`, `make scan-cases`,
 `make check-floorplan` and `make ir-estimate` run single checks.
 
-The detailed route (`make route`) took 53 minutes at fourteen threads
-and 30.7 GB at its peak on the next pass (flow-16; flow-10's crowded
-database took three and a quarter hours), so it needs a machine of at
-least 48 GB with nothing large beside it; the stages before it take about
-one and a half hours at four threads (flow-12), the final views and GDS
-three minutes, and sign-off with six slots 2 h 46 min (flow-16), its
-python process near 19.3 GB, so nothing large may run beside it: an ECO
-route beside it was stopped twice by a memory guard when
-sign-off's IR and routing checks peaked. Two builds may run side by side:
+`make signoff` from a clean checkout took 4 h 43 min at its peak of
+31.5 GB with the ECO stage off (flow-19): synthesis 4 minutes, the stages
+to the global route 67 at four threads, the detailed route 51 at
+fourteen threads and 30.8 GB, the views and GDS a few, and sign-off with
+six slots 2 h 22 min. The ECO stage adds about 15 minutes of repair
+(10.8 GB, eco-6) and a route of every net of about the first route's
+time (flow-18: 66 minutes at eleven threads beside another run), so a
+pass with it runs about six hours; it needs a machine of at least 48 GB
+with no second route or sign-off beside a route. Two builds may run side by side:
 the stack stage writes the platform beside the old one and keeps the old
 one when nothing changed.
 
