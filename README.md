@@ -55,7 +55,7 @@ on. The targets that a later run replaced are kept in the records.
 | Instances | about 50,000 (locked size bar 150,000) | 209,537 logic cells in the synthesized netlist, buffers and ties aside; 243,405 placed cells | flow-19 |
 | Macros | 22, 19,663 um2 | 22, 19,663 um2 | flow-19 |
 | Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.1% | flow-19 |
-| Outline | 1.4:1, long side east-west | 412.40 x 294.57 um, 1.400, fixed since the freeze | flow-19 |
+| Outline | 1.4:1, long side east-west | 412.40 x 294.57 um, 121,480 um2 (the die_area_um2 goal, met), 1.400, fixed since the freeze | flow-19 |
 | Keep-out, north-east corner | 14% of the outline, cells and M1 to M5 | 14.00% | flow-19 |
 | Power, workload run, TT | none set | 185.1 mW (macros 118.2, clock 23.3) | flow-19 |
 | Static IR drop per rail | 2.5% | 1.76% on VDD and 1.81% on VSS from the plan's four feed points | flow-19 |
