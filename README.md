@@ -46,9 +46,9 @@ on. The targets that a later run replaced are kept in the records.
 | Core clock, SS, after the tree stages, global route | as above | WNS -0.120 ns, TNS -3.4 ns; -0.107 ns and -3.0 ns with free register leaves delayed | flow-19, cts-1 |
 | Hold after the tree stages, global route | met | -14.6 ps (11,280 hold buffers in the tree's repair); -14.3 ps with 1,765 | flow-19, cts-1 |
 | Register clock, SS, `func` | 1.904 ns, met | setup met at SS (+0.352 ns on the `clk_reg` group); hold -0.080 ns on `scan_in[15]`, the chain input of `u_regs` | flow-19 |
-| 8x8 pair, longest interval | 192 cycles | 585 (mean 528) | bench-7 |
-| 16x16 pair, longest interval | 768 cycles | 2,818 (mean 2,689.6) | bench-7 |
-| 32x32 pair, longest interval | 3,072 cycles | 21,869 (mean 21,356) | bench-7 |
+| 8x8 pair, longest interval | 192 cycles | 585 (mean 528) | flow-19 (bench-7 the same) |
+| 16x16 pair, longest interval | 768 cycles | 2,818 (mean 2,689.6) | flow-19 (bench-7 the same) |
+| 32x32 pair, longest interval | 3,072 cycles | 21,869 (mean 21,356) | flow-19 (bench-7 the same) |
 | Testbench, 11 runs against the model | all pass | all pass; all 22 gate-level runs pass on the synthesized and the final netlist | flow-19 |
 | Line and branch coverage | 90% each | 99.97% and 99.79% | flow-19 |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | flow-19 |
@@ -68,7 +68,7 @@ on. The targets that a later run replaced are kept in the records.
 | DRC, LVS | clean | no judged DRC marker on the 252 windows of 1,260 that sign-off draws; LVS by tracing, 0 shorts and 0 opens | flow-19 |
 | RTL freeze | declared, coverage in CI | RTL of 57dd776 (freeze-1); changed after it for the clock-gate enables and the unit count (bench-7) and for the coefficient stream's queue (flow-12) | freeze-1, bench-7, flow-12 |
 | No shape on M8, M9 or their vias | none | the stack has no such layers | flow-19 |
-| `make signoff` from a clean checkout | runs end to end | ran end to end in one make, 5 h 5 min | flow-19 |
+| `make signoff` from a clean checkout | runs end to end | ran end to end in one make, 4 h 43 min (ECO stage off) | flow-19 |
 
 ## What is open
 
