@@ -22,7 +22,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all platform synth floorplan macros pins pdn place repair cts grt route eco final check-floorplan check-floorplan-bad \
-	ir-estimate scan scan-cases signoff check-final signoff-full signoff-validate signoff-bench signoff-early model-check xprop ci clean FORCE
+	ir-estimate scan scan-cases signoff check-final signoff-full signoff-validate signoff-bench signoff-early model-check xprop clock-pin-slew ci clean FORCE
 
 all: place
 
@@ -250,6 +250,14 @@ signoff-bench:
 model-check:
 	$(PYTHON) -m pytest -q model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
+
+# clock-pin slew at TT on a database before routing (a measure for tree-stage trials; sign-off
+# judges the routed pins): make clock-pin-slew FLOW_DIR=... [CLOCK_SLEW_ODB=...] [CLOCK_SLEW_LIMIT_PS=...]
+CLOCK_SLEW_ODB ?= $(FLOW)/8_cts_tree.odb
+CLOCK_SLEW_LIMIT_PS ?= 60
+clock-pin-slew:
+	ODB=$(CLOCK_SLEW_ODB) OUT=$(FLOW)/reports/clock_pin_slew_$(CLOCK_SLEW_LIMIT_PS).txt LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
+	  $(OPENROAD) scripts/clock_pin_slew.tcl
 
 xprop:
 	bash tests/xprop/run.sh

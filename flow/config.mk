@@ -98,17 +98,18 @@ export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
-export CTS_GATE_CLUSTER_SIZE = 10
+export CTS_GATE_CLUSTER_SIZE = 5
 export GATE_SPLIT_SIZE = 20
 export GATE_SPLIT_SPAN = 30
-export GATE_SPLIT_DRIVE = ICGx4_ASAP7_75t_R
+export GATE_SPLIT_DRIVE = ICGx8DC_ASAP7_75t_R
 export GATE_DIRECT = 1
 export CTS_GATE_CLUSTER_DIAMETER = 50
 export CTS_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_BALANCE_PS = 10
 export CTS_BALANCE_MAX = 40
-# buffers after the driver of each tree leaf that drives registers alone (off: 0)
+# buffers after the driver of each tree leaf that drives registers alone (off: 0), and their cell
 export CTS_FREE_LEAF_BUFFERS = 1
+export CTS_FREE_LEAF_BUFFER = BUFx8_ASAP7_75t_L
 export RESTITCH_BAND_PS = 15
 export CTS_SETUP_ITERATIONS = 3000
 export CTS_HOLD_ITERATIONS = 5000

@@ -149,7 +149,7 @@ estimate_parasitics -placement
 # a register on a tree leaf reaches its clock ahead of one behind a clock gate, whose delay comes
 # on top: flow-19's sign-off at SS put the 9,553 free registers of clk at a mean of 486.2 ps and
 # its 36,776 gated ones at 522.8 ps, and the worst setup paths after the ECO repair run from a
-# gated register to a free one (eco-6: 151.6 ps of skew). Each leaf that drives registers alone
+# gated register to a free one (eco-3: 151.6 ps of skew). Each leaf that drives registers alone
 # gets CTS_FREE_LEAF_BUFFERS buffers after its driver
 if {$::env(CTS_FREE_LEAF_BUFFERS) > 0} {
   set free_leaves 0
@@ -171,7 +171,7 @@ if {$::env(CTS_FREE_LEAF_BUFFERS) > 0} {
       if {$driver eq "NULL"} continue
       lassign [[$driver getInst] getLocation] x y
       for {set i 0} {$i < $::env(CTS_FREE_LEAF_BUFFERS)} {incr i} {
-        insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -net [$net getName] \
+        insert_buffer -buffer_cell $::env(CTS_FREE_LEAF_BUFFER) -net [$net getName] \
           -location [list [microns $x] [microns $y]] \
           -buffer_name clkfree_${free_leaves}_$i -net_name clkfree_net_${free_leaves}_$i
       }

@@ -90,7 +90,11 @@ on. The targets that a later run replaced are kept in the records.
   parasitics (eco-4 to eco-6), not yet signed off.
 - Clocks: clock-pin slew at TT reaches 98.9 ps against 60 at 1,239 of
   46,502 pins; five port registers at SS, two at TT and one at FF sit more
-  than 47.6 ps from the mean arrival (flow-19).
+  than 47.6 ps from the mean arrival (flow-19). The tree stage now gives
+  the gates `ICGx8DC` and the free leaves `BUFx8` (cts-2): with placement
+  parasitics one clock pin is over 60 ps against 1,351, for 2.6% more cell
+  area and 10 ps less setup at the global route; not routed. One register
+  on a `clk_reg` tree net, 69 um from its driver, stays at 81 ps.
 - The ECO stage's route stopped with 44 markers after iteration 10 on
   flow-17's repair (flow-18); it now runs to iteration 30, which has not
   been run.
@@ -110,9 +114,6 @@ on. The targets that a later run replaced are kept in the records.
 - Look-ahead costing (DR-1) is not built; units run strictly one after
   another.
 - DRC ran on 252 of the die's 1,260 windows, as sign-off draws them.
-- The comment in `flow/cts.tcl` on the free leaves names eco-6 for eco-3's
-  skew figure (151.6 ps; eco-6's is 159.7 ps); it stays until the file
-  next changes, since a change rebuilds cts-1's tree stage.
 
 ## Repository
 
@@ -151,8 +152,8 @@ only when the content of its inputs changes. The stages before routing
 estimate every signal wire on M2. `make synth`, `floorplan`,
 `macros`, `pins`, `pdn`, `place`, `repair` (scan stitching, electrical and
 setup repair), `cts` (each clock gate copied beside every group of up to 20 of its
-registers and driving them, trees on the two clock ports' nets, SRAM
-clocks on the register tree, one buffer after each leaf that drives
+registers and driving them as an `ICGx8DC`, at most five gates to a tree cluster, trees on the two clock ports' nets, SRAM
+clocks on the register tree, one `BUFx8` after each leaf that drives
 registers alone, the `clk_reg` tree balanced to `clk` and
 chains restitched by clock arrival and tree leaf, a stop on any open
 clock pin, then electrical and setup repair with the tree at the slow
@@ -171,7 +172,9 @@ floorplan, grid share and SLVT share) beside every check of
 `signoff run signoff/blackbuck_cmd.toml`, which reads the build folder
 given as `FLOW_DIR` (`-D flow=...`); `SIGNOFF_FLAGS=--record` writes the
 run's figures to `runs/signoff.csv`. `make scan`, `make scan-cases`,
-`make check-floorplan` and `make ir-estimate` run single checks.
+`make check-floorplan` and `make ir-estimate` run single checks;
+`make clock-pin-slew` measures the clock-pin slew at TT on a database
+before routing (the tree stage's by default), for judging tree trials.
 
 `make signoff` from a clean checkout took 4 h 43 min at its peak of
 31.5 GB with the ECO stage off (flow-19): synthesis 4 minutes, the stages
