@@ -3,8 +3,8 @@ cts-2: clock gates and free leaves with the drive for the clock-pin slew
 
 The tree stages and the global route of flow-20's design, from flow-20's
 repaired database (flow-20's stages up to repair, copied with their
-stamps and dates to a trial folder), with the tree settings of this
-record's commit: the clock gate and its copies are ``ICGx8DC`` in place of
+stamps and dates to a trial folder), with the tree settings of
+commit 08d928b: the clock gate and its copies are ``ICGx8DC`` in place of
 ``ICGx4`` (``GATE_SPLIT_DRIVE``), the tree builder takes at most five gates
 to a cluster in place of ten (``CTS_GATE_CLUSTER_SIZE``), and the buffer
 after each leaf of free registers is a ``BUFx8`` in place of a ``BUFx4``

@@ -56,7 +56,7 @@ eco-4     2737457  ECO repair, output buffers, GRT   -0.040    -0.1      +0.010 
 eco-5     2737457  ECO repair, wires off before GRT  -0.040    -0.1      +0.010     240       n/a      59,737
 eco-6     e3656ed  ECO repair by make on flow-19     -0.044    -0.1      +0.010     168       n/a      59,701
 cts-1     00de1a6  free leaves delayed, tree to GRT  -0.107    -3.0      -0.014     240       not run  59,535
-cts-2     COMMIT   ICGx8DC gates, tree to GRT        -0.111    -3.4      -0.014     359       not run  61,097
+cts-2     08d928b  ICGx8DC gates, tree to GRT        -0.111    -3.4      -0.014     359       not run  61,097
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
