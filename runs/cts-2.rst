@@ -82,6 +82,6 @@ sign-off fails on, while its setup at the global route is within the 10
 ps by which two builds with the same settings differ here (cts-1 read
 -107.0 ps, flow-20 -100.4), and the ECO stage repairs setup on the routed wires. Its
 cost is the area and the congestion entries above. It has not been
-routed; flow-20, which is routed and signed off, has the old tree. The one
+routed; flow-20, which is routed, has the old tree. The one
 register left over (``u_neighbor.above_enable`` on ``clk_reg``, 69 um
 from its leaf's driver) is open.

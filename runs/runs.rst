@@ -57,6 +57,7 @@ eco-5     2737457  ECO repair, wires off before GRT  -0.040    -0.1      +0.010 
 eco-6     e3656ed  ECO repair by make on flow-19     -0.044    -0.1      +0.010     168       n/a      59,701
 cts-1     00de1a6  free leaves delayed, tree to GRT  -0.107    -3.0      -0.014     240       not run  59,535
 cts-2     08d928b  ICGx8DC gates, tree to GRT        -0.111    -3.4      -0.014     359       not run  61,097
+flow-20   348d470  clean checkout, ECO on, to GDS    -0.077    -0.9      -0.015     266       0        59,951
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -134,6 +135,12 @@ its slack is the global route's, setup at SS and hold at both corners.
 cts-2 builds the tree stages and the global route again from flow-20's
 repaired database with ICGx8DC clock gates, five gates to a tree cluster
 and BUFx8 free-leaf buffers; its slack is the global route's.
+
+flow-20 runs make signoff from a clean checkout of 348d470 with the ECO
+stage on, stopped as sign-off began; its slack is sign-off's timing in a
+partial run after the ECO stage, setup at SS and hold at FF, its overflow
+the count of its global route's congestion entries, its area the ECO
+stage's, and its DRC column the ECO stage's route count.
 
 flow-19 runs make signoff from a clean checkout of d5e0683 (ECO stage
 off); its slack is sign-off's, setup at SS and hold at FF, its overflow

@@ -8,29 +8,26 @@ reconstruction and decision east. It is one flat level, `blackbuck_cmd`, in
 ASAP7 on a seven-layer stack (M1 to M7), with 22 SRAM macros, for 1,050 MHz
 at the SS corner.
 
-![Routed and filled layout with placement density, run flow-19](runs/flow-19.png)
+![Routed and filled layout with placement density, run flow-20](runs/flow-20.png)
 
-**Status: not signed off.** flow-19 ran `make signoff` from a clean
-checkout to the end in one make (4 h 43 min, ECO stage off): synthesis,
-every stage to GDS and all of sign-off, with `--record`. Sign-off reads
-OPEN: 22 checks pass (routing with no violation, DRC on the windows
-drawn, LVS, equivalence, structure, crossings, all 22 gate-level runs,
-power 185.1 mW, IR drop 1.81%, coverage, mutants and the rest), and all
-that fails stands in `signoff/pending`: setup at SS misses by 98.4 ps on
-166 endpoints (TT and FF meet), hold by 43 to 80 ps, 1,863 pins exceed
-the slew limit at SS (worst 519 ps), 181 outputs have no port buffer,
-clock-pin slew at TT reaches 98.9 ps against 60, five port registers at
-SS sit more than 47.6 ps from the mean arrival, the rtl comparison fails
-on names that synthesis changes, the design is 1.4 times the size bar,
-and the throughput budgets are missed by three to seven times. The ECO
-stage now repairs slew, setup and hold on the routed wires' extraction,
-buffers every output and routes every net again (flow-18, eco-2 to
-eco-6): on a copy of flow-19's routed database it reads -43.9 ps and
-+10.0 ps before its route, the rest being the skew between registers
-behind clock gates and free ones. The tree stage now delays the free
-registers' leaves by one buffer (cts-1: -107.0 ps against -119.8 at the
-global route, a sixth of the hold buffers); that database is the next
-pass's start and has not been routed.
+**Status: not signed off.** flow-20 rebuilt the design from a clean
+checkout with the ECO stage on and cts-1's tree (one buffer after each
+leaf of free registers), to GDS in 4 h 29 min. The ECO stage's repair on
+the routed wires' extraction reached setup -0.5 ps and hold +10.0 ps, but
+its route of every net took that back: sign-off's timing, run on the
+final database as a partial run of the timing and layout groups, reads
+setup -76.9 ps at SS (TT and FF meet), hold -4.2, -9.1 and -14.5 ps at
+SS, TT and FF, 218 pins over the slew limit at SS and none over
+capacitance (flow-20). Its function, logic, power, IR, DRC and LVS
+checks did not run on that database, since the whole sign-off would not
+have ended in the session. flow-19 (ECO stage off) is the last whole
+sign-off: OPEN, 22 checks pass (routing, DRC on the windows drawn, LVS,
+equivalence, structure, crossings, all 22 gate-level runs, power 185.1
+mW, IR drop 1.81%, coverage, mutants and the rest), and all that fails
+stands in `signoff/pending`. The tree stage now gives the clock gates
+`ICGx8DC` and the free leaves `BUFx8` (cts-2), which leaves one clock
+pin over the slew limit with placement parasitics against 1,351; it has
+not been routed.
 
 Runs are described in `runs/`, one record each, with the commit they ran
 on. The targets that a later run replaced are kept in the records.
@@ -40,11 +37,11 @@ on. The targets that a later run replaced are kept in the records.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.048 ns, TNS -0.57 ns | flow-19 |
-| Core clock, SS, routed, sign-off | 0.952 ns, met | WNS -0.098 ns on 166 endpoints, TNS -4.7 ns (`u_xform.half_log2[0]` to `rec_block[1]`); met at TT and FF | flow-19 |
-| Hold, routed, sign-off | met at every corner | WNS -0.080 ns at SS, -0.058 at TT, -0.043 at FF (240 endpoints), the worst from `scan_in[15]` | flow-19 |
-| Core clock and hold after the ECO stage's repair (its own extraction, before its route) | met | setup -43.9 ps on three `head_pass` registers, hold +10.0 ps; not routed | eco-6 |
-| Core clock, SS, after the tree stages, global route | as above | WNS -0.120 ns, TNS -3.4 ns; -0.107 ns and -3.0 ns with free register leaves delayed | flow-19, cts-1 |
-| Hold after the tree stages, global route | met | -14.6 ps (11,280 hold buffers in the tree's repair); -14.3 ps with 1,765 | flow-19, cts-1 |
+| Core clock, SS, routed, sign-off | 0.952 ns, met | WNS -0.077 ns after the ECO stage (`u_xform.g_port_kind[0].kind[0]` to `request_address[0][6]`; sign-off's timing in a partial run); met at TT and FF. Whole sign-off, ECO stage off: -0.098 ns on 166 endpoints, TNS -4.7 ns | flow-20, flow-19 |
+| Hold, routed, sign-off | met at every corner | WNS -0.004 ns at SS, -0.009 at TT, -0.015 at FF after the ECO stage (partial run); -0.080, -0.058 and -0.043 ns without it | flow-20, flow-19 |
+| Core clock and hold after the ECO stage's repair (its own extraction, before its route) | met | setup -0.5 ps, hold +10.0 ps; after its route of every net -76.9 ps and -14.5 ps | flow-20 |
+| Core clock, SS, after the tree stages, global route | as above | WNS -0.100 ns, TNS -3.0 ns with free register leaves delayed; -0.111 ns and -3.4 ns with the cts-2 tree | flow-20, cts-2 |
+| Hold after the tree stages, global route | met | -15.1 ps (1,765 hold buffers in the tree's repair); -14.2 ps with 741 (cts-2) | flow-20, cts-2 |
 | Register clock, SS, `func` | 1.904 ns, met | setup met at SS (+0.352 ns on the `clk_reg` group); hold -0.080 ns on `scan_in[15]`, the chain input of `u_regs` | flow-19 |
 | 8x8 pair, longest interval | 192 cycles | 585 (mean 528) | flow-19 (bench-7 the same) |
 | 16x16 pair, longest interval | 768 cycles | 2,818 (mean 2,689.6) | flow-19 (bench-7 the same) |
@@ -60,34 +57,39 @@ on. The targets that a later run replaced are kept in the records.
 | Power, workload run, TT | none set | 185.1 mW (macros 118.2, clock 23.3) | flow-19 |
 | Static IR drop per rail | 2.5% | 1.76% on VDD and 1.81% on VSS from the plan's four feed points | flow-19 |
 | Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | flow-19 |
-| SLVT share | 32% of cells | 1.0% (2,489 of 243,405 cells) | flow-19 |
+| SLVT share | 32% of cells | 1.2% (3,070 of 250,153 cells) | flow-20 |
 | Scan | 16 chains, each in one clock domain, shift through every chain | 15 chains on `clk`, one of 171 flops on `clk_reg`, 171 to 3,089 flops; the shift simulation passes on the final netlist (3,189 cycles) | flow-19 |
 | Clock trees | built, balanced between `clk` and `clk_reg` | mean register arrival 515.3 ps (`clk`) and 581.7 ps (`clk_reg`) at SS; 5 of 861 port registers at SS more than 47.6 ps from the mean (73.7 ps); clock-pin slew at TT 98.9 ps against 60 | flow-19 |
-| Global route | no overflow | 207 congestion entries | flow-19 |
-| Detailed route, M2 to M7 | no violation, no open | 0 violations after iteration 9 (51 min, 30.8 GB); sign-off: 0 violations, 0 opens, 0 shorts of 245,481 nets; antenna clean | flow-19 |
+| Global route | no overflow | 266 congestion entries (cts-2's tree: 359) | flow-20, cts-2 |
+| Detailed route, M2 to M7 | no violation, no open | 0 violations after iteration 8 (60 min, 31.0 GB), and after iteration 9 of the ECO stage's route of every net (72.5 min, 30.7 GB); antenna clean | flow-20 |
 | DRC, LVS | clean | no judged DRC marker on the 252 windows of 1,260 that sign-off draws; LVS by tracing, 0 shorts and 0 opens | flow-19 |
 | RTL freeze | declared, coverage in CI | RTL of 57dd776 (freeze-1); changed after it for the clock-gate enables and the unit count (bench-7) and for the coefficient stream's queue (flow-12) | freeze-1, bench-7, flow-12 |
 | No shape on M8, M9 or their vias | none | the stack has no such layers | flow-19 |
-| `make signoff` from a clean checkout | runs end to end | ran end to end in one make, 4 h 43 min (ECO stage off) | flow-19 |
+| `make signoff` from a clean checkout | runs end to end | ran end to end in one make, 4 h 43 min (ECO stage off, flow-19); with the ECO stage, 4 h 29 min to GDS, then stopped as sign-off began (flow-20) | flow-19, flow-20 |
 
 ## What is open
 
-- Setup at SS misses by 98.4 ps on 166 endpoints, TNS -4.7 ns, on paths
-  inside `cmd_xform` and the lanes (flow-19, sign-off); TT and FF meet.
-  The ECO stage's repair, with setup repair now on, reads -43.9 ps on
-  three `head_pass` registers before its route (eco-6), where a gated
-  register launches 159.7 ps after the free one that captures; cts-1
-  narrows that skew. Neither has been routed and signed off.
-- Hold misses by 80 ps at SS, 58 ps at TT and 43 ps at FF (240 endpoints
-  at FF), the worst from `scan_in[15]` (flow-19, ECO stage off). The ECO
-  stage's repair reads +10.0 ps before its route (eco-6); its route of
-  every net kept that within 11 ps on flow-17's repair (flow-18: -1.1 ps
-  at FF).
-- Electrical: 1,863 pins over the slew limit at SS (worst 519 ps), 59 at
-  TT and 26 at FF (the scan enable pins of one gate's copies); two pins
-  over capacitance; 181 outputs meet logic with no buffer. The ECO stage
-  buffers every output and runs repair_design on the extracted
-  parasitics (eco-4 to eco-6), not yet signed off.
+- Setup at SS misses by 76.9 ps after the ECO stage (flow-20, sign-off's
+  timing), on `u_xform.g_port_kind[0].kind[0]` to `request_address[0][6]`:
+  an `AO32x1` drives 27.7 fF at 355 ps of slew, and the launch clock is
+  109.9 ps later than the capture clock. The ECO repair had reached -0.5
+  ps before its route of every net; with only the changed nets routed
+  again (`ECO_REROUTE=0`) its setup repair stops with GRT-0703 (eco-7, as
+  eco-2). flow-19 (ECO stage off) missed by 98.4 ps on 166 endpoints.
+- Hold misses by 4.2 ps at SS, 9.1 at TT and 14.5 at FF after the ECO
+  stage (flow-20), the worst on `cw_data` registers into the coefficient
+  SRAMs; 43 to 80 ps in flow-19, without it.
+- Electrical: 218 pins over the slew limit at SS, 27 at TT and 28 at FF,
+  none over capacitance, after the ECO stage (flow-20; flow-19: 1,863,
+  59, 26 and two over capacitance). The worst are the scan enable pins of
+  the copies of two clock gates (524 ps at SS), which the stage's report
+  before its repair did not list: each of those nets has 25 loads behind
+  one buffer that the repair inserted. 14 input ports meet logic with no
+  buffer; every output now has one (flow-19: 181 outputs without).
+- flow-20's sign-off was partial: routing, macros, clocks, sdc,
+  constrained and exceptions had not reported when the session ended,
+  and the function, logic, power, IR, DRC and LVS checks did not run on
+  its database.
 - Clocks: clock-pin slew at TT reaches 98.9 ps against 60 at 1,239 of
   46,502 pins; five port registers at SS, two at TT and one at FF sit more
   than 47.6 ps from the mean arrival (flow-19). The tree stage now gives
@@ -95,9 +97,8 @@ on. The targets that a later run replaced are kept in the records.
   parasitics one clock pin is over 60 ps against 1,351, for 2.6% more cell
   area and 10 ps less setup at the global route; not routed. One register
   on a `clk_reg` tree net, 69 um from its driver, stays at 81 ps.
-- The ECO stage's route stopped with 44 markers after iteration 10 on
-  flow-17's repair (flow-18); it now runs to iteration 30, which has not
-  been run.
+- The ECO stage's route of every net ended with no violation after
+  iteration 9 in 72.5 minutes (flow-20).
 - The rtl check fails on names that synthesis changes. Synthesis that
   keeps every register passes it (synth-1), but its 1.7% more area fills
   53.0% of the frozen outline, outside the plan's 52% by more than the
@@ -180,11 +181,12 @@ before routing (the tree stage's by default), for judging tree trials.
 31.5 GB with the ECO stage off (flow-19): synthesis 4 minutes, the stages
 to the global route 67 at four threads, the detailed route 51 at
 fourteen threads and 30.8 GB, the views and GDS a few, and sign-off with
-six slots 2 h 22 min. The ECO stage adds about 15 minutes of repair
-(10.8 GB, eco-6) and a route of every net of about the first route's
-time (flow-18: 66 minutes at eleven threads beside another run), so a
-pass with it runs about six hours; it needs a machine of at least 48 GB
-with no second route or sign-off beside a route. Two builds may run side by side:
+six slots 2 h 22 min. With the ECO stage (flow-20), the GDS took 4 h
+29 min: the stages to the global route 91 minutes beside four-thread
+trials, the first route 66, the ECO stage's extraction and repair 21,
+its route of every net 80 (72.5 of routing at fourteen threads, 30.7 GB), the views
+and GDS 11; with sign-off a pass runs about seven hours, so it needs a
+machine of at least 48 GB with no second route or sign-off beside a route. Two builds may run side by side:
 the stack stage writes the platform beside the old one and keeps the old
 one when nothing changed.
 
