@@ -21,7 +21,7 @@ export TMPDIR := /tmp
 export PYTHONDONTWRITEBYTECODE := 1
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all platform synth floorplan macros pins pdn place repair cts grt route eco final check-floorplan check-floorplan-bad \
+.PHONY: all platform synth floorplan macros pins pdn place repair cts grt route eco eco-swap final check-floorplan check-floorplan-bad \
 	ir-estimate scan scan-cases signoff check-final signoff-full signoff-validate signoff-bench signoff-early model-check xprop ci clean FORCE
 
 all: place
@@ -160,9 +160,18 @@ $(FLOW)/11_eco.odb: $(FLOW)/eco_route.sum
 
 eco: $(FLOW)/11_eco.odb
 
+# flavour swaps on the ECO stage's routed database
+$(FLOW)/eco_swap.sum: $(FLOW)/11_eco.odb FORCE
+	$(STAMP) flow/eco_swap.tcl flow/extract.tcl flow/common.tcl $(FLOW)/11_eco.odb constraints/func.sdc section:$(CONFIG):repair section:$(CONFIG):flavour\ swap
+
+$(FLOW)/11_eco_swap.odb: $(FLOW)/eco_swap.sum
+	$(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOGS)/11_eco_swap.log
+
+eco-swap: $(FLOW)/11_eco_swap.odb
+
 # final views and the merged GDS
-$(FLOW)/final.sum: $(FLOW)/11_eco.odb FORCE
-	$(STAMP) flow/final.tcl flow/common.tcl $(FLOW)/11_eco.odb section:$(CONFIG):detailed\ routing
+$(FLOW)/final.sum: $(FLOW)/11_eco_swap.odb FORCE
+	$(STAMP) flow/final.tcl flow/common.tcl $(FLOW)/11_eco_swap.odb section:$(CONFIG):detailed\ routing
 
 $(FLOW)/final.odb: $(FLOW)/final.sum
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/12_final.log

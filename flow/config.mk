@@ -162,3 +162,12 @@ export ECO_REROUTE = 1
 # markers (flow-18), so the stage's route may run longer than the first route's
 export ECO_ROUTE_ITERATIONS = 30
 export RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# flavour swap
+# setup and hold repair after the ECO stage by flavour swaps alone, which need no route (rounds
+# 0: off). A hold swap is taken only on a cell with SWAP_HOLD_SETUP_SLACK_PS of setup slack
+export SWAP_SETUP_ROUNDS = 6
+export SWAP_SETUP_MARGIN_PS = 5
+export SWAP_HOLD_ROUNDS = 4
+export SWAP_HOLD_MARGIN_PS = 5
+export SWAP_HOLD_SETUP_SLACK_PS = 60

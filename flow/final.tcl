@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_stage 11_eco
+read_stage 11_eco_swap
 
 # sign-off extracts its own parasitics, so this stage only writes the views; the netlist
 # leaves out the physical-only cells (taps and fill), which have no function
