@@ -57,7 +57,7 @@ module cmd_ctrl #(
 
   import cmd_pkg::*;
 
-  localparam int RANK_LATENCY = LANES + 4;
+  localparam int RANK_LATENCY = LANES + 2;
   localparam logic [3:0] NO_CAND = 4'hf;
 
   typedef enum logic [2:0] {
@@ -87,7 +87,11 @@ module cmd_ctrl #(
   end
 
   assign feed_second = feed_label[FEED_DELAY-1];
+
+  // desc is the unit in transform, cost_desc the unit being costed, which
+  // is the queued one during a look-ahead
   desc_t       desc;
+  desc_t       cost_desc;
   desc_t       next_desc;
   logic        have_next;
   logic        current_set;
@@ -95,10 +99,12 @@ module cmd_ctrl #(
 
   // cmd_neighbor registers the queued descriptor itself, which is unchanged in
   // the cycle of unit_go and the one after
-  assign pass_desc = desc;
+  assign pass_desc = cost_desc;
   assign gather_desc = next_desc;
-  assign model_desc = desc;
-  assign lane_desc = desc;
+  assign model_desc = cost_desc;
+  // bit 31, reserved in the descriptor, keeps a look-ahead pass off lane
+  // 0's feed output, which cmd_xform takes while it runs a unit
+  assign lane_desc = {ahead, cost_desc[30:0]};
   assign unit_desc = desc;
   assign pass_set = current_set;
 
@@ -111,13 +117,17 @@ module cmd_ctrl #(
   assign queue_ready = !have_next;
 
   // configuration copy
+  logic [2:0] feed_results;
   logic edge_clear;
   logic take_commit;
   logic unit_go;
 
   assign edge_clear = !edge_pending || edge_done;
   assign take_commit = state == WAIT && edge_clear && commit_pending && !commit_ack;
-  assign unit_go = state == WAIT && edge_clear && have_next && set_full[current_set] && !take_commit;
+  // lane 0 reports its feed passes to cmd_rank as well, so no unit starts
+  // before those results are in
+  assign unit_go = state == WAIT && edge_clear && have_next && set_full[current_set] && !take_commit
+                   && feed_results == '0;
 
   // twins that cost fewer mode bits than DM, kept with each configuration copy
   function automatic logic [3:0] twin_cheaper(input logic [43:0] mode_bits);
@@ -177,8 +187,62 @@ module cmd_ctrl #(
     end
   end
 
+  // look-ahead
+  // the unit in transform writes the top store at its columns and the left
+  // store at its rows; a candidate of the queued unit is costed ahead only
+  // if none of its references comes from there, counted in groups of four
+  // samples with the whole above-right and below-left reach
+  logic [4:0]  unit_column;
+  logic [4:0]  unit_row;
+  logic [4:0]  unit_right;
+  logic [4:0]  unit_bottom;
+  logic [4:0]  queued_column;
+  logic [4:0]  queued_row;
+  logic [4:0]  queued_right;
+  logic [4:0]  queued_bottom;
+  logic        columns_written;
+  logic        rows_written;
+  logic        first_column_written;
+  logic        first_row_written;
+  logic        above_written;
+  logic        left_written;
+  logic [10:0] ahead_safe;
+  logic [10:0] ahead_candidates;
+
+  assign unit_column = {1'b0, desc.quadrant[0], desc.xq};
+  assign unit_row = {1'b0, desc.quadrant[1], desc.yq};
+  assign unit_right = unit_column + (5'd1 << desc.log2w);
+  assign unit_bottom = unit_row + (5'd1 << desc.log2h);
+  assign queued_column = {1'b0, next_desc.quadrant[0], next_desc.xq};
+  assign queued_row = {1'b0, next_desc.quadrant[1], next_desc.yq};
+  assign queued_right = queued_column + (5'd2 << next_desc.log2w);
+  assign queued_bottom = queued_row + (5'd2 << next_desc.log2h);
+
+  // a side that is not available copies the other side's first entry
+  always_comb begin
+    columns_written = queued_column < unit_right && unit_column < queued_right;
+    rows_written = queued_row < unit_bottom && unit_row < queued_bottom;
+    first_column_written = queued_column >= unit_column && queued_column < unit_right;
+    first_row_written = queued_row >= unit_row && queued_row < unit_bottom;
+    above_written = next_desc.avail_above ? columns_written : next_desc.avail_left && first_row_written;
+    left_written = next_desc.avail_left ? rows_written : next_desc.avail_above && first_column_written;
+    ahead_safe = '0;
+    ahead_safe[CAND_HOR] = !left_written;
+    ahead_safe[CAND_VER] = !above_written;
+    ahead_safe[CAND_BI] = !above_written && !left_written;
+    ahead_safe[CAND_TS] = !above_written && !left_written;
+    ahead_safe[CAND_TS2] = !above_written && !left_written;
+    ahead_safe[CAND_TS_L] = !(next_desc.avail_left && rows_written);
+    ahead_safe[CAND_TS2_L] = !(next_desc.avail_left && rows_written);
+    ahead_safe[CAND_TS_T] = !(next_desc.avail_above && columns_written);
+    ahead_safe[CAND_TS2_T] = !(next_desc.avail_above && columns_written);
+  end
+
+  assign ahead_candidates = candidates & ahead_safe;
+
   // next round, planned a cycle ahead
   logic [10:0]         remaining;
+  logic [10:0]         cost_mask;
   logic                first_round;
   logic [10:0]         pool;
   logic [10:0]         pick_mask;
@@ -190,12 +254,27 @@ module cmd_ctrl #(
   logic [LANES-1:0]    plan_enable;
   logic                plan_model;
 
+  // candidates that no later lane implements
+  function automatic logic [LANES*11-1:0] alone_sets(input logic [LANES*11-1:0] sets);
+    logic [10:0] later;
+    later = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      alone_sets[lane*11 +: 11] = sets[lane*11 +: 11] & ~later;
+      later = later | sets[lane*11 +: 11];
+    end
+  endfunction
+
+  localparam logic [LANES*11-1:0] LANE_ALONE = alone_sets(LANE_CANDIDATES);
+
   // a lane takes only candidates of its set, the cross-component ones
   // first, and the rest in candidate order
+  // inside each group a lane prefers the candidates that no later lane
+  // implements, so that a round of the chain after a look-ahead (TS2 and
+  // TS2_L, say) is not left to lane 0 alone
   // with the sets of the top level this is the pick of the unrestricted
   // plan, whose lanes 1 and 2 never reach beyond their sets
   always_comb begin
-    pool = first_round ? remaining & 11'h01f : remaining;
+    pool = first_round ? remaining & cost_mask & 11'h01f : remaining & cost_mask;
     pick_mask = '0;
     pick_cand = {LANES{NO_CAND}};
     pick_enable = '0;
@@ -206,10 +285,20 @@ module cmd_ctrl #(
           pick_enable[lane] = 1'b1;
         end
       end
+      for (int cand = 4; cand >= 0; cand--) begin
+        if (pool[cand] && LANE_ALONE[lane*11 + cand]) begin
+          pick_cand[lane*4 +: 4] = 4'(cand);
+        end
+      end
       for (int cand = 10; cand >= 5; cand--) begin
         if (pool[cand] && LANE_CANDIDATES[lane*11 + cand]) begin
           pick_cand[lane*4 +: 4] = 4'(cand);
           pick_enable[lane] = 1'b1;
+        end
+      end
+      for (int cand = 10; cand >= 5; cand--) begin
+        if (pool[cand] && LANE_ALONE[lane*11 + cand]) begin
+          pick_cand[lane*4 +: 4] = 4'(cand);
         end
       end
       if (pick_enable[lane]) begin
@@ -256,24 +345,43 @@ module cmd_ctrl #(
   logic             issue_first;
   logic             issue_round;
   logic             issue_feed;
+  logic             pool_left;
+  logic [1:0]       issued;
+  logic             ahead;
+  logic             ahead_done;
+  logic             ahead_go;
+  logic             ahead_gathered;
+  logic             keep_ranks;
 
+  // a lane takes up to three passes in flight, and cmd_rank queues four
+  // candidates a lane
   always_comb begin
     outstanding_low = 1'b1;
     arriving = '0;
+    issued = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (outstanding[lane] > 2'd1) begin
+      if (outstanding[lane] > 2'd2) begin
         outstanding_low = 1'b0;
       end
       arriving = arriving + 4'(satd_valid[lane]);
+      issued = issued + 2'(plan_enable[lane]);
     end
   end
 
   assign pass_idle = !pass_busy && !pass_start;
-  assign last_result = costing && received + arriving == expected;
-  assign rank_ready = state == COST && remaining == '0 && !costing && rank_wait == '0;
+  assign pool_left = |(remaining & cost_mask);
+  assign last_result = costing && !pool_left && received + arriving == expected;
+  assign rank_ready = state == COST && !pool_left && !costing && rank_wait == '0;
   // the plan of round 1 is registered one cycle after gather_start, so a
   // gather_done in that cycle is held until the next
-  assign issue_first = state == GATHER && (gather_done || gathered) && !gather_start;
+  assign issue_first = state == GATHER && (gather_done || gathered) && !gather_start && !ahead;
+  assign ahead_gathered = state == GATHER && (gather_done || gathered) && !gather_start && ahead;
+
+  // the look-ahead starts once lane 0 has reported its feed passes, since
+  // cmd_rank is cleared for it, and never while a commit waits, which would
+  // discard it
+  assign ahead_go = state == WAIT && edge_pending && !edge_done && !ahead_done && have_next && set_full[current_set]
+                    && !next_desc.first_in_ctu && |ahead_candidates && feed_results == '0 && !commit_pending;
 
   // marks the cycle in which the first costing pass's pass_start is high
   logic round_one_start;
@@ -285,8 +393,8 @@ module cmd_ctrl #(
       round_one_start <= issue_first;
     end
   end
-  assign issue_round = state == COST && remaining != '0 && pass_idle && outstanding_low && (!plan_model || model_ready);
-  assign issue_feed = rank_ready && xform_ready && pass_idle;
+  assign issue_round = state == COST && pool_left && pass_idle && outstanding_low && (!plan_model || model_ready);
+  assign issue_feed = rank_ready && !ahead && xform_ready && pass_idle;
 
   // a 32 x 32 unit is fed once for each candidate and plane, each pass
   // waiting for cmd_xform to finish the block before
@@ -313,10 +421,21 @@ module cmd_ctrl #(
       lane_cand <= {LANES{NO_CAND}};
     end else if (issue_first || issue_round) begin
       lane_cand <= plan_cand;
+    end else if (ahead_go) begin
+      lane_cand <= {LANES{NO_CAND}};
     end else if (state == COST && issue_feed) begin
       lane_cand <= {{(LANES - 1){NO_CAND}}, rank_first};
     end else if (take_second) begin
       lane_cand[3:0] <= unit_second;
+    end
+  end
+
+  // lane 0 reports a feed pass like a costing pass
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      feed_results <= '0;
+    end else begin
+      feed_results <= feed_results + 3'(pass_start && !costing) - 3'(satd_valid[0] && !costing);
     end
   end
 
@@ -328,7 +447,11 @@ module cmd_ctrl #(
       current_set <= 1'b0;
       edge_pending <= 1'b0;
       remaining <= '0;
+      cost_mask <= '0;
       first_round <= 1'b0;
+      ahead <= 1'b0;
+      ahead_done <= 1'b0;
+      keep_ranks <= 1'b0;
       model_ready <= 1'b0;
       costing <= 1'b0;
       received <= '0;
@@ -368,6 +491,10 @@ module cmd_ctrl #(
       if (model_done) begin
         model_ready <= 1'b1;
       end
+      // a new configuration changes the costs and the candidate list
+      if (take_commit) begin
+        ahead_done <= 1'b0;
+      end
       // cmd_neighbor samples the enable with the pass's first window, which
       // comes after the issue of a 4 x 4 pass has ended, so the enable is
       // held until the next pass starts (round 2 waits for model_done)
@@ -393,10 +520,21 @@ module cmd_ctrl #(
         WAIT: begin
           if (unit_go) begin
             have_next <= 1'b0;
-            remaining <= candidates;
+            if (!ahead_done) begin
+              remaining <= candidates;
+            end
+            cost_mask <= '1;
             first_round <= 1'b1;
-            expected <= duplicate ? 4'd10 : 4'd11;
+            keep_ranks <= ahead_done;
+            ahead_done <= 1'b0;
             unit_duplicate <= duplicate;
+            gather_start <= 1'b1;
+            state <= GATHER;
+          end else if (ahead_go) begin
+            remaining <= candidates;
+            cost_mask <= ahead_candidates;
+            first_round <= 1'b0;
+            ahead <= 1'b1;
             gather_start <= 1'b1;
             state <= GATHER;
           end
@@ -410,15 +548,31 @@ module cmd_ctrl #(
             gathered <= 1'b0;
             model_start <= 1'b1;
             model_ready <= 1'b0;
-            rank_clear <= 1'b1;
+            rank_clear <= !keep_ranks;
             capture_enable <= 1'b1;
             costing <= 1'b1;
             received <= '0;
             state <= COST;
           end
+          // the look-ahead's passes wait for its models
+          if (ahead_gathered) begin
+            gathered <= 1'b0;
+            model_start <= 1'b1;
+            model_ready <= 1'b0;
+            rank_clear <= 1'b1;
+            costing <= 1'b1;
+            received <= '0;
+            expected <= '0;
+            state <= COST;
+          end
         end
 
         COST: begin
+          if (rank_ready && ahead) begin
+            ahead <= 1'b0;
+            ahead_done <= 1'b1;
+            state <= WAIT;
+          end
           if (issue_feed) begin
             unit_start <= 1'b1;
             unit_first <= rank_first;
@@ -464,6 +618,7 @@ module cmd_ctrl #(
 
       // costing rounds
       if (issue_first || issue_round) begin
+        expected <= (issue_first ? 4'd0 : expected) + 4'(issued);
         remaining <= remaining & ~plan_mask;
         first_round <= 1'b0;
         lane_enable <= plan_enable;
@@ -478,6 +633,9 @@ module cmd_ctrl #(
   always_ff @(posedge clk) begin
     if (unit_go) begin
       desc <= next_desc;
+    end
+    if (unit_go || ahead_go) begin
+      cost_desc <= next_desc;
     end
     if (queue_valid && queue_ready) begin
       next_desc <= queue_data;

@@ -117,6 +117,7 @@ module cmd_lane
   desc_t      unit;
   // verilator lint_on UNUSEDSIGNAL
   logic       in_enable;
+  logic       in_ahead;
   logic [3:0] in_cand;
   logic [5:0] in_luma_mode;
   logic [1:0] in_log2w;
@@ -134,7 +135,9 @@ module cmd_lane
     end
   end
 
+  // bit 31 of desc marks a look-ahead pass, whose windows stay off fd_*
   always_ff @(posedge clk) begin
+    in_ahead <= unit.reserved[2];
     in_luma_mode <= unit.luma_mode;
     in_log2w <= unit.log2w;
     in_log2h <= unit.log2h;
@@ -185,6 +188,7 @@ module cmd_lane
   end
 
   logic                early_enable;
+  logic                early_ahead;
   logic [1:0]          early_kind;
   logic                early_vertical;
   logic signed [11:0]  early_angle;
@@ -205,6 +209,7 @@ module cmd_lane
   end
 
   always_ff @(posedge clk) begin
+    early_ahead <= in_ahead;
     early_vertical <= vertical;
     early_angle <= 12'(d);
     early_triple <= 12'(d) + (12'(d) <<< 1);
@@ -396,6 +401,7 @@ module cmd_lane
   // pass parameters, taken on the first window
   logic              pass_start;
   logic              pass_enable;
+  logic              pass_ahead;
   logic [1:0]        pass_kind;
   logic              pass_vertical;
   logic [1:0]        pass_log2w;
@@ -418,6 +424,7 @@ module cmd_lane
 
   always_ff @(posedge clk) begin
     if (pass_start) begin
+      pass_ahead <= early_ahead;
       pass_vertical <= early_vertical;
       pass_log2w <= early_log2w;
       pass_log2h <= early_log2h;
@@ -439,10 +446,12 @@ module cmd_lane
 
   // stage a: coarse window, entry positions
   logic        now_enable;
+  logic        now_ahead;
   logic [109:0] coarse_cb;
   logic [109:0] coarse_cr;
 
   assign now_enable = bc_first ? early_enable : pass_enable;
+  assign now_ahead = bc_first ? early_ahead : pass_ahead;
 
   cmd_lane_window u_window_cb (
     .ring    (local_cb),
@@ -483,6 +492,7 @@ module cmd_lane
   logic        a_start;
   logic        a_first;
   logic        a_last;
+  logic        a_ahead;
   logic [4:0]  a_x;
   logic [4:0]  a_y;
   logic [39:0] a_orig_cb;
@@ -509,6 +519,7 @@ module cmd_lane
     if (bc_valid) begin
       a_first <= bc_first;
       a_last <= bc_last;
+      a_ahead <= now_ahead;
       a_x <= bc_x;
       a_y <= bc_y;
       a_orig_cb <= bc_cb;
@@ -596,6 +607,7 @@ module cmd_lane
   logic        b_start;
   logic        b_first;
   logic        b_last;
+  logic        b_ahead;
   logic [4:0]  b_x;
   logic [4:0]  b_y;
   logic [39:0] b_orig_cb;
@@ -623,6 +635,7 @@ module cmd_lane
     if (a_valid) begin
       b_first <= a_first;
       b_last <= a_last;
+      b_ahead <= a_ahead;
       b_x <= a_x;
       b_y <= a_y;
       b_orig_cb <= a_orig_cb;
@@ -675,6 +688,7 @@ module cmd_lane
   logic               c_start;
   logic               c_first;
   logic               c_last;
+  logic               c_ahead;
   logic [4:0]         c_x;
   logic [4:0]         c_y;
   logic [39:0]        c_orig_cb;
@@ -699,6 +713,7 @@ module cmd_lane
     if (b_valid) begin
       c_first <= b_first;
       c_last <= b_last;
+      c_ahead <= b_ahead;
       c_x <= b_x;
       c_y <= b_y;
       c_orig_cb <= b_orig_cb;
@@ -746,6 +761,7 @@ module cmd_lane
   logic               d_start;
   logic               d_first;
   logic               d_last;
+  logic               d_ahead;
   logic [4:0]         d_x;
   logic [4:0]         d_y;
   logic [39:0]        d_orig_cb;
@@ -771,6 +787,7 @@ module cmd_lane
     if (c_valid) begin
       d_first <= c_first;
       d_last <= c_last;
+      d_ahead <= c_ahead;
       d_x <= c_x;
       d_y <= c_y;
       d_orig_cb <= c_orig_cb;
@@ -789,6 +806,7 @@ module cmd_lane
   logic               e_start;
   logic               e_first;
   logic               e_last;
+  logic               e_ahead;
   logic [4:0]         e_x;
   logic [4:0]         e_y;
   logic [39:0]        e_orig_cb;
@@ -813,6 +831,7 @@ module cmd_lane
     if (d_valid) begin
       e_first <= d_first;
       e_last <= d_last;
+      e_ahead <= d_ahead;
       e_x <= d_x;
       e_y <= d_y;
       e_orig_cb <= d_orig_cb;
@@ -851,6 +870,7 @@ module cmd_lane
   logic        f_start;
   logic        f_first;
   logic        f_last;
+  logic        f_ahead;
   logic [4:0]  f_x;
   logic [4:0]  f_y;
   logic [39:0] f_orig_cb;
@@ -875,6 +895,7 @@ module cmd_lane
     if (e_valid) begin
       f_first <= e_first;
       f_last <= e_last;
+      f_ahead <= e_ahead;
       f_x <= e_x;
       f_y <= e_y;
       f_orig_cb <= e_orig_cb;
@@ -1005,6 +1026,7 @@ module cmd_lane
   logic        g_valid;
   logic        g_first;
   logic        g_last;
+  logic        g_ahead;
   logic [4:0]  g_x;
   logic [4:0]  g_y;
   logic [39:0] g_orig_cb;
@@ -1033,6 +1055,7 @@ module cmd_lane
     if (f_valid) begin
       g_first <= f_first;
       g_last <= f_last;
+      g_ahead <= f_ahead;
       g_x <= f_x;
       g_y <= f_y;
       g_orig_cb <= f_orig_cb;
@@ -1073,11 +1096,15 @@ module cmd_lane
   end
 
   // feed output
+  logic window_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      window_valid <= 1'b0;
       fd_valid <= 1'b0;
     end else begin
-      fd_valid <= g_valid;
+      window_valid <= g_valid;
+      fd_valid <= g_valid && !g_ahead;
     end
   end
 
@@ -1100,7 +1127,7 @@ module cmd_lane
   cmd_lane_satd u_satd (
     .clk          (clk),
     .rst_n        (rst_n),
-    .window_valid (fd_valid),
+    .window_valid (window_valid),
     .window_first (fd_first),
     .window_last  (fd_last),
     .window_index ({fd_y[1], fd_x[1]}),

@@ -637,6 +637,30 @@ module cmd_neighbor (
     end
   end
 
+  // unit of the edge update
+  // a look-ahead gathers the next unit's references while this unit's edges
+  // are still to come, so the edge update keeps its own copy of the unit's
+  // place, taken with the first window of the unit's capture pass; the
+  // capture itself still uses the gather's copy, which is the same unit then
+  logic [1:0] edge_log2w;
+  logic [1:0] edge_log2h;
+  logic [3:0] edge_column;
+  logic [3:0] edge_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edge_log2w <= '0;
+      edge_log2h <= '0;
+      edge_column <= '0;
+      edge_row <= '0;
+    end else if (bc_valid && bc_first && capture_enable) begin
+      edge_log2w <= log2w;
+      edge_log2h <= log2h;
+      edge_column <= column;
+      edge_row <= row;
+    end
+  end
+
   // edge positions of the unit
   logic [4:0] bottom_row;
   logic [4:0] right_column;
@@ -656,13 +680,13 @@ module cmd_neighbor (
       left_groups <= '0;
       commit_last <= '0;
     end else begin
-      bottom_row <= 5'((6'd4 << log2h) - 1'b1);
-      right_column <= 5'((6'd4 << log2w) - 3'd4);
+      bottom_row <= 5'((6'd4 << edge_log2h) - 1'b1);
+      right_column <= 5'((6'd4 << edge_log2w) - 3'd4);
       capture_row <= 5'((6'd4 << log2h) - 2'd2);
       capture_column <= 5'((6'd4 << log2w) - 2'd2);
-      top_groups <= log2_groups(log2w);
-      left_groups <= log2_groups(log2h);
-      commit_last <= 3'((4'd1 << (log2w > log2h ? log2w : log2h)) - 1'b1);
+      top_groups <= log2_groups(edge_log2w);
+      left_groups <= log2_groups(edge_log2h);
+      commit_last <= 3'((4'd1 << (edge_log2w > edge_log2h ? edge_log2w : edge_log2h)) - 1'b1);
     end
   end
 
@@ -733,8 +757,8 @@ module cmd_neighbor (
   end
 
   always_ff @(posedge clk) begin
-    edge_top_group <= group_select(4'(column + rc_q_x[4:2]));
-    edge_left_group <= group_select(4'(row + rc_q_y[4:2]));
+    edge_top_group <= group_select(4'(edge_column + rc_q_x[4:2]));
+    edge_left_group <= group_select(4'(edge_row + rc_q_y[4:2]));
     edge_left_entry <= 4'd1 << rc_q_y[1:0];
     edge_data <= rc_q_data;
     capture_top_group <= group_select(4'(column + capture_q_x[4:2]));
@@ -788,10 +812,10 @@ module cmd_neighbor (
       commit_top_group <= '0;
       commit_left_group <= '0;
       if (fetching && {1'b0, fetch_copy[4]} < top_groups) begin
-        commit_top_group <= group_select(4'(column + fetch_copy[4]));
+        commit_top_group <= group_select(4'(edge_column + fetch_copy[4]));
       end
       if (fetching && {1'b0, fetch_copy[5]} < left_groups) begin
-        commit_left_group <= group_select(4'(row + fetch_copy[5]));
+        commit_left_group <= group_select(4'(edge_row + fetch_copy[5]));
       end
       if (win_valid && win_second) begin
         fetching <= 1'b1;

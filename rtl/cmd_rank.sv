@@ -14,7 +14,7 @@ module cmd_rank #(
 );
 
   // verilator lint_off UNUSEDPARAM
-  localparam int RANK_LATENCY = LANES + 4;
+  localparam int RANK_LATENCY = LANES + 2;
   // verilator lint_on UNUSEDPARAM
   localparam int DEPTH = 4;
 
@@ -68,13 +68,11 @@ module cmd_rank #(
     end
   end
 
-  // results held until their turn
-  logic [LANES-1:0] pending;
-  logic [23:0]      held_satd [LANES];
-  logic [3:0]       held_cand [LANES];
-  logic [3:0]       held_bits [LANES];
-  logic [3:0]       head_bits [LANES];
-  int               turn;
+  // rate of each lane's head candidate
+  // a lane's head changes only when its result is taken, and the next result
+  // of that lane comes at least one pass later, so the product stands in time
+  logic [3:0]  head_bits [LANES];
+  logic [19:0] head_rate [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -89,6 +87,17 @@ module cmd_rank #(
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
+      head_rate[lane] <= lambda_satd * head_bits[lane];
+    end
+  end
+
+  // J1 of each result, held until its turn
+  logic [LANES-1:0] pending;
+  logic [KEY-1:0]   held_key [LANES];
+  int               turn;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       if (!rst_n || rank_clear) begin
         pending[lane] <= 1'b0;
       end else if (satd_valid[lane] && !queue_empty[lane]) begin
@@ -97,9 +106,7 @@ module cmd_rank #(
         pending[lane] <= 1'b0;
       end
       if (satd_valid[lane]) begin
-        held_satd[lane] <= satd[lane*24 +: 24];
-        held_cand[lane] <= head[lane];
-        held_bits[lane] <= head_bits[lane];
+        held_key[lane] <= {{1'b0, satd[lane*24 +: 24]} + 25'(head_rate[lane] >> 4), head[lane]};
       end
     end
   end
@@ -114,67 +121,28 @@ module cmd_rank #(
     end
   end
 
-  logic        chosen_valid;
-  logic [23:0] chosen_satd;
-  logic [3:0]  chosen_cand;
-  logic [3:0]  chosen_bits;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || rank_clear) begin
-      chosen_valid <= 1'b0;
-    end else begin
-      chosen_valid <= turn < LANES;
-    end
-    chosen_satd <= held_satd[0];
-    chosen_cand <= held_cand[0];
-    chosen_bits <= held_bits[0];
-    for (int lane = 1; lane < LANES; lane++) begin
-      if (lane == turn) begin
-        chosen_satd <= held_satd[lane];
-        chosen_cand <= held_cand[lane];
-        chosen_bits <= held_bits[lane];
-      end
-    end
-  end
-
-  // rate
-  logic        rate_valid;
-  logic [23:0] rate_satd;
-  logic [3:0]  rate_cand;
-  logic [19:0] rate_product;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || rank_clear) begin
-      rate_valid <= 1'b0;
-    end else begin
-      rate_valid <= chosen_valid;
-    end
-    rate_satd <= chosen_satd;
-    rate_cand <= chosen_cand;
-    rate_product <= lambda_satd * chosen_bits;
-  end
-
-  // J1
-  logic        cost_valid;
-  logic [24:0] cost;
-  logic [3:0]  cost_cand;
+  logic           cost_valid;
+  logic [KEY-1:0] key;
 
   always_ff @(posedge clk) begin
     if (!rst_n || rank_clear) begin
       cost_valid <= 1'b0;
     end else begin
-      cost_valid <= rate_valid;
+      cost_valid <= turn < LANES;
     end
-    cost <= {1'b0, rate_satd} + 25'(rate_product >> 4);
-    cost_cand <= rate_cand;
+    key <= held_key[0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (lane == turn) begin
+        key <= held_key[lane];
+      end
+    end
   end
 
   // insert into the best two
-  logic [KEY-1:0] key;
+  // a key holds a candidate once, so the result does not depend on the
+  // order in which the keys arrive
   logic [KEY-1:0] best_first;
   logic [KEY-1:0] best_second;
-
-  assign key = {cost, cost_cand};
 
   always_ff @(posedge clk) begin
     if (!rst_n || rank_clear) begin

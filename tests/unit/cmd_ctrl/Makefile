@@ -2,7 +2,7 @@ ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/ctrl/cmd_ctrl
 SEED  ?= 1
 
-.PHONY: test wrong any-lane clean
+.PHONY: test wrong any-lane ahead-all clean
 
 test: $(BUILD)/obj/Vtb_cmd_ctrl
 	python3 cases.py $(SEED) 120 > $(BUILD)/cases.txt
@@ -17,6 +17,11 @@ wrong: $(BUILD)/obj/Vtb_cmd_ctrl
 any-lane: $(BUILD)/obj/Vtb_cmd_ctrl
 	python3 cases.py $(SEED) 120 --any-lane > $(BUILD)/any_lane.txt
 	! $(BUILD)/obj/Vtb_cmd_ctrl +verilator+seed+$(SEED) +cases=$(BUILD)/any_lane.txt
+
+# a look-ahead of candidates whose references the unit in transform writes must make the bench fail
+ahead-all: $(BUILD)/obj/Vtb_cmd_ctrl
+	python3 cases.py $(SEED) 120 --ahead-all > $(BUILD)/ahead_all.txt
+	! $(BUILD)/obj/Vtb_cmd_ctrl +verilator+seed+$(SEED) +cases=$(BUILD)/ahead_all.txt
 
 $(BUILD)/obj/Vtb_cmd_ctrl: tb_cmd_ctrl.sv $(ROOT)/rtl/cmd_ctrl.sv $(ROOT)/rtl/cmd_rank.sv
 	mkdir -p $(BUILD)

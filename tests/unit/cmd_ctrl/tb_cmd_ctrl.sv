@@ -5,10 +5,10 @@ module tb_cmd_ctrl;
   localparam int LANES = 3;
   localparam int MODEL_LANES = 2;
   localparam int FETCH_LATENCY = 2;
-  localparam int LANE_LATENCY = 6;
+  localparam int LANE_LATENCY = 21;
   localparam int GATHER_LATENCY = 2;
   localparam int MODEL_LATENCY = 16;
-  localparam int TAIL_LATENCY = 40;
+  localparam int TAIL_LATENCY = 150;
   localparam int EDGE_LATENCY = 2;
   localparam int UNITS = 120;
 
@@ -100,6 +100,11 @@ module tb_cmd_ctrl;
   logic [87:0]  unit_satds [UNITS];
   int           unit_rounds [UNITS];
   logic [11:0]  unit_vectors [UNITS][6];
+  int           ahead_rounds [UNITS];
+  logic [11:0]  ahead_vectors [UNITS][6];
+  int           rest_rounds [UNITS];
+  logic [11:0]  rest_vectors [UNITS][6];
+  bit           ahead_taken [UNITS];
 
   initial begin
     string path;
@@ -113,12 +118,19 @@ module tb_cmd_ctrl;
       $fatal(1, "cannot open %s", path);
     end
     for (int n = 0; n < UNITS; n++) begin
-      if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h\n", unit_descs[n], config_word, unit_duplicates[n],
+      if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h", unit_descs[n], config_word, unit_duplicates[n],
                   unit_firsts[n], unit_seconds[n], unit_satds[n], unit_rounds[n], unit_vectors[n][0],
                   unit_vectors[n][1], unit_vectors[n][2], unit_vectors[n][3], unit_vectors[n][4], unit_vectors[n][5]) != 13) begin
         $fatal(1, "short cases file");
       end
+      if ($fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", ahead_rounds[n], ahead_vectors[n][0],
+                  ahead_vectors[n][1], ahead_vectors[n][2], ahead_vectors[n][3], ahead_vectors[n][4],
+                  ahead_vectors[n][5], rest_rounds[n], rest_vectors[n][0], rest_vectors[n][1], rest_vectors[n][2],
+                  rest_vectors[n][3], rest_vectors[n][4], rest_vectors[n][5]) != 14) begin
+        $fatal(1, "short cases file");
+      end
       unit_configs[n] = config_word;
+      ahead_taken[n] = 0;
     end
   end
 
@@ -198,14 +210,41 @@ module tb_cmd_ctrl;
     early_gather_desc <= gather_desc;
   end
 
+  // a gather before the previous unit's edge update is the look-ahead of the
+  // queued unit, and its passes cost only that unit's candidates with
+  // references outside the unit in transform
+  bit in_ahead = 0;
+  int ahead_round = 0;
+
   always @(posedge clk) begin
-    if (gather_start) begin
+    if (gather_start && edge_waiting) begin
+      if (early_gather_desc != unit_descs[unit + 1] || gather_desc != unit_descs[unit + 1]) begin
+        fail("look-ahead gather with the wrong descriptor");
+      end
+      if (ahead_taken[unit + 1]) begin
+        fail("second look-ahead of a unit");
+      end
+      if (ahead_rounds[unit + 1] == 0) begin
+        fail($sformatf("look-ahead of unit %0d, which has no candidate to cost ahead", unit + 1));
+      end
+      if (core_config != unit_configs[unit + 1]) begin
+        fail($sformatf("look-ahead of unit %0d with the wrong configuration", unit + 1));
+      end
+      if (!set_full[pass_set]) begin
+        fail("look-ahead before the unit's set is full");
+      end
+      ahead_taken[unit + 1] = 1;
+      in_ahead = 1;
+      ahead_round = 0;
+    end
+    if (gather_start && !edge_waiting) begin
       if (early_gather_desc != unit_descs[unit + 1]) begin
         fail("descriptor not standing a cycle before the gather");
       end
-      if (edge_waiting) begin
-        fail("gather before the previous edge update");
+      if (in_ahead && ahead_round != ahead_rounds[unit + 1]) begin
+        fail($sformatf("unit %0d: %0d of %0d look-ahead rounds", unit + 1, ahead_round, ahead_rounds[unit + 1]));
       end
+      in_ahead = 0;
       unit <= unit + 1;
       round <= 0;
       feeds <= 0;
@@ -274,13 +313,34 @@ module tb_cmd_ctrl;
         enable = lane_enable;
         cands = lane_cand;
         second = dut.feed_pass_second;
-        capture = feeds == 0 && round == 0;
-        this_unit = unit;
+        capture = !in_ahead && feeds == 0 && round == 0;
+        this_unit = in_ahead ? unit + 1 : unit;
         windows = (16 << (pass_desc[1:0] + pass_desc[3:2])) / 4;
         passes++;
-        if (round < unit_rounds[this_unit] && feeds == 0) begin
-          if (cands != unit_vectors[this_unit][round] || enable != LANES'(~lane_enable_of(cands))) begin
-            fail($sformatf("unit %0d round %0d: lanes %h enable %b, expected %h", this_unit, round, cands, enable, unit_vectors[this_unit][round]));
+        if (pass_desc != unit_descs[this_unit] || lane_desc != {in_ahead, unit_descs[this_unit][30:0]}) begin
+          fail($sformatf("unit %0d: pass descriptor %h, lane descriptor %h", this_unit, pass_desc, lane_desc));
+        end
+        if (in_ahead) begin
+          if (ahead_round >= ahead_rounds[this_unit] || cands != ahead_vectors[this_unit][ahead_round]
+              || enable != LANES'(~lane_enable_of(cands))) begin
+            fail($sformatf("unit %0d look-ahead round %0d: lanes %h enable %b, expected %h", this_unit, ahead_round, cands,
+                           enable, ahead_vectors[this_unit][ahead_round]));
+          end
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (enable[lane] && cands[lane*4 +: 4] >= 5 && !models_ready) begin
+              fail("cross-component look-ahead round before model_done");
+            end
+            if (enable[lane] && cands[lane*4 +: 4] >= 5 && lane >= MODEL_LANES) begin
+              fail($sformatf("unit %0d look-ahead: candidate %0d on lane %0d, which has no model path", this_unit,
+                             cands[lane*4 +: 4], lane));
+            end
+          end
+          ahead_round = ahead_round + 1;
+        end else if (round < (ahead_taken[this_unit] ? rest_rounds[this_unit] : unit_rounds[this_unit]) && feeds == 0) begin
+          if ((ahead_taken[this_unit] ? cands != rest_vectors[this_unit][round] : cands != unit_vectors[this_unit][round])
+              || enable != LANES'(~lane_enable_of(cands))) begin
+            fail($sformatf("unit %0d round %0d: lanes %h enable %b, expected %h", this_unit, round, cands, enable,
+                           ahead_taken[this_unit] ? rest_vectors[this_unit][round] : unit_vectors[this_unit][round]));
           end
           for (int lane = 0; lane < LANES; lane++) begin
             if (enable[lane] && cands[lane*4 +: 4] >= 5 && !models_ready) begin
@@ -314,7 +374,7 @@ module tb_cmd_ctrl;
           end
           // cmd_neighbor samples the enable with a pass's first window
           if (w == 0 && capture_enable != capture) begin
-            fail("capture_enable is not high at the first window of round 1 alone");
+            fail("capture_enable is not high at the first window of the chain's round 1 alone");
           end
         end
         pass_busy <= 0;
@@ -375,7 +435,8 @@ module tb_cmd_ctrl;
         edge_waiting = 1;
         feed_passes = unit_desc[3:0] == 4'hf ? 4 : 2;
         while (feeds < feed_passes || pass_busy) @(posedge clk);
-        repeat (TAIL_LATENCY) @(posedge clk);
+        // a short tail ends the transform while the look-ahead still runs
+        repeat ($urandom_range(10, TAIL_LATENCY)) @(posedge clk);
         win_valid <= 1;
         @(posedge clk);
         win_valid <= 0;
@@ -391,44 +452,39 @@ module tb_cmd_ctrl;
 
   // step times of each unit
   int t_gather;
-  int t_first_pass;
   int t_passes [8];
-  int t_last_result;
   int t_unit_start;
-  int t_second_feed;
-  int t_feeds_done;
-  int t_edge;
   int previous_edge = 0;
   int pass_count = 0;
   int reported = 0;
   bit waited;
 
   always @(posedge clk) begin
-    if (gather_start) begin
+    if (gather_start && !edge_waiting) begin
       t_gather = cycle;
       pass_count = 0;
       waited = cycle > previous_edge + 2;
     end
-    if (pass_start) begin
+    if (pass_start && !in_ahead && pass_count < 8) begin
       t_passes[pass_count] = cycle;
       pass_count++;
-    end
-    if (|satd_valid && pass_count <= 4) begin
-      t_last_result = cycle;
     end
     if (unit_start) begin
       t_unit_start = cycle;
     end
     if (edge_done) begin
-      if (reported < 2 && unit >= 12 && unit < 40 && unit_descs[unit][3:0] == 4'b0101 && !waited) begin
+      if (reported < 4 && unit >= 12 && unit_descs[unit][3:0] == 4'b0101 && !waited
+          && (ahead_taken[unit] ? rest_rounds[unit] == 3 && reported % 2 == 1 : reported % 2 == 0)) begin
+        string starts;
         reported++;
-        $display("8x8 unit %0d, cycles from the previous edge_done:", unit);
-        $display("  gather_start %0d, round 1 %0d, rounds 2-4 %0d %0d %0d, last satd_valid %0d",
-                 t_gather - previous_edge, t_passes[0] - previous_edge, t_passes[1] - previous_edge,
-                 t_passes[2] - previous_edge, t_passes[3] - previous_edge, t_last_result - previous_edge);
-        $display("  unit_start %0d, second feed %0d, win %0d, edge_done %0d",
-                 t_unit_start - previous_edge, t_passes[5] - previous_edge, cycle - EDGE_LATENCY - previous_edge,
-                 cycle - previous_edge);
+        starts = "";
+        for (int n = 0; n < pass_count; n++) begin
+          starts = {starts, $sformatf(" %0d", t_passes[n] - previous_edge)};
+        end
+        $display("8x8 unit %0d, %0s, cycles from the previous edge_done:", unit,
+                 ahead_taken[unit] ? "three rounds left after the look-ahead" : "no look-ahead");
+        $display("  gather_start %0d, passes at%0s (the last two feed), unit_start %0d, edge_done %0d",
+                 t_gather - previous_edge, starts, t_unit_start - previous_edge, cycle - previous_edge);
       end
       previous_edge = cycle;
     end

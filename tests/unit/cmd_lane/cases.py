@@ -95,8 +95,8 @@ def luma_window(luma, x, y):
     return pack_fields(values)
 
 
-def desc_word(log2w, log2h, luma_mode, left, above):
-    return log2w | (log2h << 2) | (luma_mode << 17) | (left << 23) | (above << 24)
+def desc_word(log2w, log2h, luma_mode, left, above, ahead=0):
+    return log2w | (log2h << 2) | (luma_mode << 17) | (left << 23) | (above << 24) | (ahead << 31)
 
 
 def step(ring, enable, cand, desc, model, valid=0, first=0, last=0, x=0, y=0, cb=0, cr=0, luma=0):
@@ -117,7 +117,7 @@ def build(rng, passes, directory):
             unit["ring_index"] = len(rings)
             rings.append((pack_ring(unit["ring_cb"]) << 1290) | pack_ring(unit["ring_cr"]))
         ring = unit["ring_index"]
-        desc = desc_word(unit["log2w"], unit["log2h"], item["luma_mode"], item["left"], item["above"])
+        desc = desc_word(unit["log2w"], unit["log2h"], item["luma_mode"], item["left"], item["above"], item["ahead"])
         model = model_reference.pack_model(item["model"])
         hold = (item["enable"], item["cand"], desc, model)
 
@@ -148,7 +148,8 @@ def build(rng, passes, directory):
             inputs = (rng.randrange(2), rng.randrange(16), rng.getrandbits(32) & ~0xF | desc & 0xF,
                       rng.getrandbits(110))
             steps.append(step(ring, *inputs, 1, first, last, x, y, cb, cr, luma_window(unit["luma"], x, y)))
-            if item["enable"]:
+            # a look-ahead pass is costed but not fed
+            if item["enable"] and not item["ahead"]:
                 expected["windows"].append({
                     "step": len(steps) - 1, "first": first, "last": last, "x": x, "y": y,
                     "pred_cb": pack_fields(window_fields(pred[0], x, y)),
@@ -193,7 +194,8 @@ def plan(rng, quick, candidates):
                 model = random_model(rng)
         passes.append({"unit": unit, "cand": cand, "enable": enable, "model": model,
                        "luma_mode": rng.randrange(64) if luma_mode is None else luma_mode,
-                       "left": left, "above": above, "gap": rng.choice((0, 0, 1, 2, 3))})
+                       "left": left, "above": above, "gap": rng.choice((0, 0, 1, 2, 3)),
+                       "ahead": int(rng.random() < 0.25)})
 
     # every shape with every candidate
     for log2w, log2h in SHAPES:

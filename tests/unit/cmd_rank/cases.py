@@ -4,7 +4,7 @@ import random
 import sys
 
 LANES = 3
-RANK_LATENCY = LANES + 4
+RANK_LATENCY = LANES + 2
 NO_CAND = 15
 WRONG_TIES = "--wrong-ties" in sys.argv
 
@@ -27,6 +27,9 @@ def unit(rng, start):
         width = rng.randint(1, LANES)
         passes.append(cands[:width])
         cands = cands[width:]
+    # a unit costed partly ahead keeps its first results through a long
+    # pause, with no clear before the rest
+    pause_after = rng.randrange(len(passes)) if rng.random() < 0.5 else -1
     events = {}
     time = start
     last = start
@@ -44,6 +47,8 @@ def unit(rng, start):
             slot.setdefault("satd", {})[lane] = satd[cand]
             last = max(last, arrive)
         time += windows + rng.randint(1, 3)
+        if number == pause_after:
+            time += rng.randint(20, 400)
     order = -1 if WRONG_TIES else 1
     ranked = sorted(satd, key=lambda c: (j1(satd[c], (mode_bits >> (4 * c)) & 15, lambda_satd), order * c))
     events.setdefault(last + RANK_LATENCY, {})["check"] = ranked[:2]
