@@ -92,6 +92,7 @@ module cmd_ctrl #(
   // is the queued one during a look-ahead
   desc_t       desc;
   desc_t       cost_desc;
+  logic        ahead;
   desc_t       next_desc;
   logic        have_next;
   logic        current_set;
@@ -347,7 +348,6 @@ module cmd_ctrl #(
   logic             issue_feed;
   logic             pool_left;
   logic [1:0]       issued;
-  logic             ahead;
   logic             ahead_done;
   logic             ahead_go;
   logic             ahead_gathered;
