@@ -23,13 +23,17 @@ that covers it. A run marked planned does not exist yet.
      - Costing by broadcast passes, one candidate a lane. The proposed
        register store is not built, because the current bank set is read
        only by the broadcast (the west writes only the other set) and the
-       transform path holds its own copy. Look-ahead costing is not built
-       in the first version. Units run one after another, and the chain
-       estimate is about 190 cycles.
+       transform path holds its own copy. Look-ahead costing of the next
+       unit's candidates with references outside the unit in transform,
+       which leaves at most eight candidates (three passes) on the chain;
+       the first unit of a CTU is costed whole. The chain estimate is
+       about 174 cycles.
      - ``+test=workload``, figures ``pair8_cycles``, ``pair16_cycles`` and
        ``pair32_cycles``, measured at 1,282, 3,730 and 22,463 cycles in run
-       bench-1 and at 581, 2,814 and 21,853 in run bench-2, so the budgets
-       are still missed (open item)
+       bench-1, at 581, 2,814 and 21,853 in run bench-2 and, with the
+       look-ahead, at BENCH8_FIGURES in run bench-8, so the budgets are
+       still missed (open item); the look-ahead's choice of candidates is
+       checked by the unit testbench of ``cmd_ctrl``
    * - DR-2
      - Loops of 188 and 196 cycles average 192, yet every unit with an
        angular DM breaks the limit.

@@ -40,27 +40,28 @@ Types shared by the units are in ``cmd_pkg``: ``desc_t`` (the descriptor),
 Schedule
 --------
 
-Units are processed one at a time in descriptor order. ``cmd_ctrl`` runs
+Units are costed and transformed in descriptor order. ``cmd_ctrl`` runs
 each unit through these steps:
 
-1. Wait for a descriptor, for its quadrant's bank set to be full and for the
-   previous unit's edge update (``edge_done``). Take a pending commit.
+1. Wait for a descriptor, for its quadrant's bank set to be full, for the
+   previous unit's edge update (``edge_done``) and for lane 0's results of
+   the previous unit's feed passes. Take a pending commit.
 2. Gather: ``gather_start``. ``cmd_neighbor`` loads the rings and raises
    ``gather_done``. Its ``gather_desc`` carries the queued descriptor, which
    stands from the cycle of the unit's start, and the unit registers it
    before use.
 3. Model and round 1: ``model_start``; at the same time the first costing
-   pass starts with three candidates that need no model. ``capture_enable``
-   is high during this pass so that ``cmd_neighbor`` keeps the downsampled
-   luma of the unit's bottom row and right column.
-4. Further costing passes until every candidate has been costed. Lanes 0
-   and 1 take the cross-component candidates (5 to 10) and lane 2 the
-   remaining candidates without a model, so eleven candidates take four
-   passes. A pass that contains a cross-component candidate starts only
+   pass starts with up to three candidates that need no model.
+   ``capture_enable`` is high during this pass so that ``cmd_neighbor``
+   keeps the downsampled luma of the unit's bottom row and right column.
+   ``rank_clear`` comes with this pass, unless part of the unit was costed
+   ahead (see Look-ahead), in which case ``cmd_rank`` keeps those results.
+4. Further costing passes until every candidate that is left has been
+   costed. A pass that contains a cross-component candidate starts only
    after ``model_done``. ``capture_enable`` falls when the second pass
    starts.
-5. Rank: after the last ``satd_valid`` the best two stand on
-   ``rank_first`` and ``rank_second``.
+5. Rank: ``LANES`` + 2 cycles after the last ``satd_valid`` the best two
+   stand on ``rank_first`` and ``rank_second``.
 6. Transform: ``unit_start`` hands the unit to ``cmd_xform`` with the first
    feed pass. Lane 0 predicts the first candidate and then the second, two
    feed passes in all, or four for a 32 x 32 unit (see Transform). Every
@@ -70,9 +71,19 @@ each unit through these steps:
    and raises ``edge_done``. The unit's decision, levels and reconstruction
    go east from the buffers while the next unit runs.
 
+Each lane takes the cross-component candidates of its set first and the
+others after them, each group in candidate order, and in each group it
+prefers the candidates that no later lane implements. With the lane sets
+below, eleven candidates take four passes and the eight that a look-ahead
+leaves take three. A lane takes up to three passes in flight, so a pass
+waits only for the broadcast and, with a cross-component candidate, for
+``model_done``.
+
 A pass of ``N`` samples per plane takes ``N / 4`` cycles, one window a
-cycle. The chain of an 8 x 8 unit in the workload run of the testbench,
-in cycles after the previous unit's ``edge_done``:
+cycle, and the next pass starts one cycle after the last window has been
+read. The chain of an 8 x 8 unit that lies to the right of the unit before
+it, in the workload run of the testbench (run bench-8), in cycles after the
+previous unit's ``edge_done``:
 
 =====================================  =====
 Step                                   Cycle
@@ -81,20 +92,79 @@ Step                                   Cycle
 ``gather_done``                        4
 first costing pass starts              5
 ``model_done``                         20
-passes 2, 3 and 4 start                22, 48, 65
-last ``satd_valid``                    106
-``unit_start`` and first feed pass     114
-second feed pass                       131
-``win_valid``                          522
-``edge_done``                          523
+passes 2 and 3 start                   22, 39
+last ``satd_valid``                    80
+``unit_start`` and first feed pass     86
+second feed pass                       103
+``win_valid``                          CHAIN_WIN
+``edge_done``                          CHAIN_EDGE
 =====================================  =====
 
-Costing takes about 110 cycles, against about 60 in the plan, because the
-lanes' pipelines grew to meet the clock. The transform path takes about 410
-cycles against the 100 that the 192-cycle budget leaves it. Its
-sixteen transform passes alone keep the one engine of 16 multipliers busy
-for 256 cycles in an 8 x 8 unit, and the reconstruction and readout add
-reads that the four transpose macros cannot fully overlap with them.
+Costing takes 86 cycles of the chain, against about 60 in the plan,
+because the lanes' pipelines grew to meet the clock, and a result comes 41
+cycles after its pass starts. Without the look-ahead the same unit takes
+four passes and 103 cycles, and the first unit of a CTU, whose gather
+writes the previous CTU's bottom row back and loads the new above row,
+about 120. The transform path takes about 410 cycles against the 100 that
+the 192-cycle budget leaves it. Its sixteen transform passes alone keep
+the one engine of 16 multipliers busy for 256 cycles in an 8 x 8 unit,
+and the reconstruction and readout add reads that the four transpose
+macros cannot fully overlap with them.
+
+Look-ahead
+----------
+
+While a unit is in the transform, the broadcast and the lanes are free
+once its feed passes have been read, and they cost the queued unit's
+candidates whose references the unit in transform does not write. That
+unit writes its bottom row into the top store at its own columns and its
+right column into the left store at its own rows. The queued unit's above
+entries change with it when the queued unit has ``avail_above`` and its
+columns with the whole above-right reach (``2W``) overlap those of the
+unit, or when it has only ``avail_left`` and its first row is one of the
+unit's rows, since the above side then copies ``R[-1]``. The left entries
+follow the same rule with rows and columns exchanged. Positions are
+compared in groups of four samples.
+
+=============================  ================================================
+Candidate                      Costed ahead when
+=============================  ================================================
+DM, DC                         never, so that the chain's first pass captures
+                               the unit's luma edges
+HOR                            the left entries do not change
+VER                            the above entries do not change
+BI, TS, TS2                    neither side changes
+TS_L, TS2_L                    ``avail_left`` is clear or the left store rows
+                               (``2H`` reach) do not overlap the unit's rows
+TS_T, TS2_T                    ``avail_above`` is clear or the top store
+                               columns (``2W`` reach) do not overlap the
+                               unit's columns
+=============================  ================================================
+
+A unit that lies to the right of the unit in transform thus has VER, TS_T
+and TS2_T costed ahead when it has ``avail_above``, and one below it HOR,
+TS_L and TS2_L when it has ``avail_left``. A unit whose references reach
+none of the columns and rows of the unit in transform has every candidate
+but DM and DC costed ahead.
+A unit with ``first_in_ctu`` is never costed ahead, because its gather
+writes the top store back to the above-row buffers and reloads it.
+
+The look-ahead starts when the sequencer waits for ``edge_done``, the
+descriptor is queued, its bank set is full, lane 0 has reported its feed
+passes and no commit is pending. ``cmd_ctrl`` raises ``gather_start`` for
+the queued unit, then ``model_start`` and ``rank_clear``, and runs the
+passes of those candidates with ``pass_desc`` and ``lane_desc`` of the
+queued unit. Bit 31 of ``lane_desc``, reserved in the descriptor, is set
+for these passes, and a lane then costs its windows without driving them
+on ``fd_*``, which ``cmd_xform`` takes from lane 0 while it runs a unit.
+``capture_enable`` stays low. When the last result has been ranked, the
+sequencer returns to its wait. The unit's own start then gathers the whole
+rings again, the models with them, and costs the remaining candidates
+without ``rank_clear``. ``cmd_rank`` orders its keys by ``J1`` and
+candidate number, so the best two do not depend on the order in which
+results arrive. A commit taken at the unit boundary discards the
+look-ahead, because costs and the candidate list follow the
+configuration, and the unit is then costed whole.
 
 Broadcast
 ---------
@@ -174,7 +244,10 @@ The edge update takes the reconstructed samples on the ``rc_*`` stream of
 plane ``rc_plane`` (0 Cb, 1 Cr) of candidate ``rc_second``. On
 ``win_valid`` the winner's bottom row and right column, with the
 downsampled luma captured during the first pass, are written into the
-stores, and ``edge_done`` is raised for one cycle.
+stores, and ``edge_done`` is raised for one cycle. The edge update and the
+commit use the unit's place and shape taken with the first window of its
+capture pass, because a look-ahead gather replaces the gather's copy while
+the unit's edges are still to come.
 
 Models
 ------
@@ -200,7 +273,8 @@ enabled lane predicts its candidate for every window and, 8 cycles later,
 drives the window on ``fd_*`` with prediction and original of both planes.
 It raises ``satd_valid`` for one cycle 21 cycles after the pass's last
 window, with the candidate's ``SATD``. A disabled lane raises no
-``satd_valid``. ``cmd_rank`` pairs each result with the candidate that
+``satd_valid``. A lane takes a new pass while two earlier ones are still
+in its pipeline. ``cmd_rank`` pairs each result with the candidate that
 stood at its pass's start.
 
 Each lane is built for a set of candidates, given by its parameter
@@ -210,9 +284,8 @@ predictors that the set does not use. Only DM asks for an angle other than
 it copies only the groups of ring entries that hold ``R[-33]`` to
 ``R[33]``, the ones it reads.
 ``cmd_ctrl`` takes the same sets (parameter ``LANE_CANDIDATES``) and gives a
-lane only candidates of its set. With the sets below its plan is the one it
-would follow with unrestricted lanes, since that plan never gives lane 1 or
-lane 2 a candidate outside them. Lane 0 also takes every feed pass.
+lane only candidates of its set (see Schedule). Lane 0 also takes every
+feed pass.
 
 ====  ==========================  ======================================
 Lane  Candidates                  Left out

@@ -34,34 +34,41 @@ always ready.
 =================  ==================  ======  ============
 Unit pair          Samples per plane   Budget  Estimate
 =================  ==================  ======  ============
-8 x 8 and smaller  64                  192     about 190
+8 x 8 and smaller  64                  192     about 174
 16 x 16            256                 768     about 680
 32 x 32            1024                3072    about 2610
 =================  ==================  ======  ============
 
 Non-square units follow their sample count, and units below 8 x 8 are held
-to the 8 x 8 budget. The estimates assume three lanes and units that run one
-after another. Every unit costs all of its candidates in passes of three,
-which takes four passes of ``N / 4`` cycles. The dependent chain of an 8 x 8
-pair is:
+to the 8 x 8 budget. The estimates assume three lanes. Candidates are costed
+in passes of three, one candidate a lane, and eleven candidates take four
+passes of ``N / 4`` cycles. While a unit is in the transform, the lanes cost
+the next unit's candidates whose references lie wholly outside the unit in
+transform: the vertical mode and both top-template models when the next
+unit lies to the right, the horizontal mode and both left-template models
+when it lies below, and every candidate but DM and DC when it touches
+neither side. At most eight candidates are then left on the chain, in three
+passes. The dependent chain of an 8 x 8 pair is:
 
 =====================================================  ======  =======
 Step                                                   Cycles  Ends at
 =====================================================  ======  =======
 Reference gather                                       2       2
 Pass 1, three candidates without a model               16      18
-Passes 2 to 4, the remaining candidates                48      66
-Hadamard, SATD, rate and best-two compare              7       73
-Prediction restart into the transform path             2       75
-Four blocks through the transform (six times N / 4)    96      171
-Pass, quantizer and transpose latency                  15      186
-Reconstruction, SSE, winner compare and edge write     4       190
+Passes 2 and 3, the remaining candidates               32      50
+Hadamard, SATD, rate and best-two compare              7       57
+Prediction restart into the transform path             2       59
+Four blocks through the transform (six times N / 4)    96      155
+Pass, quantizer and transpose latency                  15      170
+Reconstruction, SSE, winner compare and edge write     4       174
 =====================================================  ======  =======
 
-The model derivation (16 cycles) runs alongside pass 1. The 8 x 8 chain
-leaves two cycles of margin, and a cycle added anywhere in it must be found
-again elsewhere. Two lanes would need six passes and about 222 cycles for
-an 8 x 8 pair, which is why the block has three. The bench's workload run
+The model derivation (16 cycles) runs alongside pass 1. Without the
+look-ahead the chain would take a fourth pass and about 190 cycles. The
+first unit of a CTU is not costed ahead, because its gather writes the top
+store back to the above-row buffers and reloads it, and its chain takes
+four passes. Two lanes would need six passes and about 222 cycles for an
+8 x 8 pair, which is why the block has three. The bench's workload run
 measures the three figures, and they replace these estimates.
 
 Clocking

@@ -209,6 +209,7 @@ module cmd_ctrl #(
   logic        left_written;
   logic [10:0] ahead_safe;
   logic [10:0] ahead_candidates;
+  logic        queued_seen;
 
   assign unit_column = {1'b0, desc.quadrant[0], desc.xq};
   assign unit_row = {1'b0, desc.quadrant[1], desc.yq};
@@ -239,7 +240,12 @@ module cmd_ctrl #(
     ahead_safe[CAND_TS2_T] = !(next_desc.avail_above && columns_written);
   end
 
-  assign ahead_candidates = candidates & ahead_safe;
+  // the mask is registered, and it stands one cycle after the descriptor
+  // is queued
+  always_ff @(posedge clk) begin
+    ahead_candidates <= candidates & ahead_safe;
+    queued_seen <= have_next;
+  end
 
   // next round, planned a cycle ahead
   logic [10:0]         remaining;
@@ -270,10 +276,8 @@ module cmd_ctrl #(
   // a lane takes only candidates of its set, the cross-component ones
   // first, and the rest in candidate order
   // inside each group a lane prefers the candidates that no later lane
-  // implements, so that a round of the chain after a look-ahead (TS2 and
-  // TS2_L, say) is not left to lane 0 alone
-  // with the sets of the top level this is the pick of the unrestricted
-  // plan, whose lanes 1 and 2 never reach beyond their sets
+  // implements, so that the last round after a look-ahead (TS2 and TS2_L,
+  // say) is not left to lane 0 alone
   always_comb begin
     pool = first_round ? remaining & cost_mask & 11'h01f : remaining & cost_mask;
     pick_mask = '0;
@@ -380,7 +384,7 @@ module cmd_ctrl #(
   // the look-ahead starts once lane 0 has reported its feed passes, since
   // cmd_rank is cleared for it, and never while a commit waits, which would
   // discard it
-  assign ahead_go = state == WAIT && edge_pending && !edge_done && !ahead_done && have_next && set_full[current_set]
+  assign ahead_go = state == WAIT && edge_pending && !edge_done && !ahead_done && queued_seen && set_full[current_set]
                     && !next_desc.first_in_ctu && |ahead_candidates && feed_results == '0 && !commit_pending;
 
   // marks the cycle in which the first costing pass's pass_start is high

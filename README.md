@@ -43,9 +43,9 @@ on. The targets that a later run replaced are kept in the records.
 | Core clock, SS, after the tree stages, global route | as above | WNS -0.100 ns, TNS -3.0 ns with free register leaves delayed; -0.111 ns and -3.4 ns with the cts-2 tree | flow-20, cts-2 |
 | Hold after the tree stages, global route | met | -15.1 ps (1,765 hold buffers in the tree's repair); -14.2 ps with 741 (cts-2) | flow-20, cts-2 |
 | Register clock, SS, `func` | 1.904 ns, met | setup met at SS (+0.352 ns on the `clk_reg` group); hold -0.080 ns on `scan_in[15]`, the chain input of `u_regs` | flow-19 |
-| 8x8 pair, longest interval | 192 cycles | 585 (mean 528) | flow-19 (bench-7 the same) |
-| 16x16 pair, longest interval | 768 cycles | 2,818 (mean 2,689.6) | flow-19 (bench-7 the same) |
-| 32x32 pair, longest interval | 3,072 cycles | 21,869 (mean 21,356) | flow-19 (bench-7 the same) |
+| 8x8 pair, longest interval | 192 cycles | 574 (mean 496.4) with look-ahead costing; 585 (mean 528) before it | bench-8, flow-19 |
+| 16x16 pair, longest interval | 768 cycles | 2,751 (mean 2,617.3); 2,818 (mean 2,689.6) before | bench-8, flow-19 |
+| 32x32 pair, longest interval | 3,072 cycles | 21,610 (mean 21,133.7); 21,869 (mean 21,356) before | bench-8, flow-19 |
 | Testbench, 11 runs against the model | all pass | all pass; all 22 gate-level runs pass on the synthesized and the final netlist | flow-19 |
 | Line and branch coverage | 90% each | 99.97% and 99.79% | flow-19 |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | flow-19 |
@@ -105,15 +105,15 @@ on. The targets that a later run replaced are kept in the records.
   floorplan check's point, so it is not in main.
 - The transform path still takes about 410 cycles of an 8x8 unit against
   the 100 that the budget leaves it: sixteen passes on one engine of 16
-  multipliers need 256 cycles alone. Costing takes about 110 cycles
-  against the plan's 60, because the lanes' pipelines grew to meet the
-  clock. A 32x32 unit takes four feed passes.
+  multipliers need 256 cycles alone. Costing takes 86 cycles of the
+  chain against the plan's 60 when part of the unit was costed ahead
+  (three passes), because the lanes' pipelines grew to meet the clock. The
+  first unit of a CTU is never costed ahead and takes about 122, which
+  sets the longest 8x8 interval. A 32x32 unit takes four feed passes.
 - The design is about 4.2 times the planned instance count. The lanes'
   extra stages, ring copies and select copies, added to meet the clock,
   keep lane 0 at about 66,000 cells; lanes 1 and 2 are built for their
   candidates only.
-- Look-ahead costing (DR-1) is not built; units run strictly one after
-  another.
 - DRC ran on 252 of the die's 1,260 windows, as sign-off draws them.
 
 ## Repository
