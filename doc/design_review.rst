@@ -31,7 +31,7 @@ that covers it. A run marked planned does not exist yet.
      - ``+test=workload``, figures ``pair8_cycles``, ``pair16_cycles`` and
        ``pair32_cycles``, measured at 1,282, 3,730 and 22,463 cycles in run
        bench-1, at 581, 2,814 and 21,853 in run bench-2 and, with the
-       look-ahead, at BENCH8_FIGURES in run bench-8, so the budgets are
+       look-ahead, at 574, 2,751 and 21,610 in run bench-8, so the budgets are
        still missed (open item); the look-ahead's choice of candidates is
        checked by the unit testbench of ``cmd_ctrl``
    * - DR-2

@@ -96,16 +96,17 @@ passes 2 and 3 start                   22, 39
 last ``satd_valid``                    80
 ``unit_start`` and first feed pass     86
 second feed pass                       103
-``win_valid``                          CHAIN_WIN
-``edge_done``                          CHAIN_EDGE
+``win_valid``                          498
+``edge_done``                          499
 =====================================  =====
 
 Costing takes 86 cycles of the chain, against about 60 in the plan,
 because the lanes' pipelines grew to meet the clock, and a result comes 41
 cycles after its pass starts. Without the look-ahead the same unit takes
 four passes and 103 cycles, and the first unit of a CTU, whose gather
-writes the previous CTU's bottom row back and loads the new above row,
-about 120. The transform path takes about 410 cycles against the 100 that
+writes the previous CTU's bottom row back and loads the new above row, 122.
+That unit sets the longest 8 x 8 interval of the run (574 cycles), while
+the others decide about 500 cycles apart. The transform path takes about 410 cycles against the 100 that
 the 192-cycle budget leaves it. Its sixteen transform passes alone keep
 the one engine of 16 multipliers busy for 256 cycles in an 8 x 8 unit,
 and the reconstruction and readout add reads that the four transpose
