@@ -209,7 +209,6 @@ module cmd_ctrl #(
   logic        left_written;
   logic [10:0] ahead_safe;
   logic [10:0] ahead_candidates;
-  logic        queued_seen;
 
   assign unit_column = {1'b0, desc.quadrant[0], desc.xq};
   assign unit_row = {1'b0, desc.quadrant[1], desc.yq};
@@ -240,12 +239,7 @@ module cmd_ctrl #(
     ahead_safe[CAND_TS2_T] = !(next_desc.avail_above && columns_written);
   end
 
-  // the mask is registered, and it stands one cycle after the descriptor
-  // is queued
-  always_ff @(posedge clk) begin
-    ahead_candidates <= candidates & ahead_safe;
-    queued_seen <= have_next;
-  end
+  assign ahead_candidates = candidates & ahead_safe;
 
   // next round, planned a cycle ahead
   logic [10:0]         remaining;
@@ -384,7 +378,7 @@ module cmd_ctrl #(
   // the look-ahead starts once lane 0 has reported its feed passes, since
   // cmd_rank is cleared for it, and never while a commit waits, which would
   // discard it
-  assign ahead_go = state == WAIT && edge_pending && !edge_done && !ahead_done && queued_seen && set_full[current_set]
+  assign ahead_go = state == WAIT && edge_pending && !edge_done && !ahead_done && have_next && set_full[current_set]
                     && !next_desc.first_in_ctu && |ahead_candidates && feed_results == '0 && !commit_pending;
 
   // marks the cycle in which the first costing pass's pass_start is high

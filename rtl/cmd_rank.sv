@@ -69,20 +69,24 @@ module cmd_rank #(
   end
 
   // rate of each lane's head candidate
-  // a lane's head changes only when its result is taken, and the lane's next
-  // result comes at least five cycles later (the passes of a 4 x 4 unit), so
-  // the bits and the product, a cycle each, stand in time
+  // a lane's head changes only when its result is taken, and the next result
+  // of that lane comes at least one pass later, so the product stands in time
   logic [3:0]  head_bits [LANES];
   logic [19:0] head_rate [LANES];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      head_bits[lane] <= '0;
+      head_bits[lane] = '0;
       for (int cand = 0; cand < 11; cand++) begin
         if (head[lane] == 4'(cand)) begin
-          head_bits[lane] <= mode_bits[cand*4 +: 4];
+          head_bits[lane] = mode_bits[cand*4 +: 4];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       head_rate[lane] <= lambda_satd * head_bits[lane];
     end
   end

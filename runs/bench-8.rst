@@ -53,6 +53,12 @@ bits). The unit testbench of ``cmd_lane`` for lane 1's set (``make run
 CANDIDATES=546``) fails with it, 4,992 errors. A top-level case in which
 lane 1's HOR cost decides has not been written.
 
+The RTL that the branch keeps is that of repair-9 (commit 09d4cc6 with
+comments changed), without the two registers of 355d224. On it the eleven
+runs of the testbench, built with sign-off's flags outside sign-off, pass
+with the same figures, and so do the unit testbenches of ``cmd_rank`` and
+``cmd_ctrl``. Coverage and mutants were not run again on it.
+
 The chain of an 8 x 8 unit in the microarchitecture chapter was read from
 a trace of ``cmd_ctrl``'s handshakes in a copy of the RTL, run with the
 workload test of this commit, and so were the chains without the

@@ -35,7 +35,8 @@ Unit               Worst endpoint                                Slack (ps)
 The rank path runs from the candidate queue through the mode-bit select
 into the rate product in one cycle, and the look-ahead mask from both
 descriptors through the overlap compares into ``cost_mask``. Commit
-355d224 registers the head's mode bits and the mask.
+355d224 registered the head's mode bits and the mask, and its placement
+missed by far more on unchanged logic (repair-10), so this RTL is kept.
 
 ========================  ==========  ==========
 Figure                    flow-19     repair-9

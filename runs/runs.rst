@@ -60,6 +60,7 @@ cts-2      08d928b  ICGx8DC gates, tree to GRT        -0.111    -3.4      -0.014
 flow-20    348d470  clean checkout, ECO on, to GDS    -0.077    -0.9      -0.015     266       0        59,951
 repair-9   09d4cc6  look-ahead costing, repaired      -0.038    -0.265    not run    not run   not run  57,141
 bench-8    355d224  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
+repair-10  355d224  rank and mask registered          -0.172    -8.93     not run    not run   not run  57,280
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -149,5 +150,7 @@ off); its slack is sign-off's, setup at SS and hold at FF, its overflow
 the count of entries in its global route's congestion report, its area
 the global route's, and its DRC column the router's count.
 
-repair-9 places and repairs the look-ahead costing RTL in a fresh build
-folder with three threads.
+repair-9 and repair-10 place and repair the look-ahead costing RTL in
+fresh build folders with three threads. repair-10 adds two registers to
+repair-9's RTL, and its placement puts a ``cmd_xform`` register far from
+its logic, so the RTL of repair-9 is kept.
