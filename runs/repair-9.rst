@@ -46,4 +46,6 @@ TNS after repair (ns)     -0.57       -0.26
 Logic cells (synthesis)   209,537     209,426
 ========================  ==========  ==========
 
+Synthesis of commit 716e105, which keeps this RTL with changed comments,
+writes the same netlist byte for byte, so these figures hold for it.
 Nothing after the repair stage was run.
