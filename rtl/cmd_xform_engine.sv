@@ -30,6 +30,9 @@ module cmd_xform_engine (
   localparam logic [1:0] PASS_FCOL = 2'd1;
   localparam logic [1:0] PASS_ICOL = 2'd2;
 
+  // eight folded terms a cycle give four results a cycle up to 16 points and two at 32
+  localparam int TERMS = 8;
+
   localparam int C_TABLE [33] = '{
     0,  90, 90, 90, 89, 88, 87, 85, 83, 82, 80, 78, 75, 73, 70, 67, 64,
     61, 57, 54, 50, 46, 43, 38, 36, 31, 25, 22, 18, 13, 9,  4,  0
@@ -51,13 +54,13 @@ module cmd_xform_engine (
   endfunction
 
   // coefficients of each multiplier, indexed by mode, size, group and chunk
-  logic signed [7:0] coefficient_table [4][4][256];
+  logic signed [7:0] coefficient_table [4][TERMS][256];
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
-    for (genvar m = 0; m < 4; m++) begin : g_term
+    for (genvar m = 0; m < TERMS; m++) begin : g_term
       for (genvar index = 0; index < 256; index++) begin : g_entry
         localparam int SIZE = 4 << ((index >> 5) & 3);
-        localparam int TERM = 4 * (index & 3) + m;
+        localparam int TERM = TERMS * (index & 3) + m;
         localparam int GROUP = (index >> 2) & 7;
         localparam int ROW = (index >= 128) ? 2 * TERM + (l & 1) : 4 * GROUP + l;
         localparam int COLUMN = (index >= 128) ? 2 * GROUP + (l >> 1) : TERM;
@@ -159,8 +162,8 @@ module cmd_xform_engine (
       case (start_log2n)
         3'd2:    remaining <= 5'd0;
         3'd3:    remaining <= 5'd1;
-        3'd4:    remaining <= 5'd7;
-        default: remaining <= 5'd31;
+        3'd4:    remaining <= 5'd3;
+        default: remaining <= 5'd15;
       endcase
     end else if (busy && remaining != '0) begin
       remaining <= remaining - 5'd1;
@@ -197,7 +200,7 @@ module cmd_xform_engine (
       tag <= start_tag;
       block <= start_block;
       last_group <= 3'((6'd1 << start_log2n) / 6'd4 - 6'd1);
-      last_chunk <= (start_log2n > 3'd3) ? 2'((6'd1 << start_log2n) / 6'd8 - 6'd1) : 2'd0;
+      last_chunk <= (start_log2n == 3'd5) ? 2'd1 : 2'd0;
     end
   end
 
@@ -211,11 +214,11 @@ module cmd_xform_engine (
 
   // operand copies of the vector's size, slot and direction for each term
   // the resets keep synthesis from merging the copies with the originals
-  logic [2:0] term_log2n [4];
-  logic [3:0] term_base [4];
-  logic       term_inverse [4];
+  logic [2:0] term_log2n [TERMS];
+  logic [3:0] term_base [TERMS];
+  logic       term_inverse [TERMS];
 
-  for (genvar m = 0; m < 4; m++) begin : g_operand
+  for (genvar m = 0; m < TERMS; m++) begin : g_operand
     (* ungated *)
     logic [2:0] size;
     (* ungated *)
@@ -241,10 +244,10 @@ module cmd_xform_engine (
     assign term_inverse[m] = direction;
   end
 
-  // table index copies for each lane of multipliers
-  logic [7:0] coefficient_index [4];
+  // table index copies for each lane and group of four multipliers
+  logic [7:0] coefficient_index [4][TERMS / 4];
 
-  for (genvar l = 0; l < 4; l++) begin : g_index
+  for (genvar c = 0; c < TERMS; c++) begin : g_index
     (* ungated *)
     logic       direction;
     (* ungated *)
@@ -276,7 +279,7 @@ module cmd_xform_engine (
       end
     end
 
-    assign coefficient_index[l] = {direction, size, position, step};
+    assign coefficient_index[c % 4][c / 4] = {direction, size, position, step};
   end
 
   // stage 0: the two entries of each term, and the coefficients
@@ -290,9 +293,9 @@ module cmd_xform_engine (
   logic [2:0]         s0_log2n;
   logic               s0_inverse;
   logic [3:0]         s0_scale;
-  logic signed [15:0] s0_low [4];
-  logic signed [15:0] s0_high [4];
-  logic signed [7:0]  s0_coefficient [4][4];
+  logic signed [15:0] s0_low [TERMS];
+  logic signed [15:0] s0_high [TERMS];
+  logic signed [7:0]  s0_coefficient [4][TERMS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -319,13 +322,13 @@ module cmd_xform_engine (
     endcase
     // the slot starts at a multiple of four entries, so the two low index bits
     // come from the term alone and each operand picks from 16 entries
-    for (int m = 0; m < 4; m++) begin
+    for (int m = 0; m < TERMS; m++) begin
       logic [4:0] term;
       logic       used;
       logic [5:0] even_index;
       logic [5:0] odd_index;
       logic [5:0] mirror_index;
-      term = {1'b0, chunk, 2'(m)};
+      term = 5'(chunk) * 5'(TERMS) + 5'(m);
       used = 6'(term) < (6'd1 << (term_log2n[m] - 3'd1));
       even_index = {term, 1'b0};
       odd_index = {term, 1'b1};
@@ -342,7 +345,7 @@ module cmd_xform_engine (
         s0_high[m] <= buffer[{term_base[m] | mirror_index[5:2], mirror_index[1:0]}];
       end
       for (int l = 0; l < 4; l++) begin
-        s0_coefficient[l][m] <= coefficient_table[l][m][coefficient_index[l]];
+        s0_coefficient[l][m] <= coefficient_table[l][m][coefficient_index[l][m / 4]];
       end
     end
   end
@@ -358,8 +361,8 @@ module cmd_xform_engine (
   logic [2:0]         s1_log2n;
   logic               s1_inverse;
   logic [3:0]         s1_scale;
-  logic signed [16:0] s1_operand [4][2];
-  logic signed [7:0]  s1_coefficient [4][4];
+  logic signed [16:0] s1_operand [TERMS][2];
+  logic signed [7:0]  s1_coefficient [4][TERMS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -380,7 +383,7 @@ module cmd_xform_engine (
     s1_inverse <= s0_inverse;
     s1_scale <= s0_scale;
     s1_coefficient <= s0_coefficient;
-    for (int m = 0; m < 4; m++) begin
+    for (int m = 0; m < TERMS; m++) begin
       if (s0_inverse) begin
         s1_operand[m][0] <= 17'(s0_low[m]);
         s1_operand[m][1] <= 17'(s0_high[m]);
@@ -418,8 +421,8 @@ module cmd_xform_engine (
   logic [2:0]         s2_log2n;
   logic               s2_inverse;
   logic [3:0]         s2_scale;
-  logic signed [20:0] s2_low [4][4];
-  logic signed [20:0] s2_high [4][4];
+  logic signed [20:0] s2_low [4][TERMS];
+  logic signed [20:0] s2_high [4][TERMS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -440,7 +443,7 @@ module cmd_xform_engine (
     s2_inverse <= s1_inverse;
     s2_scale <= s1_scale;
     for (int l = 0; l < 4; l++) begin
-      for (int m = 0; m < 4; m++) begin
+      for (int m = 0; m < TERMS; m++) begin
         s2_low[l][m] <= nibble_product(s1_operand[m][l & 1], s1_coefficient[l][m][3:0], 1'b0);
         s2_high[l][m] <= nibble_product(s1_operand[m][l & 1], s1_coefficient[l][m][7:4], 1'b1);
       end
@@ -458,7 +461,7 @@ module cmd_xform_engine (
   logic [2:0]         s3_log2n;
   logic               s3_inverse;
   logic [3:0]         s3_scale;
-  logic signed [25:0] s3_pair [4][2];
+  logic signed [25:0] s3_pair [4][TERMS / 2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -479,8 +482,47 @@ module cmd_xform_engine (
     s3_inverse <= s2_inverse;
     s3_scale <= s2_scale;
     for (int l = 0; l < 4; l++) begin
-      s3_pair[l][0] <= (26'(s2_low[l][0]) + 26'(s2_low[l][1])) + ((26'(s2_high[l][0]) + 26'(s2_high[l][1])) <<< 4);
-      s3_pair[l][1] <= (26'(s2_low[l][2]) + 26'(s2_low[l][3])) + ((26'(s2_high[l][2]) + 26'(s2_high[l][3])) <<< 4);
+      for (int k = 0; k < TERMS / 2; k++) begin
+        s3_pair[l][k] <= (26'(s2_low[l][2*k]) + 26'(s2_low[l][2*k+1]))
+                       + ((26'(s2_high[l][2*k]) + 26'(s2_high[l][2*k+1])) <<< 4);
+      end
+    end
+  end
+
+  // stage 3a: pairs of pairs
+  logic               s3a_valid;
+  logic               s3a_first;
+  logic               s3a_last;
+  logic [2:0]         s3a_group;
+  logic [4:0]         s3a_tag;
+  logic [1:0]         s3a_block;
+  logic [1:0]         s3a_pass;
+  logic [2:0]         s3a_log2n;
+  logic               s3a_inverse;
+  logic [3:0]         s3a_scale;
+  logic signed [26:0] s3a_quad [4][2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3a_valid <= 1'b0;
+    end else begin
+      s3a_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3a_first <= s3_first;
+    s3a_last <= s3_last;
+    s3a_group <= s3_group;
+    s3a_tag <= s3_tag;
+    s3a_block <= s3_block;
+    s3a_pass <= s3_pass;
+    s3a_log2n <= s3_log2n;
+    s3a_inverse <= s3_inverse;
+    s3a_scale <= s3_scale;
+    for (int l = 0; l < 4; l++) begin
+      s3a_quad[l][0] <= 27'(s3_pair[l][0]) + 27'(s3_pair[l][1]);
+      s3a_quad[l][1] <= 27'(s3_pair[l][2]) + 27'(s3_pair[l][3]);
     end
   end
 
@@ -495,34 +537,34 @@ module cmd_xform_engine (
   logic [2:0]         s3b_log2n;
   logic               s3b_inverse;
   logic [3:0]         s3b_scale;
-  logic signed [26:0] s3b_sum [4];
+  logic signed [27:0] s3b_sum [4];
   logic signed [28:0] s3b_started [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3b_valid <= 1'b0;
     end else begin
-      s3b_valid <= s3_valid;
+      s3b_valid <= s3a_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s3b_last <= s3_last;
-    s3b_group <= s3_group;
-    s3b_tag <= s3_tag;
-    s3b_block <= s3_block;
-    s3b_pass <= s3_pass;
-    s3b_log2n <= s3_log2n;
-    s3b_inverse <= s3_inverse;
-    s3b_scale <= s3_scale;
+    s3b_last <= s3a_last;
+    s3b_group <= s3a_group;
+    s3b_tag <= s3a_tag;
+    s3b_block <= s3a_block;
+    s3b_pass <= s3a_pass;
+    s3b_log2n <= s3a_log2n;
+    s3b_inverse <= s3a_inverse;
+    s3b_scale <= s3a_scale;
     // a first chunk's total is formed here with the rounding offset, so that
     // the accumulator only selects it; the inverse butterfly adds the even
     // lane to the odd one, so only the even lanes carry the offset
     for (int l = 0; l < 4; l++) begin
       logic signed [28:0] offset;
-      offset = (s3_inverse && l[0]) ? 29'sd0 : 29'sd1 <<< (s3_scale - 4'd1);
-      s3b_sum[l] <= 27'(s3_pair[l][0]) + 27'(s3_pair[l][1]);
-      s3b_started[l] <= offset + 29'(s3_pair[l][0]) + 29'(s3_pair[l][1]);
+      offset = (s3a_inverse && l[0]) ? 29'sd0 : 29'sd1 <<< (s3a_scale - 4'd1);
+      s3b_sum[l] <= 28'(s3a_quad[l][0]) + 28'(s3a_quad[l][1]);
+      s3b_started[l] <= offset + 29'(s3a_quad[l][0]) + 29'(s3a_quad[l][1]);
     end
   end
 
@@ -532,7 +574,7 @@ module cmd_xform_engine (
 
     (* keep *)
     always_ff @(posedge clk) begin
-      first <= s3_first;
+      first <= s3a_first;
     end
 
     assign s3b_first[l] = first;
@@ -718,7 +760,7 @@ module cmd_xform_engine (
     end
   end
 
-  assign idle = !(busy || s0_valid || s1_valid || s2_valid || s3_valid || s3b_valid || s4_valid || s5_valid
+  assign idle = !(busy || s0_valid || s1_valid || s2_valid || s3_valid || s3a_valid || s3b_valid || s4_valid || s5_valid
                  || s6_valid || held_pending || out_valid);
 
 endmodule
