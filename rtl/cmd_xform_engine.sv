@@ -350,6 +350,21 @@ module cmd_xform_engine (
     end
   end
 
+  // radix-4 digits of a coefficient, three bits each: negative, twice, once
+  function automatic logic [11:0] booth_digits(input logic [7:0] coefficient);
+    logic [8:0] bits;
+    bits = {coefficient, 1'b0};
+    for (int i = 0; i < 4; i++) begin
+      case (bits[2*i +: 3])
+        3'b001, 3'b010: booth_digits[3*i +: 3] = 3'b001;
+        3'b011:         booth_digits[3*i +: 3] = 3'b010;
+        3'b100:         booth_digits[3*i +: 3] = 3'b110;
+        3'b101, 3'b110: booth_digits[3*i +: 3] = 3'b101;
+        default:        booth_digits[3*i +: 3] = 3'b000;
+      endcase
+    end
+  endfunction
+
   // stage 1: folded operands, sum and difference forward, even and odd entries inverse
   logic               s1_valid;
   logic               s1_first;
@@ -362,7 +377,7 @@ module cmd_xform_engine (
   logic               s1_inverse;
   logic [3:0]         s1_scale;
   logic signed [16:0] s1_operand [TERMS][2];
-  logic signed [7:0]  s1_coefficient [4][TERMS];
+  logic [11:0]        s1_digits [4][TERMS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -382,7 +397,11 @@ module cmd_xform_engine (
     s1_log2n <= s0_log2n;
     s1_inverse <= s0_inverse;
     s1_scale <= s0_scale;
-    s1_coefficient <= s0_coefficient;
+    for (int l = 0; l < 4; l++) begin
+      for (int m = 0; m < TERMS; m++) begin
+        s1_digits[l][m] <= booth_digits(s0_coefficient[l][m]);
+      end
+    end
     for (int m = 0; m < TERMS; m++) begin
       if (s0_inverse) begin
         s1_operand[m][0] <= 17'(s0_low[m]);
@@ -395,22 +414,24 @@ module cmd_xform_engine (
   end
 
   // stage 2: products in two halves of the coefficient, added with the pairs
-  // each product is written as four shifted terms summed in two levels, which
-  // maps shorter than the generic multiplier; a signed nibble subtracts its top term
-  function automatic logic signed [20:0] nibble_product(input logic signed [16:0] operand, input logic [3:0] nibble,
-                                                        input logic top_negative);
+  // each half is two radix-4 digits of the operand; a negative digit inverts
+  // its term and adds its one in the same sum
+  function automatic logic signed [20:0] digit_product(input logic signed [16:0] operand, input logic [5:0] digits);
     logic signed [20:0] value;
-    logic signed [20:0] lower;
-    logic signed [20:0] upper;
+    logic signed [20:0] term [2];
+    logic [20:0]        carry;
     value = 21'(operand);
-    lower = (nibble[0] ? value : 21'sd0) + (nibble[1] ? value <<< 1 : 21'sd0);
-    if (top_negative) begin
-      upper = (nibble[2] ? value <<< 2 : 21'sd0) - (nibble[3] ? value <<< 3 : 21'sd0);
-    end else begin
-      upper = (nibble[2] ? value <<< 2 : 21'sd0) + (nibble[3] ? value <<< 3 : 21'sd0);
+    carry = '0;
+    for (int j = 0; j < 2; j++) begin
+      term[j] = digits[3*j] ? value : digits[3*j+1] ? value <<< 1 : 21'sd0;
+      if (digits[3*j+2]) begin
+        term[j] = ~term[j];
+        carry[2*j] = 1'b1;
+      end
     end
-    nibble_product = lower + upper;
+    digit_product = term[0] + (term[1] <<< 2) + $signed(carry);
   endfunction
+
   logic               s2_valid;
   logic               s2_first;
   logic               s2_last;
@@ -444,8 +465,8 @@ module cmd_xform_engine (
     s2_scale <= s1_scale;
     for (int l = 0; l < 4; l++) begin
       for (int m = 0; m < TERMS; m++) begin
-        s2_low[l][m] <= nibble_product(s1_operand[m][l & 1], s1_coefficient[l][m][3:0], 1'b0);
-        s2_high[l][m] <= nibble_product(s1_operand[m][l & 1], s1_coefficient[l][m][7:4], 1'b1);
+        s2_low[l][m] <= digit_product(s1_operand[m][l & 1], s1_digits[l][m][5:0]);
+        s2_high[l][m] <= digit_product(s1_operand[m][l & 1], s1_digits[l][m][11:6]);
       end
     end
   end
