@@ -685,21 +685,22 @@ module cmd_xform
   logic       buffer_free;
   logic       engine_start;
 
-  assign slot_count = (ring_log2n <= 3'd3) ? 6'd16 : 6'(8'd128 >> ring_log2n);
+  assign slot_count = 6'(7'd64 >> ring_log2n);
   assign ring_match = ring_log2n == engine_log2n;
   // a slot may be refilled once the engine is sure to be done with it before the first beat lands
 
-  // limits of the ring, from flops
+  // limits of the ring, from flops; a tile of 16-point vectors takes all four
+  // slots, so it waits for the ring to be empty
   logic [5:0] vector_limit;
   logic [5:0] tile_limit;
 
   always_ff @(posedge clk) begin
-    vector_limit <= slot_count - 6'd2;
-    tile_limit <= slot_count - 6'd5;
+    vector_limit <= slot_count - 6'd1;
+    tile_limit <= slot_count - 6'd4;
   end
 
-  assign buffer_free = tile ? ring_lead <= tile_limit || (ring_lead == tile_limit + 6'd1 && engine_ready_soon)
-                            : ring_lead <= vector_limit || (ring_lead == vector_limit + 6'd1 && engine_ready_soon);
+  assign buffer_free = tile ? ring_lead < tile_limit || (ring_lead == tile_limit && engine_ready_soon)
+                            : ring_lead < vector_limit || (ring_lead == vector_limit && engine_ready_soon);
   assign engine_start = ring_loaded != ring_started && engine_ready && feed_clear;
 
   // read beats: vector loads for the engine, level readout, reconstruction and copy
@@ -1153,8 +1154,9 @@ module cmd_xform
     readout_step_final <= (10'd1 << (log2n - 4'd4)) - 10'd1;
     rec_step_final <= (10'd1 << (log2n - 4'd2)) - 10'd1;
     pair_step_final <= (10'd1 << (log2n - 4'd1)) - 10'd1;
-    rows_narrow <= log2w <= 3'd4;
-    columns_narrow <= log2h <= 3'd4;
+    // 16-point tiles take the whole ring, which pays only in units that interleave their blocks
+    rows_narrow <= log2w <= 3'd3 || (log2w == 3'd4 && log2h <= 3'd4);
+    columns_narrow <= log2h <= 3'd3 || (log2h == 3'd4 && log2w <= 3'd4);
   end
 
   typedef struct packed {
@@ -1530,31 +1532,29 @@ module cmd_xform
   // whose group selects are decoded here a stage ahead; the tile's first slot
   // is a multiple of four
   logic [1:0]  column_lane;
-  logic [31:0] tile_hits;
-  logic [4:0]  tile_group;
+  logic [15:0] tile_hits;
+  logic [3:0]  tile_group;
   logic        tile_enable;
-
-  assign tile_group = 5'((7'(r1_slot) << ring_log2n) >> 2) | 5'(r1_beat);
+  assign tile_group = 4'((6'(r1_slot) << ring_log2n) >> 2) | 4'(r1_beat);
   assign tile_enable = r1_valid && r1_tile && (r1_kind == BEAT_COLUMNS || r1_kind == BEAT_GATHER);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile_hits <= '0;
     end else begin
-      for (int g = 0; g < 32; g++) begin
-        logic [4:0] group_index;
-        group_index = 5'(g);
+      for (int g = 0; g < 16; g++) begin
+        logic [3:0] group_index;
+        group_index = 4'(g);
         case (engine_ring_log2n)
           3'd3: begin
-            tile_hits[g] <= tile_enable && group_index[4:3] == tile_group[4:3] && group_index[0] == tile_group[0]
+            tile_hits[g] <= tile_enable && group_index[3] == tile_group[3] && group_index[0] == tile_group[0]
                          && group_index[2:1] != '0;
           end
           3'd4: begin
-            tile_hits[g] <= tile_enable && group_index[4] == tile_group[4] && group_index[1:0] == tile_group[1:0]
-                         && group_index[3:2] != '0;
+            tile_hits[g] <= tile_enable && group_index[1:0] == tile_group[1:0] && group_index[3:2] != '0;
           end
           default: begin
-            tile_hits[g] <= tile_enable && group_index[4:2] == tile_group[4:2] && group_index[1:0] != '0;
+            tile_hits[g] <= tile_enable && group_index[3:2] == tile_group[3:2] && group_index[1:0] != '0;
           end
         endcase
       end
@@ -1654,7 +1654,7 @@ module cmd_xform
   end
 
   // engine load, levels scaled back on the way
-  logic [31:0] load_hits;
+  logic [15:0] load_hits;
   logic [63:0] load_data;
 
   // rounding and right shift, a stage ahead of the load
@@ -1674,8 +1674,8 @@ module cmd_xform
     end else begin
       shift_load <= r3_load;
       load_enable <= shift_load;
-      for (int g = 0; g < 32; g++) begin
-        load_hits[g] <= shift_load && 5'(((7'(shift_slot) << ring_log2n) >> 2) | 7'(shift_beat)) == 5'(g);
+      for (int g = 0; g < 16; g++) begin
+        load_hits[g] <= shift_load && 4'(((6'(shift_slot) << ring_log2n) >> 2) | 6'(shift_beat)) == 4'(g);
       end
     end
   end
@@ -1734,7 +1734,7 @@ module cmd_xform
     .tile_hits   (tile_hits),
     .tile_lanes  (r2_lanes),
     .start       (engine_start),
-    .start_group (5'((7'(ring_started[3:0]) << ring_log2n) >> 2)),
+    .start_group (4'((ring_started << ring_log2n) >> 2)),
     .start_pass  (head_pass),
     .start_log2n (engine_ring_log2n),
     .start_tag   (vector_tag[ring_started[3:0]]),

@@ -2,13 +2,13 @@ module cmd_xform_engine (
   input  logic               clk,
   input  logic               rst_n,
 
-  input  logic [31:0]        load_hits,
+  input  logic [15:0]        load_hits,
   input  logic [63:0]        load_data,
-  input  logic [31:0]        tile_hits,
+  input  logic [15:0]        tile_hits,
   input  logic [63:0]        tile_lanes [1:3],
 
   input  logic               start,
-  input  logic [4:0]         start_group,
+  input  logic [3:0]         start_group,
   input  logic [1:0]         start_pass,
   input  logic [2:0]         start_log2n,
   input  logic [4:0]         start_tag,
@@ -70,19 +70,19 @@ module cmd_xform_engine (
     end
   end
 
-  // input vectors in 128 / n slots of n entries, at most 16, so that later
-  // vectors load while one is in use; a load fills one group of four entries
-  logic signed [15:0] buffer [128];
+  // input vectors in 64 / n slots of n entries, so that later vectors load while one is in use;
+  // a load fills one group of four entries
+  logic signed [15:0] buffer [64];
 
   // a tile fills the same beat of four vectors in consecutive slots, starting
   // at a slot that is a multiple of four; its first vector comes through the
   // load and the others three cycles earlier, straight from the read. Both
   // arrive with one-hot group selects from flops.
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 32; g++) begin
-      logic [4:0] group_index;
+    for (int g = 0; g < 16; g++) begin
+      logic [3:0] group_index;
       logic [1:0] lane;
-      group_index = 5'(g);
+      group_index = 4'(g);
       case (start_log2n)
         3'd3:    lane = group_index[2:1];
         3'd4:    lane = group_index[3:2];
@@ -219,14 +219,14 @@ module cmd_xform_engine (
   // operand copies of the vector's size, slot and direction for each term
   // the resets keep synthesis from merging the copies with the originals
   logic [2:0] term_log2n [TERMS];
-  logic [4:0] term_base [TERMS];
+  logic [3:0] term_base [TERMS];
   logic       term_inverse [TERMS];
 
   for (genvar m = 0; m < TERMS; m++) begin : g_operand
     (* ungated *)
     logic [2:0] size;
     (* ungated *)
-    logic [4:0] slot;
+    logic [3:0] slot;
     (* ungated *)
     logic       direction;
 
@@ -342,11 +342,11 @@ module cmd_xform_engine (
         s0_low[m] <= '0;
         s0_high[m] <= '0;
       end else if (term_inverse[m]) begin
-        s0_low[m] <= buffer[{term_base[m] | 5'(even_index[5:2]), even_index[1:0]}];
-        s0_high[m] <= buffer[{term_base[m] | 5'(odd_index[5:2]), odd_index[1:0]}];
+        s0_low[m] <= buffer[{term_base[m] | even_index[5:2], even_index[1:0]}];
+        s0_high[m] <= buffer[{term_base[m] | odd_index[5:2], odd_index[1:0]}];
       end else begin
-        s0_low[m] <= buffer[{term_base[m] | 5'(term >> 2), term[1:0]}];
-        s0_high[m] <= buffer[{term_base[m] | 5'(mirror_index[5:2]), mirror_index[1:0]}];
+        s0_low[m] <= buffer[{term_base[m] | 4'(term >> 2), term[1:0]}];
+        s0_high[m] <= buffer[{term_base[m] | mirror_index[5:2], mirror_index[1:0]}];
       end
       for (int l = 0; l < 4; l++) begin
         s0_coefficient[l][m] <= coefficient_table[l][m][coefficient_index[l][m / 4]];
