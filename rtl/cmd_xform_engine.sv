@@ -417,7 +417,7 @@ module cmd_xform_engine (
     end
   end
 
-  // stage 2: products in two halves of the coefficient, added with the pairs
+  // stage 2: products of each pair of terms in two halves of the coefficient
   // each half is two radix-4 digits of the operand; a negative digit inverts
   // its term and adds its one in the same sum
   function automatic logic signed [20:0] digit_product(input logic signed [16:0] operand, input logic [5:0] digits);
@@ -446,8 +446,8 @@ module cmd_xform_engine (
   logic [2:0]         s2_log2n;
   logic               s2_inverse;
   logic [3:0]         s2_scale;
-  logic signed [20:0] s2_low [4][TERMS];
-  logic signed [20:0] s2_high [4][TERMS];
+  logic signed [21:0] s2_low [4][TERMS / 2];
+  logic signed [21:0] s2_high [4][TERMS / 2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -468,14 +468,16 @@ module cmd_xform_engine (
     s2_inverse <= s1_inverse;
     s2_scale <= s1_scale;
     for (int l = 0; l < 4; l++) begin
-      for (int m = 0; m < TERMS; m++) begin
-        s2_low[l][m] <= digit_product(s1_operand[m][l & 1], s1_digits[l][m][5:0]);
-        s2_high[l][m] <= digit_product(s1_operand[m][l & 1], s1_digits[l][m][11:6]);
+      for (int k = 0; k < TERMS / 2; k++) begin
+        s2_low[l][k] <= 22'(digit_product(s1_operand[2*k][l & 1], s1_digits[l][2*k][5:0]))
+                      + 22'(digit_product(s1_operand[2*k+1][l & 1], s1_digits[l][2*k+1][5:0]));
+        s2_high[l][k] <= 22'(digit_product(s1_operand[2*k][l & 1], s1_digits[l][2*k][11:6]))
+                       + 22'(digit_product(s1_operand[2*k+1][l & 1], s1_digits[l][2*k+1][11:6]));
       end
     end
   end
 
-  // stage 3: pairs of products
+  // stage 3: sums of four products
   logic               s3_valid;
   logic               s3_first;
   logic               s3_last;
@@ -486,7 +488,7 @@ module cmd_xform_engine (
   logic [2:0]         s3_log2n;
   logic               s3_inverse;
   logic [3:0]         s3_scale;
-  logic signed [25:0] s3_pair [4][TERMS / 2];
+  logic signed [26:0] s3_quad [4][2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -507,47 +509,10 @@ module cmd_xform_engine (
     s3_inverse <= s2_inverse;
     s3_scale <= s2_scale;
     for (int l = 0; l < 4; l++) begin
-      for (int k = 0; k < TERMS / 2; k++) begin
-        s3_pair[l][k] <= (26'(s2_low[l][2*k]) + 26'(s2_low[l][2*k+1]))
-                       + ((26'(s2_high[l][2*k]) + 26'(s2_high[l][2*k+1])) <<< 4);
+      for (int k = 0; k < 2; k++) begin
+        s3_quad[l][k] <= (27'(s2_low[l][2*k]) + 27'(s2_low[l][2*k+1]))
+                       + ((27'(s2_high[l][2*k]) + 27'(s2_high[l][2*k+1])) <<< 4);
       end
-    end
-  end
-
-  // stage 3a: pairs of pairs
-  logic               s3a_valid;
-  logic               s3a_first;
-  logic               s3a_last;
-  logic [2:0]         s3a_group;
-  logic [4:0]         s3a_tag;
-  logic [1:0]         s3a_block;
-  logic [1:0]         s3a_pass;
-  logic [2:0]         s3a_log2n;
-  logic               s3a_inverse;
-  logic [3:0]         s3a_scale;
-  logic signed [26:0] s3a_quad [4][2];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s3a_valid <= 1'b0;
-    end else begin
-      s3a_valid <= s3_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s3a_first <= s3_first;
-    s3a_last <= s3_last;
-    s3a_group <= s3_group;
-    s3a_tag <= s3_tag;
-    s3a_block <= s3_block;
-    s3a_pass <= s3_pass;
-    s3a_log2n <= s3_log2n;
-    s3a_inverse <= s3_inverse;
-    s3a_scale <= s3_scale;
-    for (int l = 0; l < 4; l++) begin
-      s3a_quad[l][0] <= 27'(s3_pair[l][0]) + 27'(s3_pair[l][1]);
-      s3a_quad[l][1] <= 27'(s3_pair[l][2]) + 27'(s3_pair[l][3]);
     end
   end
 
@@ -569,27 +534,27 @@ module cmd_xform_engine (
     if (!rst_n) begin
       s3b_valid <= 1'b0;
     end else begin
-      s3b_valid <= s3a_valid;
+      s3b_valid <= s3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s3b_last <= s3a_last;
-    s3b_group <= s3a_group;
-    s3b_tag <= s3a_tag;
-    s3b_block <= s3a_block;
-    s3b_pass <= s3a_pass;
-    s3b_log2n <= s3a_log2n;
-    s3b_inverse <= s3a_inverse;
-    s3b_scale <= s3a_scale;
+    s3b_last <= s3_last;
+    s3b_group <= s3_group;
+    s3b_tag <= s3_tag;
+    s3b_block <= s3_block;
+    s3b_pass <= s3_pass;
+    s3b_log2n <= s3_log2n;
+    s3b_inverse <= s3_inverse;
+    s3b_scale <= s3_scale;
     // a first chunk's total is formed here with the rounding offset, so that
     // the accumulator only selects it; the inverse butterfly adds the even
     // lane to the odd one, so only the even lanes carry the offset
     for (int l = 0; l < 4; l++) begin
       logic signed [28:0] offset;
-      offset = (s3a_inverse && l[0]) ? 29'sd0 : 29'sd1 <<< (s3a_scale - 4'd1);
-      s3b_sum[l] <= 28'(s3a_quad[l][0]) + 28'(s3a_quad[l][1]);
-      s3b_started[l] <= offset + 29'(s3a_quad[l][0]) + 29'(s3a_quad[l][1]);
+      offset = (s3_inverse && l[0]) ? 29'sd0 : 29'sd1 <<< (s3_scale - 4'd1);
+      s3b_sum[l] <= 28'(s3_quad[l][0]) + 28'(s3_quad[l][1]);
+      s3b_started[l] <= offset + 29'(s3_quad[l][0]) + 29'(s3_quad[l][1]);
     end
   end
 
@@ -599,7 +564,7 @@ module cmd_xform_engine (
 
     (* keep *)
     always_ff @(posedge clk) begin
-      first <= s3a_first;
+      first <= s3_first;
     end
 
     assign s3b_first[l] = first;
@@ -785,7 +750,7 @@ module cmd_xform_engine (
     end
   end
 
-  assign idle = !(busy || s0_valid || s1_valid || s2_valid || s3_valid || s3a_valid || s3b_valid || s4_valid || s5_valid
+  assign idle = !(busy || s0_valid || s1_valid || s2_valid || s3_valid || s3b_valid || s4_valid || s5_valid
                  || s6_valid || held_pending || out_valid);
 
 endmodule
