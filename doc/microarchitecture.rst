@@ -71,8 +71,8 @@ each unit through these steps:
    go east from the buffers while the next unit runs.
 
 A pass of ``N`` samples per plane takes ``N / 4`` cycles, one window a
-cycle. The chain of an 8 x 8 unit in the workload run of the testbench,
-in cycles after the previous unit's ``edge_done``:
+cycle. The chain of an 8 x 8 unit in the workload run of the testbench
+(run xform-1), in cycles after the previous unit's ``edge_done``:
 
 =====================================  =====
 Step                                   Cycle
@@ -85,16 +85,17 @@ passes 2, 3 and 4 start                22, 48, 65
 last ``satd_valid``                    106
 ``unit_start`` and first feed pass     114
 second feed pass                       131
-``win_valid``                          522
-``edge_done``                          523
+``win_valid``                          526
+``edge_done``                          527
 =====================================  =====
 
 Costing takes about 110 cycles, against about 60 in the plan, because the
 lanes' pipelines grew to meet the clock. The transform path takes about 410
 cycles against the 100 that the 192-cycle budget leaves it. Its
-sixteen transform passes alone keep the one engine of 16 multipliers busy
-for 256 cycles in an 8 x 8 unit, and the reconstruction and readout add
-reads that the four transpose macros cannot fully overlap with them.
+sixteen transform passes alone keep the engine busy for 256 cycles in an
+8 x 8 unit, since 8-point vectors fill only half of its terms, and the
+reconstruction and readout add reads that the four transpose macros cannot
+fully overlap with them.
 
 Broadcast
 ---------
@@ -243,11 +244,16 @@ dequantization, inverse rows and reconstruction. Processing starts after
 the first feed pass, and the second is stored while it runs.
 
 A pass is a stream of reads from the transpose macros. The four transform
-passes feed a single one-dimensional engine of 16 multipliers, which gives
-four results a cycle for vectors of 4 and 8 entries, two for 16 and one for
-32, and its results are written back one word a cycle. The engine's input
-buffer of 64 entries holds 64 / n vectors of n entries, so the reads run
-that many vectors ahead of the engine. A pass starts reading as soon as the
+passes feed a single one-dimensional engine of 32 multipliers, four lanes
+of eight. A lane adds eight terms a cycle, each the sum or difference of
+two mirrored entries in a forward pass and one entry in an inverse pass,
+so the engine gives four results a cycle for vectors of 4, 8 and 16
+entries and two for 32. Vectors of 4 and 8 entries leave half of the
+terms empty. Each multiplier takes its coefficient as four radix-4 digits
+and forms each half of the product from two selected multiples of the
+operand. The results are written back one word a cycle. The engine's
+input buffer of 64 entries holds 64 / n vectors of n entries, so the reads
+run that many vectors ahead of the engine. A pass starts reading as soon as the
 results that it reads are written, without waiting for the pass before it
 to drain. Forward columns, readout and inverse rows wait for the whole pass
 that they read, inverse columns only for the columns written so far and
@@ -278,8 +284,13 @@ the read port in the cycles that the pass in progress leaves free, block by
 block. The second candidate's residue then has regions of its own, so that
 the first candidate's prediction stays until its reconstruction is read.
 
-Columns of 4 and 8 entries are read a 4 x 4 tile at a time, which loads
-the same beat of four vectors. The readout also reads 4 x 4 tiles of
+Forward columns and inverse rows of 4 and 8 entries are read a 4 x 4 tile
+at a time, which loads the same beat of four vectors. Units of up to 256
+samples per plane read their 16-entry columns and inverse rows the same
+way. Such a tile fills all four slots of the input buffer, so it is read
+only when the engine has started every vector in the buffer and will be
+ready within three cycles. In larger units that wait costs more than the
+tile saves, so they read 16-entry vectors one at a time. The readout also reads 4 x 4 tiles of
 levels, the left and right tile of each column pair of eight, and writes
 the four words of the pair in the following cycles. Each word of a read
 goes to its macro as soon as no result is written to that macro, and the
@@ -309,16 +320,17 @@ the Cr original and prediction words, five bits of each sample in each.
 If the second candidate wins, the copy into the CTU buffer takes Cb from
 those bits and rebuilds Cr from its prediction and residual.
 
-The unit testbench measures these cycles from the first feed window to
-``win_valid``, with no wait for the east side:
+The unit testbench (``make -C tests/unit/cmd_xform run``, seed 1) measures
+these cycles from the first feed window to ``win_valid``, with no wait for
+the east side, as the longest of each size (run xform-1):
 
 =========  ======  ======  ======  ======
 Width      H 4     H 8     H 16    H 32
 =========  ======  ======  ======  ======
-4          226     282     519     1,461
-8          286     400     984     2,880
-16         525     1,013   2,371   7,544
-32         1,526   2,983   7,420   20,231
+4          226     282     419     995
+8          286     400     855     2,025
+16         434     850     1,755   4,851
+32         1,030   2,028   4,763   12,416
 =========  ======  ======  ======  ======
 
 ``cmd_xform`` writes levels through ``cw_*`` (buffer 0 for the first

@@ -506,7 +506,7 @@ module cmd_xform
 
   // the engine starts only once the second feed pass is nearly stored, so that
   // no result meets a feed write: the last window's words are written two
-  // cycles after it, a vector's first result nine cycles after its start
+  // cycles after it, a vector's first result ten cycles after its start
   logic       second_seen;
   logic [7:0] second_windows;
   logic       second_stored;

@@ -216,13 +216,14 @@ module cmd_xform_engine (
     end
   end
 
-  // operand copies of the vector's size, slot and direction for each term
-  // the resets keep synthesis from merging the copies with the originals
+  // operand copies of the vector's size, slot and direction for each pair of terms
+  // the resets keep synthesis from merging the copies with the originals; more
+  // copies would lengthen the late vector start's tree to their loads
   logic [2:0] term_log2n [TERMS];
   logic [3:0] term_base [TERMS];
   logic       term_inverse [TERMS];
 
-  for (genvar m = 0; m < TERMS; m++) begin : g_operand
+  for (genvar m = 0; m < TERMS; m += 2) begin : g_operand
     (* ungated *)
     logic [2:0] size;
     (* ungated *)
@@ -246,12 +247,15 @@ module cmd_xform_engine (
     assign term_log2n[m] = size;
     assign term_base[m] = slot;
     assign term_inverse[m] = direction;
+    assign term_log2n[m + 1] = size;
+    assign term_base[m + 1] = slot;
+    assign term_inverse[m + 1] = direction;
   end
 
-  // table index copies for each lane and group of four multipliers
-  logic [7:0] coefficient_index [4][TERMS / 4];
+  // table index copies for each lane of multipliers
+  logic [7:0] coefficient_index [4];
 
-  for (genvar c = 0; c < TERMS; c++) begin : g_index
+  for (genvar l = 0; l < 4; l++) begin : g_index
     (* ungated *)
     logic       direction;
     (* ungated *)
@@ -283,7 +287,7 @@ module cmd_xform_engine (
       end
     end
 
-    assign coefficient_index[c % 4][c / 4] = {direction, size, position, step};
+    assign coefficient_index[l] = {direction, size, position, step};
   end
 
   // stage 0: the two entries of each term, and the coefficients
@@ -349,7 +353,7 @@ module cmd_xform_engine (
         s0_high[m] <= buffer[{term_base[m] | mirror_index[5:2], mirror_index[1:0]}];
       end
       for (int l = 0; l < 4; l++) begin
-        s0_coefficient[l][m] <= coefficient_table[l][m][coefficient_index[l][m / 4]];
+        s0_coefficient[l][m] <= coefficient_table[l][m][coefficient_index[l]];
       end
     end
   end
@@ -417,7 +421,7 @@ module cmd_xform_engine (
     end
   end
 
-  // stage 2: products of each pair of terms in two halves of the coefficient
+  // stage 2: products in two halves of the coefficient, added with the pairs
   // each half is two radix-4 digits of the operand; a negative digit inverts
   // its term and adds its one in the same sum
   function automatic logic signed [20:0] digit_product(input logic signed [16:0] operand, input logic [5:0] digits);
@@ -446,8 +450,8 @@ module cmd_xform_engine (
   logic [2:0]         s2_log2n;
   logic               s2_inverse;
   logic [3:0]         s2_scale;
-  logic signed [21:0] s2_low [4][TERMS / 2];
-  logic signed [21:0] s2_high [4][TERMS / 2];
+  logic signed [20:0] s2_low [4][TERMS];
+  logic signed [20:0] s2_high [4][TERMS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -468,16 +472,14 @@ module cmd_xform_engine (
     s2_inverse <= s1_inverse;
     s2_scale <= s1_scale;
     for (int l = 0; l < 4; l++) begin
-      for (int k = 0; k < TERMS / 2; k++) begin
-        s2_low[l][k] <= 22'(digit_product(s1_operand[2*k][l & 1], s1_digits[l][2*k][5:0]))
-                      + 22'(digit_product(s1_operand[2*k+1][l & 1], s1_digits[l][2*k+1][5:0]));
-        s2_high[l][k] <= 22'(digit_product(s1_operand[2*k][l & 1], s1_digits[l][2*k][11:6]))
-                       + 22'(digit_product(s1_operand[2*k+1][l & 1], s1_digits[l][2*k+1][11:6]));
+      for (int m = 0; m < TERMS; m++) begin
+        s2_low[l][m] <= digit_product(s1_operand[m][l & 1], s1_digits[l][m][5:0]);
+        s2_high[l][m] <= digit_product(s1_operand[m][l & 1], s1_digits[l][m][11:6]);
       end
     end
   end
 
-  // stage 3: sums of four products
+  // stage 3: pairs of products
   logic               s3_valid;
   logic               s3_first;
   logic               s3_last;
@@ -488,7 +490,7 @@ module cmd_xform_engine (
   logic [2:0]         s3_log2n;
   logic               s3_inverse;
   logic [3:0]         s3_scale;
-  logic signed [26:0] s3_quad [4][2];
+  logic signed [25:0] s3_pair [4][TERMS / 2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -509,10 +511,47 @@ module cmd_xform_engine (
     s3_inverse <= s2_inverse;
     s3_scale <= s2_scale;
     for (int l = 0; l < 4; l++) begin
-      for (int k = 0; k < 2; k++) begin
-        s3_quad[l][k] <= (27'(s2_low[l][2*k]) + 27'(s2_low[l][2*k+1]))
-                       + ((27'(s2_high[l][2*k]) + 27'(s2_high[l][2*k+1])) <<< 4);
+      for (int k = 0; k < TERMS / 2; k++) begin
+        s3_pair[l][k] <= (26'(s2_low[l][2*k]) + 26'(s2_low[l][2*k+1]))
+                       + ((26'(s2_high[l][2*k]) + 26'(s2_high[l][2*k+1])) <<< 4);
       end
+    end
+  end
+
+  // stage 3a: pairs of pairs
+  logic               s3a_valid;
+  logic               s3a_first;
+  logic               s3a_last;
+  logic [2:0]         s3a_group;
+  logic [4:0]         s3a_tag;
+  logic [1:0]         s3a_block;
+  logic [1:0]         s3a_pass;
+  logic [2:0]         s3a_log2n;
+  logic               s3a_inverse;
+  logic [3:0]         s3a_scale;
+  logic signed [26:0] s3a_quad [4][2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3a_valid <= 1'b0;
+    end else begin
+      s3a_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3a_first <= s3_first;
+    s3a_last <= s3_last;
+    s3a_group <= s3_group;
+    s3a_tag <= s3_tag;
+    s3a_block <= s3_block;
+    s3a_pass <= s3_pass;
+    s3a_log2n <= s3_log2n;
+    s3a_inverse <= s3_inverse;
+    s3a_scale <= s3_scale;
+    for (int l = 0; l < 4; l++) begin
+      s3a_quad[l][0] <= 27'(s3_pair[l][0]) + 27'(s3_pair[l][1]);
+      s3a_quad[l][1] <= 27'(s3_pair[l][2]) + 27'(s3_pair[l][3]);
     end
   end
 
@@ -534,27 +573,27 @@ module cmd_xform_engine (
     if (!rst_n) begin
       s3b_valid <= 1'b0;
     end else begin
-      s3b_valid <= s3_valid;
+      s3b_valid <= s3a_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s3b_last <= s3_last;
-    s3b_group <= s3_group;
-    s3b_tag <= s3_tag;
-    s3b_block <= s3_block;
-    s3b_pass <= s3_pass;
-    s3b_log2n <= s3_log2n;
-    s3b_inverse <= s3_inverse;
-    s3b_scale <= s3_scale;
+    s3b_last <= s3a_last;
+    s3b_group <= s3a_group;
+    s3b_tag <= s3a_tag;
+    s3b_block <= s3a_block;
+    s3b_pass <= s3a_pass;
+    s3b_log2n <= s3a_log2n;
+    s3b_inverse <= s3a_inverse;
+    s3b_scale <= s3a_scale;
     // a first chunk's total is formed here with the rounding offset, so that
     // the accumulator only selects it; the inverse butterfly adds the even
     // lane to the odd one, so only the even lanes carry the offset
     for (int l = 0; l < 4; l++) begin
       logic signed [28:0] offset;
-      offset = (s3_inverse && l[0]) ? 29'sd0 : 29'sd1 <<< (s3_scale - 4'd1);
-      s3b_sum[l] <= 28'(s3_quad[l][0]) + 28'(s3_quad[l][1]);
-      s3b_started[l] <= offset + 29'(s3_quad[l][0]) + 29'(s3_quad[l][1]);
+      offset = (s3a_inverse && l[0]) ? 29'sd0 : 29'sd1 <<< (s3a_scale - 4'd1);
+      s3b_sum[l] <= 28'(s3a_quad[l][0]) + 28'(s3a_quad[l][1]);
+      s3b_started[l] <= offset + 29'(s3a_quad[l][0]) + 29'(s3a_quad[l][1]);
     end
   end
 
@@ -564,7 +603,7 @@ module cmd_xform_engine (
 
     (* keep *)
     always_ff @(posedge clk) begin
-      first <= s3_first;
+      first <= s3a_first;
     end
 
     assign s3b_first[l] = first;
@@ -750,7 +789,7 @@ module cmd_xform_engine (
     end
   end
 
-  assign idle = !(busy || s0_valid || s1_valid || s2_valid || s3_valid || s3b_valid || s4_valid || s5_valid
+  assign idle = !(busy || s0_valid || s1_valid || s2_valid || s3_valid || s3a_valid || s3b_valid || s4_valid || s5_valid
                  || s6_valid || held_pending || out_valid);
 
 endmodule
