@@ -85,8 +85,8 @@ passes 2, 3 and 4 start                22, 48, 65
 last ``satd_valid``                    106
 ``unit_start`` and first feed pass     114
 second feed pass                       131
-``win_valid``                          526
-``edge_done``                          527
+``win_valid``                          528
+``edge_done``                          529
 =====================================  =====
 
 Costing takes about 110 cycles, against about 60 in the plan, because the
@@ -327,10 +327,10 @@ the east side, as the longest of each size (run xform-1):
 =========  ======  ======  ======  ======
 Width      H 4     H 8     H 16    H 32
 =========  ======  ======  ======  ======
-4          226     282     419     995
-8          286     400     855     2,025
-16         434     850     1,755   4,851
-32         1,030   2,028   4,763   12,416
+4          233     289     419     993
+8          288     402     852     2,025
+16         436     841     1,746   4,883
+32         1,037   2,042   4,785   12,419
 =========  ======  ======  ======  ======
 
 ``cmd_xform`` writes levels through ``cw_*`` (buffer 0 for the first

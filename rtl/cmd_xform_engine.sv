@@ -530,6 +530,7 @@ module cmd_xform_engine (
   logic               s3a_inverse;
   logic [3:0]         s3a_scale;
   logic signed [26:0] s3a_quad [4][2];
+  logic signed [28:0] s3a_offset [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -549,9 +550,13 @@ module cmd_xform_engine (
     s3a_log2n <= s3_log2n;
     s3a_inverse <= s3_inverse;
     s3a_scale <= s3_scale;
+    // the rounding offset of each lane is decoded here, a stage ahead of its sum;
+    // the inverse butterfly adds the even lane to the odd one, so only the even
+    // lanes carry it
     for (int l = 0; l < 4; l++) begin
       s3a_quad[l][0] <= 27'(s3_pair[l][0]) + 27'(s3_pair[l][1]);
       s3a_quad[l][1] <= 27'(s3_pair[l][2]) + 27'(s3_pair[l][3]);
+      s3a_offset[l] <= (s3_inverse && l[0]) ? 29'sd0 : 29'sd1 <<< (s3_scale - 4'd1);
     end
   end
 
@@ -587,13 +592,10 @@ module cmd_xform_engine (
     s3b_inverse <= s3a_inverse;
     s3b_scale <= s3a_scale;
     // a first chunk's total is formed here with the rounding offset, so that
-    // the accumulator only selects it; the inverse butterfly adds the even
-    // lane to the odd one, so only the even lanes carry the offset
+    // the accumulator only selects it
     for (int l = 0; l < 4; l++) begin
-      logic signed [28:0] offset;
-      offset = (s3a_inverse && l[0]) ? 29'sd0 : 29'sd1 <<< (s3a_scale - 4'd1);
       s3b_sum[l] <= 28'(s3a_quad[l][0]) + 28'(s3a_quad[l][1]);
-      s3b_started[l] <= offset + 29'(s3a_quad[l][0]) + 29'(s3a_quad[l][1]);
+      s3b_started[l] <= s3a_offset[l] + 29'(s3a_quad[l][0]) + 29'(s3a_quad[l][1]);
     end
   end
 
