@@ -354,7 +354,8 @@ Several figures of this chapter are estimates that later runs replace.
 * The cycle estimates are replaced by the workload run's figures: 1,282,
   3,730 and 22,463 cycles in run bench-1, and 581, 2,814 and 21,853 in run
   bench-2 after the transform's passes were overlapped, set by the
-  transform path.
+  transform path, and 587, 2,193 and 14,057 in run xform-1 with an
+  engine of 32 multipliers.
 * The SRAM macros come with an abstract LEF and one typical Liberty view.
   Their timing at SS and FF uses that view with a 10% derate. Each slack
   on a path through a macro, and each figure that depends on the macros'

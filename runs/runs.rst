@@ -58,6 +58,7 @@ eco-6     e3656ed  ECO repair by make on flow-19     -0.044    -0.1      +0.010 
 cts-1     00de1a6  free leaves delayed, tree to GRT  -0.107    -3.0      -0.014     240       not run  59,535
 cts-2     08d928b  ICGx8DC gates, tree to GRT        -0.111    -3.4      -0.014     359       not run  61,097
 flow-20   348d470  clean checkout, ECO on, to GDS    -0.077    -0.9      -0.015     266       0        59,951
+xform-1   dafb212  placed, repaired; bench groups    -0.220    -38.4     not run    not run   not run  59,908
 ========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to

@@ -36,22 +36,22 @@ on. The targets that a later run replaced are kept in the records.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.048 ns, TNS -0.57 ns | flow-19 |
+| Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.048 ns, TNS -0.57 ns; -0.220 ns and -38.4 ns with the engine of 32 multipliers | flow-19, xform-1 |
 | Core clock, SS, routed, sign-off | 0.952 ns, met | WNS -0.077 ns after the ECO stage (`u_xform.g_port_kind[0].kind[0]` to `request_address[0][6]`; sign-off's timing in a partial run); met at TT and FF. Whole sign-off, ECO stage off: -0.098 ns on 166 endpoints, TNS -4.7 ns | flow-20, flow-19 |
 | Hold, routed, sign-off | met at every corner | WNS -0.004 ns at SS, -0.009 at TT, -0.015 at FF after the ECO stage (partial run); -0.080, -0.058 and -0.043 ns without it | flow-20, flow-19 |
 | Core clock and hold after the ECO stage's repair (its own extraction, before its route) | met | setup -0.5 ps, hold +10.0 ps; after its route of every net -76.9 ps and -14.5 ps | flow-20 |
 | Core clock, SS, after the tree stages, global route | as above | WNS -0.100 ns, TNS -3.0 ns with free register leaves delayed; -0.111 ns and -3.4 ns with the cts-2 tree | flow-20, cts-2 |
 | Hold after the tree stages, global route | met | -15.1 ps (1,765 hold buffers in the tree's repair); -14.2 ps with 741 (cts-2) | flow-20, cts-2 |
 | Register clock, SS, `func` | 1.904 ns, met | setup met at SS (+0.352 ns on the `clk_reg` group); hold -0.080 ns on `scan_in[15]`, the chain input of `u_regs` | flow-19 |
-| 8x8 pair, longest interval | 192 cycles | 585 (mean 528) | flow-19 (bench-7 the same) |
-| 16x16 pair, longest interval | 768 cycles | 2,818 (mean 2,689.6) | flow-19 (bench-7 the same) |
-| 32x32 pair, longest interval | 3,072 cycles | 21,869 (mean 21,356) | flow-19 (bench-7 the same) |
+| 8x8 pair, longest interval | 192 cycles | 587 (mean 530); 585 before the engine of 32 multipliers | xform-1, flow-19 |
+| 16x16 pair, longest interval | 768 cycles | 2,193 (mean 2,064.6); 2,818 before | xform-1, flow-19 |
+| 32x32 pair, longest interval | 3,072 cycles | 14,057 (mean 13,544); 21,869 before | xform-1, flow-19 |
 | Testbench, 11 runs against the model | all pass | all pass; all 22 gate-level runs pass on the synthesized and the final netlist | flow-19 |
 | Line and branch coverage | 90% each | 99.97% and 99.79% | flow-19 |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | flow-19 |
-| Instances | about 50,000 (locked size bar 150,000) | 209,537 logic cells in the synthesized netlist, buffers and ties aside; 243,405 placed cells | flow-19 |
+| Instances | about 50,000 (locked size bar 150,000) | 227,915 logic cells in the synthesized netlist, buffers and ties aside; 209,537 and 243,405 placed cells before the engine of 32 multipliers | xform-1, flow-19 |
 | Macros | 22, 19,663 um2 | 22, 19,663 um2 | flow-19 |
-| Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.1% | flow-19 |
+| Utilization, cells and macros over core less keep-out | 52% at the floorplan | 54.5% with the engine of 32 multipliers; 52.1% before | xform-1, flow-19 |
 | Outline | 1.4:1, long side east-west | 412.40 x 294.57 um, 121,480 um2 (the die_area_um2 goal, met), 1.400, fixed since the freeze | flow-19 |
 | Keep-out, north-east corner | 14% of the outline, cells and M1 to M5 | 14.00% | flow-19 |
 | Power, workload run, TT | none set | 185.1 mW (macros 118.2, clock 23.3) | flow-19 |
@@ -104,11 +104,19 @@ on. The targets that a later run replaced are kept in the records.
   53.0% of the frozen outline, outside the plan's 52% by more than the
   floorplan check's point, so it is not in main.
 - The transform path still takes about 410 cycles of an 8x8 unit against
-  the 100 that the budget leaves it: sixteen passes on one engine of 16
-  multipliers need 256 cycles alone. Costing takes about 110 cycles
-  against the plan's 60, because the lanes' pipelines grew to meet the
-  clock. A 32x32 unit takes four feed passes.
-- The design is about 4.2 times the planned instance count. The lanes'
+  the 100 that the budget leaves it: its sixteen passes need 256 cycles
+  alone, since 8-point vectors fill only half of the engine's terms.
+  Costing takes about 110 cycles against the plan's 60, because the
+  lanes' pipelines grew to meet the clock. A 32x32 unit takes four feed
+  passes.
+- The transform engine of 32 multipliers (xform-1) took 18,378 cells more
+  than the engine of 16, so the frozen outline holds 54.5% at the
+  floorplan, outside the plan's 52% by more than the floorplan check's
+  point, and placement and repair of its first netlists miss the clock
+  by 183 to 220 ps (flow-19: 47.6 ps), in the engine and in unchanged
+  paths of `cmd_xform` beside it. The routed figures above are of the
+  RTL before it.
+- The design is about 4.6 times the planned instance count. The lanes'
   extra stages, ring copies and select copies, added to meet the clock,
   keep lane 0 at about 66,000 cells; lanes 1 and 2 are built for their
   candidates only.
