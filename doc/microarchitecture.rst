@@ -246,19 +246,19 @@ the first feed pass, and the second is stored while it runs.
 A pass is a stream of reads from the transpose macros. The four transform
 passes feed a single one-dimensional engine of 32 multipliers, four lanes
 of eight. A lane adds eight terms a cycle, each the sum or difference of
-two mirrored entries in a forward pass and one entry in an inverse pass,
-so the engine gives four results a cycle for vectors of 4, 8 and 16
-entries and two for 32. Vectors of 4 and 8 entries leave half of the
-terms empty. Each multiplier takes its coefficient as four radix-4 digits
-and forms each half of the product from two selected multiples of the
-operand. The results are written back one word a cycle. The engine's
-input buffer of 64 entries holds 64 / n vectors of n entries, so the reads
-run that many vectors ahead of the engine. A pass starts reading as soon as the
-results that it reads are written, without waiting for the pass before it
-to drain. Forward columns, readout and inverse rows wait for the whole pass
-that they read, inverse columns only for the columns written so far and
-reconstruction for the rows written so far. ``cmd_xform`` counts the
-engine's result words to know what has been written.
+two mirrored entries in a forward pass and one entry in an inverse pass, so
+the engine gives four results a cycle for vectors of 4, 8 and 16 entries
+and two for 32. Vectors of 4 and 8 entries leave half of the terms empty.
+Each multiplier takes its coefficient as four radix-4 digits and forms each
+half of the product from two selected multiples of the operand. The results
+are written back one word a cycle. The engine's input buffer of 64 entries
+holds 64 / n vectors of n entries, so the reads run that many vectors ahead
+of the engine. A pass starts reading as soon as the results that it reads
+are written, without waiting for the pass before it to drain. Forward
+columns, readout and inverse rows wait for the whole pass that they read,
+inverse columns only for the columns written so far and reconstruction for
+the rows written so far. ``cmd_xform`` counts the engine's result words to
+know what has been written.
 
 Units of up to 256 samples per plane run the Cb and Cr blocks of a
 candidate interleaved, so that the transpose latency of one plane is
@@ -290,11 +290,11 @@ samples per plane read their 16-entry columns and inverse rows the same
 way. Such a tile fills all four slots of the input buffer, so it is read
 only when the engine has started every vector in the buffer and will be
 ready within three cycles. In larger units that wait costs more than the
-tile saves, so they read 16-entry vectors one at a time. The readout also reads 4 x 4 tiles of
-levels, the left and right tile of each column pair of eight, and writes
-the four words of the pair in the following cycles. Each word of a read
-goes to its macro as soon as no result is written to that macro, and the
-read is complete when its last word has gone.
+tile saves, so they read 16-entry vectors one at a time. The readout also
+reads 4 x 4 tiles of levels, the left and right tile of each column pair of
+eight, and writes the four words of the pair in the following cycles. Each
+word of a read goes to its macro as soon as no result is written to that
+macro, and the read is complete when its last word has gone.
 
 The quantizer delays the forward column results by five cycles, so the
 engine starts a vector of another pass only five cycles after the last
