@@ -26,7 +26,7 @@ Runs
   ``signoff run signoff/blackbuck_cmd.toml --only size -D flow=build/flowx
   -j 1 --out build/signoff/size-x`` on dafb212's synthesized netlist.
   Commit bff2d39 differs from dafb212 only in the stage of the rounding
-  offset's decode. Its placement and repair had not ended when this record was written.
+  offset's decode. Its synthesis gives 225,400 logic cells (``--out build/signoff/size-x2``) and 36,450.6 um2 of cells at the floorplan (54.4%); its repair had not ended when this record was written, so its slack is not known.
 - The schedule rows of the specification come from the workload run of a
   Verilator build of the testbench that printed the unit's events, on
   commit dafb212 and on f903a2c.
