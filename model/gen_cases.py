@@ -58,10 +58,13 @@ CASES = {
                  content=["flat", "flat", "gradient", "flat"],
                  config=m.Config(32, 64, 1024, 0x33333333, 0x333),
                  goals=["tie", "tie", "tie", "any"]),
+    # units right of the unit before them, whose left entries change from row to row, have DM as DC
+    # and HOR among the best two, so lane 1 costs HOR on the chain and its cost reaches the decision
     "mixed": dict(seed=5001, ctus=[(20, 0)], partition="mixed", size_class=0,
                   content=["texture", "texture", "edges", "gradient"],
                   goals=["any", "dm_angular", "win:5", "any", "second", "any", "win:3", "second",
-                         "dm_angular", "win:8", "any", "second_cc"]),
+                         "dm_angular", "win:8", "any", "second_cc"],
+                  hor_goals=["hor:first", "hor:second"]),
     "short": dict(seed=6001, ctus=[(0, 0)], partition="short", size_class=0,
                   content=["gradient", "texture", "edges", "texture"],
                   config=m.Config(27, 48, 768, 0x55354431, 0x665),
@@ -285,6 +288,13 @@ def orig_variants(rng, goal, predictions, template, width, height):
             if round % 4 == 2:
                 yield natural_chroma(rng, template, width, height)
         return
+    if kind == "hor":
+        for round in range(120):
+            other = rng.choice([c for c in numbers if c != m.HOR])
+            weight = rng.randint(5, 7) if value == "first" else rng.randint(1, 4)
+            sigma = sigmas[round % len(sigmas)]
+            yield [noisy(rng, blend(a, b, weight), sigma) for a, b in zip(predictions[m.HOR], predictions[other])]
+        return
     if kind == "tie":
         for _ in range(12):
             value = rng.choice([0, 1023, rng.randint(0, 1023)])
@@ -403,6 +413,8 @@ def meets(goal, outcome, luma_mode):
         return outcome.winner == m.DM
     if kind == "tie":
         return tie_j1(outcome) and tie_j2(outcome)
+    if kind == "hor":
+        return (outcome.first if value == "first" else outcome.second) == m.HOR
     return True
 
 
@@ -487,6 +499,10 @@ def luma_mode_for(rng, goal):
         return rng.choice(ANGULAR)
     if goal.startswith("dm:"):
         return int(goal[3:])
+
+    # DM as DC leaves one of the two uncosted, and lane 1 then takes HOR in the first pass
+    if goal.startswith("hor:"):
+        return 0
     if rng.random() < 0.06:
         return rng.randint(35, 63)
     return rng.randint(0, 34)
@@ -527,6 +543,8 @@ def generate(name, case):
     wanted = set(SHAPES) if case["partition"] in ("random", "edges") else set()
     covered = set()
     above_units = 0
+    hor_units = 0
+    previous = None
     for ctu_index, (ctu_x, ctu_row) in enumerate(ctus):
         for quadrant in range(4):
             kind = case["content"][(4 * ctu_index + quadrant) % len(case["content"])]
@@ -555,6 +573,12 @@ def generate(name, case):
 
                 # goals fixed by position
                 goal = case.get("unit_goals", {}).get((ctu_index, x0, y0), goal)
+
+                # right of the unit before, the left entries change with it, so HOR is never costed ahead
+                if "hor_goals" in case and flags[0] and previous == (x0 - width, y0) \
+                        and left_rows_differ(picture, ctu_index, x0, y0, height):
+                    goal = case["hor_goals"][hor_units % len(case["hor_goals"])]
+                    hor_units += 1
 
                 # angular prediction from the far end of the above-right range
                 if "large_goal" in case and (width, height) == (32, 32):
@@ -590,12 +614,18 @@ def generate(name, case):
 
                 block.update(desc, outcome, unit_luma)
                 picture.reconstruct(ctu_index, x0, y0, outcome, template)
+                previous = (x0, y0)
                 words.append(desc.encode())
                 records.append(dict(desc=desc, goal=goal, met=met, outcome=outcome,
                                     flags=tuple(flags), shape=(width, height)))
             quadrants.append((luma, cb, cr))
         picture.sent.add((ctu_x, ctu_row))
     return config, quadrants, words, records
+
+
+def left_rows_differ(picture, ctu_index, x0, y0, height):
+    _, left = picture.stores(ctu_index, x0, y0)
+    return len(set(left[y0:y0 + height])) > 1
 
 
 def check_rings(name, desc, ring_set, expected):
@@ -660,7 +690,7 @@ def case_statistics(records):
     winner = Counter()
     stats = dict(first=first, second=second, winner=winner, second_won=0, dm_angular=0,
                  tie_j1=0, tie_j2=0, goals_met=0, shapes=Counter(), flags=Counter(), cycles=0,
-                 units=len(records), large_then_small=0, saturated=0, dm_dropped=0)
+                 units=len(records), large_then_small=0, saturated=0, dm_dropped=0, hor_goals=0, hor_met=0)
     for index, r in enumerate(records):
         o = r["outcome"]
         levels = o.candidates["best"][o.winner].levels
@@ -679,6 +709,9 @@ def case_statistics(records):
         stats["tie_j1"] += tie_j1(o)
         stats["tie_j2"] += tie_j2(o)
         stats["goals_met"] += r["met"]
+        if r["goal"].startswith("hor:"):
+            stats["hor_goals"] += 1
+            stats["hor_met"] += r["met"]
         stats["shapes"][r["shape"]] += 1
         stats["flags"][r["flags"]] += 1
         stats["cycles"] += unit_cycles(r["shape"])
@@ -732,6 +765,9 @@ def check_coverage(all_stats):
             problems.append("ties has no tie in J1 or in J2")
     if "mixed" in all_stats and not all_stats["mixed"]["large_then_small"]:
         problems.append("mixed: no 32x32 unit won by the second candidate is followed by an 8x8 unit")
+    for name, stats in all_stats.items():
+        if "hor_goals" in CASES[name] and (stats["hor_met"] == 0 or stats["hor_met"] < stats["hor_goals"]):
+            problems.append(f"{name}: HOR is kept with DM as DC in {stats['hor_met']} of {stats['hor_goals']} units")
     if problems:
         raise SystemExit("coverage check failed:\n  " + "\n  ".join(problems))
 

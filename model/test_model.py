@@ -142,6 +142,14 @@ def test_coverage_check_refuses_a_candidate_that_never_wins():
         gen_cases.check_coverage(stats)
 
 
+def test_coverage_check_refuses_an_unmet_hor_goal():
+    stats = {"mixed": dict(winner=Counter(range(11)), large_then_small=1, hor_goals=2, hor_met=2)}
+    gen_cases.check_coverage(stats)
+    stats["mixed"]["hor_met"] = 1
+    with pytest.raises(SystemExit):
+        gen_cases.check_coverage(stats)
+
+
 def test_ring_check_refuses_stores_that_differ_from_the_picture():
     desc = m.Descriptor(1, 1, 2, 2, 0, 0, 5, 1, 1, 0, 0, 0, 0)
     store = [(500, 510, 520)] * 64
