@@ -60,6 +60,9 @@ Plusargs                      Case                        What the run checks
 ``+test=mixed``               ``mixed``                   A 32 x 32 unit won by the second candidate followed
                                                           by dependent 8 x 8 units. Prints
                                                           ``mixed_mean_cycles`` and ``mixed_cycles``.
+                                                          Every unit right of the unit before it whose left
+                                                          entries change from row to row has luma mode 0
+                                                          and HOR first or second in ``J1`` (18 units).
 ============================  ==========================  =====================================================
 
 A throughput figure is the longest interval in ``clk`` cycles between
@@ -271,3 +274,20 @@ in cycles without a window, except at the start of a core reset in the
 reset runs, after which the reset itself loads every copy. The injection
 was seen to reach lane 1, since the same fault on element 64 fails the
 workload run.
+
+The mutant run of the look-ahead RTL (bench-8) left one more survivor,
+bit 1 of ``next_x`` inverted in the first test of lane 1's window order
+(``g_lane[1].u_lane.next_x[1]``, ``cmd_lane.sv`` line 258). It changes
+the order in which lane 1 steps through the windows for HOR, and with it
+HOR's cost. Lane 1 costs HOR only in the first pass of a unit in which
+DC or DM is not costed (see Schedule in the microarchitecture chapter).
+With the configurations of the cases that happens only when DM is DC,
+and no decision of the eleven runs depended on such a cost. The
+``mixed`` case now gives luma mode 0 and HOR first or second in ``J1``
+to 18 units. Each lies right of the unit before it, so its left entries
+change with that unit and HOR is not costed ahead, and its left entries
+differ from row to row, so a wrong window order changes the cost. With
+the fault in lane 1 of a copy of the RTL, the ``mixed`` run fails at its
+fourth decision (a 16 x 16 unit with HOR second), and six decisions had
+changed when it stopped at its twentieth error. Sign-off's mutant run of
+bench-9 catches the mutant in the ``mixed`` run.

@@ -61,6 +61,7 @@ flow-20    348d470  clean checkout, ECO on, to GDS    -0.077    -0.9      -0.015
 repair-9   09d4cc6  look-ahead costing, repaired      -0.038    -0.265    not run    not run   not run  57,141
 bench-8    355d224  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 repair-10  355d224  rank and mask registered          -0.172    -8.93     not run    not run   not run  57,280
+bench-9    ec24d3f  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to

@@ -48,7 +48,7 @@ on. The targets that a later run replaced are kept in the records.
 | 32x32 pair, longest interval | 3,072 cycles | 21,610 (mean 21,133.7); 21,869 (mean 21,356) before | bench-8, flow-19 |
 | Testbench, 11 runs against the model | all pass | all pass; all 22 gate-level runs pass on the synthesized and the final netlist | flow-19 |
 | Line and branch coverage | 90% each | 99.97% and 99.79% | flow-19 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | flow-19 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 with look-ahead costing; 28 of 30 and 18 of 20 before it | bench-9, flow-19 |
 | Instances | about 50,000 (locked size bar 150,000) | 209,537 logic cells in the synthesized netlist, buffers and ties aside; 243,405 placed cells | flow-19 |
 | Macros | 22, 19,663 um2 | 22, 19,663 um2 | flow-19 |
 | Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.1% | flow-19 |
