@@ -167,7 +167,10 @@ legalization of the new cells and a whole global route with the wires
 taken off; then, in a session of its own, every net is routed again on
 its guide, and the result is extracted and reported; on in main since
 flow-18, off in flow-16 and flow-19, which passed the routed database on),
-`final` (views and the merged GDS). `make signoff` rebuilds all of them and runs the project's own
+`eco-swap` (setup and hold repair on the ECO stage's extraction by
+changing cells to a faster or slower flavour of the same cell, which
+keeps every wire; it checks that nothing else changed), `final` (views
+and the merged GDS). `make signoff` rebuilds all of them and runs the project's own
 checks (scan shift simulation on the final netlist, four-state simulation,
 floorplan, grid share and SLVT share) beside every check of
 `signoff run signoff/blackbuck_cmd.toml`, which reads the build folder
