@@ -64,6 +64,7 @@ repair-10  355d224  rank and mask registered          -0.172    -8.93     not ru
 xform-1    dafb212  placed, repaired; bench groups    -0.220    -38.4     not run    not run   not run  59,908
 eco-8      348d470  ECO, changed nets only; stopped   -0.001    -0.0      +0.010     n/a       28,386   59,951
 bench-9    ec24d3f  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
+eco-9      b1fd734  flavour swaps, whole sign-off     -0.025    -0.03     -0.011     n/a       0        59,951
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -147,6 +148,14 @@ stage on, stopped as sign-off began; its slack is sign-off's timing in a
 partial run after the ECO stage, setup at SS and hold at FF, its overflow
 the count of its global route's congestion entries, its area the ECO
 stage's, and its DRC column the ECO stage's route count.
+
+xform-1 places and repairs a trial transform engine that is not in main;
+its slack is dafb212's repair. eco-8 runs the ECO stage on a copy of
+flow-20's routed database with only the changed nets routed again; its
+slack is the repair's before the route, which was stopped with the
+marker count given. eco-9 runs the flavour swap stage on flow-20's ECO
+database and a whole sign-off of the result; its slack is sign-off's,
+setup at SS and hold at FF, and its DRC column is sign-off's.
 
 flow-19 runs make signoff from a clean checkout of d5e0683 (ECO stage
 off); its slack is sign-off's, setup at SS and hold at FF, its overflow

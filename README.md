@@ -10,24 +10,21 @@ at the SS corner.
 
 ![Routed and filled layout with placement density, run flow-20](runs/flow-20.png)
 
-**Status: not signed off.** flow-20 rebuilt the design from a clean
-checkout with the ECO stage on and cts-1's tree (one buffer after each
-leaf of free registers), to GDS in 4 h 29 min. The ECO stage's repair on
-the routed wires' extraction reached setup -0.5 ps and hold +10.0 ps, but
-its route of every net took that back: sign-off's timing, run on the
-final database as a partial run of the timing and layout groups, reads
-setup -76.9 ps at SS (TT and FF meet), hold -4.2, -9.1 and -14.5 ps at
-SS, TT and FF, 218 pins over the slew limit at SS and none over
-capacitance (flow-20). Its function, logic, power, IR, DRC and LVS
-checks did not run on that database, since the whole sign-off would not
-have ended in the session. flow-19 (ECO stage off) is the last whole
-sign-off: OPEN, 22 checks pass (routing, DRC on the windows drawn, LVS,
-equivalence, structure, crossings, all 22 gate-level runs, power 185.1
-mW, IR drop 1.81%, coverage, mutants and the rest), and all that fails
-stands in `signoff/pending`. The tree stage now gives the clock gates
-`ICGx8DC` and the free leaves `BUFx8` (cts-2), which leaves one clock
-pin over the slew limit with placement parasitics against 1,351; it has
-not been routed.
+**Status: not signed off.** eco-9 is the last whole sign-off. It ran on
+flow-20's database (a clean-checkout build of 348d470 with the ECO stage
+on and cts-1's tree) after the new flavour swap stage, which repairs
+setup and hold by changing cells to a faster or slower flavour of the
+same cell and so keeps every wire. Sign-off reads OPEN: setup -24.6 ps
+at SS on two endpoints (flow-20: -76.9 ps on 53) and met at TT and FF,
+hold met at SS and -2.9 ps at TT and -10.7 ps at FF (flow-20: -4.2, -9.1
+and -14.5 ps), 216 pins over the slew limit at SS and none over
+capacitance. The function, logic and layout groups pass (bench,
+coverage, mutants, all 22 gate-level runs, equivalence, crossings, DRC
+on the windows drawn, LVS, power, IR drop and the rest), and all that
+fails stands in `signoff/pending`. Main's RTL now has look-ahead costing
+(repair-9: placed WNS -38.0 ps), which eco-9's database does not, and
+the tree stage gives the clock gates `ICGx8DC` and the free leaves
+`BUFx8` (cts-2); neither has been routed.
 
 Runs are described in `runs/`, one record each, with the commit they ran
 on. The targets that a later run replaced are kept in the records.
@@ -36,10 +33,10 @@ on. The targets that a later run replaced are kept in the records.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.048 ns, TNS -0.57 ns | flow-19 |
-| Core clock, SS, routed, sign-off | 0.952 ns, met | WNS -0.077 ns after the ECO stage (`u_xform.g_port_kind[0].kind[0]` to `request_address[0][6]`; sign-off's timing in a partial run); met at TT and FF. Whole sign-off, ECO stage off: -0.098 ns on 166 endpoints, TNS -4.7 ns | flow-20, flow-19 |
-| Hold, routed, sign-off | met at every corner | WNS -0.004 ns at SS, -0.009 at TT, -0.015 at FF after the ECO stage (partial run); -0.080, -0.058 and -0.043 ns without it | flow-20, flow-19 |
-| Core clock and hold after the ECO stage's repair (its own extraction, before its route) | met | setup -0.5 ps, hold +10.0 ps; after its route of every net -76.9 ps and -14.5 ps | flow-20 |
+| Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.038 ns, TNS -0.27 ns with look-ahead costing (main's RTL); -0.048 ns and -0.57 ns before it | repair-9, flow-19 |
+| Core clock, SS, routed, sign-off | 0.952 ns, met | WNS -0.025 ns on 2 endpoints after the flavour swap stage (`u_xform.pass_candidate` to `request_address[2][6]`, 140 ps of clock skew against it), met at TT and FF; -0.077 ns after the ECO stage alone, -0.098 ns with neither | eco-9, flow-20, flow-19 |
+| Hold, routed, sign-off | met at every corner | met at SS (+0.006 ns), -0.003 ns at TT and -0.011 ns at FF in both modes after the flavour swap stage; -0.004, -0.009 and -0.015 ns after the ECO stage alone | eco-9, flow-20 |
+| Core clock and hold after the ECO stage's repair (its own extraction, before its route) | met | setup -0.5 ps, hold +10.0 ps; after its route of every net -76.9 ps and -14.5 ps; after the flavour swaps -24.6 ps and -10.7 ps | flow-20, eco-9 |
 | Core clock, SS, after the tree stages, global route | as above | WNS -0.100 ns, TNS -3.0 ns with free register leaves delayed; -0.111 ns and -3.4 ns with the cts-2 tree | flow-20, cts-2 |
 | Hold after the tree stages, global route | met | -15.1 ps (1,765 hold buffers in the tree's repair); -14.2 ps with 741 (cts-2) | flow-20, cts-2 |
 | Register clock, SS, `func` | 1.904 ns, met | setup met at SS (+0.352 ns on the `clk_reg` group); hold -0.080 ns on `scan_in[15]`, the chain input of `u_regs` | flow-19 |
@@ -49,7 +46,7 @@ on. The targets that a later run replaced are kept in the records.
 | Testbench, 11 runs against the model | all pass | all pass; all 22 gate-level runs pass on the synthesized and the final netlist | flow-19 |
 | Line and branch coverage | 90% each | 99.97% and 99.79% | flow-19 |
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 with look-ahead costing; 28 of 30 and 18 of 20 before it | bench-9, flow-19 |
-| Instances | about 50,000 (locked size bar 150,000) | 209,537 logic cells in the synthesized netlist, buffers and ties aside; 243,405 placed cells | flow-19 |
+| Instances | about 50,000 (locked size bar 150,000) | 209,426 logic cells in the synthesized netlist, buffers and ties aside (209,537 before look-ahead costing); 243,405 placed cells | repair-9, flow-19 |
 | Macros | 22, 19,663 um2 | 22, 19,663 um2 | flow-19 |
 | Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.1% | flow-19 |
 | Outline | 1.4:1, long side east-west | 412.40 x 294.57 um, 121,480 um2 (the die_area_um2 goal, met), 1.400, fixed since the freeze | flow-19 |
@@ -57,7 +54,7 @@ on. The targets that a later run replaced are kept in the records.
 | Power, workload run, TT | none set | 185.1 mW (macros 118.2, clock 23.3) | flow-19 |
 | Static IR drop per rail | 2.5% | 1.76% on VDD and 1.81% on VSS from the plan's four feed points | flow-19 |
 | Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | flow-19 |
-| SLVT share | 32% of cells | 1.2% (3,070 of 250,153 cells) | flow-20 |
+| SLVT share | 32% of cells | 1.5% (3,678 of 250,153 cells) | eco-9 |
 | Scan | 16 chains, each in one clock domain, shift through every chain | 15 chains on `clk`, one of 171 flops on `clk_reg`, 171 to 3,089 flops; the shift simulation passes on the final netlist (3,189 cycles) | flow-19 |
 | Clock trees | built, balanced between `clk` and `clk_reg` | mean register arrival 515.3 ps (`clk`) and 581.7 ps (`clk_reg`) at SS; 5 of 861 port registers at SS more than 47.6 ps from the mean (73.7 ps); clock-pin slew at TT 98.9 ps against 60 | flow-19 |
 | Global route | no overflow | 266 congestion entries (cts-2's tree: 359) | flow-20, cts-2 |
@@ -69,27 +66,23 @@ on. The targets that a later run replaced are kept in the records.
 
 ## What is open
 
-- Setup at SS misses by 76.9 ps after the ECO stage (flow-20, sign-off's
-  timing), on `u_xform.g_port_kind[0].kind[0]` to `request_address[0][6]`:
-  an `AO32x1` drives 27.7 fF at 355 ps of slew, and the launch clock is
-  109.9 ps later than the capture clock. The ECO repair had reached -0.5
-  ps before its route of every net; with only the changed nets routed
-  again (`ECO_REROUTE=0`) its setup repair stops with GRT-0703 (eco-7, as
-  eco-2). flow-19 (ECO stage off) missed by 98.4 ps on 166 endpoints.
-- Hold misses by 4.2 ps at SS, 9.1 at TT and 14.5 at FF after the ECO
-  stage (flow-20), the worst on `cw_data` registers into the coefficient
-  SRAMs; 43 to 80 ps in flow-19, without it.
-- Electrical: 218 pins over the slew limit at SS, 27 at TT and 28 at FF,
-  none over capacitance, after the ECO stage (flow-20; flow-19: 1,863,
-  59, 26 and two over capacitance). The worst are the scan enable pins of
-  the copies of two clock gates (524 ps at SS), which the stage's report
-  before its repair did not list: each of those nets has 25 loads behind
-  one buffer that the repair inserted. 14 input ports meet logic with no
-  buffer; every output now has one (flow-19: 181 outputs without).
-- flow-20's sign-off was partial: routing, macros, clocks, sdc,
-  constrained and exceptions had not reported when the session ended,
-  and the function, logic, power, IR, DRC and LVS checks did not run on
-  its database.
+- Setup at SS misses by 24.6 ps on two endpoints after the flavour swap
+  stage (eco-9, sign-off's timing), `u_xform.pass_candidate` and
+  `pass_plane` to `request_address`: every cell on them is SL already, and
+  their gated launch clock arrives 140 ps after the capture clock. The ECO
+  repair reaches -0.5 ps, but its route of every net gives -76.9 ps
+  (flow-20), and a route of its changed nets alone did not converge
+  (eco-8: 28,386 markers after two passes).
+- Hold misses by 2.9 ps at TT and 10.7 ps at FF, in both modes, after
+  the flavour swap stage (eco-9): scan shift paths
+  with no cell between a register's `QN` and the next `SI`, and `cw_data`
+  registers into the coefficient SRAMs. It is met at SS.
+- Electrical: 216 pins over the slew limit at SS, 27 at TT and 28 at FF,
+  none over capacitance (eco-9, as flow-20). The worst are the scan enable
+  pins of the copies of two clock gates (524 ps at SS): each of those nets
+  has 25 loads over 66 x 74 um behind one `BUFx12f` that the ECO stage's
+  repair inserted, and a flavour swap cannot mend it. 14 input ports
+  meet logic with no buffer.
 - Clocks: clock-pin slew at TT reaches 98.9 ps against 60 at 1,239 of
   46,502 pins; five port registers at SS, two at TT and one at FF sit more
   than 47.6 ps from the mean arrival (flow-19). The tree stage now gives
@@ -110,6 +103,10 @@ on. The targets that a later run replaced are kept in the records.
   (three passes), because the lanes' pipelines grew to meet the clock. The
   first unit of a CTU is never costed ahead and takes about 122, which
   sets the longest 8x8 interval. A 32x32 unit takes four feed passes.
+  An engine of 32 multipliers (xform-1, not in main) took the 16x16 and
+  32x32 pairs to 2,193 and 14,057 cycles, but left the 8x8 pair at 587,
+  grew the design to 225,400 logic cells (54.4% of the frozen outline)
+  and missed the clock by 219.5 ps after placement.
 - The design is about 4.2 times the planned instance count. The lanes'
   extra stages, ring copies and select copies, added to meet the clock,
   keep lane 0 at about 66,000 cells; lanes 1 and 2 are built for their
