@@ -107,5 +107,27 @@ all 16 chains (3,189 cycles), the four-state simulation, the floorplan
 check on the final database with its bad inputs failing, grid share and
 SLVT share. No cell moved, so flow-20's layout picture stands for it.
 
+Sign-off's lines for the groups that had reported when this record was
+written, 2 h 53 min into the run::
+
+    PASS  bench        15 of 15 items passed, 339 s
+    PASS  equiv        6 of 6 items passed, 534 s
+    PASS  lvs          7 of 7 items passed, 2220 s
+    PASS  gatesim      22 of 22 items passed, 4388 s
+    PASS  mutants      2 of 2 items passed, 4919 s
+    PASS  drc          3 of 3 items passed, 5653 s
+    OPEN  rtl          3 of 6 items passed, 5690 s
+    PASS  power        4 of 4 items passed, 5816 s
+    PASS  ir           2 of 2 items passed, 7902 s
+    OPEN  electrical   6 of 13 items passed, 9220 s
+    OPEN  slack        31 of 36 items passed, 9252 s
+    PASS  corners      11 of 11 items passed, 9252 s
+
+Its audit of the ``func`` mode's constraints at SS had run for 15 minutes
+then, and the clocks, routing, sdc, constrained and exceptions items had
+not reported; the run was stopped at the end of the session, so this run
+has no verdict line and its figures were not written to
+``runs/signoff.csv``.
+
 The stage's consistency checks (connectivity, places and outlines) did
 not fail in this run and were not run on a bad input.

@@ -10,18 +10,21 @@ at the SS corner.
 
 ![Routed and filled layout with placement density, run flow-20](runs/flow-20.png)
 
-**Status: not signed off.** eco-9 is the last whole sign-off. It ran on
+**Status: not signed off.** eco-9 is the last sign-off run of every check. It ran on
 flow-20's database (a clean-checkout build of 348d470 with the ECO stage
 on and cts-1's tree) after the new flavour swap stage, which repairs
 setup and hold by changing cells to a faster or slower flavour of the
-same cell and so keeps every wire. Sign-off reads OPEN: setup -24.6 ps
+same cell and so keeps every wire. Its clocks, routing, sdc, constrained
+and exceptions items had not reported when the session ended, so it has
+no verdict line; the rest reads OPEN: setup -24.6 ps
 at SS on two endpoints (flow-20: -76.9 ps on 53) and met at TT and FF,
 hold met at SS and -2.9 ps at TT and -10.7 ps at FF (flow-20: -4.2, -9.1
 and -14.5 ps), 216 pins over the slew limit at SS and none over
 capacitance. The function, logic and layout groups pass (bench,
 coverage, mutants, all 22 gate-level runs, equivalence, crossings, DRC
 on the windows drawn, LVS, power, IR drop and the rest), and all that
-fails stands in `signoff/pending`. Main's RTL now has look-ahead costing
+fails stands in `signoff/pending`. flow-19 (ECO stage off) is the last
+run with a verdict line, OPEN. Main's RTL now has look-ahead costing
 (repair-9: placed WNS -38.0 ps), which eco-9's database does not, and
 the tree stage gives the clock gates `ICGx8DC` and the free leaves
 `BUFx8` (cts-2); neither has been routed.
