@@ -21,7 +21,7 @@ export TMPDIR := /tmp
 export PYTHONDONTWRITEBYTECODE := 1
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all platform synth floorplan macros pins pdn place repair cts grt route eco eco-swap final check-floorplan check-floorplan-bad \
+.PHONY: all platform synth floorplan macros pins pdn place repair cts grt route eco eco-swap final handoff check-floorplan check-floorplan-bad \
 	ir-estimate scan scan-cases signoff check-final signoff-full signoff-validate signoff-bench signoff-early model-check xprop clock-pin-slew ci clean FORCE
 
 all: place
@@ -184,6 +184,34 @@ $(FLOW)/final.gds: $(FLOW)/final.odb
 	! grep -E "^\[ERROR" $(LOGS)/13_gds.log
 
 final: $(FLOW)/final.gds
+
+# hand-off views for the chip: GDS, netlist, abstract, parasitics, constraints by mode and
+# timing models by corner, each model in a session of its own
+HANDOFF := $(FLOW)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .v .lef .spef _func.sdc _shift.sdc _slow.lib _fast.lib)
+
+$(HANDOFF)/handoff.sum: $(FLOW)/final.gds FORCE
+	mkdir -p $(HANDOFF)
+	$(STAMP) flow/handoff.tcl flow/extract.tcl flow/common.tcl $(FLOW)/final.odb $(FLOW)/final.gds constraints/func.sdc constraints/shift.sdc
+
+$(HANDOFF)/$(DESIGN_NAME).spef: $(HANDOFF)/handoff.sum
+	cp $(FLOW)/final.gds $(HANDOFF)/$(DESIGN_NAME).gds
+	cp $(FLOW)/final.v $(HANDOFF)/$(DESIGN_NAME).v
+	HANDOFF_VIEW=layout $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/14_handoff_layout.log
+	test -s $(HANDOFF)/$(DESIGN_NAME).lef
+	test -s $@
+
+$(HANDOFF)/$(DESIGN_NAME).gds $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME).lef: $(HANDOFF)/$(DESIGN_NAME).spef
+
+$(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(HANDOFF)/$(DESIGN_NAME).spef
+	HANDOFF_VIEW=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/14_handoff_$*.log
+	test -s $@
+
+$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF)/$(DESIGN_NAME).spef
+	HANDOFF_VIEW=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/14_handoff_$*.log
+	test -s $@
+
+handoff: $(HANDOFF_VIEWS)
 
 # scan shift through every chain of the final netlist, in the order that the clock tree stage gave them
 scan: $(FLOW)/final.odb

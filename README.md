@@ -170,7 +170,12 @@ flow-18, off in flow-16 and flow-19, which passed the routed database on),
 `eco-swap` (setup and hold repair on the ECO stage's extraction by
 changing cells to a faster or slower flavour of the same cell, which
 keeps every wire; it checks that nothing else changed), `final` (views
-and the merged GDS). `make signoff` rebuilds all of them and runs the project's own
+and the merged GDS), `handoff` (the views for the chip in
+`FLOW_DIR/handoff`: GDS, netlist, abstract LEF, the routed wires'
+SPEF, the `func` and `shift` constraints with every port budget written
+as a number, and Liberty timing models at SS and FF, each corner in a
+session of its own so that the fast model cannot take the slow corner's
+clock arrivals). `make signoff` rebuilds all of them and runs the project's own
 checks (scan shift simulation on the final netlist, four-state simulation,
 floorplan, grid share and SLVT share) beside every check of
 `signoff run signoff/blackbuck_cmd.toml`, which reads the build folder
