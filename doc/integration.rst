@@ -4,7 +4,11 @@ Integration notes
 Blackbuck-CMD is delivered to chip integration as a hard block,
 ``blackbuck_cmd``, of 412.398 x 294.570 um on the seven-layer ASAP7 stack (M1 to
 M7). The hand-off contains its GDS, LEF, Liberty, netlist, SPEF and the
-constraints of both modes. The block routes on M1 to M7 across its whole
+constraints of both modes, which ``make handoff`` writes into the
+build folder's ``handoff`` directory. The Liberty models cover the
+``func`` mode at SS and at FF and leave out the port driver, and the
+written constraints give each port budget against the clock pin of a
+register at the mean clock arrival. The block routes on M1 to M7 across its whole
 outline, and the chip routes nothing over it. The one exception is the
 keep-out at the north-east corner (154.332 x 110.160 um), which the block leaves
 free of cells and of M1 to M5 for the chip's process monitor. The block's
