@@ -48,7 +48,7 @@ set nets_before [net_state $block]
 # each round takes the paths under the margin and changes every cell on them that can go one
 # flavour the asked way: setup to faster (R to L, L to SL), hold to slower (SL to L, L to R).
 # A hold swap is taken only where the cell's output has SWAP_HOLD_SETUP_SLACK_PS of setup slack.
-# Registers, clock gates and macros keep their masters. repair_timing -sequence vt_swap would do
+# Clock gates and macros keep their masters, and registers change only for hold. repair_timing -sequence vt_swap would do
 # the setup part, but its swap stopped the session with a segmentation fault in the global
 # router's callback (GlobalRouter::addDirtyNet, eco-9), where replace_cell does not
 proc flavour_of {master direction} {
@@ -80,7 +80,10 @@ proc swap_round {block path_delay margin direction setup_floor} {
   foreach pin [dict values $pins] {
     set inst [get_cells -of_objects $pin]
     set master [[sta::sta_to_db_inst $inst] getMaster]
-    if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} continue
+    if {[$master isBlock] || [regexp {^(DHL|DLL|ICG)} [$master getName]]} continue
+    # a register goes slower only for hold: a scan shift path with no cell between one
+    # register's QN and the next one's SI has nothing else to swap (eco-9: 50 endpoints left)
+    if {[regexp {^(SDF|DFF)} [$master getName]] && $direction eq "faster"} continue
     set swapped [flavour_of [$master getName] $direction]
     if {$swapped eq "" || [get_lib_cells -quiet */$swapped] eq ""} continue
     lappend candidates [list $inst $pin $swapped]

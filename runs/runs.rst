@@ -65,6 +65,7 @@ xform-1    dafb212  placed, repaired; bench groups    -0.220    -38.4     not ru
 eco-8      348d470  ECO, changed nets only; stopped   -0.001    -0.0      +0.010     n/a       28,386   59,951
 bench-9    ec24d3f  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 eco-9      b1fd734  flavour swaps, whole sign-off     -0.025    -0.03     -0.011     n/a       0        59,951
+eco-10     f2c0bb0  flavour swaps with registers      -0.025    n/a       -0.002     n/a       n/a      59,951
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -155,7 +156,9 @@ flow-20's routed database with only the changed nets routed again; its
 slack is the repair's before the route, which was stopped with the
 marker count given. eco-9 runs the flavour swap stage on flow-20's ECO
 database and a whole sign-off of the result; its slack is sign-off's,
-setup at SS and hold at FF, and its DRC column is sign-off's.
+setup at SS and hold at FF, and its DRC column is sign-off's. eco-10
+runs the swap stage with registers allowed to go slower on eco-9's input;
+its slack is the stage's own extraction.
 
 flow-19 runs make signoff from a clean checkout of d5e0683 (ECO stage
 off); its slack is sign-off's, setup at SS and hold at FF, its overflow
