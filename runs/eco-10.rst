@@ -5,7 +5,7 @@ eco-9 left 50 hold endpoints under the swap stage's 5 ps margin at FF,
 with the worst at -10.7 ps, on scan shift paths where one register's
 ``QN`` drives the next register's ``SI`` with no cell between. The stage
 kept every register's master, so these paths had nothing to swap. From
-commit f2c0bb0 on, a register may change to a slower flavour for hold,
+commit d8bedca on, a register may change to a slower flavour for hold,
 under the same rule as any other cell: its output must keep
 ``SWAP_HOLD_SETUP_SLACK_PS`` (60 ps) of setup slack afterwards. Registers
 still never go faster.

@@ -65,7 +65,7 @@ xform-1    dafb212  placed, repaired; bench groups    -0.220    -38.4     not ru
 eco-8      348d470  ECO, changed nets only; stopped   -0.001    -0.0      +0.010     n/a       28,386   59,951
 bench-9    ec24d3f  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 eco-9      b1fd734  flavour swaps, whole sign-off     -0.025    -0.03     -0.011     n/a       0        59,951
-eco-10     f2c0bb0  flavour swaps with registers      -0.025    n/a       -0.002     n/a       n/a      59,951
+eco-10     d8bedca  flavour swaps with registers      -0.025    n/a       -0.002     n/a       n/a      59,951
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
