@@ -65,6 +65,7 @@ on. The targets that a later run replaced are kept in the records.
 | DRC, LVS | clean | no judged DRC marker on the 252 windows of 1,260 that sign-off draws; LVS by tracing, 0 shorts and 0 opens | flow-19 |
 | RTL freeze | declared, coverage in CI | RTL of 57dd776 (freeze-1); changed after it for the clock-gate enables and the unit count (bench-7) and for the coefficient stream's queue (flow-12) | freeze-1, bench-7, flow-12 |
 | No shape on M8, M9 or their vias | none | the stack has no such layers | flow-19 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all eight written by `make handoff` on flow-20's database in 20 min; not read back into a chip-level run | handoff-1 |
 | `make signoff` from a clean checkout | runs end to end | ran end to end in one make, 4 h 43 min (ECO stage off, flow-19); with the ECO stage, 4 h 29 min to GDS, then stopped as sign-off began (flow-20) | flow-19, flow-20 |
 
 ## What is open
