@@ -110,8 +110,10 @@ module tb_neighbor;
       height = 4 << header[3:2];
 
       // gather
-      gather_start = 1'b1;
+      // the descriptor stands a cycle ahead of gather_start, as cmd_ctrl drives it
       gather_desc = header[31:0];
+      @(negedge clk);
+      gather_start = 1'b1;
       @(negedge clk);
       gather_start = 1'b0;
       wait_cycles = 0;
