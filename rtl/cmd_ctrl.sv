@@ -379,7 +379,7 @@ module cmd_ctrl #(
   // cmd_rank is cleared for it, and never while a commit waits, which would
   // discard it
   assign ahead_go = state == WAIT && edge_pending && !edge_done && !ahead_done && have_next && set_full[current_set]
-                    && !next_desc.first_in_ctu && |ahead_candidates && feed_results == '0 && !commit_pending;
+                    && |ahead_candidates && feed_results == '0 && !commit_pending;
 
   // marks the cycle in which the first costing pass's pass_start is high
   logic round_one_start;

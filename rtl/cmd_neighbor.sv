@@ -109,6 +109,29 @@ module cmd_neighbor (
   logic [3:0] left_pad_group;
   logic [2:0] last_cycle;
 
+  // CTU switch
+  // the first unit of a CTU may be gathered ahead, while the unit before it
+  // is still in transform; its gather then writes the whole top store back
+  // and loads the new above row into every group but those of the unit in
+  // transform (the owed groups), whose bottom row is still to come, and the
+  // unit's own gather writes back and reloads the owed groups alone
+  logic        edge_wait;
+  logic [15:0] owed_groups;
+  logic [2:0]  owed_first;
+  logic [2:0]  owed_last;
+  logic        start_fixing;
+  logic        start_switching;
+  logic [2:0]  start_span_first;
+  logic [2:0]  span_first;
+  logic [2:0]  span_last;
+  logic [15:0] write_groups;
+  logic [15:0] load_groups;
+  logic [7:0]  load_pending;
+
+  assign start_fixing = |owed_groups;
+  assign start_switching = start_desc.first_in_ctu && !start_fixing;
+  assign start_span_first = start_fixing ? owed_first : 3'd0;
+
   function automatic logic [3:0] pad_group(logic [4:0] limit, logic [3:0] groups);
     logic [4:0] twice;
     twice = {groups, 1'b0};
@@ -156,7 +179,7 @@ module cmd_neighbor (
       left_present <= start_desc.avail_left;
       top_pad_group <= pad_group(start_top_limit, log2_groups(start_desc.log2w));
       left_pad_group <= pad_group(start_left_limit, log2_groups(start_desc.log2h));
-      if (start_desc.first_in_ctu) begin
+      if (start_switching) begin
         ctu_x <= start_desc.ctu_x;
         previous_ctu_x <= ctu_x;
         has_previous <= 1'b1;
@@ -181,24 +204,28 @@ module cmd_neighbor (
     next_count = count + 1'b1;
     case (state)
       IDLE: begin
-        next_count = '0;
+        next_count = {1'b0, start_span_first};
         if (gather_start) begin
           next_state = BUILD;
-          if (start_desc.first_in_ctu) begin
+          if (start_fixing) begin
+            next_state = WRITEBACK;
+          end else if (start_switching) begin
             next_state = has_previous ? WRITEBACK : LOAD;
           end
         end
       end
+      // the last write leaves in the first load cycle
       WRITEBACK: begin
-        if (count == 4'd8) begin
+        if (count[2:0] == span_last) begin
           next_state = LOAD;
-          next_count = '0;
+          next_count = {1'b0, span_first};
         end
       end
+      // a load word that met an edge write is read again
       LOAD: begin
-        if (count == 4'd9) begin
-          next_state = BUILD;
-          next_count = '0;
+        if (count == {1'b0, span_last} + 4'd2) begin
+          next_state = |load_pending ? LOAD : BUILD;
+          next_count = |load_pending ? {1'b0, span_first} : 4'd0;
         end
       end
       default: begin
@@ -277,7 +304,7 @@ module cmd_neighbor (
   always_comb begin
     case (state)
       IDLE: begin
-        next_top_group = start_desc.first_in_ctu && has_previous ? 4'd0 : start_column;
+        next_top_group = start_fixing || start_switching && has_previous ? {start_span_first, 1'b0} : start_column;
         next_left_group = start_row;
       end
       WRITEBACK: begin
@@ -452,7 +479,7 @@ module cmd_neighbor (
       top_group_write[g] = 1'b0;
       left_group_write[g] = 1'b0;
       if (state == WRITEBACK) begin
-        top_group_write[g] = count <= 4'd7 && g < 2;
+        top_group_write[g] = g < 2;
       end
       if (state == BUILD) begin
         top_group_write[g] = top_pad ? 5'(g) >= top_limit
@@ -558,27 +585,34 @@ module cmd_neighbor (
   // above-row buffers
   // the buffers are used only at a CTU start: the previous CTU's bottom row
   // leaves through the top window into ring groups 0 and 1, eight columns a
-  // cycle, and the new above row comes back into the top store
+  // cycle, and the new above row comes back into the top store; bank b of a
+  // word holds a column pair of group 2a + b / 2, so each bank has its own
+  // enable for writing back single groups
   logic [63:0] above_read [4];
-  logic        above_enable;
+  logic [3:0]  above_enable;
   logic        above_write;
   logic [7:0]  above_address;
+  logic        load_request;
+
+  assign load_request = state == LOAD && count <= {1'b0, span_last} && load_pending[count[2:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      above_enable <= 1'b0;
+      above_enable <= '0;
       above_write <= 1'b0;
       above_address <= '0;
     end else begin
-      above_enable <= 1'b0;
+      above_enable <= '0;
       above_write <= 1'b0;
-      if (state == WRITEBACK && count <= 4'd7) begin
-        above_enable <= 1'b1;
+      if (state == WRITEBACK) begin
+        for (int b = 0; b < 4; b++) begin
+          above_enable[b] <= write_groups[{count[2:0], 1'(b / 2)}];
+        end
         above_write <= 1'b1;
         above_address <= {previous_ctu_x, count[2:0]};
       end
-      if (state == LOAD && count <= 4'd7) begin
-        above_enable <= 1'b1;
+      if (load_request) begin
+        above_enable <= '1;
         above_address <= {ctu_x, count[2:0]};
       end
     end
@@ -587,7 +621,7 @@ module cmd_neighbor (
   for (genvar b = 0; b < 4; b++) begin : g_above
     cmd_sram_256x64 u_sram (
       .clk        (clk),
-      .enable     (above_enable),
+      .enable     (above_enable[b]),
       .write      (above_write),
       .address    (above_address),
       .write_data ({4'b0, ring_top[b / 2][2 * (b % 2) + 1], ring_top[b / 2][2 * (b % 2)]}),
@@ -837,18 +871,98 @@ module cmd_neighbor (
     end
   end
 
-  // above-row loads
-  // read data arrives two cycles after the request is registered
-  logic       loading;
-  logic [7:0] load_word;
+  // CTU switch bookkeeping
+  // the unit in transform's edges are pending from its capture pass until
+  // edge_done, and a gather in that time is a look-ahead
+  logic [15:0] edge_groups;
+  logic [3:0]  edge_end;
 
-  assign loading = state == LOAD && count >= 4'd1 && count <= 4'd8;
+  assign edge_end = 4'(edge_column + log2_groups(edge_log2w) - 1'b1);
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      edge_groups[g] = 4'(g) >= edge_column && 4'(g) <= edge_end;
+    end
+  end
+
+  function automatic logic [7:0] group_words(logic [15:0] groups);
+    for (int a = 0; a < 8; a++) begin
+      group_words[a] = groups[2 * a] || groups[2 * a + 1];
+    end
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      load_word <= '0;
+      edge_wait <= 1'b0;
+      owed_groups <= '0;
+      owed_first <= '0;
+      owed_last <= '0;
+      span_first <= '0;
+      span_last <= '0;
+      write_groups <= '0;
+      load_groups <= '0;
+      load_pending <= '0;
     end else begin
-      load_word <= loading ? 8'd1 << 3'(count - 1'b1) : 8'd0;
+      if (edge_done) begin
+        edge_wait <= 1'b0;
+      end
+      if (bc_valid && bc_first && capture_enable) begin
+        edge_wait <= 1'b1;
+      end
+      if (loading) begin
+        load_pending[read_address] <= 1'b0;
+      end
+      if (gather_start && state == IDLE) begin
+        if (start_fixing) begin
+          owed_groups <= '0;
+          span_first <= owed_first;
+          span_last <= owed_last;
+          write_groups <= owed_groups;
+          load_groups <= owed_groups;
+          load_pending <= group_words(owed_groups);
+        end else if (start_switching) begin
+          span_first <= '0;
+          span_last <= 3'd7;
+          write_groups <= '1;
+          load_groups <= '1;
+          load_pending <= '1;
+          if (edge_wait) begin
+            owed_groups <= edge_groups;
+            owed_first <= edge_column[3:1];
+            owed_last <= edge_end[3:1];
+            load_groups <= ~edge_groups;
+            load_pending <= group_words(~edge_groups);
+          end
+        end
+      end
+    end
+  end
+
+  // above-row loads
+  // read data arrives two cycles after the request is registered; an edge,
+  // commit or capture write of the top store in that cycle needs the store's
+  // write slots, so the load word gives way and is read again
+  logic        read_valid;
+  logic [2:0]  read_address;
+  logic        top_busy;
+  logic        loading;
+  logic [15:0] load_group;
+
+  assign top_busy = rc_bottom && !rc_q_second || capture_bottom
+                 || fetching && {1'b0, fetch_copy[4]} < top_groups;
+  assign loading = read_valid && !top_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_address <= '0;
+      load_group <= '0;
+    end else begin
+      read_valid <= load_request;
+      read_address <= count[2:0];
+      for (int g = 0; g < 16; g++) begin
+        load_group[g] <= loading && read_address == 3'(g / 2) && load_groups[g];
+      end
     end
   end
 
@@ -909,9 +1023,9 @@ module cmd_neighbor (
 
   always_comb begin
     for (int e = 0; e < 64; e++) begin
-      top_write_cb[e] = load_word[e / 8] || commit_top_group[e / 4] || edge_top_cb && edge_top_group[e / 4];
-      top_write_cr[e] = load_word[e / 8] || commit_top_group[e / 4] || edge_top_cr && edge_top_group[e / 4];
-      top_write_t[e] = load_word[e / 8]
+      top_write_cb[e] = load_group[e / 4] || commit_top_group[e / 4] || edge_top_cb && edge_top_group[e / 4];
+      top_write_cr[e] = load_group[e / 4] || commit_top_group[e / 4] || edge_top_cr && edge_top_group[e / 4];
+      top_write_t[e] = load_group[e / 4]
                     || capture_top && capture_top_group[e / 4] && capture_top_half == 1'((e % 4) / 2);
     end
   end

@@ -62,7 +62,7 @@ def box(desc):
 
 def ahead_candidates(previous, desc, listed):
     """Candidates of desc whose references the unit previous does not write."""
-    if previous is None or desc >> 28 & 1:
+    if previous is None:
         return []
     left_flag, above_flag = desc >> 23 & 1, desc >> 24 & 1
     unit_column, unit_row, unit_width, unit_height = box(previous)
@@ -135,7 +135,7 @@ def main():
         assert len(passes) == 4
         # DM and DC always stay for the chain, whose first pass captures the luma edges
         ahead = [c for c in ahead_candidates(previous, desc, costed) if c > 1]
-        if ahead_all and previous is not None and not desc >> 28 & 1:
+        if ahead_all and previous is not None:
             ahead = [c for c in costed if c > 1]
         ahead_passes = rounds(ahead, model_lanes, first_round=False)
         rest = rounds([c for c in costed if c not in ahead], model_lanes)

@@ -195,6 +195,12 @@ module tb_cmd_ctrl;
   bit edge_waiting = 0;
   bit in_unit = 0;
 
+  // cmd_ctrl decides a look-ahead in the cycle before its gather_start, so a
+  // gather_start in the cycle of edge_done still belongs to a look-ahead
+  logic ahead_gather;
+
+  assign ahead_gather = gather_start && (edge_waiting || edge_done);
+
   always @(posedge clk) begin
     if (gather_start) begin
       in_unit <= 1;
@@ -217,7 +223,7 @@ module tb_cmd_ctrl;
   int ahead_round = 0;
 
   always @(posedge clk) begin
-    if (gather_start && edge_waiting) begin
+    if (ahead_gather) begin
       if (early_gather_desc != unit_descs[unit + 1] || gather_desc != unit_descs[unit + 1]) begin
         fail("look-ahead gather with the wrong descriptor");
       end
@@ -237,7 +243,7 @@ module tb_cmd_ctrl;
       in_ahead = 1;
       ahead_round = 0;
     end
-    if (gather_start && !edge_waiting) begin
+    if (gather_start && !ahead_gather) begin
       if (early_gather_desc != unit_descs[unit + 1]) begin
         fail("descriptor not standing a cycle before the gather");
       end
@@ -460,7 +466,7 @@ module tb_cmd_ctrl;
   bit waited;
 
   always @(posedge clk) begin
-    if (gather_start && !edge_waiting) begin
+    if (gather_start && !ahead_gather) begin
       t_gather = cycle;
       pass_count = 0;
       waited = cycle > previous_edge + 2;

@@ -183,6 +183,28 @@ def build(seed):
     return units, words, expected
 
 
+# sides of a look-ahead ring that the unit in transform leaves unchanged, by
+# cmd_ctrl's rule: the unit writes the top store at its columns and the left
+# store at its rows, and the queued unit reads 2W columns and 2H rows, in
+# groups of four; an absent side copies the other side's first entry
+def unchanged_sides(unit, queued):
+    def place(desc):
+        column = (desc >> 10 & 1) << 3 | desc >> 4 & 7
+        row = (desc >> 11 & 1) << 3 | desc >> 7 & 7
+        return column, row, 1 << (desc & 3), 1 << (desc >> 2 & 3)
+    unit_column, unit_row, unit_width, unit_height = place(unit)
+    column, row, width, height = place(queued)
+    avail_left = queued >> 23 & 1
+    avail_above = queued >> 24 & 1
+    columns = column < unit_column + unit_width and unit_column < column + 2 * width
+    rows = row < unit_row + unit_height and unit_row < row + 2 * height
+    first_column = unit_column <= column < unit_column + unit_width
+    first_row = unit_row <= row < unit_row + unit_height
+    above = columns if avail_above else avail_left and first_row
+    left = rows if avail_left else avail_above and first_column
+    return not above, not left
+
+
 def ring_vectors(ring):
     vectors = []
     for plane in range(3):
@@ -211,11 +233,14 @@ def main():
 
     errors = []
     gathers = []
+    aheads = []
     edges = []
     for line in open(arguments.directory / "rings.log"):
         fields = line.split()
         if fields[0] == "G":
             gathers.append((int(fields[1], 16), int(fields[2]), [int(f, 16) for f in fields[3:6]]))
+        elif fields[0] == "A":
+            aheads.append((len(gathers), int(fields[1], 16), int(fields[2]), [int(f, 16) for f in fields[3:6]]))
         elif fields[0] == "E":
             edges.append((int(fields[1], 16), int(fields[2])))
     if len(gathers) != units:
@@ -232,6 +257,26 @@ def main():
                     if a != b:
                         errors.append(f"unit {number} desc {desc:08x} {PLANES[plane]} R[{k}] is {a}, expected {b}")
                         break
+    ahead_latency = {}
+    sides_checked = 0
+    for number, desc, cycles, vectors in aheads:
+        if number >= len(gathers) or number >= len(expected):
+            errors.append(f"look-ahead of unit {number} has no unit")
+            continue
+        size = (4 << (desc & 3), 4 << ((desc >> 2) & 3), bool(desc >> 28 & 1))
+        ahead_latency.setdefault(size, set()).add(cycles)
+        above, left = unchanged_sides(gathers[number - 1][0], desc)
+        indices = [k for k in range(-64, 65)
+                   if k > 0 and above or k < 0 and left or k == 0 and above and left]
+        sides_checked += above + left
+        for plane, (got, wanted) in enumerate(zip(vectors, ring_vectors(expected[number]))):
+            for k in indices:
+                a = got >> (10 * (k + 64)) & 1023
+                b = wanted >> (10 * (k + 64)) & 1023
+                if a != b:
+                    errors.append(f"look-ahead of unit {number} desc {desc:08x} {PLANES[plane]} R[{k}] is {a}, "
+                                  f"expected {b}")
+                    break
     combinations = set()
     beyond = 0
     for desc, _, _ in gathers:
@@ -249,11 +294,17 @@ def main():
         edge_latency.setdefault(key, set()).add(cycles)
     for error in errors[:12]:
         print("error:", error)
+    switches = sum(1 for _, desc, _, _ in aheads if desc >> 28 & 1)
+    print(f"neighbor_check: {len(aheads)} look-ahead gathers ({switches} at a CTU start, "
+          f"{sides_checked} unchanged sides checked)")
     print(f"neighbor_check: {len(gathers)} rings checked, {len(errors)} errors, "
           f"{len(combinations)} of 16 availability combinations, {beyond} extended ranges cut at the CTU edge")
     for (width, height, first), cycles in sorted(latency.items()):
         kind = "CTU start" if first else "in CTU"
         print(f"  gather {width}x{height} {kind}: {min(cycles)} to {max(cycles)} cycles")
+    for (width, height, first), cycles in sorted(ahead_latency.items()):
+        kind = "CTU start" if first else "in CTU"
+        print(f"  look-ahead gather {width}x{height} {kind}: {min(cycles)} to {max(cycles)} cycles")
     for (width, height, second), cycles in sorted(edge_latency.items()):
         print(f"  edge update {width}x{height} candidate {2 if second else 1}: {min(cycles)} to {max(cycles)} cycles")
     return 1 if errors else 0

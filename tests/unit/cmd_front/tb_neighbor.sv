@@ -85,6 +85,26 @@ module tb_neighbor;
   int          height;
   int          wait_cycles;
 
+  // look-ahead gathers
+  // the next unit is gathered while this one's edges are still to come, as
+  // cmd_ctrl does during a transform; edge_seen holds edge_done up to the
+  // cycle before, because cmd_ctrl registers its start decision
+  logic [32:0] next_header;
+  logic        ahead;
+  int          ahead_delay;
+  int          ahead_cycles;
+  logic        edge_seen = 1'b0;
+  int          load_retries = 0;
+
+  always @(posedge clk) begin
+    if (edge_done) begin
+      edge_seen <= 1'b1;
+    end
+    if (u_neighbor.read_valid && u_neighbor.top_busy) begin
+      load_retries <= load_retries + 1;
+    end
+  end
+
   // inputs change on the falling edge, so the design samples them cleanly
   initial begin
     int handle;
@@ -148,51 +168,82 @@ module tb_neighbor;
       capture_enable = 1'b0;
       repeat (1 + $urandom % 4) @(negedge clk);
 
-      // reconstruction of both candidates
-      for (int candidate = 0; candidate < 2; candidate++) begin
-        for (int plane = 0; plane < 2; plane++) begin
-          for (int y = 0; y < height; y++) begin
-            for (int x = 0; x < width; x += 4) begin
-              rc_valid = 1'b1;
-              rc_second = 1'(candidate);
-              rc_plane = 1'(plane);
-              rc_x = 5'(x);
-              rc_y = 5'(y);
-              rc_data = commands[pointer];
-              pointer++;
+      // reconstruction of both candidates, beside a look-ahead gather of the
+      // next unit at a random cycle before edge_done; every first unit of a
+      // CTU is gathered ahead
+      next_header = commands[pointer + width * height][32:0];
+      ahead = unit + 1 < units && (next_header[28] || $urandom % 2 == 0);
+      ahead_delay = $urandom % (width * height + 24);
+      edge_seen = 1'b0;
+      fork
+        begin
+          if (ahead) begin
+            repeat (ahead_delay) @(negedge clk);
+            if (!edge_seen) begin
+              gather_desc = next_header[31:0];
               @(negedge clk);
-              if ($urandom % 4 == 0) begin
-                rc_valid = 1'b0;
-                rc_data = 40'hbad_bad_bad0;
+              gather_start = 1'b1;
+              @(negedge clk);
+              gather_start = 1'b0;
+              ahead_cycles = 0;
+              while (!gather_done) begin
                 @(negedge clk);
+                ahead_cycles++;
+                if (ahead_cycles > 200) begin
+                  $fatal(1, "no gather_done for the look-ahead of unit %0d", unit + 1);
+                end
               end
+              $fwrite(log_file, "A %h %0d %h %h %h\n", next_header[31:0], ahead_cycles + 1, ring_cb, ring_cr, ring_t);
             end
           end
         end
-      end
-      rc_valid = 1'b0;
-      rc_data = 40'hbad_bad_bad0;
+        begin
+          for (int candidate = 0; candidate < 2; candidate++) begin
+            for (int plane = 0; plane < 2; plane++) begin
+              for (int y = 0; y < height; y++) begin
+                for (int x = 0; x < width; x += 4) begin
+                  rc_valid = 1'b1;
+                  rc_second = 1'(candidate);
+                  rc_plane = 1'(plane);
+                  rc_x = 5'(x);
+                  rc_y = 5'(y);
+                  rc_data = commands[pointer];
+                  pointer++;
+                  @(negedge clk);
+                  if ($urandom % 4 == 0) begin
+                    rc_valid = 1'b0;
+                    rc_data = 40'hbad_bad_bad0;
+                    @(negedge clk);
+                  end
+                end
+              end
+            end
+          end
+          rc_valid = 1'b0;
+          rc_data = 40'hbad_bad_bad0;
 
-      // decision
-      win_valid = 1'b1;
-      win_second = header[32];
-      @(negedge clk);
-      win_valid = 1'b0;
-      wait_cycles = 0;
-      while (!edge_done) begin
-        @(negedge clk);
-        wait_cycles++;
-        if (wait_cycles > 100) begin
-          $fatal(1, "no edge_done for unit %0d", unit);
+          // decision
+          win_valid = 1'b1;
+          win_second = header[32];
+          @(negedge clk);
+          win_valid = 1'b0;
+          wait_cycles = 0;
+          while (!edge_done) begin
+            @(negedge clk);
+            wait_cycles++;
+            if (wait_cycles > 100) begin
+              $fatal(1, "no edge_done for unit %0d", unit);
+            end
+          end
+          $fwrite(log_file, "E %h %0d\n", header, wait_cycles + 1);
         end
-      end
-      $fwrite(log_file, "E %h %0d\n", header, wait_cycles + 1);
+      join
     end
     if (pointer != word_count) begin
       $fatal(1, "used %0d command words of %0d", pointer, word_count);
     end
     $fclose(log_file);
-    $display("tb_neighbor: %0d units", units);
+    $display("tb_neighbor: %0d units, %0d load words read again", units, load_retries);
     $finish;
   end
 
