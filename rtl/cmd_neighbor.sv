@@ -113,12 +113,19 @@ module cmd_neighbor (
   // the first unit of a CTU may be gathered ahead, while the unit before it
   // is still in transform; its gather then writes the whole top store back
   // and loads the new above row into every group but those of the unit in
-  // transform (the owed groups), whose bottom row is still to come, and the
-  // unit's own gather writes back and reloads the owed groups alone
+  // transform (the owed groups), whose bottom row is still to come, and a
+  // later gather writes back and reloads the owed groups alone; the unit's
+  // own gather does so only if the unit reads or writes them, and otherwise
+  // leaves them to the next gather, which is mostly a look-ahead and never
+  // a CTU's first, because a CTU holds a unit in each quadrant
   logic        edge_wait;
+  logic        switched_ahead;
+  logic        owed;
   logic [15:0] owed_groups;
   logic [2:0]  owed_first;
   logic [2:0]  owed_last;
+  logic        owed_reached;
+  logic [4:0]  start_reach;
   logic        start_fixing;
   logic        start_switching;
   logic [2:0]  start_span_first;
@@ -128,8 +135,12 @@ module cmd_neighbor (
   logic [15:0] load_groups;
   logic [7:0]  load_pending;
 
-  assign start_fixing = |owed_groups;
-  assign start_switching = start_desc.first_in_ctu && !start_fixing;
+  // the unit's own columns and the above entries that it reads, decided at
+  // the look-ahead for the unit's own gather
+  assign start_reach = start_top_limit > {1'b0, log2_groups(start_desc.log2w)} ? start_top_limit
+                                                                              : {1'b0, log2_groups(start_desc.log2w)};
+  assign start_fixing = owed && !(switched_ahead && !owed_reached);
+  assign start_switching = start_desc.first_in_ctu && !switched_ahead;
   assign start_span_first = start_fixing ? owed_first : 3'd0;
 
   function automatic logic [3:0] pad_group(logic [4:0] limit, logic [3:0] groups);
@@ -159,9 +170,6 @@ module cmd_neighbor (
       log2h <= '0;
       column <= '0;
       row <= '0;
-      ctu_x <= '0;
-      previous_ctu_x <= '0;
-      has_previous <= 1'b0;
       top_limit <= '0;
       left_limit <= '0;
       top_present <= 1'b0;
@@ -179,11 +187,6 @@ module cmd_neighbor (
       left_present <= start_desc.avail_left;
       top_pad_group <= pad_group(start_top_limit, log2_groups(start_desc.log2w));
       left_pad_group <= pad_group(start_left_limit, log2_groups(start_desc.log2h));
-      if (start_switching) begin
-        ctu_x <= start_desc.ctu_x;
-        previous_ctu_x <= ctu_x;
-        has_previous <= 1'b1;
-      end
     end
   end
 
@@ -894,14 +897,20 @@ module cmd_neighbor (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       edge_wait <= 1'b0;
+      switched_ahead <= 1'b0;
+      owed <= 1'b0;
       owed_groups <= '0;
       owed_first <= '0;
       owed_last <= '0;
+      owed_reached <= 1'b0;
       span_first <= '0;
       span_last <= '0;
       write_groups <= '0;
       load_groups <= '0;
       load_pending <= '0;
+      ctu_x <= '0;
+      previous_ctu_x <= '0;
+      has_previous <= 1'b0;
     end else begin
       if (edge_done) begin
         edge_wait <= 1'b0;
@@ -912,24 +921,33 @@ module cmd_neighbor (
       if (loading) begin
         load_pending[read_address] <= 1'b0;
       end
+
+      // a gather with owed groups writes them back and loads them first
       if (gather_start && state == IDLE) begin
+        switched_ahead <= 1'b0;
         if (start_fixing) begin
-          owed_groups <= '0;
+          owed <= 1'b0;
           span_first <= owed_first;
           span_last <= owed_last;
           write_groups <= owed_groups;
           load_groups <= owed_groups;
           load_pending <= group_words(owed_groups);
         end else if (start_switching) begin
+          ctu_x <= start_desc.ctu_x;
+          previous_ctu_x <= ctu_x;
+          has_previous <= 1'b1;
           span_first <= '0;
           span_last <= 3'd7;
           write_groups <= '1;
           load_groups <= '1;
           load_pending <= '1;
           if (edge_wait) begin
+            switched_ahead <= 1'b1;
+            owed <= 1'b1;
             owed_groups <= edge_groups;
             owed_first <= edge_column[3:1];
             owed_last <= edge_end[3:1];
+            owed_reached <= {1'b0, edge_column} < 5'(start_column + start_reach) && start_column <= edge_end;
             load_groups <= ~edge_groups;
             load_pending <= group_words(~edge_groups);
           end

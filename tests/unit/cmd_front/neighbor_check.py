@@ -134,7 +134,16 @@ def build(seed):
                 qx = 32 * (quadrant & 1)
                 qy = 32 * (quadrant >> 1)
                 leaves = []
-                partition(rng, qx, qy, 32, 32, leaves)
+                # below the first row, a CTU that follows another in its row opens
+                # with a 32-wide unit with every neighbour, whose above-right range
+                # reaches the columns that the unit before it still has to write
+                # when it is gathered ahead
+                wide_first = quadrant == 0 and ctu_row > 0 and ctu_x > 0
+                if wide_first:
+                    leaves.append((qx, qy, 32, 16))
+                    partition(rng, qx, qy + 16, 32, 16, leaves)
+                else:
+                    partition(rng, qx, qy, 32, 32, leaves)
                 for index, (x0, y0, width, height) in enumerate(leaves):
                     px = ctu_x0 + x0
                     py = ctu_y0 + y0
@@ -148,7 +157,7 @@ def build(seed):
                     below_left = below_left and y0 + height < 64
                     flags = [left, above, above_right, below_left]
                     for i in range(4):
-                        if rng.random() < 0.2:
+                        if rng.random() < 0.2 and not (wide_first and index == 0):
                             flags[i] = False
                     desc = (log2(width // 4) | (log2(height // 4) << 2) | (((x0 % 32) // 4) << 4)
                             | (((y0 % 32) // 4) << 7) | (quadrant << 10) | (ctu_x << 12)
