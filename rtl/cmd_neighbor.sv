@@ -874,6 +874,34 @@ module cmd_neighbor (
     end
   end
 
+  // above-row loads
+  // read data arrives two cycles after the request is registered; an edge,
+  // commit or capture write of the top store in that cycle needs the store's
+  // write slots, so the load word gives way and is read again
+  logic        read_valid;
+  logic [2:0]  read_address;
+  logic        top_busy;
+  logic        loading;
+  logic [15:0] load_group;
+
+  assign top_busy = rc_bottom && !rc_q_second || capture_bottom
+                 || fetching && {1'b0, fetch_copy[4]} < top_groups;
+  assign loading = read_valid && !top_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_address <= '0;
+      load_group <= '0;
+    end else begin
+      read_valid <= load_request;
+      read_address <= count[2:0];
+      for (int g = 0; g < 16; g++) begin
+        load_group[g] <= loading && read_address == 3'(g / 2) && load_groups[g];
+      end
+    end
+  end
+
   // CTU switch bookkeeping
   // the unit in transform's edges are pending from its capture pass until
   // edge_done, and a gather in that time is a look-ahead
@@ -952,34 +980,6 @@ module cmd_neighbor (
             load_pending <= group_words(~edge_groups);
           end
         end
-      end
-    end
-  end
-
-  // above-row loads
-  // read data arrives two cycles after the request is registered; an edge,
-  // commit or capture write of the top store in that cycle needs the store's
-  // write slots, so the load word gives way and is read again
-  logic        read_valid;
-  logic [2:0]  read_address;
-  logic        top_busy;
-  logic        loading;
-  logic [15:0] load_group;
-
-  assign top_busy = rc_bottom && !rc_q_second || capture_bottom
-                 || fetching && {1'b0, fetch_copy[4]} < top_groups;
-  assign loading = read_valid && !top_busy;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_address <= '0;
-      load_group <= '0;
-    end else begin
-      read_valid <= load_request;
-      read_address <= count[2:0];
-      for (int g = 0; g < 16; g++) begin
-        load_group[g] <= loading && read_address == 3'(g / 2) && load_groups[g];
       end
     end
   end
