@@ -92,7 +92,6 @@ module tb_neighbor;
   logic [32:0] next_header;
   logic        ahead;
   int          ahead_delay;
-  int          ahead_cycles;
   logic        edge_seen = 1'b0;
   int          load_retries = 0;
 
@@ -104,6 +103,26 @@ module tb_neighbor;
       load_retries <= load_retries + 1;
     end
   end
+
+  // one gather, logged with its rings; the descriptor stands a cycle ahead
+  // of gather_start, as cmd_ctrl drives it
+  task automatic gather(input logic [31:0] desc, input string kind, input int unit);
+    int cycles;
+    gather_desc = desc;
+    @(negedge clk);
+    gather_start = 1'b1;
+    @(negedge clk);
+    gather_start = 1'b0;
+    cycles = 0;
+    while (!gather_done) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > 200) begin
+        $fatal(1, "no gather_done for unit %0d", unit);
+      end
+    end
+    $fwrite(log_file, "%s %h %0d %h %h %h\n", kind, desc, cycles + 1, ring_cb, ring_cr, ring_t);
+  endtask
 
   // inputs change on the falling edge, so the design samples them cleanly
   initial begin
@@ -129,22 +148,7 @@ module tb_neighbor;
       width = 4 << header[1:0];
       height = 4 << header[3:2];
 
-      // gather
-      // the descriptor stands a cycle ahead of gather_start, as cmd_ctrl drives it
-      gather_desc = header[31:0];
-      @(negedge clk);
-      gather_start = 1'b1;
-      @(negedge clk);
-      gather_start = 1'b0;
-      wait_cycles = 0;
-      while (!gather_done) begin
-        @(negedge clk);
-        wait_cycles++;
-        if (wait_cycles > 100) begin
-          $fatal(1, "no gather_done for unit %0d", unit);
-        end
-      end
-      $fwrite(log_file, "G %h %0d %h %h %h\n", header[31:0], wait_cycles + 1, ring_cb, ring_cr, ring_t);
+      gather(header[31:0], "G", unit);
 
       // first pass with capture
       repeat ($urandom % 3) @(negedge clk);
@@ -180,20 +184,7 @@ module tb_neighbor;
           if (ahead) begin
             repeat (ahead_delay) @(negedge clk);
             if (!edge_seen) begin
-              gather_desc = next_header[31:0];
-              @(negedge clk);
-              gather_start = 1'b1;
-              @(negedge clk);
-              gather_start = 1'b0;
-              ahead_cycles = 0;
-              while (!gather_done) begin
-                @(negedge clk);
-                ahead_cycles++;
-                if (ahead_cycles > 200) begin
-                  $fatal(1, "no gather_done for the look-ahead of unit %0d", unit + 1);
-                end
-              end
-              $fwrite(log_file, "A %h %0d %h %h %h\n", next_header[31:0], ahead_cycles + 1, ring_cb, ring_cr, ring_t);
+              gather(next_header[31:0], "A", unit + 1);
             end
           end
         end
