@@ -25,15 +25,19 @@ that covers it. A run marked planned does not exist yet.
        only by the broadcast (the west writes only the other set) and the
        transform path holds its own copy. Look-ahead costing of the next
        unit's candidates with references outside the unit in transform,
-       which leaves at most eight candidates (three passes) on the chain;
-       the first unit of a CTU is costed whole. The chain estimate is
-       about 174 cycles.
+       which leaves at most eight candidates (three passes) on the chain,
+       the first unit of a CTU included, whose look-ahead gather keeps the
+       top store's columns of the unit in transform for a later write-back.
+       The chain estimate is about 174 cycles.
      - ``+test=workload``, figures ``pair8_cycles``, ``pair16_cycles`` and
        ``pair32_cycles``, measured at 1,282, 3,730 and 22,463 cycles in run
        bench-1, at 581, 2,814 and 21,853 in run bench-2 and, with the
-       look-ahead, at 574, 2,751 and 21,610 in run bench-8, so the budgets are
-       still missed (open item); the look-ahead's choice of candidates is
-       checked by the unit testbench of ``cmd_ctrl``
+       look-ahead, at 574, 2,751 and 21,610 in run bench-8 and, with the
+       first unit of a CTU costed ahead, at 538, 2,751 and 21,610 in run
+       bench-10, so the budgets are still missed (open item); the
+       look-ahead's choice of candidates is checked by the unit testbench
+       of ``cmd_ctrl``, and its rings, at CTU starts too, by that of
+       ``cmd_neighbor``
    * - DR-2
      - Loops of 188 and 196 cycles average 192, yet every unit with an
        angular DM breaks the limit.

@@ -81,33 +81,49 @@ waits only for the broadcast and, with a cross-component candidate, for
 
 A pass of ``N`` samples per plane takes ``N / 4`` cycles, one window a
 cycle, and the next pass starts one cycle after the last window has been
-read. The chain of an 8 x 8 unit that lies to the right of the unit before
-it, in the workload run of the testbench (run bench-8), in cycles after the
-previous unit's ``edge_done``:
+read. The chain of two 8 x 8 units of the workload run of the testbench
+(run bench-10), in cycles after the previous unit's ``edge_done``: one
+that lies to the right of the unit before it, and the first unit of the
+second CTU, which touches no side of the unit before it:
 
-=====================================  =====
-Step                                   Cycle
-=====================================  =====
-``gather_start``                       1
-``gather_done``                        4
-first costing pass starts              5
-``model_done``                         20
-passes 2 and 3 start                   22, 39
-last ``satd_valid``                    80
-``unit_start`` and first feed pass     86
-second feed pass                       103
-``win_valid``                          498
-``edge_done``                          499
-=====================================  =====
+=====================================  ============  =============
+Step                                   Right of the  First unit of
+                                       unit before   a CTU
+=====================================  ============  =============
+``gather_start``                       1             1
+``gather_done``                        4             4
+first costing pass starts              5             5
+``model_done``                         20            20
+passes 2 and 3 start                   22, 39        none
+last ``satd_valid``                    80            46
+``unit_start`` and first feed pass     86            52
+second feed pass                       103           69
+``win_valid``                          498           464
+``edge_done``                          499           468
+=====================================  ============  =============
 
+``edge_done`` follows ``win_valid`` by one cycle when the first candidate
+wins and by four when the second wins, as it did for this first unit.
 Costing takes 86 cycles of the chain, against about 60 in the plan,
 because the lanes' pipelines grew to meet the clock, and a result comes 41
-cycles after its pass starts. Without the look-ahead the same unit takes
-four passes and 103 cycles, and the first unit of a CTU, whose gather
-writes the previous CTU's bottom row back and loads the new above row, 122.
-That unit sets the longest 8 x 8 interval of the run (574 cycles), while
-the others decide about 500 cycles apart. The transform path takes about 410 cycles against the 100 that
-the 192-cycle budget leaves it. Its sixteen transform passes alone keep
+cycles after its pass starts. Without the look-ahead the unit to the right
+takes four passes and 103 cycles. A unit whose references reach no column
+or row of the unit before it, the first unit of a CTU among them, keeps
+only DM and DC for the chain and reaches ``unit_start`` after 52 cycles.
+Before the first unit of a CTU was costed ahead, its gather wrote the
+previous CTU's bottom row back and loaded the new above row on the chain
+(``gather_done`` at 23) and it took four passes, so ``unit_start`` came
+after 122 cycles and set the longest 8 x 8 interval of the run (574
+cycles, run bench-8). The 16 x 16 and 32 x 32 first units now reach
+``unit_start`` after 101 and 808 cycles, against 315 and 1,084.
+
+Units now decide 499 cycles apart, or 464 after a unit that touches no
+side of the one before. The longest 8 x 8 interval between ``dec``
+transfers is 538 cycles (run bench-10), because ``cmd_xform`` pushes the
+decision of a unit that the second candidate wins only after copying that
+candidate's samples into the CTU buffer, 42 cycles after ``win_valid``
+against 3 for a first-candidate win. The transform path takes about 410
+cycles against the 100 that the 192-cycle budget leaves it. Its sixteen transform passes alone keep
 the one engine of 16 multipliers busy for 256 cycles in an 8 x 8 unit,
 and the reconstruction and readout add reads that the four transpose
 macros cannot fully overlap with them.
@@ -147,8 +163,11 @@ and TS2_T costed ahead when it has ``avail_above``, and one below it HOR,
 TS_L and TS2_L when it has ``avail_left``. A unit whose references reach
 none of the columns and rows of the unit in transform has every candidate
 but DM and DC costed ahead.
-A unit with ``first_in_ctu`` is never costed ahead, because its gather
-writes the top store back to the above-row buffers and reloads it.
+The first unit of a CTU follows the same rule. Its look-ahead gather
+moves the top store to the new CTU but keeps the old entries at the
+columns of the unit in transform, which that unit still writes (see
+References), so the rule's columns are those of the top store as it
+stands.
 
 The look-ahead starts when the sequencer waits for ``edge_done``, the
 descriptor is queued, its bank set is full, lane 0 has reported its feed
@@ -230,10 +249,29 @@ left store carries over into the next CTU as its left column. The above-row
 buffers (four ``cmd_sram_256x64``) hold the bottom row of every CTU of the
 row above: picture column ``c`` is in bank ``(c >> 1) & 3`` at address
 ``c >> 3``, with column ``c`` (even) in bits 29:0 and ``c + 1`` in bits
-59:30, each as Cb, Cr and luma template from the lowest bits. A unit with
-``first_in_ctu`` makes ``cmd_neighbor`` write the previous CTU's bottom row
-back to the buffers and load the new CTU's above row before
-``gather_done``.
+59:30, each as Cb, Cr and luma template from the lowest bits. The first
+gather of a unit with ``first_in_ctu`` makes ``cmd_neighbor`` write the
+previous CTU's bottom row back to the buffers and load the new CTU's above
+row before ``gather_done``, eight columns a cycle, through ring groups 0
+and 1 on the way out. Each bank has its own enable, so a single group of
+four columns can be written back.
+
+When that gather is a look-ahead, the unit in transform has still to write
+its bottom row. ``cmd_neighbor`` takes a gather as a look-ahead when it
+comes between a unit's capture pass and its ``edge_done``. The gather then
+writes the whole store back, and loads the new row into every group but
+those of the unit in transform, the owed groups, which keep the previous
+CTU's entries and take that unit's edge update as usual. A later gather
+writes the owed groups back and loads them from the new CTU's row before
+it builds the rings. The unit's own gather does this only if its columns
+or its above range (``W``, and up to ``2W`` with the above-right range)
+reach an owed group, and otherwise leaves the owed groups to the next
+gather, mostly the next unit's look-ahead. That gather is never the first
+of a CTU, because a CTU holds a unit in each quadrant. A load word reaches
+the store two cycles after its read, and if an edge, commit or capture
+write of the top store falls in that cycle, the load word gives way and is
+read again after the others, because both writes use the store's write
+slots.
 
 The rings ``ring_cb``, ``ring_cr`` and ``ring_t`` hold entry ``k``
 (-64 to 64) in the 10-bit field ``k + 64``. They are built by the

@@ -65,10 +65,13 @@ Reconstruction, SSE, winner compare and edge write     4       174
 
 The model derivation (16 cycles) runs alongside pass 1. Without the
 look-ahead the chain would take a fourth pass and about 190 cycles. The
-first unit of a CTU is not costed ahead, because its gather writes the top
-store back to the above-row buffers and reloads it, and its chain takes
-four passes. Two lanes would need six passes and about 222 cycles for an
-8 x 8 pair, which is why the block has three. The bench's workload run
+first unit of a CTU is costed ahead like the others. Its look-ahead gather
+loads the new CTU's above row into the top store except at the columns of
+the unit in transform, which a later gather writes back and loads once
+that unit's edges are in. Its references reach no column or row of the
+last unit of the CTU before, so its chain keeps only DM and DC. Two lanes
+would need six passes and about 222 cycles for an 8 x 8 pair, which is why
+the block has three. The bench's workload run
 measures the three figures, and they replace these estimates.
 
 Clocking

@@ -43,9 +43,9 @@ on. The targets that a later run replaced are kept in the records.
 | Core clock, SS, after the tree stages, global route | as above | WNS -0.100 ns, TNS -3.0 ns with free register leaves delayed; -0.111 ns and -3.4 ns with the cts-2 tree | flow-20, cts-2 |
 | Hold after the tree stages, global route | met | -15.1 ps (1,765 hold buffers in the tree's repair); -14.2 ps with 741 (cts-2) | flow-20, cts-2 |
 | Register clock, SS, `func` | 1.904 ns, met | setup met at SS (+0.352 ns on the `clk_reg` group); hold -0.080 ns on `scan_in[15]`, the chain input of `u_regs` | flow-19 |
-| 8x8 pair, longest interval | 192 cycles | 574 (mean 496.4) with look-ahead costing; 585 (mean 528) before it | bench-8, flow-19 |
-| 16x16 pair, longest interval | 768 cycles | 2,751 (mean 2,617.3); 2,818 (mean 2,689.6) before | bench-8, flow-19 |
-| 32x32 pair, longest interval | 3,072 cycles | 21,610 (mean 21,133.7); 21,869 (mean 21,356) before | bench-8, flow-19 |
+| 8x8 pair, longest interval | 192 cycles | 538 (mean 495.9) with the first unit of a CTU costed ahead; 574 (mean 496.4) with look-ahead costing of the others; 585 (mean 528) before it | bench-10, bench-8, flow-19 |
+| 16x16 pair, longest interval | 768 cycles | 2,751 (mean 2,610.4); 2,751 (mean 2,617.3) and 2,818 (mean 2,689.6) before | bench-10, bench-8, flow-19 |
+| 32x32 pair, longest interval | 3,072 cycles | 21,610 (mean 21,094.3); 21,610 (mean 21,133.7) and 21,869 (mean 21,356) before | bench-10, bench-8, flow-19 |
 | Testbench, 11 runs against the model | all pass | all pass; all 22 gate-level runs pass on the synthesized and the final netlist | flow-19 |
 | Line and branch coverage | 90% each | 99.97% and 99.79% | flow-19 |
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 with look-ahead costing; 28 of 30 and 18 of 20 before it | bench-9, flow-19 |
@@ -104,8 +104,12 @@ on. The targets that a later run replaced are kept in the records.
   multipliers need 256 cycles alone. Costing takes 86 cycles of the
   chain against the plan's 60 when part of the unit was costed ahead
   (three passes), because the lanes' pipelines grew to meet the clock. The
-  first unit of a CTU is never costed ahead and takes about 122, which
-  sets the longest 8x8 interval. A 32x32 unit takes four feed passes.
+  first unit of a CTU is now costed ahead like the others and takes 52
+  cycles of costing (122 before, bench-10). The longest 8x8 interval, 538
+  cycles, follows units won by the second candidate, whose decision
+  `cmd_xform` pushes only after copying that candidate's samples into the
+  CTU buffer, 42 cycles after `win_valid`. A 32x32 unit takes four feed
+  passes.
   An engine of 32 multipliers (xform-1, not in main) took the 16x16 and
   32x32 pairs to 2,193 and 14,057 cycles, but left the 8x8 pair at 587,
   grew the design to 225,400 logic cells (54.4% of the frozen outline)
