@@ -117,16 +117,16 @@ after 122 cycles and set the longest 8 x 8 interval of the run (574
 cycles, run bench-8). The 16 x 16 and 32 x 32 first units now reach
 ``unit_start`` after 101 and 808 cycles, against 315 and 1,084.
 
-Units now decide 499 cycles apart, or 464 after a unit that touches no
+Units now decide 499 cycles apart, or 464 for a unit that touches no
 side of the one before. The longest 8 x 8 interval between ``dec``
 transfers is 538 cycles (run bench-10), because ``cmd_xform`` pushes the
 decision of a unit that the second candidate wins only after copying that
 candidate's samples into the CTU buffer, 42 cycles after ``win_valid``
 against 3 for a first-candidate win. The transform path takes about 410
-cycles against the 100 that the 192-cycle budget leaves it. Its sixteen transform passes alone keep
-the one engine of 16 multipliers busy for 256 cycles in an 8 x 8 unit,
-and the reconstruction and readout add reads that the four transpose
-macros cannot fully overlap with them.
+cycles against the 100 that the 192-cycle budget leaves it. Its sixteen
+transform passes alone keep the one engine of 16 multipliers busy for 256
+cycles in an 8 x 8 unit, and the reconstruction and readout add reads
+that the four transpose macros cannot fully overlap with them.
 
 Look-ahead
 ----------

@@ -65,6 +65,8 @@ xform-1    dafb212  placed, repaired; bench groups    -0.220    -38.4     not ru
 eco-8      348d470  ECO, changed nets only; stopped   -0.001    -0.0      +0.010     n/a       28,386   59,951
 bench-9    ec24d3f  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 eco-9      b1fd734  flavour swaps, whole sign-off     -0.025    -0.03     -0.011     n/a       0        59,951
+repair-11  5af0fad  CTU's first unit ahead, repaired  -0.035    -0.303    not run    not run   not run  57,154
+bench-10   caaedb6  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -163,6 +165,7 @@ the count of entries in its global route's congestion report, its area
 the global route's, and its DRC column the router's count.
 
 repair-9 and repair-10 place and repair the look-ahead costing RTL in
-fresh build folders with three threads. repair-10 adds two registers to
+fresh build folders with three threads, and so does repair-11 with the
+first unit of a CTU costed ahead. repair-10 adds two registers to
 repair-9's RTL, and its placement puts a ``cmd_xform`` register far from
 its logic, so the RTL of repair-9 is kept.

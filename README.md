@@ -24,8 +24,9 @@ capacitance. The function, logic and layout groups pass (bench,
 coverage, mutants, all 22 gate-level runs, equivalence, crossings, DRC
 on the windows drawn, LVS, power, IR drop and the rest), and all that
 fails stands in `signoff/pending`. flow-19 (ECO stage off) is the last
-run with a verdict line, OPEN. Main's RTL now has look-ahead costing
-(repair-9: placed WNS -38.0 ps), which eco-9's database does not, and
+run with a verdict line, OPEN. Main's RTL now has look-ahead costing,
+the first unit of a CTU included (repair-11: placed WNS -35.2 ps;
+repair-9 without that unit: -38.0 ps), which eco-9's database does not, and
 the tree stage gives the clock gates `ICGx8DC` and the free leaves
 `BUFx8` (cts-2); neither has been routed.
 
@@ -36,7 +37,7 @@ on. The targets that a later run replaced are kept in the records.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.038 ns, TNS -0.27 ns with look-ahead costing (main's RTL); -0.048 ns and -0.57 ns before it | repair-9, flow-19 |
+| Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.035 ns, TNS -0.30 ns with look-ahead costing of every unit (main's RTL); -0.038 ns and -0.27 ns without the first unit of a CTU; -0.048 ns and -0.57 ns before look-ahead costing | repair-11, repair-9, flow-19 |
 | Core clock, SS, routed, sign-off | 0.952 ns, met | WNS -0.025 ns on 2 endpoints after the flavour swap stage (`u_xform.pass_candidate` to `request_address[2][6]`, 140 ps of clock skew against it), met at TT and FF; -0.077 ns after the ECO stage alone, -0.098 ns with neither | eco-9, flow-20, flow-19 |
 | Hold, routed, sign-off | met at every corner | met at SS (+0.006 ns), -0.003 ns at TT and -0.011 ns at FF in both modes after the flavour swap stage; -0.004, -0.009 and -0.015 ns after the ECO stage alone | eco-9, flow-20 |
 | Core clock and hold after the ECO stage's repair (its own extraction, before its route) | met | setup -0.5 ps, hold +10.0 ps; after its route of every net -76.9 ps and -14.5 ps; after the flavour swaps -24.6 ps and -10.7 ps | flow-20, eco-9 |
@@ -49,7 +50,7 @@ on. The targets that a later run replaced are kept in the records.
 | Testbench, 11 runs against the model | all pass | all pass; all 22 gate-level runs pass on the synthesized and the final netlist | flow-19 |
 | Line and branch coverage | 90% each | 99.97% and 99.79% | flow-19 |
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 with look-ahead costing; 28 of 30 and 18 of 20 before it | bench-9, flow-19 |
-| Instances | about 50,000 (locked size bar 150,000) | 209,426 logic cells in the synthesized netlist, buffers and ties aside (209,537 before look-ahead costing); 243,405 placed cells | repair-9, flow-19 |
+| Instances | about 50,000 (locked size bar 150,000) | 209,402 logic cells in the synthesized netlist, buffers and ties aside (209,426 without the first unit of a CTU costed ahead, 209,537 before look-ahead costing); 243,405 placed cells | repair-11, repair-9, flow-19 |
 | Macros | 22, 19,663 um2 | 22, 19,663 um2 | flow-19 |
 | Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.1% | flow-19 |
 | Outline | 1.4:1, long side east-west | 412.40 x 294.57 um, 121,480 um2 (the die_area_um2 goal, met), 1.400, fixed since the freeze | flow-19 |
