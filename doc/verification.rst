@@ -291,3 +291,19 @@ the fault in lane 1 of a copy of the RTL, the ``mixed`` run fails at its
 fourth decision (a 16 x 16 unit with HOR second), and six decisions had
 changed when it stopped at its twentieth error. Sign-off's mutant run of
 bench-9 catches the mutant in the ``mixed`` run.
+
+The mutant run with the first unit of a CTU costed ahead (bench-10) left
+one new survivor, among the control mutants: ``switched_ahead`` inverted
+in the condition of ``start_fixing`` in ``cmd_neighbor`` (line 142). It
+makes the first unit's own gather write back and reload the owed groups
+even when the unit does not reach them. The rings stay right and only
+that gather grows by a few cycles. Injected into a copy of the RTL, it
+left every ``coef``, ``rec`` and ``dec`` beat of the eleven runs the
+same and in the same order, and moved them later in the four runs with a
+CTU switch gathered ahead (``workload``, both ``random`` runs and
+``edges``), so no run can catch it without a cycle count in the
+specification. The unit testbench of ``cmd_neighbor`` fails with it,
+because it checks that such a gather takes no longer than a ring build
+(5 cycles). The other survivors of that run are the ``rec_hit`` retry,
+lane 1's Cb window element ``shift64[35]``, lane 2's ring load of group 9
+and the idle SATD operand, explained above.

@@ -214,6 +214,24 @@ def unchanged_sides(unit, queued):
     return not above, not left
 
 
+# whether a unit reads or writes the top store at the columns of the unit
+# before it: its own columns, and with avail_above its above range, W or,
+# with avail_above_right, up to 2W within the CTU, in groups of four
+def reaches_columns(unit, queued):
+    unit_column = (unit >> 10 & 1) << 3 | unit >> 4 & 7
+    unit_width = 1 << (unit & 3)
+    column = (queued >> 10 & 1) << 3 | queued >> 4 & 7
+    width = 1 << (queued & 3)
+    reach = width
+    if queued >> 24 & 1 and queued >> 25 & 1:
+        reach = min(2 * width, 16 - column)
+    return column < unit_column + unit_width and unit_column < column + reach
+
+
+# a ring build alone takes at most this many cycles from gather_start to gather_done
+BUILD_CYCLES = 5
+
+
 def ring_vectors(ring):
     vectors = []
     for plane in range(3):
@@ -286,6 +304,23 @@ def main():
                     errors.append(f"look-ahead of unit {number} desc {desc:08x} {PLANES[plane]} R[{k}] is {a}, "
                                   f"expected {b}")
                     break
+    # a first unit of a CTU gathered ahead leaves the groups of the unit
+    # before it to the next gather unless it reaches them, so its own gather
+    # only builds the rings
+    switched = {number for number, desc, _, _ in aheads if desc >> 28 & 1}
+    left_to_next = 0
+    written_back = 0
+    for number in sorted(switched):
+        if number >= len(gathers):
+            continue
+        desc, cycles, _ = gathers[number]
+        if reaches_columns(gathers[number - 1][0], desc):
+            written_back += 1
+        else:
+            left_to_next += 1
+            if cycles > BUILD_CYCLES:
+                errors.append(f"unit {number} desc {desc:08x}: its own gather after a look-ahead CTU switch takes "
+                              f"{cycles} cycles, more than a ring build ({BUILD_CYCLES})")
     combinations = set()
     beyond = 0
     for desc, _, _ in gathers:
@@ -305,7 +340,8 @@ def main():
         print("error:", error)
     switches = sum(1 for _, desc, _, _ in aheads if desc >> 28 & 1)
     print(f"neighbor_check: {len(aheads)} look-ahead gathers ({switches} at a CTU start, "
-          f"{sides_checked} unchanged sides checked)")
+          f"{sides_checked} unchanged sides checked); at the unit's own gather after a CTU start, "
+          f"{written_back} wrote the groups of the unit before back, {left_to_next} left them to the next gather")
     print(f"neighbor_check: {len(gathers)} rings checked, {len(errors)} errors, "
           f"{len(combinations)} of 16 availability combinations, {beyond} extended ranges cut at the CTU edge")
     for (width, height, first), cycles in sorted(latency.items()):

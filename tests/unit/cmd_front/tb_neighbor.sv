@@ -105,11 +105,15 @@ module tb_neighbor;
   end
 
   // one gather, logged with its rings; the descriptor stands a cycle ahead
-  // of gather_start, as cmd_ctrl drives it
+  // of gather_start, as cmd_ctrl drives it, and a look-ahead gather starts
+  // only if no edge_done came before its cycle
   task automatic gather(input logic [31:0] desc, input string kind, input int unit);
     int cycles;
     gather_desc = desc;
     @(negedge clk);
+    if (kind == "A" && edge_seen) begin
+      return;
+    end
     gather_start = 1'b1;
     @(negedge clk);
     gather_start = 1'b0;

@@ -48,8 +48,8 @@ on. The targets that a later run replaced are kept in the records.
 | 16x16 pair, longest interval | 768 cycles | 2,751 (mean 2,610.4); 2,751 (mean 2,617.3) and 2,818 (mean 2,689.6) before | bench-10, bench-8, flow-19 |
 | 32x32 pair, longest interval | 3,072 cycles | 21,610 (mean 21,094.3); 21,610 (mean 21,133.7) and 21,869 (mean 21,356) before | bench-10, bench-8, flow-19 |
 | Testbench, 11 runs against the model | all pass | all pass; all 22 gate-level runs pass on the synthesized and the final netlist | flow-19 |
-| Line and branch coverage | 90% each | 99.97% and 99.79% | flow-19 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 with look-ahead costing; 28 of 30 and 18 of 20 before it | bench-9, flow-19 |
+| Line and branch coverage | 90% each | 99.97% and 99.66% with the first unit of a CTU costed ahead (the load retry of `cmd_neighbor` is not reached); 99.97% and 99.79% before | bench-10, flow-19 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 with the first unit of a CTU costed ahead; 27 of 30 and 18 of 20 with look-ahead costing of the others; 28 of 30 and 18 of 20 before it | bench-10, bench-9, flow-19 |
 | Instances | about 50,000 (locked size bar 150,000) | 209,402 logic cells in the synthesized netlist, buffers and ties aside (209,426 without the first unit of a CTU costed ahead, 209,537 before look-ahead costing); 243,405 placed cells | repair-11, repair-9, flow-19 |
 | Macros | 22, 19,663 um2 | 22, 19,663 um2 | flow-19 |
 | Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.1% | flow-19 |
