@@ -19,8 +19,10 @@ other repair runs.
 
 Synthesis gives 209,457 cells and 50,011.3 um2 (repair-9: 209,481 and
 50,004.2 um2). Without the 31 buffers, the two tie cells and the 22
-macros that leaves 209,402 logic cells, counted the same way as
-repair-9's 209,426.
+macros that leaves 209,402 logic cells, as sign-off's ``size`` item
+counts them on this netlist (``signoff run signoff/blackbuck_cmd.toml
+--only size -D flow=build/flowc``, still open against 150,000, with 46,605
+registers), against repair-9's 209,426.
 
 The ten worst endpoints after repair are all in ``cmd_xform``'s engine and
 rate product, as in repair-9. A report of the worst path into each unit
