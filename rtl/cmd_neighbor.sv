@@ -110,14 +110,9 @@ module cmd_neighbor (
   logic [2:0] last_cycle;
 
   // CTU switch
-  // the first unit of a CTU may be gathered ahead, while the unit before it
-  // is still in transform; its gather then writes the whole top store back
-  // and loads the new above row into every group but those of the unit in
-  // transform (the owed groups), whose bottom row is still to come, and a
-  // later gather writes back and reloads the owed groups alone; the unit's
-  // own gather does so only if the unit reads or writes them, and otherwise
-  // leaves them to the next gather, which is mostly a look-ahead and never
-  // a CTU's first, because a CTU holds a unit in each quadrant
+  // a look-ahead gather of a CTU's first unit writes the whole top store
+  // back and loads the new above row into every group but those of the unit
+  // in transform (the owed groups), whose bottom row is still to come
   logic        edge_wait;
   logic        switched_ahead;
   logic        owed;
@@ -135,8 +130,10 @@ module cmd_neighbor (
   logic [15:0] load_groups;
   logic [7:0]  load_pending;
 
-  // the unit's own columns and the above entries that it reads, decided at
-  // the look-ahead for the unit's own gather
+  // a later gather writes the owed groups back and reloads them: the unit's
+  // own gather if the unit's columns or above range reach them, as decided
+  // at its look-ahead, or else the next one, which is never a CTU's first
+  // because a CTU holds a unit in each quadrant
   assign start_reach = start_top_limit > {1'b0, log2_groups(start_desc.log2w)} ? start_top_limit
                                                                               : {1'b0, log2_groups(start_desc.log2w)};
   assign start_fixing = owed && !(switched_ahead && !owed_reached);
