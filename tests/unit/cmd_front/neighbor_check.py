@@ -134,7 +134,16 @@ def build(seed):
                 qx = 32 * (quadrant & 1)
                 qy = 32 * (quadrant >> 1)
                 leaves = []
-                partition(rng, qx, qy, 32, 32, leaves)
+                # below the first row, a CTU that follows another in its row opens
+                # with a 32-wide unit with every neighbour, whose above-right range
+                # reaches the columns that the unit before it still has to write
+                # when it is gathered ahead
+                wide_first = quadrant == 0 and ctu_row > 0 and ctu_x > 0
+                if wide_first:
+                    leaves.append((qx, qy, 32, 16))
+                    partition(rng, qx, qy + 16, 32, 16, leaves)
+                else:
+                    partition(rng, qx, qy, 32, 32, leaves)
                 for index, (x0, y0, width, height) in enumerate(leaves):
                     px = ctu_x0 + x0
                     py = ctu_y0 + y0
@@ -148,7 +157,7 @@ def build(seed):
                     below_left = below_left and y0 + height < 64
                     flags = [left, above, above_right, below_left]
                     for i in range(4):
-                        if rng.random() < 0.2:
+                        if rng.random() < 0.2 and not (wide_first and index == 0):
                             flags[i] = False
                     desc = (log2(width // 4) | (log2(height // 4) << 2) | (((x0 % 32) // 4) << 4)
                             | (((y0 % 32) // 4) << 7) | (quadrant << 10) | (ctu_x << 12)
@@ -183,6 +192,46 @@ def build(seed):
     return units, words, expected
 
 
+# sides of a look-ahead ring that the unit in transform leaves unchanged, by
+# cmd_ctrl's rule: the unit writes the top store at its columns and the left
+# store at its rows, and the queued unit reads 2W columns and 2H rows, in
+# groups of four; an absent side copies the other side's first entry
+def unchanged_sides(unit, queued):
+    def place(desc):
+        column = (desc >> 10 & 1) << 3 | desc >> 4 & 7
+        row = (desc >> 11 & 1) << 3 | desc >> 7 & 7
+        return column, row, 1 << (desc & 3), 1 << (desc >> 2 & 3)
+    unit_column, unit_row, unit_width, unit_height = place(unit)
+    column, row, width, height = place(queued)
+    avail_left = queued >> 23 & 1
+    avail_above = queued >> 24 & 1
+    columns = column < unit_column + unit_width and unit_column < column + 2 * width
+    rows = row < unit_row + unit_height and unit_row < row + 2 * height
+    first_column = unit_column <= column < unit_column + unit_width
+    first_row = unit_row <= row < unit_row + unit_height
+    above = columns if avail_above else avail_left and first_row
+    left = rows if avail_left else avail_above and first_column
+    return not above, not left
+
+
+# whether a unit reads or writes the top store at the columns of the unit
+# before it: its own columns, and with avail_above its above range, W or,
+# with avail_above_right, up to 2W within the CTU, in groups of four
+def reaches_columns(unit, queued):
+    unit_column = (unit >> 10 & 1) << 3 | unit >> 4 & 7
+    unit_width = 1 << (unit & 3)
+    column = (queued >> 10 & 1) << 3 | queued >> 4 & 7
+    width = 1 << (queued & 3)
+    reach = width
+    if queued >> 24 & 1 and queued >> 25 & 1:
+        reach = min(2 * width, 16 - column)
+    return column < unit_column + unit_width and unit_column < column + reach
+
+
+# a ring build alone takes at most this many cycles from gather_start to gather_done
+BUILD_CYCLES = 5
+
+
 def ring_vectors(ring):
     vectors = []
     for plane in range(3):
@@ -211,11 +260,14 @@ def main():
 
     errors = []
     gathers = []
+    aheads = []
     edges = []
     for line in open(arguments.directory / "rings.log"):
         fields = line.split()
         if fields[0] == "G":
             gathers.append((int(fields[1], 16), int(fields[2]), [int(f, 16) for f in fields[3:6]]))
+        elif fields[0] == "A":
+            aheads.append((len(gathers), int(fields[1], 16), int(fields[2]), [int(f, 16) for f in fields[3:6]]))
         elif fields[0] == "E":
             edges.append((int(fields[1], 16), int(fields[2])))
     if len(gathers) != units:
@@ -232,6 +284,43 @@ def main():
                     if a != b:
                         errors.append(f"unit {number} desc {desc:08x} {PLANES[plane]} R[{k}] is {a}, expected {b}")
                         break
+    ahead_latency = {}
+    sides_checked = 0
+    for number, desc, cycles, vectors in aheads:
+        if number >= len(gathers) or number >= len(expected):
+            errors.append(f"look-ahead of unit {number} has no unit")
+            continue
+        size = (4 << (desc & 3), 4 << ((desc >> 2) & 3), bool(desc >> 28 & 1))
+        ahead_latency.setdefault(size, set()).add(cycles)
+        above, left = unchanged_sides(gathers[number - 1][0], desc)
+        indices = [k for k in range(-64, 65)
+                   if k > 0 and above or k < 0 and left or k == 0 and above and left]
+        sides_checked += above + left
+        for plane, (got, wanted) in enumerate(zip(vectors, ring_vectors(expected[number]))):
+            for k in indices:
+                a = got >> (10 * (k + 64)) & 1023
+                b = wanted >> (10 * (k + 64)) & 1023
+                if a != b:
+                    errors.append(f"look-ahead of unit {number} desc {desc:08x} {PLANES[plane]} R[{k}] is {a}, "
+                                  f"expected {b}")
+                    break
+    # a first unit of a CTU gathered ahead leaves the groups of the unit
+    # before it to the next gather unless it reaches them, so its own gather
+    # only builds the rings
+    switched = {number for number, desc, _, _ in aheads if desc >> 28 & 1}
+    left_to_next = 0
+    written_back = 0
+    for number in sorted(switched):
+        if number >= len(gathers):
+            continue
+        desc, cycles, _ = gathers[number]
+        if reaches_columns(gathers[number - 1][0], desc):
+            written_back += 1
+        else:
+            left_to_next += 1
+            if cycles > BUILD_CYCLES:
+                errors.append(f"unit {number} desc {desc:08x}: its own gather after a look-ahead CTU switch takes "
+                              f"{cycles} cycles, more than a ring build ({BUILD_CYCLES})")
     combinations = set()
     beyond = 0
     for desc, _, _ in gathers:
@@ -249,11 +338,18 @@ def main():
         edge_latency.setdefault(key, set()).add(cycles)
     for error in errors[:12]:
         print("error:", error)
+    switches = sum(1 for _, desc, _, _ in aheads if desc >> 28 & 1)
+    print(f"neighbor_check: {len(aheads)} look-ahead gathers ({switches} at a CTU start, "
+          f"{sides_checked} unchanged sides checked); at the unit's own gather after a CTU start, "
+          f"{written_back} wrote the groups of the unit before back, {left_to_next} left them to the next gather")
     print(f"neighbor_check: {len(gathers)} rings checked, {len(errors)} errors, "
           f"{len(combinations)} of 16 availability combinations, {beyond} extended ranges cut at the CTU edge")
     for (width, height, first), cycles in sorted(latency.items()):
         kind = "CTU start" if first else "in CTU"
         print(f"  gather {width}x{height} {kind}: {min(cycles)} to {max(cycles)} cycles")
+    for (width, height, first), cycles in sorted(ahead_latency.items()):
+        kind = "CTU start" if first else "in CTU"
+        print(f"  look-ahead gather {width}x{height} {kind}: {min(cycles)} to {max(cycles)} cycles")
     for (width, height, second), cycles in sorted(edge_latency.items()):
         print(f"  edge update {width}x{height} candidate {2 if second else 1}: {min(cycles)} to {max(cycles)} cycles")
     return 1 if errors else 0
