@@ -14,58 +14,62 @@ ANGULAR = [mode for mode in range(2, 35) if mode not in (10, 26)]
 SHAPES = [(w, h) for w in (4, 8, 16, 32) for h in (4, 8, 16, 32)]
 WORKLOADS = ("work8", "work16", "work32")
 QUARTERS = [(0, 0, 16, 16), (16, 0, 16, 16), (0, 16, 16, 16), (16, 16, 16, 16)]
+EIGHTS = [(x + 8 * (i & 1), y + 8 * (i >> 1), 8, 8) for y in (0, 16) for x in (0, 16) for i in range(4)]
 
 CASES = {
-    "work8": dict(seed=1008, ctus=[(3, 0), (4, 0)], partition="fixed", size=8, size_class=1,
+    # each workload case stops after the quadrant that gives its longest interval, which is also the first
+    # quadrant of its second CTU or later, so the dropped units are those that set no figure
+    "work8": dict(seed=1008, ctus=[(3, 0), (4, 0)], quadrant_count=5, partition="fixed", size=8, size_class=1,
                   content=["texture", "gradient", "edges", "texture"],
                   goals=["any", "dm_angular", "second", "win:5", "any", "second_cc", "win:8",
                          "dm_angular", "win:3", "second", "any", "win:2"]),
-    "work16": dict(seed=1016, ctus=[(9, 0), (10, 0)], partition="fixed", size=16, size_class=2,
+    "work16": dict(seed=1016, ctus=[(9, 0), (10, 0)], quadrant_count=5, partition="fixed", size=16, size_class=2,
                    content=["edges", "texture", "gradient", "texture"],
                    goals=["dm_angular", "second", "any", "win:7", "second_cc", "dm_angular",
                           "win:6", "second", "win:4", "any"]),
-    "work32": dict(seed=1032, ctus=[(15, 0), (16, 0)], partition="fixed", size=32, size_class=3,
+    "work32": dict(seed=1032, ctus=[(15, 0), (16, 0)], quadrant_count=7, partition="fixed", size=32, size_class=3,
                    content=["texture", "edges", "gradient", "texture"],
                    goals=["dm_angular", "second", "win:5", "second_cc", "dm_angular", "win:9",
                           "second", "win:1"]),
-    # random1's second CTU ends with a 32 x 32 unit at 1023 beside reconstructed zeros, so at QP 0 its DC
-    # levels reach the quantizer's limit, and its fixed splits give the 4 x 32 and 32 x 4 shapes, and its
-    # first unit, with no neighbours, puts levels next to a level step in every beat lane
-    "random1": dict(seed=2001, ctus=[(0, 0), (1, 0)], partition="random", size_class=0,
+    # random1 ends with a 32 x 32 unit at 1023 beside reconstructed zeros, so at QP 0 its DC levels reach
+    # the quantizer's limit, its fixed splits give the 4 x 32 and 32 x 4 shapes, and its first unit, with
+    # no neighbours, puts levels next to a level step in every beat lane
+    "random1": dict(seed=2001, ctus=[(0, 0)], partition="random", size_class=0,
                     content=["texture", "gradient", "edges", "extreme", "noise", "texture"],
                     config=m.Config(0, 64, 1024, 0x55354431, 0x665),
                     goals=["win:%d" % c for c in range(11)]
                     + ["second", "dm_angular", "extreme", "second_cc", "any"],
-                    quadrants={(1, 0): [(0, 0, 4, 32), (4, 0, 4, 32), (8, 0, 8, 32), (16, 0, 16, 16), (16, 16, 16, 16)],
-                               (1, 1): [(0, 0, 32, 4), (0, 4, 32, 4), (0, 8, 32, 8), (0, 16, 16, 16), (16, 16, 16, 16)],
-                               (1, 2): QUARTERS, (1, 3): [(0, 0, 32, 32)]},
-                    unit_goals={(0, 0, 0): "steps", (1, 16, 16): "flat:0", (1, 32, 16): "flat:0", (1, 48, 16): "flat:0",
-                                (1, 16, 32): "flat:0", (1, 16, 48): "flat:0", (1, 32, 32): "flat:1023"}),
-    "random2": dict(seed=2002, ctus=[(28, 5), (29, 5)], partition="random", size_class=0,
+                    quadrants={(0, 1): [(0, 0, 32, 4), (0, 4, 32, 4), (0, 8, 32, 8), (0, 16, 16, 16), (16, 16, 16, 16)],
+                               (0, 2): [(0, 0, 4, 32), (4, 0, 4, 32), (8, 0, 8, 32), (16, 0, 16, 16), (16, 16, 16, 16)],
+                               (0, 3): [(0, 0, 32, 32)]},
+                    unit_goals={(0, 0, 0): "steps", (0, 32, 16): "flat:0", (0, 48, 16): "flat:0",
+                                (0, 16, 32): "flat:0", (0, 16, 48): "flat:0", (0, 32, 32): "flat:1023"}),
+    "random2": dict(seed=2002, ctus=[(28, 5), (29, 5)], quadrant_count=6, partition="random", size_class=0,
                     content=["gradient", "edges", "texture", "extreme", "flat", "texture"],
                     config=m.Config(51, 64, 1024, 0x55354434, 0x665),
                     goals=["win:%d" % c for c in reversed(range(11))]
                     + ["second_cc", "extreme", "dm_angular", "second", "any"]),
-    "edges": dict(seed=3001, ctus=[(6, 2), (7, 2), (6, 3), (7, 3)], partition="edges",
+    "edges": dict(seed=3001, ctus=[(6, 2), (7, 2), (6, 3), (7, 3)], quadrant_count=10, partition="edges",
                   size_class=0, flags="combinations",
                   content=["texture", "edges", "gradient", "extreme", "texture"],
                   goals=["any", "win:2", "win:3", "win:4", "win:5", "win:6", "win:7",
                          "second", "win:0", "win:1", "win:8", "win:9", "win:10"],
                   above_goals=["win:7", "win:10", "win:5", "win:8"], large_goal="dm:34",
-                  quadrants={(2, 1): [(0, 0, 8, 32), (8, 0, 4, 32), (12, 0, 4, 32), (16, 0, 16, 32)]},
+                  quadrants={(0, 2): EIGHTS, (0, 3): EIGHTS, (1, 0): EIGHTS, (1, 1): EIGHTS, (1, 2): EIGHTS,
+                             (1, 3): EIGHTS, (2, 1): [(0, 0, 8, 32), (8, 0, 4, 32), (12, 0, 4, 32), (16, 0, 16, 32)]},
                   unit_goals={(0, 32, 32): "win:5"}),
-    "ties": dict(seed=4001, ctus=[(12, 0)], partition="ties", size_class=0,
+    "ties": dict(seed=4001, ctus=[(12, 0)], quadrant_count=1, partition="ties", size_class=0,
                  content=["flat", "flat", "gradient", "flat"],
                  config=m.Config(32, 64, 1024, 0x33333333, 0x333),
                  goals=["tie", "tie", "tie", "any"]),
     # units right of the unit before them, whose left entries change from row to row, have DM as DC
     # and HOR among the best two, so lane 1 costs HOR on the chain and its cost reaches the decision
-    "mixed": dict(seed=5001, ctus=[(20, 0)], partition="mixed", size_class=0,
+    "mixed": dict(seed=5001, ctus=[(20, 0)], quadrant_count=3, partition="mixed", size_class=0,
                   content=["texture", "texture", "edges", "gradient"],
                   goals=["any", "dm_angular", "win:5", "any", "second", "any", "win:3", "second",
                          "dm_angular", "win:8", "any", "second_cc"],
                   hor_goals=["hor:first", "hor:second"]),
-    "short": dict(seed=6001, ctus=[(0, 0)], partition="short", size_class=0,
+    "short": dict(seed=6001, ctus=[(0, 0)], quadrant_count=1, partition="short", size_class=0,
                   content=["gradient", "texture", "edges", "texture"],
                   config=m.Config(27, 48, 768, 0x55354431, 0x665),
                   goals=["any", "win:5", "second", "dm_angular", "any", "win:1"]),
@@ -136,10 +140,9 @@ def case_partition(case, rng, index, wanted):
         return random_partition(rng, wanted, {1024: 0.0, 512: 0.3, 256: 0.6, 128: 0.8, 64: 0.9, 32: 0.9})
     if kind == "mixed":
         return [fixed_partition(16), [(0, 0, 32, 32)], fixed_partition(8), fixed_partition(8)][index % 4]
-    return [[(0, 0, 32, 32)],
-            split((0, 0, 32, 32), "vertical"),
-            split((0, 0, 32, 32), "horizontal"),
-            [(0, 0, 32, 32)]][index % 4]
+    return [[(0, 0, 8, 8), (8, 0, 8, 8), (0, 8, 8, 8), (8, 8, 8, 8), (16, 0, 16, 8), (16, 8, 16, 8),
+             (0, 16, 8, 16), (8, 16, 8, 16), (16, 16, 16, 16)],
+            fixed_partition(8)][index % 2]
 
 
 # content
@@ -547,6 +550,8 @@ def generate(name, case):
     previous = None
     for ctu_index, (ctu_x, ctu_row) in enumerate(ctus):
         for quadrant in range(4):
+            if len(quadrants) == case.get("quadrant_count", 4 * len(ctus)):
+                break
             kind = case["content"][(4 * ctu_index + quadrant) % len(case["content"])]
             luma = luma_content(rng, kind)
             cb = [[0] * 32 for _ in range(32)]
@@ -639,6 +644,8 @@ def check_rings(name, desc, ring_set, expected):
 def header(name, case):
     config = case_config(case)
     ctus = ",".join(f"{x}:{y}" for x, y in case["ctus"])
+    if "quadrant_count" in case:
+        ctus += f" quadrant_count={case['quadrant_count']}"
     return (f"// generated by model/gen_cases.py from case={name} seed={case['seed']} ctus={ctus} "
             f"above_row=sent_by_this_case_only partition={case['partition']} qp={config.qp} "
             f"lambda_satd={config.lambda_satd} lambda_sse={config.lambda_sse} "
