@@ -26,13 +26,17 @@ Plusargs                      Case                        What the run checks
                                                           ``pair8_cycles``, ``pair16_cycles`` and
                                                           ``pair32_cycles`` with their means. Its activity
                                                           gives the power figure.
-``+test=random +seed=1``      ``random1``                 Random units over every size and candidate, with
-                                                          register reads and writes without a commit beside
-                                                          the streams, at QP 0 with a 32 x 32 unit at 1023
-                                                          beside reconstructed zeros, so that levels reach
-                                                          32767. ``rec_ready`` is held low at the start
+``+test=random +seed=1``      ``random1``                 Units at QP 0 in the CTU at the picture's corner,
+                                                          with register reads and writes without a commit
+                                                          beside the streams: a first 32 x 32 unit whose
+                                                          levels sit next to a level step in every beat
+                                                          lane, 32 x 4 and 4 x 32 strips, and a 32 x 32 unit
+                                                          at 1023 beside reconstructed zeros, so that levels
+                                                          reach 32767. ``rec_ready`` is held low at the start
                                                           until the decision queue is full.
-``+test=random +seed=2``      ``random2``                 As above on the second random case, at QP 51 with
+``+test=random +seed=2``      ``random2``                 Random units over every candidate and, with
+                                                          ``random1``, every shape, up to the last CTU of a
+                                                          row, with register traffic as above, at QP 51 with
                                                           DM's mode bits above DC's, so that DM gives way to
                                                           a cheaper duplicate. ``dec_ready`` is held low at
                                                           the start until the decision queue is full.
@@ -46,9 +50,12 @@ Plusargs                      Case                        What the run checks
                                                           behind a held response, and a commit while idle
                                                           followed by writes without a commit ahead of the
                                                           case.
-``+test=reset_core``          ``short``                   ``rst_n`` alone, nine times in mid-traffic.
-``+test=reset_reg``           ``short``                   ``reg_rst_n`` alone, eight times in mid-traffic.
-``+test=reset_both``          ``short``                   Both resets together, seven times in mid-traffic.
+``+test=reset_core``          ``short``                   ``rst_n`` alone, in each of 16 cycles of a commit,
+                                                          then nine times in mid-traffic.
+``+test=reset_reg``           ``short``                   ``reg_rst_n`` alone, in each of 16 cycles of a
+                                                          commit, then eight times in mid-traffic.
+``+test=reset_both``          ``short``                   Both resets together, in each of 16 cycles of a
+                                                          commit, then seven times in mid-traffic.
 ``+test=edges``               ``edges``                   Units at quadrant and CTU edges. On the top row of
                                                           a CTU whose above row the previous CTU did not
                                                           write, the content aims for a cross-component win
@@ -62,12 +69,58 @@ Plusargs                      Case                        What the run checks
                                                           ``mixed_mean_cycles`` and ``mixed_cycles``.
                                                           Every unit right of the unit before it whose left
                                                           entries change from row to row has luma mode 0
-                                                          and HOR first or second in ``J1`` (18 units).
+                                                          and HOR first or second in ``J1`` (10 units).
 ============================  ==========================  =====================================================
 
 A throughput figure is the longest interval in ``clk`` cycles between
 successive ``dec`` transfers of one case, and the mean interval is printed
 beside it.
+
+Cases
+-----
+
+The eleven runs must take less than 40 s together, because the gate-level
+runs and the mutant runs of sign-off repeat them. A quadrant of small units
+takes about 8,000 cycles and a 32 x 32 unit about 21,000, so a case holds
+only the quadrants that its checks need. ``model/gen_cases.py`` stops a
+case after ``quadrant_count`` quadrants, and the quadrants that it keeps are
+those of the longer case, unit for unit. A case may end inside a CTU. The
+block then waits idle for the next quadrant, and the run ends or resets the
+core before the next case.
+
+==========  ================================================  =====
+Case        Quadrants sent                                    Units
+==========  ================================================  =====
+``work8``   CTU 3, quadrant 0 of CTU 4                        80
+``work16``  CTU 9, quadrant 0 of CTU 10                       20
+``work32``  CTU 15, quadrants 0 to 2 of CTU 16                7
+``random1`` CTU 0                                             12
+``random2`` CTU 28 of row 5, quadrants 0 and 1 of CTU 29      78
+``edges``   CTUs 6 and 7 of row 2, quadrants 0 and 1 of CTU   143
+            6 of row 3
+``ties``    quadrant 0 of CTU 12                              6
+``mixed``   quadrants 0 to 2 of CTU 20                        21
+``short``   quadrant 0 of CTU 0                               9
+==========  ================================================  =====
+
+Each workload case stops after the quadrant whose unit gives its longest
+interval. The longest 8 x 8 interval is that of the first unit of CTU 4
+(574 cycles), the longest 16 x 16 interval that of the first unit of
+quadrant 1 of CTU 9 (2,751), and the longest 32 x 32 interval that of
+quadrant 2 of CTU 16 (21,610), each won by the second candidate. The cut
+cases still hold angular DM wins, wins by the second candidate and the
+first unit of a CTU. A change of the RTL can move the longest interval to
+a unit that the cases no longer send, so the whole cases (without
+``quadrant_count``) should then be run once more.
+
+``edges`` sends the two CTUs of row 2 and the top quadrants of the CTU
+below the first, whose above row is read back from the above-row buffers
+after the second CTU. The bottom quadrants of the first CTU and the whole
+second CTU are split into 8 x 8 units, the cheapest to run, and the first
+eight quadrants hold all 16 combinations of the availability flags.
+``short`` holds nine units in one quadrant, so its west streams end before
+its first unit starts, and a reset on a west transfer falls before any
+unit is costed.
 
 Checks in every run
 -------------------
@@ -101,11 +154,24 @@ Each run starts with both resets low for 20 ``clk_reg`` cycles. A read of
 after it. The case's configuration is then written and committed, and
 descriptors are sent only once ``STATUS`` shows the commit taken.
 
-Resets in mid-traffic
----------------------
+Resets in a commit and in mid-traffic
+-------------------------------------
 
-Each reset falls on the edge of a transfer on a chosen stream or at a random
-cycle, for the minimum of 16 cycles of its clock or for a random longer time.
+Before its case, each reset run places its reset in each cycle of a commit
+while the core is idle. ``COMMIT`` is written with 1, and the reset falls 0
+to 15 ``clk`` cycles after the edge of the write's data beat, for 16 cycles
+of its clock. The 16 cycles span the whole transfer between the clocks
+with margin, since in the RTL of run bench-10 the pending bit, the core's
+acknowledge and its return all fall within five cycles of the data beat.
+The first access after the reset is made at once, a read of ``STATUS``
+after ``rst_n`` alone and the read of ``ID`` and write of ``QP`` after
+``reg_rst_n``. The commit write must get its response unless ``reg_rst_n``
+fell, and a new commit must then be taken, after which ``STATUS`` reads
+idle with no commit pending.
+
+In mid-traffic, each reset falls on the edge of a transfer on a chosen
+stream or at a random cycle, for the minimum of 16 cycles of its clock or
+for a random longer time.
 
 =====================================  ==============================================================
 Run                                    Sequence and checks
@@ -179,8 +245,9 @@ DR-11    The ``edges`` run, whose units sit at the edges of quadrants and CTUs.
 Not covered
 -----------
 
-A commit pending when ``reg_rst_n`` falls is not tested, because whether the
-core takes it first depends on where the next unit boundary falls. Unaligned
+A commit pending when ``reg_rst_n`` falls is tested only while the core is
+idle, because in traffic whether the core takes it first depends on where
+the next unit boundary falls. Unaligned
 register addresses are not used. ``STATUS`` is checked for idle after reset
 and after each case, and for its reserved bits during traffic, but not for
 the cycle in which a pending commit is taken while the core is busy.

@@ -152,6 +152,63 @@
       note($sformatf("reset at %s transfer %0d, cycle %0d", event_name(kind), seen, cycle));
   endtask
 
+  // resets in each cycle of a commit
+  localparam int COMMIT_RESET_CYCLES = 16;
+
+  bit commit_write_done;
+  bit commit_write_over;
+  bit commit_register_reset_over;
+
+  // the reset falls in each clk cycle from the commit's data beat until after the core's acknowledge has
+  // cleared, and a later commit must still be taken
+  task automatic reset_in_commit(input bit core, input bit registers);
+    logic [31:0] status;
+    bit          done;
+    int          waited;
+    for (int offset = 0; offset < COMMIT_RESET_CYCLES; offset++) begin
+      commit_write_over = 0;
+      fork
+        begin
+          axi_write(COMMIT_ADDRESS, 32'h1, 4'hf, 0, commit_write_done);
+          commit_write_over = 1;
+        end
+      join_none
+      waited = 0;
+      while (!axi_fired[1] && waited < 4 * AXI_TIMEOUT) begin
+        step();
+        waited++;
+      end
+      repeat (offset)
+        step();
+      commit_register_reset_over = !registers;
+      if (registers)
+        fork
+          begin
+            register_reset(RESET_CYCLES);
+            commit_register_reset_over = 1;
+          end
+        join_none
+      if (core)
+        core_reset(RESET_CYCLES, 0);
+
+      // the register reset makes its own first accesses
+      if (core && !registers) begin
+        axi_read(STATUS_ADDRESS, status, done);
+        if (!done)
+          fail("first STATUS read after the core reset not done");
+      end
+      wait (commit_register_reset_over && commit_write_over);
+      if (!registers && !commit_write_done)
+        fail($sformatf("commit write with a core reset %0d cycles after its data beat got no response", offset));
+      write_register(COMMIT_ADDRESS, 1);
+      wait_commit_taken(100);
+      read_status(status);
+      if (status[1:0] != 2'b10)
+        fail($sformatf("STATUS reads %h after a reset %0d cycles into a commit, expected idle and no commit pending", status, offset));
+    end
+    note($sformatf("resets in each of %0d cycles of a commit done at cycle %0d", COMMIT_RESET_CYCLES, cycle));
+  endtask
+
   // tests
   task automatic test_workload();
     string names [3];
@@ -218,6 +275,7 @@
   task automatic test_reset_core();
     int kinds [9];
     kinds = '{ON_LUMA, ON_ORIG, ON_DESC, ON_COEF, ON_REC, ON_DEC, ON_AW, ON_CYCLE, ON_CYCLE};
+    reset_in_commit(1, 0);
     start_case(pick_case("short", "random1"));
     axi_traffic_mode = 1;
     commit_in_reset = 1;
@@ -235,6 +293,7 @@
     int kind;
     int skip;
     kinds = '{ON_LUMA, ON_DEC, ON_AW, ON_W, ON_B, ON_AR, ON_R, ON_CYCLE};
+    reset_in_commit(0, 1);
     start_case(pick_case("short", "random1"));
     axi_traffic_mode = 2;
     watchdog_on = 1;
@@ -262,6 +321,7 @@
     int core_length;
     int reg_length;
     kinds = '{ON_LUMA, ON_DESC, ON_DEC, ON_COEF, ON_AW, ON_W, ON_CYCLE};
+    reset_in_commit(1, 1);
     start_case(pick_case("short", "random1"));
     axi_traffic_mode = 1;
     commit_in_reset = 0;
