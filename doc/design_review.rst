@@ -108,7 +108,8 @@ that covers it. A run marked planned does not exist yet.
      - The core keeps its own configuration copy on ``clk``, loaded at a
        unit boundary after a commit, and ``reg_rst_n`` leaves it.
      - ``+test=reset_reg`` in mid-traffic, units against the model with the
-       committed configuration
+       committed configuration, and in each cycle of a commit while the
+       core is idle (run bench-10)
    * - DR-10
      - After a 32 x 32 pair, a dependent 8 x 8 waits about 375 cycles for a
        whole coefficient buffer.

@@ -84,24 +84,23 @@ runs and the mutant runs of sign-off repeat them. A quadrant of small units
 takes about 8,000 cycles and a 32 x 32 unit about 21,000, so a case holds
 only the quadrants that its checks need. ``model/gen_cases.py`` stops a
 case after ``quadrant_count`` quadrants, and the quadrants that it keeps are
-those of the longer case, unit for unit. A case may end inside a CTU. The
-block then waits idle for the next quadrant, and the run ends or resets the
-core before the next case.
+those that the whole case would hold, unit for unit. A case may end inside
+a CTU. The block then waits idle for the next quadrant, and the run ends or
+resets the core before the next case.
 
-==========  ================================================  =====
-Case        Quadrants sent                                    Units
-==========  ================================================  =====
-``work8``   CTU 3, quadrant 0 of CTU 4                        80
-``work16``  CTU 9, quadrant 0 of CTU 10                       20
-``work32``  CTU 15, quadrants 0 to 2 of CTU 16                7
-``random1`` CTU 0                                             12
-``random2`` CTU 28 of row 5, quadrants 0 and 1 of CTU 29      78
-``edges``   CTUs 6 and 7 of row 2, quadrants 0 and 1 of CTU   143
-            6 of row 3
-``ties``    quadrant 0 of CTU 12                              6
-``mixed``   quadrants 0 to 2 of CTU 20                        21
-``short``   quadrant 0 of CTU 0                               9
-==========  ================================================  =====
+============  ==========================================================  =====
+Case          Quadrants sent                                              Units
+============  ==========================================================  =====
+``work8``     CTU 3, quadrant 0 of CTU 4                                  80
+``work16``    CTU 9, quadrant 0 of CTU 10                                 20
+``work32``    CTU 15, quadrants 0 to 2 of CTU 16                          7
+``random1``   CTU 0                                                       12
+``random2``   CTU 28 of row 5, quadrants 0 and 1 of CTU 29                78
+``edges``     CTUs 6 and 7 of row 2, quadrants 0 and 1 of CTU 6 of row 3  143
+``ties``      quadrant 0 of CTU 12                                        6
+``mixed``     quadrants 0 to 2 of CTU 20                                  21
+``short``     quadrant 0 of CTU 0                                         9
+============  ==========================================================  =====
 
 Each workload case stops after the quadrant whose unit gives its longest
 interval. The longest 8 x 8 interval is that of the first unit of CTU 4
@@ -247,10 +246,10 @@ Not covered
 
 A commit pending when ``reg_rst_n`` falls is tested only while the core is
 idle, because in traffic whether the core takes it first depends on where
-the next unit boundary falls. Unaligned
-register addresses are not used. ``STATUS`` is checked for idle after reset
-and after each case, and for its reserved bits during traffic, but not for
-the cycle in which a pending commit is taken while the core is busy.
+the next unit boundary falls. Unaligned register addresses are not used.
+``STATUS`` is checked for idle after reset and after each case, and for its
+reserved bits during traffic, but not for the cycle in which a pending
+commit is taken while the core is busy.
 
 Mutant survivors
 ----------------

@@ -66,6 +66,7 @@ eco-8      348d470  ECO, changed nets only; stopped   -0.001    -0.0      +0.010
 bench-9    ec24d3f  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 eco-9      b1fd734  flavour swaps, whole sign-off     -0.025    -0.03     -0.011     n/a       0        59,951
 eco-10     d8bedca  flavour swaps with registers      -0.025    n/a       -0.002     n/a       n/a      59,951
+bench-10   0a96d0a  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
