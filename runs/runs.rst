@@ -69,6 +69,7 @@ eco-10     d8bedca  flavour swaps with registers      -0.025    n/a       -0.002
 repair-11  5af0fad  CTU's first unit ahead, repaired  -0.035    -0.303    not run    not run   not run  57,154
 bench-10   caaedb6  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 bench-11   0a96d0a  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
+bench-12   ed5af8f  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to

@@ -44,12 +44,12 @@ on. The targets that a later run replaced are kept in the records.
 | Core clock, SS, after the tree stages, global route | as above | WNS -0.100 ns, TNS -3.0 ns with free register leaves delayed; -0.111 ns and -3.4 ns with the cts-2 tree | flow-20, cts-2 |
 | Hold after the tree stages, global route | met | -15.1 ps (1,765 hold buffers in the tree's repair); -14.2 ps with 741 (cts-2) | flow-20, cts-2 |
 | Register clock, SS, `func` | 1.904 ns, met | setup met at SS (+0.352 ns on the `clk_reg` group); hold -0.080 ns on `scan_in[15]`, the chain input of `u_regs` | flow-19 |
-| 8x8 pair, longest interval | 192 cycles | 538 (mean 495.9) with the first unit of a CTU costed ahead; 574 (mean 496.4) with look-ahead costing of the others; 585 (mean 528) before it | bench-10, bench-8, flow-19 |
-| 16x16 pair, longest interval | 768 cycles | 2,751 (mean 2,610.4); 2,751 (mean 2,617.3) and 2,818 (mean 2,689.6) before | bench-10, bench-8, flow-19 |
-| 32x32 pair, longest interval | 3,072 cycles | 21,610 (mean 21,094.3); 21,610 (mean 21,133.7) and 21,869 (mean 21,356) before | bench-10, bench-8, flow-19 |
-| Testbench, 11 runs against the model | all pass, under 40 s together | all pass, 32.3 s together on the cut cases (72.8 s before); all 22 gate-level runs pass on the synthesized and the final netlist with the whole cases | bench-11, flow-19 |
-| Line and branch coverage | 90% each | 99.97% and 99.66% with the first unit of a CTU costed ahead (the load retry of `cmd_neighbor` is not reached); 99.97% and 99.79% before | bench-10, flow-19 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 with the first unit of a CTU costed ahead; 27 of 30 and 18 of 20 with look-ahead costing of the others; 28 of 30 and 18 of 20 before it | bench-10, bench-9, flow-19 |
+| 8x8 pair, longest interval | 192 cycles | 538 (mean 496.0) with the first unit of a CTU costed ahead; 574 (mean 496.4) with look-ahead costing of the others; 585 (mean 528) before it | bench-12, bench-8, flow-19 |
+| 16x16 pair, longest interval | 768 cycles | 2,751 (mean 2,612.6); 2,751 (mean 2,617.3) and 2,818 (mean 2,689.6) before | bench-12, bench-8, flow-19 |
+| 32x32 pair, longest interval | 3,072 cycles | 21,610 (mean 21,180.0); 21,610 (mean 21,133.7) and 21,869 (mean 21,356) before | bench-12, bench-8, flow-19 |
+| Testbench, 11 runs against the model | all pass, under 40 s together | all pass, under 40 s together on the cut cases (32.3 s in bench-11, 72.8 s before); all 22 gate-level runs pass on the synthesized and the final netlist with the whole cases | bench-11, flow-19 |
+| Line and branch coverage | 90% each | 99.97% and 99.66% with the first unit of a CTU costed ahead (the load retry of `cmd_neighbor` is not reached); 99.97% and 99.79% before | bench-12, flow-19 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 with the first unit of a CTU costed ahead; 27 of 30 and 18 of 20 with look-ahead costing of the others; 28 of 30 and 18 of 20 before it | bench-12, bench-9, flow-19 |
 | Instances | about 50,000 (locked size bar 150,000) | 209,402 logic cells in the synthesized netlist, buffers and ties aside (209,426 without the first unit of a CTU costed ahead, 209,537 before look-ahead costing); 243,405 placed cells | repair-11, repair-9, flow-19 |
 | Macros | 22, 19,663 um2 | 22, 19,663 um2 | flow-19 |
 | Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.1% | flow-19 |
