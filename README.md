@@ -115,7 +115,15 @@ on. The targets that a later run replaced are kept in the records.
   An engine of 32 multipliers (xform-1, not in main) took the 16x16 and
   32x32 pairs to 2,193 and 14,057 cycles, but left the 8x8 pair at 587,
   grew the design to 225,400 logic cells (54.4% of the frozen outline)
-  and missed the clock by 219.5 ps after placement.
+  and missed the clock by 219.5 ps after placement. Readout and
+  reconstruction beside the passes, with a new pass order for units of up
+  to 64 samples (xform-2, branch `xform8`, not in main), took an 8x8 unit's
+  transform from 399 to 356 cycles in the unit bench and the workload's
+  pair8 from 574 to 531 on the RTL before the first unit of a CTU was
+  costed ahead, for 1,467 more cells, but read -292.4 ps after placement
+  and repair.
+- flow-21's tree stage inserted 14,048 hold buffers in two rounds against
+  1,765 in flow-20 and 741 in cts-2's trial; the cause was not found.
 - The design is about 4.2 times the planned instance count. The lanes'
   extra stages, ring copies and select copies, added to meet the clock,
   keep lane 0 at about 66,000 cells; lanes 1 and 2 are built for their
