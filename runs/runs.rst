@@ -71,6 +71,7 @@ bench-10   caaedb6  testbench, mutants, coverage      n/a       n/a       n/a   
 bench-11   0a96d0a  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 bench-12   ed5af8f  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 xform-2    39b41f5  placed, repaired; bench groups    -0.292    -2.48     not run    not run   not run  n/a
+flow-21    af4d91a  ECO repaired, route stopped       -0.059    -3.40     -0.051     216       0        61,077
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -163,7 +164,11 @@ marker count given. eco-9 runs the flavour swap stage on flow-20's ECO
 database and a whole sign-off of the result; its slack is sign-off's,
 setup at SS and hold at FF, and its DRC column is sign-off's. eco-10
 runs the swap stage with registers allowed to go slower on eco-9's input;
-its slack is the stage's own extraction.
+its slack is the stage's own extraction. flow-21 runs make signoff from an empty
+build folder on af4d91a (the worktree moved to 7bbf441 during the tree
+stage); its slack is that of the first route's extraction, its overflow
+the global route's congestion entries, its DRC the first route's, and
+its area the global route's.
 
 flow-19 runs make signoff from a clean checkout of d5e0683 (ECO stage
 off); its slack is sign-off's, setup at SS and hold at FF, its overflow

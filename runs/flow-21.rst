@@ -1,0 +1,68 @@
+flow-21: main's head from a clean build folder, to the ECO stage's route
+=======================================================================
+
+``make signoff FLOW_DIR=build/flow26 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record``
+in a fresh worktree of commit af4d91a (look-ahead costing without the
+first unit of a CTU, the cts-2 tree), with an empty build folder of its
+own (``flow26`` stands in the tool lines below). The worktree was moved to
+7bbf441 at 10:10, while the tree stage ran: that commit adds the
+``handoff`` target and lets the flavour swap stage change registers for
+hold (eco-10), and no stage before the swap stage reads anything that it
+changed. Started at 09:37. Beside it ran three RTL and testbench branches
+(their benches, mutant runs and placement trials at three threads) and
+two CI rehearsals.
+
+=====================  ==========  =================  ===========  ==========
+Stage                  Ended       Setup SS (ps)      TNS (ns)     Hold (ps)
+=====================  ==========  =================  ===========  ==========
+synthesis              09:43       n/a                n/a          n/a
+placement              09:53       -5,435.5           -10,506      not run
+repair                 10:20       -38.0              -0.26        not run
+tree                   10:40       -601.6             n/a          n/a
+tree, setup repair     11:30       -82.5              -4.5         n/a
+tree, hold repair      11:39       -79.2              -3.7         +4.4
+global route           11:49       -63.9              -6.0         -39.1
+detailed route         13:22       n/a                n/a          n/a
+ECO, before repair     13:35       -59.3              -3.4         -51.3
+ECO, repaired          13:44       0.0                0.0          +10.0
+ECO, routed again      stopped     n/a                n/a          n/a
+=====================  ==========  =================  ===========  ==========
+
+(The placement row is before any repair and the tree row before the
+tree's repair; hold is the worse of the two corners. Placement and the
+tree stages estimate wires, the global route uses its own parasitics,
+and the ECO rows the routed wires' extraction with the kit's rules.)
+Placement and repair repeat repair-9 exactly (WNS -38.0 ps, TNS
+-0.26 ns), since they ran on the same RTL at the same thread count.
+
+The global route's congestion report holds 216 entries (flow-20: 266,
+cts-2's trial: 359). The tree stage's hold repair inserted 9,280 and then
+4,768 buffers, against 1,702 and 63 in flow-20 and 710 and 31 in cts-2's
+trial on the RTL before look-ahead costing; the first round ended with
+RSZ-0064 and the second left its last endpoint on a lane's scan input
+(``g_lane[2].u_lane.u_satd.hold[0][241]/SI``). Why the look-ahead RTL
+needs twenty times the buffers was not found.
+
+The first detailed route at fourteen threads ended after iteration 8
+with no violation (79 min, peak 31.2 GB; markers by iteration 107,289,
+23,872, 20,921, 1,194, 148, 37, 17, 17, 0), with no antenna violation and
+1,154,509 fill cells. On its extraction setup read -59.3 ps at SS
+(``u_model.points`` to ``u_model.sorted``), better than flow-20's -112.8
+ps at the same point, and hold -51.3 ps. The ECO stage's repair put a
+buffer at 242 outputs, inserted 1,146 buffers on 677 slew nets, 73 for
+setup and 166 for hold, and changed 3,839 instances on 7,183 nets; it
+read 0.0 ps of setup and +10.0 ps of hold before its route of every net.
+
+The ECO stage's route of every net started at 13:44 and was stopped in
+its @ITER@ when the session had to land, so there is no ``11_eco.odb``,
+no flavour swap, final database, GDS or sign-off of this run; its
+markers by iteration were @MARKERS@. The ECO stage's repaired database
+(``11_eco_repaired.odb``) stays in the build folder, and a ``make
+signoff`` of the same commit with the same ``FLOW_DIR`` takes up from
+the ECO stage's route, since no stamp before it changes.
+
+The layout picture of this run is the repair stage's (placement density),
+since no stage after it writes one before the final stage.
+
+.. image:: flow-21.png
+   :alt: flow-21's placed and repaired layout with placement density
