@@ -70,7 +70,7 @@ repair-11  5af0fad  CTU's first unit ahead, repaired  -0.035    -0.303    not ru
 bench-10   caaedb6  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 bench-11   0a96d0a  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 bench-12   ed5af8f  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
-xform-2    39b41f5  placed, repaired; bench groups    -0.292    -2.48     not run    not run   not run  n/a
+xform-2    8cabaaa  placed, repaired; bench groups    -0.176    -2.35     not run    not run   not run  n/a
 flow-21    af4d91a  ECO repaired, route stopped       -0.059    -3.40     -0.051     216       0        61,077
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 

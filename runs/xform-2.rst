@@ -49,3 +49,15 @@ endpoints): the worst path runs from ``u_ctrl.desc`` to
 ``cmd_xform`` ``candidate`` to ``dq_data`` reads -151.1 ps and
 ``r2_error`` -50.8 ps. The branch is therefore not in main. Gate-level
 runs and the flow after repair were not run.
+
+The branch was then merged with main (bd8de95, the first unit of a CTU
+costed ahead and the cut cases), the tie rule's candidate comparison was
+taken at ``unit_start`` and a pass's reconstruction words were selected
+as they are captured (cc66355). On 8cabaaa the sign-off groups lock,
+design, bench, coverage and mutants pass with pair8 495, pair16 2,616
+and pair32 21,531 cycles, coverage 99.949% and 99.542%, mutants 27 of 30
+and 17 of 20, and 213,961 logic cells. Placement and repair read WNS
+-176.0 ps (TNS -2.35 ns, 44 endpoints): the worst path is
+``u_ctrl.desc[0]`` to ``g_lane[0].u_lane.cand[2]``, and in ``cmd_xform``
+the engine's ``s3_scale[0]`` to ``s3b_started[1][26]`` reads -135.0 ps
+behind about 270 ps of wire buffers. The branch stays out of main.

@@ -125,8 +125,8 @@ on. The targets that a later run replaced are kept in the records.
   to 64 samples (xform-2, branch `xform8`, not in main), took an 8x8 unit's
   transform from 399 to 356 cycles in the unit bench and the workload's
   pair8 from 574 to 531 on the RTL before the first unit of a CTU was
-  costed ahead, for 1,467 more cells, but read -292.4 ps after placement
-  and repair.
+  costed ahead; merged with main's RTL it reads pair8 495, for 4,559
+  more cells than main, but -176.0 ps after placement and repair.
 - flow-21's tree stage inserted 14,048 hold buffers in two rounds against
   1,765 in flow-20 and 741 in cts-2's trial; the cause was not found.
 - The design is about 4.2 times the planned instance count. The lanes'
