@@ -278,6 +278,9 @@ module cmd_xform
   logic       pass_ready;
   logic       rec_generate;
   logic [2:0] rec_done;
+  logic       readout_generate;
+  logic [2:0] readout_done;
+  logic [9:0] readout_step_final;
   logic       sequence_done;
   logic       sequence_start;
   logic       second_wins;
@@ -780,10 +783,10 @@ module cmd_xform
   // inverse rows, and the forward columns are grouped so that the quantizer
   // holds the engine back only twice
   localparam logic [3:0] APART_ORDER [16] = '{
-    {BEAT_ROWS, 2'd0}, {BEAT_ROWS, 2'd1}, {BEAT_ROWS, 2'd2}, {BEAT_COLUMNS, 2'd0},
-    {BEAT_COLUMNS, 2'd1}, {BEAT_ROWS, 2'd3}, {BEAT_LEVELS, 2'd0}, {BEAT_LEVELS, 2'd1},
-    {BEAT_COLUMNS, 2'd2}, {BEAT_COLUMNS, 2'd3}, {BEAT_GATHER, 2'd0}, {BEAT_GATHER, 2'd1},
-    {BEAT_LEVELS, 2'd2}, {BEAT_LEVELS, 2'd3}, {BEAT_GATHER, 2'd2}, {BEAT_GATHER, 2'd3}
+    {2'(BEAT_ROWS), 2'd0}, {2'(BEAT_ROWS), 2'd1}, {2'(BEAT_ROWS), 2'd2}, {2'(BEAT_COLUMNS), 2'd0},
+    {2'(BEAT_COLUMNS), 2'd1}, {2'(BEAT_ROWS), 2'd3}, {2'(BEAT_LEVELS), 2'd0}, {2'(BEAT_LEVELS), 2'd1},
+    {2'(BEAT_COLUMNS), 2'd2}, {2'(BEAT_COLUMNS), 2'd3}, {2'(BEAT_GATHER), 2'd0}, {2'(BEAT_GATHER), 2'd1},
+    {2'(BEAT_LEVELS), 2'd2}, {2'(BEAT_LEVELS), 2'd3}, {2'(BEAT_GATHER), 2'd2}, {2'(BEAT_GATHER), 2'd3}
   };
 
   function automatic logic [3:0] apart_pass(input logic [3:0] step);
@@ -1137,13 +1140,11 @@ module cmd_xform
   // interleaved units read their levels out beside the passes too, block by
   // block, once the block's forward columns are written
   logic       readout_run;
-  logic [2:0] readout_done;
   logic [1:0] readout_block;
   logic [8:0] readout_step;
   logic       readout_last;
   logic       readout_held;
   logic       readout_want;
-  logic       readout_generate;
   logic [1:0] readout_bank [4];
   logic [7:0] readout_address [4];
 
@@ -1152,11 +1153,15 @@ module cmd_xform
   assign readout_last = 10'(readout_step) == readout_step_final;
 
   always_comb begin
+    logic [4:0] column;
+    logic [2:0] segment;
+    logic [7:0] base;
+    column = level_column(readout_step);
+    segment = 3'(level_row(readout_step) >> 2);
+    base = region_base[levels_region(readout_block, 1'b1)];
     for (int q = 0; q < 4; q++) begin
-      readout_bank[q] = word_bank(level_column(readout_step) + 5'(q), 3'(level_row(readout_step) >> 2), column_segments_log2,
-                                  2'd0);
-      readout_address[q] = word_address(levels_region(readout_block, 1'b1), level_column(readout_step) + 5'(q),
-                                        3'(level_row(readout_step) >> 2), column_segments_log2);
+      readout_bank[q] = word_bank(column + 5'(q), segment, column_segments_log2, 2'd0);
+      readout_address[q] = base + 8'(((8'(column + 5'(q)) << column_segments_log2) | 8'(segment)) >> 2);
     end
   end
 
@@ -1218,9 +1223,12 @@ module cmd_xform
     end
   end
 
-  // each word is taken from its bank in the cycle after its read
+  // each word is taken from its bank in the cycle after its read, the bits
+  // that the reconstruction uses alone: ten of each original and prediction,
+  // twelve of each residue
   logic [2:0]  side_capture;
   logic [1:0]  side_capture_bank [3];
+  logic [63:0] side_word [3];
   logic [63:0] side_data [3];
 
   always_ff @(posedge clk) begin
@@ -1235,7 +1243,20 @@ module cmd_xform
     for (int k = 0; k < 3; k++) begin
       side_capture_bank[k] <= side_bank[k];
       if (side_capture[k]) begin
-        side_data[k] <= bank_read_data[side_capture_bank[k]];
+        side_data[k] <= side_word[k];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      side_word[k] = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (k == 2) begin
+          side_word[k][16*i +: 12] = bank_read_data[side_capture_bank[k]][16*i +: 12];
+        end else begin
+          side_word[k][16*i +: 10] = bank_read_data[side_capture_bank[k]][16*i +: 10];
+        end
       end
     end
   end
@@ -1283,16 +1304,16 @@ module cmd_xform
 
   // interleaved order: each engine pass for cb and then cr, one candidate
   // after the other, with the readout and reconstruction beside them
-  logic [4:0] pass_step;
-  logic [4:0] next_step;
+  logic [3:0] pass_step;
+  logic [3:0] next_step;
   beat_t      step_kind;
   logic [1:0] step_block;
 
-  assign next_step = pass_step + 5'd1;
+  assign next_step = pass_step + 4'd1;
 
   always_comb begin
     logic [3:0] entry;
-    entry = apart_pass(next_step[3:0]);
+    entry = apart_pass(next_step);
     if (apart) begin
       step_kind = beat_t'(entry[3:2]);
       step_block = entry[1:0];
@@ -1360,8 +1381,8 @@ module cmd_xform
         pass_step <= '0;
         sequence_done <= 1'b0;
       end else if (read_generate && read_last) begin
-        pass_step <= pass_step + 5'd1;
-        if (pass_whole || (interleave && pass_step == 5'd15)
+        pass_step <= pass_step + 4'd1;
+        if (pass_whole || (interleave && pass_step == 4'd15)
             || (!interleave && pass_kind == BEAT_RECONSTRUCT && (split || pass_block == 2'd3))) begin
           sequence_done <= 1'b1;
         end
@@ -1377,7 +1398,6 @@ module cmd_xform
   logic [5:0] columns_tile_final;
   logic [3:0] rows_beat_final;
   logic [3:0] columns_beat_final;
-  logic [9:0] readout_step_final;
   logic [9:0] rec_step_final;
   logic [9:0] pair_step_final;
   logic       rows_narrow;
