@@ -778,10 +778,10 @@ module cmd_xform
     end
   end
 
-  // order of the engine passes of an 8 x 8 unit, as kind and block; a pass
-  // comes three or more passes after the pass it reads, except the last
-  // inverse rows, and the forward columns are grouped so that the quantizer
-  // holds the engine back only twice
+  // order of the engine passes of an 8 x 8 unit, as kind and block. Every
+  // pass but the last comes three or more passes after the pass it reads,
+  // and the forward columns come in two groups, so that the quantizer holds
+  // the engine back only twice.
   localparam logic [3:0] APART_ORDER [16] = '{
     {2'(BEAT_ROWS), 2'd0}, {2'(BEAT_ROWS), 2'd1}, {2'(BEAT_ROWS), 2'd2}, {2'(BEAT_COLUMNS), 2'd0},
     {2'(BEAT_COLUMNS), 2'd1}, {2'(BEAT_ROWS), 2'd3}, {2'(BEAT_LEVELS), 2'd0}, {2'(BEAT_LEVELS), 2'd1},
