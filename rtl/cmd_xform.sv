@@ -347,6 +347,25 @@ module cmd_xform
     word_address = region_base[region] + (linear >> 2);
   endfunction
 
+  function automatic logic [7:0] word_offset(input logic [4:0] row, input logic [2:0] segment,
+                                             input logic [1:0] segments_log2);
+    word_offset = ((8'(row) << segments_log2) | 8'(segment)) >> 2;
+  endfunction
+
+  // first word of each block's rows, levels and residue, a cycle behind the
+  // region bases, so that result and read addresses add to a flop
+  logic [7:0] rows_base [4];
+  logic [7:0] levels_base [4];
+  logic [7:0] residue_base [4];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      rows_base[b] <= region_base[rows_region(2'(b), interleave)];
+      levels_base[b] <= region_base[levels_region(2'(b), interleave)];
+      residue_base[b] <= region_base[residue_region(2'(b), split, interleave)];
+    end
+  end
+
   logic [1:0] row_segments_log2;
   logic [1:0] column_segments_log2;
 
@@ -427,20 +446,19 @@ module cmd_xform
   logic       side_issue;
   logic [3:0] bank_free;
 
-  // a result whose bank a waiting read word needs is held back a cycle in a
-  // register of its own, which then writes ahead of everything but the feed.
-  // Results never meet feed writes, so a held result always goes in the next
-  // cycle, and the pass counts, taken as results arrive, stay at least two
-  // cycles ahead of any read of what they count.
+  // a result whose bank a waiting read word needs, or whose bank the held
+  // result takes, is held back a cycle in a register of its own and written
+  // in the next cycle. Results never meet feed writes, so every access of a
+  // bank has the bank to itself, and the pass counts, taken as results
+  // arrive, stay at least two cycles ahead of any read of what they count.
   logic        held_write;
   logic [1:0]  held_bank;
   logic [7:0]  held_address;
   logic [63:0] held_data;
-  logic        held_go;
   logic        result_wanted;
   logic        result_defer;
   logic        result_go;
-  logic [3:0]  write_busy;
+  logic [3:0]  read_busy;
 
   always_comb begin
     result_wanted = 1'b0;
@@ -456,16 +474,14 @@ module cmd_xform
     end
   end
 
-  assign held_go = held_write && !feed_pending[held_bank];
-  assign result_defer = result_pending && (!held_write || held_go)
-                     && (result_wanted || (held_go && held_bank == result_pending_bank));
+  assign result_defer = result_pending && (result_wanted || (held_write && held_bank == result_pending_bank));
   assign result_go = result_pending && !result_defer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_write <= 1'b0;
     end else begin
-      held_write <= result_defer || (held_write && !held_go);
+      held_write <= result_defer;
     end
   end
 
@@ -477,9 +493,10 @@ module cmd_xform
     end
   end
 
+  // a new result gives way to every read, so reads wait only for the feed and the held result
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      write_busy[b] = feed_pending[b] || (held_go && held_bank == 2'(b)) || (result_go && result_pending_bank == 2'(b));
+      read_busy[b] = feed_pending[b] || (held_write && held_bank == 2'(b));
     end
   end
 
@@ -491,8 +508,8 @@ module cmd_xform
   always_comb begin
     request_blocked = 1'b0;
     for (int q = 0; q < 4; q++) begin
-      port_issue[q] = request_valid && request_read[q] && !write_busy[request_bank[q]];
-      if (request_read[q] && write_busy[request_bank[q]]) begin
+      port_issue[q] = request_valid && request_read[q] && !read_busy[request_bank[q]];
+      if (request_read[q] && read_busy[request_bank[q]]) begin
         request_blocked = 1'b1;
       end
     end
@@ -503,7 +520,7 @@ module cmd_xform
   // banks left for the reconstruction's words
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_free[b] = !write_busy[b];
+      bank_free[b] = !read_busy[b];
       for (int q = 0; q < 4; q++) begin
         if (request_valid && request_read[q] && request_bank[q] == 2'(b)) begin
           bank_free[b] = 1'b0;
@@ -517,39 +534,31 @@ module cmd_xform
 
   assign side_issue = side_valid && (side_word_issue | ~side_pending) == 3'b111;
 
+  // every access of a bank has the bank to itself, so the selects are merged without priority
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_enable[b] = 1'b0;
-      bank_write[b] = 1'b0;
-      bank_address[b] = '0;
-      bank_write_data[b] = '0;
-      if (feed_pending[b]) begin
-        bank_enable[b] = 1'b1;
-        bank_write[b] = 1'b1;
-        bank_address[b] = feed_pending_address[b];
-        bank_write_data[b] = feed_pending_data[b];
-      end else if (held_go && held_bank == 2'(b)) begin
-        bank_enable[b] = 1'b1;
-        bank_write[b] = 1'b1;
-        bank_address[b] = held_address;
-        bank_write_data[b] = held_data;
-      end else if (result_go && result_pending_bank == 2'(b)) begin
-        bank_enable[b] = 1'b1;
-        bank_write[b] = 1'b1;
-        bank_address[b] = result_pending_address;
-        bank_write_data[b] = result_pending_data;
-      end else begin
-        for (int q = 0; q < 4; q++) begin
-          if (port_issue[q] && request_bank[q] == 2'(b)) begin
-            bank_enable[b] = 1'b1;
-            bank_address[b] = request_address[q];
-          end
+      logic feed_hit;
+      logic held_hit;
+      logic result_hit;
+      feed_hit = feed_pending[b];
+      held_hit = held_write && held_bank == 2'(b);
+      result_hit = result_go && result_pending_bank == 2'(b);
+      bank_write[b] = feed_hit || held_hit || result_hit;
+      bank_enable[b] = bank_write[b];
+      bank_address[b] = (feed_hit ? feed_pending_address[b] : '0) | (held_hit ? held_address : '0)
+                      | (result_hit ? result_pending_address : '0);
+      bank_write_data[b] = (feed_hit ? feed_pending_data[b] : '0) | (held_hit ? held_data : '0)
+                         | (result_hit ? result_pending_data : '0);
+      for (int q = 0; q < 4; q++) begin
+        if (port_issue[q] && request_bank[q] == 2'(b)) begin
+          bank_enable[b] = 1'b1;
+          bank_address[b] = bank_address[b] | request_address[q];
         end
-        for (int k = 0; k < 3; k++) begin
-          if (side_word_issue[k] && side_bank[k] == 2'(b)) begin
-            bank_enable[b] = 1'b1;
-            bank_address[b] = side_address[k];
-          end
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (side_word_issue[k] && side_bank[k] == 2'(b)) begin
+          bank_enable[b] = 1'b1;
+          bank_address[b] = bank_address[b] | side_address[k];
         end
       end
     end
@@ -955,30 +964,30 @@ module cmd_xform
           for (int q = 0; q < 4; q++) begin
             plan_request[q] = 1'b1;
             plan_bank[q] = word_bank(5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2), row_segments_log2, 2'd0);
-            plan_address[q] = word_address(rows_region(pass_block, interleave), 5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2),
-                                           row_segments_log2);
+            plan_address[q] = rows_base[pass_block] + word_offset(5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2),
+                                                                  row_segments_log2);
           end
         end
         BEAT_LEVELS: begin
           plan_request[0] = 1'b1;
           plan_bank[0] = word_bank(5'(reader_vector), 3'(reader_beat), column_segments_log2, 2'd0);
-          plan_address[0] = word_address(levels_region(pass_block, interleave), 5'(reader_vector), 3'(reader_beat),
-                                         column_segments_log2);
+          plan_address[0] = levels_base[pass_block] + word_offset(5'(reader_vector), 3'(reader_beat),
+                                                                  column_segments_log2);
         end
         BEAT_GATHER: begin
           for (int q = 0; q < 4; q++) begin
             plan_request[q] = 1'b1;
             plan_bank[q] = word_bank(5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2), column_segments_log2, 2'd0);
-            plan_address[q] = word_address(rows_region(pass_block, interleave), 5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2),
-                                           column_segments_log2);
+            plan_address[q] = rows_base[pass_block] + word_offset(5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2),
+                                                                  column_segments_log2);
           end
         end
         BEAT_READOUT: begin
           for (int q = 0; q < 4; q++) begin
             plan_request[q] = 1'b1;
             plan_bank[q] = word_bank(readout_column + 5'(q), 3'(readout_row >> 2), column_segments_log2, 2'd0);
-            plan_address[q] = word_address(levels_region(pass_block, interleave), readout_column + 5'(q), 3'(readout_row >> 2),
-                                           column_segments_log2);
+            plan_address[q] = levels_base[pass_block] + word_offset(readout_column + 5'(q), 3'(readout_row >> 2),
+                                                                    column_segments_log2);
           end
         end
         BEAT_RECONSTRUCT: begin
@@ -990,7 +999,7 @@ module cmd_xform
           plan_address[1] = word_address(pred_region, step_row, step_segment, row_segments_log2);
           plan_request[2] = 1'b1;
           plan_bank[2] = word_bank(step_row, step_segment, row_segments_log2, residue_offset(pass_block));
-          plan_address[2] = word_address(residue_region(pass_block, split, interleave), step_row, step_segment, row_segments_log2);
+          plan_address[2] = residue_base[pass_block] + word_offset(step_row, step_segment, row_segments_log2);
         end
         BEAT_MERGE: begin
           plan_request[0] = 1'b1;
@@ -1006,8 +1015,8 @@ module cmd_xform
           plan_address[1] = word_address(step_plane ? REGION_PRED1_CR : REGION_PRED1_CB, step_row, step_segment, row_segments_log2);
           plan_request[2] = 1'b1;
           plan_bank[2] = word_bank(step_row, step_segment, row_segments_log2, step_plane ? 2'd3 : 2'd1);
-          plan_address[2] = word_address(residue_region({1'b1, step_plane}, split, interleave), step_row, step_segment,
-                                         row_segments_log2);
+          plan_address[2] = residue_base[{1'b1, step_plane}] + word_offset(step_row, step_segment,
+                                                                           row_segments_log2);
           // a split unit keeps the second candidate's cb samples in the spare bits of its cr words
           if (split) begin
             plan_bank[1] = word_bank(step_row, step_segment, row_segments_log2, 2'd1);
@@ -1109,7 +1118,7 @@ module cmd_xform
     rec_bank[1] = word_bank(rec_row, rec_segment, row_segments_log2, rec_pred_offset);
     rec_address[1] = word_address(rec_pred_region, rec_row, rec_segment, row_segments_log2);
     rec_bank[2] = word_bank(rec_row, rec_segment, row_segments_log2, residue_offset(rec_block));
-    rec_address[2] = word_address(residue_region(rec_block, 1'b0, 1'b1), rec_row, rec_segment, row_segments_log2);
+    rec_address[2] = residue_base[rec_block] + word_offset(rec_row, rec_segment, row_segments_log2);
   end
 
   always_ff @(posedge clk) begin
@@ -1158,7 +1167,7 @@ module cmd_xform
     logic [7:0] base;
     column = level_column(readout_step);
     segment = 3'(level_row(readout_step) >> 2);
-    base = region_base[levels_region(readout_block, 1'b1)];
+    base = levels_base[readout_block];
     for (int q = 0; q < 4; q++) begin
       readout_bank[q] = word_bank(column + 5'(q), segment, column_segments_log2, 2'd0);
       readout_address[q] = base + 8'(((8'(column + 5'(q)) << column_segments_log2) | 8'(segment)) >> 2);
@@ -1768,6 +1777,7 @@ module cmd_xform
   logic [2:0]         r2_segment;
   logic               r2_plane;
   logic [63:0]        r2_elements;
+  logic [63:0]        r2_levels;
   logic [39:0]        r2_rec;
   logic [9:0]         r2_error [4];
   logic [63:0]        word [4];
@@ -1790,12 +1800,24 @@ module cmd_xform
     end
   end
 
-  // words of a reconstruction beat, from its own request or a pass's
+  // words of a reconstruction beat, from its own request or a pass's, with a
+  // copy of the select for each lane of each word
   logic [63:0] rec_word [3];
 
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      rec_word[k] = side_r1_valid ? side_data[k] : word[k];
+  for (genvar k = 0; k < 3; k++) begin : g_rec_word
+    for (genvar i = 0; i < 4; i++) begin : g_lane
+      logic side;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          side <= 1'b0;
+        end else begin
+          side <= side_issued_valid;
+        end
+      end
+
+      assign rec_word[k][16*i +: 16] = side ? side_data[k][16*i +: 16] : word[k][16*i +: 16];
     end
   end
 
@@ -1849,6 +1871,8 @@ module cmd_xform
         r2_lanes[j][16*i +: 16] <= word[i][16*j +: 16];
       end
     end
+    // the levels have a register of their own beside the dequantizing products
+    r2_levels <= word[0];
     r2_beat <= r1_beat;
     r2_row <= r1_row;
     r2_segment <= r1_segment;
@@ -1949,7 +1973,7 @@ module cmd_xform
     r3_beat <= r2_beat;
     r3_elements <= r2_elements;
     for (int i = 0; i < 4; i++) begin
-      r3_product[i] <= $signed(r2_elements[16*i +: 16]) * $signed({1'b0, dequant_scale[i]});
+      r3_product[i] <= $signed(r2_levels[16*i +: 16]) * $signed({1'b0, dequant_scale[i]});
     end
   end
 
@@ -2095,8 +2119,8 @@ module cmd_xform
     result_address = other_address;
     if (quant_select[0]) begin
       result_bank = word_bank(quant_tag, quant_segment, column_segments_log2, 2'd0);
-      result_address = word_address(levels_region(quant_block, interleave), quant_tag, quant_segment,
-                                    column_segments_log2);
+      result_address = levels_base[quant_block] + word_offset(quant_tag, quant_segment,
+                                                              column_segments_log2);
     end
     result_data[31:0] = quant_select[1] ? quant_data[31:0] : other_data[31:0];
     result_data[63:32] = quant_select[2] ? quant_data[63:32] : other_data[63:32];
@@ -2112,20 +2136,20 @@ module cmd_xform
       other_write = 1'b1;
       other_engine = 1'b1;
       other_bank = word_bank(engine_out_tag, engine_out_segment, row_segments_log2, 2'd0);
-      other_address = word_address(rows_region(engine_out_block, interleave), engine_out_tag, engine_out_segment,
-                                   row_segments_log2);
+      other_address = rows_base[engine_out_block] + word_offset(engine_out_tag, engine_out_segment,
+                                                                row_segments_log2);
     end else if (engine_out_valid && engine_out_pass == 2'd2) begin
       other_write = 1'b1;
       other_engine = 1'b1;
       other_bank = word_bank(engine_out_tag, engine_out_segment, column_segments_log2, 2'd0);
-      other_address = word_address(rows_region(engine_out_block, interleave), engine_out_tag, engine_out_segment,
-                                   column_segments_log2);
+      other_address = rows_base[engine_out_block] + word_offset(engine_out_tag, engine_out_segment,
+                                                                column_segments_log2);
     end else if (engine_out_valid && engine_out_pass == 2'd3) begin
       other_write = 1'b1;
       other_engine = 1'b1;
       other_bank = word_bank(engine_out_tag, engine_out_segment, row_segments_log2, residue_offset(engine_out_block));
-      other_address = word_address(residue_region(engine_out_block, split, interleave), engine_out_tag,
-                                   engine_out_segment, row_segments_log2);
+      other_address = residue_base[engine_out_block] + word_offset(engine_out_tag,
+                                                                   engine_out_segment, row_segments_log2);
     end else if (r2_valid && r2_kind == BEAT_RECONSTRUCT && keep_rec) begin
       other_write = 1'b1;
       other_bank = word_bank(r2_row, r2_segment, row_segments_log2, 2'd3);
