@@ -333,13 +333,14 @@ reconstruction for the rows written so far. ``cmd_xform`` counts the
 engine's result words to know what has been written.
 
 Each macro serves one access a cycle. A feed write goes first, then a
-result held back from the cycle before, then the engine's result, then
-the words of the main read request and last those of the reconstruction's
-request. A result whose macro a waiting read word needs is held back in a
-register of its own and written in the next cycle. Results never meet
-feed writes, so no result waits longer than that. Each word of a read goes
-to its macro as soon as no write and no word ahead of it uses the macro,
-and the read is complete when its last word has gone.
+result held back from the cycle before, then the words of the main read
+request and then those of the reconstruction's request. The engine's
+result of the cycle is written only into a macro that none of these
+needs. Otherwise it is held back in a register of its own and written in
+the next cycle, and because results never meet feed writes, no result
+waits longer than that. Each word of a read goes to its macro as soon as
+no access ahead of it uses the macro, and the read is complete when its
+last word has gone.
 
 Units of up to 256 samples per plane run their blocks interleaved, and
 their readout and reconstruction are not passes of their own. The readout
