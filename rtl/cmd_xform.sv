@@ -323,19 +323,23 @@ module cmd_xform
   // originals, predictions, rows and levels in a quarter each
   logic [7:0] region_base [18];
 
+  function automatic logic [7:0] region_start(input logic [4:0] region);
+    logic [4:0] place;
+    place = region;
+    if (log2n == 4'd10) begin
+      case (region)
+        REGION_ORIG_CB, REGION_ORIG_CR: place = 5'd0;
+        REGION_ROWS:                    place = 5'd2;
+        REGION_LEVELS:                  place = 5'd3;
+        default:                        place = 5'd1;
+      endcase
+    end
+    region_start = 8'(place) << (log2n - 4'd4);
+  endfunction
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < 18; r++) begin
-      logic [4:0] place;
-      place = 5'(r);
-      if (log2n == 4'd10) begin
-        case (5'(r))
-          REGION_ORIG_CB, REGION_ORIG_CR: place = 5'd0;
-          REGION_ROWS:                    place = 5'd2;
-          REGION_LEVELS:                  place = 5'd3;
-          default:                        place = 5'd1;
-        endcase
-      end
-      region_base[r] <= 8'(place) << (log2n - 4'd4);
+      region_base[r] <= region_start(5'(r));
     end
   end
 
@@ -352,17 +356,17 @@ module cmd_xform
     word_offset = ((8'(row) << segments_log2) | 8'(segment)) >> 2;
   endfunction
 
-  // first word of each block's rows, levels and residue, a cycle behind the
-  // region bases, so that result and read addresses add to a flop
-  logic [7:0] rows_base [4];
-  logic [7:0] levels_base [4];
-  logic [7:0] residue_base [4];
+  // first word of each block's rows, levels and residue, from flops, so that
+  // result and read addresses add to a flop
+  logic [3:0][7:0] rows_base;
+  logic [3:0][7:0] levels_base;
+  logic [3:0][7:0] residue_base;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      rows_base[b] <= region_base[rows_region(2'(b), interleave)];
-      levels_base[b] <= region_base[levels_region(2'(b), interleave)];
-      residue_base[b] <= region_base[residue_region(2'(b), split, interleave)];
+      rows_base[b] <= region_start(rows_region(2'(b), interleave));
+      levels_base[b] <= region_start(levels_region(2'(b), interleave));
+      residue_base[b] <= region_start(residue_region(2'(b), split, interleave));
     end
   end
 
