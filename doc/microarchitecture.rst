@@ -384,11 +384,11 @@ samples per plane, whose passes take 4 or 8 cycles, run each kind of pass
 for blocks 0 to 3 before the next kind.
 
 Units of 128 and 256 samples per plane keep one row region and one level
-region for each plane. They run each kind of pass for Cb and then Cr,
-forward rows, forward columns, inverse columns and inverse rows, for the
-first candidate and then for the second. The second candidate's forward
-columns write over the first candidate's levels of the same plane, so they
-wait until the readout of those levels is done.
+region for each plane. They run the forward rows, forward columns,
+inverse columns and inverse rows of the first candidate, each for Cb and
+then Cr, and then the same passes of the second candidate. The second
+candidate's forward columns write over the first candidate's levels of
+the same plane, so they wait until the readout of those levels is done.
 
 Columns of 4 and 8 entries are read a 4 x 4 tile at a time, which loads
 the same beat of four vectors. The readout also reads 4 x 4 tiles of
@@ -420,7 +420,8 @@ If the second candidate wins, the copy into the CTU buffer takes Cb from
 those bits and rebuilds Cr from its prediction and residual.
 
 The unit testbench measures these cycles from the first feed window to
-``win_valid``, with no wait for the east side:
+``win_valid``, with no wait for the east side (seed 1, the longest unit of
+each shape):
 
 =========  ======  ======  ======  ======
 Width      H 4     H 8     H 16    H 32
