@@ -65,6 +65,11 @@ xform-1    dafb212  placed, repaired; bench groups    -0.220    -38.4     not ru
 eco-8      348d470  ECO, changed nets only; stopped   -0.001    -0.0      +0.010     n/a       28,386   59,951
 bench-9    ec24d3f  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 eco-9      b1fd734  flavour swaps, whole sign-off     -0.025    -0.03     -0.011     n/a       0        59,951
+eco-10     d8bedca  flavour swaps with registers      -0.025    n/a       -0.002     n/a       n/a      59,951
+repair-11  5af0fad  CTU's first unit ahead, repaired  -0.035    -0.303    not run    not run   not run  57,154
+bench-10   caaedb6  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
+bench-11   0a96d0a  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
+bench-12   ed5af8f  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -155,7 +160,9 @@ flow-20's routed database with only the changed nets routed again; its
 slack is the repair's before the route, which was stopped with the
 marker count given. eco-9 runs the flavour swap stage on flow-20's ECO
 database and a whole sign-off of the result; its slack is sign-off's,
-setup at SS and hold at FF, and its DRC column is sign-off's.
+setup at SS and hold at FF, and its DRC column is sign-off's. eco-10
+runs the swap stage with registers allowed to go slower on eco-9's input;
+its slack is the stage's own extraction.
 
 flow-19 runs make signoff from a clean checkout of d5e0683 (ECO stage
 off); its slack is sign-off's, setup at SS and hold at FF, its overflow
@@ -163,6 +170,7 @@ the count of entries in its global route's congestion report, its area
 the global route's, and its DRC column the router's count.
 
 repair-9 and repair-10 place and repair the look-ahead costing RTL in
-fresh build folders with three threads. repair-10 adds two registers to
+fresh build folders with three threads, and so does repair-11 with the
+first unit of a CTU costed ahead. repair-10 adds two registers to
 repair-9's RTL, and its placement puts a ``cmd_xform`` register far from
 its logic, so the RTL of repair-9 is kept.

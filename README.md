@@ -24,8 +24,9 @@ capacitance. The function, logic and layout groups pass (bench,
 coverage, mutants, all 22 gate-level runs, equivalence, crossings, DRC
 on the windows drawn, LVS, power, IR drop and the rest), and all that
 fails stands in `signoff/pending`. flow-19 (ECO stage off) is the last
-run with a verdict line, OPEN. Main's RTL now has look-ahead costing
-(repair-9: placed WNS -38.0 ps), which eco-9's database does not, and
+run with a verdict line, OPEN. Main's RTL now has look-ahead costing,
+the first unit of a CTU included (repair-11: placed WNS -35.2 ps;
+repair-9 without that unit: -38.0 ps), which eco-9's database does not, and
 the tree stage gives the clock gates `ICGx8DC` and the free leaves
 `BUFx8` (cts-2); neither has been routed.
 
@@ -36,20 +37,20 @@ on. The targets that a later run replaced are kept in the records.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.038 ns, TNS -0.27 ns with look-ahead costing (main's RTL); -0.048 ns and -0.57 ns before it | repair-9, flow-19 |
+| Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.035 ns, TNS -0.30 ns with look-ahead costing of every unit (main's RTL); -0.038 ns and -0.27 ns without the first unit of a CTU; -0.048 ns and -0.57 ns before look-ahead costing | repair-11, repair-9, flow-19 |
 | Core clock, SS, routed, sign-off | 0.952 ns, met | WNS -0.025 ns on 2 endpoints after the flavour swap stage (`u_xform.pass_candidate` to `request_address[2][6]`, 140 ps of clock skew against it), met at TT and FF; -0.077 ns after the ECO stage alone, -0.098 ns with neither | eco-9, flow-20, flow-19 |
 | Hold, routed, sign-off | met at every corner | met at SS (+0.006 ns), -0.003 ns at TT and -0.011 ns at FF in both modes after the flavour swap stage; -0.004, -0.009 and -0.015 ns after the ECO stage alone | eco-9, flow-20 |
 | Core clock and hold after the ECO stage's repair (its own extraction, before its route) | met | setup -0.5 ps, hold +10.0 ps; after its route of every net -76.9 ps and -14.5 ps; after the flavour swaps -24.6 ps and -10.7 ps | flow-20, eco-9 |
 | Core clock, SS, after the tree stages, global route | as above | WNS -0.100 ns, TNS -3.0 ns with free register leaves delayed; -0.111 ns and -3.4 ns with the cts-2 tree | flow-20, cts-2 |
 | Hold after the tree stages, global route | met | -15.1 ps (1,765 hold buffers in the tree's repair); -14.2 ps with 741 (cts-2) | flow-20, cts-2 |
 | Register clock, SS, `func` | 1.904 ns, met | setup met at SS (+0.352 ns on the `clk_reg` group); hold -0.080 ns on `scan_in[15]`, the chain input of `u_regs` | flow-19 |
-| 8x8 pair, longest interval | 192 cycles | 574 (mean 496.4) with look-ahead costing; 585 (mean 528) before it | bench-8, flow-19 |
-| 16x16 pair, longest interval | 768 cycles | 2,751 (mean 2,617.3); 2,818 (mean 2,689.6) before | bench-8, flow-19 |
-| 32x32 pair, longest interval | 3,072 cycles | 21,610 (mean 21,133.7); 21,869 (mean 21,356) before | bench-8, flow-19 |
-| Testbench, 11 runs against the model | all pass | all pass; all 22 gate-level runs pass on the synthesized and the final netlist | flow-19 |
-| Line and branch coverage | 90% each | 99.97% and 99.79% | flow-19 |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 with look-ahead costing; 28 of 30 and 18 of 20 before it | bench-9, flow-19 |
-| Instances | about 50,000 (locked size bar 150,000) | 209,426 logic cells in the synthesized netlist, buffers and ties aside (209,537 before look-ahead costing); 243,405 placed cells | repair-9, flow-19 |
+| 8x8 pair, longest interval | 192 cycles | 538 (mean 496.0) with the first unit of a CTU costed ahead; 574 (mean 496.4) with look-ahead costing of the others; 585 (mean 528) before it | bench-12, bench-8, flow-19 |
+| 16x16 pair, longest interval | 768 cycles | 2,751 (mean 2,612.6); 2,751 (mean 2,617.3) and 2,818 (mean 2,689.6) before | bench-12, bench-8, flow-19 |
+| 32x32 pair, longest interval | 3,072 cycles | 21,610 (mean 21,180.0); 21,610 (mean 21,133.7) and 21,869 (mean 21,356) before | bench-12, bench-8, flow-19 |
+| Testbench, 11 runs against the model | all pass, under 40 s together | all pass, under 40 s together on the cut cases (32.3 s in bench-11, 72.8 s before); all 22 gate-level runs pass on the synthesized and the final netlist with the whole cases | bench-11, flow-19 |
+| Line and branch coverage | 90% each | 99.97% and 99.66% with the first unit of a CTU costed ahead (the load retry of `cmd_neighbor` is not reached); 99.97% and 99.79% before | bench-12, flow-19 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 with the first unit of a CTU costed ahead; 27 of 30 and 18 of 20 with look-ahead costing of the others; 28 of 30 and 18 of 20 before it | bench-12, bench-9, flow-19 |
+| Instances | about 50,000 (locked size bar 150,000) | 209,402 logic cells in the synthesized netlist, buffers and ties aside (209,426 without the first unit of a CTU costed ahead, 209,537 before look-ahead costing); 243,405 placed cells | repair-11, repair-9, flow-19 |
 | Macros | 22, 19,663 um2 | 22, 19,663 um2 | flow-19 |
 | Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.1% | flow-19 |
 | Outline | 1.4:1, long side east-west | 412.40 x 294.57 um, 121,480 um2 (the die_area_um2 goal, met), 1.400, fixed since the freeze | flow-19 |
@@ -65,6 +66,7 @@ on. The targets that a later run replaced are kept in the records.
 | DRC, LVS | clean | no judged DRC marker on the 252 windows of 1,260 that sign-off draws; LVS by tracing, 0 shorts and 0 opens | flow-19 |
 | RTL freeze | declared, coverage in CI | RTL of 57dd776 (freeze-1); changed after it for the clock-gate enables and the unit count (bench-7) and for the coefficient stream's queue (flow-12) | freeze-1, bench-7, flow-12 |
 | No shape on M8, M9 or their vias | none | the stack has no such layers | flow-19 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all eight written by `make handoff` on flow-20's database in 20 min; not read back into a chip-level run | handoff-1 |
 | `make signoff` from a clean checkout | runs end to end | ran end to end in one make, 4 h 43 min (ECO stage off, flow-19); with the ECO stage, 4 h 29 min to GDS, then stopped as sign-off began (flow-20) | flow-19, flow-20 |
 
 ## What is open
@@ -104,8 +106,12 @@ on. The targets that a later run replaced are kept in the records.
   multipliers need 256 cycles alone. Costing takes 86 cycles of the
   chain against the plan's 60 when part of the unit was costed ahead
   (three passes), because the lanes' pipelines grew to meet the clock. The
-  first unit of a CTU is never costed ahead and takes about 122, which
-  sets the longest 8x8 interval. A 32x32 unit takes four feed passes.
+  first unit of a CTU is now costed ahead like the others and takes 52
+  cycles of costing (122 before, bench-10). The longest 8x8 interval, 538
+  cycles, follows units won by the second candidate, whose decision
+  `cmd_xform` pushes only after copying that candidate's samples into the
+  CTU buffer, 42 cycles after `win_valid`. A 32x32 unit takes four feed
+  passes.
   An engine of 32 multipliers (xform-1, not in main) took the 16x16 and
   32x32 pairs to 2,193 and 14,057 cycles, but left the 8x8 pair at 587,
   grew the design to 225,400 logic cells (54.4% of the frozen outline)
@@ -170,7 +176,12 @@ flow-18, off in flow-16 and flow-19, which passed the routed database on),
 `eco-swap` (setup and hold repair on the ECO stage's extraction by
 changing cells to a faster or slower flavour of the same cell, which
 keeps every wire; it checks that nothing else changed), `final` (views
-and the merged GDS). `make signoff` rebuilds all of them and runs the project's own
+and the merged GDS), `handoff` (the views for the chip in
+`FLOW_DIR/handoff`: GDS, netlist, abstract LEF, the routed wires'
+SPEF, the `func` and `shift` constraints with every port budget written
+as a number, and Liberty timing models at SS and FF, each corner in a
+session of its own so that the fast model cannot take the slow corner's
+clock arrivals). `make signoff` rebuilds all of them and runs the project's own
 checks (scan shift simulation on the final netlist, four-state simulation,
 floorplan, grid share and SLVT share) beside every check of
 `signoff run signoff/blackbuck_cmd.toml`, which reads the build folder
