@@ -111,6 +111,7 @@ module cmd_xform
   logic [3:0]  row4;
   logic        first_in_ctu;
   logic [3:0]  candidate [2];
+  logic        second_number_lower;
   logic        duplicate;
   logic [15:0] lambda_sse;
   logic [3:0]  mode_bits [2];
@@ -128,6 +129,7 @@ module cmd_xform
       first_in_ctu <= unit_desc[28];
       candidate[0] <= unit_first;
       candidate[1] <= unit_second;
+      second_number_lower <= unit_second < unit_first;
       duplicate <= unit_duplicate;
       lambda_sse <= unit_config.lambda_sse;
       mode_bits[0] <= unit_config.mode_bits[4*unit_first +: 4];
@@ -1804,6 +1806,21 @@ module cmd_xform
     end
   end
 
+  // a pass's reconstruction words are selected as they are captured, a copy
+  // of what word holds a cycle later, so that the error and clamp sums start
+  // from a register
+  logic [63:0] pass_word [3];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (bank_read[issued_bank[k]]) begin
+        pass_word[k] <= bank_read_data[issued_bank[k]];
+      end else begin
+        pass_word[k] <= r1_data[issued_bank[k]];
+      end
+    end
+  end
+
   // words of a reconstruction beat, from its own request or a pass's, with a
   // copy of the select for each lane of each word
   logic [63:0] rec_word [3];
@@ -1821,7 +1838,7 @@ module cmd_xform
         end
       end
 
-      assign rec_word[k][16*i +: 16] = side ? side_data[k][16*i +: 16] : word[k][16*i +: 16];
+      assign rec_word[k][16*i +: 16] = side ? side_data[k][16*i +: 16] : pass_word[k][16*i +: 16];
     end
   end
 
@@ -2518,7 +2535,8 @@ module cmd_xform
     equal_high <= cost_high[1] == cost_high[0];
   end
 
-  assign second_wins = lower_high || (equal_high && (lower_low || (equal_low && candidate[1] < candidate[0])));
+  // ties go to the lower candidate number, compared at unit_start
+  assign second_wins = lower_high || (equal_high && (lower_low || (equal_low && second_number_lower)));
   assign winner_rate = second_wins ? rate[1] : rate[0];
 
   // unit sequence

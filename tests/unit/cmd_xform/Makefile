@@ -12,7 +12,7 @@ run: $(BUILD)/Vtb_cmd_xform
 
 $(BUILD)/Vtb_cmd_xform: $(RTL) tb_cmd_xform.sv fakeram_256x64.sv
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-lint --top-module tb_cmd_xform \
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-WIDTH -Wno-lint --top-module tb_cmd_xform \
 	  -Mdir $(BUILD)/obj $(RTL) fakeram_256x64.sv tb_cmd_xform.sv -o ../Vtb_cmd_xform > $(BUILD)/build.log 2>&1 || (tail -30 $(BUILD)/build.log; false)
 
 .PHONY: run
