@@ -82,7 +82,7 @@ waits only for the broadcast and, with a cross-component candidate, for
 A pass of ``N`` samples per plane takes ``N / 4`` cycles, one window a
 cycle, and the next pass starts one cycle after the last window has been
 read. The chain of two 8 x 8 units of the workload run of the testbench
-(run bench-10), in cycles after the previous unit's ``edge_done``: one
+(run xform-2), in cycles after the previous unit's ``edge_done``: one
 that lies to the right of the unit before it, and the first unit of the
 second CTU, which touches no side of the unit before it:
 
@@ -98,18 +98,12 @@ passes 2 and 3 start                   22, 39        none
 last ``satd_valid``                    80            46
 ``unit_start`` and first feed pass     86            52
 second feed pass                       103           69
-``win_valid``                          498           464
-``edge_done``                          499           468
+``win_valid``                          455           421
+``edge_done``                          456           422
 =====================================  ============  =============
 
-The costing steps do not depend on the transform path. With the transform
-path described under Transform, the unit to the right reaches
-``win_valid`` 455 cycles and ``edge_done`` 456 cycles after the previous
-unit's ``edge_done`` (run xform-2, before the first unit of a CTU was
-costed ahead).
-
 ``edge_done`` follows ``win_valid`` by one cycle when the first candidate
-wins and by four when the second wins, as it did for this first unit.
+wins and by four when the second wins.
 Costing takes 86 cycles of the chain, against about 60 in the plan,
 because the lanes' pipelines grew to meet the clock, and a result comes 41
 cycles after its pass starts. Without the look-ahead the unit to the right
@@ -121,25 +115,21 @@ previous CTU's bottom row back and loaded the new above row on the chain
 (``gather_done`` at 23) and it took four passes, so ``unit_start`` came
 after 122 cycles and set the longest 8 x 8 interval of the run (574
 cycles, run bench-8). The 16 x 16 and 32 x 32 first units now reach
-``unit_start`` after 101 and 808 cycles, against 315 and 1,084.
+``unit_start`` after 101 and 808 cycles, against 315 and 1,084 (run
+bench-10).
 
-Units now decide 499 cycles apart, or 464 for a unit that touches no
-side of the one before. The longest 8 x 8 interval between ``dec``
-transfers is 538 cycles (run bench-10), because ``cmd_xform`` pushes the
-decision of a unit that the second candidate wins only after copying that
-candidate's samples into the CTU buffer, 42 cycles after ``win_valid``
-against 3 for a first-candidate win. The transform path takes about 410
-cycles against the 100 that the 192-cycle budget leaves it. Its sixteen
-transform passes alone keep the one engine of 16 multipliers busy for 256
-cycles in an 8 x 8 unit, and the reconstruction and readout add reads
-that the four transpose macros cannot fully overlap with them.
-
-With the readout and reconstruction beside the passes (see Transform),
-the transform path of the unit to the right takes about 370 cycles, and
-units decide about 456 cycles apart. In the unit testbench the engine's
-first vector then starts about 30 cycles after the first feed window, once
-the second feed pass is nearly stored, and the reconstruction of the last
-two blocks and the decision take about 36 cycles after its last vector.
+Units decide 456 cycles apart, or 422 for a unit that touches no side of
+the one before. The longest 8 x 8 interval between ``dec`` transfers is
+495 cycles (run xform-2), because ``cmd_xform`` pushes the decision of a
+unit that the second candidate wins only after copying that candidate's
+samples into the CTU buffer, 42 cycles after ``win_valid`` against 3 for
+a first-candidate win. The transform path takes about 370 cycles against
+the 100 that the 192-cycle budget leaves it. Its sixteen transform passes
+alone keep the one engine of 16 multipliers busy for 256 cycles in an 8 x
+8 unit. In the unit testbench the engine's first vector starts about 30
+cycles after the first feed window, once the second feed pass is nearly
+stored, and the reconstruction of the last two blocks and the decision
+take about 36 cycles after its last vector.
 
 Look-ahead
 ----------
