@@ -70,7 +70,7 @@ repair-11  5af0fad  CTU's first unit ahead, repaired  -0.035    -0.303    not ru
 bench-10   caaedb6  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 bench-11   0a96d0a  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 bench-12   ed5af8f  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
-xform-2    8cabaaa  merged xform8; bench groups       -0.292    -2.48     not run    not run   not run  57,430
+xform-2    8cabaaa  merged xform8, repaired; bench    -0.176    -2.35     not run    not run   not run  57,755
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -157,10 +157,10 @@ stage's, and its DRC column the ECO stage's route count.
 
 xform-1 places and repairs a trial transform engine that is not in main;
 its slack is dafb212's repair.
-xform-2 runs the testbench groups on the merged transform branch with
-its two timing changes. Its slack and area are those of 39b41f5's repair
-(flowx), before the merge and the changes, because the repair of 8cabaaa
-had not ended when the record was written. eco-8 runs the ECO stage on a copy of
+xform-2 places and repairs the merged transform branch with its two
+timing changes in a fresh build folder with three threads, beside the
+testbench groups; its record also gives the repair of 39b41f5 before the
+merge (-0.292 ns). eco-8 runs the ECO stage on a copy of
 flow-20's routed database with only the changed nets routed again; its
 slack is the repair's before the route, which was stopped with the
 marker count given. eco-9 runs the flavour swap stage on flow-20's ECO

@@ -168,13 +168,32 @@ three threads beside bench-y::
 
     floorplan: die 412.398 x 294.570 um, cells 34714.4 um2, macros 19662.7 um2, utilization 52.7% of the core less the keep-out
            0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -525.866 |   -57222.6 |  -138300.1 |   1063 | models\[405\]$_DFF_P_/D
+        final |      47 |    1124 |      609 |      9 |   105 |    +0.1% | -178.006 |    -2026.7 |    -2208.4 |     25 | g_lane\[0\].u_lane.cand\[2\]$_DFF_P_/D
+    tns max -2347.2
+    wns max -176.0
+    Design area 57755 um^2 48% utilization.
 
-The repair had not ended when this record was committed, so the slack of
-8cabaaa after repair, its worst paths and whether the two ``cmd_xform``
-paths now meet the clock are not known. The line above is its first
-report, before any repair move: -525.9 ps against flowx's -541.8 ps,
-with the worst endpoint in ``cmd_model``'s ``models`` where flowx had
-``r2_error``.
+WNS is -176.0 ps against flowx's -292.4 ps, still outside the -48 ps
+limit. The repair report's worst paths:
+
+================================  =======================================  ==========
+Start point                       End point                                Slack (ps)
+================================  =======================================  ==========
+``u_ctrl.desc[0]``                ``g_lane[0].u_lane.cand[2]``             -176.0
+``u_ctrl.desc[0]``                ``g_lane[0].u_lane.cand[3]``             -145.3
+``u_ctrl.desc[0]``                ``g_lane[0].u_lane.cand[0]``             -144.8
+``u_ctrl.desc[0]``                ``g_lane[0].u_lane.cand[1]``             -143.8
+``u_xform.u_engine.s3_scale[0]``  ``u_xform.u_engine.s3b_started[1][26]``  -135.0
+================================  =======================================  ==========
+
+The worst path is again ``cmd_ctrl``'s descriptor into lane 0's
+candidate select, which the branch does not change. Neither
+``dq_data`` nor ``r2_error`` is among the five failing paths that the
+report lists. In
+``cmd_xform`` the worst is now the engine's rounding offset, decoded from
+``s3_scale`` in front of the lane sum of ``s3b_started``: it starts with
+about 270 ps of wire buffers, the path that xform-1 found (-219.5 ps
+there) and that missed by 1.0 ps in flowx.
 
 Results
 -------
@@ -191,9 +210,9 @@ Branch coverage                   99.664%            99.668%             99.542%
 Mutants caught, all               28 of 30           27 of 30            27 of 30
 Mutants caught, control           17 of 20           18 of 20            17 of 20
 Logic cells after synthesis       209,402            210,893             213,961
-WNS at SS after repair (ps)       -35.2              -292.4              not known
-TNS at SS after repair (ns)       -0.30              -2.48               not known
-Design area after repair (um2)    57,154             57,430              not known
+WNS at SS after repair (ps)       -35.2              -292.4              -176.0
+TNS at SS after repair (ns)       -0.30              -2.48               -2.35
+Design area after repair (um2)    57,154             57,430              57,755
 ================================  =================  ==================  =================
 
 The main column is bench-12 for the testbench figures and repair-11 for
@@ -202,17 +221,18 @@ the flow. The 39b41f5, 9a6bf2e column is bench-x3 and flowx.
 What is open
 ------------
 
-- The repair of 8cabaaa (flowy) had not ended, so its WNS and worst
-  paths are not recorded here, and the two changes are not shown to meet
-  the clock.
-- The worst path of flowx, ``u_ctrl.desc`` to lane 0's ``cand``, is in
-  ``cmd_ctrl`` and the lane, which the branch leaves as they are. If it
-  stays the worst after the repair of 8cabaaa, placement must keep
-  ``cmd_ctrl``'s descriptor near lane 0 or the candidate select must take
-  a registered copy of it.
-- The engine's ``s5_value`` (-27.2 ps in flowx) and its ``s2_high`` and
-  ``s3b_started`` (within 3 ps) fail by less than the placed limit of
-  -48 ps and were left as they are.
+- Placement and repair of 8cabaaa miss the clock by 176.0 ps (limit -48
+  ps). The worst path, ``u_ctrl.desc`` to lane 0's ``cand``, is in
+  ``cmd_ctrl`` and the lane, which the branch leaves as they are. It met
+  in repair-11 and moves with where placement puts ``cmd_ctrl`` against
+  lane 0. A registered copy of the descriptor beside lane 0, or a
+  placement region for ``cmd_ctrl``, would be needed.
+- ``s3_scale`` to ``s3b_started`` in the engine (-135.0 ps) needs the
+  rounding offset decoded a stage earlier, as in xform-1's last commit,
+  or a copy of ``s3_scale`` for each lane.
+- The engine's ``s5_value`` (-27.2 ps in flowx) and ``s2_high`` (within
+  3 ps) fail by less than the placed limit of -48 ps and were left as
+  they are.
 - ``row_pairs_copy[0]`` in ``cmd_xform`` survives in the mutant group.
   Only a check of unit cycles would catch it.
 - Gate-level runs, equivalence and every check after repair were not run.
