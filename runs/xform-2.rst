@@ -186,14 +186,26 @@ Start point                       End point                                Slack
 ``u_xform.u_engine.s3_scale[0]``  ``u_xform.u_engine.s3b_started[1][26]``  -135.0
 ================================  =======================================  ==========
 
-The worst path is again ``cmd_ctrl``'s descriptor into lane 0's
-candidate select, which the branch does not change. Neither
-``dq_data`` nor ``r2_error`` is among the five failing paths that the
-report lists. In
-``cmd_xform`` the worst is now the engine's rounding offset, decoded from
-``s3_scale`` in front of the lane sum of ``s3b_started``: it starts with
-about 270 ps of wire buffers, the path that xform-1 found (-219.5 ps
-there) and that missed by 1.0 ps in flowx.
+The same report of failing endpoints as for flowx finds 44, none of them
+in ``dq_data`` or ``r2_error``:
+
+==================================  ==========  =========
+Register                            Worst (ps)  Endpoints
+==================================  ==========  =========
+``g_lane[0].u_lane.cand``           -176.0      4
+``u_xform.u_engine.s3b_started``    -135.0      20
+``u_xform.u_engine.chunk``          -28.4       2
+``g_lane[0].u_lane.b_near``         -13.7       2
+``u_xform.u_engine.g_index.step``   -10.1       4
+transpose macro ``wd_in``           -5.2        7
+==================================  ==========  =========
+
+Five more fail by at most 1.1 ps. The worst path is again
+``cmd_ctrl``'s descriptor into lane 0's candidate select, which the
+branch does not change. In ``cmd_xform`` the worst is now the engine's
+rounding offset, decoded from ``s3_scale`` in front of the lane sum of
+``s3b_started``: it starts with about 270 ps of wire buffers, the path
+that xform-1 found (-219.5 ps there) and that missed by 1.0 ps in flowx.
 
 Results
 -------
