@@ -1,5 +1,5 @@
-flow-21: main's head from a clean build folder, to the ECO stage's route
-=======================================================================
+flow-21: main's head from a clean build folder, through the ECO stage
+====================================================================
 
 ``make signoff FLOW_DIR=build/flow26 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record``
 in a fresh worktree of commit af4d91a (look-ahead costing without the
@@ -25,7 +25,7 @@ global route           11:49       -63.9              -6.0         -39.1
 detailed route         13:22       n/a                n/a          n/a
 ECO, before repair     13:35       -59.3              -3.4         -51.3
 ECO, repaired          13:44       0.0                0.0          +10.0
-ECO, routed again      stopped     n/a                n/a          n/a
+ECO, routed again      15:13       -20.0              -0.22        -7.9
 =====================  ==========  =================  ===========  ==========
 
 (The placement row is before any repair and the tree row before the
@@ -53,13 +53,21 @@ buffer at 242 outputs, inserted 1,146 buffers on 677 slew nets, 73 for
 setup and 166 for hold, and changed 3,839 instances on 7,183 nets; it
 read 0.0 ps of setup and +10.0 ps of hold before its route of every net.
 
-The ECO stage's route of every net started at 13:44 and was stopped in
-its @ITER@ when the session had to land, so there is no ``11_eco.odb``,
-no flavour swap, final database, GDS or sign-off of this run; its
-markers by iteration were @MARKERS@. The ECO stage's repaired database
-(``11_eco_repaired.odb``) stays in the build folder, and a ``make
-signoff`` of the same commit with the same ``FLOW_DIR`` takes up from
-the ECO stage's route, since no stamp before it changes.
+The ECO stage's route of every net ran from 13:44 to 15:05 (70 min 22 s
+of routing at fourteen threads, peak 30.9 GB) and stopped after its 30
+iterations with one marker left, an M2 spacing marker at the above-row
+SRAM ``u_neighbor.g_above[3]`` (markers by iteration 110,119, 24,677,
+21,016, 1,371, 151, 23, 10, 10, then 1); no antenna violation. On its
+extraction, setup at SS reads -20.0 ps (TNS -0.22 ns; worst a clock
+gate's output into ``cw_data[96]``) and hold -7.9 ps (a scan shift path
+of lane 2's ring); flow-20 read -76.9 ps, -0.88 ns and -14.5 ps at the
+same point. 234 lines of the stage's slew and capacitance report remain.
+
+The flavour swap stage began at 15:14 and was stopped when the session
+had to land, so there is no final database, GDS or sign-off of this run.
+``11_eco.odb`` and its extraction stay in the build folder, and a ``make
+signoff`` of the same commit with the same ``FLOW_DIR`` takes up from the
+swap stage, since no stamp before it changes.
 
 The layout picture of this run is the repair stage's (placement density),
 since no stage after it writes one before the final stage.

@@ -71,7 +71,7 @@ bench-10   caaedb6  testbench, mutants, coverage      n/a       n/a       n/a   
 bench-11   0a96d0a  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 bench-12   ed5af8f  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 xform-2    8cabaaa  placed, repaired; bench groups    -0.176    -2.35     not run    not run   not run  n/a
-flow-21    af4d91a  ECO repaired, route stopped       -0.059    -3.40     -0.051     216       0        61,077
+flow-21    af4d91a  ECO stage routed; swap stopped    -0.020    -0.22     -0.008     216       1        61,428
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -166,9 +166,9 @@ setup at SS and hold at FF, and its DRC column is sign-off's. eco-10
 runs the swap stage with registers allowed to go slower on eco-9's input;
 its slack is the stage's own extraction. flow-21 runs make signoff from an empty
 build folder on af4d91a (the worktree moved to 7bbf441 during the tree
-stage); its slack is that of the first route's extraction, its overflow
-the global route's congestion entries, its DRC the first route's, and
-its area the global route's.
+stage); its slack is that of the ECO stage's extraction after its route, its
+overflow the global route's congestion entries, its DRC the ECO route's
+marker count, and its area the ECO stage's.
 
 flow-19 runs make signoff from a clean checkout of d5e0683 (ECO stage
 off); its slack is sign-off's, setup at SS and hold at FF, its overflow

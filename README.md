@@ -31,9 +31,11 @@ flow-21 built look-ahead costing without the first unit of a CTU, with
 the cts-2 tree (the gates `ICGx8DC`, the free leaves `BUFx8`), from an
 empty build folder: its first route ended with no violation and read
 -59.3 ps of setup at SS on its extraction (flow-20: -112.8 ps), and the
-ECO stage's repair reached 0.0 ps of setup and +10.0 ps of hold, but
-its route of every net was stopped when the session had to land, so
-flow-21 has no GDS or sign-off.
+ECO stage, after its route of every net, reads -20.0 ps of setup at SS
+and -7.9 ps of hold at FF on its own extraction (flow-20: -76.9 and
+-14.5 ps), with one M2 marker left at an SRAM. The flavour swap stage
+was stopped when the session had to land, so flow-21 has no GDS or
+sign-off yet.
 
 Runs are described in `runs/`, one record each, with the commit they ran
 on. The targets that a later run replaced are kept in the records.
@@ -45,7 +47,7 @@ on. The targets that a later run replaced are kept in the records.
 | Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.035 ns, TNS -0.30 ns with look-ahead costing of every unit (main's RTL); -0.038 ns and -0.27 ns without the first unit of a CTU; -0.048 ns and -0.57 ns before look-ahead costing | repair-11, repair-9, flow-19 |
 | Core clock, SS, routed, sign-off | 0.952 ns, met | WNS -0.025 ns on 2 endpoints after the flavour swap stage (`u_xform.pass_candidate` to `request_address[2][6]`, 140 ps of clock skew against it), met at TT and FF; -0.077 ns after the ECO stage alone, -0.098 ns with neither | eco-9, flow-20, flow-19 |
 | Hold, routed, sign-off | met at every corner | met at SS (+0.006 ns), -0.003 ns at TT and -0.011 ns at FF in both modes after the flavour swap stage; -0.004, -0.009 and -0.015 ns after the ECO stage alone | eco-9, flow-20 |
-| Core clock and hold after the ECO stage's repair (its own extraction, before its route) | met | setup 0.0 ps, hold +10.0 ps on main's tree and look-ahead RTL, from -59.3 ps and -51.3 ps on the first route's extraction, its own route not finished; setup -0.5 ps, hold +10.0 ps before, and after its route of every net -76.9 ps and -14.5 ps; after the flavour swaps -24.6 ps and -10.7 ps (-1.7 ps with registers swapped too, eco-10) | flow-21, flow-20, eco-9, eco-10 |
+| Core clock and hold after the ECO stage's repair (its own extraction, before its route) | met | setup 0.0 ps, hold +10.0 ps on main's tree and look-ahead RTL, from -59.3 ps and -51.3 ps on the first route's extraction, and -20.0 ps and -7.9 ps after its route of every net; setup -0.5 ps, hold +10.0 ps before, and after its route of every net -76.9 ps and -14.5 ps; after the flavour swaps -24.6 ps and -10.7 ps (-1.7 ps with registers swapped too, eco-10) | flow-21, flow-20, eco-9, eco-10 |
 | Core clock, SS, after the tree stages, global route | as above | WNS -0.064 ns, TNS -6.0 ns with the cts-2 tree and look-ahead costing; -0.100 ns and -3.0 ns with free register leaves delayed (cts-1); -0.111 ns and -3.4 ns in cts-2's trial | flow-21, flow-20, cts-2 |
 | Hold after the tree stages, global route | met | -39.1 ps with 14,048 hold buffers in the tree's repair (flow-21); -15.1 ps with 1,765 (flow-20); -14.2 ps with 741 (cts-2) | flow-21, flow-20, cts-2 |
 | Register clock, SS, `func` | 1.904 ns, met | setup met at SS (+0.352 ns on the `clk_reg` group); hold -0.080 ns on `scan_in[15]`, the chain input of `u_regs` | flow-19 |
