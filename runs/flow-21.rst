@@ -1,5 +1,5 @@
-flow-21: main's head from a clean build folder, through the ECO stage
-====================================================================
+flow-21: main's head from a clean build folder to GDS
+====================================================
 
 ``make signoff FLOW_DIR=build/flow26 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record``
 in a fresh worktree of commit af4d91a (look-ahead costing without the
@@ -26,6 +26,7 @@ detailed route         13:22       n/a                n/a          n/a
 ECO, before repair     13:35       -59.3              -3.4         -51.3
 ECO, repaired          13:44       0.0                0.0          +10.0
 ECO, routed again      15:13       -20.0              -0.22        -7.9
+flavour swaps          15:19       -2.5               n/a          +1.6
 =====================  ==========  =================  ===========  ==========
 
 (The placement row is before any repair and the tree row before the
@@ -63,14 +64,12 @@ gate's output into ``cw_data[96]``) and hold -7.9 ps (a scan shift path
 of lane 2's ring); flow-20 read -76.9 ps, -0.88 ns and -14.5 ps at the
 same point. 234 lines of the stage's slew and capacitance report remain.
 
-The flavour swap stage began at 15:14 and was stopped when the session
-had to land, so there is no final database, GDS or sign-off of this run.
-``11_eco.odb`` and its extraction stay in the build folder, and a ``make
-signoff`` of the same commit with the same ``FLOW_DIR`` takes up from the
-swap stage, since no stamp before it changes.
-
-The layout picture of this run is the repair stage's (placement density),
-since no stage after it writes one before the final stage.
+The flavour swap stage (registers allowed to go slower for hold, as in
+eco-10) changed 650 cells for setup and 369 for hold, and on its own
+extraction reads -2.5 ps of setup at SS and +1.6 ps of hold at FF. The
+final stage and the GDS followed (15:21). The make was then stopped as
+sign-off began, when the session had to land, so this run has no
+sign-off yet; its database, GDS and extraction stay in the build folder.
 
 .. image:: flow-21.png
-   :alt: flow-21's placed and repaired layout with placement density
+   :alt: flow-21's routed and filled layout with placement density

@@ -33,9 +33,9 @@ empty build folder: its first route ended with no violation and read
 -59.3 ps of setup at SS on its extraction (flow-20: -112.8 ps), and the
 ECO stage, after its route of every net, reads -20.0 ps of setup at SS
 and -7.9 ps of hold at FF on its own extraction (flow-20: -76.9 and
--14.5 ps), with one M2 marker left at an SRAM. The flavour swap stage
-was stopped when the session had to land, so flow-21 has no GDS or
-sign-off yet.
+-14.5 ps), with one M2 marker left at an SRAM, and after the flavour
+swap stage -2.5 ps and +1.6 ps. It reached GDS; its sign-off has not
+run yet.
 
 Runs are described in `runs/`, one record each, with the commit they ran
 on. The targets that a later run replaced are kept in the records.
