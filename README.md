@@ -8,7 +8,7 @@ reconstruction and decision east. It is one flat level, `blackbuck_cmd`, in
 ASAP7 on a seven-layer stack (M1 to M7), with 22 SRAM macros, for 1,050 MHz
 at the SS corner.
 
-![Routed and filled layout with placement density, run flow-20](runs/flow-20.png)
+![Routed and filled layout with placement density, run flow-21](runs/flow-21.png)
 
 **Status: not signed off.** eco-9 is the last sign-off run of every check. It ran on
 flow-20's database (a clean-checkout build of 348d470 with the ECO stage
