@@ -82,7 +82,7 @@ waits only for the broadcast and, with a cross-component candidate, for
 A pass of ``N`` samples per plane takes ``N / 4`` cycles, one window a
 cycle, and the next pass starts one cycle after the last window has been
 read. The chain of two 8 x 8 units of the workload run of the testbench
-(run bench-10), in cycles after the previous unit's ``edge_done``: one
+(run xform-2), in cycles after the previous unit's ``edge_done``: one
 that lies to the right of the unit before it, and the first unit of the
 second CTU, which touches no side of the unit before it:
 
@@ -98,12 +98,12 @@ passes 2 and 3 start                   22, 39        none
 last ``satd_valid``                    80            46
 ``unit_start`` and first feed pass     86            52
 second feed pass                       103           69
-``win_valid``                          498           464
-``edge_done``                          499           468
+``win_valid``                          455           421
+``edge_done``                          456           422
 =====================================  ============  =============
 
 ``edge_done`` follows ``win_valid`` by one cycle when the first candidate
-wins and by four when the second wins, as it did for this first unit.
+wins and by four when the second wins.
 Costing takes 86 cycles of the chain, against about 60 in the plan,
 because the lanes' pipelines grew to meet the clock, and a result comes 41
 cycles after its pass starts. Without the look-ahead the unit to the right
@@ -115,18 +115,21 @@ previous CTU's bottom row back and loaded the new above row on the chain
 (``gather_done`` at 23) and it took four passes, so ``unit_start`` came
 after 122 cycles and set the longest 8 x 8 interval of the run (574
 cycles, run bench-8). The 16 x 16 and 32 x 32 first units now reach
-``unit_start`` after 101 and 808 cycles, against 315 and 1,084.
+``unit_start`` after 101 and 808 cycles, against 315 and 1,084 (run
+bench-10).
 
-Units now decide 499 cycles apart, or 464 for a unit that touches no
-side of the one before. The longest 8 x 8 interval between ``dec``
-transfers is 538 cycles (run bench-10), because ``cmd_xform`` pushes the
-decision of a unit that the second candidate wins only after copying that
-candidate's samples into the CTU buffer, 42 cycles after ``win_valid``
-against 3 for a first-candidate win. The transform path takes about 410
-cycles against the 100 that the 192-cycle budget leaves it. Its sixteen
-transform passes alone keep the one engine of 16 multipliers busy for 256
-cycles in an 8 x 8 unit, and the reconstruction and readout add reads
-that the four transpose macros cannot fully overlap with them.
+Units decide 456 cycles apart, or 422 for a unit that touches no side of
+the one before. The longest 8 x 8 interval between ``dec`` transfers is
+495 cycles (run xform-2), because ``cmd_xform`` pushes the decision of a
+unit that the second candidate wins only after copying that candidate's
+samples into the CTU buffer, 42 cycles after ``win_valid`` against 3 for
+a first-candidate win. The transform path takes about 370 cycles against
+the 100 that the 192-cycle budget leaves it. Its sixteen transform passes
+alone keep the one engine of 16 multipliers busy for 256 cycles in an 8 x
+8 unit. In the unit testbench the engine's first vector starts about 30
+cycles after the first feed window, once the second feed pass is nearly
+stored, and the reconstruction of the last two blocks and the decision
+take about 36 cycles after its last vector.
 
 Look-ahead
 ----------
@@ -349,10 +352,12 @@ feed pass, the first included, only while it is high.
 A unit of up to 512 samples per plane takes two feed passes, one for each
 candidate, and the second may follow the first at once. The original and
 both predictions are stored in the four transpose macros. Each of the four
-blocks (each candidate's Cb and Cr) goes through six passes: forward rows,
-forward columns with quantization, level readout, inverse columns with
-dequantization, inverse rows and reconstruction. Processing starts after
-the first feed pass, and the second is stored while it runs.
+blocks (each candidate's Cb and Cr) goes through four engine passes:
+forward rows, forward columns with quantization, inverse columns with
+dequantization and inverse rows. Beside them the block's levels are read
+out to the coefficient buffer, and its reconstruction is formed from the
+original, the prediction and the residue of the inverse rows. Processing
+starts after the first feed pass, and the second is stored while it runs.
 
 A pass is a stream of reads from the transpose macros. The four transform
 passes feed a single one-dimensional engine of 16 multipliers, which gives
@@ -366,36 +371,68 @@ that they read, inverse columns only for the columns written so far and
 reconstruction for the rows written so far. ``cmd_xform`` counts the
 engine's result words to know what has been written.
 
-Units of up to 256 samples per plane run the Cb and Cr blocks of a
-candidate interleaved, so that the transpose latency of one plane is
-covered by the other plane's pass. Each plane then has its own row, level
-and residue regions, for which a unit of 512 samples has no room, so such
-a unit runs its blocks in turn. The interleaved order is:
+Each macro serves one access a cycle. A feed write goes first, then a
+result held back from the cycle before, then the words of the main read
+request and then those of the reconstruction's request. The engine's
+result of the cycle is written only into a macro that none of these
+needs. Otherwise it is held back in a register of its own and written in
+the next cycle, and because results never meet feed writes, no result
+waits longer than that. Each word of a read goes to its macro as soon as
+no access ahead of it uses the macro, and the read is complete when its
+last word has gone.
+
+Units of up to 256 samples per plane run their blocks interleaved, and
+their readout and reconstruction are not passes of their own. The readout
+reads a block's levels once its forward columns are written, in cycles in
+which the main read request is empty. The reconstruction has a request
+register and data registers of its own. It reads the original, the
+prediction and the residue of four samples in one request, block by block
+and row by row as the inverse rows are written, and its words take the
+macros that the main request leaves free. The second candidate's residue
+has regions of its own, so that the first candidate's prediction stays
+until its reconstruction is read. A unit of 512 samples has no room for
+these regions and runs its blocks in turn, with the readout after the
+forward columns and the reconstruction after the inverse rows as passes of
+their own.
+
+Units of up to 64 samples per plane also keep each block's row results and
+levels in regions of their own, so that a pass of one block may run
+between any passes of another. Their sixteen engine passes are ordered so
+that a pass comes three or more passes after the pass that it reads, whose
+results are then written before its first read, and so that the forward
+columns come in two groups, which lets the quantizer hold the engine back
+only twice. Blocks are numbered 0 and 1 for the first candidate's Cb and
+Cr and 2 and 3 for the second candidate's. An 8 x 8 unit runs:
 
 =====  ==================================================================
 Order  Passes
 =====  ==================================================================
-1-2    forward rows, first candidate Cb and Cr
-3-4    forward columns, first candidate Cb and Cr
-5-6    inverse columns and readout, first candidate Cb
-7-8    inverse columns and readout, first candidate Cr
-9-10   inverse rows, first candidate Cb and Cr
-11-20  the same ten passes for the second candidate
+1-3    forward rows, blocks 0, 1 and 2
+4-5    forward columns, blocks 0 and 1
+6      forward rows, block 3
+7-8    inverse columns, blocks 0 and 1
+9-10   forward columns, blocks 2 and 3
+11-12  inverse rows, blocks 0 and 1
+13-14  inverse columns, blocks 2 and 3
+15-16  inverse rows, blocks 2 and 3
 =====  ==================================================================
 
-In units of up to 64 samples per plane the Cb inverse rows go ahead of the
-Cr readout, because the engine would otherwise wait for them. The
-reconstruction of an interleaved unit is not in this order. Its beats take
-the read port in the cycles that the pass in progress leaves free, block by
-block. The second candidate's residue then has regions of its own, so that
-the first candidate's prediction stays until its reconstruction is read.
+Only the last inverse rows come two passes after the inverse columns that
+they read, and the engine waits a few cycles for them. Units below 64
+samples per plane, whose passes take 4 or 8 cycles, run each kind of pass
+for blocks 0 to 3 before the next kind.
+
+Units of 128 and 256 samples per plane keep one row region and one level
+region for each plane. They run the forward rows, forward columns,
+inverse columns and inverse rows of the first candidate, each for Cb and
+then Cr, and then the same passes of the second candidate. The second
+candidate's forward columns write over the first candidate's levels of
+the same plane, so they wait until the readout of those levels is done.
 
 Columns of 4 and 8 entries are read a 4 x 4 tile at a time, which loads
 the same beat of four vectors. The readout also reads 4 x 4 tiles of
 levels, the left and right tile of each column pair of eight, and writes
-the four words of the pair in the following cycles. Each word of a read
-goes to its macro as soon as no result is written to that macro, and the
-read is complete when its last word has gone.
+the four words of the pair in the following cycles.
 
 The quantizer delays the forward column results by five cycles, so the
 engine starts a vector of another pass only five cycles after the last
@@ -422,15 +459,16 @@ If the second candidate wins, the copy into the CTU buffer takes Cb from
 those bits and rebuilds Cr from its prediction and residual.
 
 The unit testbench measures these cycles from the first feed window to
-``win_valid``, with no wait for the east side:
+``win_valid``, with no wait for the east side (seed 1, the longest unit of
+each shape):
 
 =========  ======  ======  ======  ======
 Width      H 4     H 8     H 16    H 32
 =========  ======  ======  ======  ======
-4          226     282     519     1,461
-8          286     400     984     2,880
-16         525     1,013   2,371   7,544
-32         1,526   2,983   7,420   20,231
+4          144     210     518     1,447
+8          217     357     944     2,848
+16         523     925     2,236   7,536
+32         1,458   2,817   7,408   20,152
 =========  ======  ======  ======  ======
 
 ``cmd_xform`` writes levels through ``cw_*`` (buffer 0 for the first

@@ -55,20 +55,24 @@ module cmd_xform
   localparam logic [6:0]  DEQUANT_SCALE [6] = '{7'd40, 7'd45, 7'd51, 7'd57, 7'd64, 7'd72};
 
   // memory regions, each holding one plane of the unit
-  localparam logic [3:0] REGION_ORIG_CB    = 4'd0;
-  localparam logic [3:0] REGION_ORIG_CR    = 4'd1;
-  localparam logic [3:0] REGION_PRED0_CB   = 4'd2;
-  localparam logic [3:0] REGION_PRED0_CR   = 4'd3;
-  localparam logic [3:0] REGION_PRED1_CB   = 4'd4;
-  localparam logic [3:0] REGION_PRED1_CR   = 4'd5;
-  localparam logic [3:0] REGION_ROWS       = 4'd6;
-  localparam logic [3:0] REGION_LEVELS     = 4'd7;
-  localparam logic [3:0] REGION_ROWS_CR    = 4'd8;
-  localparam logic [3:0] REGION_LEVELS_CR  = 4'd9;
-  localparam logic [3:0] REGION_RESIDUE_CB = 4'd10;
-  localparam logic [3:0] REGION_RESIDUE_CR = 4'd11;
-  localparam logic [3:0] REGION_SECOND_CB  = 4'd12;
-  localparam logic [3:0] REGION_SECOND_CR  = 4'd13;
+  localparam logic [4:0] REGION_ORIG_CB    = 5'd0;
+  localparam logic [4:0] REGION_ORIG_CR    = 5'd1;
+  localparam logic [4:0] REGION_PRED0_CB   = 5'd2;
+  localparam logic [4:0] REGION_PRED0_CR   = 5'd3;
+  localparam logic [4:0] REGION_PRED1_CB   = 5'd4;
+  localparam logic [4:0] REGION_PRED1_CR   = 5'd5;
+  localparam logic [4:0] REGION_ROWS       = 5'd6;
+  localparam logic [4:0] REGION_LEVELS     = 5'd7;
+  localparam logic [4:0] REGION_ROWS_CR    = 5'd8;
+  localparam logic [4:0] REGION_LEVELS_CR  = 5'd9;
+  localparam logic [4:0] REGION_RESIDUE_CB = 5'd10;
+  localparam logic [4:0] REGION_RESIDUE_CR = 5'd11;
+  localparam logic [4:0] REGION_SECOND_CB  = 5'd12;
+  localparam logic [4:0] REGION_SECOND_CR  = 5'd13;
+  localparam logic [4:0] REGION_ROWS_1_CB  = 5'd14;
+  localparam logic [4:0] REGION_ROWS_1_CR  = 5'd15;
+  localparam logic [4:0] REGION_LEVELS_1_CB = 5'd16;
+  localparam logic [4:0] REGION_LEVELS_1_CR = 5'd17;
 
   typedef enum logic [3:0] {
     STATE_IDLE,
@@ -107,6 +111,7 @@ module cmd_xform
   logic [3:0]  row4;
   logic        first_in_ctu;
   logic [3:0]  candidate [2];
+  logic        second_number_lower;
   logic        duplicate;
   logic [15:0] lambda_sse;
   logic [3:0]  mode_bits [2];
@@ -124,6 +129,7 @@ module cmd_xform
       first_in_ctu <= unit_desc[28];
       candidate[0] <= unit_first;
       candidate[1] <= unit_second;
+      second_number_lower <= unit_second < unit_first;
       duplicate <= unit_duplicate;
       lambda_sse <= unit_config.lambda_sse;
       mode_bits[0] <= unit_config.mode_bits[4*unit_first +: 4];
@@ -219,15 +225,35 @@ module cmd_xform
     end
   end
 
-  function automatic logic [3:0] rows_region(input logic plane, input logic both);
-    rows_region = (both && plane) ? REGION_ROWS_CR : REGION_ROWS;
+  // units of up to 64 samples keep every block's rows and levels apart, and
+  // those below 64 run their passes kind by kind
+  logic apart;
+  logic kind_first;
+
+  always_ff @(posedge clk) begin
+    if (unit_start && state == STATE_IDLE) begin
+      apart <= 3'(unit_desc[1:0]) + 3'(unit_desc[3:2]) <= 3'd2;
+      kind_first <= 3'(unit_desc[1:0]) + 3'(unit_desc[3:2]) <= 3'd1;
+    end
+  end
+
+  function automatic logic [4:0] rows_region(input logic [1:0] owner, input logic both);
+    if (apart && owner[1]) begin
+      rows_region = owner[0] ? REGION_ROWS_1_CR : REGION_ROWS_1_CB;
+    end else begin
+      rows_region = (both && owner[0]) ? REGION_ROWS_CR : REGION_ROWS;
+    end
   endfunction
 
-  function automatic logic [3:0] levels_region(input logic plane, input logic both);
-    levels_region = (both && plane) ? REGION_LEVELS_CR : REGION_LEVELS;
+  function automatic logic [4:0] levels_region(input logic [1:0] owner, input logic both);
+    if (apart && owner[1]) begin
+      levels_region = owner[0] ? REGION_LEVELS_1_CR : REGION_LEVELS_1_CB;
+    end else begin
+      levels_region = (both && owner[0]) ? REGION_LEVELS_CR : REGION_LEVELS;
+    end
   endfunction
 
-  function automatic logic [3:0] residue_region(input logic [1:0] owner, input logic cut, input logic both);
+  function automatic logic [4:0] residue_region(input logic [1:0] owner, input logic cut, input logic both);
     if (owner[1]) begin
       if (cut) begin
         residue_region = REGION_LEVELS;
@@ -254,6 +280,9 @@ module cmd_xform
   logic       pass_ready;
   logic       rec_generate;
   logic [2:0] rec_done;
+  logic       readout_generate;
+  logic [2:0] readout_done;
+  logic [9:0] readout_step_final;
   logic       sequence_done;
   logic       sequence_start;
   logic       second_wins;
@@ -265,9 +294,9 @@ module cmd_xform
   assign pass_plane = pass_block[0];
 
   // region and bank offset of each array of the pass's block
-  logic [3:0] orig_region;
+  logic [4:0] orig_region;
   logic [1:0] orig_offset;
-  logic [3:0] pred_region;
+  logic [4:0] pred_region;
   logic [1:0] pred_offset;
 
   always_comb begin
@@ -294,31 +323,54 @@ module cmd_xform
 
   // first word of each region in every bank, from flops; split units hold
   // originals, predictions, rows and levels in a quarter each
-  logic [7:0] region_base [16];
+  logic [7:0] region_base [18];
+
+  function automatic logic [7:0] region_start(input logic [4:0] region);
+    logic [4:0] place;
+    place = region;
+    if (log2n == 4'd10) begin
+      case (region)
+        REGION_ORIG_CB, REGION_ORIG_CR: place = 5'd0;
+        REGION_ROWS:                    place = 5'd2;
+        REGION_LEVELS:                  place = 5'd3;
+        default:                        place = 5'd1;
+      endcase
+    end
+    region_start = 8'(place) << (log2n - 4'd4);
+  endfunction
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 16; r++) begin
-      logic [3:0] place;
-      place = 4'(r);
-      if (log2n == 4'd10) begin
-        case (4'(r))
-          REGION_ORIG_CB, REGION_ORIG_CR: place = 4'd0;
-          REGION_ROWS:                    place = 4'd2;
-          REGION_LEVELS:                  place = 4'd3;
-          default:                        place = 4'd1;
-        endcase
-      end
-      region_base[r] <= 8'(place) << (log2n - 4'd4);
+    for (int r = 0; r < 18; r++) begin
+      region_base[r] <= region_start(5'(r));
     end
   end
 
   // the segment is below 1 << segments_log2, so the row and segment join without an add
-  function automatic logic [7:0] word_address(input logic [3:0] region, input logic [4:0] row,
+  function automatic logic [7:0] word_address(input logic [4:0] region, input logic [4:0] row,
                                               input logic [2:0] segment, input logic [1:0] segments_log2);
     logic [7:0] linear;
     linear = (8'(row) << segments_log2) | 8'(segment);
     word_address = region_base[region] + (linear >> 2);
   endfunction
+
+  function automatic logic [7:0] word_offset(input logic [4:0] row, input logic [2:0] segment,
+                                             input logic [1:0] segments_log2);
+    word_offset = ((8'(row) << segments_log2) | 8'(segment)) >> 2;
+  endfunction
+
+  // first word of each block's rows, levels and residue, from flops, so that
+  // result and read addresses add to a flop
+  logic [3:0][7:0] rows_base;
+  logic [3:0][7:0] levels_base;
+  logic [3:0][7:0] residue_base;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      rows_base[b] <= region_start(rows_region(2'(b), interleave));
+      levels_base[b] <= region_start(levels_region(2'(b), interleave));
+      residue_base[b] <= region_start(residue_region(2'(b), split, interleave));
+    end
+  end
 
   logic [1:0] row_segments_log2;
   logic [1:0] column_segments_log2;
@@ -389,6 +441,71 @@ module cmd_xform
     end
   end
 
+  // the reconstruction of an interleaved unit reads through a request
+  // register of its own, each word on a bank that no write and no word of the
+  // main request needs, into data registers of its own
+  logic       side_valid;
+  logic [1:0] side_bank [3];
+  logic [7:0] side_address [3];
+  logic [2:0] side_pending;
+  logic [2:0] side_word_issue;
+  logic       side_issue;
+  logic [3:0] bank_free;
+
+  // a result whose bank a waiting read word needs, or whose bank the held
+  // result takes, is held back a cycle in a register of its own and written
+  // in the next cycle. Results never meet feed writes, so every access of a
+  // bank has the bank to itself, and the pass counts, taken as results
+  // arrive, stay at least two cycles ahead of any read of what they count.
+  logic        held_write;
+  logic [1:0]  held_bank;
+  logic [7:0]  held_address;
+  logic [63:0] held_data;
+  logic        result_wanted;
+  logic        result_defer;
+  logic        result_go;
+  logic [3:0]  read_busy;
+
+  always_comb begin
+    result_wanted = 1'b0;
+    for (int q = 0; q < 4; q++) begin
+      if (request_valid && request_read[q] && request_bank[q] == result_pending_bank) begin
+        result_wanted = 1'b1;
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (side_valid && side_pending[k] && side_bank[k] == result_pending_bank) begin
+        result_wanted = 1'b1;
+      end
+    end
+  end
+
+  assign result_defer = result_pending && (result_wanted || (held_write && held_bank == result_pending_bank));
+  assign result_go = result_pending && !result_defer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_write <= 1'b0;
+    end else begin
+      held_write <= result_defer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_defer) begin
+      held_bank <= result_pending_bank;
+      held_address <= result_pending_address;
+      held_data <= result_pending_data;
+    end
+  end
+
+  // a new result gives way to every read, so reads wait only for the feed and the held result
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      read_busy[b] = feed_pending[b] || (held_write && held_bank == 2'(b));
+    end
+  end
+
   // each word of a read goes as soon as its bank is free of writes, and the
   // read is complete once its last word has gone
   logic port_issue [4];
@@ -397,9 +514,8 @@ module cmd_xform
   always_comb begin
     request_blocked = 1'b0;
     for (int q = 0; q < 4; q++) begin
-      port_issue[q] = request_valid && request_read[q] && !(result_pending && request_bank[q] == result_pending_bank)
-                   && !feed_pending[request_bank[q]];
-      if (request_read[q] && ((result_pending && request_bank[q] == result_pending_bank) || feed_pending[request_bank[q]])) begin
+      port_issue[q] = request_valid && request_read[q] && !read_busy[request_bank[q]];
+      if (request_read[q] && read_busy[request_bank[q]]) begin
         request_blocked = 1'b1;
       end
     end
@@ -407,28 +523,48 @@ module cmd_xform
 
   assign request_issue = request_valid && !request_blocked;
 
+  // banks left for the reconstruction's words
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_enable[b] = 1'b0;
-      bank_write[b] = 1'b0;
-      bank_address[b] = '0;
-      bank_write_data[b] = '0;
-      if (feed_pending[b]) begin
-        bank_enable[b] = 1'b1;
-        bank_write[b] = 1'b1;
-        bank_address[b] = feed_pending_address[b];
-        bank_write_data[b] = feed_pending_data[b];
-      end else if (result_pending && result_pending_bank == 2'(b)) begin
-        bank_enable[b] = 1'b1;
-        bank_write[b] = 1'b1;
-        bank_address[b] = result_pending_address;
-        bank_write_data[b] = result_pending_data;
-      end else begin
-        for (int q = 0; q < 4; q++) begin
-          if (port_issue[q] && request_bank[q] == 2'(b)) begin
-            bank_enable[b] = 1'b1;
-            bank_address[b] = request_address[q];
-          end
+      bank_free[b] = !read_busy[b];
+      for (int q = 0; q < 4; q++) begin
+        if (request_valid && request_read[q] && request_bank[q] == 2'(b)) begin
+          bank_free[b] = 1'b0;
+        end
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      side_word_issue[k] = side_valid && side_pending[k] && bank_free[side_bank[k]];
+    end
+  end
+
+  assign side_issue = side_valid && (side_word_issue | ~side_pending) == 3'b111;
+
+  // every access of a bank has the bank to itself, so the selects are merged without priority
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic feed_hit;
+      logic held_hit;
+      logic result_hit;
+      feed_hit = feed_pending[b];
+      held_hit = held_write && held_bank == 2'(b);
+      result_hit = result_go && result_pending_bank == 2'(b);
+      bank_write[b] = feed_hit || held_hit || result_hit;
+      bank_enable[b] = bank_write[b];
+      bank_address[b] = (feed_hit ? feed_pending_address[b] : '0) | (held_hit ? held_address : '0)
+                      | (result_hit ? result_pending_address : '0);
+      bank_write_data[b] = (feed_hit ? feed_pending_data[b] : '0) | (held_hit ? held_data : '0)
+                         | (result_hit ? result_pending_data : '0);
+      for (int q = 0; q < 4; q++) begin
+        if (port_issue[q] && request_bank[q] == 2'(b)) begin
+          bank_enable[b] = 1'b1;
+          bank_address[b] = bank_address[b] | request_address[q];
+        end
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (side_word_issue[k] && side_bank[k] == 2'(b)) begin
+          bank_enable[b] = 1'b1;
+          bank_address[b] = bank_address[b] | side_address[k];
         end
       end
     end
@@ -531,7 +667,7 @@ module cmd_xform
   end
 
   // arrays in feed order: orig cb, pred cb, orig cr, pred cr
-  logic [3:0] feed_region [2][4];
+  logic [4:0] feed_region [2][4];
   logic [1:0] feed_offset [2][4];
 
   always_comb begin
@@ -657,10 +793,32 @@ module cmd_xform
     end
   end
 
+  // order of the engine passes of an 8 x 8 unit, as kind and block. Every
+  // pass but the last comes three or more passes after the pass it reads,
+  // and the forward columns come in two groups, so that the quantizer holds
+  // the engine back only twice.
+  localparam logic [3:0] APART_ORDER [16] = '{
+    {2'(BEAT_ROWS), 2'd0}, {2'(BEAT_ROWS), 2'd1}, {2'(BEAT_ROWS), 2'd2}, {2'(BEAT_COLUMNS), 2'd0},
+    {2'(BEAT_COLUMNS), 2'd1}, {2'(BEAT_ROWS), 2'd3}, {2'(BEAT_LEVELS), 2'd0}, {2'(BEAT_LEVELS), 2'd1},
+    {2'(BEAT_COLUMNS), 2'd2}, {2'(BEAT_COLUMNS), 2'd3}, {2'(BEAT_GATHER), 2'd0}, {2'(BEAT_GATHER), 2'd1},
+    {2'(BEAT_LEVELS), 2'd2}, {2'(BEAT_LEVELS), 2'd3}, {2'(BEAT_GATHER), 2'd2}, {2'(BEAT_GATHER), 2'd3}
+  };
+
+  function automatic logic [3:0] apart_pass(input logic [3:0] step);
+    apart_pass = kind_first ? step : APART_ORDER[step];
+  endfunction
+
   // order of the engine passes in a run
   function automatic logic [4:0] engine_index(input beat_t kind, input logic [1:0] owner, input logic cut,
                                               input logic both);
-    if (both) begin
+    if (both && apart) begin
+      engine_index = '0;
+      for (int i = 0; i < 16; i++) begin
+        if (apart_pass(4'(i)) == {2'(kind), owner}) begin
+          engine_index = 5'(i);
+        end
+      end
+    end else if (both) begin
       engine_index = 5'({owner[1], 2'(kind), owner[0]});
     end else if (cut) begin
       engine_index = 5'(kind);
@@ -763,21 +921,30 @@ module cmd_xform
     step_segment = 3'((index >> 1) & ((9'd1 << step_segments_log2) - 9'd1));
   end
 
+  // the readout reads 4 x 4 tiles of levels, left and right tile of each
+  // 8-wide column pair in turn, so that a pair gives four whole words
+  function automatic logic [4:0] level_row(input logic [8:0] step);
+    if (log2w == 3'd2) begin
+      level_row = 5'(step << 2);
+    end else begin
+      level_row = 5'(((step >> 1) >> (log2w - 3'd3)) << 2);
+    end
+  endfunction
+
+  function automatic logic [4:0] level_column(input logic [8:0] step);
+    if (log2w == 3'd2) begin
+      level_column = '0;
+    end else begin
+      level_column = 5'((((step >> 1) & ((9'd1 << (log2w - 3'd3)) - 9'd1)) << 3) | {step[0], 2'd0});
+    end
+  endfunction
+
   // addresses of the current beat
   logic [4:0] readout_row;
   logic [4:0] readout_column;
 
-  // the readout reads 4 x 4 tiles of levels, left and right tile of each
-  // 8-wide column pair in turn, so that a pair gives four whole words
-  always_comb begin
-    if (log2w == 3'd2) begin
-      readout_row = 5'(reader_step << 2);
-      readout_column = '0;
-    end else begin
-      readout_row = 5'(((reader_step >> 1) >> (log2w - 3'd3)) << 2);
-      readout_column = 5'((((reader_step >> 1) & ((9'd1 << (log2w - 3'd3)) - 9'd1)) << 3) | {reader_step[0], 2'd0});
-    end
-  end
+  assign readout_row = level_row(reader_step);
+  assign readout_column = level_column(reader_step);
 
   // every port evaluates the beat with its own kind copy and keeps its own word
   always_comb begin
@@ -803,30 +970,30 @@ module cmd_xform
           for (int q = 0; q < 4; q++) begin
             plan_request[q] = 1'b1;
             plan_bank[q] = word_bank(5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2), row_segments_log2, 2'd0);
-            plan_address[q] = word_address(rows_region(pass_plane, interleave), 5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2),
-                                           row_segments_log2);
+            plan_address[q] = rows_base[pass_block] + word_offset(5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2),
+                                                                  row_segments_log2);
           end
         end
         BEAT_LEVELS: begin
           plan_request[0] = 1'b1;
           plan_bank[0] = word_bank(5'(reader_vector), 3'(reader_beat), column_segments_log2, 2'd0);
-          plan_address[0] = word_address(levels_region(pass_plane, interleave), 5'(reader_vector), 3'(reader_beat),
-                                         column_segments_log2);
+          plan_address[0] = levels_base[pass_block] + word_offset(5'(reader_vector), 3'(reader_beat),
+                                                                  column_segments_log2);
         end
         BEAT_GATHER: begin
           for (int q = 0; q < 4; q++) begin
             plan_request[q] = 1'b1;
             plan_bank[q] = word_bank(5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2), column_segments_log2, 2'd0);
-            plan_address[q] = word_address(rows_region(pass_plane, interleave), 5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2),
-                                           column_segments_log2);
+            plan_address[q] = rows_base[pass_block] + word_offset(5'({reader_beat, 2'(q)}), 3'(reader_vector >> 2),
+                                                                  column_segments_log2);
           end
         end
         BEAT_READOUT: begin
           for (int q = 0; q < 4; q++) begin
             plan_request[q] = 1'b1;
             plan_bank[q] = word_bank(readout_column + 5'(q), 3'(readout_row >> 2), column_segments_log2, 2'd0);
-            plan_address[q] = word_address(levels_region(pass_plane, interleave), readout_column + 5'(q), 3'(readout_row >> 2),
-                                           column_segments_log2);
+            plan_address[q] = levels_base[pass_block] + word_offset(readout_column + 5'(q), 3'(readout_row >> 2),
+                                                                    column_segments_log2);
           end
         end
         BEAT_RECONSTRUCT: begin
@@ -838,7 +1005,7 @@ module cmd_xform
           plan_address[1] = word_address(pred_region, step_row, step_segment, row_segments_log2);
           plan_request[2] = 1'b1;
           plan_bank[2] = word_bank(step_row, step_segment, row_segments_log2, residue_offset(pass_block));
-          plan_address[2] = word_address(residue_region(pass_block, split, interleave), step_row, step_segment, row_segments_log2);
+          plan_address[2] = residue_base[pass_block] + word_offset(step_row, step_segment, row_segments_log2);
         end
         BEAT_MERGE: begin
           plan_request[0] = 1'b1;
@@ -854,8 +1021,8 @@ module cmd_xform
           plan_address[1] = word_address(step_plane ? REGION_PRED1_CR : REGION_PRED1_CB, step_row, step_segment, row_segments_log2);
           plan_request[2] = 1'b1;
           plan_bank[2] = word_bank(step_row, step_segment, row_segments_log2, step_plane ? 2'd3 : 2'd1);
-          plan_address[2] = word_address(residue_region({1'b1, step_plane}, split, interleave), step_row, step_segment,
-                                         row_segments_log2);
+          plan_address[2] = residue_base[{1'b1, step_plane}] + word_offset(step_row, step_segment,
+                                                                           row_segments_log2);
           // a split unit keeps the second candidate's cb samples in the spare bits of its cr words
           if (split) begin
             plan_bank[1] = word_bank(step_row, step_segment, row_segments_log2, 2'd1);
@@ -898,6 +1065,10 @@ module cmd_xform
       default:          source_index = engine_index(BEAT_GATHER, pass_block, split, interleave);
     endcase
     pass_ready_ahead = done_copy > source_index;
+    // the second candidate's levels replace the first one's of the same plane
+    if (interleave && !apart && pass_kind == BEAT_COLUMNS && pass_block[1] && readout_done <= 3'({1'b0, pass_block[0]})) begin
+      pass_ready_ahead = 1'b0;
+    end
     if (done_copy == source_index && pass_kind == BEAT_LEVELS && columns_copy > reader_vector + 6'd1) begin
       pass_ready_ahead = 1'b1;
     end
@@ -928,11 +1099,10 @@ module cmd_xform
   logic [2:0] rec_segment;
   logic       rec_ready_held;
   logic       rec_may;
-  logic [3:0] rec_pred_region;
+  logic [4:0] rec_pred_region;
   logic [1:0] rec_pred_offset;
-  logic       rec_read [4];
-  logic [1:0] rec_bank [4];
-  logic [7:0] rec_address [4];
+  logic [1:0] rec_bank [3];
+  logic [7:0] rec_address [3];
 
   assign rec_block = rec_done[1:0];
   assign rec_run = state == STATE_RUN && interleave && rec_done != 3'd4;
@@ -949,18 +1119,12 @@ module cmd_xform
       rec_pred_region = rec_block[0] ? REGION_PRED0_CR : REGION_PRED0_CB;
       rec_pred_offset = rec_block[0] ? 2'd3 : 2'd1;
     end
-    rec_read[0] = 1'b1;
     rec_bank[0] = word_bank(rec_row, rec_segment, row_segments_log2, rec_block[0] ? 2'd2 : 2'd0);
     rec_address[0] = word_address(rec_block[0] ? REGION_ORIG_CR : REGION_ORIG_CB, rec_row, rec_segment, row_segments_log2);
-    rec_read[1] = 1'b1;
     rec_bank[1] = word_bank(rec_row, rec_segment, row_segments_log2, rec_pred_offset);
     rec_address[1] = word_address(rec_pred_region, rec_row, rec_segment, row_segments_log2);
-    rec_read[2] = 1'b1;
     rec_bank[2] = word_bank(rec_row, rec_segment, row_segments_log2, residue_offset(rec_block));
-    rec_address[2] = word_address(residue_region(rec_block, 1'b0, 1'b1), rec_row, rec_segment, row_segments_log2);
-    rec_read[3] = 1'b0;
-    rec_bank[3] = '0;
-    rec_address[3] = '0;
+    rec_address[2] = residue_base[rec_block] + word_offset(rec_row, rec_segment, row_segments_log2);
   end
 
   always_ff @(posedge clk) begin
@@ -988,12 +1152,147 @@ module cmd_xform
   // the left tile after a pair waits a cycle more, until the pair's words have left its register
   logic readout_wait;
 
-  // a readout tile needs an empty request register, so the reconstruction stands back for it
-  logic readout_waiting;
+  // interleaved units read their levels out beside the passes too, block by
+  // block, once the block's forward columns are written
+  logic       readout_run;
+  logic [1:0] readout_block;
+  logic [8:0] readout_step;
+  logic       readout_last;
+  logic       readout_held;
+  logic       readout_want;
+  logic [1:0] readout_bank [4];
+  logic [7:0] readout_address [4];
 
-  assign readout_waiting = reader_run && pass_ready && pass_readout && coef_fits && !readout_wait;
-  assign rec_generate = rec_run && rec_ready_held && rec_may && !read_generate && !readout_waiting
-                     && (!request_valid || request_issue);
+  assign readout_block = readout_done[1:0];
+  assign readout_run = state == STATE_RUN && interleave && readout_done != 3'd4;
+  assign readout_last = 10'(readout_step) == readout_step_final;
+
+  always_comb begin
+    logic [4:0] column;
+    logic [2:0] segment;
+    logic [7:0] base;
+    column = level_column(readout_step);
+    segment = 3'(level_row(readout_step) >> 2);
+    base = levels_base[readout_block];
+    for (int q = 0; q < 4; q++) begin
+      readout_bank[q] = word_bank(column + 5'(q), segment, column_segments_log2, 2'd0);
+      readout_address[q] = base + 8'(((8'(column + 5'(q)) << column_segments_log2) | 8'(segment)) >> 2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (sequence_start && sequence_kind == BEAT_ROWS) || (readout_generate && readout_last)) begin
+      readout_held <= 1'b0;
+    end else begin
+      readout_held <= done_copy > engine_index(BEAT_COLUMNS, readout_block, 1'b0, 1'b1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (sequence_start && sequence_kind == BEAT_ROWS)) begin
+      readout_done <= '0;
+      readout_step <= '0;
+    end else if (readout_generate && readout_last) begin
+      readout_done <= readout_done + 3'd1;
+      readout_step <= '0;
+    end else if (readout_generate) begin
+      readout_step <= readout_step + 9'd1;
+    end
+  end
+
+  // a readout tile needs an empty request register
+  assign readout_want = readout_run && readout_held && coef_fits && !readout_wait;
+  assign readout_generate = readout_want && !request_valid && !read_generate;
+  assign rec_generate = rec_run && rec_ready_held && rec_may && (!side_valid || side_issue);
+
+  // reconstruction requests and their returned words
+  logic [1:0] side_block;
+  logic [4:0] side_row;
+  logic [2:0] side_segment;
+  logic       side_issued_valid;
+  logic [1:0] side_issued_block;
+  logic [4:0] side_issued_row;
+  logic [2:0] side_issued_segment;
+  logic       side_r1_valid;
+  logic [1:0] side_r1_block;
+  logic [4:0] side_r1_row;
+  logic [2:0] side_r1_segment;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_valid <= 1'b0;
+      side_issued_valid <= 1'b0;
+      side_r1_valid <= 1'b0;
+    end else begin
+      side_valid <= rec_generate || (side_valid && !side_issue);
+      side_issued_valid <= side_issue;
+      side_r1_valid <= side_issued_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rec_generate) begin
+      side_pending <= 3'b111;
+    end else begin
+      side_pending <= side_pending & ~side_word_issue;
+    end
+  end
+
+  // each word is taken from its bank in the cycle after its read, the bits
+  // that the reconstruction uses alone: ten of each original and prediction,
+  // twelve of each residue
+  logic [2:0]  side_capture;
+  logic [1:0]  side_capture_bank [3];
+  logic [63:0] side_word [3];
+  logic [63:0] side_data [3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_capture <= '0;
+    end else begin
+      side_capture <= side_word_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      side_capture_bank[k] <= side_bank[k];
+      if (side_capture[k]) begin
+        side_data[k] <= side_word[k];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      side_word[k] = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (k == 2) begin
+          side_word[k][16*i +: 12] = bank_read_data[side_capture_bank[k]][16*i +: 12];
+        end else begin
+          side_word[k][16*i +: 10] = bank_read_data[side_capture_bank[k]][16*i +: 10];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rec_generate) begin
+      side_block <= rec_block;
+      side_row <= rec_row;
+      side_segment <= rec_segment;
+      for (int k = 0; k < 3; k++) begin
+        side_bank[k] <= rec_bank[k];
+        side_address[k] <= rec_address[k];
+      end
+    end
+    side_issued_block <= side_block;
+    side_issued_row <= side_row;
+    side_issued_segment <= side_segment;
+    side_r1_block <= side_issued_block;
+    side_r1_row <= side_issued_row;
+    side_r1_segment <= side_issued_segment;
+  end
 
   assign read_generate = reader_run && pass_ready && (!request_valid || request_issue)
                    && ((engine_kind && ring_match && buffer_free)
@@ -1018,48 +1317,25 @@ module cmd_xform
     end
   end
 
-  // interleaved order, in which the readout and the inverse columns alternate;
-  // the reconstruction runs beside these passes. Units of up to 64 samples
-  // start the cb inverse rows before the cr readout, because their engine
-  // would otherwise wait for them.
-  logic early_gather;
-
-  always_ff @(posedge clk) begin
-    if (unit_start && state == STATE_IDLE) begin
-      early_gather <= 3'(unit_desc[1:0]) + 3'(unit_desc[3:2]) <= 3'd2;
-    end
-  end
-
-  logic [4:0] pass_step;
-  logic [4:0] next_step;
+  // interleaved order: each engine pass for cb and then cr, one candidate
+  // after the other, with the readout and reconstruction beside them
+  logic [3:0] pass_step;
+  logic [3:0] next_step;
   beat_t      step_kind;
   logic [1:0] step_block;
 
-  assign next_step = pass_step + 5'd1;
+  assign next_step = pass_step + 4'd1;
 
   always_comb begin
-    case (next_step)
-      5'd0:    {step_kind, step_block} = {BEAT_ROWS, 2'd0};
-      5'd1:    {step_kind, step_block} = {BEAT_ROWS, 2'd1};
-      5'd2:    {step_kind, step_block} = {BEAT_COLUMNS, 2'd0};
-      5'd3:    {step_kind, step_block} = {BEAT_COLUMNS, 2'd1};
-      5'd4:    {step_kind, step_block} = {BEAT_LEVELS, 2'd0};
-      5'd5:    {step_kind, step_block} = {BEAT_READOUT, 2'd0};
-      5'd6:    {step_kind, step_block} = {BEAT_LEVELS, 2'd1};
-      5'd7:    {step_kind, step_block} = early_gather ? {BEAT_GATHER, 2'd0} : {BEAT_READOUT, 2'd1};
-      5'd8:    {step_kind, step_block} = early_gather ? {BEAT_READOUT, 2'd1} : {BEAT_GATHER, 2'd0};
-      5'd9:    {step_kind, step_block} = {BEAT_GATHER, 2'd1};
-      5'd10:   {step_kind, step_block} = {BEAT_ROWS, 2'd2};
-      5'd11:   {step_kind, step_block} = {BEAT_ROWS, 2'd3};
-      5'd12:   {step_kind, step_block} = {BEAT_COLUMNS, 2'd2};
-      5'd13:   {step_kind, step_block} = {BEAT_COLUMNS, 2'd3};
-      5'd14:   {step_kind, step_block} = {BEAT_LEVELS, 2'd2};
-      5'd15:   {step_kind, step_block} = {BEAT_READOUT, 2'd2};
-      5'd16:   {step_kind, step_block} = {BEAT_LEVELS, 2'd3};
-      5'd17:   {step_kind, step_block} = early_gather ? {BEAT_GATHER, 2'd2} : {BEAT_READOUT, 2'd3};
-      5'd18:   {step_kind, step_block} = early_gather ? {BEAT_READOUT, 2'd3} : {BEAT_GATHER, 2'd2};
-      default: {step_kind, step_block} = {BEAT_GATHER, 2'd3};
-    endcase
+    logic [3:0] entry;
+    entry = apart_pass(next_step);
+    if (apart) begin
+      step_kind = beat_t'(entry[3:2]);
+      step_block = entry[1:0];
+    end else begin
+      step_kind = beat_t'(next_step[2:1]);
+      step_block = {next_step[3], next_step[0]};
+    end
   end
 
   // the pass after the current one is formed apart from the read decision,
@@ -1120,8 +1396,8 @@ module cmd_xform
         pass_step <= '0;
         sequence_done <= 1'b0;
       end else if (read_generate && read_last) begin
-        pass_step <= pass_step + 5'd1;
-        if (pass_whole || (interleave && pass_step == 5'd19)
+        pass_step <= pass_step + 4'd1;
+        if (pass_whole || (interleave && pass_step == 4'd15)
             || (!interleave && pass_kind == BEAT_RECONSTRUCT && (split || pass_block == 2'd3))) begin
           sequence_done <= 1'b1;
         end
@@ -1137,7 +1413,6 @@ module cmd_xform
   logic [5:0] columns_tile_final;
   logic [3:0] rows_beat_final;
   logic [3:0] columns_beat_final;
-  logic [9:0] readout_step_final;
   logic [9:0] rec_step_final;
   logic [9:0] pair_step_final;
   logic       rows_narrow;
@@ -1365,7 +1640,7 @@ module cmd_xform
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
-    end else if (read_generate || rec_generate) begin
+    end else if (read_generate || readout_generate) begin
       request_valid <= 1'b1;
     end else if (request_issue) begin
       request_valid <= 1'b0;
@@ -1389,18 +1664,16 @@ module cmd_xform
         request_bank[q] <= read_bank[q];
         request_address[q] <= read_address[q];
       end
-    end else if (rec_generate) begin
-      request_kind <= BEAT_RECONSTRUCT;
-      request_block <= rec_block;
+    end else if (readout_generate) begin
+      request_kind <= BEAT_READOUT;
+      request_vector <= '0;
+      request_block <= readout_block;
       request_tile <= 1'b0;
-      request_step <= rec_step;
-      request_row <= rec_row;
-      request_segment <= rec_segment;
-      request_plane <= 1'b0;
+      request_step <= readout_step;
       for (int q = 0; q < 4; q++) begin
-        request_read[q] <= rec_read[q];
-        request_bank[q] <= rec_bank[q];
-        request_address[q] <= rec_address[q];
+        request_read[q] <= 1'b1;
+        request_bank[q] <= readout_bank[q];
+        request_address[q] <= readout_address[q];
       end
     end else begin
       for (int q = 0; q < 4; q++) begin
@@ -1411,9 +1684,15 @@ module cmd_xform
     end
   end
 
+  // only the main request's words go to the returned word registers
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      bank_read[b] <= bank_enable[b] && !bank_write[b];
+      bank_read[b] <= 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        if (port_issue[q] && request_bank[q] == 2'(b)) begin
+          bank_read[b] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -1504,6 +1783,7 @@ module cmd_xform
   logic [2:0]         r2_segment;
   logic               r2_plane;
   logic [63:0]        r2_elements;
+  logic [63:0]        r2_levels;
   logic [39:0]        r2_rec;
   logic [9:0]         r2_error [4];
   logic [63:0]        word [4];
@@ -1523,6 +1803,42 @@ module cmd_xform
       end
 
       assign word[q][16*i +: 16] = r1_data[bank][16*i +: 16];
+    end
+  end
+
+  // a pass's reconstruction words are selected as they are captured, a copy
+  // of what word holds a cycle later, so that the error and clamp sums start
+  // from a register
+  logic [63:0] pass_word [3];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (bank_read[issued_bank[k]]) begin
+        pass_word[k] <= bank_read_data[issued_bank[k]];
+      end else begin
+        pass_word[k] <= r1_data[issued_bank[k]];
+      end
+    end
+  end
+
+  // words of a reconstruction beat, from its own request or a pass's, with a
+  // copy of the select for each lane of each word
+  logic [63:0] rec_word [3];
+
+  for (genvar k = 0; k < 3; k++) begin : g_rec_word
+    for (genvar i = 0; i < 4; i++) begin : g_lane
+      logic side;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          side <= 1'b0;
+        end else begin
+          side <= side_issued_valid;
+        end
+      end
+
+      assign rec_word[k][16*i +: 16] = side ? side_data[k][16*i +: 16] : pass_word[k][16*i +: 16];
     end
   end
 
@@ -1576,6 +1892,8 @@ module cmd_xform
         r2_lanes[j][16*i +: 16] <= word[i][16*j +: 16];
       end
     end
+    // the levels have a register of their own beside the dequantizing products
+    r2_levels <= word[0];
     r2_beat <= r1_beat;
     r2_row <= r1_row;
     r2_segment <= r1_segment;
@@ -1595,21 +1913,21 @@ module cmd_xform
       end else begin
         r2_elements[16*i +: 16] <= word[i][16*column_lane +: 16];
       end
-      pred = word[1][16*i +: 10];
-      sum = 13'(pred) + 13'($signed(word[2][16*i +: 12]));
+      pred = rec_word[1][16*i +: 10];
+      sum = 13'(pred) + 13'($signed(rec_word[2][16*i +: 12]));
       rec = (sum < 13'sd0) ? 10'd0 : (sum > 13'sd1023) ? 10'd1023 : 10'(sum);
       if (r1_kind == BEAT_COPY && split && !r1_plane) begin
-        rec = {word[1][16*i+10 +: 5], word[2][16*i+10 +: 5]};
+        rec = {rec_word[1][16*i+10 +: 5], rec_word[2][16*i+10 +: 5]};
       end
       r2_rec[10*i +: 10] <= rec;
       // the error magnitude is formed beside the clamp rather than after it;
       // only reconstruction beats use it, so the copy case is left out
-      difference = 11'(word[0][16*i +: 10]) - 11'(pred) - 11'(word[2][16*i +: 12]);
-      negated = pred + 10'(word[2][16*i +: 12]) - word[0][16*i +: 10];
+      difference = 11'(rec_word[0][16*i +: 10]) - 11'(pred) - 11'(rec_word[2][16*i +: 12]);
+      negated = pred + 10'(rec_word[2][16*i +: 12]) - rec_word[0][16*i +: 10];
       if (sum < 13'sd0) begin
-        r2_error[i] <= word[0][16*i +: 10];
+        r2_error[i] <= rec_word[0][16*i +: 10];
       end else if (sum > 13'sd1023) begin
-        r2_error[i] <= 10'd1023 - word[0][16*i +: 10];
+        r2_error[i] <= 10'd1023 - rec_word[0][16*i +: 10];
       end else if (difference[10]) begin
         r2_error[i] <= negated;
       end else begin
@@ -1617,6 +1935,38 @@ module cmd_xform
       end
     end
   end
+
+  // a reconstruction beat at stage 2, from its own request or a pass
+  logic       side_r2_valid;
+  logic [1:0] side_r2_block;
+  logic [4:0] side_r2_row;
+  logic [2:0] side_r2_segment;
+  logic       side_r3_valid;
+  logic       rec2_valid;
+  logic [1:0] rec2_block;
+  logic [4:0] rec2_row;
+  logic [2:0] rec2_segment;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_r2_valid <= 1'b0;
+      side_r3_valid <= 1'b0;
+    end else begin
+      side_r2_valid <= side_r1_valid;
+      side_r3_valid <= side_r2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    side_r2_block <= side_r1_block;
+    side_r2_row <= side_r1_row;
+    side_r2_segment <= side_r1_segment;
+  end
+
+  assign rec2_valid = side_r2_valid || (r2_valid && r2_kind == BEAT_RECONSTRUCT);
+  assign rec2_block = side_r2_valid ? side_r2_block : r2_block;
+  assign rec2_row = side_r2_valid ? side_r2_row : r2_row;
+  assign rec2_segment = side_r2_valid ? side_r2_segment : r2_segment;
 
   // stage 3: dequantizing products, squared errors
   logic               r3_valid;
@@ -1639,12 +1989,12 @@ module cmd_xform
 
   always_ff @(posedge clk) begin
     r3_slot <= r2_slot;
-    r3_candidate <= r2_block[1];
+    r3_candidate <= rec2_block[1];
     r3_tile <= r2_tile;
     r3_beat <= r2_beat;
     r3_elements <= r2_elements;
     for (int i = 0; i < 4; i++) begin
-      r3_product[i] <= $signed(r2_elements[16*i +: 16]) * $signed({1'b0, dequant_scale[i]});
+      r3_product[i] <= $signed(r2_levels[16*i +: 16]) * $signed({1'b0, dequant_scale[i]});
     end
   end
 
@@ -1790,8 +2140,8 @@ module cmd_xform
     result_address = other_address;
     if (quant_select[0]) begin
       result_bank = word_bank(quant_tag, quant_segment, column_segments_log2, 2'd0);
-      result_address = word_address(levels_region(quant_block[0], interleave), quant_tag, quant_segment,
-                                    column_segments_log2);
+      result_address = levels_base[quant_block] + word_offset(quant_tag, quant_segment,
+                                                              column_segments_log2);
     end
     result_data[31:0] = quant_select[1] ? quant_data[31:0] : other_data[31:0];
     result_data[63:32] = quant_select[2] ? quant_data[63:32] : other_data[63:32];
@@ -1807,20 +2157,20 @@ module cmd_xform
       other_write = 1'b1;
       other_engine = 1'b1;
       other_bank = word_bank(engine_out_tag, engine_out_segment, row_segments_log2, 2'd0);
-      other_address = word_address(rows_region(engine_out_block[0], interleave), engine_out_tag, engine_out_segment,
-                                   row_segments_log2);
+      other_address = rows_base[engine_out_block] + word_offset(engine_out_tag, engine_out_segment,
+                                                                row_segments_log2);
     end else if (engine_out_valid && engine_out_pass == 2'd2) begin
       other_write = 1'b1;
       other_engine = 1'b1;
       other_bank = word_bank(engine_out_tag, engine_out_segment, column_segments_log2, 2'd0);
-      other_address = word_address(rows_region(engine_out_block[0], interleave), engine_out_tag, engine_out_segment,
-                                   column_segments_log2);
+      other_address = rows_base[engine_out_block] + word_offset(engine_out_tag, engine_out_segment,
+                                                                column_segments_log2);
     end else if (engine_out_valid && engine_out_pass == 2'd3) begin
       other_write = 1'b1;
       other_engine = 1'b1;
       other_bank = word_bank(engine_out_tag, engine_out_segment, row_segments_log2, residue_offset(engine_out_block));
-      other_address = word_address(residue_region(engine_out_block, split, interleave), engine_out_tag,
-                                   engine_out_segment, row_segments_log2);
+      other_address = residue_base[engine_out_block] + word_offset(engine_out_tag,
+                                                                   engine_out_segment, row_segments_log2);
     end else if (r2_valid && r2_kind == BEAT_RECONSTRUCT && keep_rec) begin
       other_write = 1'b1;
       other_bank = word_bank(r2_row, r2_segment, row_segments_log2, 2'd3);
@@ -2003,22 +2353,22 @@ module cmd_xform
       tw_enable <= 1'b0;
       r3_rec_valid <= 1'b0;
     end else begin
-      rc_valid <= r2_valid && r2_kind == BEAT_RECONSTRUCT;
-      r3_rec_valid <= r2_valid && (r2_kind == BEAT_RECONSTRUCT || r2_kind == BEAT_COPY);
+      rc_valid <= rec2_valid;
+      r3_rec_valid <= rec2_valid || (r2_valid && r2_kind == BEAT_COPY);
       tw_enable <= r3_rec_valid && r3_row[0] && !r3_second;
     end
   end
 
   always_ff @(posedge clk) begin
-    rc_second <= r2_block[1];
-    rc_plane <= r2_block[0];
-    rc_x <= {r2_segment, 2'd0};
-    rc_y <= r2_row;
+    rc_second <= rec2_block[1];
+    rc_plane <= rec2_block[0];
+    rc_x <= {rec2_segment, 2'd0};
+    rc_y <= rec2_row;
     rc_data <= r2_rec;
-    r3_second <= r2_kind == BEAT_RECONSTRUCT && r2_block[1];
-    r3_plane <= (r2_kind == BEAT_COPY) ? r2_plane : r2_block[0];
-    r3_row <= r2_row;
-    r3_segment <= r2_segment;
+    r3_second <= rec2_valid && rec2_block[1];
+    r3_plane <= rec2_valid ? rec2_block[0] : r2_plane;
+    r3_row <= rec2_row;
+    r3_segment <= rec2_segment;
     r3_rec <= r2_rec;
     if (r3_rec_valid && !r3_row[0]) begin
       patch_low <= r3_rec;
@@ -2043,7 +2393,7 @@ module cmd_xform
     if (!rst_n) begin
       r4_valid <= 1'b0;
     end else begin
-      r4_valid <= r3_valid && r3_kind == BEAT_RECONSTRUCT;
+      r4_valid <= side_r3_valid || (r3_valid && r3_kind == BEAT_RECONSTRUCT);
     end
   end
 
@@ -2097,7 +2447,9 @@ module cmd_xform
   logic [2:0] drain;
   logic       quiet;
 
-  assign quiet = sequence_done && (!interleave || rec_done == 3'd4 || state != STATE_RUN) && !request_valid && !issued_valid && !r1_valid && !r2_valid && !r3_valid && !r3_load
+  assign quiet = sequence_done && (!interleave || (rec_done == 3'd4 && readout_done == 3'd4) || state != STATE_RUN)
+              && !request_valid && !issued_valid && !r1_valid && !r2_valid && !r3_valid && !r3_load && !held_write
+              && !side_valid && !side_issued_valid && !side_r1_valid && !side_r2_valid && !side_r3_valid
               && !shift_load && !load_enable && !r4_valid && ring_generated == ring_started && engine_idle && quant_idle
               && !result_pending && !cw_enable && readout_count == '0 && !r3_rec_valid && !tw_enable;
 
@@ -2183,7 +2535,8 @@ module cmd_xform
     equal_high <= cost_high[1] == cost_high[0];
   end
 
-  assign second_wins = lower_high || (equal_high && (lower_low || (equal_low && candidate[1] < candidate[0])));
+  // ties go to the lower candidate number, compared at unit_start
+  assign second_wins = lower_high || (equal_high && (lower_low || (equal_low && second_number_lower)));
   assign winner_rate = second_wins ? rate[1] : rate[0];
 
   // unit sequence

@@ -209,19 +209,23 @@ module cmd_xform_engine (
     end
   end
 
-  // operand copies of the vector's size, slot and direction for each term
+  // operand copies of the vector's size, slot, direction and chunk, one for
+  // the low and one for the high entry of each term
   // the resets keep synthesis from merging the copies with the originals
-  logic [2:0] term_log2n [4];
-  logic [3:0] term_base [4];
-  logic       term_inverse [4];
+  logic [2:0] term_log2n [8];
+  logic [3:0] term_base [8];
+  logic       term_inverse [8];
+  logic [1:0] term_chunk [8];
 
-  for (genvar m = 0; m < 4; m++) begin : g_operand
+  for (genvar m = 0; m < 8; m++) begin : g_operand
     (* ungated *)
     logic [2:0] size;
     (* ungated *)
     logic [3:0] slot;
     (* ungated *)
     logic       direction;
+    (* ungated *)
+    logic [1:0] part;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -229,16 +233,21 @@ module cmd_xform_engine (
         size <= 3'd2;
         slot <= '0;
         direction <= 1'b0;
+        part <= '0;
       end else if (start && ready) begin
         size <= start_log2n;
         slot <= start_group;
         direction <= start_pass[1];
+        part <= '0;
+      end else if (busy && !issue_last) begin
+        part <= (part == last_chunk) ? 2'd0 : part + 2'd1;
       end
     end
 
     assign term_log2n[m] = size;
     assign term_base[m] = slot;
     assign term_inverse[m] = direction;
+    assign term_chunk[m] = part;
   end
 
   // table index copies for each lane of multipliers
@@ -320,26 +329,34 @@ module cmd_xform_engine (
     // the slot starts at a multiple of four entries, so the two low index bits
     // come from the term alone and each operand picks from 16 entries
     for (int m = 0; m < 4; m++) begin
-      logic [4:0] term;
-      logic       used;
+      logic [4:0] low_term;
+      logic [4:0] high_term;
+      logic       low_used;
+      logic       high_used;
       logic [5:0] even_index;
       logic [5:0] odd_index;
       logic [5:0] mirror_index;
-      term = {1'b0, chunk, 2'(m)};
-      used = 6'(term) < (6'd1 << (term_log2n[m] - 3'd1));
-      even_index = {term, 1'b0};
-      odd_index = {term, 1'b1};
+      low_term = {1'b0, term_chunk[m], 2'(m)};
+      high_term = {1'b0, term_chunk[m + 4], 2'(m)};
+      low_used = 6'(low_term) < (6'd1 << (term_log2n[m] - 3'd1));
+      high_used = 6'(high_term) < (6'd1 << (term_log2n[m + 4] - 3'd1));
+      even_index = {low_term, 1'b0};
+      odd_index = {high_term, 1'b1};
       // the mirrored entry n - 1 - term, with term below n
-      mirror_index = ((6'd1 << term_log2n[m]) - 6'd1) ^ 6'(term);
-      if (!used) begin
+      mirror_index = ((6'd1 << term_log2n[m + 4]) - 6'd1) ^ 6'(high_term);
+      if (!low_used) begin
         s0_low[m] <= '0;
-        s0_high[m] <= '0;
       end else if (term_inverse[m]) begin
         s0_low[m] <= buffer[{term_base[m] | even_index[5:2], even_index[1:0]}];
-        s0_high[m] <= buffer[{term_base[m] | odd_index[5:2], odd_index[1:0]}];
       end else begin
-        s0_low[m] <= buffer[{term_base[m] | 4'(term >> 2), term[1:0]}];
-        s0_high[m] <= buffer[{term_base[m] | mirror_index[5:2], mirror_index[1:0]}];
+        s0_low[m] <= buffer[{term_base[m] | 4'(low_term >> 2), low_term[1:0]}];
+      end
+      if (!high_used) begin
+        s0_high[m] <= '0;
+      end else if (term_inverse[m + 4]) begin
+        s0_high[m] <= buffer[{term_base[m + 4] | odd_index[5:2], odd_index[1:0]}];
+      end else begin
+        s0_high[m] <= buffer[{term_base[m + 4] | mirror_index[5:2], mirror_index[1:0]}];
       end
       for (int l = 0; l < 4; l++) begin
         s0_coefficient[l][m] <= coefficient_table[l][m][coefficient_index[l]];

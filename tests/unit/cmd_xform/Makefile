@@ -4,14 +4,15 @@ RTL := $(ROOT)/rtl/cmd_pkg.sv $(ROOT)/rtl/cmd_sram_256x64.sv $(ROOT)/rtl/cmd_xfo
        $(ROOT)/rtl/cmd_xform_quant.sv $(ROOT)/rtl/cmd_xform.sv
 SEED ?= 1
 COUNT ?= 2
+COEF_DELAY ?= 0
 
 run: $(BUILD)/Vtb_cmd_xform
-	cd $(BUILD) && python3 $(CURDIR)/expect.py $(SEED) $(COUNT) $(ONLY) && ./Vtb_cmd_xform > transcript.txt
+	cd $(BUILD) && python3 $(CURDIR)/expect.py $(SEED) $(COUNT) $(ONLY) && ./Vtb_cmd_xform +coef_delay=$(COEF_DELAY) > transcript.txt
 	cd $(BUILD) && python3 $(CURDIR)/check.py transcript.txt
 
 $(BUILD)/Vtb_cmd_xform: $(RTL) tb_cmd_xform.sv fakeram_256x64.sv
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-lint --top-module tb_cmd_xform \
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-WIDTH -Wno-lint --top-module tb_cmd_xform \
 	  -Mdir $(BUILD)/obj $(RTL) fakeram_256x64.sv tb_cmd_xform.sv -o ../Vtb_cmd_xform > $(BUILD)/build.log 2>&1 || (tail -30 $(BUILD)/build.log; false)
 
 .PHONY: run

@@ -167,7 +167,12 @@ module tb_cmd_xform;
     fd_last = 1'b0;
   endtask
 
+  // the east side frees a unit's coefficients up to coef_delay cycles after
+  // its decision, so that later units wait for room in the buffer
+  int coef_delay = 0;
+
   initial begin
+    void'($value$plusargs("coef_delay=%d", coef_delay));
     file = $fopen("cases.hex", "r");
     void'($fscanf(file, "%h", count));
     repeat (20) @(posedge clk);
@@ -244,7 +249,14 @@ module tb_cmd_xform;
         end
       end
       @(negedge clk);
-      coef_read_pointer = coef_read_pointer + 9'(w * h / 4);
+      fork
+        automatic int words = w * h / 4;
+        automatic int delay = $urandom_range(coef_delay);
+        begin
+          repeat (delay) @(negedge clk);
+          coef_read_pointer = coef_read_pointer + 9'(words);
+        end
+      join_none
     end
     $display("done");
     $finish;
