@@ -94,6 +94,8 @@ module cmd_xform_engine (
   end
 
   // issue counters
+  // start comes only while ready is high, so start alone loads the counters and
+  // ready's logic stays off their load enables
   // registers marked ungated load on the vector start, which comes late from the
   // ring control, so synthesis gives them a load multiplexer instead of a clock gate
   logic       busy;
@@ -113,7 +115,7 @@ module cmd_xform_engine (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_last <= 1'b0;
-    end else if (start && ready) begin
+    end else if (start) begin
       issue_last <= start_log2n == 3'd2;
     end else if (issue_last || !busy) begin
       issue_last <= 1'b0;
@@ -155,7 +157,7 @@ module cmd_xform_engine (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       remaining <= '0;
-    end else if (start && ready) begin
+    end else if (start) begin
       case (start_log2n)
         3'd2:    remaining <= 5'd0;
         3'd3:    remaining <= 5'd1;
@@ -174,7 +176,7 @@ module cmd_xform_engine (
       busy <= 1'b0;
       group <= '0;
       chunk <= '0;
-    end else if (start && ready) begin
+    end else if (start) begin
       busy <= 1'b1;
       group <= '0;
       chunk <= '0;
@@ -191,7 +193,7 @@ module cmd_xform_engine (
   end
 
   always_ff @(posedge clk) begin
-    if (start && ready) begin
+    if (start) begin
       pass <= start_pass;
       log2n <= start_log2n;
       tag <= start_tag;
@@ -204,7 +206,7 @@ module cmd_xform_engine (
   // the vector stays in its slot until its last chunk is issued
 
   always_ff @(posedge clk) begin
-    if (start && ready) begin
+    if (start) begin
       inverse <= start_pass[1];
     end
   end
@@ -234,7 +236,7 @@ module cmd_xform_engine (
         slot <= '0;
         direction <= 1'b0;
         part <= '0;
-      end else if (start && ready) begin
+      end else if (start) begin
         size <= start_log2n;
         slot <= start_group;
         direction <= start_pass[1];
@@ -270,7 +272,7 @@ module cmd_xform_engine (
         size <= '0;
         position <= '0;
         step <= '0;
-      end else if (start && ready) begin
+      end else if (start) begin
         direction <= start_pass[1];
         size <= 2'(start_log2n - 3'd2);
         position <= '0;
@@ -476,6 +478,7 @@ module cmd_xform_engine (
   logic               s3_inverse;
   logic [3:0]         s3_scale;
   logic signed [25:0] s3_pair [4][2];
+  logic signed [28:0] s3_offset [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -495,6 +498,11 @@ module cmd_xform_engine (
     s3_log2n <= s2_log2n;
     s3_inverse <= s2_inverse;
     s3_scale <= s2_scale;
+    // the rounding offset is decoded here from the scale, so that the scale
+    // register does not drive the shift decode of every lane's first total
+    for (int l = 0; l < 4; l++) begin
+      s3_offset[l] <= (s2_inverse && l[0]) ? 29'sd0 : 29'sd1 <<< (s2_scale - 4'd1);
+    end
     for (int l = 0; l < 4; l++) begin
       s3_pair[l][0] <= (26'(s2_low[l][0]) + 26'(s2_low[l][1])) + ((26'(s2_high[l][0]) + 26'(s2_high[l][1])) <<< 4);
       s3_pair[l][1] <= (26'(s2_low[l][2]) + 26'(s2_low[l][3])) + ((26'(s2_high[l][2]) + 26'(s2_high[l][3])) <<< 4);
@@ -536,10 +544,8 @@ module cmd_xform_engine (
     // the accumulator only selects it; the inverse butterfly adds the even
     // lane to the odd one, so only the even lanes carry the offset
     for (int l = 0; l < 4; l++) begin
-      logic signed [28:0] offset;
-      offset = (s3_inverse && l[0]) ? 29'sd0 : 29'sd1 <<< (s3_scale - 4'd1);
       s3b_sum[l] <= 27'(s3_pair[l][0]) + 27'(s3_pair[l][1]);
-      s3b_started[l] <= offset + 29'(s3_pair[l][0]) + 29'(s3_pair[l][1]);
+      s3b_started[l] <= s3_offset[l] + 29'(s3_pair[l][0]) + 29'(s3_pair[l][1]);
     end
   end
 
