@@ -353,6 +353,7 @@ module blackbuck_cmd #(
   logic         dq_push;
   logic [63:0]  dq_data;
   logic         dq_full;
+  logic         rec_release;
 
   cmd_xform u_xform (
     .clk               (clk),
@@ -395,7 +396,8 @@ module blackbuck_cmd #(
     .win_second        (win_second),
     .dq_push           (dq_push),
     .dq_data           (dq_data),
-    .dq_full           (dq_full)
+    .dq_full           (dq_full),
+    .rec_release       (rec_release)
   );
 
   // east streams, CTU and coefficient buffers
@@ -417,6 +419,7 @@ module blackbuck_cmd #(
     .dq_push           (dq_push),
     .dq_data           (dq_data),
     .dq_full           (dq_full),
+    .rec_release       (rec_release),
     .coef_valid        (east_coef_valid),
     .coef_ready        (coef_ready),
     .coef_data         (coef_data),

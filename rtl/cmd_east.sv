@@ -18,6 +18,7 @@ module cmd_east (
   input  logic [63:0]  dq_data,
   // verilator lint_on UNUSEDSIGNAL
   output logic         dq_full,
+  input  logic         rec_release,
 
   output logic         coef_valid,
   input  logic         coef_ready,
@@ -40,6 +41,7 @@ module cmd_east (
   logic [2:0]  dec_read;
   logic [2:0]  coef_read;
   logic [2:0]  rec_read;
+  logic [2:0]  record_released;
 
   assign dq_full = (record_write - dec_read) == 3'd4
                 || (record_write - coef_read) == 3'd4
@@ -53,6 +55,16 @@ module cmd_east (
     end
     if (dq_push && !dq_full) begin
       record[record_write[1:0]] <= dq_data[52:0];
+    end
+  end
+
+  // a record's reconstruction is read only once cmd_xform releases it, because
+  // a second candidate's samples reach the ctu buffer after its decision
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_released <= '0;
+    end else if (rec_release) begin
+      record_released <= record_released + 3'd1;
     end
   end
 
@@ -460,7 +472,7 @@ module cmd_east (
       end
       if (rec_finish) begin
         rec_active <= 1'b0;
-      end else if (!rec_active && rec_read != record_write) begin
+      end else if (!rec_active && rec_read != record_released) begin
         rec_active <= 1'b1;
         rec_all_read <= 1'b0;
         rec_read <= rec_read + 3'd1;

@@ -48,7 +48,8 @@ module cmd_xform
 
   output logic         dq_push,
   output logic [63:0]  dq_data,
-  input  logic         dq_full
+  input  logic         dq_full,
+  output logic         rec_release
 );
 
   localparam logic [14:0] QUANT_SCALE [6] = '{15'd26214, 15'd23302, 15'd20560, 15'd18396, 15'd16384, 15'd14564};
@@ -286,6 +287,7 @@ module cmd_xform
   logic       sequence_done;
   logic       sequence_start;
   logic       second_wins;
+  logic       record_pending;
   beat_t      sequence_kind;
   logic       pass_candidate;
   logic       pass_plane;
@@ -2548,10 +2550,13 @@ module cmd_xform
       win_valid <= 1'b0;
       win_second <= 1'b0;
       dq_push <= 1'b0;
+      record_pending <= 1'b0;
+      rec_release <= 1'b0;
       coef_write_pointer <= '0;
     end else begin
       win_valid <= 1'b0;
       dq_push <= 1'b0;
+      rec_release <= 1'b0;
       case (state)
         STATE_IDLE: begin
           if (unit_start) begin
@@ -2591,20 +2596,42 @@ module cmd_xform
             state <= STATE_DECIDE;
           end
         end
+        // the record goes east with the decision, and its reconstruction is
+        // released to the east reader once the ctu buffer holds the winner
         STATE_DECIDE: begin
           win_valid <= 1'b1;
           win_second <= second_wins;
-          state <= second_wins ? STATE_COPY : STATE_PUSH;
+          record_pending <= dq_full;
+          if (!dq_full) begin
+            dq_push <= 1'b1;
+            coef_write_pointer <= coef_write_pointer + 9'(10'd1 << (log2n - 4'd2));
+          end
+          if (second_wins) begin
+            state <= STATE_COPY;
+          end else if (!dq_full) begin
+            rec_release <= 1'b1;
+            state <= STATE_IDLE;
+          end else begin
+            state <= STATE_PUSH;
+          end
         end
         STATE_COPY: begin
-          if (quiet) begin
-            state <= STATE_PUSH;
+          if (record_pending && !dq_full) begin
+            dq_push <= 1'b1;
+            coef_write_pointer <= coef_write_pointer + 9'(10'd1 << (log2n - 4'd2));
+            record_pending <= 1'b0;
+          end
+          if (quiet && !record_pending) begin
+            rec_release <= 1'b1;
+            state <= STATE_IDLE;
           end
         end
         default: begin
           if (!dq_full) begin
             dq_push <= 1'b1;
+            rec_release <= 1'b1;
             coef_write_pointer <= coef_write_pointer + 9'(10'd1 << (log2n - 4'd2));
+            record_pending <= 1'b0;
             state <= STATE_IDLE;
           end
         end

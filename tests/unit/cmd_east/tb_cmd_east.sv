@@ -15,6 +15,7 @@ module tb_cmd_east;
   logic         dq_push = 1'b0;
   logic [63:0]  dq_data = '0;
   logic         dq_full;
+  logic         rec_release = 1'b0;
   logic         coef_valid;
   logic         coef_ready = 1'b0;
   logic [63:0]  coef_data;
@@ -69,6 +70,21 @@ module tb_cmd_east;
     end
   end
 
+  task automatic push_record(input logic [31:0] decision, input logic [7:0] base, input logic winner,
+                             input int log2w, input int log2h, input int column, input int row,
+                             input logic release_now);
+    while (dq_full) begin
+      @(negedge clk);
+    end
+    dq_push = 1;
+    rec_release = release_now;
+    dq_data = {11'd0, 4'(row), 4'(column), 2'(log2h), 2'(log2w), winner, base, decision};
+    @(negedge clk);
+    dq_push = 0;
+    rec_release = 0;
+    want_dec.push_back(decision);
+  endtask
+
   task automatic write_unit();
     int log2w;
     int log2h;
@@ -82,6 +98,7 @@ module tb_cmd_east;
     logic [127:0] level_word;
     logic [79:0]  patch;
     logic [31:0]  decision;
+    logic release_late;
     int word;
     log2w = $urandom_range(0, 3);
     log2h = $urandom_range(0, 3);
@@ -117,6 +134,13 @@ module tb_cmd_east;
       end
     end
 
+    // a second candidate's win sends its record before its reconstruction,
+    // which is released to the reader only after its last patch
+    release_late = 1'($urandom);
+    if (release_late) begin
+      push_record(decision, coef_write_pointer[7:0], winner, log2w, log2h, column, row, 1'b0);
+    end
+
     // reconstruction, each word once its earlier patch is sent
     for (int plane = 0; plane < 2; plane++) begin
       for (int y = 0; y < height / 2; y++) begin
@@ -142,15 +166,16 @@ module tb_cmd_east;
       end
     end
 
-    // the record
-    while (dq_full) begin
+    if (release_late) begin
+      while ($urandom_range(0, 2) == 0) begin
+        @(negedge clk);
+      end
+      rec_release = 1;
       @(negedge clk);
+      rec_release = 0;
+    end else begin
+      push_record(decision, coef_write_pointer[7:0], winner, log2w, log2h, column, row, 1'b1);
     end
-    dq_push = 1;
-    dq_data = {11'd0, 4'(row), 4'(column), 2'(log2h), 2'(log2w), winner, coef_write_pointer[7:0], decision};
-    @(negedge clk);
-    dq_push = 0;
-    want_dec.push_back(decision);
     coef_write_pointer = coef_write_pointer + 9'(words);
     units++;
   endtask

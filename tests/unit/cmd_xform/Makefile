@@ -5,9 +5,10 @@ RTL := $(ROOT)/rtl/cmd_pkg.sv $(ROOT)/rtl/cmd_sram_256x64.sv $(ROOT)/rtl/cmd_xfo
 SEED ?= 1
 COUNT ?= 2
 COEF_DELAY ?= 0
+DQ_HOLD ?= 0
 
 run: $(BUILD)/Vtb_cmd_xform
-	cd $(BUILD) && python3 $(CURDIR)/expect.py $(SEED) $(COUNT) $(ONLY) && ./Vtb_cmd_xform +coef_delay=$(COEF_DELAY) > transcript.txt
+	cd $(BUILD) && python3 $(CURDIR)/expect.py $(SEED) $(COUNT) $(ONLY) && ./Vtb_cmd_xform +coef_delay=$(COEF_DELAY) +dq_hold=$(DQ_HOLD) > transcript.txt
 	cd $(BUILD) && python3 $(CURDIR)/check.py transcript.txt
 
 $(BUILD)/Vtb_cmd_xform: $(RTL) tb_cmd_xform.sv fakeram_256x64.sv

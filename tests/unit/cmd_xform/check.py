@@ -22,7 +22,7 @@ def main():
     expected = [l for l in open("expected.txt")]
     sim = [l for l in open(sys.argv[1])]
     # the transcript prints rc lines before the unit line, so regroup them
-    got, pending, cycles = [], [], []
+    got, pending, cycles, errors_seen = [], [], [], []
     for line in sim:
         f = line.split()
         if not f:
@@ -31,13 +31,16 @@ def main():
             pending.append(" ".join(f[1:]))
         elif f[0] == "win":
             cycles.append(int(f[3]))
+        elif f[0] == "error":
+            print(line.strip())
+            errors_seen.append(line)
         elif f[0] == "unit":
             got.append({"unit": " ".join(f[1:]), "rc": pending, "cw": [], "tw": []})
             pending = []
         elif f[0] in ("cw", "tw") and got:
             got[-1][f[0]].append(" ".join(f[1:]))
     want = units(expected, ("unit", "rc", "cw", "tw", "sse"))
-    errors = 0
+    errors = len(errors_seen)
     if len(got) != len(want):
         print("unit count %d, expected %d" % (len(got), len(want)))
         errors += 1

@@ -42,6 +42,7 @@ module tb_cmd_xform;
   logic         dq_push;
   logic [63:0]  dq_data;
   logic         dq_full = 1'b0;
+  logic         rec_release;
 
   always #1 clk = !clk;
 
@@ -86,7 +87,8 @@ module tb_cmd_xform;
     .win_second        (win_second),
     .dq_push           (dq_push),
     .dq_data           (dq_data),
-    .dq_full           (dq_full)
+    .dq_full           (dq_full),
+    .rec_release       (rec_release)
   );
 
   // east side: coefficient and ctu buffers
@@ -114,12 +116,67 @@ module tb_cmd_xform;
     end
   end
 
+  // record queue of four entries; with dq_hold a record stays queued for up
+  // to that many cycles, so that a decision meets a full queue
+  int dq_hold = 0;
+  int free_at [$];
+
+  always @(posedge clk) begin
+    if (dq_push && !dq_full) begin
+      free_at.push_back(cycle + $urandom_range(dq_hold));
+    end
+    while (free_at.size() != 0 && free_at[0] <= cycle) begin
+      void'(free_at.pop_front());
+    end
+    dq_full <= free_at.size() == 4;
+  end
+
+  // order of the decision, the last ctu write and the release
+  logic dq_full_q = 1'b0;
+  logic released = 1'b0;
+  int   pushed = 0;
+  int   releases = 0;
+  int   errors = 0;
+  int   held_decisions [2] = '{0, 0};
+
+  always @(posedge clk) begin
+    dq_full_q <= dq_full;
+    if (win_valid && dq_full_q) begin
+      held_decisions[win_second]++;
+    end
+    if (win_valid && !dq_full_q && !dq_push) begin
+      errors++;
+      $display("error %0d: decision not pushed with win_valid", cycle);
+    end
+    if (tw_enable && released) begin
+      errors++;
+      $display("error %0d: ctu write after the unit's release", cycle);
+    end
+    if (dut.engine_start && !dut.engine_ready) begin
+      errors++;
+      $display("error %0d: engine start without ready", cycle);
+    end
+    pushed = pushed + int'(dq_push && !dq_full);
+    releases = releases + int'(rec_release);
+    if (releases > pushed) begin
+      errors++;
+      $display("error %0d: release ahead of its record", cycle);
+    end
+    if (unit_start) begin
+      released <= 1'b0;
+    end else if (rec_release) begin
+      released <= 1'b1;
+    end
+  end
+
   // stimulus
   int          file;
   int          count;
   int          sample [2][2][32][32];
   logic [31:0] header [8];
   logic [63:0] mode_bits;
+  logic [63:0] record;
+  int          push_cycle;
 
   task automatic feed(input int c, input int w, input int h, input bit first);
     int windows;
@@ -173,6 +230,7 @@ module tb_cmd_xform;
 
   initial begin
     void'($value$plusargs("coef_delay=%d", coef_delay));
+    void'($value$plusargs("dq_hold=%d", dq_hold));
     file = $fopen("cases.hex", "r");
     void'($fscanf(file, "%h", count));
     repeat (20) @(posedge clk);
@@ -222,26 +280,33 @@ module tb_cmd_xform;
         end
         feed(w * h == 1024 ? f / 2 : f, w, h, f == 0);
       end
-      while (!dq_push) begin
+      while (!(dq_push && !dq_full)) begin
         @(posedge clk);
       end
-      $display("unit %0x %0x %0x %0x", dq_data[31:0], {dq_data[44:43], dq_data[42:41]}, dq_data[48:45], dq_data[52:49]);
+      record = dq_data;
+      push_cycle = cycle;
+      $display("unit %0x %0x %0x %0x", record[31:0], {record[44:43], record[42:41]}, record[48:45], record[52:49]);
       for (int c = 0; c < 2; c++) begin
         for (int i = 0; i < w * h / 4; i++) begin
           logic [127:0] word;
-          word = coef_memory[c][8'(dq_data[39:32] + 8'(i))];
+          word = coef_memory[c][8'(record[39:32] + 8'(i))];
           $display("cw %0d %04x %04x %04x %04x %04x %04x %04x %04x", c, word[15:0], word[31:16], word[47:32],
                    word[63:48], word[79:64], word[95:80], word[111:96], word[127:112]);
         end
       end
+      // the ctu buffer holds the winner once the unit is released
+      while (!rec_release) begin
+        @(posedge clk);
+      end
+      $display("release %0d cycles after the record", cycle - push_cycle);
       for (int p = 0; p < 2; p++) begin
         for (int y = 0; y < h; y += 2) begin
           for (int x = 0; x < w; x += 4) begin
             int yc;
             int xc;
             logic [79:0] patch;
-            xc = int'(dq_data[48:45]) * 4;
-            yc = int'(dq_data[52:49]) * 4;
+            xc = int'(record[48:45]) * 4;
+            yc = int'(record[52:49]) * 4;
             patch = ctu_memory[p][((yc + y) / 2) * 16 + (xc + x) / 4];
             $display("tw %0d %0x %03x %03x %03x %03x %03x %03x %03x %03x", p, ((yc + y) / 2) * 16 + (xc + x) / 4,
                      patch[9:0], patch[19:10], patch[29:20], patch[39:30], patch[49:40], patch[59:50], patch[69:60], patch[79:70]);
@@ -258,7 +323,8 @@ module tb_cmd_xform;
         end
       join_none
     end
-    $display("done");
+    $display("done, %0d order errors, %0d and %0d decisions of each candidate met a full queue", errors,
+             held_decisions[0], held_decisions[1]);
     $finish;
   end
 
