@@ -120,16 +120,17 @@ bench-10).
 
 Units decide 456 cycles apart, or 422 for a unit that touches no side of
 the one before. The longest 8 x 8 interval between ``dec`` transfers is
-495 cycles (run xform-2), because ``cmd_xform`` pushes the decision of a
-unit that the second candidate wins only after copying that candidate's
-samples into the CTU buffer, 42 cycles after ``win_valid`` against 3 for
-a first-candidate win. The transform path takes about 370 cycles against
-the 100 that the 192-cycle budget leaves it. Its sixteen transform passes
-alone keep the one engine of 16 multipliers busy for 256 cycles in an 8 x
-8 unit. In the unit testbench the engine's first vector starts about 30
-cycles after the first feed window, once the second feed pass is nearly
-stored, and the reconstruction of the last two blocks and the decision
-take about 36 cycles after its last vector.
+459 cycles (run xform-3). ``cmd_xform`` pushes the decision with
+``win_valid`` whichever candidate wins, and copies a second candidate's
+samples into the CTU buffer after it (see Transform). While the decision
+of such a unit waited for the copy, 42 cycles after ``win_valid``, the
+interval was 495 cycles (run xform-2). The transform path takes about
+370 cycles against the 100 that the 192-cycle budget leaves it. Its
+sixteen transform passes alone keep the one engine of 16 multipliers busy
+for 256 cycles in an 8 x 8 unit. In the unit testbench the engine's first
+vector starts about 30 cycles after the first feed window, once the
+second feed pass is nearly stored, and the reconstruction of the last two
+blocks and the decision take about 36 cycles after its last vector.
 
 Look-ahead
 ----------
@@ -484,8 +485,8 @@ of a CTU waits for ``rec_idle`` (every earlier unit's reconstruction sent)
 before it writes.
 
 On the decision ``cmd_xform`` raises ``win_valid`` and ``win_second`` for one
-cycle and pushes the unit's record to ``cmd_east`` with ``dq_push`` (never
-while ``dq_full``):
+cycle and, in the same cycle or once ``dq_full`` has fallen, pushes the
+unit's record to ``cmd_east`` with ``dq_push``:
 
 =======  ==================================
 Bits     ``dq_data``
@@ -499,6 +500,20 @@ Bits     ``dq_data``
 52:49    unit's row in the CTU / 4
 63:53    0
 =======  ==================================
+
+``cmd_east`` sends the decision and the levels from the record at once,
+but reads the unit's reconstruction only after ``rec_release``, a
+one-cycle pulse for each record in order. A first-candidate win is
+released with its record, because its samples were written in place
+during the passes. A second-candidate win is released after the last
+``tw_*`` write of the copy, 15, 39, 135 and 519 cycles after the record
+for units of 16, 64, 256 and 1,024 samples per plane in the unit
+testbench (seeds 1 to 5). ``rec_idle`` stays low while a record waits for
+its release, so the first unit of the next CTU does not overwrite samples
+that have not been sent. The next unit's gather does not wait for the
+copy, because it reads the winner's edges from the edge stores, which the
+``rc_*`` stream fills before ``edge_done``. ``cmd_xform`` takes the next
+unit only after the copy.
 
 Writes of ``cmd_xform`` win every cycle against the reads of ``cmd_east``.
 The ``rec`` stream leaves from a two-entry queue: ``rec_data`` is the entry
