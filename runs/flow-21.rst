@@ -68,8 +68,56 @@ The flavour swap stage (registers allowed to go slower for hold, as in
 eco-10) changed 650 cells for setup and 369 for hold, and on its own
 extraction reads -2.5 ps of setup at SS and +1.6 ps of hold at FF. The
 final stage and the GDS followed (15:21). The make was then stopped as
-sign-off began, when the session had to land, so this run has no
-sign-off yet; its database, GDS and extraction stay in the build folder.
+sign-off began, when the session had to land; the sign-off ran in the
+next session on the same build folder.
+
+Sign-off
+--------
+
+A checkout of 7bbf441 with ``FLOW_DIR=build/flow26`` rebuilt nothing
+(every stage's stamp unchanged) and ran ``make signoff ... SIGNOFF_JOBS=6
+SIGNOFF_FLAGS=--record`` from 15:47 to 18:05 (the sign-off run 2 h 17 min).
+The project's own checks passed: the scan shift of all 16 chains (3,190
+cycles), XPROP, the floorplan check's bad cases and the floorplan check on
+the final database. The last line::
+
+    SIGNOFF FAIL blackbuck_cmd (not signed off): 20 passed; failed: routing, drc; open: size, rtl, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Passed: lock, design, bench, coverage, mutants, gatesim (22 runs), equiv,
+structure, crossings, placement, macros, grid, lvs (traced, no short and
+no open), power (198.6 mW on the workload at TT), ir, corners,
+parasitics, sdc, constrained, exceptions. The misses:
+
+- ``routing`` did not finish: the run's memory guard (a script of the
+  session, which kills the largest process outside the flow when less
+  than 6 GB are free) took one of sign-off's routing tiles for a trial's
+  process, since sign-off starts its tools in process groups of their
+  own. Its other five items passed. The guard now spares every process
+  outside the trials' folders; the check was not run again on this
+  database.
+- ``drc``: 9 markers of V1.S.2 (corner-to-corner spacing of two V1 cuts
+  with M2 end-caps, 23 nm), a rule that the detailed router does not
+  model; the 172,317 markers in the 17 rules that stock blocks break too
+  are not judged.
+- ``slack``: setup at SS -2.5 ps on one endpoint (``u_xform`` bank to
+  ``r2_error``), output setup at SS -10.3 ps (``rec_data[13]``, 2 ports),
+  hold at FF -10.1 ps on 8 endpoints (``coef_ready`` to
+  ``u_east.coef_read_pointer``), in both modes; met at TT.
+- ``clocks``: port skew at SS 60.3 ps against 47.6 (47 of 861 port
+  registers, the worst ``u_xform.u_engine.buffer[61][0]``), at TT 49.2 ps
+  (17); clock-pin slew at TT 114.4 ps against 60 at 76 of 46,520 pins
+  (flow-19: 1,239 pins).
+- ``electrical``: slew over at 234 pins at SS, 28 at TT and 26 at FF (the
+  worst ``_243026_/B`` at 462 ps, and scan enable pins of the clock gate
+  copies), and 14 inputs (``rst_n``, ``reg_rst_n``, ``s_axi_araddr[11:0]``)
+  that meet logic with no buffer.
+- ``size``, ``rtl`` and ``goals`` as on the pending list: 209,459 logic
+  cells; the rtl check on the synthesis renames (17 outputs, 9,378 of
+  46,626 next states, 304 of 2,034 macro inputs); pair8 574, pair16 2,751,
+  pair32 21,610 on 7bbf441's RTL, which predates the first unit's
+  look-ahead.
+
+``--record`` wrote 21 figures to ``runs/signoff.csv``.
 
 .. image:: flow-21.png
    :alt: flow-21's routed and filled layout with placement density

@@ -71,7 +71,7 @@ bench-10   caaedb6  testbench, mutants, coverage      n/a       n/a       n/a   
 bench-11   0a96d0a  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 bench-12   ed5af8f  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 xform-2    8cabaaa  placed, repaired; bench groups    -0.176    -2.35     not run    not run   not run  n/a
-flow-21    af4d91a  GDS; sign-off not run             -0.003    n/a       +0.002     216       1        61,428
+flow-21    af4d91a  GDS, whole sign-off               -0.010    -0.020    -0.010     216       9        61,428
 xform-3    0738aef  placed, repaired; bench groups    -0.132    -0.60     not run    not run   not run  57,773
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
@@ -167,9 +167,10 @@ setup at SS and hold at FF, and its DRC column is sign-off's. eco-10
 runs the swap stage with registers allowed to go slower on eco-9's input;
 its slack is the stage's own extraction. flow-21 runs make signoff from an empty
 build folder on af4d91a (the worktree moved to 7bbf441 during the tree
-stage); its slack is the flavour swap stage's on the ECO stage's extraction, its
-overflow the global route's congestion entries, its DRC the ECO route's
-marker count, and its area the ECO stage's.
+stage), and its sign-off on the same build folder; its slack is sign-off's
+(setup at SS, output ports included, and hold at FF), its overflow the
+global route's congestion entries, its DRC sign-off's judged markers, and
+its area the ECO stage's.
 
 flow-19 runs make signoff from a clean checkout of d5e0683 (ECO stage
 off); its slack is sign-off's, setup at SS and hold at FF, its overflow
