@@ -209,6 +209,8 @@ module cmd_ctrl #(
   logic        left_written;
   logic [10:0] ahead_safe;
   logic [10:0] ahead_candidates;
+  logic        ahead_any;
+  logic        ahead_stale;
 
   assign unit_column = {1'b0, desc.quadrant[0], desc.xq};
   assign unit_row = {1'b0, desc.quadrant[1], desc.yq};
@@ -239,7 +241,21 @@ module cmd_ctrl #(
     ahead_safe[CAND_TS2_T] = !(next_desc.avail_above && columns_written);
   end
 
-  assign ahead_candidates = candidates & ahead_safe;
+  // the rule is registered, because desc also runs to cmd_xform and its
+  // wires cross the block; the register lags a change of desc, next_desc
+  // or cheaper by one cycle, and the look-ahead waits out that cycle
+  always_ff @(posedge clk) begin
+    ahead_candidates <= candidates & ahead_safe;
+    ahead_any <= |(candidates & ahead_safe);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_stale <= 1'b1;
+    end else begin
+      ahead_stale <= unit_go || take_commit || (queue_valid && queue_ready);
+    end
+  end
 
   // next round, planned a cycle ahead
   logic [10:0]         remaining;
@@ -379,7 +395,7 @@ module cmd_ctrl #(
   // cmd_rank is cleared for it, and never while a commit waits, which would
   // discard it
   assign ahead_go = state == WAIT && edge_pending && !edge_done && !ahead_done && have_next && set_full[current_set]
-                    && |ahead_candidates && feed_results == '0 && !commit_pending;
+                    && ahead_any && !ahead_stale && feed_results == '0 && !commit_pending;
 
   // marks the cycle in which the first costing pass's pass_start is high
   logic round_one_start;

@@ -25,7 +25,7 @@ ahead-all: $(BUILD)/obj/Vtb_cmd_ctrl
 
 $(BUILD)/obj/Vtb_cmd_ctrl: tb_cmd_ctrl.sv $(ROOT)/rtl/cmd_ctrl.sv $(ROOT)/rtl/cmd_rank.sv
 	mkdir -p $(BUILD)
-	verilator --binary -j 4 --timing -Wno-fatal --top-module tb_cmd_ctrl -Mdir $(BUILD)/obj \
+	verilator --binary -j 3 --timing -Wno-fatal --top-module tb_cmd_ctrl -Mdir $(BUILD)/obj \
 	  $(ROOT)/rtl/cmd_pkg.sv $(ROOT)/rtl/cmd_rank.sv $(ROOT)/rtl/cmd_ctrl.sv tb_cmd_ctrl.sv > $(BUILD)/build.log
 
 clean:
