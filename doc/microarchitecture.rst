@@ -189,6 +189,14 @@ results arrive. A commit taken at the unit boundary discards the
 look-ahead, because costs and the candidate list follow the
 configuration, and the unit is then costed whole.
 
+The rule's outcome is registered in ``cmd_ctrl`` (``ahead_candidates``),
+because ``desc`` also drives ``cmd_xform`` and its wires cross the block.
+The register lags a change of the unit in transform, of the queued
+descriptor or of the configuration by one cycle, and the look-ahead does
+not start in that cycle. A descriptor that is queued while the sequencer
+already waits for ``edge_done`` therefore starts its look-ahead two cycles
+after its transfer from the queue rather than one.
+
 Broadcast
 ---------
 
