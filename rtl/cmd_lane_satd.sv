@@ -322,14 +322,25 @@ module cmd_lane_satd (
   end
 
   // block sums
+  // block_base holds what the next group sum adds to, zero for the first
+  // group of a block, so that the start select comes after the adder
+  // rather than before it
   logic [17:0] block_sum [2];
-  logic [17:0] block_carried [2];
+  logic [17:0] block_next [2];
+  logic [17:0] block_base [2];
+  logic        base_start;
   logic        block_valid;
   logic        block_first_sum;
   logic        block_last_sum;
 
+  assign base_start = half_valid ? half_index == 2'd0 : group_sum_start;
+
   for (genvar p = 0; p < 2; p++) begin : g_sum
-    assign block_carried[p] = group_sum_start ? 18'd0 : block_sum[p];
+    assign block_next[p] = group_sum_valid ? block_base[p] + 18'(group_sum[p]) : block_sum[p];
+
+    always_ff @(posedge clk) begin
+      block_base[p] <= base_start ? 18'd0 : block_next[p];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -345,7 +356,7 @@ module cmd_lane_satd (
       block_first_sum <= group_sum_first;
       block_last_sum <= group_sum_last;
       for (int p = 0; p < 2; p++) begin
-        block_sum[p] <= block_carried[p] + 18'(group_sum[p]);
+        block_sum[p] <= block_next[p];
       end
     end
   end

@@ -68,18 +68,19 @@ module cmd_rank #(
     end
   end
 
-  // rate of each lane's head candidate
+  // rate of each lane's head candidate, the mode bits a cycle before the product
   // a lane's head changes only when its result is taken, and the next result
-  // of that lane comes at least one pass later, so the product stands in time
+  // of that lane comes at least four cycles later (a pass of a 4 x 4 unit),
+  // so both stages stand in time
   logic [3:0]  head_bits [LANES];
   logic [19:0] head_rate [LANES];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      head_bits[lane] = '0;
+      head_bits[lane] <= '0;
       for (int cand = 0; cand < 11; cand++) begin
         if (head[lane] == 4'(cand)) begin
-          head_bits[lane] = mode_bits[cand*4 +: 4];
+          head_bits[lane] <= mode_bits[cand*4 +: 4];
         end
       end
     end

@@ -28,7 +28,7 @@ outside:
 
 $(OBJ)/Vtb_cmd_lane: $(RTL) tb_cmd_lane.sv lane_candidate_check.sv
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-UNUSEDPARAM --top-module tb_cmd_lane "-GCANDIDATES=11'h$(CANDIDATES)" \
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-UNUSEDPARAM --top-module tb_cmd_lane "-GCANDIDATES=11'h$(CANDIDATES)" \
 	  -Mdir $(OBJ) $(RTL) tb_cmd_lane.sv lane_candidate_check.sv > $(BUILD)/verilator_$(CANDIDATES).log
 
 clean:

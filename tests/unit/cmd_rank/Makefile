@@ -15,7 +15,7 @@ wrong: $(BUILD)/obj/Vtb_cmd_rank
 
 $(BUILD)/obj/Vtb_cmd_rank: tb_cmd_rank.sv $(ROOT)/rtl/cmd_rank.sv
 	mkdir -p $(BUILD)
-	verilator --binary -j 4 --timing -Wno-fatal --top-module tb_cmd_rank -Mdir $(BUILD)/obj \
+	verilator --binary -j 3 --timing -Wno-fatal --top-module tb_cmd_rank -Mdir $(BUILD)/obj \
 	  $(ROOT)/rtl/cmd_pkg.sv $(ROOT)/rtl/cmd_rank.sv tb_cmd_rank.sv > $(BUILD)/build.log
 
 clean:
