@@ -547,6 +547,29 @@ module cmd_lane
 
   assign bilinear = USE_BILINEAR && pass_kind == KIND_BILINEAR;
 
+  // each entry of each plane has its own copy of the bilinear select for
+  // its near and far operands
+  logic [7:0] bilinear_copy;
+
+  if (USE_BILINEAR) begin : g_bilinear_copy
+    for (genvar c = 0; c < 8; c++) begin : g_copy
+      logic copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          copy <= 1'b0;
+        end else if (pass_start) begin
+          copy <= early_kind == KIND_BILINEAR;
+        end
+      end
+
+      assign bilinear_copy[c] = copy;
+    end
+  end else begin : g_no_bilinear_copy
+    assign bilinear_copy = '0;
+  end
+
   // each left entry of each plane has its own one-hot copy of the window row
   // the reset keeps synthesis from merging the copies
   for (genvar p = 0; p < 2; p++) begin : g_side
@@ -584,8 +607,8 @@ module cmd_lane
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       for (int p = 0; p < 2; p++) begin
-        near[p][n] = (bilinear && n >= 2) ? side[p][n - 2] : a_coarse[p][a_near[n]];
-        if (bilinear) begin
+        near[p][n] = (bilinear_copy[p*4 + n] && n >= 2) ? side[p][n - 2] : a_coarse[p][a_near[n]];
+        if (bilinear_copy[p*4 + n]) begin
           far[p][n] = (n < 2) ? pass_below[p] : pass_right[p];
         end else if (USE_ANGLE) begin
           far[p][n] = a_coarse[p][a_far[n]];
