@@ -50,41 +50,51 @@ Changes
   product. A lane's results come at least four cycles apart, and the rank
   bench's come three apart, so both stages stand in time. Neither change
   moves a result by a cycle.
+- 7c8c807: after the second repair, ``cmd_lane`` gives each entry of each
+  plane its own registered copy of the bilinear select for the near and
+  far operands, loaded with ``pass_kind`` on the pass's first window.
+  Lanes 0 and 2 have eight copies each, and lane 1, without the bilinear
+  path, none.
 
 Tests
 -----
 
-The ``cmd_ctrl`` unit bench prints the same step times as on 8cabaaa for
-seeds 1 to 3, and its three negative cases still fail. The ``cmd_lane``
-bench passes on the three lane sets, and its ``outside`` case still
-fails. The ``cmd_rank`` bench passes seeds 1 to 3, and its wrong ties
-still fail.
+The ``cmd_ctrl`` unit bench prints the same step times as on e2b5c3d for
+seeds 1 to 3, with ``cmd_rank`` of either commit, and its three negative cases still fail. The ``cmd_lane``
+bench passes on the three lane sets with the same transcripts on
+3f852e3 and 7c8c807, and its ``outside`` case still fails. The
+``cmd_rank`` bench passes seeds 1 to 3, and its wrong ties still fail.
 
 ``signoff run signoff/blackbuck_cmd.toml --only
 lock,design,bench,mutants,coverage -j 3`` passed all five groups on
-ece5b91 (bench-d) and on 3f852e3 (bench-d2). On both commits each of
-the eleven testbench transcripts equals xform-2's on 8cabaaa except for
-the simulator's time lines, so the look-ahead's one-cycle lag moved no
-transfer in these runs.
+ece5b91 (bench-d), 3f852e3 (bench-d2) and 7c8c807 (bench-d3). On each
+commit every one of the eleven testbench transcripts equals xform-2's on
+8cabaaa except for the simulator's time lines, so the look-ahead's
+one-cycle lag moved no transfer in these runs.
 
-==========================  ==========  ==========  ==========
-Figure                      xform-2     bench-d     bench-d2
-==========================  ==========  ==========  ==========
-Commit                      8cabaaa     ece5b91     3f852e3
-pair8, longest (cycles)     495         495         495
-pair16, longest             2,616       2,616       2,616
-pair32, longest             21,531      21,531      21,531
-Line coverage               99.949%     99.949%     99.949%
-Branch coverage             99.542%     99.543%     99.544%
-Mutants, all                27 of 30    27 of 30    27 of 30
-Mutants, control            17 of 20    17 of 20    17 of 20
-==========================  ==========  ==========  ==========
+==========================  ==========  ==========  ==========  ==========
+Figure                      xform-2     bench-d     bench-d2    bench-d3
+==========================  ==========  ==========  ==========  ==========
+Commit                      8cabaaa     ece5b91     3f852e3     7c8c807
+pair8, longest (cycles)     495         495         495         495
+pair16, longest             2,616       2,616       2,616       2,616
+pair32, longest             21,531      21,531      21,531      21,531
+Line coverage               99.949%     99.949%     99.949%     99.949%
+Branch coverage             99.542%     99.543%     99.544%     99.545%
+Mutants, all                27 of 30    27 of 30    27 of 30    27 of 30
+Mutants, control            17 of 20    17 of 20    17 of 20    17 of 20
+==========================  ==========  ==========  ==========  ==========
+
+The survivors are the same six as in xform-2, three of them in lane
+files (``cmd_lane_window.sv:27``, ``cmd_lane.sv:372``,
+``cmd_lane_satd.sv:149``), none in a line that these commits changed.
 
 Placement and repair
 --------------------
 
 Each commit ran ``make repair THREADS=3`` in a fresh build folder,
-``build/flowd`` for ece5b91 and ``build/flowd2`` for 3f852e3:
+``build/flowd`` for ece5b91, ``build/flowd2`` for 3f852e3 and
+``build/flowd3`` for 7c8c807:
 
 ::
 
@@ -92,64 +102,83 @@ Each commit ran ``make repair THREADS=3`` in a fresh build folder,
     wns max -129.9
     flowd2  final |  29 |  686 | 194 | 17 | 66 | +0.0% | -107.629 |  -1894.7 |   -684.5 |  17 | u_xform.ring_lead\[5\]$_DFFE_PP_/D
     wns max -155.5
+    flowd3  final |  25 |  504 | 276 | 13 | 43 | +0.0% |    0.034 |  -1200.0 |      0.0 |   0 | u_xform.head_pass\[0\]$_DFF_P_/D
+    tns max -22.3
+    wns max -7.3
 
-The descriptor path is gone from both. Lane 0's candidate register reads
-+177.1 ps after the first change and +14.6 ps after the second, where its
-worst path starts in ``u_luma_fetch``'s ``last_block_x`` (the end of a
-pass, through ``pass_busy``). The new rule registers read +74.9 and +56.7
-ps from ``desc``. The first run's placement set four other units of the
+The descriptor path is gone from all three. Lane 0's candidate register
+reads +177.1, +14.6 and +145.1 ps, and in flowd2 its worst path starts
+in ``u_luma_fetch``'s ``last_block_x`` (the end of a pass, through
+``pass_busy``). The new rule registers read +74.9, +56.7 and +5.4 ps
+from ``desc``. The first run's placement set four other units of the
 costing side below the limit, among them lane 2's block sum at -81.9 ps
 and ``cmd_rank``'s ``head_rate`` at -90.4 ps, two paths that read +66.3
-and +0.4 ps in xform-2, and the second change cut those two.
+and +0.4 ps in xform-2, and the second change cut those two. In flowd2
+lane 0 still missed by 10.7 ps on ``b_near[6]``, from ``pass_kind``
+through the bilinear select's tree of ten buffers, as in xform-2
+(``b_near[7]``, -13.7 ps). With the select copies its ``b_near`` reads
++183.1 ps in flowd3.
 
 Worst endpoint into each unit on the repaired databases (slack in ps):
 
-==================  ==============================  =========  =========  =========
-Unit                Worst endpoint in flowd2        xform-2    flowd      flowd2
-==================  ==============================  =========  =========  =========
-``cmd_ctrl``        ``ahead_candidates[4]``         +38.1      +12.9      +56.7
-lane 0 candidate    ``cand[1]``                     -176.0     +177.1     +14.6
-lanes 1, 2 cand.    ``cand[0]``                     +258.4     +225.4     +283.4
-lane 0              ``b_near[6]``                   -13.7      -81.1      -10.7
-lane 1              ``pair_above[0][21]``           -1.1       -7.8       +0.6
-lane 2              ``b_near[3]``                   +18.1      -81.9      +3.5
-``cmd_rank``        ``head_bits[2][2]``             +0.4       -90.4      +58.3
-``cmd_model``       ``sorted[41]``                  +1.7       -85.6      +10.4
-``cmd_neighbor``    ``owed_reached``                +5.6       -42.8      +53.4
-``cmd_luma_fetch``  ``sum_columns[53]``             +143.7     +96.8      +201.1
-``cmd_xform``       ``ring_lead[5]``                -135.0     -129.9     -155.5
-``cmd_east``        ``units_sent[31]``              +4.8       -53.5      +1.7
-==================  ==============================  =========  =========  =========
+==================  ==============================  =========  =========  =========  =========
+Unit                Worst endpoint in flowd3        xform-2    flowd      flowd2     flowd3
+==================  ==============================  =========  =========  =========  =========
+``cmd_ctrl``        ``ahead_candidates[4]``         +38.1      +12.9      +56.7      +5.4
+lane 0 candidate    ``cand[2]``                     -176.0     +177.1     +14.6      +145.1
+lanes 1, 2 cand.    ``cand[0]`` of lane 2           +258.4     +225.4     +283.4     +223.0
+lane 0              ``pair_above[1][87]``           -13.7      -81.1      -10.7      +6.1
+lane 1              ``pair_above[1][10]``           -1.1       -7.8       +0.6       -0.5
+lane 2              ``b_near[12]``                  +18.1      -81.9      +3.5       +23.9
+``cmd_rank``        ``head_rate[0][39]``            +0.4       -90.4      +58.3      +15.4
+``cmd_model``       ``sorted[71]``                  +1.7       -85.6      +10.4      +7.1
+``cmd_neighbor``    ``g_above[2].u_sram.enable``    +5.6       -42.8      +53.4      +26.8
+``cmd_luma_fetch``  ``sum_columns[53]``             +143.7     +96.8      +201.1     +173.6
+``cmd_xform``       ``head_pass[0]``                -135.0     -129.9     -155.5     -7.3
+``cmd_east``        ``units_sent[31]``              +4.8       -53.5      +1.7       +0.1
+==================  ==============================  =========  =========  =========  =========
 
 The lane rows leave out the candidate registers, which belong to
 ``cmd_ctrl``. In flowd the worst lane 0 endpoint was ``coarse_select[75]``
-from ``bc_valid``, in flowd2 it is ``b_near[6]`` from ``pass_kind``, the
-bilinear select, as in xform-2 (``b_near[7]``). Every unit of the costing
-side is within the limit of -48 ps in flowd2.
+from ``bc_valid``. Every unit of the costing side is within the limit of
+-48 ps in flowd2 and flowd3.
 
-=========================  ==========  ==========  ==========
-Figure                     xform-2     flowd       flowd2
-=========================  ==========  ==========  ==========
-Commit                     8cabaaa     ece5b91     3f852e3
-WNS after repair (ps)      -176.0      -129.9      -155.5
-TNS after repair (ns)      -2.35       -11.57      -3.29
-Failing endpoints          44          416         135
-Logic cells (synthesis)    213,961     214,307     215,520
-Registers (synthesis)      47,179      47,187      47,307
-Area after repair (um2)    57,755      57,759      57,948
-=========================  ==========  ==========  ==========
+=========================  ==========  ==========  ==========  ==========
+Figure                     xform-2     flowd       flowd2      flowd3
+=========================  ==========  ==========  ==========  ==========
+Commit                     8cabaaa     ece5b91     3f852e3     7c8c807
+WNS after repair (ps)      -176.0      -129.9      -155.5      -7.3
+TNS after repair (ns)      -2.35       -11.57      -3.29       -0.022
+Failing endpoints          44          416         135         12
+Logic cells (synthesis)    213,961     214,307     215,520     216,048
+Registers (synthesis)      47,179      47,187      47,307      47,323
+Area after repair (um2)    57,755      57,759      57,948      58,016
+=========================  ==========  ==========  ==========  ==========
 
-The design still misses the limit. Of flowd2's 135 failing endpoints,
-120 lie in ``cmd_xform``, 6 are clock-gate enables driven from
+flowd3 meets the limit of -48 ps. Its 12 failing endpoints are nine in
+``cmd_xform``, all from ``ring_started[0]`` into ``head_pass``, the port
+kinds, ``pass_plane``, ``pass_reconstruct`` and ``engine_log2n`` (-7.3 ps
+at worst), lane 1's ``pair_above[1][10]`` (-0.5 ps), one bit of
+``models`` (-0.1 ps) and the ``dec_valid`` port behind the core reset
+synchronizer (-0.0 ps). The two earlier runs had their worst paths in
+units that none of these commits changed. Of flowd2's 135 failing endpoints, 120
+lie in ``cmd_xform``, 6 are clock-gate enables driven from
 ``u_east.rec_read[0]`` and ``record_write[0]``, 2 are ``dq_data``
-registers, 6 are lane 0's ``b_near`` (-10.7 ps at worst) and one is the
-``coef_valid`` port behind the core reset synchronizer (-0.6 ps). The
-worst runs from ``u_east.rec_read[0]`` through the CTU buffer's choice
-between write and read into ``u_xform.ring_lead[5]`` (-155.5 ps). The
-repair's own last line reads -107.6 ps on 17 endpoints, and the report
-after the legalization that follows reads -155.5 ps. In flowd the worst
-was the engine's ``s3_scale[0]`` to ``s3b_started[1][26]`` (-129.9 ps),
-as in xform-2. Neither ``cmd_xform`` nor ``cmd_east`` was changed here.
+registers, 6 are lane 0's ``b_near`` and one is the ``coef_valid`` port
+(-0.6 ps). Its worst runs from ``u_east.rec_read[0]`` through the CTU
+buffer's choice between write and read into ``u_xform.ring_lead[5]``
+(-155.5 ps), where the repair's own last line reads -107.6 ps on 17
+endpoints and the report after the legalization that follows reads
+-155.5 ps. In flowd the worst was the engine's ``s3_scale[0]`` to
+``s3b_started[1][26]`` (-129.9 ps), as in xform-2.
+
+The margin of the rule registers is small in flowd3 (+5.4 ps). Their
+path still starts with the wire of ``desc`` to ``cmd_xform``'s shape
+registers and back (``desc[3]`` to ``u_xform.log2h[1]``), 320 ps of
+buffers before the compare. A copy of the unit's place and shape that
+only the rule reads would remove it, and was not made.
 
 Not run: the stages after repair, the gate-level runs and the other
-sign-off groups.
+sign-off groups. The limit is that of the repair stage with ideal clocks
+and placement parasitics, and none of these figures has been through the
+clock tree or routing.

@@ -72,7 +72,7 @@ bench-11   0a96d0a  testbench, mutants, coverage      n/a       n/a       n/a   
 bench-12   ed5af8f  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 xform-2    8cabaaa  placed, repaired; bench groups    -0.176    -2.35     not run    not run   not run  n/a
 flow-21    af4d91a  GDS; sign-off not run             -0.003    n/a       +0.002     216       1        61,428
-desc-1     3f852e3  placed, repaired; bench groups    -0.156    -3.29     not run    not run   not run  57,948
+desc-1     7c8c807  placed, repaired; bench groups    -0.007    -0.022    not run    not run   not run  58,016
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -182,6 +182,7 @@ first unit of a CTU costed ahead. repair-10 adds two registers to
 repair-9's RTL, and its placement puts a ``cmd_xform`` register far from
 its logic, so the RTL of repair-9 is kept.
 
-desc-1 places and repairs two commits of the merged transform RTL in fresh
-build folders with three threads, ece5b91 (-0.130 ns, TNS -11.57 ns) and
-3f852e3, whose figures the row gives.
+desc-1 places and repairs three commits of the merged transform RTL in
+fresh build folders with three threads, ece5b91 (-0.130 ns, TNS -11.57
+ns), 3f852e3 (-0.156 ns, -3.29 ns) and 7c8c807, whose figures the row
+gives.
