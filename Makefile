@@ -21,7 +21,7 @@ export TMPDIR := /tmp
 export PYTHONDONTWRITEBYTECODE := 1
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all platform synth floorplan macros pins pdn place repair cts grt route eco eco-swap final handoff check-floorplan check-floorplan-bad \
+.PHONY: all platform synth floorplan macros pins pdn place repair cts grt route eco eco-swap final handoff check-views check-views-cases check-floorplan check-floorplan-bad \
 	ir-estimate scan scan-cases signoff check-final signoff-full signoff-validate signoff-bench signoff-early model-check xprop clock-pin-slew ci clean FORCE
 
 all: place
@@ -212,6 +212,36 @@ $(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF)/$(DESIGN_NAME).spef
 	test -s $@
 
 handoff: $(HANDOFF_VIEWS)
+
+# read-back of the hand-off views against the final database: files, ports, abstract, models, and the
+# models' arcs against STA on the database at each corner
+check-views: $(HANDOFF_VIEWS) $(FLOW)/final.odb build/platform/manifest.txt
+	$(PYTHON) scripts/check_views.py $(HANDOFF) $(FLOW)/final.odb --work $(FLOW)/reports/views
+
+# the good case must pass and each bad case must fail with the line in its expect.txt. A bad case holds
+# only the files that differ from the good one. The timing group needs a routed database, so the cases leave it out
+VIEWS_CASES := $(wildcard tests/cases/views_bad*)
+VIEWS_GROUPS := --only files,ports,lef,liberty
+
+check-views-cases: build/platform/manifest.txt
+	test -n "$(VIEWS_CASES)"
+	for case in tests/cases/views_good $(VIEWS_CASES); do \
+	  work=build/views/cases/$$(basename $$case); \
+	  rm -rf $$work; \
+	  mkdir -p $$work; \
+	  cp tests/cases/views_good/* $$work/; \
+	  cp $$case/* $$work/; \
+	  $(PYTHON) tests/cases/views_good/gds.py $$work/$(DESIGN_NAME).gds; \
+	done
+	$(PYTHON) scripts/check_views.py build/views/cases/views_good build/views/cases/views_good/layout.def $(VIEWS_GROUPS) \
+	  --work build/views/cases/views_good/work
+	for case in $(VIEWS_CASES); do \
+	  work=build/views/cases/$$(basename $$case); \
+	  if $(PYTHON) scripts/check_views.py $$work $$work/layout.def $(VIEWS_GROUPS) --work $$work/work > $$work.log 2>&1; then \
+	    echo "the views check passed the bad input $$case"; exit 1; \
+	  fi; \
+	  grep -F -x -f $$case/expect.txt $$work.log || { echo "$$case was not rejected for its fault"; exit 1; }; \
+	done
 
 # scan shift through every chain of the final netlist, in the order that the clock tree stage gave them
 scan: $(FLOW)/final.odb
