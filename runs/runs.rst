@@ -72,6 +72,7 @@ bench-11   0a96d0a  testbench, mutants, coverage      n/a       n/a       n/a   
 bench-12   ed5af8f  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 xform-2    8cabaaa  placed, repaired; bench groups    -0.176    -2.35     not run    not run   not run  n/a
 flow-21    af4d91a  GDS; sign-off not run             -0.003    n/a       +0.002     216       1        61,428
+views-1    368f64a  hand-off views read back, FAIL    n/a       n/a       n/a        n/a       n/a      n/a
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -180,3 +181,7 @@ fresh build folders with three threads, and so does repair-11 with the
 first unit of a CTU costed ahead. repair-10 adds two registers to
 repair-9's RTL, and its placement puts a ``cmd_xform`` register far from
 its logic, so the RTL of repair-9 is kept.
+
+views-1 reads back flow-20's and flow-21's hand-off views against their
+final databases with ``scripts/check_views.py``. Both sets fail the same
+items.
