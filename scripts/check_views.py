@@ -138,6 +138,8 @@ def read_lef(path):
         elif where == "units" and keyword == "DATABASE":
             continue
         elif where == "top" and keyword == "MACRO":
+            if "name" in macro:
+                raise ParseError(f"line {number}: a second macro")
             macro["name"] = words[1]
             context.append("macro")
         elif where == "macro" and keyword in ("FOREIGN", "CLASS", "SYMMETRY", "SITE"):
@@ -434,9 +436,10 @@ def check_static(views, layout, settings, groups, corners):
         die = layout["die"]
         width, height = die[2] - die[0], die[3] - die[1]
         size = lef["size"]
-        check("lef size", abs(size[0] - width) < 0.0015 and abs(size[1] - height) < 0.0015 and lef["origin"] == (0.0, 0.0),
-              f"SIZE {size[0]:.3f} BY {size[1]:.3f} at origin {lef['origin'][0]:g} {lef['origin'][1]:g}, "
-              f"die {width:.3f} x {height:.3f} um")
+        check("lef size", lef["name"] == design and abs(size[0] - width) < 0.0015 and abs(size[1] - height) < 0.0015
+              and lef["origin"] == (0.0, 0.0),
+              f"macro {lef['name']}, SIZE {size[0]:.3f} BY {size[1]:.3f} at origin {lef['origin'][0]:g} "
+              f"{lef['origin'][1]:g}, die {width:.3f} x {height:.3f} um")
 
         allowed = {settings["PIN_LAYER_SIDE"], settings["PIN_LAYER_SOUTH"]}
         off = {name for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")
