@@ -219,9 +219,9 @@ check-views: $(HANDOFF_VIEWS) $(FLOW)/final.odb build/platform/manifest.txt
 	$(PYTHON) scripts/check_views.py $(HANDOFF) $(FLOW)/final.odb --work $(FLOW)/reports/views
 
 # the good case must pass and each bad case must fail with the line in its expect.txt. A bad case holds
-# only the files that differ from the good one. The timing group needs a routed database, so the cases leave it out
+# only the files that differ from the good one. The cases have no routed database, so the timing group
+# reads the layout's arcs from each case's timing_CORNER.log
 VIEWS_CASES := $(wildcard tests/cases/views_bad*)
-VIEWS_GROUPS := --only files,ports,lef,liberty
 
 check-views-cases: build/platform/manifest.txt
 	test -n "$(VIEWS_CASES)"
@@ -233,11 +233,11 @@ check-views-cases: build/platform/manifest.txt
 	  cp $$case/* $$work/; \
 	  $(PYTHON) tests/cases/views_good/gds.py $$work/$(DESIGN_NAME).gds; \
 	done
-	$(PYTHON) scripts/check_views.py build/views/cases/views_good build/views/cases/views_good/layout.def $(VIEWS_GROUPS) \
-	  --work build/views/cases/views_good/work
+	$(PYTHON) scripts/check_views.py build/views/cases/views_good build/views/cases/views_good/layout.def \
+	  --layout-timing build/views/cases/views_good --work build/views/cases/views_good/work
 	for case in $(VIEWS_CASES); do \
 	  work=build/views/cases/$$(basename $$case); \
-	  if $(PYTHON) scripts/check_views.py $$work $$work/layout.def $(VIEWS_GROUPS) --work $$work/work > $$work.log 2>&1; then \
+	  if $(PYTHON) scripts/check_views.py $$work $$work/layout.def --layout-timing $$work --work $$work/work > $$work.log 2>&1; then \
 	    echo "the views check passed the bad input $$case"; exit 1; \
 	  fi; \
 	  grep -F -x -f $$case/expect.txt $$work.log || { echo "$$case was not rejected for its fault"; exit 1; }; \

@@ -9,6 +9,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 CLOCKS = ("clk", "clk_reg")
 CORNERS = ("slow", "fast")
+# each corner's derated model and its early twin
+LIBRARIES = ("slow", "fast", "slow_early", "fast_early")
 GROUPS = ("files", "ports", "lef", "liberty", "timing")
 ABOVE_STACK = ("M8", "M9", "V7", "V8", "Pad")
 SETTINGS = ("DESIGN_NAME", "TECH_LEF", "SLOW_LIBS", "FAST_LIBS", "MACRO_LIBS", "PIN_LAYER_SIDE", "PIN_LAYER_SOUTH",
@@ -509,11 +511,12 @@ def kit_conditions(path):
     return name, conditions.get(name, {})
 
 
-def check_liberty(views, libraries, settings, corners, work):
+def check_liberty(views, libraries, layout, settings, names, work):
     design = settings["DESIGN_NAME"]
-    for corner in corners:
+    check_model_sdc(views["model_sdc"])
+    for corner in names:
         library = libraries.get(corner)
-        kit = settings[f"{corner.upper()}_LIBS"].split()[0]
+        kit = settings[f"{corner.split('_')[0].upper()}_LIBS"].split()[0]
         script = work / f"liberty_{corner}.tcl"
         script.write_text(LIBERTY_TCL.replace("{MODEL}", str(views[f"{corner}_lib"].resolve()))
                           .replace("{CELL}", design).replace("{CLOCKS}", "{" + " ".join(CLOCKS) + "}"))
@@ -554,6 +557,90 @@ def check_liberty(views, libraries, settings, corners, work):
                 wrong.append(clock)
         check(f"liberty {corner} clocks", not wrong,
               f"{', '.join(wrong)} not a clock pin" if wrong else f"{' and '.join(CLOCKS)} are clock pins")
+        if cell:
+            check_supply(corner, library, cell[0], layout)
+        if corner.endswith("_early") and cell and libraries.get(corner.split("_")[0]):
+            check_early(corner, libraries[corner.split("_")[0]], cell[0], design)
+
+
+# the model's supply as pg_pin groups of the layout's supply terminals, on the kit's voltage names
+def check_supply(corner, library, cell, layout):
+    if layout is None:
+        check(f"liberty {corner} supply", False, "no layout to compare")
+        return
+    kinds = {"POWER": "primary_power", "GROUND": "primary_ground"}
+    laid = {name: kinds[use] for name, (io, use) in layout["terms"].items() if use in kinds}
+    found = {pin["args"][0]: pin["attrs"].get("pg_type") for pin in subgroups(cell, "pg_pin")}
+    voltages = {values[0] for name, values in library["complex"] if name == "voltage_map" and values}
+    unnamed = sorted(name for pin in subgroups(cell, "pg_pin") for name in [pin["attrs"].get("voltage_name")]
+                     if name not in voltages)
+    faults = []
+    if found != laid:
+        faults.append(f"pg_pin groups {listed(f'{n} {k}' for n, k in found.items()) or 'none'} against the layout's "
+                      f"{listed(f'{n} {k}' for n, k in laid.items())}")
+    if unnamed:
+        faults.append(f"voltage_name {listed(str(name) for name in unnamed)} without a voltage_map")
+    check(f"liberty {corner} supply", not faults and bool(found),
+          "; ".join(faults) if faults else f"pg_pin groups {listed(f'{n} {k}' for n, k in found.items())}")
+
+
+# the early twin holds the same arcs as its model, the same checks and latencies, and no arrival later
+def check_early(corner, late_library, cell, design):
+    try:
+        late = liberty_tables(liberty_cell(late_library, design))
+    except ParseError as error:
+        check(f"liberty {corner} arcs", False, f"unread model: {error}")
+        return
+    early = liberty_tables(cell)
+    faults = []
+    if set(early) != set(late):
+        faults.append(f"arcs differ from the model's: {listed(' '.join(key) for key in set(early) ^ set(late))}")
+    later, changed = set(), set()
+    for key in set(early) & set(late):
+        if key[2].endswith("_edge"):
+            if len(early[key]) != len(late[key]) or any(a > b + 1e-3 for a, b in zip(early[key], late[key])):
+                later.add(f"{key[0]} {key[3]}")
+        elif early[key] != late[key]:
+            changed.add(f"{key[0]} {key[2]} {key[3]}")
+    if later:
+        faults.append(f"arrivals later than the model's at {listed(later)}")
+    if changed:
+        faults.append(f"checks or latencies other than the model's at {listed(changed)}")
+    check(f"liberty {corner} arcs", not faults,
+          "; ".join(faults) if faults else f"{len(early)} tables, no arrival later than the model's")
+
+
+def liberty_tables(cell):
+    tables = {}
+    pins = [pin for pin in subgroups(cell, "pin")] + [pin for bus in subgroups(cell, "bus") for pin in subgroups(bus, "pin")]
+    for pin in pins:
+        for timing in subgroups(pin, "timing"):
+            related = timing["attrs"].get("related_pin", "")
+            kind = timing["attrs"].get("timing_type", "combinational")
+            for table in timing["groups"]:
+                if table["kind"].endswith("_transition"):
+                    continue
+                tables[(pin["args"][0], related, kind, table["kind"])] = numbers(dict(table["complex"]).get("values", []))
+    return tables
+
+
+# the model is built without the port driver and the output load, which the chip brings itself
+def check_model_sdc(path):
+    if not path.is_file():
+        check("liberty model constraints", False, f"no {path.name} in the hand-off")
+        return
+    text = path.read_text(errors="replace")
+    kept = [command for command in ("set_driving_cell", "set_load", "set_input_transition")
+            if re.search(rf"^\s*{command}\b", text, re.M)]
+    check("liberty model constraints", not kept,
+          f"{path.name} holds {', '.join(kept)}" if kept else f"{path.name} sets no port driver and no output load")
+
+
+# the chip's output load, from the block's own constraints
+def chip_load():
+    text = (ROOT / "constraints" / "func.sdc").read_text()
+    loads = re.findall(r"^\s*set_load\s+(?:-pin_load\s+)?([\d.]+)\s+\[all_outputs\]", text, re.M)
+    return float(loads[0]) if len(loads) == 1 else None
 
 
 TIMING_TCL = """\
@@ -566,56 +653,7 @@ read_spef {SPEF}
 set ::clock_tree_built 1
 read_sdc {SDC}
 
-proc ps {seconds} {
-  format %.3f [expr {$seconds * 1e12}]
-}
-
-proc inputs {label ports} {
-  foreach port $ports {
-    foreach rf {rise fall} {
-      foreach side {max min} {
-        set check [expr {$side eq "max" ? "setup" : "hold"}]
-        set ends [find_timing_paths -${rf}_from [get_ports $port] -path_delay $side -group_path_count 1000 -endpoint_path_count 1]
-        foreach end $ends {
-          if {![$end is_check] && ![$end is_gated_clock]} {
-            puts "OTHER\\t$label\\t$port\\t$rf\\t$check\\t[get_full_name [$end pin]]"
-            continue
-          }
-          # arrivals of the path itself, since the path end's own adds the launch cycle's offset
-          set start [[$end path] start_path]
-          set data [expr {[[$end path] arrival] - [$start arrival]}]
-          set clock [get_name [$end target_clk]]
-          set edge [expr {[[$end target_clk_edge] transition] eq "^" ? "rising" : "falling"}]
-          if {$side eq "max"} {
-            set margin [expr {$data - [$end target_clk_delay] + [$end margin]}]
-          } else {
-            set margin [expr {[$end target_clk_delay] - $data + [$end margin]}]
-          }
-          puts "CHECK\\t$label\\t$port\\t$rf\\t$check\\t$clock\\t$edge\\t[ps $margin]\\t[get_full_name [$end pin]]"
-        }
-      }
-    }
-  }
-}
-
-proc outputs {label ports} {
-  foreach port $ports {
-    foreach rf {rise fall} {
-      foreach side {max min} {
-        set ends [find_timing_paths -${rf}_to [get_ports $port] -path_delay $side -group_path_count 1 -endpoint_path_count 20]
-        foreach end $ends {
-          if {![regexp {^\\S+ \\S+ \\S+ (\\S+) ([v^])} [[$end path] tag] -> clock edge]} {
-            puts "OTHER\\t$label\\t$port\\t$rf\\t$side\\t[[$end path] tag]"
-            continue
-          }
-          set launch [lindex [[sta::find_clock $clock] waveform] [expr {$edge eq "^" ? 0 : 1}]]
-          set kind [expr {$edge eq "^" ? "rising" : "falling"}]
-          puts "OUTPUT\\t$label\\t$port\\t$rf\\t$side\\t$clock\\t$kind\\t[ps [expr {[[$end path] arrival] - $launch}]]"
-        }
-      }
-    }
-  }
-}
+source {PORT_TIMING}
 
 set input_ports {{INPUTS}}
 set output_ports {{OUTPUTS}}
@@ -674,42 +712,48 @@ def model_arcs(pins, load):
     return arcs
 
 
-def check_timing(views, handoff, odb, libraries, netlist, settings, corners, work):
-    sdc = handoff / "model_func.sdc"
-    if not sdc.is_file() or netlist is None:
+def check_timing(views, odb, libraries, netlist, settings, corners, work, recorded=None):
+    sdc = views["model_sdc"]
+    load = chip_load()
+    if not sdc.is_file() or netlist is None or load is None:
         for corner in corners:
-            check(f"timing {corner}", False, "no model_func.sdc in the hand-off" if netlist else "no netlist ports")
+            check(f"timing {corner}", False, "no model_func.sdc in the hand-off" if not sdc.is_file() else
+                  "no netlist ports" if netlist is None else "constraints/func.sdc sets no single load on all outputs")
         return
-    match = re.search(r"^\s*set_load\s+(?:-pin_load\s+)?([\d.]+)\s+\[all_outputs\]", sdc.read_text(), re.M)
-    if not match:
-        for corner in corners:
-            check(f"timing {corner}", False, "model_func.sdc sets no load on all outputs")
-        return
-    load = float(match.group(1))
     bits, buses = netlist
     inputs = sample(bits, buses, "input", INPUT_GROUPS)
     outputs = sample(bits, buses, "output", OUTPUT_GROUPS)
 
+    # the layout is timed with the model's constraints and the chip's load, which the model leaves out
+    session_sdc = work / "timing_func.sdc"
+    session_sdc.write_text(sdc.read_text() + f"\n# the chip's load\nset_load {load:g} [all_outputs]\n")
     for corner in corners:
-        library = libraries.get(corner)
-        if library is None:
-            check(f"timing {corner}", False, "no model to compare")
-            continue
+        models = {}
         try:
-            pins = liberty_ports(library, liberty_cell(library, settings["DESIGN_NAME"]))[2]
+            for name in (corner, f"{corner}_early"):
+                library = libraries.get(name)
+                if library is None:
+                    raise ParseError(f"no {name} model")
+                pins = liberty_ports(library, liberty_cell(library, settings["DESIGN_NAME"]))[2]
+                models[name] = model_arcs(pins, load)
         except ParseError as error:
             check(f"timing {corner}", False, f"unread model: {error}")
             continue
-        model = model_arcs(pins, load)
-        libs = settings[f"{corner.upper()}_LIBS"].split() + settings["MACRO_LIBS"].split()
-        script = work / f"timing_{corner}.tcl"
-        script.write_text(TIMING_TCL.replace("{ODB}", str(Path(odb).resolve())).replace("{LIBS}", "{" + " ".join(libs) + "}")
-                          .replace("{SPEF}", str(views["spef"].resolve())).replace("{SDC}", str(sdc.resolve()))
-                          .replace("{INPUTS}", " ".join("{" + port + "}" for port in inputs))
-                          .replace("{OUTPUTS}", " ".join("{" + port + "}" for port in outputs)))
-        print(f"      timing {corner}: one OpenROAD session, {len(inputs)} inputs and {len(outputs)} outputs", flush=True)
-        text, errors = run_tool(["openroad", "-no_init", "-no_splash", "-threads", "3", "-exit"], script,
-                                work / f"timing_{corner}.log")
+        log = work / f"timing_{corner}.log"
+        if recorded:
+            log = recorded / f"timing_{corner}.log"
+            text = log.read_text() if log.is_file() else ""
+            errors = [] if text else [f"no {log}"]
+        else:
+            libs = settings[f"{corner.upper()}_LIBS"].split() + settings["MACRO_LIBS"].split()
+            script = work / f"timing_{corner}.tcl"
+            script.write_text(TIMING_TCL.replace("{ODB}", str(Path(odb).resolve())).replace("{LIBS}", "{" + " ".join(libs) + "}")
+                              .replace("{SPEF}", str(views["spef"].resolve())).replace("{SDC}", str(session_sdc.resolve()))
+                              .replace("{PORT_TIMING}", str(ROOT / "scripts" / "port_timing.tcl"))
+                              .replace("{INPUTS}", " ".join("{" + port + "}" for port in inputs))
+                              .replace("{OUTPUTS}", " ".join("{" + port + "}" for port in outputs)))
+            print(f"      timing {corner}: one OpenROAD session, {len(inputs)} inputs and {len(outputs)} outputs", flush=True)
+            text, errors = run_tool(["openroad", "-no_init", "-no_splash", "-threads", "3", "-exit"], script, log)
         if errors or "DONE" not in text.splitlines():
             check(f"timing {corner}", False, f"openroad: {(errors or ['the session ended early'])[0]}")
             continue
@@ -726,43 +770,45 @@ def check_timing(views, handoff, odb, libraries, netlist, settings, corners, wor
                 pick = max if side == "max" else min
                 measured[key] = pick(measured.get(key, float("inf") if side == "min" else float("-inf")), float(value))
         others = [line for line in text.splitlines() if line.startswith("OTHER")]
-        report_rows = compare_timing(corner, inputs + outputs, model, measured, others)
+        report_rows = compare_timing(corner, inputs + outputs, models[corner], models[f"{corner}_early"], measured, others)
         table = work / f"timing_{corner}.txt"
-        table.write_text("port\tclock\tarc\tedge\tmodel_ps\tlayout_ps\tdifference_ps\twithout_derates_ps\tearly_ps\n" +
+        table.write_text("port\tclock\tarc\tedge\tmodel_ps\tlayout_ps\tdifference_ps\twithout_derates_ps\n" +
                          "\n".join("\t".join(row) for row in report_rows) + "\n")
         print(f"      timing {corner}: every arc in {table}", flush=True)
 
 
-def compare_timing(corner, ports, model, measured, others):
+# the model holds the layout's derated arcs, and its early twin the earliest derated arrival at each output
+def compare_timing(corner, ports, model, early_model, measured, others):
     rows = []
     for port in ports:
-        arcs = sorted({key[1:] for key in measured if key[0] == "derated" and key[1] == port} |
-                      {(name, related, kind, rf) for (name, related, kind, rf) in model
-                       if name == port and kind.startswith(("setup", "hold", "rising", "falling"))})
+        arcs = sorted({("derated",) + key[1:] for key in measured if key[0] == "derated" and key[1] == port} |
+                      {("derated",) + arc for arc in model if arc[0] == port and arc[2].startswith(("setup", "hold", "rising", "falling"))} |
+                      {("derated early",) + key[1:] for key in measured if key[0] == "derated early" and key[1] == port} |
+                      {("derated early",) + arc for arc in early_model if arc[0] == port and arc[2].endswith("_edge")})
         faults, worst = [], None
         for arc in arcs:
-            _, clock, kind, rf = arc
-            value = model.get(arc)
-            sta = measured.get(("derated",) + arc)
-            plain = measured.get(("plain",) + arc)
-            early = measured.get(("derated early",) + arc)
+            label, _, clock, kind, rf = arc
+            early = label.endswith("early")
+            value = (early_model if early else model).get(arc[1:])
+            sta = measured.get(arc)
+            plain = measured.get(("plain early" if early else "plain",) + arc[1:])
+            name = f"early {kind}" if early else kind
             if value is None or sta is None:
-                faults.append(f"{kind} {rf} to {clock} only in the {'layout' if value is None else 'model'}")
-                rows.append([port, clock, kind, rf, fmt(value), fmt(sta), "", fmt(plain), fmt(early)])
+                faults.append(f"{name} {rf} to {clock} only in the {'layout' if value is None else 'model'}")
+                rows.append([port, clock, name, rf, fmt(value), fmt(sta), "", fmt(plain)])
                 continue
             difference = value - sta
-            rows.append([port, clock, kind, rf, fmt(value), fmt(sta), fmt(difference), fmt(plain), fmt(early)])
+            rows.append([port, clock, name, rf, fmt(value), fmt(sta), fmt(difference), fmt(plain)])
             excess = abs(difference) - tolerance(sta)
             if worst is None or excess > worst[0]:
-                worst = (excess, kind, rf, clock, value, sta, difference, plain)
+                worst = (excess, name, rf, clock, value, sta, difference, plain)
         if any(line.split("\t")[2] == port for line in others):
             faults.append("a path end that is neither a check nor a clocked output")
         detail = "; ".join(faults) if arcs else "no arc in the model and no path in the layout"
         if worst:
-            excess, kind, rf, clock, value, sta, difference, plain = worst
-            text = (f"{kind} {rf} to {clock}: model {value:.1f}, layout {sta:.1f} ps ({difference:+.1f}, "
-                    f"tolerance {tolerance(sta):.1f}; without derates {plain:.1f})" if plain is not None else
-                    f"{kind} {rf} to {clock}: model {value:.1f}, layout {sta:.1f} ps ({difference:+.1f})")
+            excess, name, rf, clock, value, sta, difference, plain = worst
+            text = f"{name} {rf} to {clock}: model {value:.1f}, layout {sta:.1f} ps ({difference:+.1f}, tolerance {tolerance(sta):.1f}"
+            text += f"; without derates {plain:.1f})" if plain is not None else ")"
             detail = f"{detail}; {text}" if detail else text
             if excess > 0:
                 faults.append("over tolerance")
@@ -780,6 +826,8 @@ def main():
     parser.add_argument("layout", help="the final database (.odb), or a DEF for the small cases")
     parser.add_argument("--only", default=",".join(GROUPS), help=f"some of {', '.join(GROUPS)}")
     parser.add_argument("--work", type=Path, help="folder for the sessions' scripts and logs")
+    parser.add_argument("--layout-timing", type=Path,
+                        help="folder of timing_CORNER.log files to read in place of the sessions, for the small cases")
     args = parser.parse_args()
     groups = args.only.split(",")
     if set(groups) - set(GROUPS):
@@ -790,7 +838,8 @@ def main():
     design = settings["DESIGN_NAME"]
     views = {"gds": f"{design}.gds", "netlist": f"{design}.v", "lef": f"{design}.lef", "spef": f"{design}.spef",
              "func_sdc": f"{design}_func.sdc", "shift_sdc": f"{design}_shift.sdc",
-             "slow_lib": f"{design}_slow.lib", "fast_lib": f"{design}_fast.lib"}
+             "model_sdc": "model_func.sdc"}
+    views.update({f"{name}_lib": f"{design}_{name}.lib" for name in LIBRARIES})
     views = {name: args.handoff / file for name, file in views.items()}
 
     try:
@@ -800,11 +849,11 @@ def main():
             layout = parsed("read layout", read_layout, args.layout, settings, work)
         else:
             check("read layout", False, f"{args.layout} is missing")
-        libraries, netlist = check_static(views, layout, settings, groups, CORNERS)
+        libraries, netlist = check_static(views, layout, settings, groups, LIBRARIES)
         if "liberty" in groups:
-            check_liberty(views, libraries, settings, CORNERS, work)
+            check_liberty(views, libraries, layout, settings, LIBRARIES, work)
         if "timing" in groups:
-            check_timing(views, args.handoff, args.layout, libraries, netlist, settings, CORNERS, work)
+            check_timing(views, args.layout, libraries, netlist, settings, CORNERS, work, args.layout_timing)
     except Exception as error:
         check("run", False, f"stopped by {type(error).__name__}: {error}")
 

@@ -9,12 +9,18 @@ library (blackbuck_cmd_slow) {
   nom_process : 1.0;
   nom_temperature : 100.0;
   nom_voltage : 0.63;
+  voltage_map (VDD, 0.63);
+  voltage_map (VSS, 0);
   operating_conditions (PVT_0P63V_100C) {
     process : 1;
     temperature : 100.0;
     voltage : 0.63;
   }
   default_operating_conditions : PVT_0P63V_100C;
+  lu_table_template(template_1) {
+    variable_1 : total_output_net_capacitance;
+    index_1("2.88, 5.76, 11.52, 23.04, 46.08, 92.16, 184.32");
+  }
   type ("coef_data") {
     base_type : array;
     data_type : bit;
@@ -41,6 +47,14 @@ library (blackbuck_cmd_slow) {
       direction : input;
       clock : true;
       capacitance : 0.9;
+    }
+    pg_pin("VDD") {
+      pg_type : primary_power;
+      voltage_name : "VDD";
+    }
+    pg_pin("VSS") {
+      pg_type : primary_ground;
+      voltage_name : "VSS";
     }
     pin("luma_valid") {
       direction : input;

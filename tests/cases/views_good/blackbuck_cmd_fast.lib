@@ -9,12 +9,18 @@ library (blackbuck_cmd_fast) {
   nom_process : 1.0;
   nom_temperature : 0.0;
   nom_voltage : 0.77;
+  voltage_map (VDD, 0.77);
+  voltage_map (VSS, 0);
   operating_conditions (PVT_0P77V_0C) {
     process : 1;
     temperature : 0.0;
     voltage : 0.77;
   }
   default_operating_conditions : PVT_0P77V_0C;
+  lu_table_template(template_1) {
+    variable_1 : total_output_net_capacitance;
+    index_1("2.88, 5.76, 11.52, 23.04, 46.08, 92.16, 184.32");
+  }
   type ("coef_data") {
     base_type : array;
     data_type : bit;
@@ -42,6 +48,14 @@ library (blackbuck_cmd_fast) {
       clock : true;
       capacitance : 0.9;
     }
+    pg_pin("VDD") {
+      pg_type : primary_power;
+      voltage_name : "VDD";
+    }
+    pg_pin("VSS") {
+      pg_type : primary_ground;
+      voltage_name : "VSS";
+    }
     pin("luma_valid") {
       direction : input;
       capacitance : 0.6;
@@ -59,6 +73,26 @@ library (blackbuck_cmd_fast) {
     pin("coef_valid") {
       direction : output;
       capacitance : 0.4;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("2.88, 5.76, 11.52, 23.04, 46.08, 92.16, 184.32");
+          values("800.0, 805.0, 813.0, 828.0, 858.0, 917.0, 1035.0");
+        }
+        rise_transition(template_1) {
+          index_1("2.88, 5.76, 11.52, 23.04, 46.08, 92.16, 184.32");
+          values("18.0, 26.0, 42.0, 74.0, 141.0, 276.0, 547.0");
+        }
+        cell_fall(template_1) {
+          index_1("2.88, 5.76, 11.52, 23.04, 46.08, 92.16, 184.32");
+          values("810.0, 814.0, 821.0, 834.0, 857.0, 902.0, 991.0");
+        }
+        fall_transition(template_1) {
+          index_1("2.88, 5.76, 11.52, 23.04, 46.08, 92.16, 184.32");
+          values("17.0, 23.0, 34.0, 57.0, 103.0, 197.0, 387.0");
+        }
+      }
     }
     bus("coef_data") {
       bus_type : coef_data;
