@@ -728,16 +728,19 @@ def check_timing(views, odb, libraries, netlist, settings, corners, work, record
     session_sdc = work / "timing_func.sdc"
     session_sdc.write_text(sdc.read_text() + f"\n# the chip's load\nset_load {load:g} [all_outputs]\n")
     for corner in corners:
+        # without an early model the outputs' earliest arrivals are compared with nothing and fail
         models = {}
-        try:
-            for name in (corner, f"{corner}_early"):
+        for name in (corner, f"{corner}_early"):
+            try:
                 library = libraries.get(name)
                 if library is None:
                     raise ParseError(f"no {name} model")
                 pins = liberty_ports(library, liberty_cell(library, settings["DESIGN_NAME"]))[2]
                 models[name] = model_arcs(pins, load)
-        except ParseError as error:
-            check(f"timing {corner}", False, f"unread model: {error}")
+            except ParseError as error:
+                check(f"timing {name}", False, f"unread model: {error}")
+                models[name] = None
+        if models[corner] is None:
             continue
         log = work / f"timing_{corner}.log"
         if recorded:
@@ -770,7 +773,7 @@ def check_timing(views, odb, libraries, netlist, settings, corners, work, record
                 pick = max if side == "max" else min
                 measured[key] = pick(measured.get(key, float("inf") if side == "min" else float("-inf")), float(value))
         others = [line for line in text.splitlines() if line.startswith("OTHER")]
-        report_rows = compare_timing(corner, inputs + outputs, models[corner], models[f"{corner}_early"], measured, others)
+        report_rows = compare_timing(corner, inputs + outputs, models[corner], models[f"{corner}_early"] or {}, measured, others)
         table = work / f"timing_{corner}.txt"
         table.write_text("port\tclock\tarc\tedge\tmodel_ps\tlayout_ps\tdifference_ps\twithout_derates_ps\n" +
                          "\n".join("\t".join(row) for row in report_rows) + "\n")
