@@ -21,7 +21,7 @@ export TMPDIR := /tmp
 export PYTHONDONTWRITEBYTECODE := 1
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all platform synth floorplan macros pins pdn place repair cts grt route eco eco-swap final handoff check-views check-views-cases check-floorplan check-floorplan-bad \
+.PHONY: all platform synth floorplan macros pins pdn place repair cts grt route eco eco-swap final handoff check-views check-views-chip check-views-cases check-floorplan check-floorplan-bad \
 	ir-estimate scan scan-cases signoff check-final signoff-full signoff-validate signoff-bench signoff-early model-check xprop clock-pin-slew ci clean FORCE
 
 all: place
@@ -188,17 +188,24 @@ final: $(FLOW)/final.gds
 # hand-off views for the chip: GDS, netlist, abstract, parasitics, constraints by mode and
 # timing models by corner, each model in a session of its own
 HANDOFF := $(FLOW)/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .v .lef .spef _func.sdc _shift.sdc _slow.lib _fast.lib)
+HANDOFF_WORK := $(FLOW)/reports/handoff
+HANDOFF_MODELS := $(addprefix $(HANDOFF)/$(DESIGN_NAME),_slow.lib _fast.lib)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .v .lef .spef _func.sdc _shift.sdc) $(HANDOFF_MODELS) \
+	$(HANDOFF_MODELS:.lib=_early.lib)
+KIT_LIB_slow := $(firstword $(SLOW_LIBS))
+KIT_LIB_fast := $(firstword $(FAST_LIBS))
 
 $(HANDOFF)/handoff.sum: $(FLOW)/final.gds FORCE
 	mkdir -p $(HANDOFF)
-	$(STAMP) flow/handoff.tcl flow/extract.tcl flow/common.tcl $(FLOW)/final.odb $(FLOW)/final.gds constraints/func.sdc constraints/shift.sdc
+	$(STAMP) flow/handoff.tcl flow/extract.tcl flow/common.tcl scripts/finish_views.py scripts/port_timing.tcl \
+	  $(FLOW)/final.odb $(FLOW)/final.gds constraints/func.sdc constraints/shift.sdc
 
 $(HANDOFF)/$(DESIGN_NAME).spef: $(HANDOFF)/handoff.sum
 	cp $(FLOW)/final.gds $(HANDOFF)/$(DESIGN_NAME).gds
 	cp $(FLOW)/final.v $(HANDOFF)/$(DESIGN_NAME).v
 	HANDOFF_VIEW=layout $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/14_handoff_layout.log
-	test -s $(HANDOFF)/$(DESIGN_NAME).lef
+	$(PYTHON) scripts/finish_views.py abstract $(HANDOFF_WORK)/$(DESIGN_NAME)_bloated.lef $(HANDOFF_WORK)/keepout.txt \
+	  $(HANDOFF)/$(DESIGN_NAME).lef --layers $(KEEPOUT_LAYERS)
 	test -s $@
 
 $(HANDOFF)/$(DESIGN_NAME).gds $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME).lef: $(HANDOFF)/$(DESIGN_NAME).spef
@@ -207,9 +214,14 @@ $(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(HANDOFF)/$(DESIGN_NAME).spef
 	HANDOFF_VIEW=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/14_handoff_$*.log
 	test -s $@
 
-$(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF)/$(DESIGN_NAME).spef
+# each corner's derated model and its early twin, for read_liberty -max and -min in the chip
+$(HANDOFF_MODELS): $(HANDOFF)/$(DESIGN_NAME)_%.lib: $(HANDOFF)/$(DESIGN_NAME).spef
 	HANDOFF_VIEW=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/14_handoff_$*.log
-	test -s $@
+	$(PYTHON) scripts/finish_views.py models $(HANDOFF_WORK)/$(DESIGN_NAME)_$*_plain.lib $(HANDOFF_WORK)/timing_$*.txt \
+	  constraints/func.sdc $(KIT_LIB_$*) $@ $(@:.lib=_early.lib)
+	test -s $(@:.lib=_early.lib)
+
+$(HANDOFF_MODELS:.lib=_early.lib): %_early.lib: %.lib
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -217,6 +229,14 @@ handoff: $(HANDOFF_VIEWS)
 # models' arcs against STA on the database at each corner
 check-views: $(HANDOFF_VIEWS) $(FLOW)/final.odb build/platform/manifest.txt
 	$(PYTHON) scripts/check_views.py $(HANDOFF) $(FLOW)/final.odb --work $(FLOW)/reports/views
+
+# a chip flop on one block output, timed with each corner's model for -max and its early twin for -min
+check-views-chip: $(HANDOFF_VIEWS) build/platform/manifest.txt
+	for corner in slow fast; do \
+	  KIT_LIBS="$$( [ $$corner = slow ] && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)')" \
+	  MODEL=$(HANDOFF)/$(DESIGN_NAME)_$$corner.lib EARLY_MODEL=$(HANDOFF)/$(DESIGN_NAME)_$${corner}_early.lib \
+	  sta -no_init -no_splash -exit tests/cases/views_chip/chip.tcl 2>&1 | tee $(FLOW)/reports/views_chip_$$corner.txt; \
+	done
 
 # the good case must pass and each bad case must fail with the line in its expect.txt. A bad case holds
 # only the files that differ from the good one. The cases have no routed database, so the timing group
