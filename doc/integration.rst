@@ -6,8 +6,8 @@ Blackbuck-CMD is delivered to chip integration as a hard block,
 M7). The hand-off contains its GDS, LEF, Liberty, netlist, SPEF and the
 constraints of both modes, which ``make handoff`` writes into the
 build folder's ``handoff`` directory. The Liberty models cover the
-``func`` mode at SS and at FF and leave out the port driver, and the
-written constraints give each port budget against the clock pin of a
+``func`` mode at SS and at FF, each with an early model for hold, and
+leave out the port driver and the output load, and the written constraints give each port budget against the clock pin of a
 register at the mean clock arrival. The block routes on M1 to M7 across its whole
 outline, and the chip routes nothing over it. The one exception is the
 keep-out at the north-east corner (154.332 x 110.160 um), which the block leaves
@@ -22,23 +22,83 @@ Hand-off views
 ``make handoff`` writes the views from the final database into
 ``FLOW_DIR/handoff``:
 
-==============================  ==============================================
-File                            Content
-==============================  ==============================================
-``blackbuck_cmd.gds``           merged GDS of the ``final`` stage
-``blackbuck_cmd.v``             final netlist without taps and fill
-``blackbuck_cmd.lef``           abstract (``write_abstract_lef``), signal pins
-                                on M4 and M5, supply pins on M7
-``blackbuck_cmd.spef``          routed wires, extracted with the kit's rules
-``blackbuck_cmd_func.sdc``      ``func`` mode, every port budget as a number
-``blackbuck_cmd_shift.sdc``     ``shift`` mode, the same way
-``blackbuck_cmd_slow.lib``      timing model at SS, 0.63 V, 100 C
-``blackbuck_cmd_fast.lib``      timing model at FF, 0.77 V, 0 C
-==============================  ==============================================
+================================  ==============================================
+File                              Content
+================================  ==============================================
+``blackbuck_cmd.gds``             merged GDS of the ``final`` stage
+``blackbuck_cmd.v``               final netlist without taps and fill
+``blackbuck_cmd.lef``             abstract, signal pins on M4 and M5, supply
+                                  pins on M7, the keep-out open on M1 to M5
+``blackbuck_cmd.spef``            routed wires, extracted with the kit's rules
+``blackbuck_cmd_func.sdc``        ``func`` mode, every port budget as a number
+``blackbuck_cmd_shift.sdc``       ``shift`` mode, the same way
+``blackbuck_cmd_slow.lib``        timing model at SS, 0.63 V, 100 C, for
+                                  ``read_liberty -max``
+``blackbuck_cmd_slow_early.lib``  early model at SS, for ``read_liberty -min``
+``blackbuck_cmd_fast.lib``        timing model at FF, 0.77 V, 0 C, for
+                                  ``read_liberty -max``
+``blackbuck_cmd_fast_early.lib``  early model at FF, for ``read_liberty -min``
+``model_func.sdc``                the constraints the models are built from
+================================  ==============================================
 
-Each model is written by ``write_timing_model`` in a session with only its
-own corner loaded, from ``handoff/model_func.sdc``, which is the ``func``
-constraints without the port driver.
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
+which covers the outline on every layer that the block uses.
+``scripts/finish_views.py`` then cuts the keep-out out of the obstructions
+on M1 to M5 and on the implant layers below them, because the block has
+neither cells nor shapes there. M6 and M7 stay closed over the keep-out.
+
+Timing models
+-------------
+
+The models hold the block's own on-chip variation. Each arc is the
+layout's figure with the derates of the ``func`` constraints (5% on cells
+and nets, 10% on the SRAMs) and the 10 fF output load, at that corner, so
+the chip must not derate the block's arcs again. In OpenSTA the chip sets
+the block instance's cell derates to 1.0 after its own derates, for
+example::
+
+    set_timing_derate -early -cell_delay 1.0 [get_cells u_block]
+    set_timing_derate -late -cell_delay 1.0 [get_cells u_block]
+
+and reads each corner's model with ``-max`` and its early model with
+``-min``, the SS pair in an SS session and the FF pair in an FF session::
+
+    read_liberty -max blackbuck_cmd_fast.lib
+    read_liberty -min blackbuck_cmd_fast_early.lib
+
+A setup arc is the data delay from the port at the late derate less the
+capture clock's latency at the early derate plus the register's setup
+time, and a hold arc is the reverse, each the worst over the port's
+endpoints. A clock-to-output arc of the model is the latest arrival at the
+port after the launching clock edge, and that of the early model the
+earliest. Both equal the layout's at 10 fF, and along the load axis they
+keep the steps of ``write_timing_model``'s table, scaled by the cell derate. The
+early model has the same setup and hold arcs and clock latencies as the
+model. The clock latencies are scaled by the cell derates (1.05 for the
+latest, 0.95 for the earliest), because the clock tree holds only buffers,
+clock gates and wires.
+
+Each model session runs ``write_timing_model`` with only its own corner
+loaded, from ``model_func.sdc``, which is the ``func`` constraints without
+the port driver and the output load, because the chip's own driver and
+load come on top of the model's arcs. ``write_timing_model`` sets the
+derates aside and keeps only the latest arrival at an output, so the same
+session then times every port of the layout with the derates and the
+load (``scripts/port_timing.tcl``), and ``scripts/finish_views.py`` writes
+the model and its early twin from both. It also gives each model
+``pg_pin`` groups for ``VDD`` and ``VSS`` and the voltage maps and
+operating conditions of the kit's Liberty at the same corner, which it
+reads at build time. The reset inputs have no check in the layout, since
+their paths end at a ``set_max_delay``, so their setup arcs take the
+largest setup shift of the corner's other inputs.
+
+``make check-views-chip`` times a flop of a small chip netlist
+(``tests/cases/views_chip``) on the block's ``coef_valid`` with both
+models of each corner, so the setup path takes the model's arrival and the
+hold path the early model's.
+
+Read-back check
+---------------
 
 ``make check-views`` reads the views back against the final database with
 ``scripts/check_views.py``. It prints a PASS or FAIL line for each item and
@@ -57,81 +117,57 @@ ports      the netlist's top module, the LEF macro and the cell of each
 lef        SIZE equals the die, signal pins lie on M4 or M5 exactly where the
            layout has them, no obstruction is on M8, M9 or their vias, and no
            obstruction on M1 to M5 covers the keep-out
-liberty    OpenSTA reads each model, its nominal voltage and temperature and
-           its default operating conditions are those of the kit's cells at
-           the same corner, and ``clk`` and ``clk_reg`` are clock pins
-timing     for each sampled port, the model's arcs equal the layout's
-           within the tolerance below
+liberty    OpenSTA reads each of the four models, its nominal voltage and
+           temperature and its default operating conditions are those of the
+           kit's cells at the same corner, ``clk`` and ``clk_reg`` are clock
+           pins, ``VDD`` and ``VSS`` are ``pg_pin`` groups of the layout's
+           supply with a voltage map, ``model_func.sdc`` sets no port driver
+           and no load, and each early model has its model's arcs, the same
+           setup and hold arcs and latencies, and no arrival above the
+           model's
+timing     for each sampled port, the model's arcs equal the layout's derated
+           arcs, and the early model's clock-to-output arcs the layout's
+           earliest derated arrivals, within the tolerance below
 =========  ===================================================================
 
 The timing group runs one OpenROAD session per corner at three threads on
 the final database, with that corner's cell and SRAM Liberty, the hand-off
-SPEF and ``model_func.sdc``. The sample is the lowest, middle and highest bit
-of every bus and every single-bit port of the west, east, AXI4-Lite and
-scan interfaces, 35 inputs and 33 outputs. For an input, the setup arc is
-the data delay from the port less the capture clock's latency plus the
-register's setup time, and the hold arc is the capture clock's latency
-less the data delay plus the hold time, each the worst over the port's
-endpoints. For an output, the clock-to-output arc is the arrival at the
-port after the launching clock edge, with the constraints' 10 fF load, and
-the model's table is read at the same load. An arc passes within 1% of the
-layout's figure or 1 ps, whichever is larger. Both sides come from the same
-database, parasitics, libraries and constraints, so a larger difference can
-only come from the way the model is built, and 1% of a hold arc (about
-3.5 ps) is less than half of the 8 ps hold uncertainty.
+SPEF and ``model_func.sdc`` with the 10 fF load of the ``func`` constraints
+added. The sample is the lowest, middle and highest bit of every bus and
+every single-bit port of the west, east, AXI4-Lite and scan interfaces, 35
+inputs and 33 outputs. An arc passes within 1% of the layout's figure or
+1 ps, whichever is larger. Both sides come from the same database,
+parasitics, libraries and constraints, so a larger difference can only
+come from the way the model is built, and 1% of a hold arc (about 3.5 ps)
+is less than half of the 8 ps hold uncertainty. The session also prints
+the figures without the derates beside them.
 
-The check ran on the views of flow-20 and flow-21 (run views-1). Both give
-``VIEWS FAIL`` with 37 items passed and 125 failed, and the same items
-fail in both:
+The check ran on flow-21's views as this stage writes them (run views-2)
+and gives ``VIEWS PASS`` with 182 items passed. Each of the 240 compared
+arcs at each corner equals the layout's to 0.0 ps. That agreement follows
+from the stage writing the arcs from the same STA figures, so it shows
+that the figures reach the Liberty files intact and are read back at the
+right load, not that the two were derived apart. The derates move the
+arcs as follows (the model less the layout without derates, in ps, over
+34 timed inputs and 26 timed outputs):
 
-- The Liberty cells have ``VDD`` and ``VSS`` as signal inputs, which the
-  netlist and the layout do not have.
-- Neither model has an ``operating_conditions`` group or a default, while
-  the kit's cells name ``PVT_0P63V_100C`` and ``PVT_0P77V_0C``.
-- The LEF's obstructions on M1 to M5 cover the whole outline, the keep-out
-  included.
-- Every timed arc of the sample differs from the layout by more than the
-  tolerance, at both corners.
+=================================  ===============  ===============
+Arcs                               SS               FF
+=================================  ===============  ===============
+Setup                              +28.0 to +49.2   +16.8 to +27.7
+Hold                               +29.0 to +39.0   +18.2 to +23.7
+Clock-to-output, model             +32.8 to +49.5   +19.4 to +28.1
+Clock-to-output, early model       -43.8 to -31.8   -26.5 to -19.1
+Model less early model             83.7 to 385.7    45.8 to 207.9
+=================================  ===============  ===============
 
-The files, the ports of the netlist and the LEF, the supply pins, the LEF's
-size, pin layers, pin shapes and obstruction layers, and the Liberty load,
-corner and clock pins pass. Eight sampled ports have no arc in the model
-and no path in the layout, because they are constant (``s_axi_bresp``,
-``s_axi_rresp``) or unused bits, and they pass. The timed arcs differ as
-follows (the model less the layout, in ps, over 34 inputs and 26
-outputs, the last row against the layout's earliest arrival):
-
-============================  ===============  ===============  ===============  ===============
-Arcs                          flow-20, SS      flow-20, FF      flow-21, SS      flow-21, FF
-============================  ===============  ===============  ===============  ===============
-Setup                         -47.7 to -29.6   -26.8 to -18.2   -49.2 to -28.0   -27.7 to -16.8
-Hold                          -41.5 to -29.5   -23.6 to -17.0   -39.0 to -29.0   -23.7 to -18.2
-Clock-to-output               -38.3 to -20.3   -22.8 to -13.8   -38.3 to -18.0   -22.9 to -12.7
-Setup and hold, no derates    0.0              0.0              0.0              0.0
-Clock-to-output, no derates   +9.6 to +15.8    +4.9 to +7.3     +10.1 to +16.5   +5.2 to +7.6
-Clock-to-output, earliest     +65.3 to +329.4  +34.4 to +175.2  +61.2 to +348.2  +32.7 to +185.4
-============================  ===============  ===============  ===============  ===============
-
-Until the hand-off stage writes models that pass, the chip must take the
-following into account when it uses them:
-
-- ``write_timing_model`` sets the constraints' timing derates aside, so the
-  models carry no OCV. A derate that the chip applies to the model's cell
-  delays reaches its clock-to-output arcs but not its setup and hold arcs,
-  which are then optimistic by up to 49.2 ps at SS and 27.7 ps at FF.
-- The clock-to-output arcs count the 10 fF load of the constraints twice,
-  once in the arrival at the port and again in the table over the load,
-  so they are pessimistic by the delay of that load (16.3 ps at SS on
-  ``coef_data[0]`` of flow-20).
-- A clock-to-output arc has one value, the latest arrival. The earliest
-  arrival at the same output is up to 348 ps lower at SS and 185 ps lower
-  at FF, so a hold check in the chip on a path from a block output is
-  optimistic by that much.
-- ``VDD`` and ``VSS`` must be left out of the model's signal pins, since the
-  netlist has no such ports.
-- The abstract blocks M1 to M5 over the keep-out, so a chip router cannot
-  reach the process monitor through the block's north or east edge, as the
-  first paragraph of these notes requires.
+The models are exact at the 10 fF load only. Along the load axis the
+early model keeps the steps of the latest path's table, and the early
+path can end in another driver, so a chip that loads an output with more
+than 10 fF leaves the early arc unchecked. The reset inputs' setup arcs
+take the largest setup shift of the other inputs (+49.7 ps at SS and
++27.9 ps at FF), and the check samples neither them nor the clock
+latencies.
 
 Supply
 ------
