@@ -73,6 +73,7 @@ bench-12   ed5af8f  testbench, mutants, coverage      n/a       n/a       n/a   
 xform-2    8cabaaa  placed, repaired; bench groups    -0.176    -2.35     not run    not run   not run  n/a
 flow-21    af4d91a  GDS; sign-off not run             -0.003    n/a       +0.002     216       1        61,428
 views-1    368f64a  hand-off views read back, FAIL    n/a       n/a       n/a        n/a       n/a      n/a
+views-2    b194755  hand-off views rewritten, PASS    n/a       n/a       n/a        n/a       n/a      n/a
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -184,4 +185,6 @@ its logic, so the RTL of repair-9 is kept.
 
 views-1 reads back flow-20's and flow-21's hand-off views against their
 final databases with ``scripts/check_views.py``. Both sets fail the same
-items.
+items. views-2 writes flow-21's views again with derated models,
+early models for hold, ``pg_pin`` groups, the kit's operating conditions
+and the keep-out open in the abstract, and the check passes them.
