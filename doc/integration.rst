@@ -6,8 +6,8 @@ Blackbuck-CMD is delivered to chip integration as a hard block,
 M7). The hand-off contains its GDS, LEF, Liberty, netlist, SPEF and the
 constraints of both modes, which ``make handoff`` writes into the
 build folder's ``handoff`` directory. The Liberty models cover the
-``func`` mode at SS and at FF and leave out the port driver, and the
-written constraints give each port budget against the clock pin of a
+``func`` mode at SS and at FF, each with an early model for hold, and
+leave out the port driver and the output load, and the written constraints give each port budget against the clock pin of a
 register at the mean clock arrival. The block routes on M1 to M7 across its whole
 outline, and the chip routes nothing over it. The one exception is the
 keep-out at the north-east corner (154.332 x 110.160 um), which the block leaves
@@ -15,6 +15,159 @@ free of cells and of M1 to M5 for the chip's process monitor. The block's
 M6 and M7 cross above the keep-out, and its cells and routing border it on
 the west and south sides. The monitor's connections must therefore leave
 through the block's north or east edge on M1 to M5.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database into
+``FLOW_DIR/handoff``:
+
+================================  ==============================================
+File                              Content
+================================  ==============================================
+``blackbuck_cmd.gds``             merged GDS of the ``final`` stage
+``blackbuck_cmd.v``               final netlist without taps and fill
+``blackbuck_cmd.lef``             abstract, signal pins on M4 and M5, supply
+                                  pins on M7, the keep-out open on M1 to M5
+``blackbuck_cmd.spef``            routed wires, extracted with the kit's rules
+``blackbuck_cmd_func.sdc``        ``func`` mode, every port budget as a number
+``blackbuck_cmd_shift.sdc``       ``shift`` mode, the same way
+``blackbuck_cmd_slow.lib``        timing model at SS, 0.63 V, 100 C, for
+                                  ``read_liberty -max``
+``blackbuck_cmd_slow_early.lib``  early model at SS, for ``read_liberty -min``
+``blackbuck_cmd_fast.lib``        timing model at FF, 0.77 V, 0 C, for
+                                  ``read_liberty -max``
+``blackbuck_cmd_fast_early.lib``  early model at FF, for ``read_liberty -min``
+``model_func.sdc``                the constraints the models are built from
+================================  ==============================================
+
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``,
+which covers the outline on every layer that the block uses.
+``scripts/finish_views.py`` then cuts the keep-out out of the obstructions
+on M1 to M5 and on the implant layers below them, because the block has
+neither cells nor shapes there. M6 and M7 stay closed over the keep-out.
+
+Timing models
+-------------
+
+The models hold the block's own on-chip variation. Each arc is the
+layout's figure with the derates of the ``func`` constraints (5% on cells
+and nets, 10% on the SRAMs) and the 10 fF output load, at that corner, so
+the chip must not derate the block's arcs again. In OpenSTA the chip sets
+the block instance's cell derates to 1.0 after its own derates, for
+example::
+
+    set_timing_derate -early -cell_delay 1.0 [get_cells u_block]
+    set_timing_derate -late -cell_delay 1.0 [get_cells u_block]
+
+and reads each corner's model with ``-max`` and its early model with
+``-min``, the SS pair in an SS session and the FF pair in an FF session::
+
+    read_liberty -max blackbuck_cmd_fast.lib
+    read_liberty -min blackbuck_cmd_fast_early.lib
+
+A setup arc is the data delay from the port at the late derate less the
+capture clock's latency at the early derate plus the register's setup
+time, and a hold arc is the reverse, each the worst over the port's
+endpoints. A clock-to-output arc of the model is the latest arrival at the
+port after the launching clock edge, and that of the early model the
+earliest. Both equal the layout's at 10 fF, and along the load axis they
+keep the steps of ``write_timing_model``'s table, scaled by the cell derate. The
+early model has the same setup and hold arcs and clock latencies as the
+model. The clock latencies are scaled by the cell derates (1.05 for the
+latest, 0.95 for the earliest), because the clock tree holds only buffers,
+clock gates and wires.
+
+Each model session runs ``write_timing_model`` with only its own corner
+loaded, from ``model_func.sdc``, which is the ``func`` constraints without
+the port driver and the output load, because the chip's own driver and
+load come on top of the model's arcs. ``write_timing_model`` sets the
+derates aside and keeps only the latest arrival at an output, so the same
+session then times every port of the layout with the derates and the
+load (``scripts/port_timing.tcl``), and ``scripts/finish_views.py`` writes
+the model and its early twin from both. It also gives each model
+``pg_pin`` groups for ``VDD`` and ``VSS`` and the voltage maps and
+operating conditions of the kit's Liberty at the same corner, which it
+reads at build time. The reset inputs have no check in the layout, since
+their paths end at a ``set_max_delay``, so their setup arcs take the
+largest setup shift of the corner's other inputs.
+
+``make check-views-chip`` times a flop of a small chip netlist
+(``tests/cases/views_chip``) on the block's ``coef_valid`` with both
+models of each corner, so the setup path takes the model's arrival and the
+hold path the early model's.
+
+Read-back check
+---------------
+
+``make check-views`` reads the views back against the final database with
+``scripts/check_views.py``. It prints a PASS or FAIL line for each item and
+ends with ``VIEWS PASS`` or ``VIEWS FAIL``. A missing or empty file, a line
+that the script cannot read and a tool error are failures.
+
+=========  ===================================================================
+Group      Passes when
+=========  ===================================================================
+files      every view exists and is not empty, and the GDS opens with a
+           header record
+ports      the netlist's top module, the LEF macro and the cell of each
+           Liberty file have the same ports, directions and bus ranges as
+           the layout's terminals, and the LEF and the layout have the same
+           supply pins
+lef        SIZE equals the die, signal pins lie on M4 or M5 exactly where the
+           layout has them, no obstruction is on M8, M9 or their vias, and no
+           obstruction on M1 to M5 covers the keep-out
+liberty    OpenSTA reads each of the four models, its nominal voltage and
+           temperature and its default operating conditions are those of the
+           kit's cells at the same corner, ``clk`` and ``clk_reg`` are clock
+           pins, ``VDD`` and ``VSS`` are ``pg_pin`` groups of the layout's
+           supply with a voltage map, ``model_func.sdc`` sets no port driver
+           and no load, and each early model has its model's arcs, the same
+           setup and hold arcs and latencies, and no arrival above the
+           model's
+timing     for each sampled port, the model's arcs equal the layout's derated
+           arcs, and the early model's clock-to-output arcs the layout's
+           earliest derated arrivals, within the tolerance below
+=========  ===================================================================
+
+The timing group runs one OpenROAD session per corner at three threads on
+the final database, with that corner's cell and SRAM Liberty, the hand-off
+SPEF and ``model_func.sdc`` with the 10 fF load of the ``func`` constraints
+added. The sample is the lowest, middle and highest bit of every bus and
+every single-bit port of the west, east, AXI4-Lite and scan interfaces, 35
+inputs and 33 outputs. An arc passes within 1% of the layout's figure or
+1 ps, whichever is larger. Both sides come from the same database,
+parasitics, libraries and constraints, so a larger difference can only
+come from the way the model is built, and 1% of a hold arc (about 3.5 ps)
+is less than half of the 8 ps hold uncertainty. The session also prints
+the figures without the derates beside them.
+
+The check ran on flow-21's views as this stage writes them (run views-2)
+and gives ``VIEWS PASS`` with 182 items passed. Each of the 240 compared
+arcs at each corner equals the layout's to 0.0 ps. That agreement follows
+from the stage writing the arcs from the same STA figures, so it shows
+that the figures reach the Liberty files intact and are read back at the
+right load, not that the two were derived apart. The derates move the
+arcs as follows (the model less the layout without derates, in ps, over
+34 timed inputs and 26 timed outputs):
+
+=================================  ===============  ===============
+Arcs                               SS               FF
+=================================  ===============  ===============
+Setup                              +28.0 to +49.2   +16.8 to +27.7
+Hold                               +29.0 to +39.0   +18.2 to +23.7
+Clock-to-output, model             +32.8 to +49.5   +19.4 to +28.1
+Clock-to-output, early model       -43.8 to -31.8   -26.5 to -19.1
+Model less early model             83.7 to 385.7    45.8 to 207.9
+=================================  ===============  ===============
+
+The models are exact at the 10 fF load only. Along the load axis the
+early model keeps the steps of the latest path's table, and the early
+path can end in another driver, so a chip that loads an output with more
+than 10 fF leaves the early arc unchecked. The reset inputs' setup arcs
+take the largest setup shift of the other inputs (+49.7 ps at SS and
++27.9 ps at FF), and the check samples neither them nor the clock
+latencies.
 
 Supply
 ------

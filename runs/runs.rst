@@ -74,6 +74,8 @@ xform-2    8cabaaa  placed, repaired; bench groups    -0.176    -2.35     not ru
 flow-21    af4d91a  GDS, whole sign-off               -0.010    -0.020    -0.010     216       9        61,428
 xform-3    0738aef  placed, repaired; bench groups    -0.132    -0.60     not run    not run   not run  57,773
 desc-1     7c8c807  placed, repaired; bench groups    -0.007    -0.022    not run    not run   not run  58,016
+views-1    368f64a  hand-off views read back, FAIL    n/a       n/a       n/a        n/a       n/a      n/a
+views-2    b194755  hand-off views rewritten, PASS    n/a       n/a       n/a        n/a       n/a      n/a
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -188,3 +190,9 @@ desc-1 places and repairs three commits of the merged transform RTL in
 fresh build folders with three threads, ece5b91 (-0.130 ns, TNS -11.57
 ns), 3f852e3 (-0.156 ns, -3.29 ns) and 7c8c807, whose figures the row
 gives.
+
+views-1 reads back flow-20's and flow-21's hand-off views against their
+final databases with ``scripts/check_views.py``. Both sets fail the same
+items. views-2 writes flow-21's views again with derated models,
+early models for hold, ``pg_pin`` groups, the kit's operating conditions
+and the keep-out open in the abstract, and the check passes them.
