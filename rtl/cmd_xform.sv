@@ -287,6 +287,7 @@ module cmd_xform
   logic       sequence_done;
   logic       sequence_start;
   logic       second_wins;
+  logic       second_wins_now;
   logic       record_pending;
   beat_t      sequence_kind;
   logic       pass_candidate;
@@ -2537,8 +2538,14 @@ module cmd_xform
     equal_high <= cost_high[1] == cost_high[0];
   end
 
-  // ties go to the lower candidate number, compared at unit_start
-  assign second_wins = lower_high || (equal_high && (lower_low || (equal_low && second_number_lower)));
+  // ties go to the lower candidate number, compared at unit_start. The rule is
+  // registered in the last cost cycle, since its select reaches every field of
+  // the decision record and the record registers sit beside cmd_east
+  assign second_wins_now = lower_high || (equal_high && (lower_low || (equal_low && second_number_lower)));
+
+  always_ff @(posedge clk) begin
+    second_wins <= second_wins_now;
+  end
   assign winner_rate = second_wins ? rate[1] : rate[0];
 
   // unit sequence
@@ -2592,7 +2599,7 @@ module cmd_xform
         end
         STATE_COST: begin
           drain <= drain + 3'd1;
-          if (drain == 3'd2) begin
+          if (drain == 3'd3) begin
             state <= STATE_DECIDE;
           end
         end
