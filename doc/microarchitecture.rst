@@ -103,7 +103,10 @@ second feed pass                       103           69
 =====================================  ============  =============
 
 ``edge_done`` follows ``win_valid`` by one cycle when the first candidate
-wins and by four when the second wins.
+wins and by four when the second wins. Since commit cff3cc7 the winner
+rule is registered in a fourth cost cycle, so ``win_valid`` and
+``edge_done`` come one cycle later than the table gives (the table is
+from the run before it).
 Costing takes 86 cycles of the chain, against about 60 in the plan,
 because the lanes' pipelines grew to meet the clock, and a result comes 41
 cycles after its pass starts. Without the look-ahead the unit to the right
@@ -119,8 +122,9 @@ cycles, run bench-8). The 16 x 16 and 32 x 32 first units now reach
 bench-10).
 
 Units decide 456 cycles apart, or 422 for a unit that touches no side of
-the one before. The longest 8 x 8 interval between ``dec`` transfers is
-459 cycles (run xform-3). ``cmd_xform`` pushes the decision with
+the one before (one cycle more with the fourth cost cycle). The longest 8 x 8
+interval between ``dec`` transfers is 460 cycles (run bench-14; 459 in
+run xform-3, before the fourth cost cycle). ``cmd_xform`` pushes the decision with
 ``win_valid`` whichever candidate wins, and copies a second candidate's
 samples into the CTU buffer after it (see Transform). While the decision
 of such a unit waited for the copy, 42 cycles after ``win_valid``, the
