@@ -21,7 +21,7 @@ export TMPDIR := /tmp
 export PYTHONDONTWRITEBYTECODE := 1
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all platform synth floorplan macros pins pdn place repair cts grt route eco eco-swap final handoff check-views check-views-chip check-views-cases check-floorplan check-floorplan-bad \
+.PHONY: all platform synth floorplan macros pins pdn place repair cts grt route eco close eco-swap final handoff check-views check-views-chip check-views-cases check-floorplan check-floorplan-bad \
 	ir-estimate scan scan-cases signoff check-final signoff-full signoff-validate signoff-bench signoff-early model-check xprop clock-pin-slew ci clean FORCE
 
 all: place
@@ -149,23 +149,46 @@ $(FLOW)/eco.sum: $(FLOW)/10_route.odb FORCE
 	$(STAMP) flow/eco_extract.tcl flow/eco.tcl flow/extract.tcl flow/common.tcl $(FLOW)/10_route.odb constraints/func.sdc section:$(CONFIG):repair section:$(CONFIG):routing section:$(CONFIG):detailed\ routing section:$(CONFIG):eco
 
 $(FLOW)/11_eco_repaired.odb: $(FLOW)/eco.sum
-	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/11_eco_extract.log
-	$(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
+	$(ECO_STAGE) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/11_eco_extract.log
+	$(ECO_STAGE) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
 
 $(FLOW)/eco_route.sum: $(FLOW)/11_eco_repaired.odb FORCE
 	$(STAMP) flow/eco_route.tcl flow/extract.tcl flow/fill.tcl flow/common.tcl $(FLOW)/11_eco_repaired.odb constraints/func.sdc section:$(CONFIG):detailed\ routing section:$(CONFIG):eco
 
 $(FLOW)/11_eco.odb: $(FLOW)/eco_route.sum
-	$(OPENROAD_ROUTE) flow/eco_route.tcl 2>&1 | tee $(LOGS)/11_eco_route.log
+	$(ECO_STAGE) $(OPENROAD_ROUTE) flow/eco_route.tcl 2>&1 | tee $(LOGS)/11_eco_route.log
 
 eco: $(FLOW)/11_eco.odb
 
-# flavour swaps on the ECO stage's routed database
-$(FLOW)/eco_swap.sum: $(FLOW)/11_eco.odb FORCE
-	$(STAMP) flow/eco_swap.tcl flow/extract.tcl flow/common.tcl $(FLOW)/11_eco.odb constraints/func.sdc section:$(CONFIG):repair section:$(CONFIG):flavour\ swap
+# the closing ECO: the same repair and route on the ECO stage's routed database, with the
+# settings of its own group (CLOSE_*), for the last misses that the ECO stage's route of every
+# net leaves. Each ECO_* setting that the scripts read is taken from its CLOSE_* twin
+ECO_SETTINGS := HOLD_MARGIN_PS HOLD_ITERATIONS SETUP_ITERATIONS HOLD_ROUNDS REPAIR_DESIGN REPAIR_SCAN_EN NEW_CELL_PADDING SLEW_MARGIN_PCT \
+  BUFFER_PORTS BUFFER_INPUTS INPUTS_UNBUFFERED PORT_BUFFER STOP_BEFORE_ROUTE REROUTE ROUTE_ITERATIONS
+ECO_STAGE := ECO_INPUT=10_route ECO_NAME=11_eco
+CLOSE_STAGE := ECO_INPUT=11_eco ECO_NAME=11_close $(foreach s,$(ECO_SETTINGS),ECO_$(s)="$(CLOSE_$(s))")
+
+$(FLOW)/close.sum: $(FLOW)/11_eco.odb FORCE
+	$(STAMP) flow/eco_extract.tcl flow/eco.tcl flow/extract.tcl flow/common.tcl $(FLOW)/11_eco.odb constraints/func.sdc section:$(CONFIG):repair section:$(CONFIG):routing section:$(CONFIG):detailed\ routing section:$(CONFIG):closing\ eco
+
+$(FLOW)/11_close_repaired.odb: $(FLOW)/close.sum
+	$(CLOSE_STAGE) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(LOGS)/11_close_extract.log
+	$(CLOSE_STAGE) $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(LOGS)/11_close.log
+
+$(FLOW)/close_route.sum: $(FLOW)/11_close_repaired.odb FORCE
+	$(STAMP) flow/eco_route.tcl flow/extract.tcl flow/fill.tcl flow/common.tcl $(FLOW)/11_close_repaired.odb constraints/func.sdc section:$(CONFIG):detailed\ routing section:$(CONFIG):closing\ eco
+
+$(FLOW)/11_close.odb: $(FLOW)/close_route.sum
+	$(CLOSE_STAGE) $(OPENROAD_ROUTE) flow/eco_route.tcl 2>&1 | tee $(LOGS)/11_close_route.log
+
+close: $(FLOW)/11_close.odb
+
+# flavour swaps on the closing ECO's routed database
+$(FLOW)/eco_swap.sum: $(FLOW)/11_close.odb FORCE
+	$(STAMP) flow/eco_swap.tcl flow/extract.tcl flow/common.tcl $(FLOW)/11_close.odb constraints/func.sdc section:$(CONFIG):repair section:$(CONFIG):flavour\ swap
 
 $(FLOW)/11_eco_swap.odb: $(FLOW)/eco_swap.sum
-	$(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOGS)/11_eco_swap.log
+	SWAP_INPUT=11_close $(OPENROAD) flow/eco_swap.tcl 2>&1 | tee $(LOGS)/11_eco_swap.log
 
 eco-swap: $(FLOW)/11_eco_swap.odb
 
@@ -354,7 +377,7 @@ signoff-early: $(FLOW)/6_place.odb
 
 ci:
 	$(MAKE) signoff-validate
-	$(MAKE) model-check xprop scan-cases
+	$(MAKE) model-check xprop scan-cases check-views-cases
 	$(MAKE) -j2 signoff-bench place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad

@@ -149,10 +149,19 @@ export ECO_HOLD_ROUNDS = 4
 # electrical check found after the route (flow-10: 3,923 slew pins at SS)
 export ECO_REPAIR_DESIGN = 1
 export ECO_SLEW_MARGIN_PCT = 10
+# repair_design also on the scan_en tree, with its case analysis lifted
+export ECO_REPAIR_SCAN_EN = 1
+# sites kept free beside each new or resized cell at its legalization (0: none)
+export ECO_NEW_CELL_PADDING = 0
 # a buffer at every output port, which sign-off's electrical check asks for (flow-16: 181 outputs
 # without one)
 export ECO_BUFFER_PORTS = 1
 export ECO_PORT_BUFFER = BUFx4_ASAP7_75t_L
+# a buffer beside each input port that reaches logic with none (flow-21's sign-off: 14 inputs),
+# but for the clocks and scan_en, which the functional mode holds at 0 and whose tree
+# repair_design builds
+export ECO_BUFFER_INPUTS = 1
+export ECO_INPUTS_UNBUFFERED = clk clk_reg scan_en
 # stops the stage after the repair and its reports, without legalization or routing, to judge a
 # repair on a routed database within minutes
 export ECO_STOP_BEFORE_ROUTE = 0
@@ -163,6 +172,36 @@ export ECO_REROUTE = 1
 # markers (flow-18), so the stage's route may run longer than the first route's
 export ECO_ROUTE_ITERATIONS = 30
 export RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# closing eco
+# the ECO stage's repair once more on its routed database, with the changed nets alone routed
+# again: flow-21's sign-off after the ECO stage's route of every net and the flavour swaps left
+# setup at -2.5 ps (1 endpoint) and -10.3 ps on two output ports, hold at FF -10.1 ps on 8
+# endpoints, slew over at 234 pins at SS and 14 unbuffered inputs. A route of the changed nets
+# alone after a repair of 4,583 instances did not converge (eco-8); the closing repair is meant
+# to be small. The settings are the ECO stage's (ECO_*) under the prefix CLOSE_
+export CLOSE_HOLD_MARGIN_PS = 10
+export CLOSE_HOLD_ITERATIONS = 1000
+# setup repair stopped with GRT-0703 under the incremental global route (eco-1, eco-2), so the
+# setup misses are left to the flavour swap stage that follows
+export CLOSE_SETUP_ITERATIONS = 0
+export CLOSE_HOLD_ROUNDS = 2
+export CLOSE_REPAIR_DESIGN = 1
+export CLOSE_SLEW_MARGIN_PCT = 10
+# the route of the changed nets alone stopped on scan enable pins of unchanged registers once
+# repair_design had rebuilt the scan_en tree (eco-11), so the closing repair leaves that tree
+export CLOSE_REPAIR_SCAN_EN = 0
+# the three stops of eco-11's route fell on scan pins beside new buffers, so new cells keep a site
+# from their neighbours
+export CLOSE_NEW_CELL_PADDING = 1
+# the outputs have their buffers from the ECO stage
+export CLOSE_BUFFER_PORTS = 0
+export CLOSE_BUFFER_INPUTS = 1
+export CLOSE_INPUTS_UNBUFFERED = clk clk_reg scan_en
+export CLOSE_PORT_BUFFER = BUFx4_ASAP7_75t_L
+export CLOSE_STOP_BEFORE_ROUTE = 0
+export CLOSE_REROUTE = 0
+export CLOSE_ROUTE_ITERATIONS = 30
 
 # flavour swap
 # setup and hold repair after the ECO stage by flavour swaps alone, which need no route (rounds

@@ -1,7 +1,11 @@
 source flow/common.tcl
 # routing after the repair has the detailed router's thread count
 set_thread_count $::env(ROUTE_THREADS)
-read_stage_corners 10_route
+# the stage's input and its own name: 10_route and 11_eco for the ECO stage, 11_eco and 11_close
+# for the closing ECO, which repeats it on the ECO stage's routed database with its own settings
+set input $::env(ECO_INPUT)
+set stage $::env(ECO_NAME)
+read_stage_corners $input
 set ::clock_tree_built 1
 read_flow_sdc
 repair_dont_use
@@ -15,9 +19,10 @@ set block [ord::get_db_block]
 # buffers and sizing, then only the nets that changed are routed again; the other wires stay
 
 # with both repairs off the stage passes the routed database on unchanged
-if {$::env(ECO_HOLD_ITERATIONS) == 0 && $::env(ECO_SETUP_ITERATIONS) == 0 && !$::env(ECO_REPAIR_DESIGN)} {
+if {$::env(ECO_HOLD_ITERATIONS) == 0 && $::env(ECO_SETUP_ITERATIONS) == 0 && !$::env(ECO_REPAIR_DESIGN)
+    && !$::env(ECO_BUFFER_PORTS) && !$::env(ECO_BUFFER_INPUTS)} {
   puts "eco: no repair asked for; the routed database goes on as it is"
-  write_stage 11_eco_repaired
+  write_stage ${stage}_repaired
   exit
 }
 
@@ -26,9 +31,9 @@ if {$::env(ECO_HOLD_ITERATIONS) == 0 && $::env(ECO_SETUP_ITERATIONS) == 0 && !$:
 # where the global-route estimate had read -185.9 ps. The kit has one rule set, so both corners
 # read the same file, which eco_extract.tcl wrote in a session of its own
 source flow/extract.tcl
-read_routed_spef 10_route
-report_stage 11_eco_before
-report_check_types -max_slew -max_capacitance -violators > $reports/11_eco_before_electrical.txt
+read_routed_spef $input
+report_stage ${stage}_before
+report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_before_electrical.txt
 
 # the fill goes, so that new cells find room; it comes back at the end
 remove_fillers
@@ -87,10 +92,51 @@ if {!$::env(ECO_REROUTE)} {
 if {$::env(ECO_BUFFER_PORTS)} {
   buffer_ports -outputs -buffer_cell $::env(ECO_PORT_BUFFER)
 }
+# inputs that reach logic with no buffer between get one beside the port, which takes all the
+# port's loads (flow-21's sign-off: rst_n, reg_rst_n and s_axi_araddr[11:0]); the ports of
+# ECO_INPUTS_UNBUFFERED are left as they are
+proc unbuffered_inputs {block} {
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    if {[$bterm getName] in $::env(ECO_INPUTS_UNBUFFERED)} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend found $bterm
+        break
+      }
+    }
+  }
+  return $found
+}
+if {$::env(ECO_BUFFER_INPUTS)} {
+  set count 0
+  foreach bterm [unbuffered_inputs $block] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set cleaned [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [[$bterm getNet] getName] \
+      -location [list [microns $x] [microns $y]] \
+      -buffer_name input_${cleaned}_eco -net_name input_${cleaned}_eco_net
+    incr count
+  }
+  puts "eco: $count input ports buffered"
+}
+# ECO_REPAIR_SCAN_EN = 0 keeps the case analysis, so that repair_design leaves the scan_en tree:
+# the route of the changed nets alone stopped on scan enable pins of unchanged registers beside
+# the repair's new buffers (eco-8, eco-11)
 if {$::env(ECO_REPAIR_DESIGN)} {
-  unset_case_analysis [get_ports scan_en]
+  if {$::env(ECO_REPAIR_SCAN_EN)} {
+    unset_case_analysis [get_ports scan_en]
+  }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
-  set_case_analysis 0 [get_ports scan_en]
+  if {$::env(ECO_REPAIR_SCAN_EN)} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 # setup first, then hold, which keeps the setup slack that it finds
 if {$::env(ECO_SETUP_ITERATIONS) > 0} {
@@ -103,7 +149,7 @@ for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT) \
     -max_iterations $::env(ECO_HOLD_ITERATIONS)
 }
-report_stage 11_eco_repaired
+report_stage ${stage}_repaired
 if {$::env(ECO_STOP_BEFORE_ROUTE)} {
   puts "eco: stopped before legalization and routing, as ECO_STOP_BEFORE_ROUTE asks"
   exit
@@ -120,6 +166,19 @@ foreach inst [$block getInsts] {
   lappend locked $inst
 }
 puts "eco: [llength $locked] unchanged cells locked for the legalization"
+# new and resized cells may keep ECO_NEW_CELL_PADDING sites from their neighbours: the route of
+# the changed nets alone stopped three times on a scan pin of an unchanged register without an
+# access point, each beside the repair's new buffers (eco-11)
+if {$::env(ECO_NEW_CELL_PADDING) > 0} {
+  set fresh {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
+      lappend fresh [$inst getName]
+    }
+  }
+  set_placement_padding -instances [get_cells $fresh] -left $::env(ECO_NEW_CELL_PADDING) -right $::env(ECO_NEW_CELL_PADDING)
+  puts "eco: [llength $fresh] new or changed cells padded by $::env(ECO_NEW_CELL_PADDING) sites"
+}
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -134,7 +193,7 @@ if {$::env(ECO_REROUTE)} {
     }
   }
   global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion \
-    -congestion_report_file $reports/11_eco_congestion.rpt
+    -congestion_report_file $reports/${stage}_congestion.rpt
 } else {
   global_route -end_incremental -allow_congestion
 }
@@ -171,7 +230,14 @@ foreach name [dict keys $changed] {
     incr destroyed
   }
 }
-puts "eco: $moved instances new, moved or resized; [dict size $changed] nets changed, $destroyed of them lose their wires"
+# the incremental global route has already taken the wires off the nets that it routed again
+set unrouted 0
+foreach name [dict keys $changed] {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "eco: $moved instances new, moved or resized; [dict size $changed] nets changed, $destroyed of them lose their wires here, $unrouted are left without wires for the route"
 
 # every net keeps its guide: the router takes up only the nets without wires and leaves the
 # routed ones in its first iterations. A first trial that gave guides to the changed nets alone
@@ -179,4 +245,4 @@ puts "eco: $moved instances new, moved or resized; [dict size $changed] nets cha
 
 # the route runs in a session of its own (eco_route.tcl), without the timing data and the
 # extracted parasitics that this one holds
-write_stage 11_eco_repaired
+write_stage ${stage}_repaired

@@ -2,13 +2,19 @@ source flow/common.tcl
 # the route after the ECO repair, in a session without the repair's timing data: the router
 # alone holds about 30 GB on this design
 set_thread_count $::env(ROUTE_THREADS)
-read_stage_corners 11_eco_repaired
+set stage $::env(ECO_NAME)
+read_stage_corners ${stage}_repaired
 set reports $flow/reports
 set block [ord::get_db_block]
 
-if {$::env(ECO_HOLD_ITERATIONS) == 0 && $::env(ECO_SETUP_ITERATIONS) == 0 && !$::env(ECO_REPAIR_DESIGN)} {
-  puts "eco: no repair asked for; the routed database goes on as it is"
-  write_stage 11_eco
+if {$::env(ECO_HOLD_ITERATIONS) == 0 && $::env(ECO_SETUP_ITERATIONS) == 0 && !$::env(ECO_REPAIR_DESIGN)
+    && !$::env(ECO_BUFFER_PORTS) && !$::env(ECO_BUFFER_INPUTS)} {
+  puts "eco: no repair asked for; the routed database goes on as it is, with its extraction"
+  write_stage $stage
+  set ::clock_tree_built 1
+  read_flow_sdc
+  source flow/extract.tcl
+  write_routed_spef $stage
   exit
 }
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -20,7 +26,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 proc eco_route {reports} {
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $reports/11_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+    detailed_route -output_drc $reports/${::stage}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
   } message]
   set output [utl::teeStringEnd]
   if {!$failed} {
@@ -68,18 +74,18 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "eco: [llength $pins] pins without an access point; $again nets lose their wires, and the route runs again"
 }
-check_antennas -report_file $reports/11_eco_antenna.rpt
+check_antennas -report_file $reports/${stage}_antenna.rpt
 
 source flow/fill.tcl
 fill_and_connect
 
 # the database is written before the extraction, which drops the router's patches; the stage's
 # last report reads the repaired wires' own parasitics, as the repair session's first did
-write_stage 11_eco
+write_stage $stage
 set ::clock_tree_built 1
 read_flow_sdc
 source flow/extract.tcl
-write_routed_spef 11_eco
-read_routed_spef 11_eco
-report_stage 11_eco
-report_check_types -max_slew -max_capacitance -violators > $reports/11_eco_electrical.txt
+write_routed_spef $stage
+read_routed_spef $stage
+report_stage $stage
+report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical.txt

@@ -1,5 +1,7 @@
 source flow/common.tcl
-read_stage_corners 11_eco
+# the routed database before the swaps: the closing ECO's (11_close), or the ECO stage's
+set input $::env(SWAP_INPUT)
+read_stage_corners $input
 set ::clock_tree_built 1
 read_flow_sdc
 repair_dont_use
@@ -17,11 +19,11 @@ if {$::env(SWAP_SETUP_ROUNDS) == 0 && $::env(SWAP_HOLD_ROUNDS) == 0} {
 # A route of the ECO repair's changed nets alone did not converge (eco-8: 61,366 markers after
 # the first pass and two stops on pins without an access point), and a route of every net gives
 # the repair back (flow-20: -0.5 ps before it, -76.9 ps after)
-if {![file exists $flow/11_eco.spef]} {
-  error "swap: $flow/11_eco.spef is missing; the ECO stage writes it when it repairs"
+if {![file exists $flow/$input.spef]} {
+  error "swap: $flow/$input.spef is missing; the ECO stages write it when they repair"
 }
 source flow/extract.tcl
-read_routed_spef 11_eco
+read_routed_spef $input
 report_stage 11_eco_swap_before
 
 proc cell_state {block} {
