@@ -74,8 +74,13 @@ xform-2    8cabaaa  placed, repaired; bench groups    -0.176    -2.35     not ru
 flow-21    af4d91a  GDS, whole sign-off               -0.010    -0.020    -0.010     216       9        61,428
 xform-3    0738aef  placed, repaired; bench groups    -0.132    -0.60     not run    not run   not run  57,773
 desc-1     7c8c807  placed, repaired; bench groups    -0.007    -0.022    not run    not run   not run  58,016
+handoff-2  7bbf441  hand-off views of flow-21         n/a       n/a       n/a        n/a       n/a      n/a
 views-1    368f64a  hand-off views read back, FAIL    n/a       n/a       n/a        n/a       n/a      n/a
 views-2    b194755  hand-off views rewritten, PASS    n/a       n/a       n/a        n/a       n/a      n/a
+synth-2    f6563c8  synthesis trials, rtl check       n/a       n/a       n/a        n/a       n/a      n/a
+repair-12  cff3cc7  merged branches, repaired         -0.012    -0.054    not run    not run   not run  57,938
+bench-14   cff3cc7  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
+eco-11     16d7155  closing ECO on flow-21            -0.003    n/a       +0.010     n/a       stopped  n/a
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -196,3 +201,11 @@ final databases with ``scripts/check_views.py``. Both sets fail the same
 items. views-2 writes flow-21's views again with derated models,
 early models for hold, ``pg_pin`` groups, the kit's operating conditions
 and the keep-out open in the abstract, and the check passes them.
+
+repair-12 places and repairs main after the merge of the transform and
+costing branches (065316e: -0.055 ns, TNS -0.115 ns) and after the winner
+rule was registered (cff3cc7), whose figures the row gives. bench-14 runs
+the five bench groups on cff3cc7. eco-11 runs the closing ECO on flow-21's
+database after its flavour swaps; its slack is the repair's on its own
+extraction before the route, and its route stopped on pins without an
+access point.

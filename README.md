@@ -10,32 +10,31 @@ at the SS corner.
 
 ![Routed and filled layout with placement density, run flow-21](runs/flow-21.png)
 
-**Status: not signed off.** eco-9 is the last sign-off run of every check. It ran on
-flow-20's database (a clean-checkout build of 348d470 with the ECO stage
-on and cts-1's tree) after the new flavour swap stage, which repairs
-setup and hold by changing cells to a faster or slower flavour of the
-same cell and so keeps every wire. Its clocks, routing, sdc, constrained
-and exceptions items had not reported when the session ended, so it has
-no verdict line; the rest reads OPEN: setup -24.6 ps
-at SS on two endpoints (flow-20: -76.9 ps on 53) and met at TT and FF,
-hold met at SS and -2.9 ps at TT and -10.7 ps at FF (flow-20: -4.2, -9.1
-and -14.5 ps), 216 pins over the slew limit at SS and none over
-capacitance. The function, logic and layout groups pass (bench,
-coverage, mutants, all 22 gate-level runs, equivalence, crossings, DRC
-on the windows drawn, LVS, power, IR drop and the rest), and all that
-fails stands in `signoff/pending`. flow-19 (ECO stage off) is the last
-run with a verdict line, OPEN. Main's RTL now has look-ahead costing,
-the first unit of a CTU included (repair-11: placed WNS -35.2 ps;
-repair-9 without that unit: -38.0 ps), which eco-9's database does not.
-flow-21 built look-ahead costing without the first unit of a CTU, with
-the cts-2 tree (the gates `ICGx8DC`, the free leaves `BUFx8`), from an
-empty build folder: its first route ended with no violation and read
--59.3 ps of setup at SS on its extraction (flow-20: -112.8 ps), and the
-ECO stage, after its route of every net, reads -20.0 ps of setup at SS
-and -7.9 ps of hold at FF on its own extraction (flow-20: -76.9 and
--14.5 ps), with one M2 marker left at an SRAM, and after the flavour
-swap stage -2.5 ps and +1.6 ps. It reached GDS; its sign-off has not
-run yet.
+**Status: not signed off.** flow-21 is the last sign-off run of every
+check: `make signoff` of af4d91a's RTL (look-ahead costing without the
+first unit of a CTU) from an empty build folder to GDS, and its sign-off
+on the same build folder. Its verdict is SIGNOFF FAIL with 20 checks
+passed: `routing`'s rule item was cut short when the session's memory
+guard took one of its tiles (its other items pass: no open, no short),
+and `drc` finds 9 markers of V1.S.2, a via rule that the router does not
+model. Open, and on `signoff/pending`: setup -2.5 ps at SS on one
+endpoint and -10.3 ps on two outputs, hold -10.1 ps at FF on eight
+endpoints, 76 clock pins over the TT slew limit (flow-19: 1,239) and port
+skew 60.3 ps against 47.6, 234 slew pins at SS and 14 unbuffered inputs,
+size, the rtl check and the throughput goals. bench, coverage, mutants,
+all 22 gate-level runs, equiv, crossings, LVS, power, IR drop, sdc,
+constrained and exceptions pass.
+
+Main's RTL has moved on since: the first unit of a CTU costed ahead, the
+8x8 transform with readout and reconstruction beside its passes, a
+second-candidate win's decision sent with `win_valid`, and the cut paths
+of desc-1. It places and repairs to WNS -12.4 ps at SS (repair-12) and
+gives pair8 460, pair16 2,487 and pair32 21,022 cycles (bench-14, from
+574, 2,751 and 21,610 on flow-21's RTL); it has not been routed. A closing
+ECO stage after the ECO stage repairs the last misses and routes only the
+changed nets; its trial on flow-21 (eco-11) stopped on pins without an
+access point. The hand-off views pass the project's read-back check
+(views-2).
 
 Runs are described in `runs/`, one record each, with the commit they ran
 on. The targets that a later run replaced are kept in the records.
@@ -44,98 +43,77 @@ on. The targets that a later run replaced are kept in the records.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.035 ns, TNS -0.30 ns with look-ahead costing of every unit (main's RTL); -0.038 ns and -0.27 ns without the first unit of a CTU; -0.048 ns and -0.57 ns before look-ahead costing | repair-11, repair-9, flow-19 |
-| Core clock, SS, routed, sign-off | 0.952 ns, met | WNS -0.025 ns on 2 endpoints after the flavour swap stage (`u_xform.pass_candidate` to `request_address[2][6]`, 140 ps of clock skew against it), met at TT and FF; -0.077 ns after the ECO stage alone, -0.098 ns with neither | eco-9, flow-20, flow-19 |
-| Hold, routed, sign-off | met at every corner | met at SS (+0.006 ns), -0.003 ns at TT and -0.011 ns at FF in both modes after the flavour swap stage; -0.004, -0.009 and -0.015 ns after the ECO stage alone | eco-9, flow-20 |
+| Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.012 ns, TNS -0.054 ns on main's RTL (the 8x8 transform of xform-2, the decision with `win_valid`, desc-1's cuts, the winner rule registered); -0.055 ns before that rule was registered; -0.035 ns before both branches | repair-12, repair-11 |
+| Core clock, SS, routed, sign-off | 0.952 ns, met | WNS -0.0025 ns on one endpoint (`u_xform` bank to `r2_error`) and -0.010 ns on two outputs (`rec_data[13]`) after the flavour swap stage, met at TT and FF; -0.025 ns on flow-20's database | flow-21, eco-9 |
+| Hold, routed, sign-off | met at every corner | met at SS (+0.011 ns) and TT (+0.003 ns), -0.010 ns at FF on 8 endpoints (`coef_ready` to `u_east.coef_read_pointer`) in both modes | flow-21 |
 | Core clock and hold after the ECO stage's repair (its own extraction, before its route) | met | setup 0.0 ps, hold +10.0 ps on main's tree and look-ahead RTL, from -59.3 ps and -51.3 ps on the first route's extraction, and -20.0 ps and -7.9 ps after its route of every net; setup -0.5 ps, hold +10.0 ps before, and after its route of every net -76.9 ps and -14.5 ps; after the flavour swaps -24.6 ps and -10.7 ps (-1.7 ps with registers swapped too, eco-10) | flow-21, flow-20, eco-9, eco-10 |
 | Core clock, SS, after the tree stages, global route | as above | WNS -0.064 ns, TNS -6.0 ns with the cts-2 tree and look-ahead costing; -0.100 ns and -3.0 ns with free register leaves delayed (cts-1); -0.111 ns and -3.4 ns in cts-2's trial | flow-21, flow-20, cts-2 |
 | Hold after the tree stages, global route | met | -39.1 ps with 14,048 hold buffers in the tree's repair (flow-21); -15.1 ps with 1,765 (flow-20); -14.2 ps with 741 (cts-2) | flow-21, flow-20, cts-2 |
 | Register clock, SS, `func` | 1.904 ns, met | setup met at SS (+0.352 ns on the `clk_reg` group); hold -0.080 ns on `scan_in[15]`, the chain input of `u_regs` | flow-19 |
-| 8x8 pair, longest interval | 192 cycles | 538 (mean 496.0) with the first unit of a CTU costed ahead; 574 (mean 496.4) with look-ahead costing of the others; 585 (mean 528) before it | bench-12, bench-8, flow-19 |
-| 16x16 pair, longest interval | 768 cycles | 2,751 (mean 2,612.6); 2,751 (mean 2,617.3) and 2,818 (mean 2,689.6) before | bench-12, bench-8, flow-19 |
-| 32x32 pair, longest interval | 3,072 cycles | 21,610 (mean 21,180.0); 21,610 (mean 21,133.7) and 21,869 (mean 21,356) before | bench-12, bench-8, flow-19 |
+| 8x8 pair, longest interval | 192 cycles | 460 (mean 454) on main's RTL; 538 (mean 496.0) before the 8x8 transform of xform-2 and the decision with `win_valid`; 574 (mean 496.4) on flow-21's RTL | bench-14, bench-12, flow-21 |
+| 16x16 pair, longest interval | 768 cycles | 2,487 (mean 2,471.5); 2,751 (mean 2,612.6) and 2,751 (mean 2,617.3) before | bench-14, bench-12, flow-21 |
+| 32x32 pair, longest interval | 3,072 cycles | 21,022 (mean 21,015.5); 21,610 (mean 21,180.0) and 21,610 (mean 21,133.7) before | bench-14, bench-12, flow-21 |
 | Testbench, 11 runs against the model | all pass, under 40 s together | all pass, under 40 s together on the cut cases (32.3 s in bench-11, 72.8 s before); all 22 gate-level runs pass on the synthesized and the final netlist with the whole cases | bench-11, flow-19 |
-| Line and branch coverage | 90% each | 99.97% and 99.66% with the first unit of a CTU costed ahead (the load retry of `cmd_neighbor` is not reached); 99.97% and 99.79% before | bench-12, flow-19 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 17 of 20 with the first unit of a CTU costed ahead; 27 of 30 and 18 of 20 with look-ahead costing of the others; 28 of 30 and 18 of 20 before it | bench-12, bench-9, flow-19 |
-| Instances | about 50,000 (locked size bar 150,000) | 209,402 logic cells in the synthesized netlist, buffers and ties aside (209,426 without the first unit of a CTU costed ahead, 209,537 before look-ahead costing); 243,405 placed cells | repair-11, repair-9, flow-19 |
+| Line and branch coverage | 90% each | 99.85% and 99.48% on main's RTL (a second-candidate win meeting a full record queue is reached only by the unit bench); 99.97% and 99.80% on flow-21's RTL | bench-14, flow-21 |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 on main's RTL; 27 of 30 and 18 of 20 on flow-21's | bench-14, flow-21 |
+| Instances | about 50,000 (locked size bar 150,000) | 215,327 logic cells in the synthesized netlist, buffers and ties aside, 47,361 registers (209,402 before the 8x8 transform and desc-1's copies); 250,440 placed cells in flow-21 | repair-12, repair-11, flow-21 |
 | Macros | 22, 19,663 um2 | 22, 19,663 um2 | flow-19 |
-| Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.1% | flow-19 |
+| Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.9% on main's RTL (the floorplan check allows 51 to 53) | repair-12 |
 | Outline | 1.4:1, long side east-west | 412.40 x 294.57 um, 121,480 um2 (the die_area_um2 goal, met), 1.400, fixed since the freeze | flow-19 |
 | Keep-out, north-east corner | 14% of the outline, cells and M1 to M5 | 14.00% | flow-19 |
-| Power, workload run, TT | none set | 185.1 mW (macros 118.2, clock 23.3) | flow-19 |
-| Static IR drop per rail | 2.5% | 1.76% on VDD and 1.81% on VSS from the plan's four feed points | flow-19 |
+| Power, workload run, TT | none set | 198.6 mW (macros 118.3, clock 36.5) | flow-21 |
+| Static IR drop per rail | 2.5% | 1.76% on VDD and 1.82% on VSS from the plan's four feed points | flow-21 |
 | Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | flow-19 |
-| SLVT share | 32% of cells | 1.5% (3,678 of 250,153 cells) | eco-9 |
-| Scan | 16 chains, each in one clock domain, shift through every chain | 15 chains on `clk`, one of 171 flops on `clk_reg`, 171 to 3,089 flops; the shift simulation passes on the final netlist (3,189 cycles) | flow-19 |
-| Clock trees | built, balanced between `clk` and `clk_reg` | mean register arrival 515.3 ps (`clk`) and 581.7 ps (`clk_reg`) at SS; 5 of 861 port registers at SS more than 47.6 ps from the mean (73.7 ps); clock-pin slew at TT 98.9 ps against 60 | flow-19 |
-| Global route | no overflow | 266 congestion entries (cts-2's tree: 359) | flow-20, cts-2 |
-| Detailed route, M2 to M7 | no violation, no open | 0 violations after iteration 8 (60 min, 31.0 GB), and after iteration 9 of the ECO stage's route of every net (72.5 min, 30.7 GB); antenna clean | flow-20 |
-| DRC, LVS | clean | no judged DRC marker on the 252 windows of 1,260 that sign-off draws; LVS by tracing, 0 shorts and 0 opens | flow-19 |
+| SLVT share | 32% of cells | 1.7% (4,178 of 250,440 cells) | flow-21 |
+| Scan | 16 chains, each in one clock domain, shift through every chain | 15 chains on `clk` of 3,085 to 3,090 flops, one of 171 flops on `clk_reg`; the shift simulation passes on the final netlist (3,190 cycles) | flow-21 |
+| Clock trees | built, balanced between `clk` and `clk_reg` | mean register arrival 510.1 ps (`clk`) and 561.7 ps (`clk_reg`) at SS; 47 of 861 port registers at SS more than 47.6 ps from the mean (60.3 ps), 17 at TT, none at FF; clock-pin slew at TT 114.4 ps against 60 at 76 of 46,520 pins | flow-21 |
+| Global route | no overflow | 216 congestion entries | flow-21 |
+| Detailed route, M2 to M7 | no violation, no open | first route 0 violations after iteration 8 (79 min, 31.2 GB); the ECO stage's route of every net one M2 marker at an SRAM after 30 iterations (70 min); sign-off: 0 opens and 0 shorts of 252,516 nets, its rule item not finished | flow-21 |
+| DRC, LVS | clean | 9 judged markers of V1.S.2 on the whole die (the 172,317 markers of the 17 rules that stock blocks break too are not judged); LVS by tracing, 0 shorts and 0 opens | flow-21 |
 | RTL freeze | declared, coverage in CI | RTL of 57dd776 (freeze-1); changed after it for the clock-gate enables and the unit count (bench-7) and for the coefficient stream's queue (flow-12) | freeze-1, bench-7, flow-12 |
 | No shape on M8, M9 or their vias | none | the stack has no such layers | flow-19 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all eight written by `make handoff` on flow-20's database in 20 min; not read back into a chip-level run | handoff-1 |
-| `make signoff` from a clean checkout | runs end to end | ran end to end in one make, 4 h 43 min (ECO stage off, flow-19); with the ECO stage, 4 h 29 min to GDS, then stopped as sign-off began (flow-20) | flow-19, flow-20 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make handoff` (13 min on flow-21's database); with derated models, early models for hold, `pg_pin` groups and the keep-out open in the abstract, they pass `check_views.py` (182 items); the views before that fail 136 items | views-2, views-1, handoff-2 |
+| `make signoff` from a clean checkout | runs end to end | to GDS in one make from an empty build folder in 5 h 44 min, then stopped as sign-off began; the same make in the next session rebuilt nothing and ran sign-off in 2 h 17 min (flow-21); end to end in one make in 4 h 43 min with the ECO stage off (flow-19) | flow-21, flow-19 |
 
 ## What is open
 
-- Setup at SS misses by 24.6 ps on two endpoints after the flavour swap
-  stage (eco-9, sign-off's timing), `u_xform.pass_candidate` and
-  `pass_plane` to `request_address`: every cell on them is SL already, and
-  their gated launch clock arrives 140 ps after the capture clock. The ECO
-  repair reaches -0.5 ps, but its route of every net gives -76.9 ps
-  (flow-20), and a route of its changed nets alone did not converge
-  (eco-8: 28,386 markers after two passes).
-- Hold misses by 2.9 ps at TT and 10.7 ps at FF, in both modes, after
-  the flavour swap stage (eco-9): scan shift paths
-  with no cell between a register's `QN` and the next `SI`, and `cw_data`
-  registers into the coefficient SRAMs. It is met at SS.
-- Electrical: 216 pins over the slew limit at SS, 27 at TT and 28 at FF,
-  none over capacitance (eco-9, as flow-20). The worst are the scan enable
-  pins of the copies of two clock gates (524 ps at SS): each of those nets
-  has 25 loads over 66 x 74 um behind one `BUFx12f` that the ECO stage's
-  repair inserted, and a flavour swap cannot mend it. 14 input ports
-  meet logic with no buffer.
-- Clocks: clock-pin slew at TT reaches 98.9 ps against 60 at 1,239 of
-  46,502 pins; five port registers at SS, two at TT and one at FF sit more
-  than 47.6 ps from the mean arrival (flow-19). The tree stage now gives
-  the gates `ICGx8DC` and the free leaves `BUFx8` (cts-2): with placement
-  parasitics one clock pin is over 60 ps against 1,351, for 2.6% more cell
-  area and 10 ps less setup at the global route; not routed. One register
-  on a `clk_reg` tree net, 69 um from its driver, stays at 81 ps.
-- The ECO stage's route of every net ended with no violation after
-  iteration 9 in 72.5 minutes (flow-20).
-- The rtl check fails on names that synthesis changes. Synthesis that
-  keeps every register passes it (synth-1), but its 1.7% more area fills
-  53.0% of the frozen outline, outside the plan's 52% by more than the
-  floorplan check's point, so it is not in main.
-- The transform path still takes about 410 cycles of an 8x8 unit against
-  the 100 that the budget leaves it: sixteen passes on one engine of 16
-  multipliers need 256 cycles alone. Costing takes 86 cycles of the
-  chain against the plan's 60 when part of the unit was costed ahead
-  (three passes), because the lanes' pipelines grew to meet the clock. The
-  first unit of a CTU is now costed ahead like the others and takes 52
-  cycles of costing (122 before, bench-10). The longest 8x8 interval, 538
-  cycles, follows units won by the second candidate, whose decision
-  `cmd_xform` pushes only after copying that candidate's samples into the
-  CTU buffer, 42 cycles after `win_valid`. A 32x32 unit takes four feed
-  passes.
-  An engine of 32 multipliers (xform-1, not in main) took the 16x16 and
-  32x32 pairs to 2,193 and 14,057 cycles, but left the 8x8 pair at 587,
-  grew the design to 225,400 logic cells (54.4% of the frozen outline)
-  and missed the clock by 219.5 ps after placement. Readout and
-  reconstruction beside the passes, with a new pass order for units of up
-  to 64 samples (xform-2, branch `xform8`, not in main), took an 8x8 unit's
-  transform from 399 to 356 cycles in the unit bench and the workload's
-  pair8 from 574 to 531 on the RTL before the first unit of a CTU was
-  costed ahead; merged with main's RTL it reads pair8 495, for 4,559
-  more cells than main, but -176.0 ps after placement and repair.
+- Sign-off of main's RTL: repair-12's RTL has been placed and repaired
+  only. flow-21's sign-off is of the older RTL.
+- Setup and hold after the route (flow-21): setup -2.5 ps at SS on one
+  endpoint and -10.3 ps on two outputs, hold -10.1 ps at FF on eight
+  endpoints behind `coef_ready`. The closing ECO stage (`make close`)
+  repairs them with buffers, and its trial on flow-21 (eco-11) mended
+  hold to +10.0 ps and buffered the 14 inputs before its route; the route
+  of the changed nets alone stopped three times on a scan pin of an
+  unchanged register without an access point, each beside a new buffer.
+- Electrical: 234 slew pins at SS, 28 at TT and 26 at FF, 14 inputs with
+  no buffer (flow-21).
+- Clocks: port skew at SS 60.3 ps against 47.6 (47 of 861 port
+  registers) and 49.2 ps at TT; clock-pin slew at TT 114.4 ps against 60
+  at 76 pins (flow-21).
+- DRC: 9 markers of V1.S.2 (corner-to-corner spacing of two V1 cuts with
+  M2 end-caps), which the router does not model; no repair is written.
+- Routing: flow-21's rule item was not run to its end (see the status).
+- The rtl check fails on registers that synthesis merges, packs or
+  replaces by constants. A synthesis that keeps every register passes it
+  on a synthesized netlist (synth-2, branch `rtl-synth`), for 1.7% more
+  area, which would take the frozen outline past the floorplan check's
+  53%; it is not in main.
+- Throughput: 460 / 2,487 / 21,022 cycles against 192 / 768 / 3,072
+  (bench-14). An 8x8 unit's transform path takes about 356 cycles on one
+  engine of 16 multipliers, whose sixteen passes alone need 256; costing
+  takes 86 cycles of the chain with part of the unit costed ahead (52 for
+  the first unit of a CTU). An engine of 32 multipliers (xform-1, not in
+  main) took the 16x16 and 32x32 pairs to 2,193 and 14,057 cycles, for
+  16,000 more cells and -219.5 ps after placement.
+- Size: 215,327 logic cells against the locked bar of 150,000 and the
+  plan's 50,000. The lanes' extra stages, ring copies and select copies,
+  added to meet the clock, keep lane 0 at about 66,000 cells.
 - flow-21's tree stage inserted 14,048 hold buffers in two rounds against
-  1,765 in flow-20 and 741 in cts-2's trial; the cause was not found.
-- The design is about 4.2 times the planned instance count. The lanes'
-  extra stages, ring copies and select copies, added to meet the clock,
-  keep lane 0 at about 66,000 cells; lanes 1 and 2 are built for their
-  candidates only.
-- DRC ran on 252 of the die's 1,260 windows, as sign-off draws them.
+  1,765 in flow-20. Before the repair both had about 6,500 endpoints
+  missing hold by up to 104 ps (the worst the AXI inputs into `u_regs`,
+  whose gated leaf reaches its clock 92 ps after the inputs' reference
+  register); why the rounds differ was not found.
 
 ## Repository
 
@@ -164,7 +142,7 @@ pytest.
 
 The test command is `bash .ci/run`, which runs `make ci`: the model's
 self-checks, the four-state reset simulation, the scan check on its good
-and bad cases, the testbench, its mutants and its coverage through
+and bad cases, the view check's bad cases, the testbench, its mutants and its coverage through
 `signoff`, the flow
 through placement, the floorplan and scan check with its bad inputs, and
 `signoff run --early` on the placed database.
@@ -188,7 +166,11 @@ legalization of the new cells and a whole global route with the wires
 taken off; then, in a session of its own, every net is routed again on
 its guide, and the result is extracted and reported; on in main since
 flow-18, off in flow-16 and flow-19, which passed the routed database on),
-`eco-swap` (setup and hold repair on the ECO stage's extraction by
+`close` (the closing ECO: the ECO stage's scripts once more on its
+routed database with the `closing eco` settings, a buffer at each input
+that reaches logic unbuffered, repair_design without the scan_en tree,
+hold repair, new cells a site from their neighbours, and a route of the
+changed nets alone), `eco-swap` (setup and hold repair on the closing ECO's extraction by
 changing cells to a faster or slower flavour of the same cell, which
 keeps every wire; it checks that nothing else changed), `final` (views
 and the merged GDS), `handoff` (the views for the chip in
@@ -196,7 +178,11 @@ and the merged GDS), `handoff` (the views for the chip in
 SPEF, the `func` and `shift` constraints with every port budget written
 as a number, and Liberty timing models at SS and FF, each corner in a
 session of its own so that the fast model cannot take the slow corner's
-clock arrivals). `make signoff` rebuilds all of them and runs the project's own
+clock arrivals, with the block's derated arcs (the chip sets a derate of
+1.0 on the block), early models for `read_liberty -min`, `pg_pin` groups
+and the corner's operating conditions; `make check-views` reads them back
+against the final database, `make check-views-cases` shows that its bad
+cases fail, and `doc/integration.rst` gives the conventions). `make signoff` rebuilds all of them and runs the project's own
 checks (scan shift simulation on the final netlist, four-state simulation,
 floorplan, grid share and SLVT share) beside every check of
 `signoff run signoff/blackbuck_cmd.toml`, which reads the build folder
