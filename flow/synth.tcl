@@ -34,14 +34,57 @@ yosys read_slang --top $top {*}$includes {*}$files
 yosys hierarchy -check -top $top
 
 # generic synthesis
-yosys synth -flatten -top $top -noabc
+# synth's own steps, written out so that every RTL register stays a flop of its own under its RTL
+# name and bit, which the rtl check pairs with the RTL's. with synth's stock steps 2,154 RTL
+# registers had no partner, and each left the registers that it feeds unproved (synth-2, trial s0).
+# -keepdc keeps a register that loads the same value as another, or a constant, because from free
+# start states the RTL copies differ: without it 863 RTL registers had no partner (trial s2), and
+# it costs 1,423 flops and 830 um2 (trial s3)
+yosys proc
+yosys check
+yosys flatten
+yosys opt_expr -keepdc
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff -keepdc
+
+# no fsm, which recoded u_ctrl.state and u_xform.state
+yosys opt -keepdc
+yosys wreduce -keepdc
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt -keepdc
+
+# memories without opt_mem, memory_dff and widening. with these and without fsm, 1,295 of the
+# registers without a partner in trial s0 found one (trial s2). opt_mem drops the constant bit lanes
+# of an array and renumbers the rest (u_xform.staged_word), memory_dff takes read registers into the
+# memory, which memory_map builds again under new names (u_east.record), and memory_share packs
+# words together (u_neighbor.top_cb, 64 words of 10 bits into 2 of 320)
+yosys opt_mem_priority
+yosys opt_mem_feedback
+yosys memory_bmux2rom
+yosys opt_clean
+yosys memory_share -nowiden
+yosys opt_mem_widen
+yosys opt_clean
+yosys memory_collect
+yosys opt_clean
+
+yosys opt -fast -full -keepdc
+yosys memory_map
+yosys opt -full -keepdc
+yosys techmap
+yosys opt -fast -keepdc
 yosys opt_clean -purge
 
 # clock gates ahead of flop mapping
 # the synchronous reset is first moved under the enable, so that each gate opens during reset
 yosys dfflegalize -cell {$_SDFFCE_PP0P_} x -cell {$_SDFFCE_PP1P_} x -cell {$_DFFE_PP_} x -cell {$_DFF_P_} x
 yosys dfflegalize -cell {$_DFFE_PP_} x -cell {$_DFF_P_} x
-yosys opt_merge
+# twins stay apart here too
+yosys opt_merge -keepdc
 yosys opt_clean
 # registers marked ungated in the RTL keep their enable as a multiplexer, because it arrives
 # too late for a gate, whose clock pin sits about 180 ps ahead of the flops in the tree
