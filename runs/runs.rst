@@ -72,6 +72,7 @@ bench-11   0a96d0a  testbench, mutants, coverage      n/a       n/a       n/a   
 bench-12   ed5af8f  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 xform-2    8cabaaa  placed, repaired; bench groups    -0.176    -2.35     not run    not run   not run  n/a
 flow-21    af4d91a  GDS; sign-off not run             -0.003    n/a       +0.002     216       1        61,428
+synth-2    f6563c8  synthesis trials, rtl check       n/a       n/a       n/a        n/a       n/a      n/a
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
