@@ -35,6 +35,7 @@ s3     s2 and ``-keepdc`` on every pass, ``opt_merge``   214,275  48,004  50,861
 s4     s3, but the ``opt_merge`` ahead of the clock      211,327  46,749  50,310.0    not run
        gates without ``-keepdc``
 s5     s3, but ``opt_expr`` without ``-keepdc``          214,460  48,004  50,869.9    not run
+s6     s3 and ``opt_mem``                                214,153  47,894  50,809.4    stopped (SIGTERM)   519 s
 =====  ================================================  =======  ======  ==========  ==================  ======
 
 Cells, flops and area are those of ``reports/synth_stat.txt``, macros
@@ -122,6 +123,12 @@ Area (um2)             50,011.3    50,861.7    +850.3 (+1.7%)
 
 ``flow/synth.tcl`` now holds s3's steps with their reasons, and a
 synthesis from it (``build/s3c``) gives a netlist identical to s3's.
+
+s6 puts ``opt_mem`` back into s3's steps. With ``-keepdc`` it drops 110
+flops and 52.3 um2 that s3 keeps, which would leave 798.1 um2 (+1.6%)
+over main's synthesis, but its check was stopped by a SIGTERM after 519 s
+while another run held 30 GB, so whether its registers still pair is not
+known, and s3 stays.
 
 Not run
 -------
