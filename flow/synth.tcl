@@ -59,7 +59,8 @@ yosys opt -keepdc
 
 # memories without opt_mem, memory_dff and widening. with these and without fsm, 1,295 of the
 # registers without a partner in trial s0 found one (trial s2). opt_mem drops the constant bit lanes
-# of an array and renumbers the rest (u_xform.staged_word), memory_dff takes read registers into the
+# of an array and renumbers the rest, so that 262 next states and 11 outputs differed even with
+# -keepdc (u_xform.staged_word, trial s6). memory_dff takes read registers into the
 # memory, which memory_map builds again under new names (u_east.record), and memory_share packs
 # words together (u_neighbor.top_cb, 64 words of 10 bits into 2 of 320)
 yosys opt_mem_priority

@@ -35,7 +35,7 @@ s3     s2 and ``-keepdc`` on every pass, ``opt_merge``   214,275  48,004  50,861
 s4     s3, but the ``opt_merge`` ahead of the clock      211,327  46,749  50,310.0    not run
        gates without ``-keepdc``
 s5     s3, but ``opt_expr`` without ``-keepdc``          214,460  48,004  50,869.9    not run
-s6     s3 and ``opt_mem``                                214,153  47,894  50,809.4    stopped (SIGTERM)   519 s
+s6     s3 and ``opt_mem``                                214,153  47,894  50,809.4    4 of 6              862 s
 =====  ================================================  =======  ======  ==========  ==================  ======
 
 Cells, flops and area are those of ``reports/synth_stat.txt``, macros
@@ -52,6 +52,7 @@ s0     17 of 239            9,313 of 46,012              306 of 2,034         2,
 s2     0 of 239             7,826 of 47,296              306 of 2,034         863
 s2r    0 of 239             8,056 of 47,289              306 of 2,034         892
 s3     0 of 239             0 of 48,007 (3 on random)    0 of 2,034           0
+s6     11 of 239            262 of 48,524                0 of 2,034           0
 =====  ===================  ===========================  ===================  =======================
 
 Causes
@@ -125,10 +126,14 @@ Area (um2)             50,011.3    50,861.7    +850.3 (+1.7%)
 synthesis from it (``build/s3c``) gives a netlist identical to s3's.
 
 s6 puts ``opt_mem`` back into s3's steps. With ``-keepdc`` it drops 110
-flops and 52.3 um2 that s3 keeps, which would leave 798.1 um2 (+1.6%)
-over main's synthesis, but its check was stopped by a SIGTERM after 519 s
-while another run held 30 GB, so whether its registers still pair is not
-known, and s3 stays.
+flops and 52.3 um2 that s3 keeps, and every RTL register finds a partner
+by name, but some partners hold another RTL bit: ``coef_info[10:0]`` and
+262 next states differ
+(``u_xform.staged_word``, ``feed_pending_data``, ``u_east.coef_entry``
+and ``record``, ``d_high`` of lane 1, ``f_step``), and 402 points are
+undecided. So ``opt_mem`` stays out, and s3 is the smallest of the
+trials that passes. s6's first check was stopped by a SIGTERM after 519
+s while another run held 30 GB, and it ran again.
 
 Not run
 -------
