@@ -123,7 +123,8 @@ Area (um2)             50,011.3    50,861.7    +850.3 (+1.7%)
 =====================  ==========  ==========  ===============
 
 ``flow/synth.tcl`` now holds s3's steps with their reasons, and a
-synthesis from it (``build/s3c``) gives a netlist identical to s3's.
+synthesis from it gives a netlist identical to s3's (``build/s3c``, and
+``build/s3d`` from the script as committed with this record).
 
 s6 puts ``opt_mem`` back into s3's steps. With ``-keepdc`` it drops 110
 flops and 52.3 um2 that s3 keeps, and every RTL register finds a partner
