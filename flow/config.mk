@@ -179,14 +179,18 @@ export RCX_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # setup at -2.5 ps (1 endpoint) and -10.3 ps on two output ports, hold at FF -10.1 ps on 8
 # endpoints, slew over at 234 pins at SS and 14 unbuffered inputs. A route of the changed nets
 # alone after a repair of 4,583 instances did not converge (eco-8); the closing repair is meant
-# to be small. The settings are the ECO stage's (ECO_*) under the prefix CLOSE_
+# to be small. The settings are the ECO stage's (ECO_*) under the prefix CLOSE_. The stage is a
+# pass-through (with its extraction) since eco-11, whose route of the changed nets alone stopped
+# on scan pins of unchanged registers without an access point: its repair ran with 1000 hold
+# iterations, repair_design and the input buffers on (1, 1), and the ECO stage now buffers the
+# inputs before its route of every net
 export CLOSE_HOLD_MARGIN_PS = 10
-export CLOSE_HOLD_ITERATIONS = 1000
+export CLOSE_HOLD_ITERATIONS = 0
 # setup repair stopped with GRT-0703 under the incremental global route (eco-1, eco-2), so the
 # setup misses are left to the flavour swap stage that follows
 export CLOSE_SETUP_ITERATIONS = 0
 export CLOSE_HOLD_ROUNDS = 2
-export CLOSE_REPAIR_DESIGN = 1
+export CLOSE_REPAIR_DESIGN = 0
 export CLOSE_SLEW_MARGIN_PCT = 10
 # the route of the changed nets alone stopped on scan enable pins of unchanged registers once
 # repair_design had rebuilt the scan_en tree (eco-11), so the closing repair leaves that tree
@@ -196,7 +200,7 @@ export CLOSE_REPAIR_SCAN_EN = 0
 export CLOSE_NEW_CELL_PADDING = 1
 # the outputs have their buffers from the ECO stage
 export CLOSE_BUFFER_PORTS = 0
-export CLOSE_BUFFER_INPUTS = 1
+export CLOSE_BUFFER_INPUTS = 0
 export CLOSE_INPUTS_UNBUFFERED = clk clk_reg scan_en
 export CLOSE_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export CLOSE_STOP_BEFORE_ROUTE = 0

@@ -52,3 +52,27 @@ cells keep one site from their neighbours at their legalization
 repair gave the same figures (14 inputs buffered, 302 buffers on 219
 nets, 17 cells resized, 438 hold buffers, hold +10.0 ps, 1,005 cells
 new or changed, 1,909 nets left without wires for the route).
+
+The route stopped on the first try's first pin,
+``g_lane[0].u_lane.g_cross.u_cross.shift_mask[0][8]/SE``, in its first
+attempt's iteration 0 (19:42), so neither change removes the cause. The
+run was stopped there, for the memory that the next flow's tree stage
+needed.
+
+Result
+------
+
+The closing repair itself works on the routed database and mends hold
+and the unbuffered inputs, but a route of its changed nets alone does
+not finish on this design: the pins without an access point are scan
+pins of registers that the repair did not change. Which shapes take
+their access points away was not found. The ``closing eco`` group is
+therefore set to pass the ECO stage's database on (hold iterations,
+repair_design and input buffers off, commit after 16d7155), and the ECO
+stage, which routes every net again, now buffers the unbuffered inputs
+itself (``ECO_BUFFER_INPUTS``). Setup was not repaired, the swap and
+final stages did not run, and nothing was signed off.
+
+The committed settings were then run once on the same input: the stage
+passed the database on, with its extraction, in 8 minutes
+(``11_close.odb`` and ``11_close.spef``).
