@@ -33,7 +33,7 @@ gives pair8 460, pair16 2,487 and pair32 21,022 cycles (bench-14, from
 574, 2,751 and 21,610 on flow-21's RTL); it has not been routed. A closing
 ECO stage after the ECO stage repairs the last misses and routes only the
 changed nets; its trial on flow-21 (eco-11) stopped on pins without an
-access point. The hand-off views pass the project's read-back check
+access point, so the stage passes the database on for now. The hand-off views pass the project's read-back check
 (views-2).
 
 Runs are described in `runs/`, one record each, with the commit they ran
@@ -84,8 +84,10 @@ on. The targets that a later run replaced are kept in the records.
   endpoints behind `coef_ready`. The closing ECO stage (`make close`)
   repairs them with buffers, and its trial on flow-21 (eco-11) mended
   hold to +10.0 ps and buffered the 14 inputs before its route; the route
-  of the changed nets alone stopped three times on a scan pin of an
-  unchanged register without an access point, each beside a new buffer.
+  of the changed nets alone stopped on scan pins of unchanged registers
+  without an access point, also with the new cells padded, so the stage
+  is set to pass the database on. The ECO stage now buffers the inputs
+  before its route of every net.
 - Electrical: 234 slew pins at SS, 28 at TT and 26 at FF, 14 inputs with
   no buffer (flow-21).
 - Clocks: port skew at SS 60.3 ps against 47.6 (47 of 861 port
