@@ -81,6 +81,7 @@ synth-2    f6563c8  synthesis trials, rtl check       n/a       n/a       n/a   
 repair-12  cff3cc7  merged branches, repaired         -0.012    -0.054    not run    not run   not run  57,938
 bench-14   cff3cc7  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 eco-11     16d7155  closing ECO on flow-21            -0.003    n/a       +0.010     n/a       stopped  n/a
+flow-22    cff3cc7  tree stages, global route         -0.107    -13.39    -0.033     691       not run  61,931
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -208,4 +209,6 @@ rule was registered (cff3cc7), whose figures the row gives. bench-14 runs
 the five bench groups on cff3cc7. eco-11 runs the closing ECO on flow-21's
 database after its flavour swaps; its slack is the repair's on its own
 extraction before the route, and its route stopped on pins without an
-access point.
+access point. flow-22 continues
+repair-12's build folder through the tree stages and the global route;
+its slack is the global route's.

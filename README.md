@@ -30,7 +30,9 @@ Main's RTL has moved on since: the first unit of a CTU costed ahead, the
 second-candidate win's decision sent with `win_valid`, and the cut paths
 of desc-1. It places and repairs to WNS -12.4 ps at SS (repair-12) and
 gives pair8 460, pair16 2,487 and pair32 21,022 cycles (bench-14, from
-574, 2,751 and 21,610 on flow-21's RTL); it has not been routed. A closing
+574, 2,751 and 21,610 on flow-21's RTL). flow-22 took it through the
+tree stages (setup -10.3 ps, hold +2.6 ps) to the global route (setup
+-107.0 ps, hold -33.2 ps, 691 congestion entries); it has not been routed. A closing
 ECO stage after the ECO stage repairs the last misses and routes only the
 changed nets; its trial on flow-21 (eco-11) stopped on pins without an
 access point, so the stage passes the database on for now. The hand-off views pass the project's read-back check
