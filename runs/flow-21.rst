@@ -98,7 +98,10 @@ parasitics, sdc, constrained, exceptions. The misses:
 - ``drc``: 9 markers of V1.S.2 (corner-to-corner spacing of two V1 cuts
   with M2 end-caps, 23 nm), a rule that the detailed router does not
   model; the 172,317 markers in the 17 rules that stock blocks break too
-  are not judged.
+  are not judged. A search of the final database for the cells under
+  each marker (0.2 um around it) finds an ``ICGx8DC`` clock gate copy
+  under every one, the gate cell that the tree stage uses since cts-2,
+  and two or three such gates side by side under five of them.
 - ``slack``: setup at SS -2.5 ps on one endpoint (``u_xform`` bank to
   ``r2_error``), output setup at SS -10.3 ps (``rec_data[13]``, 2 ports),
   hold at FF -10.1 ps on 8 endpoints (``coef_ready`` to

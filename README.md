@@ -96,7 +96,9 @@ on. The targets that a later run replaced are kept in the records.
   registers) and 49.2 ps at TT; clock-pin slew at TT 114.4 ps against 60
   at 76 pins (flow-21).
 - DRC: 9 markers of V1.S.2 (corner-to-corner spacing of two V1 cuts with
-  M2 end-caps), which the router does not model; no repair is written.
+  M2 end-caps), which the router does not model; each lies on an
+  `ICGx8DC` clock gate copy, the tree stage's gate cell since cts-2, often
+  where two or three abut. No repair is written.
 - Routing: flow-21's rule item was not run to its end (see the status).
 - The rtl check fails on registers that synthesis merges, packs or
   replaces by constants. A synthesis that keeps every register passes it
