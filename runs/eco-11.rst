@@ -65,8 +65,13 @@ Result
 The closing repair itself works on the routed database and mends hold
 and the unbuffered inputs, but a route of its changed nets alone does
 not finish on this design: the pins without an access point are scan
-pins of registers that the repair did not change. Which shapes take
-their access points away was not found. The ``closing eco`` group is
+pins of registers that the repair did not change. For two of them
+(``u_satd.late[0][32]`` and ``u_quant.s3_rate[1][0]``), the repair run
+once more on the same input with the second try's settings
+(``11_probe_repaired.odb``) leaves the register, its place, its
+neighbours in the row (fill aside) and the names of its SE and SI nets as
+they were before the repair, so the cause lies outside the pin's own
+row; which shapes take the access points away was not found. The ``closing eco`` group is
 therefore set to pass the ECO stage's database on (hold iterations,
 repair_design and input buffers off, commit after 16d7155), and the ECO
 stage, which routes every net again, now buffers the unbuffered inputs
