@@ -16,13 +16,14 @@ CONFIG := flow/config.mk
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 CHECK_CASES := $(wildcard tests/cases/floorplan_bad/*.def)
 SOURCE_CASES := $(wildcard tests/cases/sources_bad/*.toml)
+LISTED_CASES := $(wildcard tests/cases/listed_bad/*.tsv)
 
 export TMPDIR := /tmp
 export PYTHONDONTWRITEBYTECODE := 1
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all platform synth floorplan macros pins pdn place repair cts grt route eco close eco-swap final handoff check-views check-views-chip check-views-cases check-floorplan check-floorplan-bad \
-	ir-estimate scan scan-cases signoff check-final signoff-full signoff-validate signoff-bench signoff-early model-check xprop clock-pin-slew ci clean FORCE
+	ir-estimate listed-misses scan scan-cases signoff check-final signoff-full signoff-validate signoff-bench signoff-early model-check xprop clock-pin-slew ci clean FORCE
 
 all: place
 
@@ -76,10 +77,9 @@ pins: $(FLOW)/4_pins.odb
 
 # power grid
 $(FLOW)/pdn.sum: $(FLOW)/4_pins.odb FORCE
-	$(STAMP) flow/pdn.tcl flow/common.tcl scripts/ir_estimate.py $(FLOW)/4_pins.odb section:$(CONFIG):power\ grid
+	$(STAMP) flow/pdn.tcl flow/common.tcl $(FLOW)/4_pins.odb section:$(CONFIG):power\ grid
 
 $(FLOW)/5_pdn.odb: $(FLOW)/pdn.sum
-	$(PYTHON) scripts/ir_estimate.py | tee $(LOGS)/5_ir_estimate.log
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/5_pdn.log
 
 pdn: $(FLOW)/5_pdn.odb
@@ -347,8 +347,19 @@ check-final: $(FLOW)/final.odb
 signoff-full: $(FLOW)/final.gds
 	signoff run signoff/blackbuck_cmd.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS)
 
-ir-estimate:
+ir-estimate: $(FLOW)/2_floorplan.odb
 	$(PYTHON) scripts/ir_estimate.py
+
+# checks that fail today, each with the line that its failure must print and its reason
+listed-misses: $(FLOW)/2_floorplan.odb
+	$(PYTHON) scripts/listed_misses.py tests/listed_misses.tsv
+	test -n "$(LISTED_CASES)"
+	for case in $(LISTED_CASES); do \
+	  if $(PYTHON) scripts/listed_misses.py $$case > $(LOGS)/listed_$$(basename $$case .tsv).log 2>&1; then \
+	    echo "the list check passed the bad list $$case"; exit 1; \
+	  fi; \
+	  grep "^FAIL: " $(LOGS)/listed_$$(basename $$case .tsv).log | tail -n 1; \
+	done
 
 # sign-off
 signoff-validate:
@@ -381,6 +392,7 @@ ci:
 	$(MAKE) -j2 signoff-bench place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+	$(MAKE) listed-misses
 	$(MAKE) signoff-early
 
 clean:

@@ -51,9 +51,10 @@ export PIN_LAYER_SOUTH = M5
 
 # power grid
 export SUPPLY_VOLTS = 0.63
-export RAIL_CURRENT_MA = 104
+# the rail current comes from the workload's power in the last recorded sign-off, taken at TT
+export POWER_RECORD = runs/signoff.csv
+export POWER_VOLTS = 0.7
 export IR_LIMIT_PCT = 2.5
-export FEED_SPACING = 105
 export RAIL_WIDTH = 0.018
 export RAIL_PITCH = 0.54
 export M7_WIDTH = 0.544

@@ -44,8 +44,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# feed points on every M7 strap at its north and south ends and at even steps between them,
-# at most FEED_SPACING apart
+# feed points: the chip's M7 meets every M7 strap only at its north and south ends
 set handle [open $flow/reports/power_sources.toml w]
 puts $handle "\[power.sources\]"
 foreach net {VDD VSS} {
@@ -55,10 +54,7 @@ foreach net {VDD VSS} {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
       set x [microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
       set inset [expr {[$wire getDX] / 2}]
-      set steps [expr {int(ceil([microns [$wire getDY]] / $::env(FEED_SPACING)))}]
-      for {set step 0} {$step <= $steps} {incr step} {
-        set y [expr {[$wire yMin] + [$wire getDY] * $step / double($steps)}]
-        set y [expr {min(max($y, [$wire yMin] + $inset), [$wire yMax] - $inset)}]
+      foreach y [list [expr {[$wire yMin] + $inset}] [expr {[$wire yMax] - $inset}]] {
         lappend points [format {["M7", %.3f, %.3f]} $x [microns $y]]
       }
     }

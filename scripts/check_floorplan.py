@@ -13,7 +13,6 @@ from ir_estimate import settings  # noqa: E402
 WEST = ("luma_", "orig_", "desc_")
 EAST = ("coef_", "rec_", "dec_")
 # the plan's longest stretch of M7 strap between two feed points
-FEED_SPACING_MAX = 105.0
 SOUTH = ("s_axi_", "clk", "rst_n", "reg_rst_n", "scan_")
 PHYSICAL = ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER", "CORE_TIEHIGH_PHYSICAL")
 
@@ -356,9 +355,9 @@ def check_sources(block, micron, sources):
             ys = sorted(points.get(x, []))
             if not ys or abs(ys[0] - low) > 0.01 or abs(ys[-1] - high) > 0.01:
                 problems.append(f"{name}: strap at x {x} is not fed at both ends")
-            elif max(b - a for a, b in zip(ys, ys[1:] + [ys[-1]])) > FEED_SPACING_MAX:
-                problems.append(f"{name}: strap at x {x} has feed points more than {FEED_SPACING_MAX:g} um apart")
-    detail = f"sign-off feeds every M7 strap at both ends and at most {FEED_SPACING_MAX:g} um apart"
+            elif len(ys) != 2:
+                problems.append(f"{name}: strap at x {x} has {len(ys) - 2} feed points between its ends")
+    detail = "sign-off feeds every M7 strap at its north and south ends only"
     check("sources", not problems, detail + (": " + "; ".join(problems[:3]) + (f" and {len(problems) - 3} more" if len(problems) > 3 else "") if problems else ""))
 
 

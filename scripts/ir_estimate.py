@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import csv
 import json
 import math
 import os
@@ -18,6 +19,9 @@ def settings(path="flow/config.mk"):
     return values
 
 
+FAILED = 3
+
+
 def sheet_resistances(platform):
     # the kit gives ohms per micron at each layer's minimum width
     tech = (platform / "lef" / "asap7_tech_7m.lef").read_text()
@@ -31,6 +35,14 @@ def tracks_blocked(width, spacing, pitch, wire):
     return math.ceil((width + 2 * spacing + wire) / pitch)
 
 
+def recorded_power(path):
+    # the workload's power from the last sign-off that recorded its figures
+    rows = [row for row in csv.DictReader(Path(path).open()) if row["figure"] == "power_mw"]
+    if len(rows) != 1:
+        raise SystemExit(f"{path} holds {len(rows)} power_mw figures, expected one")
+    return float(rows[0]["value"])
+
+
 def main():
     config = settings()
     platform = Path(config["PLATFORM_DIR"])
@@ -38,7 +50,8 @@ def main():
     left, bottom, right, top = floorplan["core"]
     width = right - left
     height = top - bottom
-    current = float(config["RAIL_CURRENT_MA"]) / 1000
+    power = recorded_power(config["POWER_RECORD"])
+    current = power / 1000 / float(config["POWER_VOLTS"])
     volts = float(config["SUPPLY_VOLTS"])
     limit = float(config["IR_LIMIT_PCT"])
     sheet = sheet_resistances(platform)
@@ -50,6 +63,7 @@ def main():
     def drop(layers):
         return current * height / (8 * width * sum(conductance[layer] for layer in layers))
 
+    print(f"{power:.1f} mW in {config['POWER_RECORD']} at {config['POWER_VOLTS']} V")
     print(f"core {width:.1f} x {height:.1f} um, {current * 1000:.0f} mA per rail, fed at the north and south ends")
     print(f"{'layers':<10}{'mV':>8}{'%':>8}")
     for layers in (["M7"], ["M7", "M5"]):
@@ -65,6 +79,13 @@ def main():
         shares[layer] = 2 * tracks_blocked(strap_width, spacing, track, wire) * track / pitch
         print(f"{layer}: at most {100 * shares[layer]:.1f}% of the tracks")
 
+    # the best that any grid can do: M7 straps of this width at the pitch that fills the track
+    # share, and all of M5, half of it for each net
+    m7_width = float(config["M7_WIDTH"])
+    m7_pitch = 2 * tracks_blocked(m7_width, 0.072, 0.064, 0.032) * 0.064 / float(config["M7_SHARE_MAX"])
+    best = current * height / (8 * width * (m7_width / m7_pitch / sheet["M7"] + 0.5 / sheet["M5"]))
+    print(f"all of M5, and M7 at its {100 * float(config['M7_SHARE_MAX']):.0f}% share: {best * 1000:.1f} mV, {100 * best / volts:.2f}%")
+
     failed = []
     total = drop(["M7", "M5"])
     if 100 * total / volts >= limit:
@@ -76,7 +97,7 @@ def main():
         print(f"FAIL: {message}")
     if not failed:
         print("PASS: edge-fed drop and track shares within their limits")
-    return 1 if failed else 0
+    return FAILED if failed else 0
 
 
 if __name__ == "__main__":

@@ -111,11 +111,11 @@ name = "fakeram_256x128"
 [power]
 workload = "test=workload"
 
-# supply reaches every M7 strap at its north and south ends and at two points between, 98 um apart,
-# as the power grid stage lists them
+# the chip's M7 meets every M7 strap at its north and south ends only, as the power grid stage
+# lists them (reports/power_sources.toml)
 [power.sources]
-VDD = [["M7", 409.088, 0.272], ["M7", 409.088, 98.190], ["M7", 409.088, 196.380], ["M7", 409.088, 294.298], ["M7", 402.688, 0.272], ["M7", 402.688, 98.190], ["M7", 402.688, 196.380], ["M7", 402.688, 294.298], ["M7", 396.288, 0.272], ["M7", 396.288, 98.190], ["M7", 396.288, 196.380], ["M7", 396.288, 294.298], ["M7", 389.888, 0.272], ["M7", 389.888, 98.190], ["M7", 389.888, 196.380], ["M7", 389.888, 294.298], ["M7", 383.488, 0.272], ["M7", 383.488, 98.190], ["M7", 383.488, 196.380], ["M7", 383.488, 294.298], ["M7", 377.088, 0.272], ["M7", 377.088, 98.190], ["M7", 377.088, 196.380], ["M7", 377.088, 294.298], ["M7", 370.688, 0.272], ["M7", 370.688, 98.190], ["M7", 370.688, 196.380], ["M7", 370.688, 294.298], ["M7", 364.288, 0.272], ["M7", 364.288, 98.190], ["M7", 364.288, 196.380], ["M7", 364.288, 294.298], ["M7", 357.888, 0.272], ["M7", 357.888, 98.190], ["M7", 357.888, 196.380], ["M7", 357.888, 294.298], ["M7", 351.488, 0.272], ["M7", 351.488, 98.190], ["M7", 351.488, 196.380], ["M7", 351.488, 294.298], ["M7", 345.088, 0.272], ["M7", 345.088, 98.190], ["M7", 345.088, 196.380], ["M7", 345.088, 294.298], ["M7", 338.688, 0.272], ["M7", 338.688, 98.190], ["M7", 338.688, 196.380], ["M7", 338.688, 294.298], ["M7", 332.288, 0.272], ["M7", 332.288, 98.190], ["M7", 332.288, 196.380], ["M7", 332.288, 294.298], ["M7", 325.888, 0.272], ["M7", 325.888, 98.190], ["M7", 325.888, 196.380], ["M7", 325.888, 294.298], ["M7", 319.488, 0.272], ["M7", 319.488, 98.190], ["M7", 319.488, 196.380], ["M7", 319.488, 294.298], ["M7", 313.088, 0.272], ["M7", 313.088, 98.190], ["M7", 313.088, 196.380], ["M7", 313.088, 294.298], ["M7", 306.688, 0.272], ["M7", 306.688, 98.190], ["M7", 306.688, 196.380], ["M7", 306.688, 294.298], ["M7", 300.288, 0.272], ["M7", 300.288, 98.190], ["M7", 300.288, 196.380], ["M7", 300.288, 294.298], ["M7", 293.888, 0.272], ["M7", 293.888, 98.190], ["M7", 293.888, 196.380], ["M7", 293.888, 294.298], ["M7", 287.488, 0.272], ["M7", 287.488, 98.190], ["M7", 287.488, 196.380], ["M7", 287.488, 294.298], ["M7", 281.088, 0.272], ["M7", 281.088, 98.190], ["M7", 281.088, 196.380], ["M7", 281.088, 294.298], ["M7", 274.688, 0.272], ["M7", 274.688, 98.190], ["M7", 274.688, 196.380], ["M7", 274.688, 294.298], ["M7", 268.288, 0.272], ["M7", 268.288, 98.190], ["M7", 268.288, 196.380], ["M7", 268.288, 294.298], ["M7", 261.888, 0.272], ["M7", 261.888, 98.190], ["M7", 261.888, 196.380], ["M7", 261.888, 294.298], ["M7", 255.488, 0.272], ["M7", 255.488, 98.190], ["M7", 255.488, 196.380], ["M7", 255.488, 294.298], ["M7", 249.088, 0.272], ["M7", 249.088, 98.190], ["M7", 249.088, 196.380], ["M7", 249.088, 294.298], ["M7", 242.688, 0.272], ["M7", 242.688, 98.190], ["M7", 242.688, 196.380], ["M7", 242.688, 294.298], ["M7", 236.288, 0.272], ["M7", 236.288, 98.190], ["M7", 236.288, 196.380], ["M7", 236.288, 294.298], ["M7", 229.888, 0.272], ["M7", 229.888, 98.190], ["M7", 229.888, 196.380], ["M7", 229.888, 294.298], ["M7", 223.488, 0.272], ["M7", 223.488, 98.190], ["M7", 223.488, 196.380], ["M7", 223.488, 294.298], ["M7", 217.088, 0.272], ["M7", 217.088, 98.190], ["M7", 217.088, 196.380], ["M7", 217.088, 294.298], ["M7", 210.688, 0.272], ["M7", 210.688, 98.190], ["M7", 210.688, 196.380], ["M7", 210.688, 294.298], ["M7", 204.288, 0.272], ["M7", 204.288, 98.190], ["M7", 204.288, 196.380], ["M7", 204.288, 294.298], ["M7", 197.888, 0.272], ["M7", 197.888, 98.190], ["M7", 197.888, 196.380], ["M7", 197.888, 294.298], ["M7", 191.488, 0.272], ["M7", 191.488, 98.190], ["M7", 191.488, 196.380], ["M7", 191.488, 294.298], ["M7", 185.088, 0.272], ["M7", 185.088, 98.190], ["M7", 185.088, 196.380], ["M7", 185.088, 294.298], ["M7", 178.688, 0.272], ["M7", 178.688, 98.190], ["M7", 178.688, 196.380], ["M7", 178.688, 294.298], ["M7", 172.288, 0.272], ["M7", 172.288, 98.190], ["M7", 172.288, 196.380], ["M7", 172.288, 294.298], ["M7", 165.888, 0.272], ["M7", 165.888, 98.190], ["M7", 165.888, 196.380], ["M7", 165.888, 294.298], ["M7", 159.488, 0.272], ["M7", 159.488, 98.190], ["M7", 159.488, 196.380], ["M7", 159.488, 294.298], ["M7", 153.088, 0.272], ["M7", 153.088, 98.190], ["M7", 153.088, 196.380], ["M7", 153.088, 294.298], ["M7", 146.688, 0.272], ["M7", 146.688, 98.190], ["M7", 146.688, 196.380], ["M7", 146.688, 294.298], ["M7", 140.288, 0.272], ["M7", 140.288, 98.190], ["M7", 140.288, 196.380], ["M7", 140.288, 294.298], ["M7", 133.888, 0.272], ["M7", 133.888, 98.190], ["M7", 133.888, 196.380], ["M7", 133.888, 294.298], ["M7", 127.488, 0.272], ["M7", 127.488, 98.190], ["M7", 127.488, 196.380], ["M7", 127.488, 294.298], ["M7", 121.088, 0.272], ["M7", 121.088, 98.190], ["M7", 121.088, 196.380], ["M7", 121.088, 294.298], ["M7", 114.688, 0.272], ["M7", 114.688, 98.190], ["M7", 114.688, 196.380], ["M7", 114.688, 294.298], ["M7", 108.288, 0.272], ["M7", 108.288, 98.190], ["M7", 108.288, 196.380], ["M7", 108.288, 294.298], ["M7", 101.888, 0.272], ["M7", 101.888, 98.190], ["M7", 101.888, 196.380], ["M7", 101.888, 294.298], ["M7", 95.488, 0.272], ["M7", 95.488, 98.190], ["M7", 95.488, 196.380], ["M7", 95.488, 294.298], ["M7", 89.088, 0.272], ["M7", 89.088, 98.190], ["M7", 89.088, 196.380], ["M7", 89.088, 294.298], ["M7", 82.688, 0.272], ["M7", 82.688, 98.190], ["M7", 82.688, 196.380], ["M7", 82.688, 294.298], ["M7", 76.288, 0.272], ["M7", 76.288, 98.190], ["M7", 76.288, 196.380], ["M7", 76.288, 294.298], ["M7", 69.888, 0.272], ["M7", 69.888, 98.190], ["M7", 69.888, 196.380], ["M7", 69.888, 294.298], ["M7", 63.488, 0.272], ["M7", 63.488, 98.190], ["M7", 63.488, 196.380], ["M7", 63.488, 294.298], ["M7", 57.088, 0.272], ["M7", 57.088, 98.190], ["M7", 57.088, 196.380], ["M7", 57.088, 294.298], ["M7", 50.688, 0.272], ["M7", 50.688, 98.190], ["M7", 50.688, 196.380], ["M7", 50.688, 294.298], ["M7", 44.288, 0.272], ["M7", 44.288, 98.190], ["M7", 44.288, 196.380], ["M7", 44.288, 294.298], ["M7", 37.888, 0.272], ["M7", 37.888, 98.190], ["M7", 37.888, 196.380], ["M7", 37.888, 294.298], ["M7", 31.488, 0.272], ["M7", 31.488, 98.190], ["M7", 31.488, 196.380], ["M7", 31.488, 294.298], ["M7", 25.088, 0.272], ["M7", 25.088, 98.190], ["M7", 25.088, 196.380], ["M7", 25.088, 294.298], ["M7", 18.688, 0.272], ["M7", 18.688, 98.190], ["M7", 18.688, 196.380], ["M7", 18.688, 294.298], ["M7", 12.288, 0.272], ["M7", 12.288, 98.190], ["M7", 12.288, 196.380], ["M7", 12.288, 294.298], ["M7", 5.888, 0.272], ["M7", 5.888, 98.190], ["M7", 5.888, 196.380], ["M7", 5.888, 294.298]]
-VSS = [["M7", 405.888, 0.272], ["M7", 405.888, 98.190], ["M7", 405.888, 196.380], ["M7", 405.888, 294.298], ["M7", 399.488, 0.272], ["M7", 399.488, 98.190], ["M7", 399.488, 196.380], ["M7", 399.488, 294.298], ["M7", 393.088, 0.272], ["M7", 393.088, 98.190], ["M7", 393.088, 196.380], ["M7", 393.088, 294.298], ["M7", 386.688, 0.272], ["M7", 386.688, 98.190], ["M7", 386.688, 196.380], ["M7", 386.688, 294.298], ["M7", 380.288, 0.272], ["M7", 380.288, 98.190], ["M7", 380.288, 196.380], ["M7", 380.288, 294.298], ["M7", 373.888, 0.272], ["M7", 373.888, 98.190], ["M7", 373.888, 196.380], ["M7", 373.888, 294.298], ["M7", 367.488, 0.272], ["M7", 367.488, 98.190], ["M7", 367.488, 196.380], ["M7", 367.488, 294.298], ["M7", 361.088, 0.272], ["M7", 361.088, 98.190], ["M7", 361.088, 196.380], ["M7", 361.088, 294.298], ["M7", 354.688, 0.272], ["M7", 354.688, 98.190], ["M7", 354.688, 196.380], ["M7", 354.688, 294.298], ["M7", 348.288, 0.272], ["M7", 348.288, 98.190], ["M7", 348.288, 196.380], ["M7", 348.288, 294.298], ["M7", 341.888, 0.272], ["M7", 341.888, 98.190], ["M7", 341.888, 196.380], ["M7", 341.888, 294.298], ["M7", 335.488, 0.272], ["M7", 335.488, 98.190], ["M7", 335.488, 196.380], ["M7", 335.488, 294.298], ["M7", 329.088, 0.272], ["M7", 329.088, 98.190], ["M7", 329.088, 196.380], ["M7", 329.088, 294.298], ["M7", 322.688, 0.272], ["M7", 322.688, 98.190], ["M7", 322.688, 196.380], ["M7", 322.688, 294.298], ["M7", 316.288, 0.272], ["M7", 316.288, 98.190], ["M7", 316.288, 196.380], ["M7", 316.288, 294.298], ["M7", 309.888, 0.272], ["M7", 309.888, 98.190], ["M7", 309.888, 196.380], ["M7", 309.888, 294.298], ["M7", 303.488, 0.272], ["M7", 303.488, 98.190], ["M7", 303.488, 196.380], ["M7", 303.488, 294.298], ["M7", 297.088, 0.272], ["M7", 297.088, 98.190], ["M7", 297.088, 196.380], ["M7", 297.088, 294.298], ["M7", 290.688, 0.272], ["M7", 290.688, 98.190], ["M7", 290.688, 196.380], ["M7", 290.688, 294.298], ["M7", 284.288, 0.272], ["M7", 284.288, 98.190], ["M7", 284.288, 196.380], ["M7", 284.288, 294.298], ["M7", 277.888, 0.272], ["M7", 277.888, 98.190], ["M7", 277.888, 196.380], ["M7", 277.888, 294.298], ["M7", 271.488, 0.272], ["M7", 271.488, 98.190], ["M7", 271.488, 196.380], ["M7", 271.488, 294.298], ["M7", 265.088, 0.272], ["M7", 265.088, 98.190], ["M7", 265.088, 196.380], ["M7", 265.088, 294.298], ["M7", 258.688, 0.272], ["M7", 258.688, 98.190], ["M7", 258.688, 196.380], ["M7", 258.688, 294.298], ["M7", 252.288, 0.272], ["M7", 252.288, 98.190], ["M7", 252.288, 196.380], ["M7", 252.288, 294.298], ["M7", 245.888, 0.272], ["M7", 245.888, 98.190], ["M7", 245.888, 196.380], ["M7", 245.888, 294.298], ["M7", 239.488, 0.272], ["M7", 239.488, 98.190], ["M7", 239.488, 196.380], ["M7", 239.488, 294.298], ["M7", 233.088, 0.272], ["M7", 233.088, 98.190], ["M7", 233.088, 196.380], ["M7", 233.088, 294.298], ["M7", 226.688, 0.272], ["M7", 226.688, 98.190], ["M7", 226.688, 196.380], ["M7", 226.688, 294.298], ["M7", 220.288, 0.272], ["M7", 220.288, 98.190], ["M7", 220.288, 196.380], ["M7", 220.288, 294.298], ["M7", 213.888, 0.272], ["M7", 213.888, 98.190], ["M7", 213.888, 196.380], ["M7", 213.888, 294.298], ["M7", 207.488, 0.272], ["M7", 207.488, 98.190], ["M7", 207.488, 196.380], ["M7", 207.488, 294.298], ["M7", 201.088, 0.272], ["M7", 201.088, 98.190], ["M7", 201.088, 196.380], ["M7", 201.088, 294.298], ["M7", 194.688, 0.272], ["M7", 194.688, 98.190], ["M7", 194.688, 196.380], ["M7", 194.688, 294.298], ["M7", 188.288, 0.272], ["M7", 188.288, 98.190], ["M7", 188.288, 196.380], ["M7", 188.288, 294.298], ["M7", 181.888, 0.272], ["M7", 181.888, 98.190], ["M7", 181.888, 196.380], ["M7", 181.888, 294.298], ["M7", 175.488, 0.272], ["M7", 175.488, 98.190], ["M7", 175.488, 196.380], ["M7", 175.488, 294.298], ["M7", 169.088, 0.272], ["M7", 169.088, 98.190], ["M7", 169.088, 196.380], ["M7", 169.088, 294.298], ["M7", 162.688, 0.272], ["M7", 162.688, 98.190], ["M7", 162.688, 196.380], ["M7", 162.688, 294.298], ["M7", 156.288, 0.272], ["M7", 156.288, 98.190], ["M7", 156.288, 196.380], ["M7", 156.288, 294.298], ["M7", 149.888, 0.272], ["M7", 149.888, 98.190], ["M7", 149.888, 196.380], ["M7", 149.888, 294.298], ["M7", 143.488, 0.272], ["M7", 143.488, 98.190], ["M7", 143.488, 196.380], ["M7", 143.488, 294.298], ["M7", 137.088, 0.272], ["M7", 137.088, 98.190], ["M7", 137.088, 196.380], ["M7", 137.088, 294.298], ["M7", 130.688, 0.272], ["M7", 130.688, 98.190], ["M7", 130.688, 196.380], ["M7", 130.688, 294.298], ["M7", 124.288, 0.272], ["M7", 124.288, 98.190], ["M7", 124.288, 196.380], ["M7", 124.288, 294.298], ["M7", 117.888, 0.272], ["M7", 117.888, 98.190], ["M7", 117.888, 196.380], ["M7", 117.888, 294.298], ["M7", 111.488, 0.272], ["M7", 111.488, 98.190], ["M7", 111.488, 196.380], ["M7", 111.488, 294.298], ["M7", 105.088, 0.272], ["M7", 105.088, 98.190], ["M7", 105.088, 196.380], ["M7", 105.088, 294.298], ["M7", 98.688, 0.272], ["M7", 98.688, 98.190], ["M7", 98.688, 196.380], ["M7", 98.688, 294.298], ["M7", 92.288, 0.272], ["M7", 92.288, 98.190], ["M7", 92.288, 196.380], ["M7", 92.288, 294.298], ["M7", 85.888, 0.272], ["M7", 85.888, 98.190], ["M7", 85.888, 196.380], ["M7", 85.888, 294.298], ["M7", 79.488, 0.272], ["M7", 79.488, 98.190], ["M7", 79.488, 196.380], ["M7", 79.488, 294.298], ["M7", 73.088, 0.272], ["M7", 73.088, 98.190], ["M7", 73.088, 196.380], ["M7", 73.088, 294.298], ["M7", 66.688, 0.272], ["M7", 66.688, 98.190], ["M7", 66.688, 196.380], ["M7", 66.688, 294.298], ["M7", 60.288, 0.272], ["M7", 60.288, 98.190], ["M7", 60.288, 196.380], ["M7", 60.288, 294.298], ["M7", 53.888, 0.272], ["M7", 53.888, 98.190], ["M7", 53.888, 196.380], ["M7", 53.888, 294.298], ["M7", 47.488, 0.272], ["M7", 47.488, 98.190], ["M7", 47.488, 196.380], ["M7", 47.488, 294.298], ["M7", 41.088, 0.272], ["M7", 41.088, 98.190], ["M7", 41.088, 196.380], ["M7", 41.088, 294.298], ["M7", 34.688, 0.272], ["M7", 34.688, 98.190], ["M7", 34.688, 196.380], ["M7", 34.688, 294.298], ["M7", 28.288, 0.272], ["M7", 28.288, 98.190], ["M7", 28.288, 196.380], ["M7", 28.288, 294.298], ["M7", 21.888, 0.272], ["M7", 21.888, 98.190], ["M7", 21.888, 196.380], ["M7", 21.888, 294.298], ["M7", 15.488, 0.272], ["M7", 15.488, 98.190], ["M7", 15.488, 196.380], ["M7", 15.488, 294.298], ["M7", 9.088, 0.272], ["M7", 9.088, 98.190], ["M7", 9.088, 196.380], ["M7", 9.088, 294.298], ["M7", 2.688, 0.272], ["M7", 2.688, 98.190], ["M7", 2.688, 196.380], ["M7", 2.688, 294.298]]
+VDD = [["M7", 409.088, 0.272], ["M7", 409.088, 294.298], ["M7", 402.688, 0.272], ["M7", 402.688, 294.298], ["M7", 396.288, 0.272], ["M7", 396.288, 294.298], ["M7", 389.888, 0.272], ["M7", 389.888, 294.298], ["M7", 383.488, 0.272], ["M7", 383.488, 294.298], ["M7", 377.088, 0.272], ["M7", 377.088, 294.298], ["M7", 370.688, 0.272], ["M7", 370.688, 294.298], ["M7", 364.288, 0.272], ["M7", 364.288, 294.298], ["M7", 357.888, 0.272], ["M7", 357.888, 294.298], ["M7", 351.488, 0.272], ["M7", 351.488, 294.298], ["M7", 345.088, 0.272], ["M7", 345.088, 294.298], ["M7", 338.688, 0.272], ["M7", 338.688, 294.298], ["M7", 332.288, 0.272], ["M7", 332.288, 294.298], ["M7", 325.888, 0.272], ["M7", 325.888, 294.298], ["M7", 319.488, 0.272], ["M7", 319.488, 294.298], ["M7", 313.088, 0.272], ["M7", 313.088, 294.298], ["M7", 306.688, 0.272], ["M7", 306.688, 294.298], ["M7", 300.288, 0.272], ["M7", 300.288, 294.298], ["M7", 293.888, 0.272], ["M7", 293.888, 294.298], ["M7", 287.488, 0.272], ["M7", 287.488, 294.298], ["M7", 281.088, 0.272], ["M7", 281.088, 294.298], ["M7", 274.688, 0.272], ["M7", 274.688, 294.298], ["M7", 268.288, 0.272], ["M7", 268.288, 294.298], ["M7", 261.888, 0.272], ["M7", 261.888, 294.298], ["M7", 255.488, 0.272], ["M7", 255.488, 294.298], ["M7", 249.088, 0.272], ["M7", 249.088, 294.298], ["M7", 242.688, 0.272], ["M7", 242.688, 294.298], ["M7", 236.288, 0.272], ["M7", 236.288, 294.298], ["M7", 229.888, 0.272], ["M7", 229.888, 294.298], ["M7", 223.488, 0.272], ["M7", 223.488, 294.298], ["M7", 217.088, 0.272], ["M7", 217.088, 294.298], ["M7", 210.688, 0.272], ["M7", 210.688, 294.298], ["M7", 204.288, 0.272], ["M7", 204.288, 294.298], ["M7", 197.888, 0.272], ["M7", 197.888, 294.298], ["M7", 191.488, 0.272], ["M7", 191.488, 294.298], ["M7", 185.088, 0.272], ["M7", 185.088, 294.298], ["M7", 178.688, 0.272], ["M7", 178.688, 294.298], ["M7", 172.288, 0.272], ["M7", 172.288, 294.298], ["M7", 165.888, 0.272], ["M7", 165.888, 294.298], ["M7", 159.488, 0.272], ["M7", 159.488, 294.298], ["M7", 153.088, 0.272], ["M7", 153.088, 294.298], ["M7", 146.688, 0.272], ["M7", 146.688, 294.298], ["M7", 140.288, 0.272], ["M7", 140.288, 294.298], ["M7", 133.888, 0.272], ["M7", 133.888, 294.298], ["M7", 127.488, 0.272], ["M7", 127.488, 294.298], ["M7", 121.088, 0.272], ["M7", 121.088, 294.298], ["M7", 114.688, 0.272], ["M7", 114.688, 294.298], ["M7", 108.288, 0.272], ["M7", 108.288, 294.298], ["M7", 101.888, 0.272], ["M7", 101.888, 294.298], ["M7", 95.488, 0.272], ["M7", 95.488, 294.298], ["M7", 89.088, 0.272], ["M7", 89.088, 294.298], ["M7", 82.688, 0.272], ["M7", 82.688, 294.298], ["M7", 76.288, 0.272], ["M7", 76.288, 294.298], ["M7", 69.888, 0.272], ["M7", 69.888, 294.298], ["M7", 63.488, 0.272], ["M7", 63.488, 294.298], ["M7", 57.088, 0.272], ["M7", 57.088, 294.298], ["M7", 50.688, 0.272], ["M7", 50.688, 294.298], ["M7", 44.288, 0.272], ["M7", 44.288, 294.298], ["M7", 37.888, 0.272], ["M7", 37.888, 294.298], ["M7", 31.488, 0.272], ["M7", 31.488, 294.298], ["M7", 25.088, 0.272], ["M7", 25.088, 294.298], ["M7", 18.688, 0.272], ["M7", 18.688, 294.298], ["M7", 12.288, 0.272], ["M7", 12.288, 294.298], ["M7", 5.888, 0.272], ["M7", 5.888, 294.298]]
+VSS = [["M7", 405.888, 0.272], ["M7", 405.888, 294.298], ["M7", 399.488, 0.272], ["M7", 399.488, 294.298], ["M7", 393.088, 0.272], ["M7", 393.088, 294.298], ["M7", 386.688, 0.272], ["M7", 386.688, 294.298], ["M7", 380.288, 0.272], ["M7", 380.288, 294.298], ["M7", 373.888, 0.272], ["M7", 373.888, 294.298], ["M7", 367.488, 0.272], ["M7", 367.488, 294.298], ["M7", 361.088, 0.272], ["M7", 361.088, 294.298], ["M7", 354.688, 0.272], ["M7", 354.688, 294.298], ["M7", 348.288, 0.272], ["M7", 348.288, 294.298], ["M7", 341.888, 0.272], ["M7", 341.888, 294.298], ["M7", 335.488, 0.272], ["M7", 335.488, 294.298], ["M7", 329.088, 0.272], ["M7", 329.088, 294.298], ["M7", 322.688, 0.272], ["M7", 322.688, 294.298], ["M7", 316.288, 0.272], ["M7", 316.288, 294.298], ["M7", 309.888, 0.272], ["M7", 309.888, 294.298], ["M7", 303.488, 0.272], ["M7", 303.488, 294.298], ["M7", 297.088, 0.272], ["M7", 297.088, 294.298], ["M7", 290.688, 0.272], ["M7", 290.688, 294.298], ["M7", 284.288, 0.272], ["M7", 284.288, 294.298], ["M7", 277.888, 0.272], ["M7", 277.888, 294.298], ["M7", 271.488, 0.272], ["M7", 271.488, 294.298], ["M7", 265.088, 0.272], ["M7", 265.088, 294.298], ["M7", 258.688, 0.272], ["M7", 258.688, 294.298], ["M7", 252.288, 0.272], ["M7", 252.288, 294.298], ["M7", 245.888, 0.272], ["M7", 245.888, 294.298], ["M7", 239.488, 0.272], ["M7", 239.488, 294.298], ["M7", 233.088, 0.272], ["M7", 233.088, 294.298], ["M7", 226.688, 0.272], ["M7", 226.688, 294.298], ["M7", 220.288, 0.272], ["M7", 220.288, 294.298], ["M7", 213.888, 0.272], ["M7", 213.888, 294.298], ["M7", 207.488, 0.272], ["M7", 207.488, 294.298], ["M7", 201.088, 0.272], ["M7", 201.088, 294.298], ["M7", 194.688, 0.272], ["M7", 194.688, 294.298], ["M7", 188.288, 0.272], ["M7", 188.288, 294.298], ["M7", 181.888, 0.272], ["M7", 181.888, 294.298], ["M7", 175.488, 0.272], ["M7", 175.488, 294.298], ["M7", 169.088, 0.272], ["M7", 169.088, 294.298], ["M7", 162.688, 0.272], ["M7", 162.688, 294.298], ["M7", 156.288, 0.272], ["M7", 156.288, 294.298], ["M7", 149.888, 0.272], ["M7", 149.888, 294.298], ["M7", 143.488, 0.272], ["M7", 143.488, 294.298], ["M7", 137.088, 0.272], ["M7", 137.088, 294.298], ["M7", 130.688, 0.272], ["M7", 130.688, 294.298], ["M7", 124.288, 0.272], ["M7", 124.288, 294.298], ["M7", 117.888, 0.272], ["M7", 117.888, 294.298], ["M7", 111.488, 0.272], ["M7", 111.488, 294.298], ["M7", 105.088, 0.272], ["M7", 105.088, 294.298], ["M7", 98.688, 0.272], ["M7", 98.688, 294.298], ["M7", 92.288, 0.272], ["M7", 92.288, 294.298], ["M7", 85.888, 0.272], ["M7", 85.888, 294.298], ["M7", 79.488, 0.272], ["M7", 79.488, 294.298], ["M7", 73.088, 0.272], ["M7", 73.088, 294.298], ["M7", 66.688, 0.272], ["M7", 66.688, 294.298], ["M7", 60.288, 0.272], ["M7", 60.288, 294.298], ["M7", 53.888, 0.272], ["M7", 53.888, 294.298], ["M7", 47.488, 0.272], ["M7", 47.488, 294.298], ["M7", 41.088, 0.272], ["M7", 41.088, 294.298], ["M7", 34.688, 0.272], ["M7", 34.688, 294.298], ["M7", 28.288, 0.272], ["M7", 28.288, 294.298], ["M7", 21.888, 0.272], ["M7", 21.888, 294.298], ["M7", 15.488, 0.272], ["M7", 15.488, 294.298], ["M7", 9.088, 0.272], ["M7", 9.088, 294.298], ["M7", 2.688, 0.272], ["M7", 2.688, 294.298]]
 
 # the outline at RTL freeze (commit 57dd776's RTL): 412.398 x 294.570 um, sized by the plan's
 # utilization definition (cells and macros over the core less the keep-out, 52% at the floorplan)
