@@ -206,8 +206,11 @@ between the two clocks. The divider must keep running while either reset
 is asserted.
 
 The port budgets are referenced to the mean arrival of the clock at the
-block's port registers. The chip balances its clock tree to the insertion
-delay that the Liberty view gives for each clock port.
+block's port registers. The Liberty models give the two clock ports
+different insertion delays, and the block's paths between the domains are
+timed through both of its trees from the ports. The chip therefore does not
+balance each port to its own insertion delay, but drives the two edges to
+the ports within the 20 ps above.
 
 Scan mode
 ---------
@@ -246,10 +249,10 @@ Either reset may be used alone, and the interface chapter states what each
 does. A beat transferred in the two cycles after a reset input falls is
 dropped with the rest of its domain's state. A core reset drops every unit
 and stream beat in flight and empties the luma bank sets and the edge
-stores. The luma search must therefore restart its streams at the first
-quadrant of a picture after it. A register reset drops an AXI transaction
-in flight without a response, and the AXI master must be reset with
-``reg_rst_n`` or abandon its outstanding transactions.
+stores. The interface chapter states where the luma search restarts its
+streams after it. A register reset drops an AXI transaction in flight
+without a response, and the AXI master must be reset with ``reg_rst_n`` or
+abandon its outstanding transactions.
 
 Port drive and load
 -------------------

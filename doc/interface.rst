@@ -70,7 +70,9 @@ The block works on one quarter of the picture, 1920 x 1080 chroma samples
 are numbered 0 to 29 from the west. Each CTU has four quadrants of 32 x 32
 chroma samples in z-order: 0 north-west, 1 north-east, 2 south-west, 3
 south-east. CTUs and the quadrants inside them are processed in raster and
-z-order, and every unit lies inside one quadrant.
+z-order, and every unit lies inside one quadrant. The last CTU row holds 56
+picture rows. Its quadrants are sent whole, with any samples below the
+picture, and no unit lies below the picture.
 
 Luma stream
 -----------
@@ -101,7 +103,7 @@ The two streams of a quadrant may interleave freely. The block accepts the
 data of at most one quadrant ahead of the one being processed, so the
 streams stall while both luma bank sets are in use. Luma beat ``b`` is
 stored together with chroma beat ``b / 2`` of the same quadrant, and the
-stream that runs ahead stalls within a few beats until the other catches
+stream that runs ahead stalls within two beats until the other catches
 up. A source must therefore offer both streams at the same time and must
 not hold one back until the other has finished.
 
@@ -133,8 +135,14 @@ Bits     Field                  Meaning
 The unit must fit its quadrant. ``first_in_ctu`` is set on exactly the
 first unit of each CTU, and ``last_in_quadrant`` on exactly the last unit of
 each quadrant; the block uses them to load the above row of the CTU and to
-release a luma bank set. A unit is processed once its quadrant's luma and
-chroma have arrived in full.
+release a luma bank set. Every quadrant holds at least one unit, its
+``last_in_quadrant`` unit. The units need not cover the quadrant (an
+inter-coded area needs no chroma intra decision), provided the
+availability flags are correct. A unit is processed once its quadrant's luma and
+chroma have arrived in full. The data of quadrant ``q + 2`` waits for the
+bank set that the units of quadrant ``q`` release, so a quadrant's
+descriptors must be offered without waiting for the data of the quadrant
+after the next.
 
 Decision
 --------
@@ -182,12 +190,28 @@ raster order, left to right and then two rows down.
 
 The three east streams are independent. Each carries the units in unit
 order, and back-pressure on one stalls the block only once its buffers are
-full.
+full. The block keeps at most five units that a stream has not sent in
+full, one at its port and four in the decision queue. The ``rec`` stream also has
+the CTU buffer, which holds one CTU, so the first unit of a CTU waits until
+every unit of the CTU before has been sent. The ``coef`` stream also has the
+coefficient buffer of 2,048 levels (512 beats), and a unit waits until its
+levels fit beside those not yet sent. With one stream held from the first
+unit of a CTU and the others ready, the block finishes these units:
+
+===========  ============  ============  ============
+Held         8 x 8         16 x 16       32 x 32
+===========  ============  ============  ============
+``dec``      5             5             5
+``rec``      5             5             4
+``coef``     5             4             1
+===========  ============  ============  ============
 
 Registers
 ---------
 
-The registers are on ``clk_reg`` at byte addresses of 32-bit words. Writes
+The registers are on ``clk_reg`` at byte addresses of 32-bit words. Only
+addresses with bits 1:0 zero select a register. A byte write uses the word's
+address with its strobes, and other addresses are undefined. Writes
 with any ``s_axi_wstrb`` bit low write only the enabled bytes. Reads of
 undefined addresses return 0 with ``OKAY``; writes to them and to read-only
 registers are ignored with ``OKAY``.
@@ -199,8 +223,14 @@ Offset   Name             Type  Reset        Fields
 0x004    ``QP``           RW    32           5:0 quantization parameter
 0x008    ``LAMBDA_SATD``  RW    64           15:0 weight of mode bits in ``J1``
 0x00C    ``LAMBDA_SSE``   RW    1024         15:0 weight of rate in ``J2``
-0x010    ``COMMIT``       WO    0            0: writing 1 requests a commit
-0x014    ``STATUS``       RO    0x2          bit 0 commit pending, bit 1 core idle
+0x010    ``COMMIT``       WO    0            0: writing 1 requests a commit, reads 0
+0x014    ``STATUS``       RO    0x2          bit 0 commit pending, bit 1 core idle, which
+                                             reads 1 while no descriptor is queued and the
+                                             last unit's edges are written (its decision,
+                                             levels and reconstruction may still wait to
+                                             be sent, and a core reset drops them), and 0
+                                             in core reset and while a descriptor waits
+                                             for its quadrant's data
 0x018    ``UNITS``        RO    0            31:0 decisions sent since the core's reset
 0x020    ``MODE_BITS0``   RW    0x55354431   candidate ``i`` (0 to 7) in bits 4i+3:4i
 0x024    ``MODE_BITS1``   RW    0x00000665   candidate ``8 + i`` (0 to 2) in bits 4i+3:4i
@@ -266,6 +296,7 @@ AXI write and read in one cycle       Both are served, and the read returns the 
                                       the write.
 AXI write and commit copy in one      The copy takes the value before the write.
 cycle
-Two AXI writes in flight              Served in order. A write address or data beat waits
-                                      until the previous response is accepted.
+Two AXI writes in flight              Served in order. A write address or data beat is
+                                      taken no earlier than the edge after the previous
+                                      response is transferred.
 ====================================  ======================================================

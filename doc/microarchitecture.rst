@@ -545,6 +545,7 @@ boundary ``cmd_ctrl`` copies ``register_config`` into ``core_config`` when
 ``commit_pending`` is high and ``commit_ack`` is low, and raises
 ``commit_ack``; it lowers ``commit_ack`` once ``commit_pending`` is low.
 ``cmd_regs`` clears ``commit_pending`` when it sees ``commit_ack`` high.
-``core_idle`` is high while no unit is in flight and the descriptor queue is
-empty. ``units_sent`` counts ``dec`` beats since the core's reset; a beat is
-counted in the cycle after its handshake.
+``core_idle`` is high while ``cmd_ctrl`` waits with no descriptor queued
+or taken and the last unit's edges written. ``units_sent`` counts ``dec``
+beats since the core's reset; a beat is counted in the cycle after its
+handshake.
