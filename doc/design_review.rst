@@ -61,13 +61,14 @@ that covers it. A run marked planned does not exist yet.
      - M7 straps fed only at the north and south edges drop about 4.3% at
        mid-height.
      - serious
-     - Feed points on every M7 strap at both ends and between them at most
-       105 um apart, which is four a strap at the block's height of
-       294.6 um, stated in the integration notes and given to sign-off as
-       ``power.sources``.
-     - Sign-off ``ir`` on flow-8's routed database: 5.65% on VDD fed at
-       the ends, 2.86% with one point at mid-height (ir-1), 1.78% on VDD
-       and 1.80% on VSS with the four points (ir-2)
+     - Withdrawn. The proposed feed points between the strap ends need a
+       layer above M7, which the product does not have (R-1). The straps
+       are fed at their north and south ends only, with M5 straps in
+       parallel, and no grid within the track shares holds 2.5% from the
+       ends at the workload's current (plan, Power grid).
+     - Sign-off ``ir`` with the strap ends as the only sources, and the
+       grid track-share check. The target is open (see the README's
+       targets table)
    * - DR-5
      - Read over the whole core, 52% shrinks the outline to 273 x 195 um,
        and the macro bands no longer fit.
@@ -136,10 +137,10 @@ that covers it. A run marked planned does not exist yet.
        from a bump, and the stack has none. A 210 um strap fed at its ends
        drops about 4.3%.
      - serious
-     - Withdrawn. Fed at the strap ends only, with M5 straps in parallel,
-       the routed design dropped 5.65% at 184 mW, and the chip's bump level
-       gives the interior feed points of DR-4.
-     - Sign-off ``ir`` on flow-8 (5.65%), ir-1 and ir-2
+     - The finding stands. The block is supplied at its strap ends only,
+       and sign-off's sources are those ends.
+     - Sign-off ``ir`` with the strap ends as the only sources. The target
+       is open (see the README's targets table)
    * - R-2
      - The model applied to downsampled luma changes the prediction. With
        10 bits, the model 2L - 500 on a centre of 1000 and sides of 0 gives

@@ -174,16 +174,17 @@ Supply
 
 The block's supply pins are its M7 straps of ``VDD`` and ``VSS``, which run
 the full height of the block from north to south. The chip feeds every
-strap at four points, at the strap positions in the LEF: the south end
-(y = 0.272 um), 98.190 um, 196.380 um and the north end (294.298 um). The
-two interior points must come from the chip's bump level above M7. Fed at
-its ends alone, a strap drops more than twice the limit at mid-height.
+strap on M7 at its two ends only, at the strap positions in the LEF: the
+south end (y = 0.272 um) and the north end (y = 294.298 um). The product
+has no layer above M7, so there is no feed point between the ends.
 
-The block's limit of 2.5% static IR drop on each rail is measured from
-those points, which are the only sources in the block's sign-off. The
-chip's own drop up to them adds to it and must be budgeted by the chip.
-The block draws 184 mW at 0.7 V in the workload run, 53 mW of it in the 22
-macros, about 263 mA in each rail (run ir-1).
+The block's limit of 2.5% static IR drop on each rail is measured from the
+strap ends, which are the only sources in the block's sign-off. The chip's
+own drop up to the ends adds to it and must be budgeted by the chip. The
+block draws 198.6 mW at 0.7 V in the workload run at TT, about 284 mA in
+each rail (run flow-21). Fed from the ends at that current, the grid does
+not hold the limit (plan, Power grid), and the README's targets table gives
+the measured drop.
 
 Clocks
 ------

@@ -262,7 +262,7 @@ Power grid
 Layer      Direction    Use                                            Track share
 =========  ===========  =============================================  ==============================
 M1, M2     east-west    rails along the standard cell rows
-M5         north-south  straps in parallel with M7, macro power pins   set by the IR estimate
+M5         north-south  straps in parallel with M7, macro power pins   no limit
 M6         east-west    straps that join M5 and M7                     at most 15%
 M7         north-south  straps that are the block's supply pins        at most 25%, 12.5% a rail
 =========  ===========  =============================================  ==============================
@@ -273,47 +273,41 @@ from M5, which may cross the macros because they block only M1 to M4. M5
 cannot enter the keep-out. The M5 straps of the east band end at its south
 side and join the M7 straps there through M6.
 
-The M7 straps are fed at their north and south ends and at points between
-them no more than 105 um apart. The block is 294.6 um tall, so each strap
-has two interior feed points, 98.2 um apart, which the chip makes from its
-bump level above M7. Sign-off's ``ir`` check is given exactly those four
-points of every strap as ``power.sources``. Fed at the two ends alone, the
-routed design dropped 5.65% on VDD (run flow-8), with one feed at
-mid-height, 147 um from each end, 2.86% on VDD and 2.95% on VSS (run
-ir-1), and with the four points 1.78% and 1.80% (run ir-2).
+The block's M7 straps run its whole height, and the product has no layer
+above M7, so the chip's M7 can meet them only at their north and south
+ends. Every strap is fed at those two ends (y = 0.272 um and 294.298 um)
+and nowhere else, and sign-off's ``ir`` check is given exactly those two
+points of every strap as ``power.sources``.
 
-Static IR drop must stay within 2.5% of 0.7 V on each rail. The 22 macros
-are counted at 2.0 mW for each ``fakeram_256x64`` and 3.5 mW for each
-``fakeram_256x128``, 53 mW in all, and the logic at about 20 mW until the
-workload run gives its activity. About 104 mA then flows in each rail. A
-strap fed at both ends, with its current drawn evenly along its length,
-drops the most at mid-height, by ``I R / 8``, where ``R`` is the end-to-end
-resistance of all straps of the rail in parallel. With the kit's layer
-resistances the sheet resistance is 0.40 ohm/sq on M7 and 0.46 ohm/sq on
-M5.
+Static IR drop must stay within 2.5% of 0.7 V (17.5 mV) on each rail. The
+workload run gives 198.6 mW at TT (run flow-21), so about 284 mA flows in
+each rail. A strap fed at both ends, with its current drawn evenly along its
+length, drops the most at mid-height, by ``I R / 8``, where ``R`` is the
+end-to-end resistance of all straps of the rail in parallel. With the kit's
+layer resistances the sheet resistance is 0.40 ohm/sq on M7 and 0.46 ohm/sq
+on M5.
 
-If the metal filled the whole 12.5% share of M7 (37 um of the 294 um
-width), ``R`` would be 2.3 ohm and the drop 30 mV (4.3%). The widest strap
-in the layer's width table is 0.544 um, and with the wide-metal spacing it
-takes 11 tracks, of which only 77% is metal. North-south M5 straps of
-0.984 um (23 tracks, 89% metal) are therefore added in parallel.
+The widest strap in the M7 width table is 0.544 um. One strap of each net
+every 6.4 um takes at most 24% of the M7 tracks with the wide-metal
+spacing, against the share of 25%. North-south M5 straps of 0.984 um, the
+widest in M5's width table, are added in parallel, one of each net every
+5.376 um. M6 straps of 0.288 um every 7.168 um join M5 and M7. Over the
+core of 410.2 x 292.4 um this gives:
 
-=======================  =============  ==========
-M5 share of each rail    Strap drop     Of 0.7 V
-=======================  =============  ==========
-0                        39 mV          5.5%
-10%                      21 mV          3.1%
-15%                      18 mV          2.5%
-20%                      15 mV          2.1%
-=======================  =============  ==========
+==========================================  ========  ========
+Straps of each rail, fed at both ends       Drop      Of 0.7 V
+==========================================  ========  ========
+M7 and M5 as above                          41.6 mV   5.9%
+M7 as above and half of all M5              19.6 mV   2.8%
+==========================================  ========  ========
 
-About 15% of M5 per rail brings the straps alone to 2.5%, and the rails
-and vias add to that. The grid starts from 20% of M5 per rail, and the
-flow's IR estimate of the placed design sets the final share, with M6 and
-M7 kept within their limits. This takes a large part of M5 in the layers
-where the macros' pins already crowd the routing, and it is the grid's main
-risk. Sign-off's ``ir`` check gives the final figure once the design is
-routed.
+The second row is a bound. Even if the whole of M5 were grid, half of it
+for each net, beside M7 at its share, the straps alone would drop more
+than 2.5%, and the rails and vias add to that. No grid within the seven
+layers and the track shares holds the limit from the strap ends at this
+current, so the IR target is not met. The flow's IR estimate
+(``make ir-estimate``) makes the same calculation on the placed core, and
+the README's targets table gives sign-off's figure for the routed design.
 
 Each M5 strap joins the M2 rails through a via stack of two cuts at every
 crossing rather than one across the strap's whole width. The full stacks
@@ -358,9 +352,6 @@ Several figures of this chapter are estimates that later runs replace.
   clock needed, 230,791 instances and 37,082 um2 of cells after scan
   replacement, so the same rule sets an outline of 424.1 x 302.9 um, and
   the macro bands keep their places on it.
-* The logic power of 20 mW, and with it the IR figures, are replaced by the
-  power from the workload run's activity, then by the flow's IR estimate
-  and sign-off's ``ir`` check.
 * The cycle estimates are replaced by the workload run's figures: 1,282,
   3,730 and 22,463 cycles in run bench-1, and 581, 2,814 and 21,853 in run
   bench-2 after the transform's passes were overlapped, set by the

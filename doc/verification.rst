@@ -228,8 +228,8 @@ DR-2     The workload figures are the longest interval between decisions, with t
          beside them, over cases that include angular DM modes and wins by the second candidate.
 DR-3     The throughput figures of the workload run. The top-level bench sees only the ports, so
          the one window a cycle of the broadcast is asserted in the unit benches.
-DR-4     Not a bench item. Sign-off ``ir`` with the stated feed points and the grid track-share
-         check.
+DR-4     Not a bench item. Sign-off ``ir`` with the strap ends as the only sources, and the grid
+         track-share check.
 DR-5     Not a bench item. The floorplan check on the placed database.
 DR-6     ``reset_core``, ``reset_reg`` and ``reset_both``: resets on the edge of a transfer on
          every stream and of an AXI write, with the reset gating and response checks above.
