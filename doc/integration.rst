@@ -174,16 +174,17 @@ Supply
 
 The block's supply pins are its M7 straps of ``VDD`` and ``VSS``, which run
 the full height of the block from north to south. The chip feeds every
-strap at four points, at the strap positions in the LEF: the south end
-(y = 0.272 um), 98.190 um, 196.380 um and the north end (294.298 um). The
-two interior points must come from the chip's bump level above M7. Fed at
-its ends alone, a strap drops more than twice the limit at mid-height.
+strap on M7 at its two ends only, at the strap positions in the LEF: the
+south end (y = 0.272 um) and the north end (y = 294.298 um). The product
+has no layer above M7, so there is no feed point between the ends.
 
-The block's limit of 2.5% static IR drop on each rail is measured from
-those points, which are the only sources in the block's sign-off. The
-chip's own drop up to them adds to it and must be budgeted by the chip.
-The block draws 184 mW at 0.7 V in the workload run, 53 mW of it in the 22
-macros, about 263 mA in each rail (run ir-1).
+The block's limit of 2.5% static IR drop on each rail is measured from the
+strap ends, which are the only sources in the block's sign-off. The chip's
+own drop up to the ends adds to it and must be budgeted by the chip. The
+block draws 198.6 mW at 0.7 V in the workload run at TT, about 284 mA in
+each rail (run flow-21). Fed from the ends at that current, the grid does
+not hold the limit (plan, Power grid), and the README's targets table gives
+the measured drop.
 
 Clocks
 ------
@@ -206,8 +207,11 @@ between the two clocks. The divider must keep running while either reset
 is asserted.
 
 The port budgets are referenced to the mean arrival of the clock at the
-block's port registers. The chip balances its clock tree to the insertion
-delay that the Liberty view gives for each clock port.
+block's port registers. The Liberty models give the two clock ports
+different insertion delays, and the block's paths between the domains are
+timed through both of its trees from the ports. The chip therefore does not
+balance each port to its own insertion delay, but drives the two edges to
+the ports within the 20 ps above.
 
 Scan mode
 ---------
@@ -246,10 +250,10 @@ Either reset may be used alone, and the interface chapter states what each
 does. A beat transferred in the two cycles after a reset input falls is
 dropped with the rest of its domain's state. A core reset drops every unit
 and stream beat in flight and empties the luma bank sets and the edge
-stores. The luma search must therefore restart its streams at the first
-quadrant of a picture after it. A register reset drops an AXI transaction
-in flight without a response, and the AXI master must be reset with
-``reg_rst_n`` or abandon its outstanding transactions.
+stores. The interface chapter states where the luma search restarts its
+streams after it. A register reset drops an AXI transaction in flight
+without a response, and the AXI master must be reset with ``reg_rst_n`` or
+abandon its outstanding transactions.
 
 Port drive and load
 -------------------
