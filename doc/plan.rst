@@ -298,7 +298,7 @@ core of 410.2 x 292.4 um this gives:
 Straps of each rail, fed at both ends       Drop      Of 0.7 V
 ==========================================  ========  ========
 M7 and M5 as above                          41.6 mV   5.9%
-M7 as above and half of all M5              19.6 mV   2.8%
+M7 at its 25% share and half of all M5      19.4 mV   2.8%
 ==========================================  ========  ========
 
 The second row is a bound. Even if the whole of M5 were grid, half of it
@@ -306,7 +306,7 @@ for each net, beside M7 at its share, the straps alone would drop more
 than 2.5%, and the rails and vias add to that. No grid within the seven
 layers and the track shares holds the limit from the strap ends at this
 current, so the IR target is not met. The flow's IR estimate
-(``make ir-estimate``) makes the same calculation on the placed core, and
+(``make ir-estimate``) makes the same calculation on the floorplan's core, and
 the README's targets table gives sign-off's figure for the routed design.
 
 Each M5 strap joins the M2 rails through a via stack of two cuts at every

@@ -22,7 +22,7 @@ endpoint and -10.3 ps on two outputs, hold -10.1 ps at FF on eight
 endpoints, 76 clock pins over the TT slew limit (flow-19: 1,239) and port
 skew 60.3 ps against 47.6, 234 slew pins at SS and 14 unbuffered inputs,
 size, the rtl check and the throughput goals. bench, coverage, mutants,
-all 22 gate-level runs, equiv, crossings, LVS, power, IR drop, sdc,
+all 22 gate-level runs, equiv, crossings, LVS, power, sdc,
 constrained and exceptions pass.
 
 Main's RTL has moved on since: the first unit of a CTU costed ahead, the
@@ -64,7 +64,7 @@ on. The targets that a later run replaced are kept in the records.
 | Outline | 1.4:1, long side east-west | 412.40 x 294.57 um, 121,480 um2 (the die_area_um2 goal, met), 1.400, fixed since the freeze | flow-19 |
 | Keep-out, north-east corner | 14% of the outline, cells and M1 to M5 | 14.00% | flow-19 |
 | Power, workload run, TT | none set | 198.6 mW (macros 118.3, clock 36.5) | flow-21 |
-| Static IR drop per rail | 2.5% | 1.76% on VDD and 1.82% on VSS from the plan's four feed points | flow-21 |
+| Static IR drop per rail | 2.5%, fed at the north and south ends of the M7 straps | not met: 5.65% on VDD and 4.87% on VSS fed at the strap ends at 184 mW (flow-8's routed database); the flow's estimate gives 6.61% of 0.63 V at the recorded 198.6 mW, and 2.8% of 0.7 V even with all of M5 as grid (`make ir-estimate`, a listed miss) | flow-8, ir-1 |
 | Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | flow-19 |
 | SLVT share | 32% of cells | 1.7% (4,178 of 250,440 cells) | flow-21 |
 | Scan | 16 chains, each in one clock domain, shift through every chain | 15 chains on `clk` of 3,085 to 3,090 flops, one of 171 flops on `clk_reg`; the shift simulation passes on the final netlist (3,190 cycles) | flow-21 |
@@ -81,6 +81,14 @@ on. The targets that a later run replaced are kept in the records.
 
 - Sign-off of main's RTL: repair-12's RTL has been placed and repaired
   only. flow-21's sign-off is of the older RTL.
+- Static IR drop: the chip's M7 meets the block's M7 straps only at their
+  north and south ends, since the product has no layer above M7, and
+  sign-off's sources are those ends alone. Fed that way the grid drops
+  more than twice the 2.5% limit (table above). Both strap layers are at
+  the widest width of their width tables and M7 at 24% of its tracks, and
+  even a grid of all of M5 beside M7 at its 25% share would drop 2.8% of
+  0.7 V along the straps alone at 284 mA (plan, Power grid), so the target
+  stays open on `signoff/pending` and the block is not signed off.
 - Setup and hold after the route (flow-21): setup -2.5 ps at SS on one
   endpoint and -10.3 ps on two outputs, hold -10.1 ps at FF on eight
   endpoints behind `coef_ready`. The closing ECO stage (`make close`)
@@ -194,7 +202,10 @@ floorplan, grid share and SLVT share) beside every check of
 `signoff run signoff/blackbuck_cmd.toml`, which reads the build folder
 given as `FLOW_DIR` (`-D flow=...`); `SIGNOFF_FLAGS=--record` writes the
 run's figures to `runs/signoff.csv`. `make scan`, `make scan-cases`,
-`make check-floorplan` and `make ir-estimate` run single checks;
+`make check-floorplan` and `make ir-estimate` run single checks, and
+`make listed-misses` runs the checks that `tests/listed_misses.tsv` lists
+as failing today (the IR estimate), passing only while each fails with its
+listed line;
 `make clock-pin-slew` measures the clock-pin slew at TT on a database
 before routing (the tree stage's by default), for judging tree trials.
 
