@@ -12,22 +12,22 @@ CASE_DIRECTORY = os.path.join(REPOSITORY, "tests", "cases")
 CROSS = set(m.MODEL_CANDIDATES)
 ANGULAR = [mode for mode in range(2, 35) if mode not in (10, 26)]
 SHAPES = [(w, h) for w in (4, 8, 16, 32) for h in (4, 8, 16, 32)]
-WORKLOADS = ("work8", "work16", "work32")
+SHAPE_WORKLOADS = {(w, h): f"work{w}x{h}" for w, h in SHAPES if w != h or w == 4}
+WORKLOADS = ("work8", "work16", "work32") + tuple(SHAPE_WORKLOADS.values())
 QUARTERS = [(0, 0, 16, 16), (16, 0, 16, 16), (0, 16, 16, 16), (16, 16, 16, 16)]
 EIGHTS = [(x + 8 * (i & 1), y + 8 * (i >> 1), 8, 8) for y in (0, 16) for x in (0, 16) for i in range(4)]
 
 CASES = {
-    # each workload case stops after the quadrant that gives its longest interval, which is also the first
-    # quadrant of its second CTU or later, so the dropped units are those that set no figure
-    "work8": dict(seed=1008, ctus=[(3, 0), (4, 0)], quadrant_count=5, partition="fixed", size=8, size_class=1,
+    # the workload cases are cut as SHAPE_QUADRANTS says
+    "work8": dict(seed=1008, ctus=[(3, 0), (4, 0)], quadrant_count=1, partition="fixed", shape=(8, 8), size_class=1,
                   content=["texture", "gradient", "edges", "texture"],
                   goals=["any", "dm_angular", "second", "win:5", "any", "second_cc", "win:8",
                          "dm_angular", "win:3", "second", "any", "win:2"]),
-    "work16": dict(seed=1016, ctus=[(9, 0), (10, 0)], quadrant_count=5, partition="fixed", size=16, size_class=2,
+    "work16": dict(seed=1016, ctus=[(9, 0), (10, 0)], quadrant_count=1, partition="fixed", shape=(16, 16), size_class=2,
                    content=["edges", "texture", "gradient", "texture"],
                    goals=["dm_angular", "second", "any", "win:7", "second_cc", "dm_angular",
                           "win:6", "second", "win:4", "any"]),
-    "work32": dict(seed=1032, ctus=[(15, 0), (16, 0)], quadrant_count=7, partition="fixed", size=32, size_class=3,
+    "work32": dict(seed=1032, ctus=[(15, 0), (16, 0)], quadrant_count=3, partition="fixed", shape=(32, 32), size_class=3,
                    content=["texture", "edges", "gradient", "texture"],
                    goals=["dm_angular", "second", "win:5", "second_cc", "dm_angular", "win:9",
                           "second", "win:1"]),
@@ -75,6 +75,19 @@ CASES = {
                   goals=["any", "win:5", "second", "dm_angular", "any", "win:1"]),
 }
 
+# a workload case sends one quadrant, two for the 512-sample shapes and three for 32 x 32, so that it
+# measures at least two intervals and the run stays short. With one CTU and the first quadrant of the
+# next, each shape's longest interval was at most one cycle longer (bench-15)
+SHAPE_QUADRANTS = {shape: 2 if shape[0] * shape[1] == 512 else 1 for shape in SHAPE_WORKLOADS}
+
+for index, (shape, name) in enumerate(SHAPE_WORKLOADS.items()):
+    kinds = ["texture", "edges", "gradient", "texture"]
+    CASES[name] = dict(seed=7000 + 100 * shape[0] + shape[1], ctus=[(2 * index + 1, 0), (2 * index + 2, 0)],
+                       quadrant_count=SHAPE_QUADRANTS[shape], partition="fixed", shape=shape, size_class=0,
+                       content=kinds[index % 4:] + kinds[:index % 4],
+                       goals=["any", "second", "dm_angular", "second", "win:5", "second_cc", "dm_angular",
+                              "win:8", "any", "win:3", "second", "win:2"])
+
 
 # partitions
 
@@ -88,10 +101,15 @@ def split(node, how):
     return [(x, y, w // 2, h), (x + w // 2, y, w // 2, h)]
 
 
-def fixed_partition(size, node=(0, 0, 32, 32)):
-    if node[2] == size:
+def fixed_partition(shape, node=(0, 0, 32, 32)):
+    x, y, w, h = node
+    if (w, h) == shape:
         return [node]
-    return [unit for child in split(node, "quad") for unit in fixed_partition(size, child)]
+    if w == h and shape[0] < w and shape[1] < h:
+        how = "quad"
+    else:
+        how = "vertical" if shape[0] < w else "horizontal"
+    return [unit for child in split(node, how) for unit in fixed_partition(shape, child)]
 
 
 def steer(rng, node, wanted):
@@ -131,7 +149,7 @@ def case_partition(case, rng, index, wanted):
     if divmod(index, 4) in case.get("quadrants", {}):
         return case["quadrants"][divmod(index, 4)]
     if kind == "fixed":
-        return fixed_partition(case["size"])
+        return fixed_partition(case["shape"])
     if kind == "random":
         return random_partition(rng, wanted, {1024: 0.15, 512: 0.3, 256: 0.45, 128: 0.5, 64: 0.55, 32: 0.6})
     if kind == "edges":
@@ -139,10 +157,10 @@ def case_partition(case, rng, index, wanted):
     if kind == "ties":
         return random_partition(rng, wanted, {1024: 0.0, 512: 0.3, 256: 0.6, 128: 0.8, 64: 0.9, 32: 0.9})
     if kind == "mixed":
-        return [fixed_partition(16), [(0, 0, 32, 32)], fixed_partition(8), fixed_partition(8)][index % 4]
+        return [fixed_partition((16, 16)), [(0, 0, 32, 32)], fixed_partition((8, 8)), fixed_partition((8, 8))][index % 4]
     return [[(0, 0, 8, 8), (8, 0, 8, 8), (0, 8, 8, 8), (8, 8, 8, 8), (16, 0, 16, 8), (16, 8, 16, 8),
              (0, 16, 8, 16), (8, 16, 8, 16), (16, 16, 16, 16)],
-            fixed_partition(8)][index % 2]
+            fixed_partition((8, 8))][index % 2]
 
 
 # content

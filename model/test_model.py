@@ -142,6 +142,24 @@ def test_coverage_check_refuses_a_candidate_that_never_wins():
         gen_cases.check_coverage(stats)
 
 
+def test_coverage_check_refuses_a_shape_workload_without_a_second_candidate_win():
+    stats = {"work16x4": dict(winner=Counter(range(11)), second_won=1, dm_angular=1)}
+    gen_cases.check_coverage(stats)
+    stats["work16x4"]["second_won"] = 0
+    with pytest.raises(SystemExit):
+        gen_cases.check_coverage(stats)
+
+
+def test_workload_tiling_follows_coding_order():
+    assert gen_cases.fixed_partition((16, 4))[:5] == [(0, 0, 16, 4), (0, 4, 16, 4), (0, 8, 16, 4),
+                                                       (0, 12, 16, 4), (16, 0, 16, 4)]
+    assert gen_cases.fixed_partition((8, 16))[:3] == [(0, 0, 8, 16), (8, 0, 8, 16), (16, 0, 8, 16)]
+    for shape in gen_cases.SHAPES:
+        units = gen_cases.fixed_partition(shape)
+        assert len(units) == 1024 // (shape[0] * shape[1])
+        assert len({(x, y) for x, y, _, _ in units}) == len(units)
+
+
 def test_coverage_check_refuses_an_unmet_hor_goal():
     stats = {"mixed": dict(winner=Counter(range(11)), large_then_small=1, hor_goals=2, hor_met=2)}
     gen_cases.check_coverage(stats)
