@@ -122,3 +122,12 @@ VSS = [["M7", 405.888, 0.272], ["M7", 405.888, 98.190], ["M7", 405.888, 196.380]
 [[goal]]
 figure = "die_area_um2"
 max = 121481.0
+
+# throughput of the unit classes between the locked ones, in proportion to 192 cycles for 64 samples
+[[goal]]
+figure = "bench_class128_cycles"
+max = 384
+
+[[goal]]
+figure = "bench_class512_cycles"
+max = 1536

@@ -9,6 +9,7 @@
   int     east_ready_percent;
   longint dec_last_cycle;
   longint interval_max;
+  int     interval_max_unit;
   longint interval_sum;
   int     interval_count;
 
@@ -26,6 +27,7 @@
     east_ready_percent = 100;
     dec_last_cycle = 0;
     interval_max = 0;
+    interval_max_unit = 0;
     interval_sum = 0;
     interval_count = 0;
   end
@@ -70,6 +72,7 @@
     if (east_restart) begin
       dec_index <= 0;
       interval_max <= 0;
+      interval_max_unit <= 0;
       interval_sum <= 0;
       interval_count <= 0;
     end
@@ -79,8 +82,10 @@
       else if (dec_data !== dec_beats[dec_index])
         fail($sformatf("dec beat %0d (descriptor %h): got %h, expected %h", dec_index, desc_beats[dec_index], dec_data, dec_beats[dec_index]));
       if (dec_index > 0) begin
-        if (cycle - dec_last_cycle > interval_max)
+        if (cycle - dec_last_cycle > interval_max) begin
           interval_max <= cycle - dec_last_cycle;
+          interval_max_unit <= dec_index;
+        end
         interval_sum <= interval_sum + (cycle - dec_last_cycle);
         interval_count <= interval_count + 1;
       end

@@ -60,13 +60,29 @@
     wait_case_done();
   endtask
 
-  function automatic string class_name(input int size);
-    case (size)
-      1:       return "pair8";
+  // throughput classes by samples per plane: 64 and below, 128, 256, 512 and 1,024
+  localparam int CLASSES = 5;
+
+  function automatic int sample_class(input int samples);
+    if (samples <= 64)
+      return 0;
+    return $clog2(samples) - 6;
+  endfunction
+
+  function automatic string class_name(input int index);
+    case (index)
+      0:       return "pair8";
+      1:       return "class128";
       2:       return "pair16";
-      3:       return "pair32";
-      default: return "mixed";
+      3:       return "class512";
+      default: return "pair32";
     endcase
+  endfunction
+
+  function automatic string workload_case(input int width, input int height);
+    if (width == height && width > 4)
+      return $sformatf("work%0d", width);
+    return $sformatf("work%0dx%0d", width, height);
   endfunction
 
   task automatic report_intervals(input string name);
@@ -211,17 +227,50 @@
 
   // tests
   task automatic test_workload();
-    string names [3];
-    names[0] = "work8";
-    names[1] = "work16";
-    names[2] = "work32";
-    for (int i = 0; i < 3; i++) begin
-      if (i > 0)
-        core_reset(RESET_CYCLES, 0);
-      run_case(names[i]);
-      if (size_class != i + 1)
-        fail($sformatf("case %s has size class %0d", names[i], size_class));
-      report_intervals(class_name(i + 1));
+    longint      worst [CLASSES];
+    string       worst_shape [CLASSES];
+    int          width;
+    int          height;
+    int          index;
+    logic [31:0] desc;
+    real         mean;
+
+    // one case of each shape, in order of samples
+    for (int log2_samples = 0; log2_samples <= 6; log2_samples++)
+      for (int log2w = 0; log2w <= 3; log2w++) begin
+        if (log2_samples - log2w < 0 || log2_samples - log2w > 3)
+          continue;
+        width = 4 << log2w;
+        height = 4 << (log2_samples - log2w);
+        if (log2_samples > 0)
+          core_reset(RESET_CYCLES, 0);
+        run_case(workload_case(width, height));
+        for (int i = 0; i < desc_count; i++)
+          if (desc_beats[i][3:0] != {2'(log2_samples - log2w), 2'(log2w)})
+            fail($sformatf("case %s: descriptor %0d is not a %0d x %0d unit", case_name, i, width, height));
+        if (interval_count == 0) begin
+          fail({"no interval between decisions in ", case_name});
+          continue;
+        end
+
+        // shape line, and the square cases' means as before
+        desc = desc_beats[interval_max_unit];
+        mean = real'(interval_sum) / real'(interval_count);
+        note($sformatf("shape %0dx%0d: %0d units, longest interval %0d cycles before unit %0d (CTU %0d quadrant %0d at %0d, %0d), mean %0.1f",
+                       width, height, desc_count, interval_max, interval_max_unit, desc[16:12], desc[11:10], 4 * desc[6:4], 4 * desc[9:7], mean));
+        if (width == height && width > 4)
+          note($sformatf("FIGURE %s_mean_cycles %0.1f", class_name(sample_class(width * height)), mean));
+        index = sample_class(width * height);
+        if (interval_max > worst[index]) begin
+          worst[index] = interval_max;
+          worst_shape[index] = $sformatf("%0dx%0d", width, height);
+        end
+      end
+
+    // longest interval of each class
+    for (int i = 0; i < CLASSES; i++) begin
+      note($sformatf("FIGURE %s_cycles %0d", class_name(i), worst[i]));
+      note($sformatf("%s_cycles is set by the %s units", class_name(i), worst_shape[i]));
     end
   endtask
 
