@@ -82,6 +82,7 @@ repair-12  cff3cc7  merged branches, repaired         -0.012    -0.054    not ru
 bench-14   cff3cc7  testbench, mutants, coverage      n/a       n/a       n/a        n/a       n/a      n/a
 eco-11     16d7155  closing ECO on flow-21            -0.003    n/a       +0.010     n/a       stopped  n/a
 flow-22    cff3cc7  tree stages, global route         -0.107    -13.39    -0.033     691       not run  61,931
+bench-15   fe9a42f  testbench, every unit shape       n/a       n/a       n/a        n/a       n/a      n/a
 =========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -211,4 +212,5 @@ database after its flavour swaps; its slack is the repair's on its own
 extraction before the route, and its route stopped on pins without an
 access point. flow-22 continues
 repair-12's build folder through the tree stages and the global route;
-its slack is the global route's.
+its slack is the global route's. bench-15 runs the bench group alone on
+fe9a42f, with one workload case for each unit shape.
