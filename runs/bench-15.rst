@@ -106,6 +106,13 @@ In the whole cases the longest interval of 4 x 16, 32 x 4, 8 x 32 and
 one cycle longer than in the cut cases. Every shape's longest interval
 lies within 2.2% of its mean.
 
+The shape check was seen to fail once. With ``work8x4`` in the place of
+``work4x8`` (a case folder outside the repository, given by
+``+case_root``), the run stopped with ``case work4x8: descriptor 0 is
+not a 4 x 8 unit`` and ``BENCH FAIL``. The generator's coverage check
+refused the first goal order of the new cases, because ``work32x8`` and
+``work32x16`` held no second-candidate win.
+
 Time
 ----
 
