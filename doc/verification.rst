@@ -21,11 +21,15 @@ Runs
 ============================  ==========================  =====================================================
 Plusargs                      Case                        What the run checks
 ============================  ==========================  =====================================================
-``+test=workload``            ``work8``, ``work16``,      Back-to-back dependent units of one size, west always
-                              ``work32`` in turn          valid and east always ready. Prints the figures
-                                                          ``pair8_cycles``, ``pair16_cycles`` and
-                                                          ``pair32_cycles`` with their means. Its activity
-                                                          gives the power figure.
+``+test=workload``            ``work4x4`` to ``work32``,  Back-to-back dependent units of one shape, west always
+                              one for each unit shape,    valid and east always ready. Prints each shape's
+                              in order of samples         longest interval and mean, and for each class of
+                                                          samples per plane the longest interval with the
+                                                          shape that sets it: ``pair8_cycles`` (64 and
+                                                          below), ``class128_cycles``, ``pair16_cycles``,
+                                                          ``class512_cycles`` and ``pair32_cycles``, with the
+                                                          means of the 8 x 8, 16 x 16 and 32 x 32 cases. Its
+                                                          activity gives the power figure.
 ``+test=random +seed=1``      ``random1``                 Units at QP 0 in the CTU at the picture's corner,
                                                           with register reads and writes without a commit
                                                           beside the streams: a first 32 x 32 unit whose
@@ -88,29 +92,40 @@ those that the whole case would hold, unit for unit. A case may end inside
 a CTU. The block then waits idle for the next quadrant, and the run ends or
 resets the core before the next case.
 
-============  ==========================================================  =====
-Case          Quadrants sent                                              Units
-============  ==========================================================  =====
-``work8``     CTU 3, quadrant 0 of CTU 4                                  80
-``work16``    CTU 9, quadrant 0 of CTU 10                                 20
-``work32``    CTU 15, quadrants 0 to 2 of CTU 16                          7
-``random1``   CTU 0                                                       12
-``random2``   CTU 28 of row 5, quadrants 0 and 1 of CTU 29                78
-``edges``     CTUs 6 and 7 of row 2, quadrants 0 and 1 of CTU 6 of row 3  143
-``ties``      quadrant 0 of CTU 12                                        6
-``mixed``     quadrants 0 to 2 of CTU 20                                  21
-``short``     quadrant 0 of CTU 0                                         9
-============  ==========================================================  =====
+===============  ==========================================================  =====
+Case             Quadrants sent                                              Units
+===============  ==========================================================  =====
+``work4x4``      quadrant 0 of CTU 1                                         64
+``work4x8``      quadrant 0 of CTU 3                                         32
+``work8x4``      quadrant 0 of CTU 9                                         32
+``work8``        quadrant 0 of CTU 3                                         16
+``work4x16``     quadrant 0 of CTU 5                                         16
+``work16x4``     quadrant 0 of CTU 15                                        16
+``work8x16``     quadrant 0 of CTU 11                                        8
+``work16x8``     quadrant 0 of CTU 17                                        8
+``work4x32``     quadrant 0 of CTU 7                                         8
+``work32x4``     quadrant 0 of CTU 21                                        8
+``work16``       quadrant 0 of CTU 9                                         4
+``work8x32``     quadrant 0 of CTU 13                                        4
+``work32x8``     quadrant 0 of CTU 23                                        4
+``work16x32``    quadrants 0 and 1 of CTU 19                                 4
+``work32x16``    quadrants 0 and 1 of CTU 25                                 4
+``work32``       quadrants 0 to 2 of CTU 15                                  3
+``random1``      CTU 0                                                       12
+``random2``      CTU 28 of row 5, quadrants 0 and 1 of CTU 29                78
+``edges``        CTUs 6 and 7 of row 2, quadrants 0 and 1 of CTU 6 of row 3  143
+``ties``         quadrant 0 of CTU 12                                        6
+``mixed``        quadrants 0 to 2 of CTU 20                                  21
+``short``        quadrant 0 of CTU 0                                         9
+===============  ==========================================================  =====
 
-Each workload case stops after the quadrant whose unit gives its longest
-interval. The longest 8 x 8 interval is that of the first unit of CTU 4
-(574 cycles), the longest 16 x 16 interval that of the first unit of
-quadrant 1 of CTU 9 (2,751), and the longest 32 x 32 interval that of
-quadrant 2 of CTU 16 (21,610), each won by the second candidate. The cut
-cases still hold angular DM wins, wins by the second candidate and the
-first unit of a CTU. A change of the RTL can move the longest interval to
-a unit that the cases no longer send, so the whole cases (without
-``quadrant_count``) should then be run once more.
+Each workload case sends one quadrant of one shape in coding order, two
+for 16 x 32 and 32 x 16 and three for 32 x 32, so that every shape gives at
+least two intervals. Cases of one CTU and the first quadrant of the next
+gave no shape a longest interval more than one cycle longer (bench-15). The
+cases hold angular DM wins and wins by the second candidate, but no change
+of CTU, so a change of the RTL that lengthens the first unit of a CTU
+should be measured once more on the longer cases.
 
 ``edges`` sends the two CTUs of row 2 and the top quadrants of the CTU
 below the first, whose above row is read back from the above-row buffers
@@ -222,8 +237,9 @@ Design review tests
 =======  ======================================================================================
 Item     Test
 =======  ======================================================================================
-DR-1     ``pair8_cycles``, ``pair16_cycles`` and ``pair32_cycles`` of the workload run against
-         192, 768 and 3072 cycles, checked by sign-off against the locked goals.
+DR-1     ``pair8_cycles``, ``class128_cycles``, ``pair16_cycles``, ``class512_cycles`` and
+         ``pair32_cycles`` of the workload run against 192, 384, 768, 1,536 and 3,072 cycles,
+         checked by sign-off against the goals.
 DR-2     The workload figures are the longest interval between decisions, with the mean printed
          beside them, over cases that include angular DM modes and wins by the second candidate.
 DR-3     The throughput figures of the workload run. The top-level bench sees only the ports, so

@@ -29,8 +29,9 @@ Main's RTL has moved on since: the first unit of a CTU costed ahead, the
 8x8 transform with readout and reconstruction beside its passes, a
 second-candidate win's decision sent with `win_valid`, and the cut paths
 of desc-1. It places and repairs to WNS -12.4 ps at SS (repair-12) and
-gives pair8 460, pair16 2,487 and pair32 21,022 cycles (bench-14, from
-574, 2,751 and 21,610 on flow-21's RTL). flow-22 took it through the
+gives pair8 460, pair16 2,487 and pair32 21,022 cycles on square units
+(bench-14, from 574, 2,751 and 21,610 on flow-21's RTL), and 627, 3,103
+and 21,022 over every shape of each class (bench-15). flow-22 took it through the
 tree stages (setup -10.3 ps, hold +2.6 ps) to the global route (setup
 -107.0 ps, hold -33.2 ps, 691 congestion entries); it has not been routed. A closing
 ECO stage after the ECO stage repairs the last misses and routes only the
@@ -52,9 +53,11 @@ on. The targets that a later run replaced are kept in the records.
 | Core clock, SS, after the tree stages, global route | as above | WNS -0.064 ns, TNS -6.0 ns with the cts-2 tree and look-ahead costing; -0.100 ns and -3.0 ns with free register leaves delayed (cts-1); -0.111 ns and -3.4 ns in cts-2's trial | flow-21, flow-20, cts-2 |
 | Hold after the tree stages, global route | met | -39.1 ps with 14,048 hold buffers in the tree's repair (flow-21); -15.1 ps with 1,765 (flow-20); -14.2 ps with 741 (cts-2) | flow-21, flow-20, cts-2 |
 | Register clock, SS, `func` | 1.904 ns, met | setup met at SS (+0.352 ns on the `clk_reg` group); hold -0.080 ns on `scan_in[15]`, the chain input of `u_regs` | flow-19 |
-| 8x8 pair, longest interval | 192 cycles | 460 (mean 454) on main's RTL; 538 (mean 496.0) before the 8x8 transform of xform-2 and the decision with `win_valid`; 574 (mean 496.4) on flow-21's RTL | bench-14, bench-12, flow-21 |
-| 16x16 pair, longest interval | 768 cycles | 2,487 (mean 2,471.5); 2,751 (mean 2,612.6) and 2,751 (mean 2,617.3) before | bench-14, bench-12, flow-21 |
-| 32x32 pair, longest interval | 3,072 cycles | 21,022 (mean 21,015.5); 21,610 (mean 21,180.0) and 21,610 (mean 21,133.7) before | bench-14, bench-12, flow-21 |
+| Longest interval, units of 64 samples a plane and below (`bench_pair8_cycles`) | 192 cycles | 627 (16x4; 4x16 621, 8x8 460, 8x4 304, 4x8 297, 4x4 222), every shape of the class measured; 460 (8x8 only) in bench-14 | bench-15 |
+| Longest interval, 128 samples (`bench_class128_cycles`) | 384 cycles | 1,617 (32x4; 4x32 1,606, 8x16 1,097, 16x8 1,080) | bench-15 |
+| Longest interval, 256 samples (`bench_pair16_cycles`) | 768 cycles | 3,103 (8x32; 32x8 3,072, 16x16 2,487); 2,487 (16x16 only) in bench-14 | bench-15 |
+| Longest interval, 512 samples (`bench_class512_cycles`) | 1,536 cycles | 7,983 (16x32; 32x16 7,855) | bench-15 |
+| Longest interval, 1,024 samples (`bench_pair32_cycles`) | 3,072 cycles | 21,022 (32x32) | bench-15 |
 | Testbench, 11 runs against the model | all pass, under 40 s together | all pass, under 40 s together on the cut cases (32.3 s in bench-11, 72.8 s before); all 22 gate-level runs pass on the synthesized and the final netlist with the whole cases | bench-11, flow-19 |
 | Line and branch coverage | 90% each | 99.85% and 99.48% on main's RTL (a second-candidate win meeting a full record queue is reached only by the unit bench); 99.97% and 99.80% on flow-21's RTL | bench-14, flow-21 |
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 on main's RTL; 27 of 30 and 18 of 20 on flow-21's | bench-14, flow-21 |
@@ -113,13 +116,19 @@ on. The targets that a later run replaced are kept in the records.
   on a synthesized netlist (synth-2, branch `rtl-synth`), for 1.7% more
   area, which would take the frozen outline past the floorplan check's
   53%; it is not in main.
-- Throughput: 460 / 2,487 / 21,022 cycles against 192 / 768 / 3,072
-  (bench-14). An 8x8 unit's transform path takes about 356 cycles on one
-  engine of 16 multipliers, whose sixteen passes alone need 256; costing
-  takes 86 cycles of the chain with part of the unit costed ahead (52 for
-  the first unit of a CTU). An engine of 32 multipliers (xform-1, not in
-  main) took the 16x16 and 32x32 pairs to 2,193 and 14,057 cycles, for
-  16,000 more cells and -219.5 ps after placement.
+- Throughput: the longest interval of every class misses its budget
+  (bench-15, every unit shape measured): 627, 1,617, 3,103, 7,983 and
+  21,022 cycles for 64, 128, 256, 512 and 1,024 samples a plane against
+  192, 384, 768, 1,536 and 3,072. The transform engine multiplies whole
+  matrices, so a W x H block costs N (W + H) products and a non-square
+  unit takes longer than a square one of its samples (1,280 products for
+  16x4 against 1,024 for 8x8). An 8x8 unit's transform path takes about
+  356 cycles on one engine of 16 multipliers, whose sixteen passes alone
+  need 256; costing takes 86 cycles of the chain with part of the unit
+  costed ahead (52 for the first unit of a CTU). An engine of 32
+  multipliers (xform-1, not in main) took the 16x16 and 32x32 pairs to
+  2,193 and 14,057 cycles, for 16,000 more cells and -219.5 ps after
+  placement.
 - Size: 215,327 logic cells against the locked bar of 150,000 and the
   plan's 50,000. The lanes' extra stages, ring copies and select copies,
   added to meet the clock, keep lane 0 at about 66,000 cells.
