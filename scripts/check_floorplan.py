@@ -12,7 +12,6 @@ from ir_estimate import settings  # noqa: E402
 
 WEST = ("luma_", "orig_", "desc_")
 EAST = ("coef_", "rec_", "dec_")
-# the plan's longest stretch of M7 strap between two feed points
 SOUTH = ("s_axi_", "clk", "rst_n", "reg_rst_n", "scan_")
 PHYSICAL = ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER", "CORE_TIEHIGH_PHYSICAL")
 
