@@ -73,6 +73,13 @@ CASES = {
                   content=["gradient", "texture", "edges", "texture"],
                   config=m.Config(27, 48, 768, 0x55354431, 0x665),
                   goals=["any", "win:5", "second", "dm_angular", "any", "win:1"]),
+    # units of one size from the first unit of a CTU, more than the east buffers hold, for tests/capacity
+    "capacity8": dict(seed=8008, ctus=[(22, 0)], quadrant_count=1, partition="fixed", shape=(8, 8), size_class=0,
+                      content=["texture", "edges", "gradient", "texture"], goals=["any"]),
+    "capacity16": dict(seed=8016, ctus=[(24, 0)], quadrant_count=3, partition="fixed", shape=(16, 16), size_class=0,
+                       content=["edges", "texture", "gradient", "texture"], goals=["any"]),
+    "capacity32": dict(seed=8032, ctus=[(26, 0), (27, 0)], quadrant_count=7, partition="fixed", shape=(32, 32),
+                       size_class=0, content=["gradient", "texture", "edges", "texture"], goals=["any"]),
 }
 
 # a workload case sends one quadrant, two for the 512-sample shapes and three for 32 x 32, so that it
