@@ -23,7 +23,7 @@ export PYTHONDONTWRITEBYTECODE := 1
 export QT_QPA_PLATFORM := offscreen
 
 .PHONY: all platform synth floorplan macros pins pdn place repair cts grt route eco close eco-swap final handoff check-views check-views-chip check-views-cases check-floorplan check-floorplan-bad \
-	ir-estimate listed-misses scan scan-cases signoff check-final signoff-full signoff-validate signoff-bench signoff-early model-check xprop clock-pin-slew ci clean FORCE
+	ir-estimate listed-misses scan scan-cases signoff check-final signoff-full signoff-validate signoff-bench signoff-early model-check xprop capacity clock-pin-slew ci clean FORCE
 
 all: place
 
@@ -383,12 +383,22 @@ clock-pin-slew:
 xprop:
 	bash tests/xprop/run.sh
 
+# east buffer capacity with one stream held, against its table; a table with one wrong count must then
+# fail on the same nine runs
+capacity:
+	bash tests/capacity/run.sh
+	if $(PYTHON) tests/capacity/compare.py tests/cases/capacity_bad/expected.txt build/bench/capacity/measured.txt \
+	    > build/bench/capacity/bad.log 2>&1; then \
+	  echo "the capacity check passed the bad table tests/cases/capacity_bad/expected.txt"; exit 1; \
+	fi
+	grep -F -x -f tests/cases/capacity_bad/expect.txt build/bench/capacity/bad.log
+
 signoff-early: $(FLOW)/6_place.odb
 	signoff run signoff/blackbuck_cmd.toml --early $(FLOW)/6_place.odb --out build/signoff/early
 
 ci:
 	$(MAKE) signoff-validate
-	$(MAKE) model-check xprop scan-cases check-views-cases
+	$(MAKE) model-check xprop capacity scan-cases check-views-cases
 	$(MAKE) -j2 signoff-bench place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
