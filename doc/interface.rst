@@ -195,8 +195,11 @@ full, one at its port and four in the decision queue. The ``rec`` stream also ha
 the CTU buffer, which holds one CTU, so the first unit of a CTU waits until
 every unit of the CTU before has been sent. The ``coef`` stream also has the
 coefficient buffer of 2,048 levels (512 beats), and a unit waits until its
-levels fit beside those not yet sent. With one stream held from the first
-unit of a CTU and the others ready, the block finishes these units:
+levels fit beside those not yet sent. The table gives how far the block
+goes on with one stream held not ready from the first unit of a CTU, the
+other two ready and the west streams always valid, for units of one size.
+It counts the units whose beats on the two ready streams have all been
+transferred once the block has stopped (run capacity-1).
 
 ===========  ============  ============  ============
 Held         8 x 8         16 x 16       32 x 32
