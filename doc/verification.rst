@@ -213,6 +213,21 @@ An AXI transaction in flight when ``reg_rst_n`` falls may go without a
 response; every other one must get its response within 256 ``clk_reg``
 cycles.
 
+East buffer capacity
+--------------------
+
+``tests/capacity/run.sh`` (``make capacity``) simulates the RTL of
+``design.json`` in Verilator with the kit's cell and SRAM models, taken from
+the platform at run time, on the cases ``capacity8``, ``capacity16`` and
+``capacity32``. For each unit size and each east stream it holds that
+stream not ready from reset while the other two are ready, waits until no
+port has transferred for 65,536 cycles, and counts the units whose beats on
+the ready streams have all been sent. The nine counts must equal
+``tests/capacity/expected.txt``, which gives the table of the interface
+chapter. The stream is then released, and every beat must match the model's
+files to the end of the case. ``tests/cases/capacity_bad`` holds a wrong
+table, and the make target requires that it fails.
+
 Four-state reset simulation
 ---------------------------
 

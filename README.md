@@ -149,6 +149,7 @@ on. The targets that a later run replaced are kept in the records.
 | `tests/cases/` | generated test cases, bad floorplans and scan netlists for the checks |
 | `tests/unit/` | unit testbenches |
 | `tests/xprop/` | four-state reset simulation in Icarus |
+| `tests/capacity/` | units finished while one east stream is held, in Verilator |
 | `tests/scan/` | scan shift simulation through every chain |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/`, `scripts/`, `Makefile` | Yosys and OpenROAD flow, stack set-up and checks |
@@ -164,11 +165,12 @@ ASAP7 platform, Verilator, Icarus Verilog, KLayout and Python 3 with
 pytest.
 
 The test command is `bash .ci/run`, which runs `make ci`: the model's
-self-checks, the four-state reset simulation, the scan check on its good
-and bad cases, the view check's bad cases, the testbench, its mutants and its coverage through
+self-checks, the four-state reset simulation, the east buffer capacity
+test with its bad table, the scan check on its good and bad cases, the view check's bad cases, the testbench, its mutants and its coverage through
 `signoff`, the flow
-through placement, the floorplan and scan check with its bad inputs, and
-`signoff run --early` on the placed database.
+through placement, the floorplan and scan check with its bad inputs, the
+listed misses (`make listed-misses`), and `signoff run --early` on the
+placed database.
 
 Each stage writes a database under `build/flow` (or `FLOW_DIR`) and reruns
 only when the content of its inputs changes. The stages before routing
