@@ -163,7 +163,7 @@ eco: $(FLOW)/11_eco.odb
 # the closing ECO: the same repair and route on the ECO stage's routed database, with the
 # settings of its own group (CLOSE_*), for the last misses that the ECO stage's route of every
 # net leaves. Each ECO_* setting that the scripts read is taken from its CLOSE_* twin
-ECO_SETTINGS := HOLD_MARGIN_PS HOLD_ITERATIONS SETUP_ITERATIONS HOLD_ROUNDS REPAIR_DESIGN REPAIR_SCAN_EN NEW_CELL_PADDING SLEW_MARGIN_PCT \
+ECO_SETTINGS := REPAIR HOLD_MARGIN_PS HOLD_ITERATIONS SETUP_ITERATIONS HOLD_ROUNDS REPAIR_DESIGN REPAIR_SCAN_EN NEW_CELL_PADDING SLEW_MARGIN_PCT \
   BUFFER_PORTS BUFFER_INPUTS INPUTS_UNBUFFERED PORT_BUFFER STOP_BEFORE_ROUTE REROUTE ROUTE_ITERATIONS
 ECO_STAGE := ECO_INPUT=10_route ECO_NAME=11_eco
 CLOSE_STAGE := ECO_INPUT=11_eco ECO_NAME=11_close $(foreach s,$(ECO_SETTINGS),ECO_$(s)="$(CLOSE_$(s))")

@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 # buffers and sizing, then only the nets that changed are routed again; the other wires stay
 
 # with both repairs off the stage passes the routed database on unchanged
-if {$::env(ECO_HOLD_ITERATIONS) == 0 && $::env(ECO_SETUP_ITERATIONS) == 0 && !$::env(ECO_REPAIR_DESIGN)
+if {!$::env(ECO_REPAIR) || $::env(ECO_HOLD_ITERATIONS) == 0 && $::env(ECO_SETUP_ITERATIONS) == 0 && !$::env(ECO_REPAIR_DESIGN)
     && !$::env(ECO_BUFFER_PORTS) && !$::env(ECO_BUFFER_INPUTS)} {
   puts "eco: no repair asked for; the routed database goes on as it is"
   write_stage ${stage}_repaired

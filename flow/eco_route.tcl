@@ -7,7 +7,7 @@ read_stage_corners ${stage}_repaired
 set reports $flow/reports
 set block [ord::get_db_block]
 
-if {$::env(ECO_HOLD_ITERATIONS) == 0 && $::env(ECO_SETUP_ITERATIONS) == 0 && !$::env(ECO_REPAIR_DESIGN)
+if {!$::env(ECO_REPAIR) || $::env(ECO_HOLD_ITERATIONS) == 0 && $::env(ECO_SETUP_ITERATIONS) == 0 && !$::env(ECO_REPAIR_DESIGN)
     && !$::env(ECO_BUFFER_PORTS) && !$::env(ECO_BUFFER_INPUTS)} {
   puts "eco: no repair asked for; the routed database goes on as it is, with its extraction"
   write_stage $stage
