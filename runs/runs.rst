@@ -84,6 +84,7 @@ eco-11      16d7155  closing ECO on flow-21            -0.003    n/a       +0.01
 flow-22     cff3cc7  tree stages, global route         -0.107    -13.39    -0.033     691       not run  61,931
 bench-15    fe9a42f  testbench, every unit shape       n/a       n/a       n/a        n/a       n/a      n/a
 capacity-1  2e88763  east buffer capacity, 9 runs      n/a       n/a       n/a        n/a       n/a      n/a
+flow-23     bbf8a8b  GDS, edge-fed IR, ECO stage off   -0.058    n/a       -0.029     691       5        61,931
 ==========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
