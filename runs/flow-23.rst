@@ -65,18 +65,20 @@ rtl            open      17 outputs, 9,943 of 47,145 next states, 306 macro inpu
 drc            open      5 markers of V1.S.2 in 252 of 1,260 windows
 electrical     open      3,141 slew pins at SS, 188 at TT, 53 at FF; 2 to 3 cap pins
 slack          open      setup -57.8 ps at SS (99 endpoints), hold -29.2 / -23.6 / -18.4 ps
+ir             open      5.81% on VDD, 5.59% on VSS from the strap ends
 =============  ========  ==========================================================
 
-``ir`` had written its VSS result and was computing VDD::
+``ir`` read both rails (9,415 s into the run); the VSS log::
 
     Total power      : 1.99e-01 W
     Worstcase IR drop: 3.91e-02 V
     Percentage drop  : 5.59 %
 
-so VSS fed from the strap ends drops 39.1 mV, 5.59% against 2.5%, close to
+so fed from the strap ends VSS drops 39.1 mV (5.59%) and VDD 40.7 mV
+(5.81%) against 2.5%, the worst at clock buffers near mid-height, close to
 the flow's estimate (41.6 mV, ``make ir-estimate``) and to flow-8's 4.87%
 at 184 mW. ``routing``, ``clocks``, ``sdc``, ``constrained``,
-``exceptions``, ``goals`` and the VDD half of ``ir`` had not reported, so
+``exceptions`` and ``goals`` had not reported, so
 the run gave no verdict and ``--record`` wrote no figures; the run died with
 the session. The project's own checks in the same make passed: the scan
 shift through all 16 chains, XPROP, the floorplan check's bad cases and

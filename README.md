@@ -14,8 +14,8 @@ at the SS corner.
 from an empty build folder to GDS with sign-off's supply sources at the
 two ends of every M7 strap only and the ECO stage off. Its sign-off ran
 for 2 h 37 min and had not ended when the session had to land, so it gave
-no verdict: fed from the strap ends, `ir` read 5.59% on VSS against 2.5%
-(VDD not finished), setup -57.8 ps and hold -29.2 ps, with bench, coverage,
+no verdict: fed from the strap ends, `ir` read 5.81% on VDD and 5.59% on VSS against
+2.5%, setup -57.8 ps and hold -29.2 ps, with bench, coverage,
 mutants, gate-level runs, equiv, LVS, power and grid passing (runs/flow-23.rst).
 
 flow-21 is the last sign-off run of every check: `make signoff` of af4d91a's RTL (look-ahead costing without the
@@ -74,7 +74,7 @@ on. The targets that a later run replaced are kept in the records.
 | Outline | 1.4:1, long side east-west | 412.40 x 294.57 um, 121,480 um2 (the die_area_um2 goal, met), 1.400, fixed since the freeze | flow-19 |
 | Keep-out, north-east corner | 14% of the outline, cells and M1 to M5 | 14.00% | flow-19 |
 | Power, workload run, TT | none set | 198.6 mW (macros 118.3, clock 36.5) | flow-21 |
-| Static IR drop per rail | 2.5%, fed at the north and south ends of the M7 straps | not met: 5.59% on VSS at 199 mW fed at the strap ends (VDD not finished); 5.65% on VDD and 4.87% on VSS at 184 mW on flow-8's database; the flow's estimate gives 6.61% of 0.63 V, and 2.8% of 0.7 V even with all of M5 as grid (`make ir-estimate`, a listed miss) | flow-23, flow-8 |
+| Static IR drop per rail | 2.5%, fed at the north and south ends of the M7 straps | not met: 5.81% on VDD and 5.59% on VSS at 199 mW fed at the strap ends; 5.65% on VDD and 4.87% on VSS at 184 mW on flow-8's database; the flow's estimate gives 6.61% of 0.63 V, and 2.8% of 0.7 V even with all of M5 as grid (`make ir-estimate`, a listed miss) | flow-23, flow-8 |
 | Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | flow-19 |
 | SLVT share | 32% of cells | 1.7% (4,178 of 250,440 cells) | flow-21 |
 | Scan | 16 chains, each in one clock domain, shift through every chain | 15 chains on `clk` of 3,085 to 3,090 flops, one of 171 flops on `clk_reg`; the shift simulation passes on the final netlist (3,190 cycles) | flow-21 |
