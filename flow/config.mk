@@ -142,10 +142,8 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # 44 markers after iteration 10 and read -59.4 ps of setup and -1.1 ps of hold on its extraction.
 # Setup repair runs since eco-3, without the incremental global route (-53.7 to -39.9 ps before
 # the route, 90 endpoints to 3)
-# the stage's repair and route (0: the routed database goes on with its extraction). Off since
-# flow-23: the route of every net (70 min in flow-21) and a whole sign-off after it did not fit in
-# one working session with the stages before them; the flavour swap stage still runs
-export ECO_REPAIR = 0
+# the stage's repair and route (0: the routed database goes on with its extraction, as in flow-23)
+export ECO_REPAIR = 1
 export ECO_HOLD_MARGIN_PS = 10
 export ECO_HOLD_ITERATIONS = 5000
 export ECO_SETUP_ITERATIONS = 1000
