@@ -10,41 +10,26 @@ at the SS corner.
 
 ![Routed and filled layout with placement density, run flow-23](runs/flow-23.png)
 
-**Status: not signed off.** flow-23 is the newest layout: main's RTL
-from an empty build folder to GDS with sign-off's supply sources at the
-two ends of every M7 strap only and the ECO stage off. Its sign-off ran
-for 2 h 37 min and had not ended when the session had to land, so it gave
-no verdict: fed from the strap ends, `ir` read 5.81% on VDD and 5.59% on VSS against
-2.5%, setup -57.8 ps and hold -29.2 ps, with bench, coverage,
-mutants, gate-level runs, equiv, LVS, power and grid passing (runs/flow-23.rst).
+**Status: not signed off.** flow-23 is the newest layout and the newest
+whole sign-off: main's RTL (cff3cc7) from an empty build folder to GDS,
+with sign-off's supply sources at the two ends of every M7 strap only and
+the ECO stage's repair off (`ECO_REPAIR = 0` at the time), so that after
+the first route only the flavour swap stage repaired timing. Its verdict is
+SIGNOFF OPEN with 20 checks passed, among them bench, coverage, mutants,
+all gate-level runs, equiv, crossings, routing, LVS, power, sdc,
+constrained and exceptions. Open, and on `signoff/pending`: size, rtl,
+ir (5.81% on VDD and 5.59% on VSS from the strap ends), drc (5 markers of
+V1.S.2), slack (setup -57.8 ps, hold -29.2 ps), clocks, electrical and the
+throughput goals (runs/flow-23.rst, runs/signoff.csv).
 
-flow-21 is the last sign-off run of every check: `make signoff` of af4d91a's RTL (look-ahead costing without the
-first unit of a CTU) from an empty build folder to GDS, and its sign-off
-on the same build folder. Its verdict is SIGNOFF FAIL with 20 checks
-passed: `routing`'s rule item was cut short when the session's memory
-guard took one of its tiles (its other items pass: no open, no short),
-and `drc` finds 9 markers of V1.S.2, a via rule that the router does not
-model. Open, and on `signoff/pending`: setup -2.5 ps at SS on one
-endpoint and -10.3 ps on two outputs, hold -10.1 ps at FF on eight
-endpoints, 76 clock pins over the TT slew limit (flow-19: 1,239) and port
-skew 60.3 ps against 47.6, 234 slew pins at SS and 14 unbuffered inputs,
-size, the rtl check and the throughput goals. bench, coverage, mutants,
-all 22 gate-level runs, equiv, crossings, LVS, power, sdc,
-constrained and exceptions pass.
-
-Main's RTL has moved on since: the first unit of a CTU costed ahead, the
-8x8 transform with readout and reconstruction beside its passes, a
-second-candidate win's decision sent with `win_valid`, and the cut paths
-of desc-1. It places and repairs to WNS -12.4 ps at SS (repair-12) and
-gives pair8 460, pair16 2,487 and pair32 21,022 cycles on square units
-(bench-14, from 574, 2,751 and 21,610 on flow-21's RTL), and 627, 3,103
-and 21,022 over every shape of each class (bench-15). flow-22 took it through the
-tree stages (setup -10.3 ps, hold +2.6 ps) to the global route (setup
--107.0 ps, hold -33.2 ps, 691 congestion entries); it has not been routed. A closing
-ECO stage after the ECO stage repairs the last misses and routes only the
-changed nets; its trial on flow-21 (eco-11) stopped on pins without an
-access point, so the stage passes the database on for now. The hand-off views pass the project's read-back check
-(views-2).
+The flow runs the ECO stage's repair again since 12c5d79 (`ECO_REPAIR = 1`
+in `flow/config.mk`). No layout of main's RTL with that setting has been
+signed off. flow-21 (af4d91a's older RTL) is the last whole sign-off with
+it, and its figures stand beside flow-23's in the table below: setup
+-2.5 ps and hold -10.1 ps after the ECO stage's repair and route of every
+net. The closing ECO stage passes the database on, since its route of the
+changed nets alone stopped on pins without an access point (eco-11). The
+hand-off views of flow-23 pass the project's read-back check (182 items).
 
 Runs are described in `runs/`, one record each, with the commit they ran
 on. The targets that a later run replaced are kept in the records.
@@ -54,9 +39,10 @@ on. The targets that a later run replaced are kept in the records.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.012 ns, TNS -0.054 ns on main's RTL (the 8x8 transform of xform-2, the decision with `win_valid`, desc-1's cuts, the winner rule registered); -0.055 ns before that rule was registered; -0.035 ns before both branches | repair-12, repair-11 |
-| Core clock, SS, routed, sign-off | 0.952 ns, met | WNS -0.0025 ns on one endpoint (`u_xform` bank to `r2_error`) and -0.010 ns on two outputs (`rec_data[13]`) after the flavour swap stage, met at TT and FF; -0.025 ns on flow-20's database | flow-21, eco-9 |
-| Hold, routed, sign-off | met at every corner | met at SS (+0.011 ns) and TT (+0.003 ns), -0.010 ns at FF on 8 endpoints (`coef_ready` to `u_east.coef_read_pointer`) in both modes | flow-21 |
-| Core clock and hold after the ECO stage's repair (its own extraction, before its route) | met | setup 0.0 ps, hold +10.0 ps on main's tree and look-ahead RTL, from -59.3 ps and -51.3 ps on the first route's extraction, and -20.0 ps and -7.9 ps after its route of every net; setup -0.5 ps, hold +10.0 ps before, and after its route of every net -76.9 ps and -14.5 ps; after the flavour swaps -24.6 ps and -10.7 ps (-1.7 ps with registers swapped too, eco-10) | flow-21, flow-20, eco-9, eco-10 |
+| Core clock, SS, routed, sign-off | 0.952 ns, met | WNS -0.058 ns on 99 endpoints (`u_xform.u_engine` operand slots), met at TT (+0.151 ns) and FF, with the ECO stage's repair off; with it, -0.0025 ns on one endpoint (`u_xform` bank to `r2_error`) and -0.010 ns on two outputs (`rec_data[13]`) | flow-23, flow-21 |
+| Hold, routed, sign-off | met at every corner | -0.029 ns at SS, -0.024 ns at TT and -0.018 ns at FF (22 endpoints, `u_east.units_sent` to `s_axi_rdata`) in both modes, with the ECO stage's repair off; with it, met at SS and TT and -0.010 ns at FF on 8 endpoints (`coef_ready` to `u_east.coef_read_pointer`) | flow-23, flow-21 |
+| Electrical, every corner and mode | no pin over its slew or capacitance limit, a buffer between every port and the logic | slew over at 3,141 pins at SS, 188 at TT and 53 at FF (the worst the scan enables of clock gate copies, 627 ps against 320), capacitance over at 2 to 3 pins (26.2 fF against 23.0), 179 ports with no buffer, with the ECO stage's repair off; with it, 234 slew pins at SS and 14 unbuffered inputs | flow-23, flow-21 |
+| Core clock and hold after the ECO stage's repair (its own extraction, before its route), not run in flow-23 | met | setup 0.0 ps, hold +10.0 ps on main's tree and look-ahead RTL, from -59.3 ps and -51.3 ps on the first route's extraction, and -20.0 ps and -7.9 ps after its route of every net; setup -0.5 ps, hold +10.0 ps before, and after its route of every net -76.9 ps and -14.5 ps; after the flavour swaps -24.6 ps and -10.7 ps (-1.7 ps with registers swapped too, eco-10) | flow-21, flow-20, eco-9, eco-10 |
 | Core clock, SS, after the tree stages, global route | as above | WNS -0.064 ns, TNS -6.0 ns with the cts-2 tree and look-ahead costing; -0.100 ns and -3.0 ns with free register leaves delayed (cts-1); -0.111 ns and -3.4 ns in cts-2's trial | flow-21, flow-20, cts-2 |
 | Hold after the tree stages, global route | met | -39.1 ps with 14,048 hold buffers in the tree's repair (flow-21); -15.1 ps with 1,765 (flow-20); -14.2 ps with 741 (cts-2) | flow-21, flow-20, cts-2 |
 | Register clock, SS, `func` | 1.904 ns, met | setup met at SS (+0.352 ns on the `clk_reg` group); hold -0.080 ns on `scan_in[15]`, the chain input of `u_regs` | flow-19 |
@@ -65,32 +51,30 @@ on. The targets that a later run replaced are kept in the records.
 | Longest interval, 256 samples (`bench_pair16_cycles`) | 768 cycles | 3,103 (8x32; 32x8 3,072, 16x16 2,487); 2,487 (16x16 only) in bench-14 | bench-15 |
 | Longest interval, 512 samples (`bench_class512_cycles`) | 1,536 cycles | 7,983 (16x32; 32x16 7,855) | bench-15 |
 | Longest interval, 1,024 samples (`bench_pair32_cycles`) | 3,072 cycles | 21,022 (32x32) | bench-15 |
-| Testbench, 11 runs against the model | all pass, under 40 s together | all pass, under 40 s together on the cut cases (32.3 s in bench-11, 72.8 s before); all 22 gate-level runs pass on the synthesized and the final netlist with the whole cases | bench-11, flow-19 |
+| Testbench, 11 runs against the model | all pass, under 40 s together | all pass, 34.2 s together (32.3 s in bench-11, 72.8 s before the cut cases); every gate-level run passes on the synthesized and the final netlist with the whole cases | flow-23, bench-11 |
 | Line and branch coverage | 90% each | 99.85% and 99.48% on main's RTL (a second-candidate win meeting a full record queue is reached only by the unit bench); 99.97% and 99.80% on flow-21's RTL | bench-14, flow-21 |
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 on main's RTL; 27 of 30 and 18 of 20 on flow-21's | bench-14, flow-21 |
-| Instances | about 50,000 (locked size bar 150,000) | 215,327 logic cells in the synthesized netlist, buffers and ties aside, 47,361 registers (209,402 before the 8x8 transform and desc-1's copies); 250,440 placed cells in flow-21 | repair-12, repair-11, flow-21 |
+| Instances | about 50,000 (locked size bar 150,000) | 215,327 logic cells in the synthesized netlist, buffers and ties aside, 47,361 registers (209,402 before the 8x8 transform and desc-1's copies); 251,237 placed cells | flow-23, repair-11 |
 | Macros | 22, 19,663 um2 | 22, 19,663 um2 | flow-19 |
 | Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.9% on main's RTL (the floorplan check allows 51 to 53) | repair-12 |
 | Outline | 1.4:1, long side east-west | 412.40 x 294.57 um, 121,480 um2 (the die_area_um2 goal, met), 1.400, fixed since the freeze | flow-19 |
 | Keep-out, north-east corner | 14% of the outline, cells and M1 to M5 | 14.00% | flow-19 |
-| Power, workload run, TT | none set | 198.6 mW (macros 118.3, clock 36.5) | flow-21 |
+| Power, workload run, TT | none set | 198.6 mW (macros 118.4, clock 38.3) | flow-23 |
 | Static IR drop per rail | 2.5%, fed at the north and south ends of the M7 straps | not met: 5.81% on VDD and 5.59% on VSS at 199 mW fed at the strap ends; 5.65% on VDD and 4.87% on VSS at 184 mW on flow-8's database; the flow's estimate gives 6.61% of 0.63 V, and 2.8% of 0.7 V even with all of M5 as grid (`make ir-estimate`, a listed miss) | flow-23, flow-8 |
-| Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | flow-19 |
-| SLVT share | 32% of cells | 1.7% (4,178 of 250,440 cells) | flow-21 |
-| Scan | 16 chains, each in one clock domain, shift through every chain | 15 chains on `clk` of 3,085 to 3,090 flops, one of 171 flops on `clk_reg`; the shift simulation passes on the final netlist (3,190 cycles) | flow-21 |
-| Clock trees | built; the two trees need not match, since the paths between them are timed through both, but the chip drives the `clk` and `clk_reg` ports within 20 ps of each other | mean register arrival 510.1 ps (`clk`) and 561.7 ps (`clk_reg`) at SS, so the block's insertion delays differ by 51.6 ps and the chip must drive the two ports within 20 ps of each other regardless; 47 of 861 port registers at SS more than 47.6 ps from the mean (60.3 ps), 17 at TT, none at FF; clock-pin slew at TT 114.4 ps against 60 at 76 of 46,520 pins | flow-21 |
-| Global route | no overflow | 216 congestion entries | flow-21 |
-| Detailed route, M2 to M7 | no violation, no open | first route 0 violations after iteration 8 (79 min, 31.2 GB); the ECO stage's route of every net one M2 marker at an SRAM after 30 iterations (70 min); sign-off: 0 opens and 0 shorts of 252,516 nets, its rule item not finished | flow-21 |
-| DRC, LVS | clean | 9 judged markers of V1.S.2 on the whole die (the 172,317 markers of the 17 rules that stock blocks break too are not judged); LVS by tracing, 0 shorts and 0 opens | flow-21 |
+| Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | flow-23 |
+| SLVT share | 32% of cells | 1.0% (2,499 of 251,237 cells) | flow-23 |
+| Scan | 16 chains, each in one clock domain, shift through every chain | 15 chains on `clk` of 3,142 to 3,146 flops, one of 171 flops on `clk_reg`; the shift simulation passes on the final netlist (3,246 cycles) | flow-23 |
+| Clock trees | built; the two trees need not match, since the paths between them are timed through both, but the chip drives the `clk` and `clk_reg` ports within 20 ps of each other | mean register arrival 519.2 ps (`clk`) and 577.0 ps (`clk_reg`) at SS, so the block's insertion delays differ by 57.8 ps and the chip must drive the two ports within 20 ps of each other regardless; 192 of 861 port registers at SS more than 47.6 ps from the mean (70.6 ps), 7 at TT (49.3 ps), none at FF; clock-pin slew at TT 86.6 ps against 60 at 33 of 47,361 pins (flow-21: 47 port registers at SS, 60.3 ps, and 76 slew pins at 114.4 ps) | flow-23, flow-21 |
+| Global route | no overflow | 691 congestion entries (216 in flow-21) | flow-23, flow-21 |
+| Detailed route, M2 to M7 | no violation, no open | first route 0 violations (62.6 min, 31.4 GB); sign-off: 0 rule violations, 0 opens and 0 shorts of 253,313 nets; the ECO stage's route of every net ended with one M2 marker at an SRAM after 30 iterations (70 min) in flow-21 | flow-23, flow-21 |
+| DRC, LVS | clean | 5 judged markers of V1.S.2 in the 252 of 1,260 windows that the deck ran on (the 174,438 markers of the 17 rules that stock blocks break too are not judged; flow-21: 9 on the whole die); LVS by tracing, 0 shorts and 0 opens of 253,315 nets | flow-23, flow-21 |
 | RTL freeze | declared, coverage in CI | RTL of 57dd776 (freeze-1); changed after it for the clock-gate enables and the unit count (bench-7) and for the coefficient stream's queue (flow-12) | freeze-1, bench-7, flow-12 |
 | No shape on M8, M9 or their vias | none | the stack has no such layers | flow-19 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make handoff` (13 min on flow-21's database); with derated models, early models for hold, `pg_pin` groups and the keep-out open in the abstract, they pass `check_views.py` (182 items); the views before that fail 136 items | views-2, views-1, handoff-2 |
-| `make signoff` from a clean checkout | runs end to end | to GDS in one make from an empty build folder in 5 h 44 min, then stopped as sign-off began; the same make in the next session rebuilt nothing and ran sign-off in 2 h 17 min (flow-21); end to end in one make in 4 h 43 min with the ECO stage off (flow-19) | flow-21, flow-19 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make handoff` (13 min on flow-21's database); with derated models, early models for hold, `pg_pin` groups and the keep-out open in the abstract, they pass `check_views.py` (182 items); the views before that fail 136 items | flow-23, views-2, views-1 |
+| `make signoff` from a clean checkout | runs end to end | to GDS from an empty build folder in 2 h 37 min with the ECO stage's repair off, then sign-off on the same build folder in 3 h 31 min, most of it the routing check (flow-23); end to end in one make in 4 h 43 min (flow-19) | flow-23, flow-19 |
 
 ## What is open
 
-- Sign-off of main's RTL: repair-12's RTL has been placed and repaired
-  only. flow-21's sign-off is of the older RTL.
 - Static IR drop: the chip's M7 meets the block's M7 straps only at their
   north and south ends, since the product has no layer above M7, and
   sign-off's sources are those ends alone. Fed that way the grid drops
@@ -99,25 +83,26 @@ on. The targets that a later run replaced are kept in the records.
   even a grid of all of M5 beside M7 at its 25% share would drop 2.8% of
   0.7 V along the straps alone at 284 mA (plan, Power grid), so the target
   stays open on `signoff/pending` and the block is not signed off.
-- Setup and hold after the route (flow-21): setup -2.5 ps at SS on one
-  endpoint and -10.3 ps on two outputs, hold -10.1 ps at FF on eight
-  endpoints behind `coef_ready`. The closing ECO stage (`make close`)
-  repairs them with buffers, and its trial on flow-21 (eco-11) mended
-  hold to +10.0 ps and buffered the 14 inputs before its route; the route
-  of the changed nets alone stopped on scan pins of unchanged registers
-  without an access point, also with the new cells padded, so the stage
-  is set to pass the database on. The ECO stage now buffers the inputs
-  before its route of every net.
-- Electrical: 234 slew pins at SS, 28 at TT and 26 at FF, 14 inputs with
-  no buffer (flow-21).
-- Clocks: port skew at SS 60.3 ps against 47.6 (47 of 861 port
-  registers) and 49.2 ps at TT; clock-pin slew at TT 114.4 ps against 60
-  at 76 pins (flow-21).
-- DRC: 9 markers of V1.S.2 (corner-to-corner spacing of two V1 cuts with
-  M2 end-caps), which the router does not model; each lies on an
-  `ICGx8DC` clock gate copy, the tree stage's gate cell since cts-2, often
-  where two or three abut. No repair is written.
-- Routing: flow-21's rule item was not run to its end (see the status).
+- Setup and hold after the route (flow-23, the ECO stage's repair off):
+  setup -57.8 ps at SS on 99 endpoints in `u_xform.u_engine`, hold
+  -29.2 ps at SS, -23.6 ps at TT and -18.4 ps at FF on paths from
+  `u_east.units_sent` to `s_axi_rdata`. With the ECO stage's repair and
+  route of every net, flow-21 read -2.5 ps and -10.1 ps. The closing ECO
+  stage (`make close`) passes the database on, since its route of the
+  changed nets alone stopped on scan pins of unchanged registers without
+  an access point (eco-11), also with the new cells padded.
+- Electrical (flow-23): 3,141 slew pins at SS, 188 at TT and 53 at FF,
+  2 to 3 pins over their capacitance limit, and 179 ports with no buffer,
+  since the ECO stage's repair_design and port buffers did not run. With
+  them flow-21 had 234 slew pins at SS and 14 unbuffered inputs.
+- Clocks (flow-23): port skew at SS 70.6 ps against 47.6 (192 of 861
+  port registers) and 49.3 ps at TT (7); clock-pin slew at TT 86.6 ps
+  against 60 at 33 pins.
+- DRC: 5 markers of V1.S.2 (corner-to-corner spacing of two V1 cuts with
+  M2 end-caps) in flow-23, a rule that the router does not model; in
+  flow-21 each of its 9 markers lay on an `ICGx8DC` clock gate copy, the
+  tree stage's gate cell since cts-2, often where two or three abut. No
+  repair is written.
 - The rtl check fails on registers that synthesis merges, packs or
   replaces by constants. A synthesis that keeps every register passes it
   on a synthesized netlist (synth-2, branch `rtl-synth`), for 1.7% more
@@ -196,8 +181,8 @@ buffer at every output port, repair_design with scan_en's case analysis
 lifted, setup repair and hold repair in rounds on those parasitics, a
 legalization of the new cells and a whole global route with the wires
 taken off; then, in a session of its own, every net is routed again on
-its guide, and the result is extracted and reported; on in main since
-flow-18, off in flow-16 and flow-19, which passed the routed database on),
+its guide, and the result is extracted and reported; on in main (`ECO_REPAIR`), off in flow-16, flow-19 and flow-23, which passed
+the routed database on with its extraction),
 `close` (the closing ECO: the ECO stage's scripts once more on its
 routed database with the `closing eco` settings, a buffer at each input
 that reaches logic unbuffered, repair_design without the scan_en tree,
