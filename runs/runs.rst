@@ -85,6 +85,7 @@ flow-22     cff3cc7  tree stages, global route         -0.107    -13.39    -0.03
 bench-15    fe9a42f  testbench, every unit shape       n/a       n/a       n/a        n/a       n/a      n/a
 capacity-1  2e88763  east buffer capacity, 9 runs      n/a       n/a       n/a        n/a       n/a      n/a
 flow-23     bbf8a8b  GDS, edge-fed IR, ECO stage off   -0.058    n/a       -0.029     691       5        61,931
+bench-16    e5931f5  workload, shapes near 192/384     n/a       n/a       n/a        n/a       n/a      n/a
 ==========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -216,4 +217,5 @@ access point. flow-22 continues
 repair-12's build folder through the tree stages and the global route;
 its slack is the global route's. bench-15 runs the bench group alone on
 fe9a42f, with one workload case for each unit shape. capacity-1 runs
-``make capacity`` on 2e88763.
+``make capacity`` on 2e88763. bench-16 runs the workload test on variant cases
+of four shapes, other seeds, CTUs and quadrant counts, on e5931f5.

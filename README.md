@@ -46,8 +46,8 @@ on. The targets that a later run replaced are kept in the records.
 | Core clock, SS, after the tree stages, global route | as above | WNS -0.064 ns, TNS -6.0 ns with the cts-2 tree and look-ahead costing; -0.100 ns and -3.0 ns with free register leaves delayed (cts-1); -0.111 ns and -3.4 ns in cts-2's trial | flow-21, flow-20, cts-2 |
 | Hold after the tree stages, global route | met | -39.1 ps with 14,048 hold buffers in the tree's repair (flow-21); -15.1 ps with 1,765 (flow-20); -14.2 ps with 741 (cts-2) | flow-21, flow-20, cts-2 |
 | Register clock, SS, `func` | 1.904 ns, met | setup met at SS (+0.352 ns on the `clk_reg` group); hold -0.080 ns on `scan_in[15]`, the chain input of `u_regs` | flow-19 |
-| Longest interval, units of 64 samples a plane and below (`bench_pair8_cycles`) | 192 cycles | 627 (16x4; 4x16 621, 8x8 460, 8x4 304, 4x8 297, 4x4 222), every shape of the class measured; 460 (8x8 only) in bench-14 | bench-15 |
-| Longest interval, 128 samples (`bench_class128_cycles`) | 384 cycles | 1,617 (32x4; 4x32 1,606, 8x16 1,097, 16x8 1,080) | bench-15 |
+| Longest interval, units of 64 samples a plane and below (`bench_pair8_cycles`) | 192 cycles | 628 (16x4 in the third quadrant of a CTU; 4x16 622, 8x8 460, 8x4 304, 4x8 297, 4x4 222), every shape of the class measured; sign-off's one-quadrant workload case reads 627; 460 (8x8 only) in bench-14 | bench-16, bench-15 |
+| Longest interval, 128 samples (`bench_class128_cycles`) | 384 cycles | 1,617 (32x4; 4x32 1,606, 8x16 1,098, 16x8 1,080) | bench-15, bench-16 |
 | Longest interval, 256 samples (`bench_pair16_cycles`) | 768 cycles | 3,103 (8x32; 32x8 3,072, 16x16 2,487); 2,487 (16x16 only) in bench-14 | bench-15 |
 | Longest interval, 512 samples (`bench_class512_cycles`) | 1,536 cycles | 7,983 (16x32; 32x16 7,855) | bench-15 |
 | Longest interval, 1,024 samples (`bench_pair32_cycles`) | 3,072 cycles | 21,022 (32x32) | bench-15 |
@@ -109,7 +109,7 @@ on. The targets that a later run replaced are kept in the records.
   area, which would take the frozen outline past the floorplan check's
   53%; it is not in main.
 - Throughput: the longest interval of every class misses its budget
-  (bench-15, every unit shape measured): 627, 1,617, 3,103, 7,983 and
+  (bench-15 and bench-16, every unit shape measured): 628, 1,617, 3,103, 7,983 and
   21,022 cycles for 64, 128, 256, 512 and 1,024 samples a plane against
   192, 384, 768, 1,536 and 3,072. The transform engine multiplies whole
   matrices, so a W x H block costs N (W + H) products and a non-square
