@@ -151,8 +151,8 @@ foreach layer {M5 M6 M7} {
   puts [format "ir_attempts: %s %.1f%% of %d tracks in %d straps" $layer [expr {100 * $share}] $tracks $straps]
 }
 
-# views at TT. they are read after the grid is built, because the global connection resets the
-# timing network and with it the parasitics and activity that the grid analysis takes its power from
+# views at TT, read after the grid is built. read before it, they left the grid analysis 471 mW,
+# the power at the default activity without parasitics, where report_power read 199.7 mW (ir-3)
 foreach lib [lsort [glob $::env(PLATFORM_DIR)/lib/asap7sc7p5t_*_TT_*.lib]] {
   read_liberty $lib
 }
