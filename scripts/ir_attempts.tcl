@@ -19,6 +19,7 @@ foreach {name value} {
   M67_CUT_PITCH 0.078
   MACRO_NAMES {fakeram_256x64 fakeram_256x128}
   MACRO_HALO 2
+  IR_NETS {VDD VSS}
 } {
   if {![info exists ::env($name)]} {
     set ::env($name) $value
@@ -190,7 +191,9 @@ if {abs($deviation) > 0.02} {
 set_pdnsim_net_voltage -net VDD -voltage $::env(IR_VOLTS)
 set_pdnsim_net_voltage -net VSS -voltage 0
 set_debug_level PSM solve 3
-foreach net {VDD VSS} volts [list $::env(IR_VOLTS) 0] {
+# one rail a process where memory is short: the solver keeps the first rail's matrix
+foreach net $::env(IR_NETS) {
+  set volts [expr {$net eq "VDD" ? $::env(IR_VOLTS) : 0}]
   set sources $out/sources_$net.csv
   set handle [open $sources w]
   set count 0
