@@ -1,11 +1,10 @@
-ir-3: OpenROAD's grid analysis of the edge-fed grid
-===================================================
+ir-3: three grids against the edge-fed IR limit, in OpenROAD's grid analysis
+============================================================================
 
-The run was meant to measure three grids against the 2.5% limit with the
-supply fed only at the north and south ends of every M7 strap, after a
-calibration on the grid as routed. Only the calibration's VDD rail was
-measured. Its VSS rail ran out of memory, and the three attempts were not
-run.
+Three grids were measured against the 2.5% limit with the supply fed only
+at the north and south ends of every M7 strap, after a calibration on the
+grid as routed. Each misses the limit, the widest one included, so the IR
+target stays open.
 
 ``scripts/ir_attempts.tcl`` (commit cce017f) reads flow-23's final
 database, rips up its supply grid and builds it again with the grid
@@ -66,56 +65,62 @@ rail. The log does not list the nodes themselves.
 Results
 -------
 
-=========================  ========================  ===========================  ==========  ========
-Run                        VDD                       VSS                          Wall time   Peak RSS
-=========================  ========================  ===========================  ==========  ========
-sign-off ``ir``, flow-23   40.7 mV, 5.81%            39.1 mV, 5.59%               n/a         n/a
-first run, 471 mW          153.7 mV, 21.96%          152.6 mV, 21.80%             21 min 50   7.75 GB
-A0, 199.7 mW               50.2 mV, 7.18%            out of memory                19 min 53   8.49 GB
-A1, A2, A3                 not run                   not run                      n/a         n/a
-=========================  ========================  ===========================  ==========  ========
+The attempts solve VDD alone, one rail a process (``IR_NETS=VDD``), since
+the calibration's VSS solve ran out of memory with the VDD solution still
+held. A1 keeps M7 and M6 at their track limits, A2 adds M5 straps at half
+the pitch, and A3 covers M5 wholly, which leaves it no signal track and is
+the analytic bound rather than a buildable grid::
 
-Percentages are of 0.7 V, as in sign-off. A0's worst VDD terminal is
-``clkbuf_leaf_115_clk`` at (179.010, 141.750), a clock buffer near
-mid-height, which agrees with sign-off's worst points. The VDD solve ended
-720 s into the run. The VSS solve then stopped with
-``Error: out of memory.Signal 6 received`` under the 14 GB address-space
-limit, with the VDD solution still held in the same process. The first
-run solved both rails in one process with a peak of 7.75 GB, and the
-reason that A0 needed more was not found. The first run's worst points
-were filler cells near (183, 123).
+    A1: M7_PITCH=5.632 M7_OFFSET=1.672 M6_PITCH=6.016
+    A2: A1 and M5_PITCH=2.688
+    A3: A1 and M5_PITCH=2.112
 
-Calibration
------------
+=========================  =====  =====  ======  ==============  ===========  ==========  ========
+Run                        M5     M6     M7      VDD, OpenROAD   VDD, scaled  Wall time   Peak RSS
+=========================  =====  =====  ======  ==============  ===========  ==========  ========
+sign-off ``ir``, flow-23   42.9%  12.6%  22.0%   n/a             40.7 mV      n/a         n/a
+A0, the grid as routed     42.9%  12.6%  22.0%   50.2 mV         40.7 mV      19 min 53   8.49 GB
+A1                         42.9%  14.9%  25.0%   46.0 mV         37.3 mV      10 min 17   8.31 GB
+A2                         85.6%  14.9%  25.0%   31.4 mV         25.5 mV      10 min 35   8.75 GB
+A3 (bound)                 100%   14.9%  25.0%   27.3 mV         22.1 mV      8 min 21    9.05 GB
+=========================  =====  =====  ======  ==============  ===========  ==========  ========
 
-On VDD, OpenROAD's analysis reads 50.2 mV where sign-off read 40.7 mV,
-1.23 times as much, at the same place and the same total power. The
-difference in the spread of the current is one likely cause, and the
-resistance model of the vias and straps is another. Neither was measured
-apart from the other. Until the factor is explained, OpenROAD's figures
-can only rank grids against each other and cannot be compared directly
-with the limit.
+The shares are counted from the straps as the floorplan check counts
+them. "Scaled" is sign-off's 40.7 mV times the attempt's drop over A0's,
+which holds for a linear network with the same currents. The limit is
+17.5 mV (2.5% of 0.7 V), so A1 reads 5.33%, A2 3.64% and A3 3.16%, and
+in OpenROAD's own figures 6.58%, 4.48% and 3.90%. Every worst point is a
+clock buffer near (180, 142), near mid-height, where sign-off's are. The
+first A3 run stopped with ``Error: out of memory`` under a 14 GB
+address-space limit and passed under 20 GB.
+
+The calibration's VSS rail (out of memory) and VSS for the attempts were
+not solved. Sign-off read VSS 0.22 percentage points under VDD on the
+grid as routed, so VSS is not expected to change the outcome.
+
+The power check stops the script when the power lies more than 2% from
+its target; with ``IR_POWER_MW=100`` it stopped as it must
+(``ir_attempts: the power is more than 2% from 100 mW``, exit status 1).
 
 Conclusion
 ----------
 
-The run does not decide the open item. The three attempts (A1 with M7 at
-its 25% share at a 5.632 um pitch and a 1.672 um offset, and M6 at its
-15% share at 6.016 um,
-A2 with M5 at a 2.688 um pitch, and A3 with M5 covered at 2.112 um) were
-not measured. The target therefore cannot be listed as missed after three
-measured attempts on this evidence alone. The calibration reads higher
-than sign-off, so it gives no sign that a grid within the track limits
-would do better than the analytic bound of 19.4 mV (2.8%), as
-``scripts/ir_estimate.py`` computes it (commit 28840ba).
+No grid within the stack and the track limits meets 2.5% when fed from
+the strap ends. The widest, with M7 and M6 at their limits and all of M5
+as grid, reads about 3.2% scaled to sign-off and 3.9% in OpenROAD's own
+figures, in line with the analytic bound of 2.8% of 0.7 V along the
+straps alone (``make ir-estimate``). A2 would already take M5 from the
+signal routing, which used 250,000 um of it in flow-23. The drop is set by
+the strap length of 294 um between the two feed edges and the current of
+the workload (284 mA a rail), so meeting the limit needs either a feed
+over the block, which the product does not have, or less current.
 
 Not done
 --------
 
-- A0 on VSS, and A1 to A3 on either rail. The next run should solve one
-  rail per process, which keeps the VDD solution out of the VSS solve.
-  A3's M5 vias will raise the node count well above A0's.
 - No attempt was routed, and sign-off's ``ir`` was not run on any of
-  them.
-- The script's check that the power lies within 2% of 198.6 mW was not
-  run on a bad input, so it has not yet been seen to fail.
+  them, since none meets the limit in the analysis.
+- The calibration factor of 1.23 between OpenROAD's analysis and sign-off
+  was not explained. The spread of the current differs (the macros draw
+  their Liberty power alone here, and the logic one activity everywhere)
+  and the via and strap resistance models may differ as well.

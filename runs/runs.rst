@@ -85,7 +85,7 @@ flow-22     cff3cc7  tree stages, global route         -0.107    -13.39    -0.03
 bench-15    fe9a42f  testbench, every unit shape       n/a       n/a       n/a        n/a       n/a      n/a
 capacity-1  2e88763  east buffer capacity, 9 runs      n/a       n/a       n/a        n/a       n/a      n/a
 flow-23     bbf8a8b  GDS, edge-fed IR, ECO stage off   -0.058    n/a       -0.029     691       5        61,931
-ir-3        cce017f  OpenROAD grid analysis, A0 VDD    n/a       n/a       n/a        n/a       n/a      n/a
+ir-3        afbf6bd  OpenROAD grid analysis, 3 grids   n/a       n/a       n/a        n/a       n/a      n/a
 ==========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -220,6 +220,7 @@ fe9a42f, with one workload case for each unit shape. capacity-1 runs
 ``make capacity`` on 2e88763.
 
 ir-3 runs OpenROAD's own grid analysis on flow-23's routed database,
-with its grid built again and fed at the M7 strap ends only. It measured
-the grid as routed on VDD (50.2 mV, where sign-off read 40.7 mV), and it
-ran out of memory on VSS before the three grid attempts were run.
+with its grid built again and fed at the M7 strap ends only: the grid as
+routed for calibration and three grids with M7 and M6 at their track
+limits and M5 at 43%, 86% and 100%. Scaled to sign-off, the widest reads
+3.2% on VDD against 2.5%.
