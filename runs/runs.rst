@@ -86,6 +86,7 @@ bench-15    fe9a42f  testbench, every unit shape       n/a       n/a       n/a  
 capacity-1  2e88763  east buffer capacity, 9 runs      n/a       n/a       n/a        n/a       n/a      n/a
 flow-23     bbf8a8b  GDS, edge-fed IR, ECO stage off   -0.058    n/a       -0.029     691       5        61,931
 bench-16    e5931f5  workload, shapes near 192/384     n/a       n/a       n/a        n/a       n/a      n/a
+ir-3        afbf6bd  OpenROAD grid analysis, 3 grids   n/a       n/a       n/a        n/a       n/a      n/a
 ==========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -219,3 +220,9 @@ its slack is the global route's. bench-15 runs the bench group alone on
 fe9a42f, with one workload case for each unit shape. capacity-1 runs
 ``make capacity`` on 2e88763. bench-16 runs the workload test on variant cases
 of four shapes, other seeds, CTUs and quadrant counts, on e5931f5.
+
+ir-3 runs OpenROAD's own grid analysis on flow-23's routed database,
+with its grid built again and fed at the M7 strap ends only: the grid as
+routed for calibration and three grids with M7 and M6 at their track
+limits and M5 at 43%, 86% and 100%. Scaled to sign-off, the widest reads
+3.2% on VDD against 2.5%.
