@@ -308,6 +308,10 @@ layers and the track shares holds the limit from the strap ends at this
 current, so the IR target is not met. The flow's IR estimate
 (``make ir-estimate``) makes the same calculation on the floorplan's core, and
 the README's targets table gives sign-off's figure for the routed design.
+OpenROAD's grid analysis of three such grids on the routed design, with M7
+and M6 at their shares and M5 at 43%, 86% and 100% of its tracks, read
+5.3%, 3.6% and 3.2% on VDD scaled to sign-off's figure for the grid as
+built (run ir-3).
 
 Each M5 strap joins the M2 rails through a via stack of two cuts at every
 crossing rather than one across the strap's whole width. The full stacks

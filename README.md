@@ -60,7 +60,7 @@ on. The targets that a later run replaced are kept in the records.
 | Outline | 1.4:1, long side east-west | 412.40 x 294.57 um, 121,480 um2 (the die_area_um2 goal, met), 1.400, fixed since the freeze | flow-19 |
 | Keep-out, north-east corner | 14% of the outline, cells and M1 to M5 | 14.00% | flow-19 |
 | Power, workload run, TT | none set | 198.6 mW (macros 118.4, clock 38.3) | flow-23 |
-| Static IR drop per rail | 2.5%, fed at the north and south ends of the M7 straps | not met: 5.81% on VDD and 5.59% on VSS at 199 mW fed at the strap ends; 5.65% on VDD and 4.87% on VSS at 184 mW on flow-8's database; the flow's estimate gives 6.61% of 0.63 V, and 2.8% of 0.7 V even with all of M5 as grid (`make ir-estimate`, a listed miss) | flow-23, flow-8 |
+| Static IR drop per rail | 2.5%, fed at the north and south ends of the M7 straps | not met: 5.81% on VDD and 5.59% on VSS at 199 mW fed at the strap ends; 5.65% on VDD and 4.87% on VSS at 184 mW on flow-8's database; the flow's estimate gives 6.61% of 0.63 V, and 2.8% of 0.7 V even with all of M5 as grid (`make ir-estimate`, a listed miss); three grids with M7 and M6 at their shares and M5 at 43%, 86% and 100% read 5.33%, 3.64% and 3.16% on VDD in OpenROAD's grid analysis scaled to sign-off | flow-23, flow-8, ir-3 |
 | Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | flow-23 |
 | SLVT share | 32% of cells | 1.0% (2,499 of 251,237 cells) | flow-23 |
 | Scan | 16 chains, each in one clock domain, shift through every chain | 15 chains on `clk` of 3,142 to 3,146 flops, one of 171 flops on `clk_reg`; the shift simulation passes on the final netlist (3,246 cycles) | flow-23 |
@@ -81,8 +81,10 @@ on. The targets that a later run replaced are kept in the records.
   more than twice the 2.5% limit (table above). Both strap layers are at
   the widest width of their width tables and M7 at 24% of its tracks, and
   even a grid of all of M5 beside M7 at its 25% share would drop 2.8% of
-  0.7 V along the straps alone at 284 mA (plan, Power grid), so the target
-  stays open on `signoff/pending` and the block is not signed off.
+  0.7 V along the straps alone at 284 mA (plan, Power grid). Three grids
+  within the track shares, the last with all of M5, read 5.33%, 3.64% and
+  3.16% on VDD (ir-3). The target stays open on `signoff/pending` and the
+  block is not signed off.
 - Setup and hold after the route (flow-23, the ECO stage's repair off):
   setup -57.8 ps at SS on 99 endpoints in `u_xform.u_engine`, hold
   -29.2 ps at SS, -23.6 ps at TT and -18.4 ps at FF on paths from
