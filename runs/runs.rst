@@ -87,6 +87,7 @@ capacity-1  2e88763  east buffer capacity, 9 runs      n/a       n/a       n/a  
 flow-23     bbf8a8b  GDS, edge-fed IR, ECO stage off   -0.058    n/a       -0.029     691       5        61,931
 bench-16    e5931f5  workload, shapes near 192/384     n/a       n/a       n/a        n/a       n/a      n/a
 ir-3        afbf6bd  OpenROAD grid analysis, 3 grids   n/a       n/a       n/a        n/a       n/a      n/a
+flow-24     12c5d79  GDS, ECO repair on flow-23        +0.005    0.0       -0.013     691       8        62,331
 ==========  =======  ================================  ========  ========  =========  ========  =======  ==========
 
 Area is the placed standard cells and macros. The slack of flow-1 to
@@ -225,4 +226,6 @@ ir-3 runs OpenROAD's own grid analysis on flow-23's routed database,
 with its grid built again and fed at the M7 strap ends only: the grid as
 routed for calibration and three grids with M7 and M6 at their track
 limits and M5 at 43%, 86% and 100%. Scaled to sign-off, the widest reads
-3.2% on VDD against 2.5%.
+3.2% on VDD against 2.5%. flow-24 continues flow-23's build folder through the
+ECO stage's repair and route of every net; its figures are sign-off's as
+far as that run had reported.

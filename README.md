@@ -23,11 +23,13 @@ V1.S.2), slack (setup -57.8 ps, hold -29.2 ps), clocks, electrical and the
 throughput goals (runs/flow-23.rst, runs/signoff.csv).
 
 The flow runs the ECO stage's repair again since 12c5d79 (`ECO_REPAIR = 1`
-in `flow/config.mk`). No layout of main's RTL with that setting has been
-signed off. flow-21 (af4d91a's older RTL) is the last whole sign-off with
-it, and its figures stand beside flow-23's in the table below: setup
--2.5 ps and hold -10.1 ps after the ECO stage's repair and route of every
-net. The closing ECO stage passes the database on, since its route of the
+in `flow/config.mk`). flow-24 took flow-23's routed database through it to
+a new GDS, and its sign-off had not ended when the session had to land
+(runs/flow-24.rst). The checks that reported read setup met at every
+corner (+5.0 ps at SS), hold -13.0 ps at FF on 4 endpoints, 332 slew pins
+at SS, 8 markers of V1.S.2 and the same IR drop, and their figures stand
+beside flow-23's in the table below. flow-21 (af4d91a's older RTL) is the
+last whole sign-off with the ECO stage's repair. The closing ECO stage passes the database on, since its route of the
 changed nets alone stopped on pins without an access point (eco-11). The
 hand-off views of flow-23 pass the project's read-back check (182 items).
 
@@ -39,10 +41,10 @@ on. The targets that a later run replaced are kept in the records.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.012 ns, TNS -0.054 ns on main's RTL (the 8x8 transform of xform-2, the decision with `win_valid`, desc-1's cuts, the winner rule registered); -0.055 ns before that rule was registered; -0.035 ns before both branches | repair-12, repair-11 |
-| Core clock, SS, routed, sign-off | 0.952 ns, met | WNS -0.058 ns on 99 endpoints (`u_xform.u_engine` operand slots), met at TT (+0.151 ns) and FF, with the ECO stage's repair off; with it, -0.0025 ns on one endpoint (`u_xform` bank to `r2_error`) and -0.010 ns on two outputs (`rec_data[13]`) | flow-23, flow-21 |
-| Hold, routed, sign-off | met at every corner | -0.029 ns at SS, -0.024 ns at TT and -0.018 ns at FF (22 endpoints, `u_east.units_sent` to `s_axi_rdata`) in both modes, with the ECO stage's repair off; with it, met at SS and TT and -0.010 ns at FF on 8 endpoints (`coef_ready` to `u_east.coef_read_pointer`) | flow-23, flow-21 |
-| Electrical, every corner and mode | no pin over its slew or capacitance limit, a buffer between every port and the logic | slew over at 3,141 pins at SS, 188 at TT and 53 at FF (the worst the scan enables of clock gate copies, 627 ps against 320), capacitance over at 2 to 3 pins (26.2 fF against 23.0), 179 ports with no buffer, with the ECO stage's repair off; with it, 234 slew pins at SS and 14 unbuffered inputs | flow-23, flow-21 |
-| Core clock and hold after the ECO stage's repair (its own extraction, before its route), not run in flow-23 | met | setup 0.0 ps, hold +10.0 ps on main's tree and look-ahead RTL, from -59.3 ps and -51.3 ps on the first route's extraction, and -20.0 ps and -7.9 ps after its route of every net; setup -0.5 ps, hold +10.0 ps before, and after its route of every net -76.9 ps and -14.5 ps; after the flavour swaps -24.6 ps and -10.7 ps (-1.7 ps with registers swapped too, eco-10) | flow-21, flow-20, eco-9, eco-10 |
+| Core clock, SS, routed, sign-off | 0.952 ns, met | met, +0.005 ns, with the ECO stage's repair (sign-off not finished); WNS -0.058 ns on 99 endpoints (`u_xform.u_engine` operand slots), met at TT (+0.151 ns) and FF, with it off; -0.0025 ns on one endpoint and -0.010 ns on two outputs in flow-21 | flow-24, flow-23, flow-21 |
+| Hold, routed, sign-off | met at every corner | met at SS (+0.008 ns) and TT (+0.001 ns), -0.013 ns at FF on 4 endpoints (lane scan inputs) in both modes, with the ECO stage's repair (sign-off not finished); -0.029 ns at SS, -0.024 ns at TT and -0.018 ns at FF (22 endpoints, `u_east.units_sent` to `s_axi_rdata`) with it off; -0.010 ns at FF on 8 endpoints in flow-21 | flow-24, flow-23, flow-21 |
+| Electrical, every corner and mode | no pin over its slew or capacitance limit, a buffer between every port and the logic | slew over at 332 pins at SS, 23 at TT and 23 at FF (the worst the lanes' DC ring registers, 492 ps against 320), no pin over capacitance and every port buffered, with the ECO stage's repair (sign-off not finished); 3,141 slew pins at SS (627 ps), capacitance over at 2 to 3 pins and 179 ports with no buffer with it off; 234 slew pins at SS and 14 unbuffered inputs in flow-21 | flow-24, flow-23, flow-21 |
+| Core clock and hold after the ECO stage's repair (its own extraction, before its route), not run in flow-23 | met | setup +0.3 ps, hold +10.0 ps on main's RTL from -116.8 ps and -45.0 ps on the first route's extraction, -38.1 ps and -23.0 ps after its route of every net, +5.0 ps and -13.0 ps after the flavour swaps (flow-24); setup 0.0 ps, hold +10.0 ps on flow-21's tree and look-ahead RTL, from -59.3 ps and -51.3 ps on the first route's extraction, and -20.0 ps and -7.9 ps after its route of every net; setup -0.5 ps, hold +10.0 ps before, and after its route of every net -76.9 ps and -14.5 ps; after the flavour swaps -24.6 ps and -10.7 ps (-1.7 ps with registers swapped too, eco-10) | flow-24, flow-21, flow-20, eco-9, eco-10 |
 | Core clock, SS, after the tree stages, global route | as above | WNS -0.064 ns, TNS -6.0 ns with the cts-2 tree and look-ahead costing; -0.100 ns and -3.0 ns with free register leaves delayed (cts-1); -0.111 ns and -3.4 ns in cts-2's trial | flow-21, flow-20, cts-2 |
 | Hold after the tree stages, global route | met | -39.1 ps with 14,048 hold buffers in the tree's repair (flow-21); -15.1 ps with 1,765 (flow-20); -14.2 ps with 741 (cts-2) | flow-21, flow-20, cts-2 |
 | Register clock, SS, `func` | 1.904 ns, met | setup met at SS (+0.352 ns on the `clk_reg` group); hold -0.080 ns on `scan_in[15]`, the chain input of `u_regs` | flow-19 |
@@ -60,14 +62,14 @@ on. The targets that a later run replaced are kept in the records.
 | Outline | 1.4:1, long side east-west | 412.40 x 294.57 um, 121,480 um2 (the die_area_um2 goal, met), 1.400, fixed since the freeze | flow-19 |
 | Keep-out, north-east corner | 14% of the outline, cells and M1 to M5 | 14.00% | flow-19 |
 | Power, workload run, TT | none set | 198.6 mW (macros 118.4, clock 38.3) | flow-23 |
-| Static IR drop per rail | 2.5%, fed at the north and south ends of the M7 straps | not met: 5.81% on VDD and 5.59% on VSS at 199 mW fed at the strap ends; 5.65% on VDD and 4.87% on VSS at 184 mW on flow-8's database; the flow's estimate gives 6.61% of 0.63 V, and 2.8% of 0.7 V even with all of M5 as grid (`make ir-estimate`, a listed miss); three grids with M7 and M6 at their shares and M5 at 43%, 86% and 100% read 5.33%, 3.64% and 3.16% on VDD in OpenROAD's grid analysis scaled to sign-off | flow-23, flow-8, ir-3 |
+| Static IR drop per rail | 2.5%, fed at the north and south ends of the M7 straps | not met: 5.81% on VDD and 5.59% on VSS at 199 mW fed at the strap ends (flow-24: 5.82% and 5.63%); 5.65% on VDD and 4.87% on VSS at 184 mW on flow-8's database; the flow's estimate gives 6.61% of 0.63 V, and 2.8% of 0.7 V even with all of M5 as grid (`make ir-estimate`, a listed miss); three grids with M7 and M6 at their shares and M5 at 43%, 86% and 100% read 5.33%, 3.64% and 3.16% on VDD in OpenROAD's grid analysis scaled to sign-off | flow-23, flow-24, flow-8, ir-3 |
 | Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | flow-23 |
 | SLVT share | 32% of cells | 1.0% (2,499 of 251,237 cells) | flow-23 |
 | Scan | 16 chains, each in one clock domain, shift through every chain | 15 chains on `clk` of 3,142 to 3,146 flops, one of 171 flops on `clk_reg`; the shift simulation passes on the final netlist (3,246 cycles) | flow-23 |
 | Clock trees | built; the two trees need not match, since the paths between them are timed through both, but the chip drives the `clk` and `clk_reg` ports within 20 ps of each other | mean register arrival 519.2 ps (`clk`) and 577.0 ps (`clk_reg`) at SS, so the block's insertion delays differ by 57.8 ps and the chip must drive the two ports within 20 ps of each other regardless; 192 of 861 port registers at SS more than 47.6 ps from the mean (70.6 ps), 7 at TT (49.3 ps), none at FF; clock-pin slew at TT 86.6 ps against 60 at 33 of 47,361 pins (flow-21: 47 port registers at SS, 60.3 ps, and 76 slew pins at 114.4 ps) | flow-23, flow-21 |
 | Global route | no overflow | 691 congestion entries (216 in flow-21) | flow-23, flow-21 |
 | Detailed route, M2 to M7 | no violation, no open | first route 0 violations (62.6 min, 31.4 GB); sign-off: 0 rule violations, 0 opens and 0 shorts of 253,313 nets; the ECO stage's route of every net ended with one M2 marker at an SRAM after 30 iterations (70 min) in flow-21 | flow-23, flow-21 |
-| DRC, LVS | clean | 5 judged markers of V1.S.2 in the 252 of 1,260 windows that the deck ran on (the 174,438 markers of the 17 rules that stock blocks break too are not judged; flow-21: 9 on the whole die); LVS by tracing, 0 shorts and 0 opens of 253,315 nets | flow-23, flow-21 |
+| DRC, LVS | clean | 8 judged markers of V1.S.2 in flow-24 and 5 in flow-23, in the 252 of 1,260 windows that the deck ran on (the 174,438 markers of the 17 rules that stock blocks break too are not judged; flow-21: 9 on the whole die); LVS by tracing, 0 shorts and 0 opens, in both | flow-24, flow-23, flow-21 |
 | RTL freeze | declared, coverage in CI | RTL of 57dd776 (freeze-1); changed after it for the clock-gate enables and the unit count (bench-7) and for the coefficient stream's queue (flow-12) | freeze-1, bench-7, flow-12 |
 | No shape on M8, M9 or their vias | none | the stack has no such layers | flow-19 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make handoff` (13 min on flow-21's database); with derated models, early models for hold, `pg_pin` groups and the keep-out open in the abstract, they pass `check_views.py` (182 items); the views before that fail 136 items | flow-23, views-2, views-1 |
@@ -85,23 +87,22 @@ on. The targets that a later run replaced are kept in the records.
   within the track shares, the last with all of M5, read 5.33%, 3.64% and
   3.16% on VDD (ir-3). The target stays open on `signoff/pending` and the
   block is not signed off.
-- Setup and hold after the route (flow-23, the ECO stage's repair off):
-  setup -57.8 ps at SS on 99 endpoints in `u_xform.u_engine`, hold
-  -29.2 ps at SS, -23.6 ps at TT and -18.4 ps at FF on paths from
-  `u_east.units_sent` to `s_axi_rdata`. With the ECO stage's repair and
-  route of every net, flow-21 read -2.5 ps and -10.1 ps. The closing ECO
+- Hold after the route: -13.0 ps at FF on 4 lane scan inputs in flow-24,
+  whose setup is met at every corner (+5.0 ps at SS). flow-23, with the
+  ECO stage's repair off, read setup -57.8 ps at SS on 99 endpoints in
+  `u_xform.u_engine` and hold -29.2 ps at SS. The closing ECO
   stage (`make close`) passes the database on, since its route of the
   changed nets alone stopped on scan pins of unchanged registers without
   an access point (eco-11), also with the new cells padded.
-- Electrical (flow-23): 3,141 slew pins at SS, 188 at TT and 53 at FF,
-  2 to 3 pins over their capacitance limit, and 179 ports with no buffer,
-  since the ECO stage's repair_design and port buffers did not run. With
-  them flow-21 had 234 slew pins at SS and 14 unbuffered inputs.
+- Electrical: 332 slew pins at SS, 23 at TT and 23 at FF in flow-24
+  (3,141 at SS in flow-23 without the ECO stage's repair_design), the
+  worst on the lanes' DC ring registers at SS and the scan enables of
+  clock gate copies at FF.
 - Clocks (flow-23): port skew at SS 70.6 ps against 47.6 (192 of 861
   port registers) and 49.3 ps at TT (7); clock-pin slew at TT 86.6 ps
   against 60 at 33 pins.
-- DRC: 5 markers of V1.S.2 (corner-to-corner spacing of two V1 cuts with
-  M2 end-caps) in flow-23, a rule that the router does not model; in
+- DRC: 8 markers of V1.S.2 (corner-to-corner spacing of two V1 cuts with
+  M2 end-caps) in flow-24 and 5 in flow-23, a rule that the router does not model; in
   flow-21 each of its 9 markers lay on an `ICGx8DC` clock gate copy, the
   tree stage's gate cell since cts-2, often where two or three abut. No
   repair is written.
