@@ -30,7 +30,9 @@ for setup and 122 for hold, which left 7 hold endpoints within 5 ps of
 their target; its last ``report_worst_slack`` printed -674.7 ps for setup
 after the hold round, the artefact of the incremental update seen in
 flow-23, so the table gives the line after the setup round. The GDS was
-written at 18:03 and the layout picture is ``flow-24.png``.
+written at 18:03 and the layout picture is ``flow-24.png``. ``make
+handoff check-views`` on the final database passed 182 items (VIEWS PASS)
+at 18:41.
 
 Sign-off
 --------

@@ -31,7 +31,8 @@ at SS, 8 markers of V1.S.2 and the same IR drop, and their figures stand
 beside flow-23's in the table below. flow-21 (af4d91a's older RTL) is the
 last whole sign-off with the ECO stage's repair. The closing ECO stage passes the database on, since its route of the
 changed nets alone stopped on pins without an access point (eco-11). The
-hand-off views of flow-23 pass the project's read-back check (182 items).
+hand-off views of flow-23 and flow-24 pass the project's read-back check
+(182 items).
 
 Runs are described in `runs/`, one record each, with the commit they ran
 on. The targets that a later run replaced are kept in the records.
