@@ -73,7 +73,7 @@ on. The targets that a later run replaced are kept in the records.
 | DRC, LVS | clean | 8 judged markers of V1.S.2 in flow-24 and 5 in flow-23, in the 252 of 1,260 windows that the deck ran on (the 174,438 markers of the 17 rules that stock blocks break too are not judged; flow-21: 9 on the whole die); LVS by tracing, 0 shorts and 0 opens, in both | flow-24, flow-23, flow-21 |
 | RTL freeze | declared, coverage in CI | RTL of 57dd776 (freeze-1); changed after it for the clock-gate enables and the unit count (bench-7) and for the coefficient stream's queue (flow-12) | freeze-1, bench-7, flow-12 |
 | No shape on M8, M9 or their vias | none | the stack has no such layers | flow-19 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make handoff` (13 min on flow-21's database); with derated models, early models for hold, `pg_pin` groups and the keep-out open in the abstract, they pass `check_views.py` (182 items); the views before that fail 136 items | flow-23, views-2, views-1 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make handoff` (13 min on flow-21's database); with derated models, early models for hold, `pg_pin` groups and the keep-out open in the abstract, they pass `check_views.py` (182 items); the views before that fail 136 items | flow-24, flow-23, views-2, views-1 |
 | `make signoff` from a clean checkout | runs end to end | to GDS from an empty build folder in 2 h 37 min with the ECO stage's repair off, then sign-off on the same build folder in 3 h 31 min, most of it the routing check (flow-23); end to end in one make in 4 h 43 min (flow-19) | flow-23, flow-19 |
 
 ## What is open
