@@ -38,7 +38,7 @@ Sign-off
 --------
 
 The sign-off run began at 18:04 on the final database. The checks that
-had reported when the session had to land (20:09):
+had reported when the session had to land (20:30):
 
 =============  ========  ==========================================================
 Check          Verdict   Figure
@@ -57,6 +57,10 @@ power          PASS      199 mW at TT
 parasitics     PASS
 corners        PASS
 lvs            PASS      7 of 7 items
+macros         PASS
+sdc            PASS
+constrained    PASS
+exceptions     PASS
 size           open      215,327 logic cells against 150,000
 rtl            open      3 of 6 items, as in flow-23
 slack          open      setup met (+5.0 ps at SS, +139.3 at TT, +212.6 at FF);
@@ -66,6 +70,8 @@ electrical     open      slew over at 332 pins at SS, 23 at TT and 23 at FF; no 
                          over capacitance; every port buffered
 drc            open      8 markers of V1.S.2 in 252 of 1,260 windows
 ir             open      5.82% on VDD, 5.63% on VSS from the strap ends
+clocks         open      port skew 68.6 ps at SS on 2 of 861 port registers, met at
+                         TT and FF; clock-pin slew 118.4 ps at TT on 54 pins
 =============  ========  ==========================================================
 
 Against flow-23 the ECO stage's repair met setup at every corner, mended
@@ -74,10 +80,11 @@ slew misses at SS from 3,141 to 332 and buffered the 179 ports. The
 worst slew pins are now register inputs of the lanes' DC rings
 (``ring_cb[618]``, 492 ps against 320 at SS) and, at FF, the scan enables
 of clock gate copies. DRC rose from 5 to 8 markers of V1.S.2, and the IR
-drop is flow-23's.
+drop is flow-23's. The port skew misses on 2 port registers
+against 192 in flow-23, while the clock-pin slew at TT rose from 33 pins
+(86.6 ps) to 54 (118.4 ps).
 
-``macros``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
-``routing`` and ``goals`` had not reported, so the run had given no
+``routing`` (3 h 29 min in flow-23) and ``goals`` had not reported, so the run had given no
 verdict and ``--record`` had written no figures. The project's own checks
 in the same make passed: the scan shift through all 16 chains, XPROP, the
 floorplan check's bad cases and the floorplan check on the final

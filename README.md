@@ -27,7 +27,7 @@ in `flow/config.mk`). flow-24 took flow-23's routed database through it to
 a new GDS, and its sign-off had not ended when the session had to land
 (runs/flow-24.rst). The checks that reported read setup met at every
 corner (+5.0 ps at SS), hold -13.0 ps at FF on 4 endpoints, 332 slew pins
-at SS, 8 markers of V1.S.2 and the same IR drop, and their figures stand
+at SS, port skew over on 2 port registers, 8 markers of V1.S.2 and the same IR drop, and their figures stand
 beside flow-23's in the table below. flow-21 (af4d91a's older RTL) is the
 last whole sign-off with the ECO stage's repair. The closing ECO stage passes the database on, since its route of the
 changed nets alone stopped on pins without an access point (eco-11). The
@@ -67,7 +67,7 @@ on. The targets that a later run replaced are kept in the records.
 | Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | flow-23 |
 | SLVT share | 32% of cells | 1.0% (2,499 of 251,237 cells) | flow-23 |
 | Scan | 16 chains, each in one clock domain, shift through every chain | 15 chains on `clk` of 3,142 to 3,146 flops, one of 171 flops on `clk_reg`; the shift simulation passes on the final netlist (3,246 cycles) | flow-23 |
-| Clock trees | built; the two trees need not match, since the paths between them are timed through both, but the chip drives the `clk` and `clk_reg` ports within 20 ps of each other | mean register arrival 519.2 ps (`clk`) and 577.0 ps (`clk_reg`) at SS, so the block's insertion delays differ by 57.8 ps and the chip must drive the two ports within 20 ps of each other regardless; 192 of 861 port registers at SS more than 47.6 ps from the mean (70.6 ps), 7 at TT (49.3 ps), none at FF; clock-pin slew at TT 86.6 ps against 60 at 33 of 47,361 pins (flow-21: 47 port registers at SS, 60.3 ps, and 76 slew pins at 114.4 ps) | flow-23, flow-21 |
+| Clock trees | built; the two trees need not match, since the paths between them are timed through both, but the chip drives the `clk` and `clk_reg` ports within 20 ps of each other | mean register arrival 519.2 ps (`clk`) and 577.0 ps (`clk_reg`) at SS, so the block's insertion delays differ by 57.8 ps and the chip must drive the two ports within 20 ps of each other regardless; 192 of 861 port registers at SS more than 47.6 ps from the mean (70.6 ps), 7 at TT (49.3 ps), none at FF; clock-pin slew at TT 86.6 ps against 60 at 33 of 47,361 pins; after the ECO stage's repair (flow-24) 2 port registers at SS (68.6 ps), none at TT, and 54 slew pins at 118.4 ps (flow-21: 47 port registers at SS, 60.3 ps, and 76 slew pins at 114.4 ps) | flow-23, flow-24, flow-21 |
 | Global route | no overflow | 691 congestion entries (216 in flow-21) | flow-23, flow-21 |
 | Detailed route, M2 to M7 | no violation, no open | first route 0 violations (62.6 min, 31.4 GB); sign-off: 0 rule violations, 0 opens and 0 shorts of 253,313 nets; the ECO stage's route of every net ended with one M2 marker at an SRAM after 30 iterations (70 min) in flow-21 | flow-23, flow-21 |
 | DRC, LVS | clean | 8 judged markers of V1.S.2 in flow-24 and 5 in flow-23, in the 252 of 1,260 windows that the deck ran on (the 174,438 markers of the 17 rules that stock blocks break too are not judged; flow-21: 9 on the whole die); LVS by tracing, 0 shorts and 0 opens, in both | flow-24, flow-23, flow-21 |
@@ -99,9 +99,9 @@ on. The targets that a later run replaced are kept in the records.
   (3,141 at SS in flow-23 without the ECO stage's repair_design), the
   worst on the lanes' DC ring registers at SS and the scan enables of
   clock gate copies at FF.
-- Clocks (flow-23): port skew at SS 70.6 ps against 47.6 (192 of 861
-  port registers) and 49.3 ps at TT (7); clock-pin slew at TT 86.6 ps
-  against 60 at 33 pins.
+- Clocks: port skew at SS 68.6 ps against 47.6 on 2 of 861 port
+  registers in flow-24 (192 in flow-23), and clock-pin slew at TT
+  118.4 ps against 60 at 54 pins (33 at 86.6 ps in flow-23).
 - DRC: 8 markers of V1.S.2 (corner-to-corner spacing of two V1 cuts with
   M2 end-caps) in flow-24 and 5 in flow-23, a rule that the router does not model; in
   flow-21 each of its 9 markers lay on an `ICGx8DC` clock gate copy, the
