@@ -10,8 +10,8 @@ at the SS corner.
 
 ![Routed and filled layout with placement density, run flow-23](runs/flow-23.png)
 
-**Status: not signed off.** flow-23 is the newest layout and the newest
-whole sign-off: main's RTL (cff3cc7) from an empty build folder to GDS,
+**Status: not signed off.** flow-23 is the newest layout with a finished
+sign-off: main's RTL (cff3cc7) from an empty build folder to GDS,
 with sign-off's supply sources at the two ends of every M7 strap only and
 the ECO stage's repair off (`ECO_REPAIR = 0` at the time), so that after
 the first route only the flavour swap stage repaired timing. Its verdict is
@@ -23,8 +23,8 @@ V1.S.2), slack (setup -57.8 ps, hold -29.2 ps), clocks, electrical and the
 throughput goals (runs/flow-23.rst, runs/signoff.csv).
 
 The flow runs the ECO stage's repair again since 12c5d79 (`ECO_REPAIR = 1`
-in `flow/config.mk`). flow-24 took flow-23's routed database through it to
-a new GDS, and its sign-off had not ended when the session had to land
+in `flow/config.mk`). flow-24, the newest layout, took flow-23's routed database
+through it to a new GDS, and its sign-off had not ended when the session had to land
 (runs/flow-24.rst). The checks that reported read setup met at every
 corner (+5.0 ps at SS), hold -13.0 ps at FF on 4 endpoints, 332 slew pins
 at SS, port skew over on 2 port registers, 8 markers of V1.S.2 and the same IR drop, and their figures stand
