@@ -8,7 +8,7 @@ reconstruction and decision east. It is one flat level, `blackbuck_cmd`, in
 ASAP7 on a seven-layer stack (M1 to M7), with 22 SRAM macros, for 1,050 MHz
 at the SS corner.
 
-![Routed and filled layout with placement density, run flow-23](runs/flow-23.png)
+![Routed and filled layout with placement density, run flow-24](runs/flow-24.png)
 
 **Status: not signed off.** flow-23 is the newest layout with a finished
 sign-off: main's RTL (cff3cc7) from an empty build folder to GDS,
