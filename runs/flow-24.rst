@@ -37,8 +37,10 @@ at 18:41.
 Sign-off
 --------
 
-The sign-off run began at 18:04 on the final database. The checks that
-had reported when the session had to land (20:30):
+The sign-off run began at 18:04 on the final database and ended at 20:59,
+the routing check last (2 h 53 min). Verdict::
+
+    SIGNOFF OPEN blackbuck_cmd (not signed off): 20 passed; open: size, rtl, ir, drc, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 =============  ========  ==========================================================
 Check          Verdict   Figure
@@ -53,7 +55,8 @@ structure      PASS
 crossings      PASS
 placement      PASS
 grid           PASS
-power          PASS      199 mW at TT
+power          PASS      198.7 mW at TT
+routing        PASS      0 rule violations, opens or shorts of 256,935 nets
 parasitics     PASS
 corners        PASS
 lvs            PASS      7 of 7 items
@@ -72,6 +75,7 @@ drc            open      8 markers of V1.S.2 in 252 of 1,260 windows
 ir             open      5.82% on VDD, 5.63% on VSS from the strap ends
 clocks         open      port skew 68.6 ps at SS on 2 of 861 port registers, met at
                          TT and FF; clock-pin slew 118.4 ps at TT on 54 pins
+goals          open      3 of 8; the five throughput classes miss
 =============  ========  ==========================================================
 
 Against flow-23 the ECO stage's repair met setup at every corner, mended
@@ -84,8 +88,7 @@ drop is flow-23's. The port skew misses on 2 port registers
 against 192 in flow-23, while the clock-pin slew at TT rose from 33 pins
 (86.6 ps) to 54 (118.4 ps).
 
-``routing`` (3 h 29 min in flow-23) and ``goals`` had not reported, so the run had given no
-verdict and ``--record`` had written no figures. The project's own checks
+``--record`` wrote the run's figures to ``runs/signoff.csv``. The project's own checks
 in the same make passed: the scan shift through all 16 chains, XPROP, the
 floorplan check's bad cases and the floorplan check on the final
 database, the grid share and the SLVT share (1,260 of 254,859 cells).

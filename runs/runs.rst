@@ -227,5 +227,4 @@ with its grid built again and fed at the M7 strap ends only: the grid as
 routed for calibration and three grids with M7 and M6 at their track
 limits and M5 at 43%, 86% and 100%. Scaled to sign-off, the widest reads
 3.2% on VDD against 2.5%. flow-24 continues flow-23's build folder through the
-ECO stage's repair and route of every net; its figures are sign-off's as
-far as that run had reported.
+ECO stage's repair and route of every net; its figures are sign-off's.

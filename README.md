@@ -10,29 +10,27 @@ at the SS corner.
 
 ![Routed and filled layout with placement density, run flow-24](runs/flow-24.png)
 
-**Status: not signed off.** flow-23 is the newest layout with a finished
-sign-off: main's RTL (cff3cc7) from an empty build folder to GDS,
-with sign-off's supply sources at the two ends of every M7 strap only and
-the ECO stage's repair off (`ECO_REPAIR = 0` at the time), so that after
-the first route only the flavour swap stage repaired timing. Its verdict is
-SIGNOFF OPEN with 20 checks passed, among them bench, coverage, mutants,
-all gate-level runs, equiv, crossings, routing, LVS, power, sdc,
-constrained and exceptions. Open, and on `signoff/pending`: size, rtl,
-ir (5.81% on VDD and 5.59% on VSS from the strap ends), drc (5 markers of
-V1.S.2), slack (setup -57.8 ps, hold -29.2 ps), clocks, electrical and the
-throughput goals (runs/flow-23.rst, runs/signoff.csv).
+**Status: not signed off.** flow-24 is the newest layout and the newest
+whole sign-off: main's RTL (cff3cc7), with sign-off's supply sources at
+the two ends of every M7 strap only, taken from flow-23's routed database
+through the ECO stage's repair and route of every net (`ECO_REPAIR = 1`
+in `flow/config.mk`) and the flavour swaps. Its verdict is SIGNOFF OPEN
+with 20 checks passed, among them bench, coverage, mutants, every
+gate-level run, equiv, crossings, routing, LVS, power, sdc, constrained
+and exceptions. Open, and on `signoff/pending`: size, rtl, ir (5.82% on
+VDD and 5.63% on VSS from the strap ends), drc (8 markers of V1.S.2),
+slack (setup met at every corner, +5.0 ps at SS, hold -13.0 ps at FF on
+4 endpoints), clocks (port skew over on 2 port registers, clock-pin slew
+at 54 pins), electrical (332 slew pins at SS) and the throughput goals
+(runs/flow-24.rst, runs/signoff.csv).
 
-The flow runs the ECO stage's repair again since 12c5d79 (`ECO_REPAIR = 1`
-in `flow/config.mk`). flow-24, the newest layout, took flow-23's routed database
-through it to a new GDS, and its sign-off had not ended when the session had to land
-(runs/flow-24.rst). The checks that reported read setup met at every
-corner (+5.0 ps at SS), hold -13.0 ps at FF on 4 endpoints, 332 slew pins
-at SS, port skew over on 2 port registers, 8 markers of V1.S.2 and the same IR drop, and their figures stand
-beside flow-23's in the table below. flow-21 (af4d91a's older RTL) is the
-last whole sign-off with the ECO stage's repair. The closing ECO stage passes the database on, since its route of the
-changed nets alone stopped on pins without an access point (eco-11). The
-hand-off views of flow-23 and flow-24 pass the project's read-back check
-(182 items).
+flow-23 is the same layout before the ECO stage, built with its repair
+off, and signed off with the same verdict; its figures stand beside
+flow-24's in the table below. flow-21 (af4d91a's older RTL) is the
+earlier whole sign-off with the ECO stage's repair. The closing ECO stage
+passes the database on, since its route of the changed nets alone stopped
+on pins without an access point (eco-11). The hand-off views of flow-23
+and flow-24 pass the project's read-back check (182 items).
 
 Runs are described in `runs/`, one record each, with the commit they ran
 on. The targets that a later run replaced are kept in the records.
@@ -42,9 +40,9 @@ on. The targets that a later run replaced are kept in the records.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, SS, `func`, after placement and repair | 0.952 ns, WNS no worse than -0.048 ns | WNS -0.012 ns, TNS -0.054 ns on main's RTL (the 8x8 transform of xform-2, the decision with `win_valid`, desc-1's cuts, the winner rule registered); -0.055 ns before that rule was registered; -0.035 ns before both branches | repair-12, repair-11 |
-| Core clock, SS, routed, sign-off | 0.952 ns, met | met, +0.005 ns, with the ECO stage's repair (sign-off not finished); WNS -0.058 ns on 99 endpoints (`u_xform.u_engine` operand slots), met at TT (+0.151 ns) and FF, with it off; -0.0025 ns on one endpoint and -0.010 ns on two outputs in flow-21 | flow-24, flow-23, flow-21 |
-| Hold, routed, sign-off | met at every corner | met at SS (+0.008 ns) and TT (+0.001 ns), -0.013 ns at FF on 4 endpoints (lane scan inputs) in both modes, with the ECO stage's repair (sign-off not finished); -0.029 ns at SS, -0.024 ns at TT and -0.018 ns at FF (22 endpoints, `u_east.units_sent` to `s_axi_rdata`) with it off; -0.010 ns at FF on 8 endpoints in flow-21 | flow-24, flow-23, flow-21 |
-| Electrical, every corner and mode | no pin over its slew or capacitance limit, a buffer between every port and the logic | slew over at 332 pins at SS, 23 at TT and 23 at FF (the worst the lanes' DC ring registers, 492 ps against 320), no pin over capacitance and every port buffered, with the ECO stage's repair (sign-off not finished); 3,141 slew pins at SS (627 ps), capacitance over at 2 to 3 pins and 179 ports with no buffer with it off; 234 slew pins at SS and 14 unbuffered inputs in flow-21 | flow-24, flow-23, flow-21 |
+| Core clock, SS, routed, sign-off | 0.952 ns, met | met, +0.005 ns, with the ECO stage's repair; WNS -0.058 ns on 99 endpoints (`u_xform.u_engine` operand slots), met at TT (+0.151 ns) and FF, with it off; -0.0025 ns on one endpoint and -0.010 ns on two outputs in flow-21 | flow-24, flow-23, flow-21 |
+| Hold, routed, sign-off | met at every corner | met at SS (+0.008 ns) and TT (+0.001 ns), -0.013 ns at FF on 4 endpoints (lane scan inputs) in both modes, with the ECO stage's repair; -0.029 ns at SS, -0.024 ns at TT and -0.018 ns at FF (22 endpoints, `u_east.units_sent` to `s_axi_rdata`) with it off; -0.010 ns at FF on 8 endpoints in flow-21 | flow-24, flow-23, flow-21 |
+| Electrical, every corner and mode | no pin over its slew or capacitance limit, a buffer between every port and the logic | slew over at 332 pins at SS, 23 at TT and 23 at FF (the worst the lanes' DC ring registers, 492 ps against 320), no pin over capacitance and every port buffered, with the ECO stage's repair; 3,141 slew pins at SS (627 ps), capacitance over at 2 to 3 pins and 179 ports with no buffer with it off; 234 slew pins at SS and 14 unbuffered inputs in flow-21 | flow-24, flow-23, flow-21 |
 | Core clock and hold after the ECO stage's repair (its own extraction, before its route), not run in flow-23 | met | setup +0.3 ps, hold +10.0 ps on main's RTL from -116.8 ps and -45.0 ps on the first route's extraction, -38.1 ps and -23.0 ps after its route of every net, +5.0 ps and -13.0 ps after the flavour swaps (flow-24); setup 0.0 ps, hold +10.0 ps on flow-21's tree and look-ahead RTL, from -59.3 ps and -51.3 ps on the first route's extraction, and -20.0 ps and -7.9 ps after its route of every net; setup -0.5 ps, hold +10.0 ps before, and after its route of every net -76.9 ps and -14.5 ps; after the flavour swaps -24.6 ps and -10.7 ps (-1.7 ps with registers swapped too, eco-10) | flow-24, flow-21, flow-20, eco-9, eco-10 |
 | Core clock, SS, after the tree stages, global route | as above | WNS -0.064 ns, TNS -6.0 ns with the cts-2 tree and look-ahead costing; -0.100 ns and -3.0 ns with free register leaves delayed (cts-1); -0.111 ns and -3.4 ns in cts-2's trial | flow-21, flow-20, cts-2 |
 | Hold after the tree stages, global route | met | -39.1 ps with 14,048 hold buffers in the tree's repair (flow-21); -15.1 ps with 1,765 (flow-20); -14.2 ps with 741 (cts-2) | flow-21, flow-20, cts-2 |
@@ -57,12 +55,12 @@ on. The targets that a later run replaced are kept in the records.
 | Testbench, 11 runs against the model | all pass, under 40 s together | all pass, 34.2 s together (32.3 s in bench-11, 72.8 s before the cut cases); every gate-level run passes on the synthesized and the final netlist with the whole cases | flow-23, bench-11 |
 | Line and branch coverage | 90% each | 99.85% and 99.48% on main's RTL (a second-candidate win meeting a full record queue is reached only by the unit bench); 99.97% and 99.80% on flow-21's RTL | bench-14, flow-21 |
 | Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 17 of 20 on main's RTL; 27 of 30 and 18 of 20 on flow-21's | bench-14, flow-21 |
-| Instances | about 50,000 (locked size bar 150,000) | 215,327 logic cells in the synthesized netlist, buffers and ties aside, 47,361 registers (209,402 before the 8x8 transform and desc-1's copies); 251,237 placed cells | flow-23, repair-11 |
+| Instances | about 50,000 (locked size bar 150,000) | 215,327 logic cells in the synthesized netlist, buffers and ties aside, 47,361 registers (209,402 before the 8x8 transform and desc-1's copies); 254,859 placed cells (251,237 before the ECO stage) | flow-24, flow-23, repair-11 |
 | Macros | 22, 19,663 um2 | 22, 19,663 um2 | flow-19 |
 | Utilization, cells and macros over core less keep-out | 52% at the floorplan | 52.9% on main's RTL (the floorplan check allows 51 to 53) | repair-12 |
 | Outline | 1.4:1, long side east-west | 412.40 x 294.57 um, 121,480 um2 (the die_area_um2 goal, met), 1.400, fixed since the freeze | flow-19 |
 | Keep-out, north-east corner | 14% of the outline, cells and M1 to M5 | 14.00% | flow-19 |
-| Power, workload run, TT | none set | 198.6 mW (macros 118.4, clock 38.3) | flow-23 |
+| Power, workload run, TT | none set | 198.7 mW (macros 118.4, clock 38.3); 198.6 mW in flow-23 | flow-24, flow-23 |
 | Static IR drop per rail | 2.5%, fed at the north and south ends of the M7 straps | not met: 5.81% on VDD and 5.59% on VSS at 199 mW fed at the strap ends (flow-24: 5.82% and 5.63%); 5.65% on VDD and 4.87% on VSS at 184 mW on flow-8's database; the flow's estimate gives 6.61% of 0.63 V, and 2.8% of 0.7 V even with all of M5 as grid (`make ir-estimate`, a listed miss); three grids with M7 and M6 at their shares and M5 at 43%, 86% and 100% read 5.33%, 3.64% and 3.16% on VDD in OpenROAD's grid analysis scaled to sign-off | flow-23, flow-24, flow-8, ir-3 |
 | Grid share of M7 and M6 tracks | 25% and 15% | 22.0% and 12.6% | flow-23 |
 | SLVT share | 32% of cells | 1.0% (2,499 of 251,237 cells) | flow-23 |
@@ -74,7 +72,7 @@ on. The targets that a later run replaced are kept in the records.
 | RTL freeze | declared, coverage in CI | RTL of 57dd776 (freeze-1); changed after it for the clock-gate enables and the unit count (bench-7) and for the coefficient stream's queue (flow-12) | freeze-1, bench-7, flow-12 |
 | No shape on M8, M9 or their vias | none | the stack has no such layers | flow-19 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make handoff` (13 min on flow-21's database); with derated models, early models for hold, `pg_pin` groups and the keep-out open in the abstract, they pass `check_views.py` (182 items); the views before that fail 136 items | flow-24, flow-23, views-2, views-1 |
-| `make signoff` from a clean checkout | runs end to end | to GDS from an empty build folder in 2 h 37 min with the ECO stage's repair off, then sign-off on the same build folder in 3 h 31 min, most of it the routing check (flow-23); end to end in one make in 4 h 43 min (flow-19) | flow-23, flow-19 |
+| `make signoff` from a clean checkout | runs end to end | to GDS from an empty build folder in 2 h 37 min with the ECO stage's repair off, then sign-off on the same build folder in 3 h 31 min, most of it the routing check (flow-23); the ECO stage on that build folder 2 h 5 min to GDS and its sign-off 2 h 55 min (flow-24); end to end in one make in 4 h 43 min (flow-19) | flow-23, flow-24, flow-19 |
 
 ## What is open
 
